@@ -1,0 +1,66 @@
+..
+   ===========================================================================
+   design_review.rst -- faults found in the plan and their cover
+   ===========================================================================
+
+===========================================
+Froe-TCD Trellis Decoder: Design Review
+===========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later for the cases R9 to R12. Each row
+below gives the failing case that was worked through, its severity, the fix
+that the design plan now carries, and the test or run that covers it. The
+test names are the testbench runs of the test plan, section 4.
+
+======  ========  ==============================================================  ===========================================================  ================================================
+Row     Severity  Failing case                                                    Fix                                                          Covered by
+======  ========  ==============================================================  ===========================================================  ================================================
+R1      high      Blocks come 102.4 core cycles apart, so a stamp taken from the   One time base per run; block ``k`` starts its output at       ``workload`` over 44 blocks with ``rx_clk`` at
+                  synchronized count at each block's arrival moves by one count    ``R0 + 96k``. The read side checks only tags.                8.001 ns, ``latency_spread_cycles`` = 0
+                  within a few blocks, and an exact check of consecutive stamps
+                  ends normal runs.
+R2      high      An ``rx_rst_n`` that also cleared the count left blocks in       The count is cleared only by ``core_rst_n`` through its own   ``resets`` (``rx_rst_n`` alone, latency before
+                  flight with stamps far ahead of it, and the read side then gave  synchronizer on ``rx_clk``. Nothing is stamped until the       and after), four-state reset check
+                  stale slots as valid.                                            count has been seen to advance. The read side rejoins at the
+                                                                                   next block start with the old latency.
+R3      high      A programmable block length let block ``k+4`` overwrite block    Block length fixed at 96 decided symbols; only ``W`` and     ``config`` at ``W = T = 0`` and ``W = T = 16``,
+                  ``k``'s slot before it was read (``W = T = 8`` with 48 or 64     ``T`` (0 to 16) are programmable; slot margin derived for     write of 17 refused
+                  decided), and a length of 100 did not fit a slot.                every setting (195 ns at ``W = T = 0``).
+R4      medium    ``W`` or ``T`` changed at a block boundary overran an engine     ``W`` and ``T`` take effect only at a run start, and each      ``config`` (``W``, ``T`` changed with a restart)
+                  and let one block's traceback count with a newer tail length.    engine keeps them per sample-buffer half.
+R5      medium    One shared ``win_first`` restarted the engine that was still      Each engine has its own ``win_valid`` and ``win_first``.      ``workload`` (every block decided against the
+                  receiving decided samples of the previous block.                                                                              model)
+R6      high      The rotated sample buffer's Metal4 supply pins ran parallel to   Stacked vias from TopMetal1 reach the rotated macro; the     engine floorplan run, ``check_power_grid``,
+                  the Metal5 straps and stayed unconnected, and the macro covered  buffer sits 20 um in at the north end and every port is on    floorplan check script
+                  most of the east edge where the ports must go.                   the south 170 um of the east edge.
+R7      medium    Two reorder macros stacked at the spine's centre covered the     Reorder macros north and south of the centre band; spine      top floorplan and placement run, layout picture
+                  east engines' port stretch, and a 300 um spine was 65% full.     widened to about 360 um.
+R8      medium    The locked cell ceilings are twice the estimates, and no         Ceilings kept; first synthesis measured against the           first synthesis cell count in the run records;
+                  sign-off figure holds the flat insertion delay and skew.         estimates, ``TAPS`` set to come nearest; a project script    flat clock script
+                                                                                   measures flat insertion and skew.
+R9      high      After a restart or a short gap the old block still ran in its    Every run end takes ``ctl_enable`` low and the engines drop   ``restarts`` and ``gaps`` at every phase of a
+                  engine, the new block started about 244 cycles late, and the     all work; the tag carries a run parity bit.                   block period
+                  slot still held an old block whose 4-bit tag matched.
+R10     medium    A stamp measured at a moving phase gave 544 cycles in one run    The time base is measured eight cycles after the run's first  ``restarts`` (latency compared across runs at
+                  and 545 in the next, so PTP timestamps were 8 ns off until the   low ``ffe_valid`` cycle, away from any count transition.       many phases)
+                  next restart, while a spread measured within one run was 0.
+R11     high      One missing sample looked like the normal idle cycle, so the     Two low ``ffe_valid`` cycles within 12 are a gap; legal       ``gaps`` (one missing sample at every phase)
+                  run went on one sample late with no error.                       traffic has them 15 or 16 apart.
+R12     medium    Tap words written with pauses reached an engine at its           Taps are written into shadow registers and committed at      ``config`` (taps written with pauses across
+                  ``win_first`` half updated, mixing old and new taps in a block.  once; blocks take the committed set at their start.          block starts, then committed)
+======  ========  ==============================================================  ===========================================================  ================================================
+
+2. Checked and Sound
+====================
+
+The reviewers also worked through the following and found them sound: the
+forward pass within the engine's block period, survivor port sharing,
+reorder port A timing between engines two apart, the engine outline at 54%
+and 1.6:1, SRAM read capture after the access time and derates, port paths
+of about 1.4 mm through the channels, clock insertion of about 4.2 ns with
+derates, the IR and current-density split, and the clocks, uncertainties and
+port budgets of the limits.

@@ -1,0 +1,336 @@
+..
+   ===========================================================================
+   interface.rst -- ports, registers and configuration packets
+   ===========================================================================
+
+====================================
+Froe-TCD Trellis Decoder: Interface
+====================================
+
+1. Conventions
+==============
+
+A cycle is one rising edge of the clock named. A transfer on a valid/ready
+link happens at an edge where both are high. Edge ``c + n`` is the ``n``-th
+edge of the same clock after edge ``c``. Multi-bit values are two's
+complement where signed. Decision words are 12 bits, pair A in bits 2:0,
+B in 5:3, C in 8:6 and D in 11:9, each a 3-bit level from -2 to +2.
+
+2. Top-Level Ports
+==================
+
+The ports of ``froe_tcd`` are listed below by interface.
+
+=================  =====  ======  ==========  ======  =================================================
+Port               Dir    Width   Clock       Edge    Function
+=================  =====  ======  ==========  ======  =================================================
+core_clk           in     1                   south   core clock, 7.5 ns
+core_rst_n         in     1       async       south   core reset, active low
+rx_clk             in     1                   east    receive clock, 8.0 ns
+rx_rst_n           in     1       async       east    receive reset, active low
+ffe_valid          in     1       core_clk    west    sample valid
+ffe_data           in     32      core_clk    west    samples, pair A in 7:0 to pair D in 31:24
+pcs_valid          out    1       rx_clk      east    decision valid
+pcs_data           out    12      rx_clk      east    decision word
+cfg_in_valid       in     1       core_clk    south   request word valid
+cfg_in_ready       out    1       core_clk    south   request word taken
+cfg_in_data        in     16      core_clk    south   request word
+cfg_out_valid      out    1       core_clk    south   response word valid
+cfg_out_ready      in     1       core_clk    south   response word taken
+cfg_out_data       out    16      core_clk    south   response word
+mbist_en           in     1       static      south   BIST mode; a rise starts one test
+mbist_done         out    1       core_clk    south   test finished, held while ``mbist_en`` is high
+mbist_fail         out    1       core_clk    south   any macro failed, valid with ``mbist_done``
+scan_en            in     1       static      south   scan shift enable
+test_mode          in     1       static      south   test mode, opens every clock gate
+scan_in            in     21      shift       south   chain inputs
+scan_out           out    21      shift       south   chain outputs
+=================  =====  ======  ==========  ======  =================================================
+
+Scan bits ``4e`` to ``4e + 3`` are engine ``e``'s chains, bits 16 to 19 the
+top's ``core_clk`` chains and bit 20 its ``rx_clk`` chain. In the RTL the
+scan outputs are tied low; the chains are stitched in the layout.
+
+3. FFE Hand-Off
+===============
+
+The FFE is fed from the receive clock and hands its samples to the core
+clock. The latency of section 7 counts from the following hand-off, which
+the testbench's FFE model reproduces:
+
+1. At ``rx_clk`` edge ``n`` the FFE takes sample ``n`` from its source into
+   entry ``n mod 4`` of a four-entry ring and inverts a toggle flag, both on
+   ``rx_clk``.
+2. Two ``core_clk`` flip-flops synchronize the flag, and a third holds the
+   synchronized value of the cycle before.
+3. At each ``core_clk`` edge at which the second and third flip-flops differ
+   (before the edge), the next sample in order is loaded from the ring into
+   the output register and ``ffe_valid`` is high for the cycle after that
+   edge; otherwise ``ffe_valid`` is low for that cycle.
+
+A sample is transferred at the ``core_clk`` edge at which ``ffe_valid`` is
+high. Because 16 core periods equal 15 receive periods, ``ffe_valid`` is low
+in one cycle of about 16. Low cycles are 15 or 16 cycles apart, and 17 at
+the clocks' tolerance.
+
+4. Runs
+=======
+
+4.1 Start
+---------
+
+A run starts with the first sample transferred at or after the edges given
+below, while ``mbist_en`` is low.
+
+=============================  ==============================================
+Event                          First sample of the next run
+=============================  ==============================================
+``core_rst_n`` released        edge ``r + 64``, ``r`` the first edge with ``core_rst_n`` high
+gap detected at edge ``g``     edge ``g + 16``
+restart command                edge ``c + 16``, ``c`` the transfer of its second word
+``mbist_en`` falls             edge ``b + 16``, ``b`` the first edge with ``mbist_en`` low
+=============================  ==============================================
+
+Samples before that edge are discarded. The samples of a run are numbered
+from 0.
+
+4.2 End
+-------
+
+A run ends at the edge of a gap, at edge ``c + 1`` of a restart command, at
+a core reset, and at the first edge with ``mbist_en`` high. The engines drop
+all work of the run. ``pcs_valid`` falls no later than 6 ``rx_clk`` edges
+after the run ends, and every decision given before then is correct. A gap
+sets ``ERRORS.GAP``; a restart, a reset and BIST set nothing.
+
+4.3 Gaps
+--------
+
+During a run, ``ffe_valid`` low at edge ``g`` when it was also low at any of
+edges ``g - 11`` to ``g - 1`` is a gap. The run ends at edge ``g``. The first
+low cycle of a run never counts as the second low of a gap, whatever came
+before the run.
+
+4.4 Windows and taps
+--------------------
+
+``W`` and ``T`` are read when a run starts and hold for the whole run. A tap
+commit whose second word transfers at edge ``c`` applies to every block whose
+first sample transfers at edge ``c + 8`` or later, in the engine and in the
+tentative slicer, and to no block whose first sample transfers at edge
+``c + 2`` or earlier; between those edges the order is free. Writes to the
+tap shadow registers never reach a block until a commit.
+
+5. Configuration Links
+======================
+
+5.1 Packets
+-----------
+
+Every request is two words on ``cfg_in`` and gets one response of two words
+on ``cfg_out``, in order. The word formats are given below.
+
+==========  =========  ==========================================================
+Word        Bits       Content
+==========  =========  ==========================================================
+request 0   15:12      command: 1 write, 2 read; any other is refused
+request 0   11:0       register address
+request 1   15:0       write data; ignored by a read
+response 0  15:12      code (table below)
+response 0  11:0       the request's address
+response 1  15:0       read data; 0 for a write or a refused request
+==========  =========  ==========================================================
+
+The response codes are the following.
+
+=====  ===================================================================
+Code   Meaning
+=====  ===================================================================
+0      done
+1      unknown command
+2      no register at that address
+3      value out of range (``W`` or ``T`` above 16); nothing is written
+4      write to a read-only register; nothing is written
+=====  ===================================================================
+
+A refused request (codes 1 to 4) sets ``ERRORS.CMD``.
+
+5.2 Flow control
+----------------
+
+The decoder takes one request at a time. ``cfg_in_ready`` is high while it
+waits for a request word and low from the transfer of a request's second word
+until the transfer of the response's second word. The first response word is
+valid no later than edge ``c + 4``, where ``c`` is the transfer of the
+request's second word, and it takes effect (a register write, a commit, a
+restart) at edge ``c + 1``. A valid response word holds until it is taken.
+While ``cfg_out_ready`` is low the response waits and further requests wait
+in turn.
+
+6. Resets
+=========
+
+6.1 Each reset alone
+--------------------
+
+=============  =============================================================
+Reset          Effect
+=============  =============================================================
+core_rst_n     clears the input stage, window unit, slicer, engines, packet
+               decoder and registers (taps 0, ``W = T = 16``), BIST controller
+               and reorder write side; clears the ``rx_clk`` cycle count
+               through its own synchronizer on ``rx_clk``; the read side
+               sees the run flag fall and drops ``pcs_valid``
+rx_rst_n       clears the read side and output stage; ``pcs_valid`` is low
+               until the read side rejoins the run at the next block start at
+               least 8 cycles after the reset ends, with the same latency as
+               before; the core side and the count go on
+=============  =============================================================
+
+6.2 Ports during reset
+----------------------
+
+No port takes a transfer while the logic behind it is in reset.
+``cfg_in_ready`` and ``cfg_out_valid`` are low from the assertion of
+``core_rst_n`` until edge ``r + 2``, where ``r`` is the first edge with
+``core_rst_n`` high; ``cfg_in_ready`` rises at that edge, so a word offered
+at edges ``r`` and ``r + 1`` waits. Samples are discarded as section 4.1
+says. ``pcs_valid`` is low while ``rx_rst_n`` is low and until the rejoin.
+``mbist_done`` and ``mbist_fail`` are low during a core reset.
+
+6.3 Minimum length
+------------------
+
+Each reset must be held low for at least 4 ``rx_clk`` periods (32 ns) in
+functional and BIST modes. That covers both two-stage synchronizers of the
+slower clock and the count's reset synchronizer, and every pipeline that a
+reset clears is cleared asynchronously. The resets may overlap in any way.
+
+7. Output and Latency
+=====================
+
+``pcs_valid`` is high, one decision a cycle, from the output start of a run
+until the run ends. The decision of sample ``s`` of a run (``s >= W``) is on
+``pcs_data`` at the ``rx_clk`` edge 544 cycles after the edge at which the FFE
+took the sample (section 3). ``pcs_data`` is 0 while ``pcs_valid`` is low.
+The first ``W`` samples of each run are never decided. A wrong block tag on
+the read side ends the run's output (``pcs_valid`` low until the next run)
+and sets ``ERRORS.TAG``.
+
+8. Registers
+============
+
+8.1 Register map
+----------------
+
+The registers are 16 bits wide. Reserved bits read 0 and ignore writes.
+
+=========  ===========  ======  ============================================
+Address    Name         Access  Content
+=========  ===========  ======  ============================================
+0x000      ID           RO      bits 15:4 0x7C0, bits 3:0 ``TAPS``
+0x001      CONTROL      WO      bit 0 restart, bit 1 commit taps; reads 0
+0x002      WINDOW       RW      bits 4:0 ``W``, bits 12:8 ``T``; reset 0x1010
+0x003      STATUS       RO      live state (section 8.2)
+0x004      ERRORS       RW1C    sticky errors (section 8.3)
+0x005      BIST         RO      bits 13:0 fail per macro, bit 15 done
+0x010 +i   TAP i        RW      shadow taps ``2i`` (bits 7:0), ``2i+1`` (15:8)
+=========  ===========  ======  ============================================
+
+Tap addresses run from 0x010 to ``0x010 + 2*TAPS - 1``; others above 0x005
+are refused with code 2. Tap ``n`` is pair ``floor(n / TAPS)`` (A = 0) at
+delay ``(n mod TAPS) + 1``, an 8-bit two's complement number in sample units
+per level. A write of 1 to CONTROL bit 1 copies every shadow tap into the
+pending set in one cycle (section 4.4); a write of 1 to bit 0 ends the run
+(section 4.2). Both bits together commit first and then restart.
+
+8.2 STATUS
+----------
+
+=====  ===========  ===================================================
+Bit    Name         Set while
+=====  ===========  ===================================================
+0      RUN          a run is active on the core side
+1      OUT          the read side gives decisions (synchronized)
+2      BIST_BUSY    the BIST controller runs
+3      BIST_DONE    the test has finished and ``mbist_en`` is high
+4      BIST_FAIL    the finished test found a fault
+=====  ===========  ===================================================
+
+8.3 ERRORS
+----------
+
+Each bit is set by its event and cleared by writing 1 to it. When an event
+and a clearing write meet in one cycle the bit stays set. A read returns the
+bits as they were before the edge at which the read takes effect, so an error
+raised in that cycle shows in the next read.
+
+=====  ===========  ===================================================
+Bit    Name         Set by
+=====  ===========  ===================================================
+0      GAP          an input gap (section 4.3)
+1      TAG          a wrong block tag on the read side
+2      OVERRUN      a block that reached a busy engine, or two engines
+                    writing one reorder macro at once
+3      CMD          a refused request
+=====  ===========  ===================================================
+
+8.4 BIST
+--------
+
+A rise of ``mbist_en`` ends any run and starts one March C- test of all 14
+macros, which ends within 3,000 cycles. ``mbist_done`` then rises and stays
+high, with ``mbist_fail``, until ``mbist_en`` falls. The BIST register keeps
+the result until the next test or a core reset. Its fail bits are, from bit
+0: engine 0's sample buffer, survivor macro 0 and survivor macro 1, the same
+for engines 1 to 3 (bits 3 to 11), then reorder macros 0 and 1 (bits 12 and
+13). The links stay in service during a test.
+
+9. Engine Ports
+===============
+
+The engine ``tcd_engine`` has the ports below, all on ``core_clk``.
+
+=============  =====  ============  ==============================================
+Port           Dir    Width         Function
+=============  =====  ============  ==============================================
+core_clk       in     1             core clock
+core_rst_n     in     1             the top's synchronized core reset
+win_valid      in     1             a sample of one of this engine's blocks
+win_first      in     1             with ``win_valid``: the block's first sample
+win_data       in     32            sample, broadcast
+win_seed       in     ``12*TAPS``   seed, broadcast, valid with ``win_first``
+dec_valid      out    1             a decision
+dec_last       out    1             with ``dec_valid``: the block's first decided symbol
+dec_data       out    12            decision word
+ctl_taps       in     ``32*TAPS``   tap ``n`` in bits ``8n+7 : 8n``
+ctl_warmup     in     5             ``W``
+ctl_tail       in     5             ``T``
+ctl_enable     in     1             low: drop all work and stay idle
+sts_busy       out    1             a forward pass or traceback is in progress
+sts_overrun    out    1             one-cycle pulse: ``win_first`` met a busy half
+mbist_en       in     1             BIST mode: macros on their BIST ports
+mbist_addr     in     8             BIST address
+mbist_data     in     1             background, written and expected on every bit
+mbist_write    in     1             BIST write strobe
+mbist_read     in     1             BIST read strobe
+mbist_port     in     1             sample buffer port: 0 A, 1 B
+mbist_fail     out    3             sticky: sample buffer, survivor 0, survivor 1
+scan_en        in     1             scan shift enable
+test_mode      in     1             test mode
+scan_in        in     4             chain inputs
+scan_out       out    4             chain outputs, tied low in the RTL
+=============  =====  ============  ==============================================
+
+A block arrives as ``L = W + 96 + T`` cycles with ``win_valid`` high, not
+necessarily consecutive, the first with ``win_first``. ``ctl_taps``,
+``ctl_warmup``, ``ctl_tail`` and ``win_seed`` are sampled at the
+``win_first`` edge. The 96 decisions of a block leave at most one a cycle, in
+reverse order, the last with ``dec_last``, and the last of them no later than
+560 cycles after ``win_first``. ``ctl_enable`` is low for at least 4 cycles
+at every run end, and an engine takes no sample while it is low.
+
+A BIST strobe at edge ``e`` acts on the macro at edge ``e + 1``. A read is
+compared with the ``mbist_data`` of its own strobe, and a mismatch sets the
+macro's fail flag by edge ``e + 4``. The flags clear while ``mbist_en`` is
+low.

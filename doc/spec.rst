@@ -1,0 +1,551 @@
+..
+   ===========================================================================
+   spec.rst -- Froe-TCD design specification
+   ===========================================================================
+
+=====================================
+Froe-TCD Trellis Decoder: Design Plan
+=====================================
+
+1. Design
+=========
+
+Froe-TCD is the trellis decoder of a 1000BASE-T receiver. Equalized 4D
+symbols (four 8-bit samples) arrive from the FFE on the core clock. They are
+cut into overlapping blocks, and each block is decoded by one of four
+identical engines. An engine is an 8-state Viterbi decoder with per-survivor
+decision feedback of ``TAPS`` postcursor taps on each pair. The decisions are
+put back in order on the receive clock and leave for the PCS at one symbol per
+cycle, at a fixed latency, because the chip timestamps frames for PTP.
+
+The design has two levels. The top level ``froe_tcd`` holds the input stage,
+window unit, tentative slicer, packet decoder and registers, memory BIST
+controller, reorder buffer and output stage. The engine ``tcd_engine`` is a
+hardened partition placed four times (``u_engine0`` to ``u_engine3``) from
+one source, with no parameter override. The sizing parameter ``TAPS`` is set
+in the package ``tcd_pkg``, which both levels read. It is 2 in this design
+and may lie between 1 and 3.
+
+The units are listed in the next table. The cell counts are the plan's
+estimates and are replaced by the figures of the first synthesis in the run
+records.
+
+========  ========================  ==========================================  ======
+Level     Unit                      Function                                    Cells
+========  ========================  ==========================================  ======
+top       input stage               registers ``ffe_*``, gap detection, stamp   300
+top       window unit               block cutting, engine strobes, seeds        1,500
+top       tentative slicer          PAM5 slicer with feedback on own decisions  1,500
+top       packet decoder            ``cfg_`` links, registers, status           2,000
+top       memory BIST controller    March C- on all 14 macros                   2,000
+top       reorder buffer            two 256x16 two-port macros, read side       2,500
+top       resets, output, gates     synchronizers, output stage, clock gates    1,200
+engine    sample buffer             256x32 two-port macro, two windows          600
+engine    branch unit               feedback cancellation, slicing, metrics     8,000
+engine    ACS unit                  add-compare-select, histories               3,500
+engine    survivor store            two 256x64 macros, port sharing             1,500
+engine    traceback                 best state, state recursion, output         2,000
+engine    control, BIST collars     block sequencing, BIST compare              2,400
+========  ========================  ==========================================  ======
+
+The top has about 11,000 cells of its own and each engine about 18,000, so
+the design totals about 83,000 placed cells and 14 SRAM macros.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The design has two clocks, which are asynchronous to each other.
+
+===========  =======  =========  ==================================================
+Clock        Period   In shift   Clocks
+===========  =======  =========  ==================================================
+core_clk     7.5 ns   40 ns      everything but the items below
+rx_clk       8.0 ns   40 ns      reorder read side, count, output stage
+===========  =======  =========  ==================================================
+
+The core clock is the PHY's 2 GHz synthesizer divided by 15. The receive
+clock runs at the symbol rate of 125 MBd. Every macro ``BIST_CLK`` is
+``core_clk`` through a clock gate that opens only while BIST runs.
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``rx_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. The engines
+take the top's synchronized core reset. What each reset alone does is given
+in the interface specification, section 6.
+
+2.3 Modes
+---------
+
+The static settings of each mode are listed below.
+
+=======  =============  ===========  ===========  ==============================
+Mode     ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
+=======  =============  ===========  ===========  ==============================
+func     0              0            0            ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
+shift    1              1            0            both 40 ns
+bist     0              0            1            ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
+=======  =============  ===========  ===========  ==============================
+
+3. Decoding
+===========
+
+3.1 Symbols and samples
+-----------------------
+
+A PAM5 level ``x`` is one of -2, -1, 0, +1, +2. A sample is an 8-bit two's
+complement number in which a level is ``32 * x``. Decisions are 3-bit two's
+complement levels. In every 12-bit decision word, pair A is in bits 2:0,
+pair B in 5:3, pair C in 8:6 and pair D in 11:9.
+
+The 1D subsets are A = {-1, +1} and B = {-2, 0, +2}. The eight 4D subsets are
+unions of two 4D types, each a sequence of 1D subsets for pairs A to D. Type
+0 is listed first.
+
+=======  ========  ========
+Subset   Type 0    Type 1
+=======  ========  ========
+D0       AAAA      BBBB
+D1       AAAB      BBBA
+D2       AABB      BBAA
+D3       AABA      BBAB
+D4       ABBA      BAAB
+D5       ABBB      BAAA
+D6       ABAB      BABA
+D7       ABAA      BABB
+=======  ========  ========
+
+3.2 Trellis
+-----------
+
+The code has eight states, ``s = 4*c2 + 2*c1 + c0``. A branch out of state
+``s`` carries two data bits ``u7`` and ``u6``. It leads to state
+
+    ``s' = 4*(u7 xor c1) + 2*(u6 xor c0) + c2``
+
+and its symbol lies in subset ``D(4*u7 + 2*u6 + c0)``. Even states therefore
+send even subsets and odd states odd ones.
+
+Every state ``s'`` has four predecessors. Predecessor index ``c`` (0 to 3)
+names predecessor ``p = 4*s'[0] + c``. The branch from ``p`` has
+``u7 = s'[2] xor c[1]`` and ``u6 = s'[1] xor c[0]``. The stimulus is encoded
+with the same rule, from random data bits, a random type and a random point
+in each 1D subset.
+
+3.3 Feedback and branch metrics
+-------------------------------
+
+Each state keeps a feedback history: its survivor's last ``TAPS`` decisions
+on each pair, ``h[s][p][k]`` for delay ``k`` = 1 to ``TAPS``. The taps
+``t[p][k]`` are 8-bit two's complement numbers, in sample units per level.
+
+For symbol ``y`` and state ``s``, each pair's feedback-free sample is
+
+    ``z[s][p] = y[p] - sum over k of t[p][k] * h[s][p][k]``
+
+computed exactly (12 bits hold it at ``TAPS`` = 3). It is sliced into both
+1D subsets:
+
+==========  =============================================  =================
+Subset      Decision                                       Ties
+==========  =============================================  =================
+A           +1 if ``z >= 0``, else -1                      0 goes to +1
+B           +2 if ``z > 32``, -2 if ``z < -32``, else 0     +-32 go to 0
+==========  =============================================  =================
+
+The 1D metric of a decision ``d`` is ``m = min(|z - 32*d|, 63) >> 1``, from 0
+to 31. The metric of a 4D type is the sum of its four 1D metrics, from 0 to
+124. The metric of a branch is the smaller of its subset's two type metrics,
+and the branch's decisions are those of that type; on a tie, type 0 wins.
+
+3.4 Add, compare, select
+------------------------
+
+Path metrics are 10-bit numbers in modulo arithmetic. Metric ``a`` is smaller
+than ``b`` when bit 9 of ``(a - b) mod 1024`` is set. Section 5.4 shows that
+all metrics compared at one time lie within a span of 512, so this order is
+exact.
+
+For each state ``s'`` the four candidates are ``pm[p] + bm[p, s']`` for
+``c`` = 0 to 3. The survivor is the smallest candidate; on a tie the lowest
+``c`` wins. The new path metric is that candidate, and the new history is the
+predecessor's history shifted by one delay, with the branch's decisions at
+delay 1. The survivor entry of ``s'`` for this symbol is 16 bits:
+
+=======  =============================================
+Bits     Content
+=======  =============================================
+1:0      predecessor index ``c``
+13:2     decisions of the surviving branch (12 bits)
+15:14    zero
+=======  =============================================
+
+States 0 to 3 fill bits 63:0 of survivor macro 0 (state ``n`` in bits
+``16n+15 : 16n``), and states 4 to 7 the same bits of macro 1.
+
+3.5 Block start and traceback
+-----------------------------
+
+A block starts with every path metric at 0 and every state's history equal
+to the seed from the tentative slicer. After the block's last symbol the
+traceback starts at the state with the smallest path metric, the lowest
+index on a tie. Going back from symbol ``i`` at state ``s``, the entry of
+``s`` gives that symbol's decisions and the predecessor index, and the
+previous state is ``4*s[0] + c``. The tail's ``T`` symbols are traced
+without output. The 96 decided symbols are then given in reverse order, from
+the block's last decided symbol to its first.
+
+3.6 Tentative slicer
+--------------------
+
+The tentative slicer decides each pair alone, with its own last ``TAPS``
+decisions as history:
+
+    ``u = y[p] - sum over k of t[p][k] * x[p][n-k]``,
+    ``x[p][n] = clamp(floor((u + 16) / 32), -2, +2)``
+
+History before the first sample of a run is zero. The seed of a block is
+the slicer's decisions for the ``TAPS`` samples before the block's first
+sample. In ``win_seed``, bits ``12*(k-1) + 3*p + 2 : 12*(k-1) + 3*p`` hold
+pair ``p``'s decision ``k`` samples back.
+
+4. Data Flow
+============
+
+4.1 Runs
+--------
+
+A run is an unbroken stream of samples decoded at a fixed latency. Samples
+are numbered from 0 at the first sample of the run. The run ends at a gap in
+the input, a restart command, a core reset or the start of BIST. The next
+run starts with the first sample after a quiet period: 16 cycles after a gap
+or a restart command, 64 cycles after a core reset is released, and 16 cycles
+after ``mbist_en`` falls. The interface specification gives the exact
+cycles. At every run end the window unit takes ``ctl_enable`` low, and each
+engine drops its buffered windows, forward pass and traceback at once, so a
+new run never meets work of the old one.
+
+4.2 Input and gaps
+------------------
+
+The FFE is fed from the receive clock, so samples arrive at exactly one per
+``rx_clk`` period on average. Because 16 core periods equal 15 receive
+periods, ``ffe_valid`` is low in one core cycle of about 16. During a run a
+low cycle within 11 cycles after another low cycle is a gap: a sample was
+lost, the run ends and the error is reported. Such a double low cannot occur
+in legal traffic, whose low cycles are 15 or 16 cycles apart, with 17 at the
+clocks' tolerance.
+
+4.3 Blocks and windows
+----------------------
+
+Block ``k`` of a run covers samples ``96k`` to ``96k + W + 95 + T``: a
+warm-up of ``W`` samples, 96 decided samples and a tail of ``T``. Its block
+length is ``L = W + 96 + T``. The first ``W`` samples of a run are warm-up
+only and are never decided. ``W`` and ``T`` lie between 0 and 16, reset to
+16, and take effect when a run starts. Each engine keeps them with each half
+of its sample buffer and copies ``T`` into its traceback.
+
+Block ``k`` goes to engine ``k mod 4``. A sample ``s`` belongs to block
+``floor(s/96)`` and, when ``s mod 96 < W + T`` and ``s >= 96``, also to the
+block before. The sample bus and the seed are broadcast. Each engine has its
+own ``win_valid`` and ``win_first``, because one sample is a warm-up sample
+of one block and a decided sample of the previous one.
+
+4.4 Taps
+--------
+
+Taps are written into shadow registers and committed by one command, which
+copies all ``4*TAPS`` of them at once into the pending set. The window unit
+hands the pending set to ``ctl_taps`` at each block start, the tentative
+slicer uses it from that block's first sample, and the engine latches it at
+its ``win_first``. A block therefore never mixes taps, however the words
+arrive. The exact cycle rule is in the interface specification.
+
+4.5 Engine
+----------
+
+The engine writes a block's samples into one half of its sample buffer,
+chosen by address bit 7, and starts its forward pass with the first sample,
+reading one symbol every three cycles. Writes come at 1.07 cycles a sample,
+so reads never overtake them. The recursion has three register stages:
+
+1. feedback cancellation, ``z[s][p]`` for all 32 state-pair combinations;
+2. 1D slicing and the metrics and decisions of the 32 branches;
+3. add, compare and select, new path metrics and histories, and the
+   survivor word.
+
+Stage 3 of one symbol feeds stage 1 of the next, so the loop closes in three
+cycles with one symbol in flight. No multicycle path is used.
+
+Each symbol's 128-bit survivor word is written into both survivor macros at
+address ``{half, i}``, where ``i`` is the symbol's place in the block. The
+macros are single port. The forward pass writes in one cycle of three and has
+priority, and the traceback reads in the others. Read addresses do not depend
+on read data, so reads are pipelined, and the read data are registered at the
+macro edge before the state selection.
+
+4.6 Reorder buffer and stamps
+-----------------------------
+
+The reorder buffer has two 256x16 two-port macros. Macro ``k mod 2`` holds
+block ``k``, in slot ``floor(k/2) mod 2`` (addresses ``128*slot`` to
+``128*slot + 95``), since neighbouring engines' output overlaps in time. A
+word holds the 12 decision bits in bits 11:0 and a tag in bits 15:12, which
+is ``{run parity, k mod 8}``. Port A is written on ``core_clk`` and port B
+is read on ``rx_clk``.
+
+A free-running 16-bit ``rx_clk`` cycle count is Gray coded and synchronized
+into ``core_clk``. It is cleared only by ``core_rst_n``, through a reset
+synchronizer on ``rx_clk``, and never by ``rx_rst_n``. The input stage stamps
+nothing until it has seen the synchronized count advance after reset.
+
+The run's time base is measured once, away from any count transition. The
+first low ``ffe_valid`` cycle of a run marks the phase at which a core edge
+falls just before a receive edge. Eight cycles later a core edge falls 3.5 to
+4 ns from the nearest receive edge, so the synchronized count ``N`` and the
+number of samples ``m`` taken before that cycle are read without ambiguity.
+Sample ``s`` of the run then has the receive time ``N - m + s``, and the
+run's output start is
+
+    ``R0 = N - m + W + R``
+
+in receive cycles, where ``R`` is the design constant of section 5.3. Later
+blocks need no measurement: block ``k`` starts its output at ``R0 + 96k``,
+which is exact because the input is one sample per receive period and a gap
+ends the run. ``R0`` and the run parity travel to the read side as held data,
+with a synchronized run flag that rises after them.
+
+The read side reads one entry every ``rx_clk`` cycle, from ``R0`` on, and
+checks each word's tag. A wrong tag ends the run's output and is reported.
+After an ``rx_rst_n`` alone it rejoins at the next block start that is at
+least 8 cycles ahead, with exactly the latency that it had before.
+
+5. Throughput and Latency
+=========================
+
+5.1 Throughput
+--------------
+
+The engine budget for the longest block, ``W = T = 16``, is derived below.
+
+=================================================  ===========================
+Item                                               Value
+=================================================  ===========================
+forward pass, 128 symbols at 3 cycles, 5 to fill   389 cycles, 2918 ns
+one engine's block period, 384 samples at 8 ns     3072 ns, 409.6 cycles
+engine margin                                      20.6 cycles, 5.0%
+decision rate of four engines                      131.6 MBd against 125 MBd
+=================================================  ===========================
+
+A forward pass therefore always ends before the same engine's next
+``win_first``, and the sample buffer half that it reads is not rewritten
+until the block after next.
+
+5.2 Survivor port sharing
+-------------------------
+
+The traceback of block ``k`` starts after its last survivor word, at about
+cycle 389 of the block. Until block ``k+4`` starts at cycle 409.6 it reads
+one word a cycle, and afterwards two words in three cycles beside that
+block's forward pass. It reads ``T + 96`` words, at most 112:
+
+=================================================  ===========================
+Item                                               Cycles
+=================================================  ===========================
+full rate, cycles 389 to 409                       20 words
+two in three, 92 words                             138
+read pipeline and reorder write                    5
+last decision written                              about cycle 552
+=================================================  ===========================
+
+The traceback ends long before block ``k+8`` rewrites its half at cycle 819,
+and before the next traceback starts at cycle 798.
+
+5.3 Latency
+-----------
+
+Latency is counted in whole receive cycles, from the cycle in which the FFE
+takes a sample from its ``rx_clk``-timed source to the cycle in which its
+decision is on ``pcs_data``. The worst sample is a block's first decided
+sample, since it is traced last.
+
+===========================================================  ==============
+Item                                                         Time
+===========================================================  ==============
+first decided sample taken, 16 after the block's first       128 ns
+FFE hand-off to ``core_clk`` and input register              about 4 cycles
+last decision written (section 5.2)                          4140 ns
+age of that decision when written                            about 505 cycles
+reorder write to read, read pipeline, output register        about 6 cycles
+===========================================================  ==============
+
+The fixed latency is set at 544 receive cycles, about 33 cycles over the
+worst case and 56 under the limit of 600. The constant ``R`` in the output
+start is chosen so that the latency measured from the FFE model of the
+interface specification is exactly 544.
+
+The time base of section 4.6 removes the one-count uncertainty of a measured
+stamp, so the latency is the same in every run, whatever the phase of the two
+clocks when it starts.
+
+5.4 Metric span
+---------------
+
+A branch metric is at most 124. Any state reaches every state in two
+branches, so after two symbols no path metric exceeds the smallest by more
+than 2 x 124 = 248, and at the start all are equal. The four candidates of
+one state then span at most 248 + 124 = 372, under the 512 that the
+modulo order needs.
+
+5.5 Reorder slot bound
+----------------------
+
+A slot is rewritten by the block four later. Block ``k``'s last read is at
+``(W + 95 + 544) * 8`` ns after its first sample. Block ``k+4``'s first write
+comes 3072 ns after block ``k``'s first sample, plus its forward pass
+``(3L + 5) * 7.5`` ns, its tail trace ``T * 7.5`` ns (the next forward pass
+has not started then) and 5 cycles of pipeline. The margin is
+
+    ``195 + 14.5 W + 30 T`` ns
+
+which is positive for every legal setting and smallest, 195 ns, at
+``W = T = 0``. The latency at ``W = T = 0`` is met too: the last decision is
+written near cycle 395, about 370 receive cycles after its sample.
+
+6. Memories and BIST
+====================
+
+The 14 macros are listed below. Every ``*_DLY`` pin is tied to 1 and every
+macro sits behind a wrapper that holds its BIST collar.
+
+====================  =================================  ======  =====  ====================
+Instance              Macro                              Level   Count  Clocks
+====================  =================================  ======  =====  ====================
+sample buffer         RM_IHPSG13_2P_256x32_c2_bm_bist    engine  4      A and B ``core_clk``
+survivor store 0, 1   RM_IHPSG13_1P_256x64_c2_bm_bist    engine  8      ``core_clk``
+reorder buffer 0, 1   RM_IHPSG13_2P_256x16_c2_bm_bist    top     2      A ``core_clk``, B ``rx_clk``
+====================  =================================  ======  =====  ====================
+
+Read data leave a macro about 5.2 ns after the clock at the slow corner, so
+every read port is captured by a register row at the macro's pin edge with
+nothing in between. The reorder macros' port B data feed both the read
+pipeline on ``rx_clk`` and the BIST compare on ``core_clk``, so that path
+has a bounded delay in every mode.
+
+The BIST controller runs March C- on all 14 macros at once, through their
+BIST ports, in 2,560 operations and about 2,600 cycles:
+
+=======  ===========  ===================================
+Element  Order        Operations (two-port macros)
+=======  ===========  ===================================
+M0       up           write 0 (port A)
+M1       up           read 0 (port B), write 1 (port A)
+M2       up           read 1 (port A), write 0 (port B)
+M3       down         read 0 (port B), write 1 (port A)
+M4       down         read 1 (port A), write 0 (port B)
+M5       down         read 0 (port B)
+=======  ===========  ===================================
+
+A single-port macro takes each operation on its only port. Data are solid
+backgrounds, with every mask bit set. Each collar compares read data one
+cycle after they are captured and keeps one sticky fail flag per macro.
+
+7. Floorplan
+============
+
+7.1 Engine
+----------
+
+The engine outline follows from 54% utilization (standard cells, taps and
+macros over the core, on the routed layout without fill) in a 1.6:1
+rectangle. The macros cover 282,600 um2. With about 380,000 um2 of cells
+after the clock tree and repair, the first outline is about 1400 x 875 um;
+the first synthesis corrects it. The engine's floorplan, in its own R0 frame
+with the spine to the east, is given below.
+
+====================  ================================================================
+Object                Place
+====================  ================================================================
+survivor macro 0      north-west corner, pins facing south
+survivor macro 1      south-west corner, mirrored, pins facing north
+ACS and traceback     the band between the two survivor macros
+sample buffer         east edge, rotated with pins facing west, north end, 20 um in
+branch unit, control  between the band and the sample buffer
+ports                 south 170 um of the east edge; ``win_``, ``dec_``, ``core_clk`` southmost
+====================  ================================================================
+
+The grid is Metal1 rails, Metal5 straps across the macros' Metal4 supply
+pins and TopMetal1 straps over everything. The rotated sample buffer's Metal4
+supply pins run east to west, parallel to Metal5, so the grid reaches them
+from TopMetal1 through stacked vias. Signals route on Metal1 to TopMetal1.
+
+7.2 Top
+-------
+
+The engines sit two by two around a vertical spine of about 360 um that holds
+all of the top's logic. The north-west engine is R0, the north-east MY, the
+south-west MX and the south-east R180, so every engine's ports face the spine
+and its ``win_``, ``dec_`` and clock pins sit near the die's centre. Between
+the north and south engines of each column runs a plain channel of at most
+40 um with only wires, repeaters and the grid. The ``ffe_`` inputs enter at
+the west end of the west channel and the ``pcs_`` outputs leave at the east
+end of the east channel; ``cfg_``, ``mbist_``, test and ``core_`` ports are on
+the south edge. The window unit, tentative slicer and output stage sit in
+the spine's centre band. The two reorder macros are rotated and placed north
+and south of that band, clear of the engine ports, and the packet decoder and
+BIST controller sit at the south end. The first die is about 3230 x 1850 um.
+
+8. Power
+========
+
+The static IR drop budget is 2% per rail at 1.25 times peak power, which is
+1.6% at the workload's power. It is shared between the levels, since their
+drops add:
+
+=====================================================  =========  ===========
+Share                                                  Workload   1.25 x peak
+=====================================================  =========  ===========
+top, from its taps to the engines' pins and own cells  1.0%       1.25%
+engine, from its pins                                  0.6%       0.75%
+=====================================================  =========  ===========
+
+Every wire and via stays under 60% of its DC current density limit at 1.25
+times peak power, which is 48% at the workload's power. Each rail enters at
+five TopMetal2 taps on the north edge and five on the south. TopMetal2 straps
+run north to south from edge collectors across the engines and the spine and
+join the engines' TopMetal1 power pins by TopVia2.
+
+9. Clocks and Test
+==================
+
+``core_clk`` enters at the middle of the south edge. A trunk runs up the
+spine to the centre and branches to the four engine clock pins. The insertion
+delay from the pin to every register and macro clock pin is at most 5.1 ns
+and the skew at most 0.8 ns at the slow corner, measured flat across both
+levels. The budget is split as follows.
+
+===========================================  ===========  ========
+Part                                         Insertion    Skew
+===========================================  ===========  ========
+top trunk, pin to engine pins                1.5 ns       0.2 ns
+engine tree                                  2.5 ns       0.3 ns
+top registers balanced to engine latency                  0.3 ns
+margin                                       1.1 ns
+===========================================  ===========  ========
+
+The trunk, from the pin through the first two levels of each engine's tree,
+is routed at twice the minimum width and stays within the current density
+rule above. ``rx_clk`` enters on the east edge and clocks only the read side,
+its synchronizers and the output stage.
+
+The design has full scan. Every flip-flop is a scan flip-flop and every clock
+gate has a test enable driven by ``test_mode``. No chain mixes clock domains
+or ends on a synchronizer's first stage, and no chain holds more than 1,000
+flip-flops. Each engine has four chains, each with its own top-level port
+pair, and the top has four ``core_clk`` chains and one ``rx_clk`` chain, so
+``scan_in`` and ``scan_out`` are 21 bits wide at the top and 4 at the engine.

@@ -1,0 +1,159 @@
+..
+   ===========================================================================
+   verification.rst -- test plan, reference model and case files
+   ===========================================================================
+
+=======================================
+Froe-TCD Trellis Decoder: Test Plan
+=======================================
+
+1. Approach
+===========
+
+The reference model in ``model/`` is written from the design plan and the
+interface specification. It encodes random data, passes it through a channel
+with postcursor taps and noise, quantizes it, and decodes it bit-exactly as
+the design does: windows, tentative slicer, per-survivor feedback, ACS with
+its tie rules, traceback and run control. It also simulates the clock edges
+of the testbench and the FFE hand-off of the interface specification, so it
+knows at which ``core_clk`` edge each sample is transferred, where gaps are
+detected and where each run starts. It writes one case folder per testbench
+run into ``tests/cases/``.
+
+The testbench ``tb/tcd_tb.sv`` is self-checking. It drives the clocks, the
+FFE model, the configuration links and the resets as the case file says,
+checks every decision on ``pcs_*`` against the model, and measures
+throughput and latency itself. A watchdog ends any run that stalls.
+
+2. Case Files
+=============
+
+Each case folder holds three files for ``$readmemh``, one 32-bit hex word per
+line.
+
+2.1 header.hex
+--------------
+
+======  =====================================================================
+Word    Content
+======  =====================================================================
+0       ``core_clk`` period in ps
+1       ``rx_clk`` period in ps
+2       time of the first ``rx_clk`` rising edge in ps (never a multiple of
+        the ``core_clk`` half period, so no two edges coincide)
+3       number of source samples ``N`` in ``stim.hex``
+4       number of events in ``events.hex`` (each four words)
+5       number of expected decisions in ``expect.hex``
+6       fixed latency in ``rx_clk`` cycles (544)
+7       simulation length in ``rx_clk`` cycles
+======  =====================================================================
+
+``core_clk`` rises at ``k * period`` (``k`` = 1, 2, ...). Both resets are
+low from time 0 until the first reset events release them.
+
+2.2 stim.hex
+------------
+
+Word ``n`` is the FFE source sample taken at ``rx_clk`` edge ``n`` (edge 0 is
+the first rising edge), as ``ffe_data`` would carry it. The FFE starts with
+edge 0 and takes one sample at every edge unless an event drops it.
+
+2.3 events.hex
+--------------
+
+Events are in time order, four words each: kind, time, argument 0,
+argument 1. Time is a ``core_clk`` edge number for link events and a time in
+ps for reset events.
+
+======  =======================  ===========================================
+Kind    Event                    Arguments
+======  =======================  ===========================================
+1       core reset               time: assert (ps); arg 0: length in ps
+2       rx reset                 time: assert (ps); arg 0: length in ps
+3       request                  time: edge at which word 0 is offered; arg 0:
+                                 word 0; arg 1: word 1. Word 1 is offered at
+                                 the next edge. The bench expects both words
+                                 to transfer at once and fails otherwise.
+4       expected response        time: 0; arg 0: word 0; arg 1: word 1; in
+                                 order with the requests
+5       drop sample              arg 0: source sample number that the FFE
+                                 skips at its ``rx_clk`` edge (a gap)
+6       BIST                     time: edge at which ``mbist_en`` rises;
+                                 arg 0: cycles it stays high; arg 1: expected
+                                 fail flag
+7       response back-pressure   time: edge; arg 0: cycles that
+                                 ``cfg_out_ready`` stays low
+======  =======================  ===========================================
+
+2.4 expect.hex
+--------------
+
+One word per decided sample, in order of source sample number:
+bits 31:16 hold the source sample number ``n`` modulo 65536, bit 15 the run
+number's parity, bit 14 is set on the first decided sample of a block, and
+bits 11:0 hold the decision word. A sample whose run ends
+before its decision is due is still listed; the bench accepts its absence
+when ``pcs_valid`` has fallen for the run end.
+
+3. Checks
+=========
+
+The bench checks the following in every run.
+
+- Each ``pcs_valid`` cycle at ``rx_clk`` edge ``x`` gives the decision of the
+  source sample ``x - D`` exactly, where ``D`` is the stretch's offset found
+  as below, and that sample is listed in ``expect.hex``. ``D`` equals the
+  fixed latency of header word 6.
+- ``pcs_valid`` stays high for every listed sample whose decision falls
+  between the start of a run's output and its end, except within 6 cycles of
+  a run end and while the read side is in or rejoining after reset.
+- Responses equal the expected ones, in order, and ``cfg_in_ready`` is
+  high when the bench offers a request.
+- Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog gives
+  ``BENCH FAIL`` when the simulation passes its length by 10%.
+
+The workload run prints the figures below.
+
+=================================  ==========================================
+Figure                             Measured as
+=================================  ==========================================
+``FIGURE throughput_pct``          ``pcs_valid`` cycles over ``rx_clk``
+                                   cycles from a run's first output to its
+                                   last listed decision, in percent
+``FIGURE latency_max_cycles``      largest ``x - n`` over all decisions
+``FIGURE latency_spread_cycles``   largest minus smallest ``x - n``
+=================================  ==========================================
+
+Latency is found, not assumed: for each stretch of ``pcs_valid`` the bench
+looks for the offset between 500 and 600 at which its first 16 decisions
+match the listed samples, takes that offset for the stretch, and checks every
+decision of the stretch at it.
+
+4. Runs
+=======
+
+The bench has the runs below, each a plusarg ``+test=NAME``. Together they
+stay under 40 s in Verilator.
+
+===============  ==========================================================
+Run              Content
+===============  ==========================================================
+workload         random PAM5 on all pairs, full rate, ``TAPS`` taps per pair
+                 at their largest legal magnitude, maximum noise, 44 blocks,
+                 ``rx_clk`` 8.001 ns so the phase drifts
+resets           each reset alone in mid-traffic, at the minimum length,
+                 both together, at each phase of a block, an access in the
+                 first cycle after each reset, random start state; latency
+                 before and after an ``rx_rst_n`` alone compared
+config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
+                 taps committed mid-stream with pauses between words across
+                 block starts, ``W`` and ``T`` changed with a restart,
+                 back-pressure on ``cfg_out``, status and error registers
+restarts         restart commands at every phase of a block period and
+                 across the ``ffe_valid`` pattern; latency compared across
+                 runs
+gaps             one missing sample at every phase, reported, and the run
+                 restarted
+bist             March C- on all 14 macros passes; BIST requested during
+                 traffic ends the run
+===============  ==========================================================
