@@ -1,0 +1,473 @@
+# =============================================================================
+# tcd_timing.py -- clock edges, FFE hand-off, runs and registers
+# =============================================================================
+
+from collections import deque
+
+from tcd_decoder import EDGE_MAX, PAIRS, TAPS
+
+LATENCY = 544
+RING_DEPTH = 4
+GAP_WINDOW = 11
+SETTLE = 20
+REQUEST_SPACING = 12
+
+QUIET_RESET = 64
+QUIET_GAP = 16
+QUIET_RESTART = 16
+QUIET_BIST = 16
+
+COMMIT_FREE_FIRST = 3
+COMMIT_FREE_LAST = 7
+
+BIST_DONE_FIRST = 2560
+BIST_DONE_LAST = 3000
+OUT_FALL_RX = 6
+OUT_SYNC = 4
+REJOIN_RX = 8
+
+# Commands and registers
+WRITE = 1
+READ = 2
+
+ID = 0x000
+CONTROL = 0x001
+WINDOW = 0x002
+STATUS = 0x003
+ERRORS = 0x004
+BIST = 0x005
+TAP = 0x010
+
+ID_VALUE = (0x7C0 << 4) | TAPS
+WINDOW_RESET = (EDGE_MAX << 8) | EDGE_MAX
+
+ERROR_GAP = 1
+ERROR_CMD = 8
+
+DONE = 0
+UNKNOWN_COMMAND = 1
+NO_REGISTER = 2
+OUT_OF_RANGE = 3
+READ_ONLY = 4
+
+
+class TimingError(Exception):
+    pass
+
+
+class Clocks:
+    def __init__(self, core_period, rx_period, rx_first):
+        self.core_period = core_period
+        self.rx_period = rx_period
+        self.rx_first = rx_first
+
+    def core_time(self, edge):
+        return edge * self.core_period
+
+    def rx_time(self, edge):
+        return self.rx_first + edge * self.rx_period
+
+    def core_edge_after(self, time):
+        return time // self.core_period + 1
+
+    def rx_edge_after(self, time):
+        if time < self.rx_first:
+            return 0
+        return (time - self.rx_first) // self.rx_period + 1
+
+
+def hand_off(clocks, edges, sources, drops):
+    # Entry k of the result is the source sample transferred at core edge k,
+    # or None where ffe_valid is low. The ring is filled in order of taken
+    # samples, so a dropped sample leaves no stale entry behind.
+    transfers = [None] * (edges + 1)
+    ring = deque()
+    flag = first = second = third = 0
+    loaded = None
+    source = 0
+
+    for edge in range(1, edges + 1):
+        time = clocks.core_time(edge)
+        while source < sources and clocks.rx_time(source) < time:
+            if source not in drops:
+                ring.append(source)
+                flag ^= 1
+                if len(ring) > RING_DEPTH:
+                    raise TimingError("FFE ring overflow at sample %d" % source)
+            source += 1
+
+        transfers[edge] = loaded
+        if second != third:
+            if not ring:
+                raise TimingError("FFE ring empty at core edge %d" % edge)
+            loaded = ring.popleft()
+        else:
+            loaded = None
+        third, second, first = second, first, flag
+    return transfers
+
+
+class Request:
+    # Word 0 is sampled at the request's edge and word 1 at the next, which
+    # is the transfer edge c. The request takes effect at c + 1.
+    def __init__(self, edge, command, address, data):
+        self.edge = edge
+        self.command = command
+        self.address = address
+        self.data = data & 0xFFFF
+        self.response = None
+
+    @property
+    def words(self):
+        return ((self.command << 12) | self.address, self.data)
+
+    @property
+    def transfer(self):
+        return self.edge + 1
+
+    @property
+    def effect(self):
+        return self.edge + 2
+
+
+class Run:
+    def __init__(self, number, start, warmup, tail):
+        self.number = number
+        self.start = start
+        self.warmup = warmup
+        self.tail = tail
+        self.sources = []
+        self.edges = []
+        self.end = None
+        self.end_time = None
+        self.cause = None
+        self.last_low = None
+
+    @property
+    def length(self):
+        return self.warmup + 96 + self.tail
+
+    def block_count(self):
+        return max(0, (len(self.sources) - self.length) // 96 + 1)
+
+
+class Timeline:
+    def __init__(self, clocks, edges, sources, core_resets=(), rx_resets=(), requests=(),
+                 bists=(), pressures=(), drops=()):
+        self.clocks = clocks
+        self.edges = edges
+        self.sources = sources
+        self.core_resets = sorted(core_resets)
+        self.rx_resets = sorted(rx_resets)
+        self.requests = sorted(requests, key=lambda request: request.edge)
+        self.bists = sorted(bists)
+        self.pressures = sorted(pressures)
+        self.drops = set(drops)
+
+        self.transfers = hand_off(clocks, edges, sources, self.drops)
+        self.runs = []
+        self.tap_history = [(0, zero_taps())]
+        self.commits = []
+        self.window_writes = []
+        self.error_changes = []
+        self.reset_spans = []
+        self.pending_reads = []
+        self.simulate()
+
+    # Edges held by each asynchronous core reset
+    def reset_edges(self):
+        spans = []
+        for assert_time, length in self.core_resets:
+            first = self.clocks.core_edge_after(assert_time)
+            release = self.clocks.core_edge_after(assert_time + length)
+            spans.append((first, release, assert_time))
+        return spans
+
+    def simulate(self):
+        self.reset_spans = self.reset_edges()
+        requests = {request.effect: request for request in self.requests}
+        # mbist_en is high as sampled at edges e to e + hold - 1
+        bist_high = {}
+        bist_fall = {}
+        for edge, hold, _ in self.bists:
+            for index in range(edge, edge + hold):
+                bist_high[index] = edge
+            bist_fall[edge + hold] = edge
+
+        window = WINDOW_RESET
+        shadow = zero_taps()
+        errors = 0
+        start = None
+        run = None
+
+        for edge in range(1, self.edges + 1):
+            in_reset = None
+            for first, release, assert_time in self.reset_spans:
+                if first <= edge < release:
+                    in_reset = (first, assert_time)
+                if edge == release:
+                    start = edge + QUIET_RESET
+
+            # Core reset
+            if in_reset is not None:
+                first, assert_time = in_reset
+                if run is not None:
+                    self.end_run(run, first, assert_time, "reset")
+                    run = None
+                if edge == first:
+                    self.tap_history.append((edge, zero_taps()))
+                    self.error_changes.append(edge)
+                window = WINDOW_RESET
+                shadow = zero_taps()
+                errors = 0
+                start = None
+                if edge in requests:
+                    raise TimingError("request at edge %d meets a core reset" % requests[edge].edge)
+                continue
+
+            # BIST
+            if edge in bist_high:
+                if run is not None:
+                    self.end_run(run, edge, self.clocks.core_time(edge), "bist")
+                    run = None
+                start = None
+            if edge in bist_fall:
+                start = edge + QUIET_BIST
+
+            # Request taking effect
+            if edge in requests:
+                request = requests[edge]
+                code, data, action = self.register_access(request, window, shadow, errors)
+                request.response = [(code << 12) | request.address, data]
+                if code != DONE:
+                    errors |= ERROR_CMD
+                    self.error_changes.append(edge)
+                elif action == "window":
+                    window = request.data & 0x1F1F
+                    self.window_writes.append(edge)
+                elif action == "tap":
+                    index = request.address - TAP
+                    for half in range(2):
+                        tap = 2 * index + half
+                        value = (request.data >> (8 * half)) & 0xFF
+                        shadow[tap // TAPS][tap % TAPS] = value - 256 if value & 0x80 else value
+                elif action == "errors":
+                    if errors & request.data:
+                        self.error_changes.append(edge)
+                    errors &= ~request.data & 0xF
+                elif action == "control":
+                    if request.data & 2:
+                        commit = request.transfer
+                        self.commits.append(commit)
+                        self.tap_history.append((commit + COMMIT_FREE_FIRST,
+                                                 [list(pair) for pair in shadow]))
+                    if request.data & 1:
+                        if run is None:
+                            raise TimingError("restart at edge %d finds no run" % request.edge)
+                        self.end_run(run, edge, self.clocks.core_time(edge), "restart")
+                        run = None
+                        start = request.transfer + QUIET_RESTART
+
+            # Sample transfer and gap detection
+            source = self.transfers[edge]
+            if run is not None:
+                if source is None:
+                    if run.last_low is not None and edge - run.last_low <= GAP_WINDOW:
+                        self.end_run(run, edge, self.clocks.core_time(edge), "gap")
+                        run = None
+                        errors |= ERROR_GAP
+                        self.error_changes.append(edge)
+                        start = edge + QUIET_GAP
+                    else:
+                        run.last_low = edge
+                else:
+                    run.sources.append(source)
+                    run.edges.append(edge)
+            elif start is not None and edge >= start and source is not None:
+                run = Run(len(self.runs), edge, window & 0x1F, (window >> 8) & 0x1F)
+                run.sources.append(source)
+                run.edges.append(edge)
+                self.runs.append(run)
+                start = None
+
+    def end_run(self, run, edge, time, cause):
+        run.end = edge
+        run.end_time = time
+        run.cause = cause
+
+    def register_access(self, request, window, shadow, errors):
+        address = request.address
+        if request.command not in (WRITE, READ):
+            return UNKNOWN_COMMAND, 0, None
+        write = request.command == WRITE
+        tap_last = TAP + (PAIRS * TAPS) // 2 - 1
+
+        if address == ID:
+            return (READ_ONLY, 0, None) if write else (DONE, ID_VALUE, None)
+        if address == CONTROL:
+            return (DONE, 0, "control") if write else (DONE, 0, None)
+        if address == WINDOW:
+            if not write:
+                return DONE, window, None
+            if request.data & 0x1F > EDGE_MAX or (request.data >> 8) & 0x1F > EDGE_MAX:
+                return OUT_OF_RANGE, 0, None
+            return DONE, 0, "window"
+        if address == STATUS:
+            if write:
+                return READ_ONLY, 0, None
+            self.pending_reads.append(request)
+            return DONE, None, None
+        if address == ERRORS:
+            if write:
+                return DONE, 0, "errors"
+            self.pending_reads.append(request)
+            return DONE, errors, None
+        if address == BIST:
+            if write:
+                return READ_ONLY, 0, None
+            self.pending_reads.append(request)
+            return DONE, None, None
+        if TAP <= address <= tap_last:
+            if write:
+                return DONE, 0, "tap"
+            index = address - TAP
+            value = 0
+            for half in range(2):
+                tap = 2 * index + half
+                value |= (shadow[tap // TAPS][tap % TAPS] & 0xFF) << (8 * half)
+            return DONE, value, None
+        return NO_REGISTER, 0, None
+
+    # Block taps and the commit rule
+    def block_taps(self, run, block):
+        edge = run.edges[96 * block]
+        for commit in self.commits:
+            if commit + COMMIT_FREE_FIRST <= edge <= commit + COMMIT_FREE_LAST:
+                raise TimingError("block %d of run %d starts at edge %d, inside the free "
+                                  "edges of the commit at %d" % (block, run.number, edge, commit))
+        chosen = None
+        for first, taps in self.tap_history:
+            if first <= edge:
+                chosen = taps
+        return chosen
+
+    # Read values that depend on the whole timeline
+    def finish_reads(self):
+        for request in self.pending_reads:
+            edge = request.effect
+            if request.address == ERRORS:
+                for change in self.error_changes:
+                    if abs(edge - change) < SETTLE:
+                        raise TimingError("ERRORS read at edge %d is %d edges from a change"
+                                          % (request.edge, edge - change))
+            elif request.address == STATUS:
+                request.response[1] = self.status(edge)
+            elif request.address == BIST:
+                request.response[1] = self.bist_register(edge)
+
+    def status(self, edge):
+        time = self.clocks.core_time(edge)
+        margin = SETTLE * self.clocks.core_period
+        value = 0
+
+        for first, release, _ in self.reset_spans:
+            if first - SETTLE < edge < release + SETTLE:
+                raise TimingError("STATUS read at edge %d is near a core reset" % edge)
+
+        for run in self.runs:
+            end = run.end if run.end is not None else self.edges + 1
+            if abs(edge - run.start) < SETTLE or abs(edge - end) < SETTLE:
+                raise TimingError("STATUS read at edge %d is near a run edge" % edge)
+            if run.start <= edge < end:
+                value |= 1
+
+            out = self.output_start(run)
+            if out is None:
+                continue
+            out_end = (run.end_time if run.end_time is not None else float("inf"))
+            settle = margin + OUT_SYNC * self.clocks.core_period
+            if abs(time - out) < settle:
+                raise TimingError("STATUS read at edge %d is near an output start" % edge)
+            if out_end - margin <= time < out_end + OUT_FALL_RX * self.clocks.rx_period + settle:
+                raise TimingError("STATUS read at edge %d is near an output end" % edge)
+            if out <= time < out_end:
+                for assert_time, length in self.rx_resets:
+                    rejoin = (assert_time + length
+                              + (REJOIN_RX + 96) * self.clocks.rx_period)
+                    if assert_time - settle <= time < rejoin + settle:
+                        raise TimingError("STATUS read at edge %d is near an rx reset" % edge)
+                value |= 2
+
+        for rise, hold, fail in self.bists:
+            fall = rise + hold
+            done = rise + BIST_DONE_LAST + SETTLE
+            if rise + SETTLE <= edge < rise + BIST_DONE_FIRST - SETTLE:
+                value |= 4
+            elif done <= edge < fall - SETTLE:
+                value |= 8 | (16 if fail else 0)
+            elif rise - SETTLE < edge < fall + SETTLE:
+                raise TimingError("STATUS read at edge %d is near a BIST change" % edge)
+        return value
+
+    def bist_register(self, edge):
+        # Only a passing test is modelled, and the done bit is not read
+        # after mbist_en falls, where it may or may not be held.
+        tests = []
+        for rise, hold, fail in self.bists:
+            cleared = any(rise < first <= edge for first, _, _ in self.reset_spans)
+            if rise - SETTLE < edge and not cleared:
+                tests.append((rise, hold, fail))
+        if not tests:
+            return 0
+        rise, hold, fail = tests[-1]
+        if fail:
+            raise TimingError("BIST read at edge %d after a failing test" % edge)
+        if edge < rise + BIST_DONE_FIRST - SETTLE and len(tests) == 1:
+            return 0
+        if rise + BIST_DONE_LAST + SETTLE <= edge < rise + hold - SETTLE:
+            return 0x8000
+        raise TimingError("BIST read at edge %d has no settled value" % edge)
+
+    def output_start(self, run):
+        if len(run.sources) <= run.warmup:
+            return None
+        time = self.clocks.rx_time(run.sources[run.warmup] + LATENCY)
+        if run.end_time is not None and time >= run.end_time:
+            return None
+        return time
+
+    # Link spacing, window writes and reset placement
+    def check_placement(self):
+        previous = None
+        for request in self.requests:
+            if previous is not None:
+                earliest = previous.edge + REQUEST_SPACING
+                for edge, cycles in self.pressures:
+                    if edge <= previous.transfer + 6 and edge + cycles > previous.transfer:
+                        earliest = max(earliest, edge + cycles + REQUEST_SPACING)
+                if request.edge < earliest:
+                    raise TimingError("request at edge %d follows too closely" % request.edge)
+            for first, release, _ in self.reset_spans:
+                if first - REQUEST_SPACING <= request.edge < release + 2:
+                    raise TimingError("request at edge %d meets a core reset" % request.edge)
+            previous = request
+
+        for write in self.window_writes:
+            for run in self.runs:
+                if abs(run.start - write) < 4:
+                    raise TimingError("WINDOW write at edge %d meets a run start" % write)
+
+        limit = self.clocks.core_period // 10
+        for assert_time, length in self.core_resets + self.rx_resets:
+            for time in (assert_time, assert_time + length):
+                if time == 0:
+                    continue
+                core = time % self.clocks.core_period
+                rx = (time - self.clocks.rx_first) % self.clocks.rx_period
+                if min(core, self.clocks.core_period - core) < limit or \
+                        min(rx, self.clocks.rx_period - rx) < limit:
+                    raise TimingError("reset edge at %d ps is close to a clock edge" % time)
+
+
+def zero_taps():
+    return [[0] * TAPS for _ in range(PAIRS)]
