@@ -1,0 +1,56 @@
+# ============================================================================
+# tools.mk -- tool commands, pinned options and versions
+# ============================================================================
+
+# Threads
+# Every tool gets the same fixed count, so runs repeat exactly.
+THREADS := 4
+
+# ----------------------------------------------------------------------------
+# Synthesis: gatesyn
+# ----------------------------------------------------------------------------
+
+SYNTH         := gatesyn
+SYNTH_VERSION := $(shell gatesyn --version)
+
+# $(call synthesize,LEVEL,OUT,SDC,SOURCES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(3) '$(KIT_SLOW_LIBS)' '$(KIT_LEFS)' $(4) \
+	> $(2)/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(2)/synth.log; exit 1; }
+
+# $(call write_reference,TOP,OUT,SOURCES,REMOVED_PORTS)
+write_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
+	$(addprefix --remove-port ,$(4)) --threads $(THREADS) \
+	-o $(2)/ref.v --findings $(2)/findings.txt $(3) > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Place and route: laypnr
+# ----------------------------------------------------------------------------
+
+PNR         := laypnr -threads $(THREADS) -no_init -no_splash -exit
+PNR_VERSION := $(shell laypnr --version)
+
+# ----------------------------------------------------------------------------
+# Simulation: Poppy
+# ----------------------------------------------------------------------------
+
+SIM         := poppy sim --threads $(THREADS)
+SIM_VERSION := $(shell poppy --version)
+
+# ----------------------------------------------------------------------------
+# Equivalence: eqcheck
+# ----------------------------------------------------------------------------
+
+EQUIV         := eqcheck
+EQUIV_VERSION := $(shell eqcheck --version)
+
+# $(call check_equivalence,DIR,JOB_TEMPLATE)
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs
+# in the real folder with the job's inputs one level below.
+check_equivalence = sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' $(2) > $(1)/job.yaml && \
+	cd -P $(1) && $(EQUIV) --config job.yaml > run.log 2>&1 || { status=$$?; grep Verdict run.log; exit $$status; }
+
+# $(call without_output,PORT,NETLIST,COPY)
+# eqcheck compares every output, so scan outputs that the RTL ties low are
+# taken off a copy of the stitched netlist and left as plain wires.
+without_output = perl -0pe 's{(module\s+\S+\s*\()([^;]*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*$(1)\s*$$/ } split(/,/, $$2)) . $$3}e; \
+	s{^(\s*)output(\s*\[[^\]]*\])?\s+$(1)\s*;}{$$1wire$$2 $(1);}m' $(2) > $(3)
