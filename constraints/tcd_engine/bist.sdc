@@ -1,0 +1,14 @@
+# ============================================================================
+# bist.sdc -- engine constraints in memory BIST mode
+# ============================================================================
+
+set sdc_mode bist
+
+# No test mode: clock gates follow their enables, resets their synchronizers
+set_case_analysis 0 [get_ports test_mode]
+# No shift: flip-flops take their functional data
+set_case_analysis 0 [get_ports scan_en]
+# BIST: macros on their BIST ports, BIST clock gates open
+set_case_analysis 1 [get_ports mbist_en]
+
+source [file join [file dirname [info script]] tcd_engine.sdc]

@@ -1,0 +1,14 @@
+# ============================================================================
+# func.sdc -- engine constraints in functional mode
+# ============================================================================
+
+set sdc_mode func
+
+# No test mode: clock gates follow their enables, resets their synchronizers
+set_case_analysis 0 [get_ports test_mode]
+# No shift: flip-flops take their functional data
+set_case_analysis 0 [get_ports scan_en]
+# No BIST: macros on their functional ports
+set_case_analysis 0 [get_ports mbist_en]
+
+source [file join [file dirname [info script]] tcd_engine.sdc]
