@@ -1,0 +1,136 @@
+# ============================================================================
+# layout.mk -- floorplan, grid and placement of both levels
+# ============================================================================
+
+.PHONY: place-engine place-top check-floorplan pictures
+
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+FLOW_LIB     := $(sort $(wildcard flow/lib/*.tcl))
+PNR_SUM_TEXT := $(PNR) $(PNR_VERSION)
+
+# ----------------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------------
+
+ENGINE_LAYOUT := $(BUILD)/layout
+ENGINE_SDC    := constraints/tcd_engine/flow.sdc
+ENGINE_ENV    := LAYOUT_DIR=$(ENGINE_LAYOUT) LAYOUT_NETLIST=$(ENGINE_NETLIST) LAYOUT_SDC=$(ENGINE_SDC)
+ENGINE_SETUP  := $(FLOW_LIB) flow/tcd_engine/setup.tcl tools/tools.mk \
+                 $(sort $(wildcard constraints/tcd_engine/*.sdc))
+ENGINE_PLACED := $(ENGINE_LAYOUT)/place.odb $(ENGINE_LAYOUT)/place.def \
+                 $(ENGINE_LAYOUT)/tcd_engine.v $(ENGINE_LAYOUT)/scan_chains.txt
+ENGINE_VIEWS  := $(ENGINE_LAYOUT)/tcd_engine.lef \
+                 $(foreach corner,slow typ fast,$(ENGINE_LAYOUT)/tcd_engine_$(corner).lib)
+
+SUM_FILES_engine-floorplan := $(ENGINE_NETLIST) $(ENGINE_SETUP) flow/tcd_engine/floorplan.tcl
+SUM_TEXT_engine-floorplan  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-floorplan.sum: $(ENGINE_NETLIST)
+
+$(ENGINE_LAYOUT)/floorplan.odb: $(ENGINE_LAYOUT)/engine-floorplan.sum
+	$(ENGINE_ENV) $(PNR) flow/tcd_engine/floorplan.tcl > $(ENGINE_LAYOUT)/floorplan.log 2>&1
+
+SUM_FILES_engine-grid := $(ENGINE_LAYOUT)/floorplan.odb $(ENGINE_SETUP) flow/tcd_engine/grid.tcl
+SUM_TEXT_engine-grid  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-grid.sum: $(ENGINE_LAYOUT)/floorplan.odb
+
+$(ENGINE_LAYOUT)/grid.odb: $(ENGINE_LAYOUT)/engine-grid.sum
+	$(ENGINE_ENV) $(PNR) flow/tcd_engine/grid.tcl > $(ENGINE_LAYOUT)/grid.log 2>&1
+
+SUM_FILES_engine-place := $(ENGINE_LAYOUT)/grid.odb $(ENGINE_SETUP) flow/tcd_engine/place.tcl
+SUM_TEXT_engine-place  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-place.sum: $(ENGINE_LAYOUT)/grid.odb
+
+$(ENGINE_PLACED) &: $(ENGINE_LAYOUT)/engine-place.sum
+	$(ENGINE_ENV) $(PNR) flow/tcd_engine/place.tcl > $(ENGINE_LAYOUT)/place.log 2>&1
+
+# One session per corner
+SUM_FILES_engine-abstract := $(ENGINE_LAYOUT)/place.odb $(ENGINE_SETUP) flow/tcd_engine/abstract.tcl
+SUM_TEXT_engine-abstract  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-abstract.sum: $(ENGINE_LAYOUT)/place.odb
+
+$(ENGINE_VIEWS) &: $(ENGINE_LAYOUT)/engine-abstract.sum
+	for corner in slow typ fast; do \
+	  LAYOUT_CORNER=$$corner $(ENGINE_ENV) $(PNR) flow/tcd_engine/abstract.tcl \
+	    > $(ENGINE_LAYOUT)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+place-engine: $(ENGINE_PLACED) $(ENGINE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_LAYOUT := $(BUILD)/layout_top
+TOP_SDC    := constraints/froe_tcd/flow.sdc
+TOP_ENV    := LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
+              ENGINE_LAYOUT_DIR=$(ENGINE_LAYOUT)
+TOP_SETUP  := $(FLOW_LIB) flow/froe_tcd/setup.tcl tools/tools.mk $(ENGINE_VIEWS) \
+              $(sort $(wildcard constraints/froe_tcd/*.sdc))
+TOP_PLACED := $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/place.def \
+              $(TOP_LAYOUT)/froe_tcd.v $(TOP_LAYOUT)/scan_chains.txt
+
+SUM_FILES_top-floorplan := $(TOP_NETLIST) $(TOP_SETUP) flow/froe_tcd/floorplan.tcl
+SUM_TEXT_top-floorplan  := $(PNR_SUM_TEXT)
+$(TOP_LAYOUT)/top-floorplan.sum: $(TOP_NETLIST) $(ENGINE_VIEWS)
+
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_LAYOUT)/top-floorplan.sum
+	$(TOP_ENV) $(PNR) flow/froe_tcd/floorplan.tcl > $(TOP_LAYOUT)/floorplan.log 2>&1
+
+SUM_FILES_top-grid := $(TOP_LAYOUT)/floorplan.odb $(TOP_SETUP) flow/froe_tcd/grid.tcl
+SUM_TEXT_top-grid  := $(PNR_SUM_TEXT)
+$(TOP_LAYOUT)/top-grid.sum: $(TOP_LAYOUT)/floorplan.odb
+
+$(TOP_LAYOUT)/grid.odb: $(TOP_LAYOUT)/top-grid.sum
+	$(TOP_ENV) $(PNR) flow/froe_tcd/grid.tcl > $(TOP_LAYOUT)/grid.log 2>&1
+
+SUM_FILES_top-place := $(TOP_LAYOUT)/grid.odb $(TOP_SETUP) flow/froe_tcd/place.tcl
+SUM_TEXT_top-place  := $(PNR_SUM_TEXT)
+$(TOP_LAYOUT)/top-place.sum: $(TOP_LAYOUT)/grid.odb
+
+$(TOP_PLACED) &: $(TOP_LAYOUT)/top-place.sum
+	$(TOP_ENV) $(PNR) flow/froe_tcd/place.tcl > $(TOP_LAYOUT)/place.log 2>&1
+
+place-top: $(TOP_PLACED)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(ENGINE_LAYOUT)/place.odb
+	CHECK_LAYOUT=$(ENGINE_LAYOUT)/place.odb $(PNR) flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Drawn by OpenROAD's viewer without a window; the spine picture shows the
+# middle fifth of the die, where the top's own cells are
+PICTURE_DIR    := runs/pictures
+ENGINE_LEFS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_LEFS       := RM_IHPSG13_2P_256x16_c2_bm_bist
+PICTURES       := $(PICTURE_DIR)/engine_floorplan.png $(PICTURE_DIR)/engine_grid.png \
+                  $(PICTURE_DIR)/engine_place.png $(PICTURE_DIR)/top_grid.png \
+                  $(PICTURE_DIR)/top_place.png $(PICTURE_DIR)/top_spine.png
+
+# $(call draw_picture,DEF,PNG,SUPPLY,MEMORIES,LEFS,SPAN)
+draw_picture    = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_SUPPLY=$(3) \
+                  PICTURE_MEMORIES='$(4)' PICTURE_LEFS='$(5)' PICTURE_SPAN='$(6)' QT_QPA_PLATFORM=offscreen \
+                  openroad -no_init -exit flow/picture.tcl > $(2:.png=.log) 2>&1 && rm $(2:.png=.log)
+
+SUM_FILES_pictures := $(ENGINE_LAYOUT)/floorplan.def $(ENGINE_LAYOUT)/grid.def $(ENGINE_LAYOUT)/place.def \
+                      $(TOP_LAYOUT)/grid.def $(TOP_LAYOUT)/place.def $(ENGINE_LAYOUT)/tcd_engine.lef \
+                      flow/picture.tcl $(FLOW_LIB)
+$(TOP_LAYOUT)/pictures.sum: $(ENGINE_PLACED) $(TOP_PLACED)
+
+$(PICTURES) &: $(TOP_LAYOUT)/pictures.sum
+	mkdir -p $(PICTURE_DIR)
+	$(call draw_picture,$(ENGINE_LAYOUT)/floorplan.def,$(PICTURE_DIR)/engine_floorplan.png,1,$(ENGINE_LEFS),)
+	$(call draw_picture,$(ENGINE_LAYOUT)/grid.def,$(PICTURE_DIR)/engine_grid.png,1,$(ENGINE_LEFS),)
+	$(call draw_picture,$(ENGINE_LAYOUT)/place.def,$(PICTURE_DIR)/engine_place.png,0,$(ENGINE_LEFS),)
+	$(call draw_picture,$(TOP_LAYOUT)/grid.def,$(PICTURE_DIR)/top_grid.png,1,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef)
+	$(call draw_picture,$(TOP_LAYOUT)/place.def,$(PICTURE_DIR)/top_place.png,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef)
+	$(call draw_picture,$(TOP_LAYOUT)/place.def,$(PICTURE_DIR)/top_spine.png,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef,0.4 0.6)
+
+pictures: $(PICTURES)

@@ -1,0 +1,54 @@
+# ============================================================================
+# place.tcl -- tcd_engine scan chains and placement
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage grid
+set_routing_layers -signal $routing_layers
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A first placement gives the flops the places that order the chains
+global_placement -density 0.6
+
+set chain_file $layout_dir/scan_chains.txt
+file delete $chain_file
+stitch_scan_chains core_clk {0 1 2 3} $chain_file
+if {[llength [unchained_flops]] > 0} {
+  error "flops outside every chain: [lrange [unchained_flops] 0 9]"
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.6
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+improve_placement
+check_placement
+
+save_stage place
+write_verilog $layout_dir/$design.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Functional mode: the flow constraints leave the test inputs free
+set_case_analysis 0 [get_ports {scan_en test_mode mbist_en}]
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 3 -format end
+report_design_area
+
+global_route -allow_congestion -verbose
