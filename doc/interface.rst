@@ -59,8 +59,9 @@ clock. The latency of section 7 counts from the following hand-off, which
 the testbench's FFE model reproduces:
 
 1. At ``rx_clk`` edge ``n`` the FFE takes sample ``n`` from its source into
-   entry ``n mod 4`` of a four-entry ring and inverts a toggle flag, both on
-   ``rx_clk``.
+   the next entry of a four-entry ring, filled in the order that samples are
+   taken, and inverts a toggle flag, both on ``rx_clk``. A sample that the
+   source drops is not taken and does not toggle the flag.
 2. Two ``core_clk`` flip-flops synchronize the flag, and a third holds the
    synchronized value of the cycle before.
 3. At each ``core_clk`` edge at which the second and third flip-flops differ
@@ -91,8 +92,9 @@ restart command                edge ``c + 16``, ``c`` the transfer of its second
 ``mbist_en`` falls             edge ``b + 16``, ``b`` the first edge with ``mbist_en`` low
 =============================  ==============================================
 
-Samples before that edge are discarded. The samples of a run are numbered
-from 0.
+Where several of these events meet, the next run starts after the latest
+of their edges. Samples before that edge are discarded. The samples of a run
+are numbered from 0.
 
 4.2 End
 -------
@@ -192,9 +194,9 @@ rx_rst_n       clears the read side and output stage; ``pcs_valid`` is low
 
 No port takes a transfer while the logic behind it is in reset.
 ``cfg_in_ready`` and ``cfg_out_valid`` are low from the assertion of
-``core_rst_n`` until edge ``r + 2``, where ``r`` is the first edge with
-``core_rst_n`` high; ``cfg_in_ready`` rises at that edge, so a word offered
-at edges ``r`` and ``r + 1`` waits. Samples are discarded as section 4.1
+``core_rst_n`` and at edges ``r`` to ``r + 2``, where ``r`` is the first edge
+with ``core_rst_n`` high. ``cfg_in_ready`` rises after edge ``r + 2``, so the
+first word can transfer at edge ``r + 3`` and a word offered earlier waits. Samples are discarded as section 4.1
 says. ``pcs_valid`` is low while ``rx_rst_n`` is low and until the rejoin.
 ``mbist_done`` and ``mbist_fail`` are low during a core reset.
 
@@ -210,9 +212,10 @@ reset clears is cleared asynchronously. The resets may overlap in any way.
 =====================
 
 ``pcs_valid`` is high, one decision a cycle, from the output start of a run
-until the run ends. The decision of sample ``s`` of a run (``s >= W``) is on
-``pcs_data`` at the ``rx_clk`` edge 544 cycles after the edge at which the FFE
-took the sample (section 3). ``pcs_data`` is 0 while ``pcs_valid`` is low.
+until the run ends. The decision of sample ``s`` of a run (``s >= W``) is taken
+from ``pcs_data`` by the PCS at the ``rx_clk`` edge 544 cycles after the edge
+at which the FFE took the sample (section 3), so it is launched one edge
+before. ``pcs_data`` is 0 while ``pcs_valid`` is low.
 The first ``W`` samples of each run are never decided. A wrong block tag on
 the read side ends the run's output (``pcs_valid`` low until the next run)
 and sets ``ERRORS.TAG``.
@@ -280,7 +283,8 @@ Bit    Name         Set by
 
 A rise of ``mbist_en`` ends any run and starts one March C- test of all 14
 macros, which ends within 3,000 cycles. ``mbist_done`` then rises and stays
-high, with ``mbist_fail``, until ``mbist_en`` falls. The BIST register keeps
+high, with ``mbist_fail``, until ``mbist_en`` falls; both are low by the
+second edge after ``mbist_en`` is seen low. The BIST register keeps
 the result until the next test or a core reset. Its fail bits are, from bit
 0: engine 0's sample buffer, survivor macro 0 and survivor macro 1, the same
 for engines 1 to 3 (bits 3 to 11), then reorder macros 0 and 1 (bits 12 and

@@ -152,8 +152,8 @@ def workload():
     case = Case("workload", 101, WORKLOAD_SIGMA, 2111, rx_period=8001, ties=0.0)
     taps = taps_for(tap_budget(WORKLOAD_SIGMA), ((1, -1), (-1, 1), (1, 1), (-1, -1)))
     reset = case.release(60000, 52000)
-    case.set_taps(reset + 2, taps)
-    case.write(reset + 2 + 4 * REQUEST_SPACING, CONTROL, 2)
+    case.set_taps(reset + 3, taps)
+    case.write(reset + 3 + 4 * REQUEST_SPACING, CONTROL, 2)
 
     run = case.last_run()
     blocks = 44
@@ -162,12 +162,12 @@ def workload():
 
 
 def resets():
-    # Every request after a core reset is offered at edge r + 2, the first
+    # Every request after a core reset is offered at edge r + 3, the first
     # edge at which interface 6.2 lets it transfer. The testbench fails a
-    # request that waits, so one offered at r or r + 1 cannot be listed.
+    # request that waits, so one offered at r to r + 2 cannot be listed.
     case = Case("resets", 202, CASE_SIGMA, 3301)
     reset = case.release(75000, 61000)
-    case.read(reset + 2, ID)
+    case.read(reset + 3, ID)
 
     # Run 0: rx reset alone, shadow writes that a core reset must clear
     run = case.last_run()
@@ -181,7 +181,7 @@ def resets():
 
     # Run 1: core reset alone at another phase
     reset = case.clocks.core_edge_after(time + RESET_MINIMUM)
-    edge = case.read(reset + 2, WINDOW)
+    edge = case.read(reset + 3, WINDOW)
     case.read(edge, TAP + 1)
     run = case.last_run()
     time = quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 37)) + 5300,
@@ -190,7 +190,7 @@ def resets():
 
     # Run 2: both resets, rx first
     reset = case.clocks.core_edge_after(time + RESET_MINIMUM)
-    case.read(reset + 2, ID)
+    case.read(reset + 3, ID)
     run = case.last_run()
     time = quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 70)) + 3400,
                       RESET_MINIMUM)
@@ -199,7 +199,7 @@ def resets():
 
     # Run 3: rx reset alone, then both resets, core first
     reset = case.clocks.core_edge_after(time + RESET_MINIMUM)
-    case.read(reset + 2, WINDOW)
+    case.read(reset + 3, WINDOW)
     run = case.last_run()
     case.rx_reset(quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 625)) + 6100,
                              RESET_MINIMUM), RESET_MINIMUM)
@@ -210,7 +210,7 @@ def resets():
 
     # Run 4 runs to the end
     reset = case.clocks.core_edge_after(time + RESET_MINIMUM + 11000)
-    case.read(reset + 2, TAP + 1)
+    case.read(reset + 3, TAP + 1)
     run = case.last_run()
     case.finish(run, run.warmup + 2 * DECIDED - 1)
     return case
@@ -219,7 +219,7 @@ def resets():
 def config():
     case = Case("config", 303, CASE_SIGMA, 1777)
     reset = case.release(48000, 40000)
-    edge = case.read(reset + 2, ID)
+    edge = case.read(reset + 3, ID)
     edge = case.read(edge, WINDOW)
     edge = case.read(edge, BIST)
     edge = case.read(edge, CONTROL)
@@ -309,8 +309,8 @@ def restarts():
     case = Case("restarts", 404, CASE_SIGMA, 5099)
     taps = taps_for(tap_budget(CASE_SIGMA) - 2, ((1, -1), (1, 1), (-1, 1), (-1, -1)))
     reset = case.release(52000, 45000)
-    case.set_taps(reset + 2, taps)
-    case.write(reset + 2 + 4 * REQUEST_SPACING, CONTROL, 2)
+    case.set_taps(reset + 3, taps)
+    case.write(reset + 3 + 4 * REQUEST_SPACING, CONTROL, 2)
 
     last = case.clocks.rx_time(RESTART_END_RX)
     for position in phase_plan():
@@ -330,8 +330,8 @@ def gaps():
     case = Case("gaps", 505, CASE_SIGMA, 6163)
     taps = taps_for(tap_budget(CASE_SIGMA) - 1, ((-1, -1), (1, -1), (1, 1), (-1, 1)))
     reset = case.release(57000, 50000)
-    case.set_taps(reset + 2, taps)
-    case.write(reset + 2 + 4 * REQUEST_SPACING, CONTROL, 2)
+    case.set_taps(reset + 3, taps)
+    case.write(reset + 3 + 4 * REQUEST_SPACING, CONTROL, 2)
 
     last = case.clocks.rx_time(GAP_END_RX)
     plan = phase_plan()
@@ -400,7 +400,7 @@ def quiet_drop(case, ended):
 def bist():
     case = Case("bist", 606, CASE_SIGMA, 2929)
     reset = case.release(66000, 58000)
-    case.read(reset + 2, BIST)
+    case.read(reset + 3, BIST)
 
     # Test with no run
     rise = reset + 10

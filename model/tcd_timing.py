@@ -448,7 +448,7 @@ class Timeline:
                 if request.edge < earliest:
                     raise TimingError("request at edge %d follows too closely" % request.edge)
             for first, release, _ in self.reset_spans:
-                if first - REQUEST_SPACING <= request.edge < release + 2:
+                if first - REQUEST_SPACING <= request.edge < release + 3:
                     raise TimingError("request at edge %d meets a core reset" % request.edge)
             previous = request
 
