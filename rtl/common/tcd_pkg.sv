@@ -38,4 +38,11 @@ package tcd_pkg;
   // Latency in rx_clk cycles
   parameter int LATENCY       = 544;
 
+  // Receive-cycle count range. The count wraps after 65,280 cycles, a whole
+  // number of eight-block periods (768 cycles), so block positions survive
+  // the wrap, and its Gray code still changes one bit there.
+  parameter int COUNT_FIRST   = 128;
+  parameter int COUNT_LAST    = 65407;
+  parameter int COUNT_SPAN    = COUNT_LAST - COUNT_FIRST + 1;
+
 endpackage

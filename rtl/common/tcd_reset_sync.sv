@@ -22,7 +22,14 @@ module tcd_reset_sync (
     end
   end
 
-  // The raw reset drives the flops in test mode, so scan controls them
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The raw reset drives the flops in test mode, so scan controls them. A
+  // kit mux keeps synthesis from building the select out of gates, which
+  // could glitch the reset when test_mode changes.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

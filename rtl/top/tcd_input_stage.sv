@@ -1,0 +1,254 @@
+// ============================================================================
+// tcd_input_stage.sv -- FFE registers, run control and time base
+// ============================================================================
+
+module tcd_input_stage
+  import tcd_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic                      ffe_valid,
+  input  logic [PAIRS*SAMPLE_W-1:0] ffe_data,
+
+  input  logic                      restart,
+  input  logic                      bist_request,
+  input  logic [4:0]                run_warmup,
+  input  logic [COUNT_W-1:0]        count,
+
+  output logic                      sample_valid,
+  output logic                      sample_first,
+  output logic [PAIRS*SAMPLE_W-1:0] sample_data,
+  output logic                      run_active,
+  output logic                      ctl_enable,
+  output logic                      gap,
+
+  output logic [COUNT_W-1:0]        output_start,
+  output logic                      run_parity,
+  output logic                      run_flag,
+  output logic                      run_mature
+);
+
+  // Quiet loads count from the cycle after the event to the first cycle that
+  // may take a sample: a gap at edge g opens g + 16, the restart pulse of
+  // cycle c + 1 opens c + 16, mbist_en low from b (seen in cycle b + 1) opens
+  // b + 16, and a reset whose synchronizer releases at edge r + 2 opens r + 64.
+  localparam int QUIET_W       = 6;
+  localparam int QUIET_RESET   = 63;
+  localparam int QUIET_GAP     = 15;
+  localparam int QUIET_RESTART = 14;
+  localparam int QUIET_BIST    = 15;
+  localparam int GAP_SPAN      = 11;
+
+  // The first low ffe_valid cycle of a run, at edge L, follows a core edge
+  // (L - 3) that fell just before a receive edge. Edge L + 5 then falls 3.5 to
+  // 4 ns after a receive edge, so the count synchronizer samples a settled
+  // value there. It is decoded at step 7, and the sample of that receive edge
+  // transfers at L + 8, step 8.
+  localparam int STEP_W        = 4;
+  localparam int STAMP_STEP    = 7;
+  localparam int START_STEP    = 8;
+  localparam int FLAG_STEP     = 9;
+
+  // Sample s has receive count N - s* + s, where s* is the index of the sample
+  // transferred at step 8, and the PCS takes its decision at the receive edge
+  // whose count is that value plus the latency. R0 is that count for the
+  // first decided sample W, R0 = N - s* + W + LATENCY, which is R = 545 in
+  // R0 = N - m + W + R, because m = s* + 1 samples are taken up to count N.
+  localparam int SUM_W         = COUNT_W + 2;
+  localparam int MATURE_FIRST  = 256;
+  localparam int MATURE_LAST   = COUNT_SPAN / 2 - 1;
+
+  logic                      ffe_valid_q;
+  logic [PAIRS*SAMPLE_W-1:0] ffe_data_q;
+  logic [QUIET_W-1:0]        quiet;
+  logic [QUIET_W-1:0]        quiet_next;
+  logic [3:0]                low_window;
+  logic                      low_in_run;
+  logic                      gap_now;
+  logic                      run_end;
+  logic                      run_start;
+  logic                      take;
+
+  logic [COUNT_W-1:0]        count_previous;
+  logic                      count_alive;
+  logic [STEP_W-1:0]         measure_step;
+  logic                      measured;
+  logic                      measure_go;
+  logic [COUNT_W-1:0]        sample_count;
+  logic [COUNT_W-1:0]        stamp;
+  logic signed [SUM_W-1:0]   start_sum;
+  logic [COUNT_W-1:0]        start_wrapped;
+  logic signed [SUM_W-1:0]   distance;
+  logic signed [SUM_W-1:0]   distance_wrapped;
+  logic                      mature_now;
+
+  // ==========================================================================
+  // FFE registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ffe_valid_q <= 1'b0;
+      ffe_data_q  <= '0;
+    end else begin
+      ffe_valid_q <= ffe_valid;
+      ffe_data_q  <= ffe_data;
+    end
+  end
+
+  // ==========================================================================
+  // Run start and end
+  // ==========================================================================
+
+  assign low_in_run = run_active & ~ffe_valid_q;
+  assign gap_now    = low_in_run & (low_window != '0);
+  assign run_end    = run_active & (gap_now | restart | bist_request);
+  assign run_start  = ~run_active & ffe_valid_q & (quiet == '0) & ~restart & ~bist_request;
+  assign take       = ffe_valid_q & ((run_active & ~run_end) | run_start);
+
+  // Quiet period, the later of overlapping ones
+  always_comb begin
+    quiet_next = (quiet == '0) ? '0 : quiet - 1'b1;
+    if (bist_request)
+      quiet_next = QUIET_W'(QUIET_BIST);
+    else if (gap_now && quiet_next < QUIET_W'(QUIET_GAP))
+      quiet_next = QUIET_W'(QUIET_GAP);
+    else if (restart && quiet_next < QUIET_W'(QUIET_RESTART))
+      quiet_next = QUIET_W'(QUIET_RESTART);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet        <= QUIET_W'(QUIET_RESET);
+      run_active   <= 1'b0;
+      ctl_enable   <= 1'b0;
+      sample_valid <= 1'b0;
+      sample_first <= 1'b0;
+      gap          <= 1'b0;
+    end else begin
+      quiet        <= quiet_next;
+      run_active   <= (run_active & ~run_end) | run_start;
+      ctl_enable   <= quiet_next == '0;
+      sample_valid <= take;
+      sample_first <= run_start;
+      gap          <= gap_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_data <= '0;
+    else if (take)
+      sample_data <= ffe_data_q;
+  end
+
+  // Gap detection, blind to lows before the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      low_window <= '0;
+    else if (run_start)
+      low_window <= '0;
+    else if (low_in_run)
+      low_window <= 4'(GAP_SPAN);
+    else if (low_window != '0)
+      low_window <= low_window - 1'b1;
+  end
+
+  // ==========================================================================
+  // Time base
+  // ==========================================================================
+
+  // Count advance
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_previous <= COUNT_W'(COUNT_FIRST);
+      count_alive    <= 1'b0;
+    end else begin
+      count_previous <= count;
+      count_alive    <= count_alive | (count != count_previous);
+    end
+  end
+
+  // Measurement steps
+  assign measure_go = low_in_run & ~run_end & count_alive & ~measured & (measure_step == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_step <= '0;
+      measured     <= 1'b0;
+    end else if (run_start | run_end) begin
+      measure_step <= '0;
+      measured     <= 1'b0;
+    end else if (measure_go) begin
+      measure_step <= STEP_W'(1);
+    end else if (measure_step == STEP_W'(FLAG_STEP)) begin
+      measure_step <= '0;
+      measured     <= 1'b1;
+    end else if (measure_step != '0) begin
+      measure_step <= measure_step + 1'b1;
+    end
+  end
+
+  // Index of the next sample, kept until the measurement
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sample_count <= '0;
+    else if (run_start)
+      sample_count <= COUNT_W'(1);
+    else if (take & ~measured)
+      sample_count <= sample_count + 1'b1;
+  end
+
+  // Output start R0
+  assign start_sum = SUM_W'(stamp) + SUM_W'(run_warmup) + SUM_W'(LATENCY) - SUM_W'(sample_count);
+
+  always_comb begin
+    if (start_sum > SUM_W'(COUNT_LAST))
+      start_wrapped = COUNT_W'(start_sum - SUM_W'(COUNT_SPAN));
+    else if (start_sum < SUM_W'(COUNT_FIRST))
+      start_wrapped = COUNT_W'(start_sum + SUM_W'(COUNT_SPAN));
+    else
+      start_wrapped = COUNT_W'(start_sum);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp        <= COUNT_W'(COUNT_FIRST);
+      output_start <= COUNT_W'(COUNT_FIRST);
+    end else begin
+      if (measure_step == STEP_W'(STAMP_STEP))
+        stamp <= count;
+      if (measure_step == STEP_W'(START_STEP))
+        output_start <= start_wrapped;
+    end
+  end
+
+  // A run is mature once the count is well past R0. The read side then takes
+  // any block start when it rejoins, because a long run may have wrapped the
+  // count since R0.
+  assign distance = SUM_W'(count) - SUM_W'(output_start);
+
+  always_comb begin
+    if (distance < 0)
+      distance_wrapped = distance + SUM_W'(COUNT_SPAN);
+    else
+      distance_wrapped = distance;
+  end
+
+  assign mature_now = (distance_wrapped >= SUM_W'(MATURE_FIRST)) & (distance_wrapped <= SUM_W'(MATURE_LAST));
+
+  // Held data and flags for the read side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_parity <= 1'b0;
+      run_flag   <= 1'b0;
+      run_mature <= 1'b0;
+    end else begin
+      run_parity <= run_parity ^ run_start;
+      run_flag   <= ~run_end & (run_flag | (measure_step == STEP_W'(FLAG_STEP)));
+      run_mature <= ~run_end & run_flag & (run_mature | mature_now);
+    end
+  end
+
+endmodule
