@@ -29,6 +29,9 @@ write_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
 PNR         := laypnr -threads $(THREADS) -no_init -no_splash -exit
 PNR_VERSION := $(shell laypnr --version)
 
+# Tree builder options for clock.tcl. Unbounded, it spends skew on timing.
+PNR_CTS_ARGS := -max_skew 0.25
+
 # ----------------------------------------------------------------------------
 # Simulation: Poppy
 # ----------------------------------------------------------------------------
