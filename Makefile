@@ -141,3 +141,29 @@ eq-engine-placed: $(EQ_PLACED)/pass
 early: $(ENGINE_NETLIST) $(TOP_NETLIST)
 	signoff run signoff/tcd_engine.toml --early $(ENGINE_NETLIST)
 	signoff run signoff/froe_tcd.toml --early $(TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-function ci-early check-constraints
+
+CI_OUT          := $(BUILD)/ci
+ENGINE_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Benches and mutants at both levels
+ci-function:
+	signoff run signoff/tcd_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/tcd_engine
+	signoff run signoff/froe_tcd.toml --only lock,design,bench,mutants --out $(CI_OUT)/froe_tcd
+
+# The placed engine against its flow constraints, macros and supplies
+check-constraints: $(BUILD)/layout/place.odb
+	CHECK_LAYOUT=$< CHECK_SDC=constraints/tcd_engine/flow.sdc CHECK_MEMORIES='$(ENGINE_MEMORIES)' \
+	  $(PNR) flow/check_constraints.tcl
+
+# Constraints of every mode, on the placed engine and the synthesized top
+ci-early: $(BUILD)/layout/place.def $(TOP_NETLIST)
+	signoff run signoff/tcd_engine.toml --early $(BUILD)/layout/place.def
+	signoff run signoff/froe_tcd.toml --early $(TOP_NETLIST)
+
+ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early

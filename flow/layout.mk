@@ -1,8 +1,9 @@
 # ============================================================================
-# layout.mk -- floorplan, grid and placement of both levels
+# layout.mk -- layout stages of both levels
 # ============================================================================
 
-.PHONY: place-engine place-top check-floorplan pictures
+.PHONY: place-engine cts-engine route-engine eco-engine gds-engine views-engine signoff-engine \
+        place-top check-floorplan pictures
 
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -45,18 +46,68 @@ $(ENGINE_LAYOUT)/engine-place.sum: $(ENGINE_LAYOUT)/grid.odb
 $(ENGINE_PLACED) &: $(ENGINE_LAYOUT)/engine-place.sum
 	$(ENGINE_ENV) $(PNR) flow/tcd_engine/place.tcl > $(ENGINE_LAYOUT)/place.log 2>&1
 
-# One session per corner
-SUM_FILES_engine-abstract := $(ENGINE_LAYOUT)/place.odb $(ENGINE_SETUP) flow/tcd_engine/abstract.tcl
-SUM_TEXT_engine-abstract  := $(PNR_SUM_TEXT)
-$(ENGINE_LAYOUT)/engine-abstract.sum: $(ENGINE_LAYOUT)/place.odb
+place-engine: $(ENGINE_PLACED)
 
-$(ENGINE_VIEWS) &: $(ENGINE_LAYOUT)/engine-abstract.sum
+# Clock tree
+SUM_FILES_engine-cts := $(ENGINE_LAYOUT)/place.odb $(ENGINE_SETUP) flow/tcd_engine/clock.tcl
+SUM_TEXT_engine-cts  := $(PNR_SUM_TEXT) $(PNR_CTS_ARGS)
+$(ENGINE_LAYOUT)/engine-cts.sum: $(ENGINE_LAYOUT)/place.odb
+
+$(ENGINE_LAYOUT)/cts.odb $(ENGINE_LAYOUT)/cts.def &: $(ENGINE_LAYOUT)/engine-cts.sum
+	CTS_ARGS='$(PNR_CTS_ARGS)' $(ENGINE_ENV) $(PNR) flow/tcd_engine/clock.tcl > $(ENGINE_LAYOUT)/cts.log 2>&1
+
+cts-engine: $(ENGINE_LAYOUT)/cts.odb
+
+# Routing
+SUM_FILES_engine-route := $(ENGINE_LAYOUT)/cts.odb $(ENGINE_SETUP) flow/tcd_engine/route.tcl
+SUM_TEXT_engine-route  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-route.sum: $(ENGINE_LAYOUT)/cts.odb
+
+$(ENGINE_LAYOUT)/route.odb $(ENGINE_LAYOUT)/route.def &: $(ENGINE_LAYOUT)/engine-route.sum
+	$(ENGINE_ENV) $(PNR) flow/tcd_engine/route.tcl > $(ENGINE_LAYOUT)/route.log 2>&1
+
+route-engine: $(ENGINE_LAYOUT)/route.odb
+
+# Repair on the routed layout
+SUM_FILES_engine-eco := $(ENGINE_LAYOUT)/route.odb $(ENGINE_SETUP) flow/tcd_engine/eco.tcl
+SUM_TEXT_engine-eco  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-eco.sum: $(ENGINE_LAYOUT)/route.odb
+
+$(ENGINE_LAYOUT)/eco.odb $(ENGINE_LAYOUT)/eco.def &: $(ENGINE_LAYOUT)/engine-eco.sum
+	$(ENGINE_ENV) $(PNR) flow/tcd_engine/eco.tcl > $(ENGINE_LAYOUT)/eco.log 2>&1
+
+eco-engine: $(ENGINE_LAYOUT)/eco.odb
+
+# GDS, merged with the kit's cells and memories by KLayout
+ENGINE_FINAL := eco
+ENGINE_GDS   := $(ENGINE_LAYOUT)/tcd_engine.gds
+
+SUM_FILES_engine-gds := $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb $(ENGINE_SETUP) flow/tcd_engine/finish.tcl
+SUM_TEXT_engine-gds  := $(PNR_SUM_TEXT) $(shell klayout -v)
+$(ENGINE_LAYOUT)/engine-gds.sum: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb
+
+$(ENGINE_GDS): $(ENGINE_LAYOUT)/engine-gds.sum
+	FINISH_STEP=gds LAYOUT_FINAL=$(ENGINE_FINAL) $(ENGINE_ENV) $(PNR) flow/tcd_engine/finish.tcl \
+	  > $(ENGINE_LAYOUT)/gds.log 2>&1
+
+gds-engine: $(ENGINE_GDS)
+
+# Views for the top, one session per corner
+SUM_FILES_engine-views := $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb $(ENGINE_SETUP) flow/tcd_engine/finish.tcl
+SUM_TEXT_engine-views  := $(PNR_SUM_TEXT)
+$(ENGINE_LAYOUT)/engine-views.sum: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb
+
+$(ENGINE_VIEWS) &: $(ENGINE_LAYOUT)/engine-views.sum
 	for corner in slow typ fast; do \
-	  LAYOUT_CORNER=$$corner $(ENGINE_ENV) $(PNR) flow/tcd_engine/abstract.tcl \
-	    > $(ENGINE_LAYOUT)/abstract_$$corner.log 2>&1 || exit 1; \
+	  FINISH_STEP=views LAYOUT_FINAL=$(ENGINE_FINAL) LAYOUT_CORNER=$$corner $(ENGINE_ENV) \
+	    $(PNR) flow/tcd_engine/finish.tcl > $(ENGINE_LAYOUT)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
-place-engine: $(ENGINE_PLACED) $(ENGINE_VIEWS)
+views-engine: $(ENGINE_VIEWS)
+
+# Sign-off of the whole engine
+signoff-engine: $(ENGINE_GDS) $(ENGINE_VIEWS)
+	signoff run signoff/tcd_engine.toml
 
 # ----------------------------------------------------------------------------
 # Top
@@ -133,4 +184,12 @@ $(PICTURES) &: $(TOP_LAYOUT)/pictures.sum
 	$(call draw_picture,$(TOP_LAYOUT)/place.def,$(PICTURE_DIR)/top_place.png,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef)
 	$(call draw_picture,$(TOP_LAYOUT)/place.def,$(PICTURE_DIR)/top_spine.png,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef,0.4 0.6)
 
-pictures: $(PICTURES)
+# The routed engine
+SUM_FILES_engine-picture := $(ENGINE_LAYOUT)/$(ENGINE_FINAL).def flow/picture.tcl $(FLOW_LIB)
+$(ENGINE_LAYOUT)/engine-picture.sum: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).def
+
+$(PICTURE_DIR)/engine_route.png: $(ENGINE_LAYOUT)/engine-picture.sum
+	mkdir -p $(PICTURE_DIR)
+	$(call draw_picture,$(ENGINE_LAYOUT)/$(ENGINE_FINAL).def,$@,0,$(ENGINE_LEFS),)
+
+pictures: $(PICTURES) $(PICTURE_DIR)/engine_route.png

@@ -1,0 +1,17 @@
+name,figure,value
+tcd_engine,bench_latency_max_cycles,544
+tcd_engine,bench_latency_spread_cycles,0
+tcd_engine,bench_throughput_pct,100
+tcd_engine,cell_area_um2,299080
+tcd_engine,core_area_um2,1.12662e+06
+tcd_engine,die_area_um2,1.14328e+06
+tcd_engine,excepted_endpoints,1284
+tcd_engine,exceptions,11
+tcd_engine,hold_slack_ns,0.123342
+tcd_engine,max_delays_ns,7.5
+tcd_engine,period_ns,7.5
+tcd_engine,power_mw,17.6251
+tcd_engine,setup_slack_ns,0.954772
+tcd_engine,synth_cells,19542
+tcd_engine,timed_endpoints,10823
+tcd_engine,wire_length_um,1.33101e+06
