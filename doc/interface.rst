@@ -217,8 +217,9 @@ from ``pcs_data`` by the PCS at the ``rx_clk`` edge 544 cycles after the edge
 at which the FFE took the sample (section 3), so it is launched one edge
 before. ``pcs_data`` is 0 while ``pcs_valid`` is low.
 The first ``W`` samples of each run are never decided. A wrong block tag on
-the read side ends the run's output (``pcs_valid`` low until the next run)
-and sets ``ERRORS.TAG``.
+the read side ends the run's output and sets ``ERRORS.TAG``. ``pcs_valid``
+then stays low until the next run, or until an ``rx_rst_n`` lets the read
+side rejoin the same run at a block start.
 
 8. Registers
 ============

@@ -47,6 +47,8 @@ module tcd_bist_controller (
 
   state_t            state;
   logic [WAIT_W-1:0] wait_count;
+  logic              finished;
+  logic              failed;
   logic [2:0]        element;
   logic              phase;
   logic [7:0]        address;
@@ -60,6 +62,11 @@ module tcd_bist_controller (
 
   assign active = state != IDLE;
   assign busy   = (state == SETTLE) | (state == MARCH) | (state == DRAIN);
+
+  // Both drop with the synchronized request, so they are low by the second
+  // edge after mbist_en is seen low
+  assign mbist_done = finished & request;
+  assign mbist_fail = failed & request;
 
   // ==========================================================================
   // March C- operations
@@ -114,8 +121,8 @@ module tcd_bist_controller (
       bist_write   <= 1'b0;
       bist_read    <= 1'b0;
       bist_port    <= 1'b0;
-      mbist_done   <= 1'b0;
-      mbist_fail   <= 1'b0;
+      finished     <= 1'b0;
+      failed       <= 1'b0;
       result       <= '0;
       result_done  <= 1'b0;
     end else if (!request) begin
@@ -123,8 +130,8 @@ module tcd_bist_controller (
       bist_mode  <= 1'b0;
       bist_write <= 1'b0;
       bist_read  <= 1'b0;
-      mbist_done <= 1'b0;
-      mbist_fail <= 1'b0;
+      finished   <= 1'b0;
+      failed     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -173,8 +180,8 @@ module tcd_bist_controller (
             state       <= DONE;
             result      <= {reorder_fail, engine_fail};
             result_done <= 1'b1;
-            mbist_done  <= 1'b1;
-            mbist_fail  <= (|reorder_fail) | (|engine_fail);
+            finished    <= 1'b1;
+            failed      <= (|reorder_fail) | (|engine_fail);
           end
         end
         default: begin
