@@ -1,0 +1,43 @@
+..
+   ===========================================================================
+   runs.rst -- table of the layout and sign-off runs
+   ===========================================================================
+
+==========================
+Froe-TCD Runs: Summary
+==========================
+
+1. Run Table
+============
+
+Each row is one run that decided something, with the stage it reached. Setup
+slack (WNS, TNS) is at the slow corner in func mode, hold at the worst corner
+and mode that the run timed. Placement and clock tree rows are the flow's
+estimates; rows marked sign-off are the sign-off command's readings with
+extracted parasitics. Area is the core (engine) or die (top).
+
+=============  ========  ======================  =========  =======  ========  ========  ===========  ====================
+Run            Level     Stage                   WNS (ns)   TNS      Hold      Overflow  DRC          Area (um2)
+=============  ========  ======================  =========  =======  ========  ========  ===========  ====================
+placement      engine    global placement        +1.06      0        (ideal)   0                      1,142,938 (die)
+placement      top       global placement        +1.12      0        (ideal)   0                      5,611,667 (die)
+clock tree     engine    clock tree, repair      +0.86      0        +0.10                            1,142,938
+route          engine    detailed route          +0.954     0        +0.011    0         0 (router)   1,142,938
+eco            engine    routed hold ECO         +0.955     0        +0.123    0         0 (router)   1,142,938
+sign-off       engine    whole run, OPEN         +0.955     0        +0.123    0         0            1,142,938
+=============  ========  ======================  =========  =======  ========  ========  ===========  ====================
+
+2. Records
+==========
+
+The records behind the rows are listed below.
+
+=========================  =================================================
+Record                     Content
+=========================  =================================================
+``synthesis.rst``          first synthesis, cell counts, choice of ``TAPS``
+``layout.rst``             floorplans, grids, scan chains, placement
+``engine_route.rst``       engine clock tree and routing
+``engine_eco.rst``         engine hold repair on the routed database
+``engine_signoff.rst``     engine sign-off run
+=========================  =================================================
