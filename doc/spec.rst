@@ -300,7 +300,10 @@ is ``{run parity, k mod 8}``. Port A is written on ``core_clk`` and port B
 is read on ``rx_clk``.
 
 A free-running 16-bit ``rx_clk`` cycle count is Gray coded and synchronized
-into ``core_clk``. It is cleared only by ``core_rst_n``, through a reset
+into ``core_clk``. It counts from 128 to 65,407 and wraps, a span of 65,280
+cycles, which is a whole number of eight-block periods (768 cycles), so block
+positions and the read side's rejoin survive the wrap and the Gray code still
+changes in one bit there. It is cleared only by ``core_rst_n``, through a reset
 synchronizer on ``rx_clk``, and never by ``rx_rst_n``. The input stage stamps
 nothing until it has seen the synchronized count advance after reset.
 
