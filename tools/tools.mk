@@ -39,6 +39,10 @@ PNR_CTS_ARGS := -max_skew 0.25
 SIM         := poppy sim --threads $(THREADS)
 SIM_VERSION := $(shell poppy --version)
 
+# $(call simulate,TOP,FILE_LIST,LOG)
+# Four states from an unknown start, with the cells' timing left out.
+simulate = $(SIM) -nospecify --top $(1) -f $(2) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence: eqcheck
 # ----------------------------------------------------------------------------
