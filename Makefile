@@ -167,3 +167,19 @@ ci-early: $(BUILD)/layout/place.def $(TOP_NETLIST)
 	signoff run signoff/froe_tcd.toml --early $(TOP_NETLIST)
 
 ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level and the project's own checks
+# ----------------------------------------------------------------------------
+
+-include checks/checks.mk
+
+.PHONY: signoff
+
+# Every level is judged even where an earlier one fails, so that one run
+# lists all the work that is left
+signoff:
+	$(MAKE) signoff-engine; engine=$$?; \
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) checks; own=$$?; \
+	exit $$((engine | top | own))

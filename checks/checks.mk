@@ -1,0 +1,269 @@
+# ============================================================================
+# checks.mk -- checks that the sign-off command leaves out
+# ============================================================================
+
+.PHONY: checks checks-engine checks-top checks-faults \
+        check-scan check-reset check-flat check-ir check-trunk check-netlist \
+        check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
+        check-flat-engine check-flat-top check-ir-engine check-ir-top \
+        check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top
+
+CHECK_DIR := $(or $(BUILD),build)/checks
+
+# Sign-off runs of both levels
+CHECK_ENGINE_RUN := $(or $(BUILD),build)/signoff/tcd_engine
+CHECK_TOP_RUN    := $(or $(BUILD),build)/signoff/froe_tcd
+CHECK_ENGINE_V   := $(CHECK_ENGINE_RUN)/layout/final.v
+CHECK_TOP_V      := $(CHECK_TOP_RUN)/layout/final.v
+CHECK_ENGINES    := u_engine0 u_engine1 u_engine2 u_engine3
+
+# Kit views
+CHECK_KIT        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_TECH_LEF   = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECK_CELL_LEF   = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CHECK_TYP_LIB    = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_ENGINE_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECK_TOP_MEMORIES    := $(CHECK_ENGINE_MEMORIES) RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# The engine's views for the top
+CHECK_ENGINE_LEF := $(or $(BUILD),build)/layout/tcd_engine.lef
+CHECK_ENGINE_LIB := $(or $(BUILD),build)/layout/tcd_engine_typ.lib
+
+# Supply of the typical corner, at which sign-off runs the power analysis
+CHECK_SUPPLY := 1.20
+
+checks: checks-engine checks-top
+checks-engine: check-scan-engine check-reset-rtl check-reset-engine check-flat-engine check-ir-engine \
+               check-trunk-engine check-netlist-engine
+checks-top: check-scan-top check-reset-top check-flat-top check-ir-top check-trunk-top check-netlist-top
+
+check-scan: check-scan-engine check-scan-top
+check-reset: check-reset-rtl check-reset-engine check-reset-top
+check-flat: check-flat-engine check-flat-top
+check-ir: check-ir-engine check-ir-top
+check-trunk: check-trunk-engine check-trunk-top
+check-netlist: check-netlist-engine check-netlist-top
+
+# $(call check_ready,RUN)
+check_ready = python3 checks/run_ready.py $(1)
+
+# ----------------------------------------------------------------------------
+# Simulation models
+# ----------------------------------------------------------------------------
+
+# Cells from the typical Liberty, which leaves out the clock gate
+$(CHECK_DIR)/cells/liberty_cells.v: $(CHECK_TYP_LIB)
+	mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@.body'
+	{ echo '`timescale 1ns/1ps'; cat $@.body; } > $@ && rm $@.body
+
+# $(call check_models,MEMORIES)
+check_models = $(CHECK_DIR)/cells/liberty_cells.v checks/sg13g2_slgcp_1.v \
+	$(foreach memory,$(1),$(CHECK_KIT)/sg13g2_sram/verilog/$(memory).v) \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call check_sim,TOP,DIR,WORD): run DIR/files.f, and pass only on the bench's WORD PASS line
+check_sim = { timeout 900 $(call simulate,$(1),$(2)/files.f,$(2)/sim.log); status=$$?; \
+	grep -E '^$(3) ' $(2)/sim.log | tail -25; \
+	[ $$status -eq 0 ] && grep -q '^$(3) PASS' $(2)/sim.log; }
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+CHECK_SCAN_HOLD := --hold scan_en=1 --hold test_mode=1 --hold core_rst_n=1
+CHECK_ENGINE_CHAINS := $(or $(BUILD),build)/layout/scan_chains.txt
+CHECK_TOP_CHAINS    := $(or $(BUILD),build)/layout_top/scan_chains.txt
+
+check-scan-engine: $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	python3 checks/scan_shift.py --top tcd_engine --netlist $(CHECK_ENGINE_V) \
+	  --chains $(CHECK_ENGINE_CHAINS) $(CHECK_SCAN_HOLD) \
+	  $(addprefix --models ,$(call check_models,$(CHECK_ENGINE_MEMORIES))) --out $(CHECK_DIR)/scan_engine
+	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_engine,SCAN)
+
+# Engine e's chains are top bits 4e to 4e + 3.
+check-scan-top: $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	python3 checks/scan_shift.py --top froe_tcd --netlist $(CHECK_TOP_V) --netlist $(CHECK_ENGINE_V) \
+	  --chains $(CHECK_TOP_CHAINS) $(foreach offset,0 4 8 12,--chains $(CHECK_ENGINE_CHAINS):$(offset)) \
+	  $(CHECK_SCAN_HOLD) --hold rx_rst_n=1 \
+	  $(addprefix --models ,$(call check_models,$(CHECK_TOP_MEMORIES))) --out $(CHECK_DIR)/scan_top
+	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_top,SCAN)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# $(call check_list,DIR,FILES)
+check_list = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f
+
+check-reset-rtl: $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_list,$(CHECK_DIR)/reset_rtl,$(call check_models,$(CHECK_TOP_MEMORIES)) $(TOP_RTL) checks/reset_top_tb.sv)
+	$(call check_sim,reset_top_tb,$(CHECK_DIR)/reset_rtl,RESET)
+
+check-reset-engine: $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_list,$(CHECK_DIR)/reset_engine,$(call check_models,$(CHECK_ENGINE_MEMORIES)) \
+	  $(CHECK_ENGINE_V) checks/reset_engine_tb.sv)
+	$(call check_sim,reset_engine_tb,$(CHECK_DIR)/reset_engine,RESET)
+
+check-reset-top: $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	$(call check_list,$(CHECK_DIR)/reset_top,$(call check_models,$(CHECK_TOP_MEMORIES)) \
+	  $(CHECK_TOP_V) $(CHECK_ENGINE_V) checks/reset_top_tb.sv)
+	$(call check_sim,reset_top_tb,$(CHECK_DIR)/reset_top,RESET)
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+# $(call check_flat,DIR): every mode at both corners with the FLAT_* settings
+# exported by the caller, and a summary of the results
+check_flat = mkdir -p $(1) && rm -f $(1)/*.txt && status=0; \
+	for mode in func shift bist; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RESULT=$(1)/$${mode}_$$corner.txt \
+	    timeout 1800 $(PNR) checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^FLAT' $(1)/$${mode}_$$corner.log || { echo "FLAT ERROR: $$mode $$corner gave no verdict"; status=1; }; \
+	done; done; \
+	cat $(1)/*_slow.txt $(1)/*_fast.txt > $(1)/summary.txt 2>/dev/null; cat $(1)/summary.txt; exit $$status
+
+check-flat-engine:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	export FLAT_TOP=tcd_engine FLAT_NETLISTS='$(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/tcd_engine \
+	  FLAT_PARASITICS='=$(CHECK_ENGINE_RUN)/parasitics/@CORNER@.spef' \
+	  FLAT_MEMORIES='$(CHECK_ENGINE_MEMORIES)'; \
+	$(call check_flat,$(CHECK_DIR)/flat_engine)
+
+# Each engine copy reads the engine's parasitics under its instance name.
+CHECK_TOP_PARASITICS := =$(CHECK_TOP_RUN)/parasitics/@CORNER@.spef \
+	$(foreach engine,$(CHECK_ENGINES),$(engine)=$(CHECK_ENGINE_RUN)/parasitics/@CORNER@.spef)
+
+check-flat-top:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
+	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)'; \
+	$(call check_flat,$(CHECK_DIR)/flat_top)
+
+# ----------------------------------------------------------------------------
+# IR drop and current density
+# ----------------------------------------------------------------------------
+
+check-ir-engine:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	python3 checks/ir_em.py $(CHECK_ENGINE_RUN) --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
+	  --macro-lef $(CHECK_CELL_LEF) $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
+	  --report $(CHECK_DIR)/ir_engine.txt
+
+# The top's drop adds to the engine's.
+check-ir-top: check-ir-engine
+	$(call check_ready,$(CHECK_TOP_RUN))
+	python3 checks/ir_em.py $(CHECK_TOP_RUN) --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
+	  --config signoff/froe_tcd.toml --inner $(CHECK_DIR)/ir_engine.txt \
+	  --macro-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
+	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
+	  --report $(CHECK_DIR)/ir_top.txt
+
+# ----------------------------------------------------------------------------
+# core_clk trunk
+# ----------------------------------------------------------------------------
+
+# In the engine the trunk is the port's net and the root buffer's.
+check-trunk-engine:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	python3 checks/clock_trunk.py $(CHECK_ENGINE_RUN) --tech-lef $(CHECK_TECH_LEF) --levels 2 \
+	  --cell-lef $(CHECK_CELL_LEF) $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
+	  --liberty $(CHECK_TYP_LIB) --report $(CHECK_DIR)/trunk_engine.txt
+
+# At the top it is every net from the pin to the engines' clock pins.
+check-trunk-top: check-trunk-engine
+	$(call check_ready,$(CHECK_TOP_RUN))
+	python3 checks/clock_trunk.py $(CHECK_TOP_RUN) --tech-lef $(CHECK_TECH_LEF) --blocks tcd_engine \
+	  --cell-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
+	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
+	  --liberty $(CHECK_TYP_LIB) $(CHECK_ENGINE_LIB) --report $(CHECK_DIR)/trunk_top.txt
+
+# ----------------------------------------------------------------------------
+# Function of the final netlist
+# ----------------------------------------------------------------------------
+
+check-netlist-engine:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	python3 checks/netlist_function.py $(CHECK_ENGINE_RUN) $(CHECK_DIR)/netlist_engine.txt
+
+check-netlist-top:
+	$(call check_ready,$(CHECK_TOP_RUN))
+	python3 checks/netlist_function.py $(CHECK_TOP_RUN) $(CHECK_DIR)/netlist_top.txt
+
+# ----------------------------------------------------------------------------
+# Each check on a copy with one fault, which it must fail
+# ----------------------------------------------------------------------------
+
+CHECK_FAULTS := $(CHECK_DIR)/faults
+
+# $(call check_fails,COMMANDS): the commands must end in failure
+check_fails = if ( $(1) ); then echo "FAULT MISSED"; exit 1; else echo "FAULT FOUND"; fi
+
+checks-faults: $(CHECK_DIR)/cells/liberty_cells.v
+	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
+
+# Scan: a chain cut, and two chains crossed
+	python3 checks/faults.py cut-scan $(CHECK_ENGINE_V) $(CHECK_ENGINE_CHAINS) 1 200 $(CHECK_FAULTS)/scan_cut.v
+	$(call check_fails,python3 checks/scan_shift.py --top tcd_engine --netlist $(CHECK_FAULTS)/scan_cut.v \
+	  --chains $(CHECK_ENGINE_CHAINS) $(CHECK_SCAN_HOLD) \
+	  $(addprefix --models ,$(call check_models,$(CHECK_ENGINE_MEMORIES))) --out $(CHECK_FAULTS)/scan_cut && \
+	  $(call check_sim,scan_shift_tb,$(CHECK_FAULTS)/scan_cut,SCAN))
+	python3 checks/faults.py swap-scan $(CHECK_ENGINE_V) $(CHECK_ENGINE_CHAINS) 0 3 100 $(CHECK_FAULTS)/scan_swap.v
+	$(call check_fails,python3 checks/scan_shift.py --top tcd_engine --netlist $(CHECK_FAULTS)/scan_swap.v \
+	  --chains $(CHECK_ENGINE_CHAINS) $(CHECK_SCAN_HOLD) \
+	  $(addprefix --models ,$(call check_models,$(CHECK_ENGINE_MEMORIES))) --out $(CHECK_FAULTS)/scan_swap && \
+	  $(call check_sim,scan_shift_tb,$(CHECK_FAULTS)/scan_swap,SCAN))
+
+# Reset: cfg_in_ready without its reset in the RTL, dec_valid without it in the netlist
+	sed '/if (!rst_n) begin/,/end/{/cfg_in_ready *<=/d}' rtl/top/tcd_packet_decoder.sv > $(CHECK_FAULTS)/tcd_packet_decoder.sv
+	! cmp -s rtl/top/tcd_packet_decoder.sv $(CHECK_FAULTS)/tcd_packet_decoder.sv
+	$(call check_fails,$(call check_list,$(CHECK_FAULTS)/reset_rtl,$(call check_models,$(CHECK_TOP_MEMORIES)) \
+	  $(subst rtl/top/tcd_packet_decoder.sv,$(CHECK_FAULTS)/tcd_packet_decoder.sv,$(TOP_RTL)) checks/reset_top_tb.sv) && \
+	  $(call check_sim,reset_top_tb,$(CHECK_FAULTS)/reset_rtl,RESET))
+	python3 checks/faults.py drop-reset $(CHECK_ENGINE_V) 'u_traceback.dec_valid$$_DFF_PN0_' $(CHECK_FAULTS)/reset.v
+	$(call check_fails,$(call check_list,$(CHECK_FAULTS)/reset_engine,$(call check_models,$(CHECK_ENGINE_MEMORIES)) \
+	  $(CHECK_FAULTS)/reset.v checks/reset_engine_tb.sv) && \
+	  $(call check_sim,reset_engine_tb,$(CHECK_FAULTS)/reset_engine,RESET))
+
+# Flat timing: the root clock net a thousand times heavier, and a missing parasitics file
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  python3 checks/faults.py scale-cap $(CHECK_ENGINE_RUN)/parasitics/$$corner.spef clknet_0_core_clk 1000 \
+	    $(CHECK_FAULTS)/parasitics/$$corner.spef || exit 1; done
+	$(call check_fails,export FLAT_TOP=tcd_engine FLAT_NETLISTS='$(CHECK_ENGINE_V)' \
+	  FLAT_SDC_DIR=constraints/tcd_engine FLAT_MEMORIES='$(CHECK_ENGINE_MEMORIES)' \
+	  FLAT_PARASITICS='=$(CHECK_FAULTS)/parasitics/@CORNER@.spef'; $(call check_flat,$(CHECK_FAULTS)/flat_heavy))
+	$(call check_fails,export FLAT_TOP=tcd_engine FLAT_NETLISTS='$(CHECK_ENGINE_V)' \
+	  FLAT_SDC_DIR=constraints/tcd_engine FLAT_MEMORIES='$(CHECK_ENGINE_MEMORIES)' \
+	  FLAT_PARASITICS='=$(CHECK_FAULTS)/missing/@CORNER@.spef'; $(call check_flat,$(CHECK_FAULTS)/flat_missing))
+
+# Current density: every VDD current twenty times over
+	mkdir -p $(CHECK_FAULTS)/ir_run/ir && ln -s $(abspath $(CHECK_ENGINE_RUN))/layout $(CHECK_FAULTS)/ir_run/layout
+	cp $(CHECK_ENGINE_RUN)/ir/VDD.voltage.csv $(CHECK_ENGINE_RUN)/ir/VSS.*.csv $(CHECK_FAULTS)/ir_run/ir/
+	python3 checks/faults.py scale-current $(CHECK_ENGINE_RUN)/ir/VDD.current.csv 20 $(CHECK_FAULTS)/ir_run/ir/VDD.current.csv
+	$(call check_fails,python3 checks/ir_em.py $(CHECK_FAULTS)/ir_run --tech-lef $(CHECK_TECH_LEF) \
+	  --volts $(CHECK_SUPPLY) --macro-lef $(CHECK_CELL_LEF) \
+	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef))
+
+# Trunk: the clock rule back to the minimum width on Metal5
+	mkdir -p $(CHECK_FAULTS)/trunk_run/layout
+	ln -s $(abspath $(CHECK_ENGINE_RUN))/parasitics $(abspath $(CHECK_ENGINE_RUN))/report.json $(CHECK_FAULTS)/trunk_run/
+	python3 checks/faults.py rule-width $(CHECK_ENGINE_RUN)/layout/final.def clock_double Metal5 200 \
+	  $(CHECK_FAULTS)/trunk_run/layout/final.def
+	$(call check_fails,python3 checks/clock_trunk.py $(CHECK_FAULTS)/trunk_run --tech-lef $(CHECK_TECH_LEF) \
+	  --levels 2 --cell-lef $(CHECK_CELL_LEF) \
+	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) --liberty $(CHECK_TYP_LIB))
+
+# Netlist function: the BIST run on the final netlist failed
+	mkdir -p $(CHECK_FAULTS)/netlist_run && ln -s $(abspath $(CHECK_ENGINE_RUN))/gatesim $(CHECK_FAULTS)/netlist_run/
+	python3 checks/faults.py fail-item $(CHECK_ENGINE_RUN)/report.json final/test=bist $(CHECK_FAULTS)/netlist_run/report.json
+	$(call check_fails,python3 checks/netlist_function.py $(CHECK_FAULTS)/netlist_run)
+	@echo "FAULTS: every check failed on its fault"

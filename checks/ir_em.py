@@ -1,0 +1,575 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ir_em.py -- supply drop and current density of each rail
+# ============================================================================
+
+import argparse
+import csv
+import math
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+# Share of the DC limit allowed at workload power (60% at 1.25 times peak)
+LIMIT_SHARE = 0.48
+
+# Whole drop budget of both levels at workload power, in percent
+CHIP_DROP_PCT = 1.6
+
+BUCKET_UM = 20.0
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+
+def read_tech_lef(path):
+    """Layer order, types, DC limits and fixed vias of the technology."""
+    text = Path(path).read_text()
+    layers = {}
+    order = []
+    for match in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1(?=\s)", text, re.S | re.M):
+        name, body = match.groups()
+        kind = re.search(r"\bTYPE\s+(\S+)\s*;", body)
+        limit = re.search(r"^\s*DCCURRENTDENSITY\s+AVERAGE\s+([^;]+);", body, re.M)
+        value = None
+        if limit:
+            try:
+                value = float(limit.group(1))
+            except ValueError:
+                raise CheckError(f"{path}: DCCURRENTDENSITY of {name} is a table, not a value")
+        layers[name] = {"type": kind.group(1) if kind else None, "limit": value}
+        order.append(name)
+    vias = {}
+    for match in re.finditer(r"^(?i:via)\s+(\S+)[^\n]*\n(.*?)^\s*(?i:end)\s+\1(?=\s)", text, re.S | re.M):
+        name, body = match.groups()
+        rects = defaultdict(list)
+        for part in re.split(r"\bLAYER\s+", body)[1:]:
+            layer = part.split()[0].rstrip(";")
+            for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", part):
+                rects[layer].append([float(v) for v in box])
+        vias[name] = make_via(rects, layers)
+    if not order:
+        raise CheckError(f"{path}: no layers")
+    return layers, order, vias
+
+
+def make_via(rects, layers):
+    cut = [layer for layer in rects if layers.get(layer, {}).get("type") == "CUT"]
+    if len(cut) != 1:
+        return None
+    return {"cut": cut[0], "cuts": len(rects[cut[0]]), "rects": rects}
+
+
+def read_macro_lef(paths):
+    """Size and supply pin rectangles of each macro."""
+    macros = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1(?=\s)", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not size:
+                raise CheckError(f"{path}: {name} has no SIZE")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
+                pin_name, pin_body = pin.groups()
+                if not re.search(r"\bUSE\s+(POWER|GROUND)\b", pin_body):
+                    continue
+                rects = []
+                for part in re.split(r"\bLAYER\s+", pin_body)[1:]:
+                    layer = part.split()[0].rstrip(";")
+                    for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", part):
+                        rects.append((layer, [float(v) for v in box]))
+                pins[pin_name] = rects
+            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins}
+    return macros
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+
+def orient_box(box, orient, size, origin):
+    """Macro rectangle placed at origin with a DEF orientation, in um."""
+    w, h = size
+    x0, y0 = origin
+
+    # Flipped rotations are not used by either level.
+    if orient not in ("N", "S", "FN", "FS", "W", "E"):
+        raise CheckError(f"macro orientation {orient} is not read")
+
+    def point(px, py):
+        return {
+            "N": (px, py), "S": (w - px, h - py), "FN": (w - px, py), "FS": (px, h - py),
+            "W": (h - py, px), "E": (py, w - px),
+        }[orient]
+
+    ax, ay = point(box[0], box[1])
+    bx, by = point(box[2], box[3])
+    return [x0 + min(ax, bx), y0 + min(ay, by), x0 + max(ax, bx), y0 + max(ay, by)]
+
+
+def read_def(path, nets, tech_vias, layers, macros):
+    """Wires, vias, pins and macro supply pins of the named nets."""
+    text = Path(path).read_text()
+    dbu = None
+    sections = {}
+    for name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"):
+        start = text.find(f"\n{name} ")
+        stop = text.find(f"\nEND {name}", start)
+        sections[name] = text[start:stop] if start >= 0 and stop >= 0 else ""
+    for line in text[:5000].splitlines():
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            dbu = float(line.split()[3])
+    if dbu is None or not sections["SPECIALNETS"]:
+        raise CheckError(f"{path}: no units or no SPECIALNETS section")
+
+    # Generated vias
+    vias = dict(tech_vias)
+    for statement in sections["VIAS"].split(";")[1:]:
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1]
+        fields = {}
+        for k, word in enumerate(words):
+            if word == "+":
+                fields[words[k + 1]] = words[k + 2:k + 8]
+        if "VIARULE" not in fields:
+            rects = defaultdict(list)
+            k = 0
+            while k < len(words):
+                if words[k] == "RECT":
+                    layer = words[k + 1]
+                    coords = [float(v) / dbu for v in words[k + 2:k + 10] if v not in "()"]
+                    rects[layer].append(coords[:4])
+                k += 1
+            vias[name] = make_via(rects, layers)
+            continue
+        cut_w, cut_h = (float(v) / dbu for v in fields["CUTSIZE"][:2])
+        bottom, cut, top = fields["LAYERS"][:3]
+        space_x, space_y = (float(v) / dbu for v in fields["CUTSPACING"][:2])
+        enclosure = [float(v) / dbu for v in fields["ENCLOSURE"][:4]]
+        rows, cols = (int(v) for v in fields.get("ROWCOL", ["1", "1"])[:2])
+        offset = [float(v) / dbu for v in fields.get("OFFSET", ["0"] * 4)[:4]]
+        array_w = cols * cut_w + (cols - 1) * space_x
+        array_h = rows * cut_h + (rows - 1) * space_y
+        cut_box = [-array_w / 2, -array_h / 2, array_w / 2, array_h / 2]
+        rects = {
+            cut: [cut_box],
+            bottom: [[cut_box[0] - enclosure[0] + offset[0], cut_box[1] - enclosure[1] + offset[1],
+                      cut_box[2] + enclosure[0] + offset[0], cut_box[3] + enclosure[1] + offset[1]]],
+            top: [[cut_box[0] - enclosure[2] + offset[2], cut_box[1] - enclosure[3] + offset[3],
+                   cut_box[2] + enclosure[2] + offset[2], cut_box[3] + enclosure[3] + offset[3]]],
+        }
+        vias[name] = {"cut": cut, "cuts": rows * cols, "rects": rects}
+
+    # Component placements, for macro supply pins
+    placements = {}
+    for statement in sections["COMPONENTS"].split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in macros:
+            continue
+        for k, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                origin = (float(words[k + 2]) / dbu, float(words[k + 3]) / dbu)
+                placements[words[1]] = (words[2], origin, words[k + 5])
+
+    shapes = {net: defaultdict(list) for net in nets}
+    via_instances = {net: [] for net in nets}
+    pins = {net: [] for net in nets}
+    uses = {}
+
+    # Block pins
+    for statement in sections["PINS"].split(";"):
+        words = statement.split()
+        if "+" not in words or "NET" not in words:
+            continue
+        net = words[words.index("NET") + 1]
+        if net not in nets:
+            continue
+        place = (0.0, 0.0)
+        if "PLACED" in words or "FIXED" in words:
+            k = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+            place = (float(words[k + 2]) / dbu, float(words[k + 3]) / dbu)
+            if words[k + 5] != "N":
+                raise CheckError(f"{path}: supply pin of {net} placed {words[k + 5]}, only N is read")
+        k = 0
+        while k < len(words):
+            if words[k] == "LAYER":
+                layer = words[k + 1]
+                values = [float(v) / dbu for v in words[k + 2:k + 10] if v not in "()"]
+                box = [place[0] + values[0], place[1] + values[1], place[0] + values[2], place[1] + values[3]]
+                pins[net].append((layer, box))
+                shapes[net][layer].append(box)
+            k += 1
+
+    # Special wires
+    for statement in sections["SPECIALNETS"].split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in nets:
+            continue
+        net = words[1]
+        if "USE" in words:
+            uses[net] = words[words.index("USE") + 1]
+        if "RECT" in words or "POLYGON" in words:
+            raise CheckError(f"{path}: {net} has RECT or POLYGON shapes, which are not read")
+        members = []
+        k = 2
+        while k < len(words) and words[k] == "(":
+            members.append((words[k + 1], words[k + 2]))
+            k += 4
+        for instance, (macro, origin, orient) in placements.items():
+            for pin, rects in macros[macro]["pins"].items():
+                if any(m[1] == pin and m[0] in ("*", instance) for m in members):
+                    for layer, box in rects:
+                        shapes[net][layer].append(orient_box(box, orient, macros[macro]["size"], origin))
+        layer = None
+        width = 0.0
+        points = []
+        for k in range(k, len(words)):
+            word = words[k]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                layer = words[k + 1]
+                width = float(words[k + 2]) / dbu
+                points = []
+                continue
+            if word == "(":
+                x, y = words[k + 1], words[k + 2]
+                px = float(x) / dbu if x != "*" else points[-1][0]
+                py = float(y) / dbu if y != "*" else points[-1][1]
+                points.append((px, py))
+                if len(points) >= 2 and width > 0:
+                    (ax, ay), (bx, by) = points[-2], points[-1]
+                    half = width / 2
+                    shapes[net][layer].append([min(ax, bx) - half, min(ay, by) - half,
+                                               max(ax, bx) + half, max(ay, by) + half])
+                continue
+            if word in vias and words[k - 1] == ")":
+                via = vias[word]
+                if via is None:
+                    raise CheckError(f"{path}: via {word} has no single cut layer")
+                cx, cy = points[-1]
+                for via_layer, boxes in via["rects"].items():
+                    for box in boxes:
+                        placed = [cx + box[0], cy + box[1], cx + box[2], cy + box[3]]
+                        if via_layer == via["cut"]:
+                            continue
+                        shapes[net][via_layer].append(placed)
+                cut_boxes = via["rects"][via["cut"]]
+                bbox = [cx + min(b[0] for b in cut_boxes), cy + min(b[1] for b in cut_boxes),
+                        cx + max(b[2] for b in cut_boxes), cy + max(b[3] for b in cut_boxes)]
+                via_instances[net].append({"cut": via["cut"], "cuts": via["cuts"], "box": bbox,
+                                           "name": word, "current": 0.0})
+    missing = [net for net in nets if uses.get(net) not in ("POWER", "GROUND")]
+    if missing:
+        raise CheckError(f"{path}: no supply net {', '.join(sorted(missing))}")
+    return shapes, via_instances, pins, uses
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+class Grid:
+    def __init__(self, boxes):
+        self.cells = defaultdict(list)
+        for index, box in enumerate(boxes):
+            for gx in range(int(box[0] // BUCKET_UM), int(box[2] // BUCKET_UM) + 1):
+                for gy in range(int(box[1] // BUCKET_UM), int(box[3] // BUCKET_UM) + 1):
+                    self.cells[gx, gy].append(index)
+        self.boxes = boxes
+
+    def near(self, x, y):
+        return [self.boxes[i] for i in self.cells.get((int(x // BUCKET_UM), int(y // BUCKET_UM)), [])]
+
+
+def segment_width(grid, x0, y0, x1, y1):
+    """Width across a straight segment: the widest shape at each point, then the least of those."""
+    if grid is None:
+        return None
+    # A slanted segment, left by merged nodes, is taken along its longer side.
+    horizontal = abs(x1 - x0) >= abs(y1 - y0)
+    candidates = grid.near(x0, y0) + grid.near(x1, y1) + grid.near((x0 + x1) / 2, (y0 + y1) / 2)
+
+    def across(box):
+        return box[3] - box[1] if horizontal else box[2] - box[0]
+
+    whole = [across(b) for b in candidates if inside(b, x0, y0) and inside(b, x1, y1)]
+    if whole:
+        return max(whole)
+    length = abs(x1 - x0) + abs(y1 - y0)
+    steps = min(400, max(2, int(length / 0.05)))
+    narrowest = None
+    for step in range(steps + 1):
+        x = x0 + (x1 - x0) * step / steps
+        y = y0 + (y1 - y0) * step / steps
+        here = [across(b) for b in grid.near(x, y) if inside(b, x, y)]
+        if not here:
+            return None
+        narrowest = max(here) if narrowest is None else min(narrowest, max(here))
+    return narrowest
+
+
+def inside(box, x, y, slack=0.002):
+    return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
+
+
+def distance(box, x, y):
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return math.hypot(dx, dy)
+
+
+# ----------------------------------------------------------------------------
+# One rail
+# ----------------------------------------------------------------------------
+
+def check_rail(run, net, power, shapes, via_instances, pins, sources, layers, order, volts, report):
+    current_file = run / "ir" / f"{net}.current.csv"
+    voltage_file = run / "ir" / f"{net}.voltage.csv"
+    for path in (current_file, voltage_file):
+        if not path.is_file():
+            raise CheckError(f"missing {path}")
+
+    # Drop at the instance terminals
+    worst_drop = None
+    terminals = 0
+    with open(voltage_file) as handle:
+        rows = csv.reader(handle)
+        header = next(rows)
+        if header[:6] != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise CheckError(f"{voltage_file}: unexpected header {header}")
+        for row in rows:
+            try:
+                volt = float(row[5])
+            except (IndexError, ValueError):
+                raise CheckError(f"{voltage_file}: unreadable line {row}")
+            drop = volts - volt if power else volt
+            terminals += 1
+            if worst_drop is None or drop > worst_drop[0]:
+                worst_drop = (drop, row[0], row[1], float(row[3]), float(row[4]))
+    if terminals == 0:
+        raise CheckError(f"{voltage_file}: no terminals")
+
+    grids = {layer: Grid(boxes) for layer, boxes in shapes.items()}
+    cut_between = {}
+    routing = [name for name in order if layers[name]["type"] == "ROUTING"]
+    for index in range(len(routing) - 1):
+        low, high = routing[index], routing[index + 1]
+        between = order[order.index(low) + 1:order.index(high)]
+        cuts = [name for name in between if layers[name]["type"] == "CUT"]
+        if len(cuts) != 1:
+            raise CheckError(f"no single cut layer between {low} and {high}")
+        cut_between[low, high] = cut_between[high, low] = cuts[0]
+    via_grids = defaultdict(list)
+    for via in via_instances:
+        via_grids[via["cut"]].append(via)
+    via_index = {cut: Grid([v["box"] for v in items]) for cut, items in via_grids.items()}
+    via_by_box = {id(v["box"]): v for v in via_instances}
+
+    worst_wire = None
+    unmatched_wires = []
+    unmatched_vias = []
+    wires = vias = terminal_links = 0
+    node_currents = []
+    with open(current_file) as handle:
+        rows = csv.reader(handle)
+        header = next(rows)
+        if header != ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                      "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]:
+            raise CheckError(f"{current_file}: unexpected header {header}")
+        for row in rows:
+            try:
+                layer0, x0, y0, layer1, x1, y1, amps = row[0], float(row[1]), float(row[2]), row[3], \
+                    float(row[4]), float(row[5]), abs(float(row[6]))
+            except (IndexError, ValueError):
+                raise CheckError(f"{current_file}: unreadable line {row}")
+            node_currents.append((layer0, x0, y0, layer1, x1, y1, amps))
+
+            # Via: nearest array of its cut layer takes the whole current
+            if layer0 != layer1:
+                vias += 1
+                cut = cut_between.get((layer0, layer1))
+                if cut is None:
+                    raise CheckError(f"{current_file}: via between {layer0} and {layer1} skips a layer")
+                mx, my = (x0 + x1) / 2, (y0 + y1) / 2
+                best = None
+                if cut in via_index:
+                    for gx in (-1, 0, 1):
+                        for gy in (-1, 0, 1):
+                            for box in via_index[cut].near(mx + gx * BUCKET_UM, my + gy * BUCKET_UM):
+                                gap = distance(box, mx, my)
+                                if best is None or gap < best[0]:
+                                    best = (gap, box)
+                if best is None or best[0] > BUCKET_UM:
+                    unmatched_vias.append((cut, mx, my, amps))
+                    continue
+                via_by_box[id(best[1])]["current"] += amps
+                continue
+
+            # Wire: narrowest cross-section along the segment
+            wires += 1
+            if x0 == x1 and y0 == y1:
+                continue
+            width = segment_width(grids.get(layer0), x0, y0, x1, y1)
+            # A slanted link off the metal on the lowest layer joins a cell's
+            # terminal to its pin, inside the cell.
+            if width is None and x0 != x1 and y0 != y1 and layer0 == routing[0]:
+                terminal_links += 1
+                continue
+            if width is None:
+                unmatched_wires.append((layer0, x0, y0, x1, y1, amps))
+                continue
+            limit = layers[layer0]["limit"]
+            if limit is None:
+                raise CheckError(f"{layer0} has no DC current density limit")
+            density = amps * 1e3 / width
+            share = density / limit
+            if worst_wire is None or share > worst_wire[0]:
+                worst_wire = (share, layer0, (x0 + x1) / 2, (y0 + y1) / 2, width, amps)
+
+    if wires == 0 or vias == 0:
+        raise CheckError(f"{current_file}: {wires} wire and {vias} via segments")
+
+    worst_via = None
+    for via in via_instances:
+        limit = layers[via["cut"]]["limit"]
+        if limit is None:
+            raise CheckError(f"{via['cut']} has no DC current density limit")
+        share = via["current"] * 1e3 / via["cuts"] / limit
+        if worst_via is None or share > worst_via[0]:
+            box = via["box"]
+            worst_via = (share, via["cut"], (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, via["cuts"],
+                         via["current"])
+
+    # Taps: every segment that crosses a tap's edge feeds it
+    tap_shapes = tap_boxes(net, pins, sources, shapes, order)
+    if not tap_shapes:
+        raise CheckError(f"{net}: no taps found (block pins or [power] sources)")
+    worst_tap = None
+    for layer, box, point in tap_shapes:
+        amps = 0.0
+        for layer0, x0, y0, layer1, x1, y1, segment in node_currents:
+            in0 = layer0 == layer and inside(box, x0, y0)
+            in1 = layer1 == layer and inside(box, x1, y1)
+            if in0 != in1:
+                amps += segment
+        width = min(box[2] - box[0], box[3] - box[1])
+        share = amps * 1e3 / width / layers[layer]["limit"]
+        x, y = point if point else ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if worst_tap is None or share > worst_tap[0]:
+            worst_tap = (share, layer, x, y, width, amps, "source" if point else "pin")
+
+    drop_pct = 100.0 * worst_drop[0] / volts
+    report.append(f"{net}: drop {worst_drop[0] * 1e3:.3f} mV ({drop_pct:.3f}%) at "
+                  f"{worst_drop[1]}/{worst_drop[2]} ({worst_drop[3]:.2f}, {worst_drop[4]:.2f})")
+    report.append(f"{net}: {wires} wire and {vias} via segments, {len(via_instances)} via arrays, "
+                  f"{len(tap_shapes)} taps, {terminal_links} links inside cells")
+    share, layer, x, y, width, amps = worst_wire
+    report.append(f"{net}: worst wire  {layer:10s} ({x:9.2f}, {y:8.2f})  {width:6.2f} um  "
+                  f"{amps * 1e3:8.4f} mA  {100 * share:6.2f}% of DC limit")
+    share, cut, x, y, cuts, amps = worst_via
+    report.append(f"{net}: worst via   {cut:10s} ({x:9.2f}, {y:8.2f})  {cuts:3d} cuts   "
+                  f"{amps * 1e3:8.4f} mA  {100 * share:6.2f}% of DC limit")
+    share, layer, x, y, width, amps, label = worst_tap
+    report.append(f"{net}: worst tap   {layer:10s} ({x:9.2f}, {y:8.2f})  {width:6.2f} um  "
+                  f"{amps * 1e3:8.4f} mA  {100 * share:6.2f}% of DC limit ({label})")
+    return drop_pct, worst_wire, worst_via, worst_tap, unmatched_wires, unmatched_vias
+
+
+def tap_boxes(net, pins, sources, shapes, order):
+    """Feed points: [power] sources of the configuration, else block pins on their top layer."""
+    taps = []
+    for layer, x, y in sources:
+        holding = [b for b in shapes[layer] if inside(b, x, y)]
+        if not holding:
+            raise CheckError(f"{net}: source on {layer} at ({x}, {y}) touches no wire")
+        # A point source is taken as a square as wide as its narrowest wire.
+        half = min(min(b[2] - b[0], b[3] - b[1]) for b in holding) / 2
+        taps.append((layer, [x - half, y - half, x + half, y + half], (x, y)))
+    if taps or not pins:
+        return taps
+    top = max(order.index(layer) for layer, _ in pins)
+    return [(layer, box, None) for layer, box in pins if order.index(layer) == top]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="IR drop and current density of each rail")
+    parser.add_argument("run", help="sign-off output folder of one level")
+    parser.add_argument("--config", help="sign-off configuration, for [power] sources")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--macro-lef", nargs="*", default=[])
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--volts", type=float, required=True, help="supply of the power run's corner")
+    parser.add_argument("--inner", help="report of the level below, whose drop adds to this level's")
+    parser.add_argument("--report", help="file for the report")
+    args = parser.parse_args()
+
+    report = []
+    failed = []
+    try:
+        run = Path(args.run)
+        layers, order, tech_vias = read_tech_lef(args.tech_lef)
+        macros = read_macro_lef(args.macro_lef)
+        def_file = run / "layout" / "final.def"
+        if not def_file.is_file():
+            raise CheckError(f"missing {def_file}")
+        shapes, via_instances, pins, uses = read_def(def_file, set(args.nets), tech_vias, layers, macros)
+        sources = {}
+        if args.config:
+            config = tomllib.loads(Path(args.config).read_text())
+            sources = config.get("power", {}).get("sources", {})
+
+        report.append(f"{run}: limit {100 * LIMIT_SHARE:.0f}% of the DC limit at workload power")
+        inner = {}
+        if args.inner:
+            for line in Path(args.inner).read_text().splitlines():
+                found = re.match(r"(\S+): drop \S+ mV \(([\d.]+)%\)", line)
+                if found:
+                    inner[found.group(1)] = float(found.group(2))
+            if set(inner) != set(args.nets):
+                raise CheckError(f"{args.inner}: drops for {sorted(inner)}, not {sorted(args.nets)}")
+        for net in args.nets:
+            drop, wire, via, tap, lost_wires, lost_vias = check_rail(
+                run, net, uses[net] == "POWER", shapes[net], via_instances[net], pins[net],
+                [(s[0], s[1], s[2]) for s in sources.get(net, [])],
+                layers, order, args.volts, report)
+            if net in inner:
+                total = drop + inner[net]
+                report.append(f"{net}: drop of both levels {drop:.3f}% + {inner[net]:.3f}% = {total:.3f}% "
+                              f"(budget {CHIP_DROP_PCT}%)")
+                if total > CHIP_DROP_PCT:
+                    failed.append(f"{net} drop of both levels {total:.3f}% over {CHIP_DROP_PCT}%")
+            for kind, worst in (("wire", wire), ("via", via), ("tap", tap)):
+                if worst[0] > LIMIT_SHARE:
+                    failed.append(f"{net} {kind} at {100 * worst[0]:.1f}% of the DC limit")
+            # Segments on no drawn shape carry current that no limit is applied to.
+            if lost_wires or lost_vias:
+                lost = sorted(lost_wires, key=lambda s: -s[-1])[:5] + sorted(lost_vias, key=lambda s: -s[-1])[:5]
+                report.append(f"{net}: {len(lost_wires)} wire and {len(lost_vias)} via segments on no shape, "
+                              f"largest: " + "; ".join(f"{s[0]} ({s[1]:.2f}, {s[2]:.2f}) {s[-1] * 1e3:.4f} mA"
+                                                       for s in lost))
+                failed.append(f"{net}: {len(lost_wires) + len(lost_vias)} segments not matched to the layout")
+    except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        report.append(f"cannot check: {error}")
+        failed.append("check did not run")
+
+    report.append("IR-EM FAIL: " + "; ".join(failed) if failed else "IR-EM PASS")
+    text = "\n".join(report) + "\n"
+    sys.stdout.write(text)
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text(text)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

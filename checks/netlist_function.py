@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# ============================================================================
+# netlist_function.py -- throughput, latency and BIST of the final netlist
+# ============================================================================
+
+import json
+import re
+import sys
+from pathlib import Path
+
+# Expected figures of the workload run
+THROUGHPUT_PCT = 100.0
+LATENCY_CYCLES = 544
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        print("usage: netlist_function.py SIGNOFF_RUN [REPORT]")
+        return 2
+    run = Path(sys.argv[1])
+    lines = []
+    failed = []
+    try:
+        result = json.loads((run / "report.json").read_text())
+        gatesim = result["checks"]["gatesim"]
+        items = {item["name"]: item for item in gatesim["items"]}
+
+        # Sign-off runs every bench run on the final netlist from several starts.
+        for run_name in ("final/test=workload", "final/test=bist"):
+            item = items.get(run_name)
+            if item is None:
+                raise ValueError(f"gatesim has no item {run_name}")
+            lines.append(f"{run_name}: {item['status']}, {item.get('text', '')}")
+            if item["status"] != "pass":
+                failed.append(f"{run_name} {item['status']}")
+
+        # Its figures are printed by the bench into each start's log.
+        logs = sorted((run / "gatesim" / "final").glob("run.test=workload.*.log"))
+        if not logs:
+            raise ValueError(f"no workload logs in {run / 'gatesim' / 'final'}")
+        for log in logs:
+            figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)\s*$", log.read_text(), re.M))
+            start = log.name.split(".")[-2]
+            missing = {"throughput_pct", "latency_max_cycles", "latency_spread_cycles"} - set(figures)
+            if missing:
+                raise ValueError(f"{log} lacks {', '.join(sorted(missing))}")
+            throughput = float(figures["throughput_pct"])
+            latency = float(figures["latency_max_cycles"])
+            spread = float(figures["latency_spread_cycles"])
+            lines.append(f"workload from {start:6s}: throughput {throughput:6.2f}%, latency {latency:.0f} "
+                         f"cycles, spread {spread:.0f}")
+            if throughput < THROUGHPUT_PCT:
+                failed.append(f"throughput {throughput}% from {start}")
+            if latency != LATENCY_CYCLES or spread != 0:
+                failed.append(f"latency {latency:.0f} cycles, spread {spread:.0f}, from {start}")
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        lines.append(f"cannot check: {error}")
+        failed.append("check did not run")
+
+    lines.append("NETLIST FAIL: " + "; ".join(failed) if failed else "NETLIST PASS")
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if len(sys.argv) == 3:
+        Path(sys.argv[2]).parent.mkdir(parents=True, exist_ok=True)
+        Path(sys.argv[2]).write_text(text)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
