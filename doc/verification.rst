@@ -41,11 +41,12 @@ Word    Content
 1       ``rx_clk`` period in ps
 2       time of the first ``rx_clk`` rising edge in ps (never a multiple of
         the ``core_clk`` half period, so no two edges coincide)
-3       number of source samples ``N`` in ``stim.hex``
+3       number of words ``N`` in ``stim.hex``
 4       number of events in ``events.hex`` (each four words)
 5       number of expected decisions in ``expect.hex``
 6       fixed latency in ``rx_clk`` cycles (544)
 7       simulation length in ``rx_clk`` cycles
+8       first source sample ``F``
 ======  =====================================================================
 
 ``core_clk`` rises at ``k * period`` (``k`` = 1, 2, ...). Both resets are
@@ -54,9 +55,11 @@ low from time 0 until the first reset events release them.
 2.2 stim.hex
 ------------
 
-Word ``n`` is the FFE source sample taken at ``rx_clk`` edge ``n`` (edge 0 is
-the first rising edge), as ``ffe_data`` would carry it. The FFE starts with
-edge 0 and takes one sample at every edge unless an event drops it.
+Word ``n`` is the FFE source sample ``F + n``, taken at ``rx_clk`` edge
+``F + n`` (edge 0 is the first rising edge), as ``ffe_data`` would carry it.
+The FFE takes nothing before edge ``F`` and then one sample at every edge
+unless an event drops it. A late ``F`` lets a case reach a late count value
+without a long stimulus.
 
 2.3 events.hex
 --------------
@@ -71,19 +74,33 @@ Kind    Event                    Arguments
 1       core reset               time: assert (ps); arg 0: length in ps
 2       rx reset                 time: assert (ps); arg 0: length in ps
 3       request                  time: edge at which word 0 is offered; arg 0:
-                                 word 0; arg 1: word 1. Word 1 is offered at
-                                 the next edge. The bench expects both words
-                                 to transfer at once and fails otherwise.
+                                 word 0, with a pause ``p`` in bits 31:16;
+                                 arg 1: word 1. Word 1 is offered ``p + 1``
+                                 edges later. The bench expects each word to
+                                 transfer at once and fails otherwise.
 4       expected response        time: 0; arg 0: word 0; arg 1: word 1; in
                                  order with the requests
 5       drop sample              arg 0: source sample number that the FFE
                                  skips at its ``rx_clk`` edge (a gap)
 6       BIST                     time: edge at which ``mbist_en`` rises;
-                                 arg 0: cycles it stays high; arg 1: expected
-                                 fail flag
+                                 arg 0: cycles it stays high; arg 1: bit 0
+                                 the expected ``mbist_fail``, bit 1 set when
+                                 ``mbist_en`` falls before the test can end,
+                                 so that ``mbist_done`` stays low
 7       response back-pressure   time: edge; arg 0: cycles that
                                  ``cfg_out_ready`` stays low
+8       memory fault             time: edge from which it holds; arg 0: the
+                                 faulty macros, in the bit order of the BIST
+                                 register (0 clears); arg 1: the stuck value
+                                 in bit 16, the cell's address in bits 15:8
+                                 and its bit in bits 7:0, modulo the width
 ======  =======================  ===========================================
+
+A memory fault is a cell that reads its stuck value on either port. The
+macro models in ``tb/models`` take it from variables of the bench's package
+and otherwise behave as the kit's functional models. A case with faults
+needs them, and the bench fails it when fewer than 14 macro models take
+faults.
 
 2.4 expect.hex
 --------------
@@ -93,7 +110,9 @@ bits 31:16 hold the source sample number ``n`` modulo 65536, bit 15 the run
 number's parity, bit 14 is set on the first decided sample of a block, and
 bits 11:0 hold the decision word. A sample whose run ends
 before its decision is due is still listed; the bench accepts its absence
-when ``pcs_valid`` has fallen for the run end.
+when ``pcs_valid`` has fallen for the run end. A decision that a stuck tag
+keeps from the output is not listed, and one read with a stuck decision bit
+is listed as read.
 
 3. Checks
 =========
@@ -109,6 +128,10 @@ The bench checks the following in every run.
   a run end and while the read side is in or rejoining after reset.
 - Responses equal the expected ones, in order, and ``cfg_in_ready`` is
   high when the bench offers a request.
+- ``mbist_done`` rises within 3,000 cycles of a BIST request and then holds,
+  with the expected ``mbist_fail``, until ``mbist_en`` falls. Both are low
+  during a core reset and by the second edge after ``mbist_en`` is seen low,
+  and ``mbist_done`` stays low in a test that ``mbist_en`` leaves early.
 - Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog gives
   ``BENCH FAIL`` when the simulation passes its length by 10%.
 
@@ -133,7 +156,9 @@ decision of the stretch at it.
 =======
 
 The bench has the runs below, each a plusarg ``+test=NAME``. Together they
-stay under 40 s in Verilator.
+stay under 40 s in Verilator. ``tb/run_bench.sh`` runs all but quiet, and
+``design.json`` lists all but faults and quiet, for the reasons given after
+the table.
 
 ===============  ==========================================================
 Run              Content
@@ -144,11 +169,16 @@ workload         random PAM5 on all pairs, full rate, ``TAPS`` taps per pair
 resets           each reset alone in mid-traffic, at the minimum length,
                  both together, at each phase of a block, an access in the
                  first cycle after each reset, random start state; latency
-                 before and after an ``rx_rst_n`` alone compared
+                 before and after an ``rx_rst_n`` alone compared;
+                 ``mbist_en`` high across a core reset's release and low
+                 from the second edge after it
 config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
                  taps committed mid-stream with pauses between words across
-                 block starts, ``W`` and ``T`` changed with a restart,
-                 back-pressure on ``cfg_out``, status and error registers
+                 block starts, ``W = 5`` and ``T = 0`` written mid-run over
+                 samples of any value and taken only at the next restart,
+                 back-pressure on ``cfg_out`` and on a second response word
+                 alone, a pause between the words of a request, status and
+                 error registers, errors read after power-up
 restarts         restart commands at every phase of a block period and
                  across the ``ffe_valid`` pattern; latency compared across
                  runs
@@ -156,4 +186,43 @@ gaps             one missing sample at every phase, reported, and the run
                  restarted
 bist             March C- on all 14 macros passes; BIST requested during
                  traffic ends the run
+faults           March C- with a stuck cell in every macro, stuck at 0 and
+                 at 1, seven macros at a time, then in the engines' macros
+                 alone and in the reorder macros alone; fail bits,
+                 ``mbist_fail`` and status; a test left early clears the
+                 result; in traffic, a stuck tag bit that ends the output
+                 and sets ``ERRORS.TAG`` until an ``rx_rst_n`` rejoins the
+                 run, then a stuck decision bit given as read
+count            runs that take their time bases, rejoin after
+                 ``rx_rst_n`` and start their output on either side of the
+                 count's wrap at 65,407; the second run's output start is
+                 wrapped to the third count after the wrap
+overrun          the FFE at the core rate, beyond the receive clock, so
+                 that at ``W = T = 16`` every other block of an engine is
+                 refused: ``ERRORS.OVERRUN`` set, cleared and set again, no
+                 output without a time base; none refused at ``W = T = 0``
+stress           samples on a lattice of 16 with taps on it, so that every
+                 state's slicers tie, samples and taps of any value, so
+                 that the sums reach the clamps, and 24 blocks of coded
+                 symbols with one pair of each on a boundary of its subset;
+                 eight settings of ``W``, ``T`` and taps, each through a
+                 commit and restart, with short tails, which change
+                 decisions where long ones do not
+quiet            a BIST request that ends 25 edges after a core reset's
+                 release; the run must still wait 64 edges from the release
 ===============  ==========================================================
+
+The faults run needs the macro models of ``tb/models`` wherever the bench is
+built, so it counts in sign-off only where the configuration names them as
+the macros' models.
+
+The quiet run fails on the present RTL. The input stage loads its quiet
+counter with 15 whenever the synchronized ``mbist_en`` is high, which
+replaces the longer quiet period of a reset, so the run starts 16 edges
+after ``mbist_en`` falls instead of at the latest of the edges of section
+4.1 of the interface specification. In the case, ``core_rst_n`` is first
+seen high at edge 7 and ``mbist_en`` is high at edges 12 to 31, so the first
+sample of the run is due at edge 71 (sample 63). The output begins at
+``rx_clk`` edge 601 with the decision of sample 57, so the run began with
+sample 41 at edge 48. The run stays out of ``design.json`` until the RTL
+follows the rule.

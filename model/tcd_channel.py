@@ -72,11 +72,14 @@ class Channel:
     # A tie puts a sample exactly on a decision boundary of the sent symbol,
     # either between the two nearest points of one pair's 1D subset or
     # between the two 1D subsets on every pair, so that the tie rules show
-    # in the decisions.
-    def __init__(self, generator, sigma, ties=0.0):
+    # in the decisions. A channel that keeps ties within one pair's subset
+    # leaves the other three pairs to tell the 4D type, so that the decoder
+    # still follows the sent path.
+    def __init__(self, generator, sigma, ties=0.0, between=True):
         self.generator = generator
         self.sigma = sigma
         self.ties = ties
+        self.between = between
 
     def offset(self, level, between_subsets):
         direction = 1 if self.generator.integer(2) else -1
@@ -93,7 +96,7 @@ class Channel:
     def sample(self, levels, index, taps):
         tie = None
         if self.ties > 0 and self.generator.uniform() < self.ties:
-            tie = (self.generator.integer(2) == 1, self.generator.integer(PAIRS))
+            tie = (self.generator.integer(2) == 1 and self.between, self.generator.integer(PAIRS))
 
         sample = []
         for pair in range(PAIRS):

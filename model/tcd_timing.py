@@ -4,7 +4,7 @@
 
 from collections import deque
 
-from tcd_decoder import EDGE_MAX, PAIRS, TAPS
+from tcd_decoder import DECIDED, EDGE_MAX, PAIRS, TAPS
 
 LATENCY = 544
 RING_DEPTH = 4
@@ -42,7 +42,21 @@ ID_VALUE = (0x7C0 << 4) | TAPS
 WINDOW_RESET = (EDGE_MAX << 8) | EDGE_MAX
 
 ERROR_GAP = 1
+ERROR_TAG = 2
+ERROR_OVERRUN = 4
 ERROR_CMD = 8
+
+# Reorder macros by their fail bits, the read ahead of the output edge in
+# rx_clk cycles and the distance that a fault change keeps from a read
+REORDER_MACROS = (12, 13)
+READ_LEAD = 3
+FAULT_MARGIN = 4
+TAG_SYNC = 4
+
+# Forward pass of a block of length L in core cycles, and the distance from
+# it that a block start keeps to be judged accepted or refused
+FORWARD_FILL = 5
+FORWARD_MARGIN = 4
 
 DONE = 0
 UNKNOWN_COMMAND = 1
@@ -76,15 +90,16 @@ class Clocks:
         return (time - self.rx_first) // self.rx_period + 1
 
 
-def hand_off(clocks, edges, sources, drops):
+def hand_off(clocks, edges, sources, drops, first_source=0):
     # Entry k of the result is the source sample transferred at core edge k,
     # or None where ffe_valid is low. The ring is filled in order of taken
-    # samples, so a dropped sample leaves no stale entry behind.
+    # samples, so a dropped sample leaves no stale entry behind. The FFE
+    # takes nothing before the first source sample.
     transfers = [None] * (edges + 1)
     ring = deque()
     flag = first = second = third = 0
     loaded = None
-    source = 0
+    source = first_source
 
     for edge in range(1, edges + 1):
         time = clocks.core_time(edge)
@@ -108,13 +123,14 @@ def hand_off(clocks, edges, sources, drops):
 
 
 class Request:
-    # Word 0 is sampled at the request's edge and word 1 at the next, which
-    # is the transfer edge c. The request takes effect at c + 1.
-    def __init__(self, edge, command, address, data):
+    # Word 0 is sampled at the request's edge and word 1 after the pause,
+    # which is the transfer edge c. The request takes effect at c + 1.
+    def __init__(self, edge, command, address, data, pause=0):
         self.edge = edge
         self.command = command
         self.address = address
         self.data = data & 0xFFFF
+        self.pause = pause
         self.response = None
 
     @property
@@ -123,7 +139,7 @@ class Request:
 
     @property
     def transfer(self):
-        return self.edge + 1
+        return self.edge + 1 + self.pause
 
     @property
     def effect(self):
@@ -142,6 +158,9 @@ class Run:
         self.end_time = None
         self.cause = None
         self.last_low = None
+        self.measured = False
+        self.refused = set()
+        self.forward_end = [None] * 4
 
     @property
     def length(self):
@@ -153,26 +172,28 @@ class Run:
 
 class Timeline:
     def __init__(self, clocks, edges, sources, core_resets=(), rx_resets=(), requests=(),
-                 bists=(), pressures=(), drops=()):
+                 bists=(), pressures=(), drops=(), faults=(), first_source=0):
         self.clocks = clocks
         self.edges = edges
         self.sources = sources
+        self.first_source = first_source
         self.core_resets = sorted(core_resets)
         self.rx_resets = sorted(rx_resets)
         self.requests = sorted(requests, key=lambda request: request.edge)
         self.bists = sorted(bists)
         self.pressures = sorted(pressures)
         self.drops = set(drops)
+        self.faults = sorted(faults)
 
-        self.transfers = hand_off(clocks, edges, sources, self.drops)
-        self.runs = []
-        self.tap_history = [(0, zero_taps())]
-        self.commits = []
-        self.window_writes = []
-        self.error_changes = []
-        self.reset_spans = []
-        self.pending_reads = []
-        self.simulate()
+        self.transfers = hand_off(clocks, edges, sources, self.drops, first_source)
+        self.simulate(())
+
+        # A stuck tag bit ends a run's output, which raises an error and so
+        # takes a second pass
+        errors = self.reorder_reads()
+        if errors:
+            self.simulate(errors)
+            self.reorder_reads()
 
     # Edges held by each asynchronous core reset
     def reset_edges(self):
@@ -183,13 +204,19 @@ class Timeline:
             spans.append((first, release, assert_time))
         return spans
 
-    def simulate(self):
+    def simulate(self, tag_errors):
+        self.runs = []
+        self.tap_history = [(0, zero_taps())]
+        self.commits = []
+        self.window_writes = []
+        self.error_changes = []
+        self.pending_reads = []
         self.reset_spans = self.reset_edges()
         requests = {request.effect: request for request in self.requests}
         # mbist_en is high as sampled at edges e to e + hold - 1
         bist_high = {}
         bist_fall = {}
-        for edge, hold, _ in self.bists:
+        for edge, hold in self.bists:
             for index in range(edge, edge + hold):
                 bist_high[index] = edge
             bist_fall[edge + hold] = edge
@@ -214,9 +241,10 @@ class Timeline:
                 if run is not None:
                     self.end_run(run, first, assert_time, "reset")
                     run = None
+                # The reset clears ERRORS exactly, so a read after it needs
+                # no distance from the reset
                 if edge == first:
                     self.tap_history.append((edge, zero_taps()))
-                    self.error_changes.append(edge)
                 window = WINDOW_RESET
                 shadow = zero_taps()
                 errors = 0
@@ -225,14 +253,14 @@ class Timeline:
                     raise TimingError("request at edge %d meets a core reset" % requests[edge].edge)
                 continue
 
-            # BIST
+            # BIST ends a run, and its fall is one more quiet period to
+            # wait for, after the latest of them
             if edge in bist_high:
                 if run is not None:
                     self.end_run(run, edge, self.clocks.core_time(edge), "bist")
                     run = None
-                start = None
             if edge in bist_fall:
-                start = edge + QUIET_BIST
+                start = max(start or 0, edge + QUIET_BIST)
 
             # Request taking effect
             if edge in requests:
@@ -268,6 +296,10 @@ class Timeline:
                         run = None
                         start = request.transfer + QUIET_RESTART
 
+            if edge in tag_errors:
+                errors |= ERROR_TAG
+                self.error_changes.append(edge)
+
             # Sample transfer and gap detection
             source = self.transfers[edge]
             if run is not None:
@@ -280,15 +312,116 @@ class Timeline:
                         start = edge + QUIET_GAP
                     else:
                         run.last_low = edge
+                        run.measured = True
                 else:
                     run.sources.append(source)
                     run.edges.append(edge)
-            elif start is not None and edge >= start and source is not None:
+                    if self.block_refused(run, edge):
+                        errors |= ERROR_OVERRUN
+                        self.error_changes.append(edge)
+            elif start is not None and edge >= start and source is not None \
+                    and edge not in bist_high:
                 run = Run(len(self.runs), edge, window & 0x1F, (window >> 8) & 0x1F)
                 run.sources.append(source)
                 run.edges.append(edge)
+                self.block_refused(run, edge)
                 self.runs.append(run)
                 start = None
+
+    def block_refused(self, run, edge):
+        # A block that reaches its engine before the engine's forward pass
+        # has ended is dropped whole and reported as an overrun
+        index = len(run.sources) - 1
+        if index % 96 != 0:
+            return False
+        block = index // 96
+        engine = block % 4
+        end = run.forward_end[engine]
+        if end is not None and edge < end - FORWARD_MARGIN:
+            run.refused.add(block)
+            return True
+        if end is not None and edge < end + FORWARD_MARGIN:
+            raise TimingError("block %d of run %d starts at edge %d, %d edges from the end of "
+                              "its engine's forward pass" % (block, run.number, edge, edge - end))
+        run.forward_end[engine] = edge + 3 * run.length + FORWARD_FILL
+        return False
+
+    # Reorder words against memory faults
+    def reorder_reads(self):
+        # Every word that the read side takes, in output order, against the
+        # fault in force when it is read. A wrong tag ends the run's output
+        # until an rx reset lets it rejoin at a block start, and a wrong
+        # decision bit is given as read. Gives the edges of the tag errors.
+        self.hidden = set()
+        self.corrupt = {}
+        self.stops = []
+        errors = []
+        if not any(mask >> macro & 1 for _, mask, _ in self.faults for macro in REORDER_MACROS):
+            return errors
+        releases = sorted(self.clocks.rx_edge_after(time + length)
+                          for time, length in self.rx_resets)
+
+        for run in self.runs:
+            if self.output_start(run) is None:
+                continue
+            end_time = run.end_time if run.end_time is not None else float("inf")
+            stopped = None
+            for position in range(run.warmup, 96 * (run.block_count() - 1) + run.warmup + DECIDED):
+                block, index = divmod(position - run.warmup, 96)
+                source = run.sources[position]
+                edge = source + LATENCY
+                if self.clocks.rx_time(edge) >= end_time:
+                    break
+
+                if stopped is not None:
+                    release = next((item for item in releases if item > stopped), None)
+                    if index == 0 and release is not None and edge >= release + REJOIN_RX - 2:
+                        if edge < release + REJOIN_RX + 2:
+                            raise TimingError("rejoin at rx edge %d is too near the rx reset at %d"
+                                              % (edge, release))
+                        self.stops[-1][1] = self.clocks.rx_time(edge)
+                        stopped = None
+                    else:
+                        self.hidden.add(source)
+                        continue
+
+                time = self.clocks.rx_time(edge - READ_LEAD)
+                address = 128 * ((block // 2) % 2) + index
+                fault = self.fault_at(time, REORDER_MACROS[block % 2], address)
+                if fault is None:
+                    continue
+                word = fault
+                bit = (word & 0xFF) % 16
+                value = (word >> 16) & 1
+                if bit < 12:
+                    self.corrupt[source] = (bit, value)
+                    continue
+                tag = ((run.number & 1) << 3) | (block % 8)
+                if (tag >> (bit - 12)) & 1 != value:
+                    stopped = edge
+                    self.hidden.add(source)
+                    self.stops.append([self.clocks.rx_time(edge), end_time])
+                    errors.append(self.clocks.core_edge_after(self.clocks.rx_time(edge - 1))
+                                  + TAG_SYNC)
+        return errors
+
+    def fault_at(self, time, macro, address):
+        # The fault word in force on this macro's address at a read, if any.
+        # The bench changes the fault at the falling edge before the event's
+        # core edge, which must keep clear of such a read.
+        active = None
+        before = None
+        for edge, mask, word in self.faults:
+            change = self.clocks.core_time(edge) - self.clocks.core_period // 2
+            hits = word if mask >> macro & 1 and (word >> 8) & 0xFF == address else None
+            near = abs(time - change) < FAULT_MARGIN * self.clocks.rx_period
+            if near and (hits is not None or before is not None):
+                raise TimingError("reorder read at %d ps meets the fault of edge %d"
+                                  % (time, edge))
+            if change <= time:
+                active = hits
+            before = hits
+        return active
 
     def end_run(self, run, edge, time, cause):
         run.end = edge
@@ -390,6 +523,9 @@ class Timeline:
                 raise TimingError("STATUS read at edge %d is near an output start" % edge)
             if out_end - margin <= time < out_end + OUT_FALL_RX * self.clocks.rx_period + settle:
                 raise TimingError("STATUS read at edge %d is near an output end" % edge)
+            for stop, resume in self.stops:
+                if stop - settle <= time < resume + settle:
+                    raise TimingError("STATUS read at edge %d is near a stopped output" % edge)
             if out <= time < out_end:
                 for assert_time, length in self.rx_resets:
                     rejoin = (assert_time + length
@@ -398,38 +534,66 @@ class Timeline:
                         raise TimingError("STATUS read at edge %d is near an rx reset" % edge)
                 value |= 2
 
-        for rise, hold, fail in self.bists:
+        for rise, hold, mask, complete in self.bist_tests():
             fall = rise + hold
             done = rise + BIST_DONE_LAST + SETTLE
-            if rise + SETTLE <= edge < rise + BIST_DONE_FIRST - SETTLE:
+            busy_end = min(fall, rise + BIST_DONE_FIRST)
+            if rise + SETTLE <= edge < busy_end - SETTLE:
                 value |= 4
-            elif done <= edge < fall - SETTLE:
-                value |= 8 | (16 if fail else 0)
+            elif complete and done <= edge < fall - SETTLE:
+                value |= 8 | (16 if mask else 0)
             elif rise - SETTLE < edge < fall + SETTLE:
                 raise TimingError("STATUS read at edge %d is near a BIST change" % edge)
         return value
 
+    def bist_tests(self):
+        # Each test as (rise, hold, fail mask, complete). A test is complete
+        # when mbist_en stays high past its last possible done edge, and
+        # abandoned when it falls before the first; the faults in force
+        # must not change while the march runs.
+        tests = []
+        for rise, hold in self.bists:
+            if hold >= BIST_DONE_LAST + 2 * SETTLE:
+                complete = True
+            elif hold <= BIST_DONE_FIRST - SETTLE:
+                complete = False
+            else:
+                raise TimingError("BIST at edge %d falls when the test may end" % rise)
+            mask = 0
+            for edge, fault_mask, _ in self.faults:
+                if edge <= rise - SETTLE:
+                    mask = fault_mask
+                elif edge < rise + min(hold, BIST_DONE_LAST) + SETTLE:
+                    raise TimingError("memory fault at edge %d meets the BIST at edge %d"
+                                      % (edge, rise))
+            tests.append((rise, hold, mask if complete else 0, complete))
+        return tests
+
     def bist_register(self, edge):
-        # Only a passing test is modelled, and the done bit is not read
+        # A test clears the register as it starts. The done bit is not read
         # after mbist_en falls, where it may or may not be held.
         tests = []
-        for rise, hold, fail in self.bists:
+        for test in self.bist_tests():
+            rise = test[0]
             cleared = any(rise < first <= edge for first, _, _ in self.reset_spans)
             if rise - SETTLE < edge and not cleared:
-                tests.append((rise, hold, fail))
+                tests.append(test)
         if not tests:
             return 0
-        rise, hold, fail = tests[-1]
-        if fail:
-            raise TimingError("BIST read at edge %d after a failing test" % edge)
-        if edge < rise + BIST_DONE_FIRST - SETTLE and len(tests) == 1:
+        rise, hold, mask, complete = tests[-1]
+        before = len(tests) == 1 or not tests[-2][3]
+        if (before or rise + SETTLE <= edge) and edge < rise + BIST_DONE_FIRST - SETTLE:
             return 0
-        if rise + BIST_DONE_LAST + SETTLE <= edge < rise + hold - SETTLE:
-            return 0x8000
+        if not complete and rise + hold + SETTLE <= edge:
+            return 0
+        if complete and rise + BIST_DONE_LAST + SETTLE <= edge < rise + hold - SETTLE:
+            return 0x8000 | mask
         raise TimingError("BIST read at edge %d has no settled value" % edge)
 
     def output_start(self, run):
-        if len(run.sources) <= run.warmup:
+        # The output needs the time base, which the run's first low cycle
+        # measures
+        if len(run.sources) <= run.warmup or not run.measured:
             return None
         time = self.clocks.rx_time(run.sources[run.warmup] + LATENCY)
         if run.end_time is not None and time >= run.end_time:
@@ -441,7 +605,7 @@ class Timeline:
         previous = None
         for request in self.requests:
             if previous is not None:
-                earliest = previous.edge + REQUEST_SPACING
+                earliest = previous.edge + previous.pause + REQUEST_SPACING
                 for edge, cycles in self.pressures:
                     if edge <= previous.transfer + 6 and edge + cycles > previous.transfer:
                         earliest = max(earliest, edge + cycles + REQUEST_SPACING)
