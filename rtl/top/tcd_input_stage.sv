@@ -110,7 +110,7 @@ module tcd_input_stage
   // Quiet period, the later of overlapping ones
   always_comb begin
     quiet_next = (quiet == '0) ? '0 : quiet - 1'b1;
-    if (bist_request)
+    if (bist_request && quiet_next < QUIET_W'(QUIET_BIST))
       quiet_next = QUIET_W'(QUIET_BIST);
     else if (gap_now && quiet_next < QUIET_W'(QUIET_GAP))
       quiet_next = QUIET_W'(QUIET_GAP);
