@@ -74,7 +74,12 @@
       "+test=config",
       "+test=restarts",
       "+test=gaps",
-      "+test=bist"
+      "+test=bist",
+      "+test=count",
+      "+test=overrun",
+      "+test=stress",
+      "+test=faults",
+      "+test=quiet"
     ]
   },
   "spec": "doc/spec.rst",

@@ -156,9 +156,8 @@ decision of the stretch at it.
 =======
 
 The bench has the runs below, each a plusarg ``+test=NAME``. Together they
-stay under 40 s in Verilator. ``tb/run_bench.sh`` runs all but quiet, and
-``design.json`` lists all but faults and quiet, for the reasons given after
-the table.
+stay under 40 s in Verilator, and ``tb/run_bench.sh`` and ``design.json``
+run all of them.
 
 ===============  ==========================================================
 Run              Content
@@ -216,13 +215,12 @@ The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as
 the macros' models.
 
-The quiet run fails on the present RTL. The input stage loads its quiet
-counter with 15 whenever the synchronized ``mbist_en`` is high, which
-replaces the longer quiet period of a reset, so the run starts 16 edges
-after ``mbist_en`` falls instead of at the latest of the edges of section
-4.1 of the interface specification. In the case, ``core_rst_n`` is first
-seen high at edge 7 and ``mbist_en`` is high at edges 12 to 31, so the first
-sample of the run is due at edge 71 (sample 63). The output begins at
-``rx_clk`` edge 601 with the decision of sample 57, so the run began with
-sample 41 at edge 48. The run stays out of ``design.json`` until the RTL
-follows the rule.
+The quiet run failed on the first RTL. The input stage loaded its quiet
+counter with 15 whenever the synchronized ``mbist_en`` was high, which
+replaced the longer quiet period of a reset, so the run started 16 edges
+after ``mbist_en`` fell instead of at the latest of the edges of section 4.1
+of the interface specification. In the case, ``core_rst_n`` is first seen
+high at edge 7 and ``mbist_en`` is high at edges 12 to 31, so the first
+sample of the run is due at edge 71 (sample 63), and the run began with
+sample 41 at edge 48. The counter now keeps the larger of the two periods,
+and the run passes.

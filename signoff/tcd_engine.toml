@@ -44,15 +44,20 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # Macros
+# Each SRAM runs on the testbench's own model, which behaves as the kit's and
+# can hold one cell stuck when the faults run asks for it
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 # The top's reorder buffer, for the chip bench that tests the engine
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
 
 # Scan
 [[inserted]]
