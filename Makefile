@@ -151,10 +151,10 @@ early: $(ENGINE_NETLIST) $(TOP_NETLIST)
 CI_OUT          := $(BUILD)/ci
 ENGINE_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Benches and mutants at both levels
+# Benches, coverage and mutants at both levels
 ci-function:
-	signoff run signoff/tcd_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/tcd_engine
-	signoff run signoff/froe_tcd.toml --only lock,design,bench,mutants --out $(CI_OUT)/froe_tcd
+	signoff run signoff/tcd_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tcd_engine
+	signoff run signoff/froe_tcd.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/froe_tcd
 
 # The placed engine against its flow constraints, macros and supplies
 check-constraints: $(BUILD)/layout/place.odb

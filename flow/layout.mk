@@ -145,6 +145,70 @@ $(TOP_PLACED) &: $(TOP_LAYOUT)/top-place.sum
 
 place-top: $(TOP_PLACED)
 
+.PHONY: cts-top route-top eco-top gds-top signoff-top picture-top
+
+TOP_SCENES := $(TOP_SETUP) flow/froe_tcd/scenes.tcl
+
+# Clock trunks and trees
+SUM_FILES_top-cts := $(TOP_LAYOUT)/place.odb $(TOP_SCENES) flow/froe_tcd/clock.tcl
+SUM_TEXT_top-cts  := $(PNR_SUM_TEXT) $(PNR_CTS_ARGS)
+$(TOP_LAYOUT)/top-cts.sum: $(TOP_LAYOUT)/place.odb
+
+$(TOP_LAYOUT)/cts.odb $(TOP_LAYOUT)/cts.def &: $(TOP_LAYOUT)/top-cts.sum
+	CTS_ARGS='$(PNR_CTS_ARGS)' $(TOP_ENV) $(PNR) flow/froe_tcd/clock.tcl > $(TOP_LAYOUT)/cts.log 2>&1
+
+cts-top: $(TOP_LAYOUT)/cts.odb
+
+# Routing
+SUM_FILES_top-route := $(TOP_LAYOUT)/cts.odb $(TOP_SCENES) flow/froe_tcd/route.tcl
+SUM_TEXT_top-route  := $(PNR_SUM_TEXT)
+$(TOP_LAYOUT)/top-route.sum: $(TOP_LAYOUT)/cts.odb
+
+$(TOP_LAYOUT)/route.odb $(TOP_LAYOUT)/route.def &: $(TOP_LAYOUT)/top-route.sum
+	$(TOP_ENV) $(PNR) flow/froe_tcd/route.tcl > $(TOP_LAYOUT)/route.log 2>&1
+
+route-top: $(TOP_LAYOUT)/route.odb
+
+# Repair on the routed layout
+SUM_FILES_top-eco := $(TOP_LAYOUT)/route.odb $(TOP_SCENES) flow/froe_tcd/eco.tcl
+SUM_TEXT_top-eco  := $(PNR_SUM_TEXT)
+$(TOP_LAYOUT)/top-eco.sum: $(TOP_LAYOUT)/route.odb
+
+$(TOP_LAYOUT)/eco.odb $(TOP_LAYOUT)/eco.def &: $(TOP_LAYOUT)/top-eco.sum
+	$(TOP_ENV) $(PNR) flow/froe_tcd/eco.tcl > $(TOP_LAYOUT)/eco.log 2>&1
+
+eco-top: $(TOP_LAYOUT)/eco.odb
+
+# GDS, merged with the kit's cells, the reorder macros and the engine's GDS
+TOP_FINAL := eco
+TOP_GDS   := $(TOP_LAYOUT)/froe_tcd.gds
+
+SUM_FILES_top-gds := $(TOP_LAYOUT)/$(TOP_FINAL).odb $(ENGINE_GDS) $(TOP_SETUP) \
+                     flow/froe_tcd/gds.tcl flow/froe_tcd/merge_gds.py
+SUM_TEXT_top-gds  := $(PNR_SUM_TEXT) $(shell klayout -v)
+$(TOP_LAYOUT)/top-gds.sum: $(TOP_LAYOUT)/$(TOP_FINAL).odb $(ENGINE_GDS)
+
+$(TOP_GDS): $(TOP_LAYOUT)/top-gds.sum
+	LAYOUT_FINAL=$(TOP_FINAL) ENGINE_GDS=$(ENGINE_GDS) $(TOP_ENV) $(PNR) flow/froe_tcd/gds.tcl \
+	  > $(TOP_LAYOUT)/gds.log 2>&1
+
+gds-top: $(TOP_GDS)
+
+# Sign-off of the whole top
+signoff-top: $(TOP_GDS)
+	signoff run signoff/froe_tcd.toml
+
+# The routed top
+SUM_FILES_top-picture := $(TOP_LAYOUT)/$(TOP_FINAL).def $(ENGINE_LAYOUT)/tcd_engine.lef flow/picture.tcl $(FLOW_LIB)
+$(TOP_LAYOUT)/top-picture.sum: $(TOP_LAYOUT)/$(TOP_FINAL).def
+
+# The picture folder and drawing call are set with the other pictures below
+runs/pictures/top_route.png: $(TOP_LAYOUT)/top-picture.sum
+	mkdir -p $(@D)
+	$(call draw_picture,$(TOP_LAYOUT)/$(TOP_FINAL).def,$@,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef)
+
+picture-top: runs/pictures/top_route.png
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

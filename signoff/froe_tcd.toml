@@ -5,9 +5,33 @@
 include = "signoff/froe_tcd.limits.toml"
 design  = "design.json"
 
+# The final stage; -D final=route judges the layout before the ECO
+[vars]
+final = "eco"
+
 [files]
 synth = "build/synth/froe_tcd/froe_tcd.v"
-def   = "build/layout_top/place.def"
+def   = "build/layout_top/$final.def"
+gds   = "build/layout_top/froe_tcd.gds"
+
+# The layout is made with the kit's own technology LEF, as the engine's is,
+# whose via rules (viaTop1Array, viaTop2Array) and TopMetal1 pitch and
+# spacing differ from the flow platform's copy
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Each rail enters at its ten TopMetal2 taps, five on the north edge and
+# five on the south, and nowhere else
+[power]
+sources.VDD = [["TopMetal2", 342.0, 2.0], ["TopMetal2", 954.0, 2.0], ["TopMetal2", 1566.0, 2.0],
+               ["TopMetal2", 2178.0, 2.0], ["TopMetal2", 2790.0, 2.0],
+               ["TopMetal2", 342.0, 1789.72], ["TopMetal2", 954.0, 1789.72], ["TopMetal2", 1566.0, 1789.72],
+               ["TopMetal2", 2178.0, 1789.72], ["TopMetal2", 2790.0, 1789.72]]
+sources.VSS = [["TopMetal2", 360.0, 2.0], ["TopMetal2", 972.0, 2.0], ["TopMetal2", 1584.0, 2.0],
+               ["TopMetal2", 2196.0, 2.0], ["TopMetal2", 2808.0, 2.0],
+               ["TopMetal2", 360.0, 1789.72], ["TopMetal2", 972.0, 1789.72], ["TopMetal2", 1584.0, 1789.72],
+               ["TopMetal2", 2196.0, 1789.72], ["TopMetal2", 2808.0, 1789.72]]
 
 # Modes
 [[mode]]
@@ -32,19 +56,29 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # Macros
+# Each SRAM runs on the testbench's own model, which behaves as the kit's and
+# can hold one cell stuck when the faults run asks for it
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
+# The engine's GDS was streamed again from the same routed database, with
+# the same shapes and a new time stamp, so its whole run on that file lies
+# beside the top's runs
 [[macro]]
-name = "tcd_engine"
-lef  = "build/layout/tcd_engine.lef"
-lib  = { slow = "build/layout/tcd_engine_slow.lib", typical = "build/layout/tcd_engine_typ.lib", fast = "build/layout/tcd_engine_fast.lib" }
+name   = "tcd_engine"
+lef    = "build/layout/tcd_engine.lef"
+gds    = "build/layout/tcd_engine.gds"
+lib    = { slow = "build/layout/tcd_engine_slow.lib", typical = "build/layout/tcd_engine_typ.lib", fast = "build/layout/tcd_engine_fast.lib" }
+report = "build/signoff/froe_tcd.engine/report.json"
 
 # Scan
 [[inserted]]
@@ -59,3 +93,32 @@ scheme = "reset"
 from   = ["core_rst_n", "rx_rst_n"]
 modes  = ["func", "bist"]
 reason = "board resets, asserted asynchronously and released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_stage.run_flag", "u_input_stage.run_mature", "u_output_stage.pcs_valid",
+          "u_reorder_read.tag_fault", "u_rx_count.rx_gray"]
+reason = "the run flags into the read side, the decision valid and the tag fault into the status register, and the Gray-coded receive count into the core side, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
+to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+reason = "R0 and the run parity are held by the core side while the run flag is high, and the read side takes them only behind its synchronized run flag"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_reorder_ram0.u_macro.B_DOUT", "u_reorder_ram1.u_macro.B_DOUT"]
+to     = ["u_reorder_ram0.b_capture", "u_reorder_ram1.b_capture"]
+reason = "the BIST row is clocked only by the gated BIST clock, which runs only while BIST holds port B on that same clock, so its data never come from the rx_clk side; in functional mode the clock is stopped"
+
+# Coverage
+[[coverage.exclude]]
+module = "tcd_packet_decoder"
+text   = ["default: begin"]
+reason = "the state register holds one of its five codes from reset on, so the three unused codes are never reached"
+
+[[coverage.exclude]]
+module = "tcd_reorder_read"
+text   = ["if (folded >= 3'd6)"]
+reason = "the sum of four 2-bit digits is at most 12, so the folded sum is at most 3 and never reaches 6"

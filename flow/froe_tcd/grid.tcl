@@ -87,10 +87,13 @@ $top_metal setDirection HORIZONTAL
 # ----------------------------------------------------------------------------
 
 # Five taps per net on each of the north and south edges, on straps spread
-# over the die: one pin per net, with a shape on each tap
+# over the die: one pin per net, with a shape on each tap. Each tap is also
+# drawn as supply metal, since a pin wider than its strap would otherwise
+# hold metal that no wire draws.
 proc add_supply_taps {net_name type offset pitch width depth} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
   set layer [[ord::get_db_tech] findLayer TopMetal2]
   set core [$block getCoreArea]
   set die [$block getDieArea]
@@ -106,6 +109,7 @@ proc add_supply_taps {net_name type offset pitch width depth} {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
       $pin setPlacementStatus FIRM
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
     }
   }
 }

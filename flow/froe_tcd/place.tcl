@@ -41,6 +41,16 @@ if {[llength [unchained_flops]] > 0} {
 
 global_placement -timing_driven -routability_driven -density 0.6
 
+# The south-end region has done its work. Legalization keeps every cell
+# outside its group out of it, port buffers and repeaters too, which left
+# the south ports' buffers 200 um from their pins, so it is removed here.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
