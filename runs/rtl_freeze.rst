@@ -1,0 +1,54 @@
+..
+   ===========================================================================
+   rtl_freeze.rst -- RTL freeze and the outlines it fixes
+   ===========================================================================
+
+===========================
+Froe-TCD: RTL Freeze
+===========================
+
+1. Freeze
+=========
+
+The RTL is frozen at commit abac7db. From that commit on, a change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+given in its commit message.
+
+The last changes before the freeze, each asked for by a test or report, are
+listed below.
+
+=========  ============================================  =================================================
+Commit     Change                                        Asked for by
+=========  ============================================  =================================================
+b2ac352    ``mbist_done`` and ``mbist_fail`` drop with   interface 8.4 as settled, checked by the bist run
+           the synchronized ``mbist_en``
+abac7db    the input stage keeps the longer quiet        the quiet run, which failed with the run starting
+           period when BIST ends after a core reset      at edge 48 instead of 71
+=========  ============================================  =================================================
+
+At the freeze every bench run passes at both levels (eleven runs, about
+1 s together). Coverage is 100% of lines and branches at both levels, with
+two exclusions at the top whose reasons stand in its configuration. The
+mutant scores are 86.7% (control 100%) at the top and 90% (control 65%) at
+the engine. These figures come from the sign-off runs with ``--only
+lock,design,bench,coverage,mutants`` on the frozen RTL and the configuration
+of commit fdf9c10.
+
+2. Outlines
+===========
+
+The outlines at the freeze are given below. The engine outline is derived
+from the synthesized area by the floorplan script (``runs/layout.rst``).
+
+=================  =============  =============  ==============  ==========================
+Level              Width (um)     Height (um)    Area (um2)      Utilization, routed
+=================  =============  =============  ==============  ==========================
+engine die         1350.24        846.72         1,143,275
+engine core        1342.56        839.16         1,126,643       51.6% (target 54%)
+top die            3132.00        1791.72        5,611,667
+=================  =============  =============  ==============  ==========================
+
+The engine's routed utilization is 2.4 points under the 54% target. The
+outline was sized for 18% growth of the cell area from the scan netlist
+through the clock tree and repair, and the routed engine grew by less. The
+next layout pass sizes the outline from the measured growth.
