@@ -21,17 +21,18 @@ slack at the worse of slow and fast with the flow constraints.
 Figure                                   Placement    Clock tree   Global route  Routed ECO
 =======================================  ===========  ===========  ============  ===========
 worst setup slack, functional            +0.96 ns     +0.58 ns     +0.36 ns      +0.32 ns
-worst hold slack                         --           +0.10 ns     +0.10 ns      +0.14 ns
-global route overflow                    0            --           0             0
-router violations                        --           --           --            0
-antenna violations                       --           --           --            0
-top cells, utilization of spine rows     17%          --           --            --
+worst hold slack                                      +0.10 ns     +0.10 ns      +0.14 ns
+global route overflow                    0                         0             0
+router violations                                                                0
+antenna violations                                                               0
+cells and macros, of the core            89.9%        90.0%        90.1%         90.2%
 =======================================  ===========  ===========  ============  ===========
 
 The placement and clock tree columns use estimated wires, the global route
 column the routes, and the ECO column the flow's extraction of the routed
-layout. The ECO figures are those of ``build/layout_top/eco.log``. Sign-off's
-readings of the routed layouts are in ``runs/top_signoff.rst``.
+layout (``build/layout_top/eco.log``). The engines count as macros in the
+utilization. Sign-off's readings of the routed layouts are in
+``runs/top_signoff.rst``.
 
 The flow constraints time ``test_mode`` as a ``core_clk`` input, 3.0 ns after
 the mean register arrival. Through the reset bypass of ``u_core_reset`` it
@@ -127,11 +128,11 @@ functional setup slack, global route     +0.483 ns        +0.662 ns
 router violations                        22               0
 antenna violations                       123              0
 signal wire length                       732,745 um       729,080 um
+=======================================  ===============  ===============
 
 Both columns are of the netlist before the last RTL change. The rerun on
 the new netlist gave the same picture: no router or antenna violation, and
 718,533 um of signal wire.
-=======================================  ===============  ===============
 
 4. Routed ECO
 =============
@@ -149,7 +150,10 @@ hold into the SRAMs is given in the flow.
 wires, removes the fill, repairs slew, setup and hold with the margins of
 the earlier stages, and routes again every net on a new, resized or moved
 cell. On the final netlist it added 270 hold buffers and resized 14 cells, and
-482 nets were routed again with no violation left.
+482 nets were routed again with no violation left. The stage then fills the
+gap between each pair of same-net pins side by side on a reorder macro's
+edge (30 pairs), which closes a notch that only the GDS shows; the cause is
+in ``runs/top_signoff.rst``, section 3.
 
 5. Open Points
 ==============

@@ -53,11 +53,11 @@ proc add_trunk {name loads points} {
   return $buffer
 }
 
-# Clock pins left on a net, but for the given instances
-proc clock_loads {net {except {}}} {
+# Clock pins left on a net
+proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ni $except} {
+    if {[$iterm isInputSignal]} {
       lappend loads [pin_name $iterm]
     }
   }
@@ -287,13 +287,11 @@ estimate_parasitics -placement
 
 set view_slow $engine_dir/${engine_block}_slow.lib
 set engine_latest {}
-set engine_earliest {}
 foreach item $engine_pins {
   set pin [pin_name [lindex $item 0]]
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   set slew [get_property [get_pins $pin] slew_max_rise]
   lappend engine_latest [expr {$arrival + [view_insertion $view_slow max_clock_tree_path $slew]}]
-  lappend engine_earliest [expr {$arrival + [view_insertion $view_slow min_clock_tree_path $slew]}]
   puts [format "Engine pin %-18s trunk %.3f ns  slew %.3f ns" $pin $arrival $slew]
 }
 set target(core_clk) [expr {[tcl::mathop::+ {*}$engine_latest] / [llength $engine_latest]}]
