@@ -50,5 +50,6 @@ top die            3132.00        1791.72        5,611,667
 
 The engine's routed utilization is 2.4 points under the 54% target. The
 outline was sized for 18% growth of the cell area from the scan netlist
-through the clock tree and repair, and the routed engine grew by less. The
+through the clock tree and repair, and the routed engine's cells grew 10%
+(272,378 to 299,080 um2). The
 next layout pass sizes the outline from the measured growth.
