@@ -70,15 +70,12 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
-# The engine's GDS was streamed again from the same routed database, with
-# the same shapes and a new time stamp, so its whole run on that file lies
-# beside the top's runs
+# The engine's own whole run on this GDS is found under build/signoff
 [[macro]]
 name   = "tcd_engine"
 lef    = "build/layout/tcd_engine.lef"
 gds    = "build/layout/tcd_engine.gds"
 lib    = { slow = "build/layout/tcd_engine_slow.lib", typical = "build/layout/tcd_engine_typ.lib", fast = "build/layout/tcd_engine_fast.lib" }
-report = "build/signoff/froe_tcd.engine/report.json"
 
 # Scan
 [[inserted]]

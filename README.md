@@ -15,42 +15,49 @@ the engine partition `tcd_engine`, placed four times, and the top
 ## Targets and Results
 
 The table gives each target of the requirements against the measured
-figure, with the commit and run that gave it. Figures marked *open* are
-not yet measured.
+figure, with the commit whose files made it and the run that gave it.
+Sign-off figures are the `signoff` command's; flat timing, current density
+and the trunk come from the project's own scripts in `checks/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, workload | 100% of 125 MBd | 100% | b2ac352, bench `test=workload` (RTL) |
-| Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | b2ac352, bench `test=workload` (RTL) |
-| Engine cells (estimate) | about 18,000 | 19,542 | b3b9d15, `runs/synthesis.rst` |
+| Throughput, workload | 100% of 125 MBd | 100% (RTL and both final netlists) | 941683d, bench `test=workload`, gatesim |
+| Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | 941683d, bench `test=workload`, gatesim |
+| Engine cells (estimate) | about 18,000 | 19,542 at `TAPS` = 2 | b3b9d15, `runs/synthesis.rst` |
 | Top cells of its own (estimate) | about 11,000 | 4,226 (estimate corrected) | b3b9d15, `runs/synthesis.rst` |
-| Engine outline at 54%, 1.6:1 | | 1350.24 x 846.72 um, 51.6% | b6e467e, `runs/engine_signoff.rst` |
-| Engine setup slack, slow corner, every mode | at least 0 | +0.955 ns | b6e467e, `runs/engine_signoff.rst` |
-| Engine hold slack, every mode and corner | at least 0 | +0.123 ns | b6e467e, `runs/engine_signoff.rst` |
-| Engine static IR drop | 0.6% of the rail | 0.026% VDD, 0.027% VSS | b6e467e, `runs/engine_signoff.rst` |
-| Engine DRC, LVS, antennas | none | 0, 0, 0 | b6e467e, `runs/engine_signoff.rst` |
-| Top timing, IR, DRC, LVS | | *open* | |
-| Flat insertion delay and skew | 5.1 ns, 0.8 ns | *open* | |
-| Current density | 48% of DC limit at workload | *open* | |
+| Engine utilization, 1.6:1 | 54% | 51.6%, 1350.24 x 846.72 um, aspect 1.595 (*open*) | b6e467e, `runs/engine_signoff.rst` |
+| Top die | | 3132.00 x 1791.72 um, 5.61 mm2 | 941683d, `runs/top_signoff.rst` |
+| Setup slack, slow corner, every mode | at least 0 | engine +0.955 ns, top +0.462 ns, flat +0.216 ns | b6e467e, 941683d, `runs/*_signoff.rst`, `make check-flat-top` |
+| Hold slack, slow and fast, every mode | at least 0 | engine +0.123 ns, top +0.143 ns, flat +0.071 ns | as above |
+| Core-clock insertion, flat | at most 5.1 ns | 2.061 ns | 941683d, `make check-flat-top` |
+| Core-clock skew, flat | at most 0.8 ns | 0.335 ns | 941683d, `make check-flat-top` |
+| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.026% / 0.027%, top 0.486% / 0.825%, both 0.511% / 0.852% | 941683d, sign-off `ir`, `make check-ir-top` |
+| Supply current density | 48% of DC limit at workload | worst wire 29.3%, via 25.0%, tap 29.3% (VSS, TopMetal2) | 941683d, `make check-ir-top` |
+| Clock trunk width and current | twice minimum width, 48% | pin net 10.56 um at minimum width (*open*); current under 7% | 941683d, `make check-trunk-top` |
+| DRC, LVS, antennas, router | none | 0 at both levels | b6e467e, 941683d, whole sign-off runs |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | fdf9c10, `--only coverage` |
+| Mutants | 85%, control 70% | top 86.7%, 100%; engine 90%, 65% (*open*) | fdf9c10, `--only mutants` |
 
 ## Status
 
+The RTL is frozen at commit abac7db (`runs/rtl_freeze.rst`).
+
 Closed:
 - Specification, interface, test plan and review table (`doc/`).
-- Bit-exact reference model and the six testbench cases (`model/`, `tests/cases/`).
+- Bit-exact reference model and the eleven testbench cases (`model/`, `tests/cases/`).
 - Full-size RTL of both levels (`rtl/`), with `TAPS` = 2.
-- Self-checking testbench (`tb/`): all six runs pass on the RTL at both levels.
+- Self-checking testbench (`tb/`): every run passes on the RTL and on both final netlists.
 - Constraints by mode for both levels (`constraints/`).
-- Engine: floorplan, grid, scan, placement, clock tree, routing, GDS and views; its whole sign-off run is OPEN with only the mutant scores open.
-- Top: floorplan, grid, scan and placement.
+- Both levels floorplanned, placed with scan, clock trees built, routed and streamed to GDS, with the engine's views for the top.
+- Whole sign-off runs: the engine ends OPEN on its control mutant score alone; the top ends OPEN on its levels check alone, which waits on the engine's run.
+- The project's own checks (`checks/`): scan shift, four-state reset, flat timing, IR and current density and netlist function pass.
 
-Open (each stands in `signoff/pending` with its figure where sign-off measures it):
-- Mutant scores of the bench at the engine level (80% of 85, control 65% of 70).
-- Top clock trunk, routing, GDS and its sign-off run.
-- The project's own scripts: scan shift simulation, four-state reset check, flat timing, IR and current density, clock trunk report.
-- Coverage and the RTL freeze.
+Open, each in `signoff/pending` with its figure:
+- The engine's control mutant score, 65% against 70%: seven survivors that no port of the chip shows.
+- The engine's routed utilization, 51.6% against 54%: the outline is re-sized from the measured cell growth at the next layout pass.
+- The top's clock trunk: the net from the `core_clk` pin runs 10.56 um at minimum width.
 
-The design is not signed off.
+The design is not signed off: no level gives SIGNOFF PASS yet.
 
 ## Using the Repository
 
