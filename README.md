@@ -65,10 +65,12 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench and mutants at both levels, the engine through
+It runs the testbench, coverage and mutants at both levels, the engine through
 placement with its constraint, floorplan and scan checks, equivalence of the
 placed engine with the RTL, and the early sign-off of every level. `make`
-alone rebuilds every result from the committed files. A stage reruns only
+alone rebuilds every result from the committed files, and `make signoff`
+rebuilds both levels to GDS, runs the whole sign-off of each and then the
+project's own checks. A stage reruns only
 when the content of its inputs changes.
 
 Tools the project needs:
@@ -90,5 +92,7 @@ Tools the project needs:
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, grid, placement, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, versions |
+| `checks/` | the project's own checks: scan shift, reset, flat timing, IR and current density, trunk, netlist function |
 | `signoff/` | sign-off configurations, locked limits, open items |
+| `designs/` | design description of the engine level |
 | `runs/` | run records and layout pictures |
