@@ -166,8 +166,9 @@ workload         random PAM5 on all pairs, full rate, ``TAPS`` taps per pair
                  at their largest legal magnitude, maximum noise, 44 blocks,
                  ``rx_clk`` 8.001 ns so the phase drifts
 resets           each reset alone in mid-traffic, at the minimum length,
-                 both together, at each phase of a block, an access in the
-                 first cycle after each reset, random start state; latency
+                 both together, at several phases of a block and of the
+                 clocks, an access in the first cycle after each reset (it
+                 waits until edge ``r + 3``), random start state; latency
                  before and after an ``rx_rst_n`` alone compared;
                  ``mbist_en`` high across a core reset's release and low
                  from the second edge after it
@@ -178,11 +179,12 @@ config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
                  back-pressure on ``cfg_out`` and on a second response word
                  alone, a pause between the words of a request, status and
                  error registers, errors read after power-up
-restarts         restart commands at every phase of a block period and
-                 across the ``ffe_valid`` pattern; latency compared across
-                 runs
-gaps             one missing sample at every phase, reported, and the run
-                 restarted
+restarts         38 restart commands at 36 of the 96 phases of a block
+                 period and at 13 of the 16 distances from a low
+                 ``ffe_valid`` cycle; every run's latency must be 544
+gaps             37 single missing samples at 26 of the 96 block phases and
+                 at every distance from 1 to 11 edges after a low
+                 ``ffe_valid`` cycle, each reported and the run restarted
 bist             March C- on all 14 macros passes; BIST requested during
                  traffic ends the run
 faults           March C- with a stuck cell in every macro, stuck at 0 and
