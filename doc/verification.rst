@@ -179,11 +179,11 @@ config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
                  back-pressure on ``cfg_out`` and on a second response word
                  alone, a pause between the words of a request, status and
                  error registers, errors read after power-up
-restarts         38 restart commands at 36 of the 96 phases of a block
-                 period and at 13 of the 16 distances from a low
+restarts         96 restart commands, one at each of the 96 phases of a
+                 block period, at varying distances from a low
                  ``ffe_valid`` cycle; every run's latency must be 544
-gaps             37 single missing samples at 26 of the 96 block phases and
-                 at every distance from 1 to 11 edges after a low
+gaps             96 single missing samples, one at each of the 96 block
+                 phases, at every distance from 1 to 11 edges after a low
                  ``ffe_valid`` cycle, each reported and the run restarted
 bist             March C- on all 14 macros passes; BIST requested during
                  traffic ends the run
