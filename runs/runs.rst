@@ -25,6 +25,10 @@ clock tree     engine    clock tree, repair      +0.86      0        +0.10      
 route          engine    detailed route          +0.954     0        +0.011    0         0 (router)   1,142,938
 eco            engine    routed hold ECO         +0.955     0        +0.123    0         0 (router)   1,142,938
 sign-off       engine    whole run, OPEN         +0.955     0        +0.123    0         0            1,142,938
+route          top       detailed route, ECO     +0.32      0        +0.14     0         0 (router)   5,611,667
+sign-off       top       first whole run, FAIL   +0.856     0        +0.134    0         8,192        5,611,667
+sign-off       top       last whole run, OPEN    +0.462     0        +0.143    0         0            5,611,667
+flat           both      own flat timing         +0.216     0        +0.071                           5,611,667
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 2. Records
@@ -40,4 +44,9 @@ Record                     Content
 ``engine_route.rst``       engine clock tree and routing
 ``engine_eco.rst``         engine hold repair on the routed database
 ``engine_signoff.rst``     engine sign-off run
+``top_route.rst``          top clock trunk and routing
+``top_signoff.rst``        top sign-off runs
+``checks_engine.rst``      the project's own checks on the engine
+``checks_top.rst``         the project's own checks on the top
+``rtl_freeze.rst``         RTL freeze and outlines
 =========================  =================================================
