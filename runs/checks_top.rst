@@ -13,24 +13,25 @@ Froe-TCD Top Layout: Checks Beside Sign-Off
 The top-level checks were run with ``make checks-top`` on the top's sign-off
 run of ``build/layout_top/eco.def`` (``build/signoff/froe_tcd``), with the
 four engine copies taken from the engine's run of ``runs/checks_engine.rst``.
-They took 40 s on 4 threads. Every check passes, with the figures below.
-The sign-off run itself ended FAIL in DRC, LVS, crossings, mutants and
-levels, none of which these checks touch.
+The run is of the layout with the first ``core_clk`` trunk buffer over the
+port (``runs/top_route.rst``, section 2), and the sign-off run ended OPEN
+with only ``levels`` open. The checks took 42 s on 4 threads. Every check
+passes, with the figures below.
 
 =================================  ==========================  ===============
 Figure                             Top with four engines       Limit
 =================================  ==========================  ===============
 scan bits wrong, 21 chains         0 of 6,431                  0
 unknown reset samples, netlist     0 of 2,551                  0
-worst setup slack, flat            +0.594 ns                   0
-worst hold slack, flat             +0.063 ns                   0
-core_clk insertion delay           2.048 ns                    5.1 ns
-core_clk skew                      0.242 ns                    0.8 ns
-IR drop of both levels, VDD        0.201%                      1.6%
-IR drop of both levels, VSS        0.251%                      1.6%
-worst supply wire, via and tap     24.6%, 4.1% and 6.4%        48%
+worst setup slack, flat            +0.284 ns                   0
+worst hold slack, flat             +0.070 ns                   0
+core_clk insertion delay           2.036 ns                    5.1 ns
+core_clk skew                      0.306 ns                    0.8 ns
+IR drop of both levels, VDD        0.511%                      1.6%
+IR drop of both levels, VSS        0.852%                      1.6%
+worst supply wire, via and tap     29.3%, 25.0% and 29.3%      48%
 trunk width away from pins         0.40 um                     0.40 um
-worst trunk wire and via           7.3%                        48%
+worst trunk wire and via           6.8%                        48%
 netlist throughput                 100%                        100%
 netlist latency and spread         544 and 0 cycles            544 and 0
 netlist BIST run                   passes                      passes
@@ -75,22 +76,20 @@ are open, 16 of them in the engines. The worst slacks are listed below.
 =======  =================  =================
 Mode     slow               fast
 =======  =================  =================
-func     +0.594 / +0.312    +2.692 / +0.063
-shift    +0.721 / +0.312    +4.733 / +0.063
-bist     +0.594 / +0.312    +2.692 / +0.063
+func     +0.284 / +0.352    +2.806 / +0.070
+shift    +0.284 / +0.352    +4.608 / +0.070
+bist     +0.284 / +0.352    +2.806 / +0.070
 =======  =================  =================
 
-Each cell gives setup and then hold slack in ns. The worst setup path ends
-at ``u_slicer.history[10]`` and the worst hold path at the port
-``cfg_out_data[6]``. In shift mode the worst setup path is a clock crossing
-into ``u_reorder_read.block[0]``, bounded to 7.5 ns in every mode.
+Each cell gives setup and then hold slack in ns. The worst setup path in
+every mode is the clock crossing into ``u_reorder_read.block[0]``, bounded
+to 7.5 ns, and the worst hold path ends at the port ``cfg_out_data[1]``.
 
-Sign-off's top run, with the engines as timing views, gives +0.856 ns
-setup and +0.134 ns hold. Read with the flow platform's Liberty, as
-sign-off reads it, the flat run gives +0.854 ns at the same endpoint, so
-the lower flat slack comes from the Liberty revision alone
-(``runs/checks_engine.rst``, section 4). No path into, out of or inside an
-engine is worse than the top's own.
+Sign-off's top run, with the engines as timing views, gives +0.532 ns
+setup at the same endpoint and +0.139 ns hold. The flat run reads the
+kit's Liberty, not the flow platform's copy (``runs/checks_engine.rst``,
+section 4), and this difference has not been measured again on this
+layout.
 
 The SDC's bound on the engines' ``core_rst_n`` and ``mbist_en`` pins names
 hierarchical pins, at which no path ends in a flat netlist, so the reset
@@ -103,16 +102,16 @@ pin of both levels, measures as follows at the slow corner.
 ===============================  ==========  ======  =================
 Figure                           Flat        Limit   Budget
 ===============================  ==========  ======  =================
-insertion delay                  2.048 ns    5.1 ns  4.0 ns
-skew, macros included            0.242 ns    0.8 ns  0.8 ns
+insertion delay                  2.036 ns    5.1 ns  4.0 ns
+skew, macros included            0.306 ns    0.8 ns  0.8 ns
 ===============================  ==========  ======  =================
 
 The budget is the top trunk's and the engine tree's share together. The tree
 has 7,359 sinks in every mode. The engines' BIST clock gates take their
 enable from top registers, which case analysis does not reach, so they
 count as clocked in each mode. The latest sink is
-``u_engine2/u_branch_unit.b_nonzero[21]``, and the sample buffer of
-``u_engine1`` is reached first.
+``u_window_unit.ctl_taps[20]``, and the widest pair runs from the port A
+clock of ``u_reorder_ram0`` to ``u_engine2/u_traceback.dec_data[3]``.
 
 5. IR Drop and Current Density
 ==============================
@@ -122,19 +121,21 @@ configuration names. Each is taken as a square as wide as its narrowest
 wire, and its current is the sum over the segments that cross its edge.
 The engines' drop from ``runs/checks_engine.rst`` is added to the top's.
 
-=====  ===================  ==============================  ==============================  ==============================
-Rail   Drop                 Worst wire                      Worst via                       Worst tap
-=====  ===================  ==============================  ==============================  ==============================
-VDD    2.110 mV (0.176%),   Metal1 at (1351.20, 903.42),    TopVia2 at (1566.00, 12.24),    TopMetal2 at (1566.00,
-       with engine 0.201%   0.44 um, 70.1 uA, 15.9%         3 cuts, 1.23 mA, 4.1%           1789.72), 3.00 um, 2.39 mA,
-                                                                                            5.0%
-VSS    2.687 mV (0.224%),   Metal1 at (1368.00, 907.20),    TopVia2 at (1584.00, 1770.48),  TopMetal2 at (1584.00,
-       with engine 0.251%   0.44 um, 108 uA, 24.6%          3 cuts, 1.12 mA, 3.7%           1789.72), 3.00 um, 3.06 mA,
-                                                                                            6.4%
-=====  ===================  ==============================  ==============================  ==============================
+=====  =======================  ===================  ===================  ===================
+Rail   Drop                     Worst wire           Worst via            Worst tap
+=====  =======================  ===================  ===================  ===================
+VDD    5.833 mV (0.486%),       TopMetal2 at         TopVia2 at           TopMetal2 at
+       with engine 0.511%       (1566.75, 1782.36),  (342.00, 12.24),     (1566.00, 1789.72),
+                                3.00 um, 8.36 mA,    3 cuts, 5.21 mA,     3.00 um, 8.36 mA,
+                                17.4%                17.4%                17.4%
+VSS    9.896 mV (0.825%),       TopMetal2 at         TopVia2 at           TopMetal2 at
+       with engine 0.852%       (1584.75, 1780.10),  (360.00, 1770.48),   (1584.00, 1789.72),
+                                3.00 um, 14.06 mA,   3 cuts, 7.50 mA,     3.00 um, 14.06 mA,
+                                29.3%                25.0%                29.3%
+=====  =======================  ===================  ===================  ===================
 
-The worst wires are rails in the spine, next to its densest cells. The
-north taps carry the most current.
+The worst wires are the ``TopMetal2`` straps next to the north taps, which
+carry the most current. The worst VSS drop lies at ``u_engine2``.
 
 6. Clock Trunk
 ==============
@@ -146,18 +147,29 @@ engine clock pins. Each engine's first two levels are checked in its own run
 ==================  ========  ========  ========  =========  =======  ========
 Net                 C (pF)    Iavg mA   Ipk mA    Irms mA    Taper    Worst %
 ==================  ========  ========  ========  =========  =======  ========
-core_clk            0.0207    0.0036    0.475     0.059      0.96 um  0.91
-clk_spine2106       0.0321    0.0057    0.737     0.091      0.25 um  1.41
-clk_spine2105       0.0966    0.0155    2.015     0.250      1.26 um  3.86
-clk_spine2104       0.0386    0.0068    0.885     0.110      0.84 um  1.70
-clk_centre2103      0.0804    0.0142    1.845     0.229      0.96 um  3.54
-clk_west2099        0.0655    0.0115    1.502     0.186      1.10 um  7.20
-clk_east2100        0.0663    0.0117    1.522     0.189      1.10 um  7.30
+core_clk            0.0203    0.0036    0.450     0.057      0.96 um  0.89
+clk_spine1954       0.0336    0.0059    0.745     0.094      0.00 um  1.48
+clk_spine1953       0.0829    0.0133    1.674     0.211      1.38 um  3.32
+clk_spine1952       0.0363    0.0064    0.807     0.102      0.25 um  1.60
+clk_centre1951      0.0836    0.0147    1.857     0.234      1.21 um  3.68
+clk_east1948        0.0586    0.0103    1.300     0.164      1.10 um  2.58
+clk_west1947        0.0622    0.0109    1.381     0.174      1.10 um  6.84
 ==================  ========  ========  ========  =========  =======  ========
 
-Peak and RMS currents are given for the top's typical clock slew of 58 ps.
-Every net carries ``clock_double``. The worst shares lie at the 1.10 um
-Metal1 tapers into the buffers that drive the engine pins. The capacitance
+On the layout before the first trunk buffer was moved, the check failed on
+the pin net, whose 10.56 um jog on ``Metal5`` next to the port pin was
+written as taper. The fix is described in ``runs/top_route.rst``, section 2.
+
+=====================================  ==================  ==================
+Pin net ``core_clk``                   Before              After
+=====================================  ==================  ==================
+longest stretch at the default width   10.56 um, Metal5    0.96 um, Metal4
+check                                  TRUNK FAIL          TRUNK PASS
+=====================================  ==================  ==================
+
+Peak and RMS currents are given for the top's typical clock slew of 59 ps.
+Every net carries ``clock_double``. The worst share lies at the 1.10 um
+Metal1 taper into the west branch buffer. The capacitance
 includes the engines' ``core_clk`` pins at 14.1 fF each, from the engine's
 typical timing view.
 

@@ -20,7 +20,7 @@ slack at the worse of slow and fast with the flow constraints.
 =======================================  ===========  ===========  ============  ===========
 Figure                                   Placement    Clock tree   Global route  Routed ECO
 =======================================  ===========  ===========  ============  ===========
-worst setup slack, functional            +0.96 ns     +0.58 ns     +0.36 ns      +0.32 ns
+worst setup slack, functional            +0.96 ns     +0.62 ns     +0.35 ns      +0.36 ns
 worst hold slack                                      +0.10 ns     +0.10 ns      +0.14 ns
 global route overflow                    0                         0             0
 router violations                                                                0
@@ -54,7 +54,7 @@ engines and two taps for the top's own sinks. The buffers are listed below.
 =====================  =============  ====================  =================================
 Buffer                 Cell           Place (um)            Drives
 =====================  =============  ====================  =================================
-spine, at the pin      sg13g2_buf_16  1566.24, 37.80        spine, south of the reorder macro
+spine, at the pin      sg13g2_buf_16  1555.20, 37.80        spine, south of the reorder macro
 spine, south           sg13g2_buf_16  1568.16, 238.14       spine, over the reorder macro
 spine, north           sg13g2_buf_16  1562.88, 703.08       centre
 centre                 sg13g2_buf_16  1566.24, 895.86       both branches, both top taps
@@ -68,6 +68,31 @@ The engine clock pins lie symmetric about the centre (at 1377.12 and
 1754.88 um across, 807.24 and 984.48 um up), so the four trunk delays agree
 within 3 ps. The trunk nets carry a rule of twice the minimum width and
 spacing. The tree builder works only below the taps and the clock gates.
+
+The first spine buffer is placed 11.04 um west of the port, so that its
+input pin lies over the port pin (1566.24 um across, on ``Metal4``). When
+it stood at the port's own x, its input lay 10.56 um east of the port, and
+the router made that jog on ``Metal5`` next to the port pin. A wire that
+leaves a pin is written as taper, so the whole jog stayed at minimum width
+and the trunk check failed.
+
+::
+
+   core_clk                           clock_double    0.20 um Metal5   10.56 um
+   TRUNK FAIL: core_clk: 10.56 um at the default width
+
+With the buffer moved, the pin net runs straight up ``Metal4`` and takes the
+double rule 0.96 um above the port. The figures below are read from the
+routed layout (``build/layout_top/eco.def``).
+
+=====================================  =================  =================
+Pin net ``core_clk``                   Before             After
+=====================================  =================  =================
+first buffer                           1566.24, 37.80 um  1555.20, 37.80 um
+longest stretch at the default width   10.56 um, Metal5   0.96 um, Metal4
+longest taper, other trunk nets        1.38 um            1.38 um
+trunk delay, pin to engine pins        0.678 to 0.681 ns  0.677 to 0.679 ns
+=====================================  =================  =================
 
 The engine view gives its internal insertion as a clock tree path from the
 pin, 0.94 to 1.19 ns at the slow corner. The top's registers are balanced to
@@ -85,7 +110,7 @@ plus the view's clock tree paths.
 =========================================  =================  ===========
 Part                                       Insertion          Budget
 =========================================  =================  ===========
-trunk, pin to each engine pin              0.678 to 0.681 ns  1.5 ns
+trunk, pin to each engine pin              0.677 to 0.679 ns  1.5 ns
 engine registers and macros (view)         1.613 to 1.878 ns
 top registers and macros, 875 pins         1.672 to 2.000 ns
 all, estimate                              2.00 ns max        5.1 ns
@@ -101,9 +126,9 @@ the separate flat analysis.
 
 Before global routing a ``sg13g2_antennanp`` is put beside each engine input
 and beside each gate that an engine output drives, 708 in all. The global
-route ends with no overflow at 7.5% usage, the fullest gcell at 118% on the
+route ends with no overflow at 7.5% usage, the fullest gcell at 114% on the
 east edge of ``u_engine2`` where its window pins meet the channel. Antenna
-repair on the global routes added 119 jumpers, and the detailed route closed
+repair on the global routes added 131 jumpers, and the detailed route closed
 with no violation. No signal runs on TopMetal2, which carries only the grid.
 
 The first run of the flow left 22 router violations and 123 antenna
@@ -132,7 +157,7 @@ signal wire length                       732,745 um       729,080 um
 
 Both columns are of the netlist before the last RTL change. The rerun on
 the new netlist gave the same picture: no router or antenna violation, and
-718,533 um of signal wire.
+717,770 um of signal wire after the trunk change of section 2.
 
 4. Routed ECO
 =============
@@ -149,8 +174,8 @@ hold into the SRAMs is given in the flow.
 ``eco.tcl`` repairs the routed database as the engine's does: it extracts the
 wires, removes the fill, repairs slew, setup and hold with the margins of
 the earlier stages, and routes again every net on a new, resized or moved
-cell. On the final netlist it added 270 hold buffers and resized 14 cells, and
-482 nets were routed again with no violation left. The stage then fills the
+cell. On the final netlist it added 240 hold buffers and resized 13 cells, and
+435 nets were routed again with no violation left. The stage then fills the
 gap between each pair of same-net pins side by side on a reorder macro's
 edge (30 pairs), which closes a notch that only the GDS shows; the cause is
 in ``runs/top_signoff.rst``, section 3.
@@ -163,4 +188,3 @@ in ``runs/top_signoff.rst``, section 3.
 - The rx_clk register tap ended 49 ps past its target (1.43 ns against
   1.38 ns at placement), since the balance loop adds a buffer while the gap
   exceeds half of the last step, which it starts from a guess of 0.1 ns.
-- Current density on the trunk was not checked.

@@ -12,6 +12,8 @@ Froe-TCD Top Layout: Sign-Off Run
 
 The whole sign-off of ``signoff/froe_tcd.toml`` on
 ``build/layout_top/eco.def`` and ``build/layout_top/froe_tcd.gds`` ends OPEN.
+The layout is the one with the first ``core_clk`` trunk buffer over the port
+(``runs/top_route.rst``, section 2).
 Twenty-nine checks pass, and the only open check is ``levels``, because the
 engine's own run is open on its control-logic mutant score, which is listed
 at the engine's level. The main figures are given below.
@@ -19,22 +21,22 @@ at the engine's level. The main figures are given below.
 =====================================  ==========================  ===========
 Figure                                 Value                       Limit
 =====================================  ==========================  ===========
-worst setup slack (func, slow)         +0.462 ns                   0
-worst hold slack (func, fast)          +0.143 ns                   0
-mean register arrival, slow            1.855 ns
-clock skew, top registers              0.228 ns
-port skew                              0.058 ns                    0.5 ns
+worst setup slack (func, slow)         +0.532 ns                   0
+worst hold slack (func, fast)          +0.139 ns                   0
+mean register arrival, slow            1.842 ns
+clock skew, top registers              0.159 ns
+port skew                              0.050 ns                    0.5 ns
 clock slew at typical                  59 ps                       150 ps
-IR drop, VDD                           0.486% (5.84 mV)            1.0%
+IR drop, VDD                           0.486% (5.83 mV)            1.0%
 IR drop, VSS                           0.825% (9.90 mV)            1.0%
 router violations                      0                           0
 DRC markers, 862 rules                 0                           0
 LVS faults                             0                           0
 antenna violations                     0                           0
-power at the workload, engines in      80.0 mW
+power at the workload, engines in      79.9 mW
 outline                                3132.00 x 1791.72 um
 die area                               5.612 mm2
-top cells, area                        7,094, 116,760 um2
+top cells, area                        7,006, 115,267 um2
 =====================================  ==========================  ===========
 
 Setup and hold slack at every mode and corner is listed below. Each cell
@@ -43,14 +45,14 @@ gives setup and then hold slack in ns.
 =======  =================  =================  =================
 Mode     slow               typ                fast
 =======  =================  =================  =================
-func     +0.462 / +0.385    +2.346 / +0.231    +2.923 / +0.143
-shift    +0.462 / +0.385    +3.146 / +0.231    +4.705 / +0.143
-bist     +0.462 / +0.385    +2.346 / +0.231    +2.923 / +0.143
+func     +0.532 / +0.423    +2.362 / +0.249    +2.918 / +0.139
+shift    +0.532 / +0.423    +3.183 / +0.249    +4.739 / +0.139
+bist     +0.532 / +0.423    +2.362 / +0.249    +2.918 / +0.139
 =======  =================  =================  =================
 
 The worst setup path is the bounded crossing from ``u_input_stage.output_start``
-into ``u_reorder_read.block``, and the worst hold path ends at the write data
-of ``u_reorder_ram0``. The engines are timed by their views, and each counts
+into ``u_reorder_read.block``, and the worst hold path runs from
+``u_reorder_read.index`` to the port B address of ``u_reorder_ram0``. The engines are timed by their views, and each counts
 with the 17.6 mW of its own run in power and IR drop. The figures are
 recorded in ``runs/signoff.csv``.
 
@@ -78,7 +80,7 @@ The last is taken on its reason and is not verified by sign-off.
 3. Runs
 =======
 
-Four whole runs were made. The failing checks of each, and the fix, are
+Five whole runs were made. The failing checks of each, and the fix, are
 listed below.
 
 =====  =====================================  ==============================================
@@ -89,7 +91,9 @@ Run    Failed                                 Fix
 2      mutants, levels                        new synthesis and layout of the changed top
                                               RTL, engine run repeated
 3      drc (3 markers of M2.b)                pin pair patches in ``eco.tcl``
-4      none, levels open
+4      none, levels open                      first trunk buffer over the ``core_clk`` port,
+                                              for the trunk check
+5      none, levels open
 =====  =====================================  ==============================================
 
 The mutant score met its bars in every run (90% in the first, 86.7% in the
@@ -127,14 +131,19 @@ spacing rule from the LEF's obstructions (30 pairs). A window check of M2.b
 on the macro edges found the three markers in the old GDS and none in the
 new one.
 
-=====================================  ==============  ==============
-Figure                                 Run 3           Run 4
-=====================================  ==============  ==============
-DRC markers                            3               0
-router violations                      0               0
-worst setup slack (func, slow)         +0.462 ns       +0.462 ns
-worst hold slack (func, fast)          +0.143 ns       +0.143 ns
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Figure                                 Run 3           Run 4           Run 5
+=====================================  ==============  ==============  ==============
+DRC markers                            3               0               0
+router violations                      0               0               0
+worst setup slack (func, slow)         +0.462 ns       +0.462 ns       +0.532 ns
+worst hold slack (func, fast)          +0.143 ns       +0.143 ns       +0.139 ns
+=====================================  ==============  ==============  ==============
+
+Run 5 is of the layout made again after the first trunk buffer was moved.
+The trunk's delay to the engine pins changed by 2 ps in the flow's
+extraction. The setup gain of 70 ps, the hold loss of 4 ps and the lower
+register skew have not been traced to a cause.
 
 4. Open and Unchecked
 =====================

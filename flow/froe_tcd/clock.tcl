@@ -149,7 +149,14 @@ foreach macro [instances_of $reorder_macro] {
   }
 }
 set core_lly [microns [[$block getCoreArea] yMin]]
-lappend spine_points [list $port_x [expr {$core_lly + 2 * $row_height}]]
+
+# The first buffer is shifted west so that its input lies over the port.
+# With the pin offset from the port, the router jogged 10.56 um on Metal5
+# at the default width, since it tapers the wire that leaves a pin.
+set input_box [[[[ord::get_db] findMaster $trunk_cell] findMTerm A] getBBox]
+set input_offset [microns [expr {([$input_box xMin] + [$input_box xMax]) / 2}]]
+set first_x [expr {round(($port_x - $input_offset) / $site_width) * $site_width}]
+lappend spine_points [list $first_x [expr {$core_lly + 2 * $row_height}]]
 add_trunk clk_spine [clock_loads $core_net] $spine_points
 
 # ----------------------------------------------------------------------------
