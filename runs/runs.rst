@@ -28,7 +28,8 @@ sign-off       engine    whole run, OPEN         +0.955     0        +0.123    0
 route          top       detailed route, ECO     +0.32      0        +0.14     0         0 (router)   5,611,667
 sign-off       top       first whole run, FAIL   +0.856     0        +0.134    0         8,192        5,611,667
 sign-off       top       last whole run, OPEN    +0.462     0        +0.143    0         0            5,611,667
-flat           both      own flat timing         +0.216     0        +0.071                           5,611,667
+sign-off       top       trunk fixed, OPEN       +0.532     0        +0.139    0         0            5,611,667
+flat           both      own flat timing         +0.284     0        +0.070                           5,611,667
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 2. Records

@@ -21,20 +21,20 @@ and the trunk come from the project's own scripts in `checks/`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, workload | 100% of 125 MBd | 100% (RTL and both final netlists) | 941683d, bench `test=workload`, gatesim |
-| Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | 941683d, bench `test=workload`, gatesim |
+| Throughput, workload | 100% of 125 MBd | 100% (RTL and both final netlists) | 3469335, bench `test=workload`, gatesim |
+| Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | 3469335, bench `test=workload`, gatesim |
 | Engine cells (estimate) | about 18,000 | 19,542 at `TAPS` = 2 | b3b9d15, `runs/synthesis.rst` |
 | Top cells of its own (estimate) | about 11,000 | 4,226 (estimate corrected) | b3b9d15, `runs/synthesis.rst` |
 | Engine utilization, 1.6:1 | 54% | 51.6%, 1350.24 x 846.72 um, aspect 1.595 (*open*) | b6e467e, `runs/engine_signoff.rst` |
-| Top die | | 3132.00 x 1791.72 um, 5.61 mm2 | 941683d, `runs/top_signoff.rst` |
-| Setup slack, slow corner, every mode | at least 0 | engine +0.955 ns, top +0.462 ns, flat +0.216 ns | b6e467e, 941683d, `runs/*_signoff.rst`, `make check-flat-top` |
-| Hold slack, slow and fast, every mode | at least 0 | engine +0.123 ns, top +0.143 ns, flat +0.071 ns | as above |
-| Core-clock insertion, flat | at most 5.1 ns | 2.061 ns | 941683d, `make check-flat-top` |
-| Core-clock skew, flat | at most 0.8 ns | 0.335 ns | 941683d, `make check-flat-top` |
-| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.026% / 0.027%, top 0.486% / 0.825%, both 0.511% / 0.852% | 941683d, sign-off `ir`, `make check-ir-top` |
-| Supply current density | 48% of DC limit at workload | worst wire 29.3%, via 25.0%, tap 29.3% (VSS, TopMetal2) | 941683d, `make check-ir-top` |
-| Clock trunk width and current | twice minimum width, 48% | pin net 10.56 um at minimum width (*open*); current under 7% | 941683d, `make check-trunk-top` |
-| DRC, LVS, antennas, router | none | 0 at both levels | b6e467e, 941683d, whole sign-off runs |
+| Top die | | 3132.00 x 1791.72 um, 5.61 mm2 | 3469335, `runs/top_signoff.rst` |
+| Setup slack, slow corner, every mode | at least 0 | engine +0.955 ns, top +0.532 ns, flat +0.284 ns | b6e467e, 3469335, `runs/*_signoff.rst`, `make check-flat-top` |
+| Hold slack, slow and fast, every mode | at least 0 | engine +0.123 ns, top +0.139 ns, flat +0.070 ns | as above |
+| Core-clock insertion, flat | at most 5.1 ns | 2.036 ns | 3469335, `make check-flat-top` |
+| Core-clock skew, flat | at most 0.8 ns | 0.306 ns | 3469335, `make check-flat-top` |
+| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.026% / 0.027%, top 0.486% / 0.825%, both 0.511% / 0.852% | 3469335, sign-off `ir`, `make check-ir-top` |
+| Supply current density | 48% of DC limit at workload | worst wire 29.3%, via 25.0%, tap 29.3% (VSS, TopMetal2) | 3469335, `make check-ir-top` |
+| Clock trunk width and current | twice minimum width, 48% | double width from pin through two levels in each engine; worst 6.84% | 3469335, `make check-trunk-top` |
+| DRC, LVS, antennas, router | none | 0 at both levels | b6e467e, 3469335, whole sign-off runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | fdf9c10, `--only coverage` |
 | Mutants | 85%, control 70% | top 86.7%, 100%; engine 90%, 65% (*open*) | fdf9c10, `--only mutants` |
 
@@ -50,12 +50,11 @@ Closed:
 - Constraints by mode for both levels (`constraints/`).
 - Both levels floorplanned, placed with scan, clock trees built, routed and streamed to GDS, with the engine's views for the top.
 - Whole sign-off runs: the engine ends OPEN on its control mutant score alone; the top ends OPEN on its levels check alone, which waits on the engine's run.
-- The project's own checks (`checks/`): scan shift, four-state reset, flat timing, IR and current density and netlist function pass.
+- The project's own checks (`checks/`): scan shift, four-state reset, flat timing, IR and current density, clock trunk and netlist function pass.
 
 Open, each in `signoff/pending` with its figure:
 - The engine's control mutant score, 65% against 70%: seven survivors that no port of the chip shows.
 - The engine's routed utilization, 51.6% against 54%: the outline is re-sized from the measured cell growth at the next layout pass.
-- The top's clock trunk: the net from the `core_clk` pin runs 10.56 um at minimum width.
 
 The design is not signed off: no level gives SIGNOFF PASS yet.
 
