@@ -4,7 +4,7 @@
 
 # Threads
 # Every tool gets the same fixed count, so runs repeat exactly.
-THREADS := 4
+THREADS := 8
 
 # ----------------------------------------------------------------------------
 # Synthesis: gatesyn
