@@ -165,28 +165,39 @@ proc output_net {iterm} {
   return $net
 }
 
-# Hand an output port to a new driver and drop a tie cell left unloaded
+# Hand an output port to a new driver, and remove what drove it before
+# (the RTL ties each scan output low, which synthesis gives a buffer from a
+# tie cell) once nothing else loads it
 proc drive_port {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
-    return
-  }
-  set loads 0
-  set ties {}
-  foreach iterm [$old getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
+  drop_unloaded $old
+}
+
+# Remove an unloaded net with its drivers, and walk back through their
+# inputs while those nets are left unloaded in turn
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      lappend drivers [$iterm getInst]
     }
-  }
-  if {$loads == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
+    set next "NULL"
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      puts "Scan ports: removed [[$inst getMaster] getName] [$inst getName], left unloaded"
+      odb::dbInst_destroy $inst
     }
-    odb::dbNet_destroy $old
+    odb::dbNet_destroy $net
+    set net $next
   }
 }
 

@@ -31,9 +31,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The clock tree and timing repair add 15 to 20% to the placed cells on
-# this kit, so the final area is taken as 1.18 times the scan netlist.
-set repair_growth 1.18
+# Growth from the scan netlist to the routed layout, measured on the first
+# pass (the frozen RTL, layout runs/engine_eco.rst): cells and scan twins
+# 248,965 + 23,413 = 272,378 um2 in the scan netlist, 299,080 um2 of cells
+# after the clock tree, timing repair, hold repair and antenna diodes
+# (fill excluded). 299,080 / 272,378 = 1.098.
+set repair_growth [expr {299080.0 / 272378.0}]
 set utilization   0.54
 set aspect        1.6
 set final_area [expr {($cell_area + $scan_area) * $repair_growth}]
@@ -41,12 +44,14 @@ set core_area  [expr {($final_area + $macro_area) / $utilization}]
 
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+# The nearest whole row, so that the outline stays at 54% rather than
+# rounding the core up by most of a row
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
-puts [format "Outline  cells %.0f  scan %.0f  growth %.2f  final %.0f  macros %.0f um2" \
+puts [format "Outline  cells %.0f  scan %.0f  growth %.3f  final %.0f  macros %.0f um2" \
   $cell_area $scan_area $repair_growth $final_area $macro_area]
 puts [format "Outline  core %.2f x %.2f um  die %.2f x %.2f um  utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
