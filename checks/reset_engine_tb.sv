@@ -20,7 +20,6 @@ module reset_engine_tb;
   logic [4:0]  ctl_warmup = 5'd16;
   logic [4:0]  ctl_tail = 5'd16;
   logic        ctl_enable = 1'b0;
-  logic        sts_busy;
   logic        sts_overrun;
   logic        mbist_en = 1'b0;
   logic [7:0]  mbist_addr = '0;
@@ -45,12 +44,12 @@ module reset_engine_tb;
   end
 
   // Control outputs
-  localparam int CONTROLS = 7;
+  localparam int CONTROLS = 6;
 
-  wire [CONTROLS-1:0] controls = {dec_valid, dec_last, sts_busy, sts_overrun, mbist_fail};
+  wire [CONTROLS-1:0] controls = {dec_valid, dec_last, sts_overrun, mbist_fail};
 
   string names [CONTROLS] = '{
-    "dec_valid", "dec_last", "sts_busy", "sts_overrun", "mbist_fail[2]", "mbist_fail[1]", "mbist_fail[0]"
+    "dec_valid", "dec_last", "sts_overrun", "mbist_fail[2]", "mbist_fail[1]", "mbist_fail[0]"
   };
 
   // Checks

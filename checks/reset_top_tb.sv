@@ -45,22 +45,22 @@ module reset_top_tb;
   end
 
   // Control outputs
-  localparam int CONTROLS = 21;
+  localparam int CONTROLS = 17;
 
   wire [CONTROLS-1:0] controls = {
     cfg_in_ready, cfg_out_valid, pcs_valid, mbist_done, mbist_fail,
-    dut.u_engine0.dec_valid, dut.u_engine0.dec_last, dut.u_engine0.sts_busy, dut.u_engine0.sts_overrun,
-    dut.u_engine1.dec_valid, dut.u_engine1.dec_last, dut.u_engine1.sts_busy, dut.u_engine1.sts_overrun,
-    dut.u_engine2.dec_valid, dut.u_engine2.dec_last, dut.u_engine2.sts_busy, dut.u_engine2.sts_overrun,
-    dut.u_engine3.dec_valid, dut.u_engine3.dec_last, dut.u_engine3.sts_busy, dut.u_engine3.sts_overrun
+    dut.u_engine0.dec_valid, dut.u_engine0.dec_last, dut.u_engine0.sts_overrun,
+    dut.u_engine1.dec_valid, dut.u_engine1.dec_last, dut.u_engine1.sts_overrun,
+    dut.u_engine2.dec_valid, dut.u_engine2.dec_last, dut.u_engine2.sts_overrun,
+    dut.u_engine3.dec_valid, dut.u_engine3.dec_last, dut.u_engine3.sts_overrun
   };
 
   string names [CONTROLS] = '{
     "cfg_in_ready", "cfg_out_valid", "pcs_valid", "mbist_done", "mbist_fail",
-    "u_engine0.dec_valid", "u_engine0.dec_last", "u_engine0.sts_busy", "u_engine0.sts_overrun",
-    "u_engine1.dec_valid", "u_engine1.dec_last", "u_engine1.sts_busy", "u_engine1.sts_overrun",
-    "u_engine2.dec_valid", "u_engine2.dec_last", "u_engine2.sts_busy", "u_engine2.sts_overrun",
-    "u_engine3.dec_valid", "u_engine3.dec_last", "u_engine3.sts_busy", "u_engine3.sts_overrun"
+    "u_engine0.dec_valid", "u_engine0.dec_last", "u_engine0.sts_overrun",
+    "u_engine1.dec_valid", "u_engine1.dec_last", "u_engine1.sts_overrun",
+    "u_engine2.dec_valid", "u_engine2.dec_last", "u_engine2.sts_overrun",
+    "u_engine3.dec_valid", "u_engine3.dec_last", "u_engine3.sts_overrun"
   };
 
   // Checks

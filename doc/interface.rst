@@ -312,7 +312,6 @@ ctl_taps       in     ``32*TAPS``   tap ``n`` in bits ``8n+7 : 8n``
 ctl_warmup     in     5             ``W``
 ctl_tail       in     5             ``T``
 ctl_enable     in     1             low: drop all work and stay idle
-sts_busy       out    1             a forward pass or traceback is in progress
 sts_overrun    out    1             one-cycle pulse: ``win_first`` met a busy half
 mbist_en       in     1             BIST mode: macros on their BIST ports
 mbist_addr     in     8             BIST address

@@ -115,7 +115,3 @@ module = "tcd_packet_decoder"
 text   = ["default: begin"]
 reason = "the state register holds one of its five codes from reset on, so the three unused codes are never reached"
 
-[[coverage.exclude]]
-module = "tcd_reorder_read"
-text   = ["if (folded >= 3'd6)"]
-reason = "the sum of four 2-bit digits is at most 12, so the folded sum is at most 3 and never reaches 6"

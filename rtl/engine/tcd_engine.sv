@@ -22,7 +22,6 @@ module tcd_engine
   input  logic [4:0]                    ctl_tail,
   input  logic                          ctl_enable,
 
-  output logic                          sts_busy,
   output logic                          sts_overrun,
 
   input  logic                          mbist_en,
@@ -66,7 +65,6 @@ module tcd_engine
   logic [4:0]                                    traceback_warmup;
   logic [4:0]                                    traceback_tail;
   logic                                          traceback_half;
-  logic                                          traceback_busy;
   logic                                          traceback_done;
   logic                                          traced_half;
 
@@ -101,10 +99,8 @@ module tcd_engine
     .traceback_warmup       (traceback_warmup),
     .traceback_tail         (traceback_tail),
     .traceback_half         (traceback_half),
-    .traceback_busy         (traceback_busy),
     .traceback_done         (traceback_done),
     .traced_half            (traced_half),
-    .sts_busy               (sts_busy),
     .sts_overrun            (sts_overrun)
   );
 
@@ -229,7 +225,6 @@ module tcd_engine
     .read_address  (read_address),
     .read_grant    (read_grant),
     .read_data     (read_data),
-    .busy          (traceback_busy),
     .done          (traceback_done),
     .half          (traced_half),
     .dec_valid     (dec_valid),

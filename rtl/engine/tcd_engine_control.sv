@@ -40,11 +40,9 @@ module tcd_engine_control
   output logic [4:0]                             traceback_warmup,
   output logic [4:0]                             traceback_tail,
   output logic                                   traceback_half,
-  input  logic                                   traceback_busy,
   input  logic                                   traceback_done,
   input  logic                                   traced_half,
 
-  output logic                                   sts_busy,
   output logic                                   sts_overrun
 );
 
@@ -341,13 +339,5 @@ module tcd_engine_control
   assign traceback_warmup = warmup_half[forward_half];
   assign traceback_tail   = tail_half[forward_half];
 
-  // Status
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sts_busy <= 1'b0;
-    end else begin
-      sts_busy <= run & (forward_busy | traceback_busy);
-    end
-  end
 
 endmodule

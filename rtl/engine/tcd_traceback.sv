@@ -23,7 +23,6 @@ module tcd_traceback
   input  logic                                   read_grant,
   input  logic [STATES-1:0][SURVIVOR_W-1:0]      read_data,
 
-  output logic                                   busy,
   output logic                                   done,
   output logic                                   half,
 
@@ -183,24 +182,18 @@ module tcd_traceback
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy  <= 1'b0;
       first <= 1'b0;
       state <= '0;
       done  <= 1'b0;
     end else if (!run) begin
-      busy  <= 1'b0;
       first <= 1'b0;
       done  <= 1'b0;
     end else begin
       done <= step & pipe_last[2];
       if (start) begin
-        busy  <= 1'b1;
         first <= 1'b1;
       end else if (step) begin
         first <= 1'b0;
-        if (pipe_last[2]) begin
-          busy <= 1'b0;
-        end
       end
       if (step) begin
         state <= {state_now[0], entry[1:0]};

@@ -76,7 +76,6 @@ module froe_tcd
   logic [3:0]                 dec_last;
   logic [3:0][DECISION_W-1:0] dec_data;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]                 engine_busy;
   logic [3:0][3:0]            engine_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                 engine_overrun;
@@ -234,7 +233,6 @@ module froe_tcd
     .ctl_warmup  (ctl_warmup),
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
-    .sts_busy    (engine_busy[0]),
     .sts_overrun (engine_overrun[0]),
     .mbist_en    (bist_mode),
     .mbist_addr  (bist_address),
@@ -263,7 +261,6 @@ module froe_tcd
     .ctl_warmup  (ctl_warmup),
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
-    .sts_busy    (engine_busy[1]),
     .sts_overrun (engine_overrun[1]),
     .mbist_en    (bist_mode),
     .mbist_addr  (bist_address),
@@ -292,7 +289,6 @@ module froe_tcd
     .ctl_warmup  (ctl_warmup),
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
-    .sts_busy    (engine_busy[2]),
     .sts_overrun (engine_overrun[2]),
     .mbist_en    (bist_mode),
     .mbist_addr  (bist_address),
@@ -321,7 +317,6 @@ module froe_tcd
     .ctl_warmup  (ctl_warmup),
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
-    .sts_busy    (engine_busy[3]),
     .sts_overrun (engine_overrun[3]),
     .mbist_en    (bist_mode),
     .mbist_addr  (bist_address),

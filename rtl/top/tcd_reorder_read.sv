@@ -59,15 +59,14 @@ module tcd_reorder_read
   logic                         tag_ok;
   logic                         mismatch;
 
-  // Residue of an 8-bit number modulo 3, two bits at a time (4 = 1 mod 3)
+  // Residue of an 8-bit number modulo 3, two bits at a time (4 = 1 mod 3).
+  // The digit sum is at most 12 and its folded sum at most 5 (from 11).
   function automatic logic [1:0] residue3(input logic [7:0] value);
     logic [3:0] digits;
     logic [2:0] folded;
     digits = 4'(value[1:0]) + 4'(value[3:2]) + 4'(value[5:4]) + 4'(value[7:6]);
     folded = 3'(digits[1:0]) + 3'(digits[3:2]);
-    if (folded >= 3'd6)
-      residue3 = 2'(folded - 3'd6);
-    else if (folded >= 3'd3)
+    if (folded >= 3'd3)
       residue3 = 2'(folded - 3'd3);
     else
       residue3 = 2'(folded);
