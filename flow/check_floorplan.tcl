@@ -66,8 +66,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-item utilization [expr {$utilization >= 48 && $utilization <= 58}] \
-  [format "%.1f%% of the core (placed, 48 to 58; 54 on the final layout)" $utilization]
+# The routed layout must sit at the specification's 54%; a placed one only
+# within reach of it, ahead of the tree, repair and diodes
+if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)} {
+  item utilization [expr {$utilization >= 53.5 && $utilization <= 54.5}] \
+    [format "%.2f%% of the core (routed, 54 within 0.5)" $utilization]
+} else {
+  item utilization [expr {$utilization >= 48 && $utilization <= 58}] \
+    [format "%.1f%% of the core (placed, 48 to 58)" $utilization]
+}
+set die_area [expr {($die_urx - $die_llx) * ($die_ury - $die_lly)}]
+item die_area [expr {$die_area <= 1094000}] [format "%.0f um2 (at most 1,094,000)" $die_area]
 
 set aspect [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}]
 item aspect [expr {abs($aspect / 1.6 - 1) <= 0.02}] \

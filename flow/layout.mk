@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: place-engine cts-engine route-engine eco-engine gds-engine views-engine signoff-engine \
-        place-top check-floorplan pictures
+        place-top check-floorplan check-floorplan-final pictures
 
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -215,6 +215,10 @@ picture-top: runs/pictures/top_route.png
 
 check-floorplan: $(ENGINE_LAYOUT)/place.odb
 	CHECK_LAYOUT=$(ENGINE_LAYOUT)/place.odb $(PNR) flow/check_floorplan.tcl
+
+# The routed engine: utilization at 54%, outline within its goal
+check-floorplan-final: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb
+	CHECK_FINAL=1 CHECK_LAYOUT=$(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb $(PNR) flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures
