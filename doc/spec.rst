@@ -466,9 +466,16 @@ cycle after they are captured and keeps one sticky fail flag per macro.
 
 The engine outline follows from 54% utilization (standard cells, taps and
 macros over the core, on the routed layout without fill) in a 1.6:1
-rectangle. The macros cover 282,600 um2. With about 380,000 um2 of cells
-after the clock tree and repair, the first outline is about 1400 x 875 um;
-the first synthesis corrects it. The engine's floorplan, in its own R0 frame
+rectangle. The macros cover 282,628 um2. The cells grow from the scan
+netlist to the routed layout by the clock tree, timing and hold repair and
+antenna diodes. On the first layout they grew from 272,378 um2 (cells and
+scan twins) to 299,080 um2, a factor of 1.098, and the floorplan applies that
+factor to the scan netlist of each synthesis. With the synthesis of the
+current RTL (271,447 um2 with scan) this gives about 298,000 um2 of routed
+cells, a core of 1,075,000 um2 at 54%, and a core of 217 rows (820.26 um)
+by 1312.32 um, the nearest whole row. With one row and eight sites of margin
+the outline is 1320.00 x 827.82 um (1,092,722 um2, aspect 1.595).
+The engine's floorplan, in its own R0 frame
 with the spine to the east, is given below.
 
 ====================  ================================================================
@@ -501,7 +508,14 @@ end of the east channel; ``cfg_``, ``mbist_``, test and ``core_`` ports are on
 the south edge. The window unit, tentative slicer and output stage sit in
 the spine's centre band. The two reorder macros are rotated and placed north
 and south of that band, clear of the engine ports, and the packet decoder and
-BIST controller sit at the south end. The first die is about 3230 x 1850 um.
+BIST controller sit at the south end.
+
+The die follows from the engine outline. The spine is 372 um, the width
+closest to 360 um that keeps the east engines a whole number of 36 um strap
+pitches from the west ones. The channel is 10 rows (37.8 um), and the margins
+of 56 sites (26.88 um) east and west and 8 rows (30.24 um) north and south
+hold the supply ring. With the 1320.00 x 827.82 um engine the die is
+3065.76 x 1753.92 um (5,377,093 um2).
 
 8. Power
 ========
@@ -552,3 +566,10 @@ or ends on a synchronizer's first stage, and no chain holds more than 1,000
 flip-flops. Each engine has four chains, each with its own top-level port
 pair, and the top has four ``core_clk`` chains and one ``rx_clk`` chain, so
 ``scan_in`` and ``scan_out`` are 21 bits wide at the top and 4 at the engine.
+
+The chain plan follows from the flip-flop counts of the synthesis. The
+engine's 1,611 flip-flops give four chains of 402 or 403. The top's 869
+``core_clk`` flip-flops give four chains of 217 or 218, about half an
+engine chain, and its 108 ``rx_clk`` flip-flops one chain. All 21 chains
+shift together, so a load takes as many cycles as the longest chain, 403,
+which is 16.1 us at the 25 MHz shift clock.

@@ -13,6 +13,11 @@ set_routing_layers -signal $routing_layers
 # ----------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
+
+# Repair may otherwise hang new buffers, or a register, on a port's own
+# net beside its buffer, so the nets between ports and their buffers stay
+# as they are. The clock ports are left to the tree.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 detailed_placement
 
 # ----------------------------------------------------------------------------
