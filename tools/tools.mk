@@ -61,3 +61,19 @@ check_equivalence = sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' $(2)
 # taken off a copy of the stitched netlist and left as plain wires.
 without_output = perl -0pe 's{(module\s+\S+\s*\()([^;]*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*$(1)\s*$$/ } split(/,/, $$2)) . $$3}e; \
 	s{^(\s*)output(\s*\[[^\]]*\])?\s+$(1)\s*;}{$$1wire$$2 $(1);}m' $(2) > $(3)
+
+# ----------------------------------------------------------------------------
+# Simulation: Poppy, timed runs
+# ----------------------------------------------------------------------------
+
+# $(call simulate_timed,TOP,FILE_LIST,LOG,SCOPE=SDF ...)
+# Four states with each SDF file's delays in its scope. The max values are
+# taken because laypnr leaves the typical one of each triple empty, and
+# Poppy then annotates nothing. A violated timing check makes its flop
+# unknown and is listed in LOG.tchk.
+simulate_timed = $(SIM) --top $(1) -f $(2) $(addprefix -sdf max:,$(4)) -tchk_xgen -tchk_report $(3).tchk \
+	> $(3) 2>&1
+
+# $(call timing_violations,LOG): TIME INSTANCE CHECK for every violation of a
+# timed run, with the time in ps, and a failure where the run wrote no list
+timing_violations = awk -F'\t' 'NR > 1 { print $$1, $$2, $$4 }' $(1).tchk
