@@ -28,47 +28,26 @@
     "sync": false
   },
   "bench": {
-    "top": "tcd_tb",
+    "top": "tcd_engine_tb",
     "files": [
-      "rtl/top/froe_tcd.sv",
-      "rtl/top/tcd_bist_controller.sv",
-      "rtl/top/tcd_input_stage.sv",
-      "rtl/top/tcd_output_stage.sv",
-      "rtl/top/tcd_packet_decoder.sv",
-      "rtl/top/tcd_registers.sv",
-      "rtl/top/tcd_reorder_ram.sv",
-      "rtl/top/tcd_reorder_read.sv",
-      "rtl/top/tcd_reorder_write.sv",
-      "rtl/top/tcd_rx_count.sv",
-      "rtl/top/tcd_slicer.sv",
-      "rtl/top/tcd_window_unit.sv",
       "tb/tcd_case_pkg.sv",
-      "tb/tcd_bist_driver.sv",
-      "tb/tcd_cfg_link.sv",
-      "tb/tcd_ffe_model.sv",
-      "tb/tcd_reset_driver.sv",
-      "tb/tcd_run_tracker.sv",
-      "tb/tcd_scoreboard.sv",
-      "tb/tcd_tb.sv"
+      "tb/engine/tcd_engine_tb_pkg.sv",
+      "tb/engine/tcd_engine_checker.sv",
+      "tb/engine/tcd_engine_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/engine_cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_engine0",
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=config",
-      "+test=restarts",
-      "+test=gaps",
-      "+test=bist",
-      "+test=count",
-      "+test=overrun",
+      "+test=mixed",
       "+test=stress",
-      "+test=faults",
-      "+test=quiet"
+      "+test=overrun",
+      "+test=enable",
+      "+test=resets",
+      "+test=bist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -326,15 +326,71 @@ scan_in        in     4             chain inputs
 scan_out       out    4             chain outputs, tied low in the RTL
 =============  =====  ============  ==============================================
 
-A block arrives as ``L = W + 96 + T`` cycles with ``win_valid`` high, not
-necessarily consecutive, the first with ``win_first``. ``ctl_taps``,
-``ctl_warmup``, ``ctl_tail`` and ``win_seed`` are sampled at the
-``win_first`` edge. The 96 decisions of a block leave at most one a cycle, in
-reverse order, the last with ``dec_last``, and the last of them no later than
-560 cycles after ``win_first``. ``ctl_enable`` is low for at least 4 cycles
-at every run end, and an engine takes no sample while it is low.
+9.1 Blocks
+----------
 
-A BIST strobe at edge ``e`` acts on the macro at edge ``e + 1``. A read is
-compared with the ``mbist_data`` of its own strobe, and a mismatch sets the
-macro's fail flag by edge ``e + 4``. The flags clear while ``mbist_en`` is
-low.
+A block arrives as ``L = W + 96 + T`` cycles with ``win_valid`` high, not
+necessarily consecutive, the first with ``win_first`` at edge ``f``. Sample
+``i`` of the block (the first is 0) arrives no later than edge ``f + 2i``.
+``ctl_taps``, ``ctl_warmup``, ``ctl_tail`` and ``win_seed`` are sampled at
+the ``win_first`` edge, where ``W`` and ``T`` are at most 16. The 96
+decisions of a block leave at most one a cycle, in reverse order, the last
+with ``dec_last``, and the last of them no later than 560 cycles after
+``win_first``. ``dec_last`` and ``dec_data`` are 0 while ``dec_valid`` is low.
+
+The forward pass of a taken block holds the engine from edge ``f`` to edge
+``f + 3L + 3``. A ``win_first`` at edge ``e`` has the outcome of the first
+row below that applies.
+
+=================================================================  =====================================
+Condition at edge ``e``                                            Outcome
+=================================================================  =====================================
+``win_valid`` low                                                  ignored
+``ctl_enable`` low at edge ``e``, or low or in reset at ``e - 1``  no block; the sample is ignored
+a forward pass holds the engine                                    refused: ``sts_overrun`` is high for
+                                                                   the cycle after edge ``e``, and the
+                                                                   sample is dropped
+otherwise                                                          the block is taken
+=================================================================  =====================================
+
+``sts_overrun`` is low in every other cycle. A sample without ``win_first``
+goes to the taken block whose window is still open, up to its ``L``-th
+sample, also after a refused ``win_first``, so a block that an early
+``win_first`` cuts into is completed by the samples that follow. Any other
+sample is ignored.
+
+9.2 Run Ends and Modes
+----------------------
+
+At the first edge with ``ctl_enable`` low the engine drops all work. No
+decision of that work leaves from the next cycle on, and its forward pass no
+longer holds the engine. The window unit keeps ``ctl_enable`` low for at
+least 4 cycles at every run end, and a shorter low has the same effect.
+
+``mbist_en`` is high only while ``ctl_enable`` is low, because BIST ends the
+run. Where both are high at an edge, the decisions and ``sts_overrun`` are
+undefined until ``ctl_enable`` has been low at an edge.
+
+Decisions are defined only with ``test_mode`` and ``scan_en`` low, because
+``test_mode`` opens every clock gate, which changes the function.
+
+9.3 Reset
+---------
+
+``core_rst_n`` may be asserted at any time. It is released just after an
+edge, once it has been low at two edges or more. From its assertion on,
+before the next edge, ``dec_valid``, ``dec_last``, ``dec_data``,
+``sts_overrun`` and ``mbist_fail`` are 0, and they stay 0 while it is low,
+whatever the other inputs do. The reset drops all work and clears the BIST
+flags, and the macros keep their contents. The first edge with
+``core_rst_n`` high takes no block (section 9.1).
+
+9.4 BIST
+--------
+
+Each strobe acts on all three macros at ``mbist_addr``, on the sample buffer
+through the port that ``mbist_port`` selects. A strobe at edge ``e`` acts on
+the macros at edge ``e + 1``. A read is compared with the ``mbist_data`` of
+its own strobe, and a mismatch sets the macro's fail flag by edge ``e + 4``.
+Strobes are ignored while ``mbist_en`` is low, and the flags are 0 from the
+first edge with ``mbist_en`` low.
