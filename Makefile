@@ -173,6 +173,7 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
 # ----------------------------------------------------------------------------
 
 -include checks/checks.mk
+-include flow/views.mk
 
 .PHONY: signoff
 
@@ -181,5 +182,6 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
 signoff:
 	$(MAKE) signoff-engine; engine=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
-	$(MAKE) checks; own=$$?; \
-	exit $$((engine | top | own))
+	$(MAKE) checks check-floorplan-final; own=$$?; \
+	$(MAKE) views checks-views; views=$$?; \
+	exit $$((engine | top | own | views))

@@ -22,16 +22,13 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # Each rail enters at its ten TopMetal2 taps, five on the north edge and
-# five on the south, and nowhere else
+# five on the south, and nowhere else. The points are the tap centres that
+# the grid script draws on the 3065.76 x 1753.92 um die; a new die moves them.
 [power]
-sources.VDD = [["TopMetal2", 342.0, 2.0], ["TopMetal2", 954.0, 2.0], ["TopMetal2", 1566.0, 2.0],
-               ["TopMetal2", 2178.0, 2.0], ["TopMetal2", 2790.0, 2.0],
-               ["TopMetal2", 342.0, 1789.72], ["TopMetal2", 954.0, 1789.72], ["TopMetal2", 1566.0, 1789.72],
-               ["TopMetal2", 2178.0, 1789.72], ["TopMetal2", 2790.0, 1789.72]]
-sources.VSS = [["TopMetal2", 360.0, 2.0], ["TopMetal2", 972.0, 2.0], ["TopMetal2", 1584.0, 2.0],
-               ["TopMetal2", 2196.0, 2.0], ["TopMetal2", 2808.0, 2.0],
-               ["TopMetal2", 360.0, 1789.72], ["TopMetal2", 972.0, 1789.72], ["TopMetal2", 1584.0, 1789.72],
-               ["TopMetal2", 2196.0, 1789.72], ["TopMetal2", 2808.0, 1789.72]]
+sources.VDD = [["TopMetal2", 290.88, 2.00], ["TopMetal2", 902.88, 2.00], ["TopMetal2", 1514.88, 2.00], ["TopMetal2", 2126.88, 2.00], ["TopMetal2", 2738.88, 2.00],
+               ["TopMetal2", 290.88, 1751.92], ["TopMetal2", 902.88, 1751.92], ["TopMetal2", 1514.88, 1751.92], ["TopMetal2", 2126.88, 1751.92], ["TopMetal2", 2738.88, 1751.92]]
+sources.VSS = [["TopMetal2", 308.88, 2.00], ["TopMetal2", 920.88, 2.00], ["TopMetal2", 1532.88, 2.00], ["TopMetal2", 2144.88, 2.00], ["TopMetal2", 2756.88, 2.00],
+               ["TopMetal2", 308.88, 1751.92], ["TopMetal2", 920.88, 1751.92], ["TopMetal2", 1532.88, 1751.92], ["TopMetal2", 2144.88, 1751.92], ["TopMetal2", 2756.88, 1751.92]]
 
 # Modes
 [[mode]]
@@ -59,15 +56,18 @@ load_ff   = 10
 # Each SRAM runs on the testbench's own model, which behaves as the kit's and
 # can hold one cell stuck when the faults run asks for it
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 # The engine's own whole run on this GDS is found under build/signoff

@@ -21,6 +21,28 @@ gds   = "build/layout/tcd_engine.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Liberty: the kit's files (cells revision 0.1.4) at every corner, as
+# synthesis, layout and the flat timing read them. The flow platform's older
+# copy (0.1.3) has no pin capacitance ranges and reads setup about 150 ps
+# better (Liberty record in runs/).
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc   = "max"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc   = "nom"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc   = "min"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Modes
 [[mode]]
 name = "func"
@@ -47,16 +69,19 @@ load_ff   = 10
 # Each SRAM runs on the testbench's own model, which behaves as the kit's and
 # can hold one cell stuck when the faults run asks for it
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 # The top's reorder buffer, for the chip bench that tests the engine
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
 
 # Scan
@@ -72,3 +97,21 @@ scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["func", "bist"]
 reason = "the top's core reset, already released on core_clk by its synchronizer (u_core_reset), so every engine register sees a synchronous release; bounded to one period by set_max_delay"
+
+# Benches
+# The chip bench reaches the engine through the top's ports and counts for
+# coverage and mutants beside the engine's own bench
+[[extra_bench]]
+top      = "tcd_tb"
+files    = ["rtl/top/froe_tcd.sv", "rtl/top/tcd_bist_controller.sv",
+            "rtl/top/tcd_input_stage.sv", "rtl/top/tcd_output_stage.sv",
+            "rtl/top/tcd_packet_decoder.sv", "rtl/top/tcd_registers.sv",
+            "rtl/top/tcd_reorder_ram.sv", "rtl/top/tcd_reorder_read.sv",
+            "rtl/top/tcd_reorder_write.sv", "rtl/top/tcd_rx_count.sv",
+            "rtl/top/tcd_slicer.sv", "rtl/top/tcd_window_unit.sv",
+            "tb/tcd_case_pkg.sv", "tb/tcd_bist_driver.sv", "tb/tcd_cfg_link.sv",
+            "tb/tcd_ffe_model.sv", "tb/tcd_reset_driver.sv", "tb/tcd_run_tracker.sv",
+            "tb/tcd_scoreboard.sv", "tb/tcd_tb.sv"]
+plusargs = ["+test=workload", "+test=resets", "+test=config", "+test=restarts",
+            "+test=gaps", "+test=bist", "+test=count", "+test=overrun",
+            "+test=stress", "+test=faults", "+test=quiet"]

@@ -87,9 +87,10 @@ $top_metal setDirection HORIZONTAL
 # ----------------------------------------------------------------------------
 
 # Five taps per net on each of the north and south edges, on straps spread
-# over the die: one pin per net, with a shape on each tap. Each tap is also
-# drawn as supply metal, since a pin wider than its strap would otherwise
-# hold metal that no wire draws.
+# over the die: one pin per net, with a shape on each tap, drawn as supply
+# metal too. Each tap is exactly as wide as its strap. A wider tap forms a T
+# with the strap, whose edge nodes the IR solver joined only to each other,
+# which cut the south VSS taps off the grid.
 proc add_supply_taps {net_name type offset pitch width depth} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -118,8 +119,8 @@ set core_width [expr {[microns [[$block getCoreArea] xMax]] - $core_llx}]
 set tap_pitch [expr {round($core_width / 5 / $strap_pitch) * $strap_pitch}]
 set tap_offset [expr {$vdd_offset + round((($core_width - 4 * $tap_pitch) / 2 - $vdd_offset) \
   / $strap_pitch) * $strap_pitch}]
-add_supply_taps VDD POWER  $tap_offset $tap_pitch 10.0 4.0
-add_supply_taps VSS GROUND [expr {$tap_offset + $strap_pitch / 2}] $tap_pitch 10.0 4.0
+add_supply_taps VDD POWER  $tap_offset $tap_pitch $strap_width 4.0
+add_supply_taps VSS GROUND [expr {$tap_offset + $strap_pitch / 2}] $tap_pitch $strap_width 4.0
 
 # ----------------------------------------------------------------------------
 # Checks
