@@ -6,7 +6,9 @@
         check-scan check-reset check-flat check-ir check-trunk check-netlist \
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
-        check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top
+        check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top \
+        check-chip-netlist chip-netlists check-chip-bench check-chip-scan check-chip-reset check-chip-sdf \
+        bench-sim
 
 CHECK_DIR := $(or $(BUILD),build)/checks
 
@@ -32,7 +34,7 @@ CHECK_ENGINE_LIB := $(or $(BUILD),build)/layout/tcd_engine_typ.lib
 # Supply of the typical corner, at which sign-off runs the power analysis
 CHECK_SUPPLY := 1.20
 
-checks: checks-engine checks-top
+checks: checks-engine checks-top check-chip-netlist
 checks-engine: check-scan-engine check-reset-rtl check-reset-engine check-flat-engine check-ir-engine \
                check-trunk-engine check-netlist-engine
 checks-top: check-scan-top check-reset-top check-flat-top check-ir-top check-trunk-top check-netlist-top
@@ -58,7 +60,7 @@ $(CHECK_DIR)/cells/liberty_cells.v: $(CHECK_TYP_LIB)
 	{ echo '`timescale 1ns/1ps'; cat $@.body; } > $@ && rm $@.body
 
 # $(call check_models,MEMORIES)
-check_models = $(CHECK_DIR)/cells/liberty_cells.v checks/sg13g2_slgcp_1.v \
+check_models = $(CHECK_DIR)/cells/liberty_cells.v tb/cells/sg13g2_slgcp_1.v \
 	$(foreach memory,$(1),$(CHECK_KIT)/sg13g2_sram/verilog/$(memory).v) \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -83,15 +85,18 @@ check-scan-engine: $(CHECK_DIR)/cells/liberty_cells.v
 	  $(addprefix --models ,$(call check_models,$(CHECK_ENGINE_MEMORIES))) --out $(CHECK_DIR)/scan_engine
 	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_engine,SCAN)
 
+# $(call check_scan_top,TOP_NETLIST,ENGINE_NETLIST,TOP_CHAINS,ENGINE_CHAINS,DIR)
 # Engine e's chains are top bits 4e to 4e + 3.
+check_scan_top = python3 checks/scan_shift.py --top froe_tcd --netlist $(1) --netlist $(2) \
+	  --chains $(3) $(foreach offset,0 4 8 12,--chains $(4):$(offset)) \
+	  $(CHECK_SCAN_HOLD) --hold rx_rst_n=1 \
+	  $(addprefix --models ,$(call check_models,$(CHECK_TOP_MEMORIES))) --out $(5) && \
+	$(call check_sim,scan_shift_tb,$(5),SCAN)
+
 check-scan-top: $(CHECK_DIR)/cells/liberty_cells.v
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	$(call check_ready,$(CHECK_TOP_RUN))
-	python3 checks/scan_shift.py --top froe_tcd --netlist $(CHECK_TOP_V) --netlist $(CHECK_ENGINE_V) \
-	  --chains $(CHECK_TOP_CHAINS) $(foreach offset,0 4 8 12,--chains $(CHECK_ENGINE_CHAINS):$(offset)) \
-	  $(CHECK_SCAN_HOLD) --hold rx_rst_n=1 \
-	  $(addprefix --models ,$(call check_models,$(CHECK_TOP_MEMORIES))) --out $(CHECK_DIR)/scan_top
-	$(call check_sim,scan_shift_tb,$(CHECK_DIR)/scan_top,SCAN)
+	$(call check_scan_top,$(CHECK_TOP_V),$(CHECK_ENGINE_V),$(CHECK_TOP_CHAINS),$(CHECK_ENGINE_CHAINS),$(CHECK_DIR)/scan_top)
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -155,18 +160,20 @@ check-flat-top:
 
 check-ir-engine:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
-	python3 checks/ir_em.py $(CHECK_ENGINE_RUN) --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
+	python3 checks/ir_em.py $(CHECK_ENGINE_RUN) --level engine --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
 	  --macro-lef $(CHECK_CELL_LEF) $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
 	  --report $(CHECK_DIR)/ir_engine.txt
 
-# The top's drop adds to the engine's.
+# $(call check_ir_top,RUN): the top's drop adds to the engine's, and each engine
+# draws the power of its own run at its pins
+check_ir_top = python3 checks/ir_em.py $(1) --level top --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
+	  --config signoff/froe_tcd.toml --abstract tcd_engine \
+	  --macro-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
+	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)
+
 check-ir-top: check-ir-engine
 	$(call check_ready,$(CHECK_TOP_RUN))
-	python3 checks/ir_em.py $(CHECK_TOP_RUN) --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
-	  --config signoff/froe_tcd.toml --inner $(CHECK_DIR)/ir_engine.txt \
-	  --macro-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
-	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
-	  --report $(CHECK_DIR)/ir_top.txt
+	$(call check_ir_top,$(CHECK_TOP_RUN)) --inner $(CHECK_DIR)/ir_engine.txt --report $(CHECK_DIR)/ir_top.txt
 
 # ----------------------------------------------------------------------------
 # core_clk trunk
@@ -200,6 +207,131 @@ check-netlist-top:
 	python3 checks/netlist_function.py $(CHECK_TOP_RUN) $(CHECK_DIR)/netlist_top.txt
 
 # ----------------------------------------------------------------------------
+# Whole chip: the top's final netlist with the engine's in all four places
+# ----------------------------------------------------------------------------
+
+CHIP_DIR           := $(CHECK_DIR)/chip
+CHIP_ENGINE_LAYOUT := $(or $(BUILD),build)/layout
+CHIP_TOP_LAYOUT    := $(or $(BUILD),build)/layout_top
+CHIP_FINAL         := eco
+CHIP_ENGINE_V      := $(CHIP_DIR)/tcd_engine.v
+CHIP_TOP_V         := $(CHIP_DIR)/froe_tcd.v
+CHIP_TIMEOUT       := 900
+
+# The bench's own macro models, which take its memory faults
+CHIP_MODELS := $(CHECK_DIR)/cells/liberty_cells.v tb/cells/sg13g2_slgcp_1.v $(sort $(wildcard tb/models/*.v))
+
+check-chip-netlist: check-chip-bench check-chip-scan check-chip-reset check-chip-sdf
+
+# $(call chip_netlist,LAYOUT,TOP,MEMORIES,BLOCK_LEFS,NETLIST)
+chip_netlist = NETLIST_DEF=$(1)/$(CHIP_FINAL).def NETLIST_TOP=$(2) NETLIST_MEMORIES='$(3)' \
+	NETLIST_BLOCK_LEFS='$(4)' NETLIST_OUT=$(5) $(PNR) checks/write_netlist.tcl > $(basename $(5)).log 2>&1 || \
+	{ grep -E 'ERROR' $(basename $(5)).log; exit 1; }
+
+# Netlists of the final layouts. The top must have been laid out against the
+# engine's current abstract, or the two netlists are of different chips.
+chip-netlists:
+	mkdir -p $(CHIP_DIR)
+	grep -q "^$$(sha256sum < $(CHIP_ENGINE_LAYOUT)/tcd_engine.lef | cut -d' ' -f1) " \
+	  $(CHIP_TOP_LAYOUT)/top-$(CHIP_FINAL).sum || \
+	  { echo "CHIP ERROR: $(CHIP_TOP_LAYOUT) was laid out against another $(CHIP_ENGINE_LAYOUT)/tcd_engine.lef"; exit 1; }
+	$(call chip_netlist,$(CHIP_ENGINE_LAYOUT),tcd_engine,$(CHECK_ENGINE_MEMORIES),,$(CHIP_ENGINE_V))
+	$(call chip_netlist,$(CHIP_TOP_LAYOUT),froe_tcd,$(CHECK_TOP_MEMORIES),$(CHIP_ENGINE_LAYOUT)/tcd_engine.lef,$(CHIP_TOP_V))
+
+# $(call bench_run,DIR): DIR/files.f, with the exit code and the start and end
+# times in DIR/status
+bench_run = start=$$(date +%s.%N); \
+	timeout $(CHIP_TIMEOUT) $(call simulate,tcd_tb,$(1)/files.f,$(1)/sim.log); \
+	echo "$$? $$start $$(date +%s.%N)" > $(1)/status
+
+# $(call chip_bench,DIR,TOP_NETLIST,ENGINE_NETLIST,PLAN_OPTIONS)
+chip_bench = tests=$$(python3 checks/bench_runs.py plan $(1) $(4) \
+	  $(addprefix --file ,$(CHIP_MODELS) $(2) $(3)) --bench-file checks/chip_monitor.sv) || exit 1; \
+	for test in $$tests; do $(call bench_run,$(1)/$$test); done; \
+	python3 checks/bench_runs.py judge $(1) --chip --word CHIP
+
+# Every run of the bench; the workload's figures and the BIST results are
+# checked beside the bench's own verdicts.
+check-chip-bench: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
+	$(call chip_bench,$(CHIP_DIR)/bench,$(CHIP_TOP_V),$(CHIP_ENGINE_V),)
+
+check-chip-scan: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_scan_top,$(CHIP_TOP_V),$(CHIP_ENGINE_V),$(CHIP_TOP_LAYOUT)/scan_chains.txt,\
+	  $(CHIP_ENGINE_LAYOUT)/scan_chains.txt,$(CHIP_DIR)/scan)
+
+check-chip-reset: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
+	$(call check_list,$(CHIP_DIR)/reset,$(call check_models,$(CHECK_TOP_MEMORIES)) \
+	  $(CHIP_TOP_V) $(CHIP_ENGINE_V) checks/reset_top_tb.sv)
+	$(call check_sim,reset_top_tb,$(CHIP_DIR)/reset,RESET)
+
+# ----------------------------------------------------------------------------
+# Whole chip with the delays of the sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# The signed-off netlists, since the parasitics name their nets, at the
+# typical corner with the kit's cell models and their timing checks.
+CHIP_SDF_DIR     := $(CHIP_DIR)/timed
+CHIP_SDF_CORNER  := typ_1p20V_25C
+CHIP_SDF_TESTS   := workload bist faults
+CHIP_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Only a synchronizer's first stage may see its input change inside its window.
+CHIP_SYNC_STAGES := \.stage1(\$$\w*)?$$
+
+# $(call chip_sdf,TOP,NETLIST,RUN,BLOCK_LIBS,MEMORIES,SDF)
+chip_sdf = SDF_TOP=$(1) SDF_NETLIST=$(2) SDF_PARASITICS=$(3)/parasitics/$(CHIP_SDF_CORNER).spef \
+	SDF_BLOCK_LIBS='$(4)' SDF_MEMORIES='$(5)' SDF_OUT=$(6) $(PNR) checks/write_sdf.tcl > $(basename $(6)).log 2>&1 || \
+	{ grep -E 'ERROR' $(basename $(6)).log; exit 1; }
+
+# $(call chip_sdf_scopes,SDF_DIR): the engine's SDF in each of its four places
+chip_sdf_scopes = tcd_tb.dut.u_chip=$(1)/froe_tcd.sdf \
+	$(foreach engine,$(CHECK_ENGINES),tcd_tb.dut.u_chip.$(engine)=$(1)/tcd_engine.sdf)
+
+# $(call bench_run_timed,SDF_DIR,DIR): a timed run, with its list of violations
+bench_run_timed = start=$$(date +%s.%N); \
+	timeout $(CHIP_TIMEOUT) $(call simulate_timed,tcd_tb,$(2)/files.f,$(2)/sim.log,$(call chip_sdf_scopes,$(1))); \
+	echo "$$? $$start $$(date +%s.%N)" > $(2)/status; \
+	$(call timing_violations,$(2)/sim.log) > $(2)/violations.txt || rm -f $(2)/violations.txt
+
+# $(call chip_timed,DIR,TOP_RUN,TESTS): timed runs of the signed-off netlists.
+# The bench changes its inputs at the clock ports, while their budgets are
+# counted from the mean clock arrival inside, so the inputs are delayed by it.
+chip_timed = rm -rf $(1) && mkdir -p $(1) && \
+	$(call chip_sdf,tcd_engine,$(CHECK_ENGINE_V),$(CHECK_ENGINE_RUN),,$(CHECK_ENGINE_MEMORIES),$(1)/tcd_engine.sdf) && \
+	$(call chip_sdf,froe_tcd,$(CHECK_TOP_V),$(2),$(CHIP_ENGINE_LAYOUT)/tcd_engine_typ.lib,\
+	  $(CHECK_TOP_MEMORIES),$(1)/froe_tcd.sdf) && \
+	python3 checks/chip_wrapper.py $(CHECK_TOP_V) --report $(2)/report.json \
+	  --figure clock_arrival_core_clk_func_$(CHIP_SDF_CORNER)_ns \
+	  $(addprefix --keep ,core_clk rx_clk core_rst_n rx_rst_n) --out $(1) && \
+	tests=$$(python3 checks/bench_runs.py plan $(1) $(addprefix --test ,$(3)) \
+	  $(addprefix --file ,$(CHIP_CELL_MODELS) $(sort $(wildcard tb/models/*.v)) $(1)/froe_tcd_routed.v \
+	    $(1)/froe_tcd_wrapper.v $(CHECK_ENGINE_V)) --bench-file checks/chip_monitor.sv) || exit 1; \
+	for test in $$tests; do $(call bench_run_timed,$(1),$(1)/$$test); done; \
+	python3 checks/bench_runs.py judge $(1) --chip --word TIMED --allowed-violations '$(CHIP_SYNC_STAGES)'
+
+check-chip-sdf:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	$(call chip_timed,$(CHIP_SDF_DIR),$(CHECK_TOP_RUN),$(CHIP_SDF_TESTS))
+
+# ----------------------------------------------------------------------------
+# The bench's runs on the RTL in the simulator
+# ----------------------------------------------------------------------------
+
+# The same runs in Verilator, as sign-off makes them, are the reference for
+# the decisions checked and the figures.
+BENCH_SIM_DIR := $(CHECK_DIR)/bench_sim
+
+bench-sim:
+	rm -rf $(BENCH_SIM_DIR) && mkdir -p $(BENCH_SIM_DIR)
+	BENCH_BUILD=$(BENCH_SIM_DIR)/reference tb/run_bench.sh > $(BENCH_SIM_DIR)/reference.txt; \
+	  cat $(BENCH_SIM_DIR)/reference.txt
+	tests=$$(python3 checks/bench_runs.py plan $(BENCH_SIM_DIR)/runs --rtl \
+	  $(addprefix --file ,$(sort $(wildcard tb/cells/*.v tb/models/*.v)))) || exit 1; \
+	for test in $$tests; do $(call bench_run,$(BENCH_SIM_DIR)/runs/$$test); done; \
+	python3 checks/bench_runs.py judge $(BENCH_SIM_DIR)/runs --reference $(BENCH_SIM_DIR)/reference
+
+# ----------------------------------------------------------------------------
 # Each check on a copy with one fault, which it must fail
 # ----------------------------------------------------------------------------
 
@@ -208,7 +340,7 @@ CHECK_FAULTS := $(CHECK_DIR)/faults
 # $(call check_fails,COMMANDS): the commands must end in failure
 check_fails = if ( $(1) ); then echo "FAULT MISSED"; exit 1; else echo "FAULT FOUND"; fi
 
-checks-faults: $(CHECK_DIR)/cells/liberty_cells.v
+checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
 
 # Scan: a chain cut, and two chains crossed
@@ -246,12 +378,21 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v
 	  FLAT_PARASITICS='=$(CHECK_FAULTS)/missing/@CORNER@.spef'; $(call check_flat,$(CHECK_FAULTS)/flat_missing))
 
 # Current density: every VDD current twenty times over
-	mkdir -p $(CHECK_FAULTS)/ir_run/ir && ln -s $(abspath $(CHECK_ENGINE_RUN))/layout $(CHECK_FAULTS)/ir_run/layout
+	mkdir -p $(CHECK_FAULTS)/ir_run/ir
+	ln -s $(abspath $(CHECK_ENGINE_RUN))/layout $(abspath $(CHECK_ENGINE_RUN))/report.json $(CHECK_FAULTS)/ir_run/
 	cp $(CHECK_ENGINE_RUN)/ir/VDD.voltage.csv $(CHECK_ENGINE_RUN)/ir/VSS.*.csv $(CHECK_FAULTS)/ir_run/ir/
 	python3 checks/faults.py scale-current $(CHECK_ENGINE_RUN)/ir/VDD.current.csv 20 $(CHECK_FAULTS)/ir_run/ir/VDD.current.csv
-	$(call check_fails,python3 checks/ir_em.py $(CHECK_FAULTS)/ir_run --tech-lef $(CHECK_TECH_LEF) \
+	$(call check_fails,python3 checks/ir_em.py $(CHECK_FAULTS)/ir_run --level engine --tech-lef $(CHECK_TECH_LEF) \
 	  --volts $(CHECK_SUPPLY) --macro-lef $(CHECK_CELL_LEF) \
 	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef))
+
+# Supply taps: the top's middle north VSS tap cut off the grid
+	mkdir -p $(CHECK_FAULTS)/ir_tap/ir
+	ln -s $(abspath $(CHECK_TOP_RUN))/layout $(abspath $(CHECK_TOP_RUN))/report.json $(CHECK_FAULTS)/ir_tap/
+	cp $(CHECK_TOP_RUN)/ir/VDD.*.csv $(CHECK_TOP_RUN)/ir/VSS.voltage.csv $(CHECK_FAULTS)/ir_tap/ir/
+	python3 checks/faults.py cut-tap $(CHECK_TOP_RUN)/ir/VSS.current.csv signoff/froe_tcd.toml VSS 7 \
+	  $(CHECK_FAULTS)/ir_tap/ir/VSS.current.csv
+	$(call check_fails,$(call check_ir_top,$(CHECK_FAULTS)/ir_tap))
 
 # Trunk: the clock rule back to the minimum width on Metal5
 	mkdir -p $(CHECK_FAULTS)/trunk_run/layout
@@ -266,4 +407,15 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v
 	mkdir -p $(CHECK_FAULTS)/netlist_run && ln -s $(abspath $(CHECK_ENGINE_RUN))/gatesim $(CHECK_FAULTS)/netlist_run/
 	python3 checks/faults.py fail-item $(CHECK_ENGINE_RUN)/report.json final/test=bist $(CHECK_FAULTS)/netlist_run/report.json
 	$(call check_fails,python3 checks/netlist_function.py $(CHECK_FAULTS)/netlist_run)
+
+# Whole chip: engine 3 never offered a block, in the top netlist
+	python3 checks/faults.py tie-pin $(CHIP_TOP_V) u_engine3 win_valid "1'b0" $(CHECK_FAULTS)/chip/froe_tcd.v
+	$(call check_fails,$(call chip_bench,$(CHECK_FAULTS)/chip,$(CHECK_FAULTS)/chip/froe_tcd.v,$(CHIP_ENGINE_V),--test workload))
+
+# Timed chip: one rx_clk leaf net a hundred times heavier, in the top's parasitics
+	mkdir -p $(CHECK_FAULTS)/timed_run/parasitics
+	ln -s $(abspath $(CHECK_TOP_RUN))/report.json $(CHECK_FAULTS)/timed_run/
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef \
+	  clknet_leaf_8_clk_rx_tap1955 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
+	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,workload))
 	@echo "FAULTS: every check failed on its fault"

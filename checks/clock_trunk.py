@@ -11,7 +11,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from ir_em import CheckError, LIMIT_SHARE, read_tech_lef
+from ir_em import CheckError, LIMIT_SHARE, LIMIT_SHARE_PEAK, PEAK_MARGIN, STRESS, read_tech_lef
 
 CLOCK_MHZ = 133.33
 
@@ -247,9 +247,15 @@ def main():
             caps[stem] = read_caps(spef, trunk)
 
         report.append(f"{run}: {len(trunk)} trunk nets of {args.port}, {CLOCK_MHZ} MHz, "
-                      f"{transition_ps:.0f} ps transition, limit {100 * LIMIT_SHARE:.0f}% of the DC limit")
+                      f"{transition_ps:.0f} ps transition")
+        report.append(f"limits: {100 * LIMIT_SHARE:.0f}% of the DC limit at workload, {100 * LIMIT_SHARE_PEAK:.0f}% "
+                      f"at {PEAK_MARGIN} x peak, on average current; RMS and peak are shown against the same "
+                      f"limit at the trunk width and RMS also at the tapers, since the kit gives no limit of "
+                      f"their own")
         report.append(f"{'net':34s} {'rule':13s} {'narrowest':>18s} {'taper':>8s} {'C pF':>7s} "
-                      f"{'Iavg mA':>8s} {'Ipk mA':>7s} {'Irms mA':>8s} {'wire %':>7s} {'via %':>6s}")
+                      f"{'Iavg mA':>8s} {'Irms mA':>8s} {'Ipk mA':>7s} {'avg %':>6s} {'avg pk%':>7s} "
+                      f"{'rms pk%':>7s} {'ipk pk%':>7s} {'rms tp%':>7s} {'via pk%':>7s}")
+        segment_lines = []
         for name in trunk:
             net = nets[name]
             if not net["segments"]:
@@ -282,19 +288,30 @@ def main():
             # Every segment is taken to carry the whole net's current.
             narrowest = None
             thin = set()
-            worst_wire = 0.0
+            worst_wire = worst_rms = worst_peak = worst_taper_rms = 0.0
             taper_length = 0.0
             for layer, (x0, y0), (x1, y1), taper in net["segments"]:
                 width = min_width[layer] if taper or layer not in rule else rule[layer]
                 length = abs(x1 - x0) + abs(y1 - y0)
                 if taper:
                     taper_length = max(taper_length, length)
+                    verdict = "taper"
                 elif width < 2 * min_width[layer] - 1e-6:
                     thin.add((layer, width))
+                    verdict = "THIN"
+                else:
+                    verdict = "ok"
                 if length > 0 and (narrowest is None or width < narrowest[0]):
                     narrowest = (width, layer)
-                share = amps * 1e3 / width / layers[layer]["limit"]
-                worst_wire = max(worst_wire, share)
+                limit = layers[layer]["limit"]
+                worst_wire = max(worst_wire, amps * 1e3 / width / limit)
+                if taper:
+                    worst_taper_rms = max(worst_taper_rms, rms * 1e3 / width / limit)
+                else:
+                    worst_rms = max(worst_rms, rms * 1e3 / width / limit)
+                    worst_peak = max(worst_peak, peak * 1e3 / width / limit)
+                segment_lines.append(f"{name:34s} {layer:8s} ({x0:8.2f}, {y0:8.2f}) ({x1:8.2f}, {y1:8.2f}) "
+                                     f"{length:7.2f} um {width:5.2f} um {2 * min_width[layer]:5.2f} um  {verdict}")
             for layer, width in sorted(thin):
                 failed.append(f"{name}: {width:.2f} um wide on {layer}, under twice the minimum width")
             if taper_length > TAPER_LIMIT_UM:
@@ -308,11 +325,19 @@ def main():
                 worst_via = max(worst_via, share)
             for kind, share in (("wire", worst_wire), ("via", worst_via)):
                 if share > LIMIT_SHARE:
-                    failed.append(f"{name}: {kind} at {100 * share:.1f}% of the DC limit")
+                    failed.append(f"{name}: {kind} at {100 * share * STRESS:.1f}% of the DC limit "
+                                  f"at {PEAK_MARGIN} x peak")
             report.append(f"{name:34s} {str(net['rule']):13s} {narrowest[0]:6.2f} um {narrowest[1]:8s} "
                           f"{taper_length:5.2f} um {caps[worst_stem][name] + load_cap:7.4f} "
-                          f"{amps * 1e3:8.4f} {peak * 1e3:7.3f} {rms * 1e3:8.4f} "
-                          f"{100 * worst_wire:7.2f} {100 * worst_via:6.2f}")
+                          f"{amps * 1e3:8.4f} {rms * 1e3:8.4f} {peak * 1e3:7.3f} {100 * worst_wire:6.2f} "
+                          f"{100 * worst_wire * STRESS:7.2f} {100 * worst_rms * STRESS:7.2f} "
+                          f"{100 * worst_peak * STRESS:7.2f} {100 * worst_taper_rms * STRESS:7.2f} "
+                          f"{100 * worst_via * STRESS:7.2f}")
+
+        # Every segment against twice the minimum width
+        report.append(f"segments: {len(segment_lines)}, width against twice the minimum "
+                      f"(taper: pin access at the default width)")
+        report.extend(segment_lines)
     except (CheckError, OSError, KeyError, ValueError, AttributeError) as error:
         report.append(f"cannot check: {error}")
         failed.append("check did not run")

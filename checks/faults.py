@@ -77,6 +77,12 @@ def main():
         text = set_pin(Path(netlist).read_text(), instance, "RESET_B", "1'b1")
         print(f"{out}: RESET_B of {instance} tied high")
 
+    # One input of an instance tied to a constant
+    elif command == "tie-pin":
+        netlist, instance, pin, value, out = args
+        text = set_pin(Path(netlist).read_text(), instance, pin, value)
+        print(f"{out}: {pin} of {instance} tied to {value}")
+
     # Every capacitance of one net multiplied
     elif command == "scale-cap":
         spef, net, factor, out = args
@@ -84,10 +90,12 @@ def main():
         key = next((line.split()[0] for line in lines
                     if re.match(r"^\*\d+ ", line) and line.split()[1] == net), net)
         inside = False
+        found = False
         for index, line in enumerate(lines):
             if line.startswith("*D_NET"):
                 inside = line.split()[1] == key
                 if inside:
+                    found = True
                     words = line.split()
                     lines[index] = f"*D_NET {key} {float(words[2]) * float(factor):g}\n"
                 continue
@@ -96,6 +104,8 @@ def main():
             if inside and re.match(r"^\d+ \S+ [\d.eE+-]+\s*$", line):
                 number, node, value = line.split()
                 lines[index] = f"{number} {node} {float(value) * float(factor):g}\n"
+        if not found:
+            raise SystemExit(f"{spef}: no net {net}")
         text = "".join(lines)
         print(f"{out}: capacitance of {net} times {factor}")
 
@@ -108,6 +118,29 @@ def main():
             lines[index] = f"{head},{float(value) * float(factor):.3e}\n"
         text = "".join(lines)
         print(f"{out}: every current {factor} times")
+
+    # Every segment at one supply source carries nothing, as if the tap were cut off the grid
+    elif command == "cut-tap":
+        table, config, net, index, out = args
+        import tomllib
+        from ir_em import SOURCE_REACH_UM
+        layer, x, y = tomllib.loads(Path(config).read_text())["power"]["sources"][net][int(index)]
+
+        def near(words, start):
+            return words[start] == layer and abs(float(words[start + 1]) - x) <= SOURCE_REACH_UM \
+                and abs(float(words[start + 2]) - y) <= SOURCE_REACH_UM
+
+        lines = Path(table).read_text().splitlines(keepends=True)
+        cut = 0
+        for index in range(1, len(lines)):
+            words = lines[index].rstrip("\n").split(",")
+            if near(words, 0) != near(words, 3):
+                lines[index] = ",".join(words[:6]) + ",0.000e+00\n"
+                cut += 1
+        if cut == 0:
+            raise SystemExit(f"{table}: no segment at the source ({x}, {y})")
+        text = "".join(lines)
+        print(f"{out}: {cut} segments at the {net} source ({x}, {y}) carry nothing")
 
     # One layer of a non-default rule back to a narrower width
     elif command == "rule-width":
@@ -128,6 +161,66 @@ def main():
                 entry["status"] = "fail"
         text = json.dumps(result, indent=1)
         print(f"{out}: {item} failed")
+
+    # One routing layer left out of a block abstract's obstructions
+    elif command == "lef-drop-obs":
+        lef, layer, out = args
+        lines = Path(lef).read_text().splitlines(keepends=True)
+        kept, inside, dropping, dropped = [], False, False, 0
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["OBS"]:
+                inside = True
+            elif inside and words == ["END"]:
+                inside = False
+            if inside and words[:1] == ["LAYER"]:
+                dropping = words[1] == layer
+            if inside and dropping:
+                dropped += 1
+                continue
+            kept.append(line)
+        if dropped == 0:
+            raise SystemExit(f"{lef}: no obstruction on {layer}")
+        text = "".join(kept)
+        print(f"{out}: obstructions on {layer} removed")
+
+    # Every shape of one pin of a block abstract moved along the edge
+    elif command == "lef-move-pin":
+        lef, pin, shift, out = args
+        lines = Path(lef).read_text().splitlines(keepends=True)
+        inside, moved = False, 0
+        for index, line in enumerate(lines):
+            words = line.replace(";", " ").split()
+            if words[:2] == ["PIN", pin]:
+                inside = True
+            elif words[:2] == ["END", pin]:
+                inside = False
+            elif inside and words[:1] == ["RECT"]:
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                delta = float(shift)
+                lines[index] = f"        RECT  {x1:g} {y1 + delta:g} {x2:g} {y2 + delta:g} ;\n"
+                moved += 1
+        if moved == 0:
+            raise SystemExit(f"{lef}: no pin {pin}")
+        text = "".join(lines)
+        print(f"{out}: {moved} shapes of {pin} moved {shift} um")
+
+    # Every table of one pin of a timing view shifted by a delay
+    elif command == "lib-shift-pin":
+        liberty, pin, shift, out = args
+        text = Path(liberty).read_text()
+        start = text.index(f'pin("{pin}")')
+        end = text.index("\n    pin(", start + 1)
+
+        def shifted(block):
+            return re.sub(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?",
+                          lambda number: f"{float(number.group()) + float(shift):.5f}", block.group())
+
+        body = re.sub(r'values\("[^;]*?\);', shifted, text[start:end], flags=re.S)
+        if body == text[start:end]:
+            raise SystemExit(f"{liberty}: pin {pin} has no tables")
+        text = text[:start] + body + text[end:]
+        print(f"{out}: tables of {pin} {shift} ns later")
 
     else:
         raise SystemExit(f"unknown fault {command}")

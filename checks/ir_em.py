@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import math
 import re
 import sys
@@ -12,11 +13,31 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-# Share of the DC limit allowed at workload power (60% at 1.25 times peak)
-LIMIT_SHARE = 0.48
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
 
-# Whole drop budget of both levels at workload power, in percent
-CHIP_DROP_PCT = 1.6
+# Margin on peak power, and the share of the DC limit allowed there
+PEAK_MARGIN      = 1.25
+LIMIT_SHARE_PEAK = 0.60
+
+# The specification gives no peak figure of its own. Its pairs of limits
+# (2% and 1.6%, 60% and 48%) differ by exactly the margin, so the peak is
+# the workload's power.
+PEAK_OVER_WORKLOAD = 1.0
+STRESS      = PEAK_MARGIN * PEAK_OVER_WORKLOAD
+LIMIT_SHARE = LIMIT_SHARE_PEAK / STRESS
+
+# Drop budgets at workload power, in percent
+LEVEL_DROP_PCT = {"engine": 0.6, "top": 1.0}
+CHIP_DROP_PCT  = 1.6
+
+# The solver merges a source's node into any node up to half its 10 um node
+# pitch away, so a tap's nodes are sought that far from its point.
+SOURCE_REACH_UM = 5.0
+
+# A source tap below this share of its rail's mean is not joined to the grid
+TAP_LEAST_SHARE = 0.25
 
 BUCKET_UM = 20.0
 
@@ -75,6 +96,7 @@ def read_macro_lef(paths):
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1(?=\s)", text, re.S | re.M):
             name, body = match.groups()
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            block = re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M) is not None
             if not size:
                 raise CheckError(f"{path}: {name} has no SIZE")
             pins = {}
@@ -88,7 +110,8 @@ def read_macro_lef(paths):
                     for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", part):
                         rects.append((layer, [float(v) for v in box]))
                 pins[pin_name] = rects
-            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins}
+            macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins,
+                            "block": block}
     return macros
 
 
@@ -117,7 +140,7 @@ def orient_box(box, orient, size, origin):
 
 
 def read_def(path, nets, tech_vias, layers, macros):
-    """Wires, vias, pins and macro supply pins of the named nets."""
+    """Wires, vias, pins and macro supply pins of the named nets, and the outlines of blocks."""
     text = Path(path).read_text()
     dbu = None
     sections = {}
@@ -181,6 +204,11 @@ def read_def(path, nets, tech_vias, layers, macros):
             if word in ("PLACED", "FIXED"):
                 origin = (float(words[k + 2]) / dbu, float(words[k + 3]) / dbu)
                 placements[words[1]] = (words[2], origin, words[k + 5])
+    outlines = []
+    for instance, (macro, origin, orient) in placements.items():
+        if macros[macro]["block"]:
+            width, height = macros[macro]["size"]
+            outlines.append((instance, macro, orient_box([0, 0, width, height], orient, (width, height), origin)))
 
     shapes = {net: defaultdict(list) for net in nets}
     via_instances = {net: [] for net in nets}
@@ -271,7 +299,7 @@ def read_def(path, nets, tech_vias, layers, macros):
     missing = [net for net in nets if uses.get(net) not in ("POWER", "GROUND")]
     if missing:
         raise CheckError(f"{path}: no supply net {', '.join(sorted(missing))}")
-    return shapes, via_instances, pins, uses
+    return shapes, via_instances, pins, uses, outlines
 
 
 # ----------------------------------------------------------------------------
@@ -332,7 +360,7 @@ def distance(box, x, y):
 # One rail
 # ----------------------------------------------------------------------------
 
-def check_rail(run, net, power, shapes, via_instances, pins, sources, layers, order, volts, report):
+def check_rail(run, net, power, shapes, via_instances, pins, sources, layers, order, volts):
     current_file = run / "ir" / f"{net}.current.csv"
     voltage_file = run / "ir" / f"{net}.voltage.csv"
     for path in (current_file, voltage_file):
@@ -450,63 +478,117 @@ def check_rail(run, net, power, shapes, via_instances, pins, sources, layers, or
             worst_via = (share, via["cut"], (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, via["cuts"],
                          via["current"])
 
-    # Taps: every segment that crosses a tap's edge feeds it
-    tap_shapes = tap_boxes(net, pins, sources, shapes, order)
-    if not tap_shapes:
-        raise CheckError(f"{net}: no taps found (block pins or [power] sources)")
-    worst_tap = None
-    for layer, box, point in tap_shapes:
+    return {
+        "drop_pct": 100.0 * worst_drop[0] / volts, "drop": worst_drop, "wires": wires, "vias": vias,
+        "arrays": len(via_instances), "links": terminal_links, "wire": worst_wire, "via": worst_via,
+        "taps": tap_currents(net, pins, sources, shapes, order, layers, node_currents),
+        "lost_wires": unmatched_wires, "lost_vias": unmatched_vias,
+    }
+
+
+def tap_currents(net, pins, sources, shapes, order, layers, node_currents):
+    """Current of each feed point: [power] sources of the configuration, else block pins on their top layer."""
+    taps = []
+    for layer, x, y in sources:
+        holding = [b for b in shapes[layer] if inside(b, x, y)]
+        if not holding:
+            raise CheckError(f"{net}: source on {layer} at ({x}, {y}) touches no wire")
+        width = min(min(b[2] - b[0], b[3] - b[1]) for b in holding)
+
+        def near(node_layer, px, py):
+            return node_layer == layer and abs(px - x) <= SOURCE_REACH_UM and abs(py - y) <= SOURCE_REACH_UM
+
+        amps = 0.0
+        found = False
+        for layer0, x0, y0, layer1, x1, y1, segment in node_currents:
+            in0, in1 = near(layer0, x0, y0), near(layer1, x1, y1)
+            found = found or in0 or in1
+            if in0 != in1:
+                amps += segment
+        if not found:
+            raise CheckError(f"{net}: no node of the analysis within {SOURCE_REACH_UM} um of the source "
+                             f"on {layer} at ({x}, {y})")
+        taps.append({"kind": "source", "layer": layer, "x": x, "y": y, "width": width, "amps": amps})
+    if taps or not pins:
+        return taps
+
+    # Block pins: every segment that crosses a pin's edge feeds it
+    top = max(order.index(layer) for layer, _ in pins)
+    for layer, box in pins:
+        if order.index(layer) != top:
+            continue
         amps = 0.0
         for layer0, x0, y0, layer1, x1, y1, segment in node_currents:
             in0 = layer0 == layer and inside(box, x0, y0)
             in1 = layer1 == layer and inside(box, x1, y1)
             if in0 != in1:
                 amps += segment
-        width = min(box[2] - box[0], box[3] - box[1])
-        share = amps * 1e3 / width / layers[layer]["limit"]
-        x, y = point if point else ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        if worst_tap is None or share > worst_tap[0]:
-            worst_tap = (share, layer, x, y, width, amps, "source" if point else "pin")
-
-    drop_pct = 100.0 * worst_drop[0] / volts
-    report.append(f"{net}: drop {worst_drop[0] * 1e3:.3f} mV ({drop_pct:.3f}%) at "
-                  f"{worst_drop[1]}/{worst_drop[2]} ({worst_drop[3]:.2f}, {worst_drop[4]:.2f})")
-    report.append(f"{net}: {wires} wire and {vias} via segments, {len(via_instances)} via arrays, "
-                  f"{len(tap_shapes)} taps, {terminal_links} links inside cells")
-    share, layer, x, y, width, amps = worst_wire
-    report.append(f"{net}: worst wire  {layer:10s} ({x:9.2f}, {y:8.2f})  {width:6.2f} um  "
-                  f"{amps * 1e3:8.4f} mA  {100 * share:6.2f}% of DC limit")
-    share, cut, x, y, cuts, amps = worst_via
-    report.append(f"{net}: worst via   {cut:10s} ({x:9.2f}, {y:8.2f})  {cuts:3d} cuts   "
-                  f"{amps * 1e3:8.4f} mA  {100 * share:6.2f}% of DC limit")
-    share, layer, x, y, width, amps, label = worst_tap
-    report.append(f"{net}: worst tap   {layer:10s} ({x:9.2f}, {y:8.2f})  {width:6.2f} um  "
-                  f"{amps * 1e3:8.4f} mA  {100 * share:6.2f}% of DC limit ({label})")
-    return drop_pct, worst_wire, worst_via, worst_tap, unmatched_wires, unmatched_vias
+        taps.append({"kind": "pin", "layer": layer, "x": (box[0] + box[2]) / 2, "y": (box[1] + box[3]) / 2,
+                     "width": min(box[2] - box[0], box[3] - box[1]), "amps": amps})
+    return taps
 
 
-def tap_boxes(net, pins, sources, shapes, order):
-    """Feed points: [power] sources of the configuration, else block pins on their top layer."""
-    taps = []
-    for layer, x, y in sources:
-        holding = [b for b in shapes[layer] if inside(b, x, y)]
-        if not holding:
-            raise CheckError(f"{net}: source on {layer} at ({x}, {y}) touches no wire")
-        # A point source is taken as a square as wide as its narrowest wire.
-        half = min(min(b[2] - b[0], b[3] - b[1]) for b in holding) / 2
-        taps.append((layer, [x - half, y - half, x + half, y + half], (x, y)))
-    if taps or not pins:
-        return taps
-    top = max(order.index(layer) for layer, _ in pins)
-    return [(layer, box, None) for layer, box in pins if order.index(layer) == top]
+# ----------------------------------------------------------------------------
+# Power of the run
+# ----------------------------------------------------------------------------
+
+def read_power(run, outlines, abstracts):
+    """Power, activity and the parts that rest on models, from the run's report."""
+    report = json.loads((run / "report.json").read_text())
+    figures = report["figures"]
+    check = report["checks"]["power"]
+    if check.get("status") != "pass":
+        raise CheckError(f"{run}: the power check did not pass")
+    total = next((item["text"] for item in check["items"] if item["name"] == "total"), None)
+    if total is None:
+        raise CheckError(f"{run}: the power check names no run")
+    activity = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total)
+    if not activity:
+        raise CheckError(f"{run}: unreadable power item '{total}'")
+
+    # Hardened blocks count with their own run's power
+    lumped = 0.0
+    blocks = []
+    for note in check.get("notes", []):
+        found = re.search(r"each (\S+) counts with the ([\d.]+) mW", note)
+        if found and found.group(1) in abstracts:
+            count = sum(1 for _, macro, _ in outlines if macro == found.group(1))
+            lumped += count * float(found.group(2))
+            blocks.append((found.group(1), count, float(found.group(2))))
+    missing = set(abstracts) - {name for name, _, _ in blocks}
+    if missing:
+        raise CheckError(f"{run}: no power of its own run for {', '.join(sorted(missing))}")
+    return {
+        "mw": figures["power_mw"], "macro_mw": figures["macro_power_mw"], "lumped_mw": lumped,
+        "blocks": blocks, "test": activity.group(1), "mode": activity.group(2), "corner": activity.group(3),
+    }
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def estimate(x, y, abstracts, outlines):
+    """Whether a figure rests on a block's abstract or an SRAM's model."""
+    if abstracts:
+        return "estimate"
+    return "estimate" if any(inside(box, x, y) for _, _, box in outlines) else ""
+
+
+def item_line(net, kind, layer, x, y, size, amps, share, mark):
+    return (f"{net:4s} {kind:5s} {layer:10s} ({x:8.2f}, {y:8.2f})  {size:9s} "
+            f"{amps * 1e3:8.4f} mA {100 * share:6.2f}%   {amps * STRESS * 1e3:8.4f} mA "
+            f"{100 * share * STRESS:6.2f}%  {mark}").rstrip()
 
 
 def main():
     parser = argparse.ArgumentParser(description="IR drop and current density of each rail")
     parser.add_argument("run", help="sign-off output folder of one level")
+    parser.add_argument("--level", required=True, choices=sorted(LEVEL_DROP_PCT))
     parser.add_argument("--config", help="sign-off configuration, for [power] sources")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
+    parser.add_argument("--abstract", nargs="*", default=[], help="hardened blocks that count with their own power")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--volts", type=float, required=True, help="supply of the power run's corner")
     parser.add_argument("--inner", help="report of the level below, whose drop adds to this level's")
@@ -522,13 +604,32 @@ def main():
         def_file = run / "layout" / "final.def"
         if not def_file.is_file():
             raise CheckError(f"missing {def_file}")
-        shapes, via_instances, pins, uses = read_def(def_file, set(args.nets), tech_vias, layers, macros)
+        shapes, via_instances, pins, uses, outlines = read_def(def_file, set(args.nets), tech_vias, layers, macros)
         sources = {}
         if args.config:
             config = tomllib.loads(Path(args.config).read_text())
             sources = config.get("power", {}).get("sources", {})
+        power = read_power(run, outlines, set(args.abstract))
+        level_pct = LEVEL_DROP_PCT[args.level]
 
-        report.append(f"{run}: limit {100 * LIMIT_SHARE:.0f}% of the DC limit at workload power")
+        # Activity and power
+        report.append(f"{run}: {args.level} level, {' and '.join(args.nets)} at {args.volts:.2f} V")
+        report.append(f"activity: sign-off's power run, {power['test']}, mode {power['mode']}, "
+                      f"corner {power['corner']}")
+        if power["test"] != "test=workload":
+            failed.append(f"power taken from {power['test']}, not the workload")
+        report.append(f"power: {power['mw']:.2f} mW at workload, which is the peak; "
+                      f"{power['mw'] * STRESS:.2f} mW at {PEAK_MARGIN} x peak")
+        for name, count, each in power["blocks"]:
+            report.append(f"power: {count} x {name} at {each:.2f} mW = {count * each:.2f} mW "
+                          f"({100 * count * each / power['mw']:.1f}%), estimate: its own run, drawn at its supply pins")
+        sram = power["macro_mw"] - power["lumped_mw"]
+        report.append(f"power: SRAM macros {sram:.2f} mW ({100 * sram / power['mw']:.1f}%), estimate: "
+                      f"single-figure Liberty power, drawn at the macros' supply pins")
+        report.append(f"limits: {100 * LIMIT_SHARE:.0f}% of the DC limit at workload, "
+                      f"{100 * LIMIT_SHARE_PEAK:.0f}% at {PEAK_MARGIN} x peak; drop at this level "
+                      f"{level_pct:.2f}% and {level_pct * STRESS:.2f}%")
+
         inner = {}
         if args.inner:
             for line in Path(args.inner).read_text().splitlines():
@@ -537,28 +638,80 @@ def main():
                     inner[found.group(1)] = float(found.group(2))
             if set(inner) != set(args.nets):
                 raise CheckError(f"{args.inner}: drops for {sorted(inner)}, not {sorted(args.nets)}")
+
+        items = []
         for net in args.nets:
-            drop, wire, via, tap, lost_wires, lost_vias = check_rail(
-                run, net, uses[net] == "POWER", shapes[net], via_instances[net], pins[net],
-                [(s[0], s[1], s[2]) for s in sources.get(net, [])],
-                layers, order, args.volts, report)
+            rail = check_rail(run, net, uses[net] == "POWER", shapes[net], via_instances[net], pins[net],
+                              [(s[0], s[1], s[2]) for s in sources.get(net, [])],
+                              layers, order, args.volts)
+
+            # Drop
+            drop, instance, terminal, x, y = rail["drop"]
+            pct = rail["drop_pct"]
+            mark = estimate(x, y, args.abstract, outlines)
+            report.append(f"{net}: drop {drop * 1e3:.3f} mV ({pct:.3f}%) at {instance}/{terminal} "
+                          f"({x:.2f}, {y:.2f}) {mark}".rstrip())
+            report.append(f"{net}: {PEAK_MARGIN} x peak drop {drop * STRESS * 1e3:.3f} mV "
+                          f"({pct * STRESS:.3f}%), level budget {level_pct:.2f}% and {level_pct * STRESS:.2f}%")
+            if pct > level_pct:
+                failed.append(f"{net} drop {pct:.3f}% over the level's {level_pct}%")
             if net in inner:
-                total = drop + inner[net]
-                report.append(f"{net}: drop of both levels {drop:.3f}% + {inner[net]:.3f}% = {total:.3f}% "
-                              f"(budget {CHIP_DROP_PCT}%)")
+                total = pct + inner[net]
+                report.append(f"{net}: drop of both levels {pct:.3f}% + {inner[net]:.3f}% = {total:.3f}% "
+                              f"(budget {CHIP_DROP_PCT}%), {total * STRESS:.3f}% at {PEAK_MARGIN} x peak "
+                              f"(budget {CHIP_DROP_PCT * STRESS:.1f}%)")
                 if total > CHIP_DROP_PCT:
                     failed.append(f"{net} drop of both levels {total:.3f}% over {CHIP_DROP_PCT}%")
-            for kind, worst in (("wire", wire), ("via", via), ("tap", tap)):
-                if worst[0] > LIMIT_SHARE:
-                    failed.append(f"{net} {kind} at {100 * worst[0]:.1f}% of the DC limit")
+            report.append(f"{net}: {rail['wires']} wire and {rail['vias']} via segments, {rail['arrays']} via "
+                          f"arrays, {len(rail['taps'])} taps, {rail['links']} links inside cells")
+
+            # Worst wire, via and tap
+            share, layer, x, y, width, amps = rail["wire"]
+            items.append(item_line(net, "wire", layer, x, y, f"{width:.2f} um", amps, share,
+                                   estimate(x, y, args.abstract, outlines)))
+            if share > LIMIT_SHARE:
+                failed.append(f"{net} wire at {100 * share * STRESS:.1f}% of the DC limit at {PEAK_MARGIN} x peak")
+            share, cut, x, y, cuts, amps = rail["via"]
+            items.append(item_line(net, "via", cut, x, y, f"{cuts} cuts", amps, share,
+                                   estimate(x, y, args.abstract, outlines)))
+            if share > LIMIT_SHARE:
+                failed.append(f"{net} via at {100 * share * STRESS:.1f}% of the DC limit at {PEAK_MARGIN} x peak")
+            taps = rail["taps"]
+            if not taps:
+                raise CheckError(f"{net}: no taps found (block pins or [power] sources)")
+            for tap in taps:
+                tap["share"] = tap["amps"] * 1e3 / tap["width"] / layers[tap["layer"]]["limit"]
+            worst = max(taps, key=lambda tap: tap["share"])
+            items.append(item_line(net, "tap", worst["layer"], worst["x"], worst["y"], f"{worst['width']:.2f} um",
+                                   worst["amps"], worst["share"],
+                                   estimate(worst["x"], worst["y"], args.abstract, outlines)))
+            if worst["share"] > LIMIT_SHARE:
+                failed.append(f"{net} tap at {100 * worst['share'] * STRESS:.1f}% of the DC limit "
+                              f"at {PEAK_MARGIN} x peak")
+
+            # Source taps share the rail's current, or one is cut off from the grid.
+            if taps[0]["kind"] == "source":
+                mean = sum(tap["amps"] for tap in taps) / len(taps)
+                least = min(taps, key=lambda tap: tap["amps"])
+                report.append(f"{net}: taps " + " ".join(f"{tap['amps'] * 1e3:.2f}" for tap in taps)
+                              + f" mA, mean {mean * 1e3:.2f} mA")
+                if least["amps"] < TAP_LEAST_SHARE * mean:
+                    failed.append(f"{net} tap at ({least['x']}, {least['y']}) carries "
+                                  f"{100 * least['amps'] / mean:.0f}% of the mean, so it is not joined to the grid")
+
             # Segments on no drawn shape carry current that no limit is applied to.
+            lost_wires, lost_vias = rail["lost_wires"], rail["lost_vias"]
             if lost_wires or lost_vias:
                 lost = sorted(lost_wires, key=lambda s: -s[-1])[:5] + sorted(lost_vias, key=lambda s: -s[-1])[:5]
                 report.append(f"{net}: {len(lost_wires)} wire and {len(lost_vias)} via segments on no shape, "
                               f"largest: " + "; ".join(f"{s[0]} ({s[1]:.2f}, {s[2]:.2f}) {s[-1] * 1e3:.4f} mA"
                                                        for s in lost))
                 failed.append(f"{net}: {len(lost_wires) + len(lost_vias)} segments not matched to the layout")
-    except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+
+        report.append(f"{'rail':4s} {'item':5s} {'layer':10s} {'place':20s}  {'size':9s} "
+                      f"{'workload':>19s}   {f'{PEAK_MARGIN} x peak':>19s}")
+        report.extend(items)
+    except (CheckError, OSError, KeyError, ValueError, StopIteration, tomllib.TOMLDecodeError) as error:
         report.append(f"cannot check: {error}")
         failed.append("check did not run")
 

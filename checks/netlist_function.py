@@ -11,6 +11,26 @@ from pathlib import Path
 # Expected figures of the workload run
 THROUGHPUT_PCT = 100.0
 LATENCY_CYCLES = 544
+FIGURES = ("throughput_pct", "latency_max_cycles", "latency_spread_cycles")
+
+
+def workload_figures(log):
+    """Throughput, largest latency and latency spread that the bench printed into a log."""
+    figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)\s*$", Path(log).read_text(), re.M))
+    missing = set(FIGURES) - set(figures)
+    if missing:
+        raise ValueError(f"{log} lacks {', '.join(sorted(missing))}")
+    return tuple(float(figures[name]) for name in FIGURES)
+
+
+def figure_faults(throughput, latency, spread):
+    """How the workload figures miss their goals, if they do."""
+    faults = []
+    if throughput < THROUGHPUT_PCT:
+        faults.append(f"throughput {throughput}%")
+    if latency != LATENCY_CYCLES or spread != 0:
+        faults.append(f"latency {latency:.0f} cycles, spread {spread:.0f}")
+    return faults
 
 
 def main():
@@ -39,20 +59,11 @@ def main():
         if not logs:
             raise ValueError(f"no workload logs in {run / 'gatesim' / 'final'}")
         for log in logs:
-            figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)\s*$", log.read_text(), re.M))
             start = log.name.split(".")[-2]
-            missing = {"throughput_pct", "latency_max_cycles", "latency_spread_cycles"} - set(figures)
-            if missing:
-                raise ValueError(f"{log} lacks {', '.join(sorted(missing))}")
-            throughput = float(figures["throughput_pct"])
-            latency = float(figures["latency_max_cycles"])
-            spread = float(figures["latency_spread_cycles"])
+            throughput, latency, spread = workload_figures(log)
             lines.append(f"workload from {start:6s}: throughput {throughput:6.2f}%, latency {latency:.0f} "
                          f"cycles, spread {spread:.0f}")
-            if throughput < THROUGHPUT_PCT:
-                failed.append(f"throughput {throughput}% from {start}")
-            if latency != LATENCY_CYCLES or spread != 0:
-                failed.append(f"latency {latency:.0f} cycles, spread {spread:.0f}, from {start}")
+            failed += [f"{fault} from {start}" for fault in figure_faults(throughput, latency, spread)]
     except (OSError, ValueError, KeyError, TypeError) as error:
         lines.append(f"cannot check: {error}")
         failed.append("check did not run")

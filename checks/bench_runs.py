@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bench_runs.py -- file lists and verdicts of the chip bench's runs
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+from netlist_function import figure_faults, workload_figures
+
+# Goal of the largest latency, in rx_clk cycles
+LATENCY_GOAL = 600
+
+MACROS = 14
+
+
+def read_design(path):
+    design = json.loads(Path(path).read_text())
+    bench = design["bench"]
+    names = [re.fullmatch(r"\+test=(\w+)", plusarg).group(1) for plusarg in bench["plusargs"]]
+    period = design["clocks"][0]["period_ns"]
+    return design["files"], bench, names, period
+
+
+# ----------------------------------------------------------------------------
+# Plan: one file list per run
+# ----------------------------------------------------------------------------
+
+def plan(args):
+    design_files, bench, names, period = read_design(args.design)
+    if bench["top"] != "tcd_tb":
+        raise SystemExit(f"{args.design}: bench top is {bench['top']}, not tcd_tb")
+
+    if args.test:
+        unknown = sorted(set(args.test) - set(names))
+        if unknown:
+            raise SystemExit(f"{args.design}: the bench has no run {', '.join(unknown)}")
+        names = [name for name in names if name in args.test]
+
+    files = (design_files if args.rtl else []) + args.file + bench["files"] + args.bench_file
+    missing = [path for path in files if not Path(path).is_file()]
+    if missing:
+        raise SystemExit(f"missing {', '.join(missing)}")
+
+    out = Path(args.out)
+    for name in names:
+        folder = out / name
+        folder.mkdir(parents=True, exist_ok=True)
+        for stale in ("sim.log", "status", "violations.txt"):
+            (folder / stale).unlink(missing_ok=True)
+        lines = [str(Path(path).resolve()) for path in files]
+        lines += [f"+test={name}", f"+period_ns={period}"]
+        (folder / "files.f").write_text("\n".join(lines) + "\n")
+    (out / "plan.txt").write_text(" ".join(names) + "\n")
+    print(" ".join(names))
+    return 0
+
+
+# ----------------------------------------------------------------------------
+# Judge: verdict, time and figures of every planned run
+# ----------------------------------------------------------------------------
+
+def run_result(folder):
+    """Exit code, seconds, verdict and log of one run."""
+    status = (folder / "status").read_text().split()
+    if len(status) != 3:
+        raise ValueError(f"{folder / 'status'} unreadable")
+    code = int(status[0])
+    seconds = float(status[2]) - float(status[1])
+    text = (folder / "sim.log").read_text(errors="replace")
+    verdicts = re.findall(r"^BENCH (?:PASS|FAIL).*$", text, re.M)
+    verdict = verdicts[-1] if verdicts else ""
+    first_error = next((line for line in text.splitlines() if re.search(r"\berror\b", line, re.I)), "")
+    if code == 124:
+        verdict = verdict or "timeout"
+    elif not verdict:
+        lines = [line for line in text.splitlines() if line.strip()]
+        verdict = "no verdict: " + (first_error or (lines[-1] if lines else "empty log"))
+    return code, seconds, verdict, text
+
+
+def bist_summary(text):
+    found = re.findall(r"^CHIP BIST (\d+) tests, (\d+) failing, (\d+) macro models$", text, re.M)
+    if not found:
+        raise ValueError("no BIST summary")
+    return tuple(int(value) for value in found[-1])
+
+
+def reference_lines(text):
+    return [line for line in text.splitlines() if re.match(r"(checked \d+ decisions|FIGURE |BENCH )", line)]
+
+
+def judge(args):
+    out = Path(args.out)
+    rows = []
+    lines = []
+    failed = []
+    total = 0.0
+    names = (out / "plan.txt").read_text().split() if (out / "plan.txt").is_file() else []
+    if not names:
+        failed.append("no planned runs")
+
+    for name in names:
+        folder = out / name
+        try:
+            code, seconds, verdict, text = run_result(folder)
+        except (OSError, ValueError) as error:
+            rows.append((name, "MISS", "-", f"did not run ({error})"))
+            failed.append(f"{name} did not run")
+            continue
+        total += seconds
+        passed = code == 0 and verdict == "BENCH PASS"
+        note = verdict if passed or code in (0, 124) else f"exit {code}, {verdict}"
+
+        # The same decisions and figures as the reference simulator
+        if args.reference:
+            reference = Path(args.reference) / f"{name}.log"
+            if not reference.is_file():
+                passed = False
+                note += f"; no reference log {reference}"
+            elif reference_lines(reference.read_text(errors="replace")) != reference_lines(text):
+                passed = False
+                note += "; differs from the reference: " + " | ".join(reference_lines(text))
+
+        try:
+            if args.chip and name == "workload":
+                throughput, latency, spread = workload_figures(folder / "sim.log")
+                faults = figure_faults(throughput, latency, spread)
+                if latency > LATENCY_GOAL:
+                    faults.append(f"latency {latency:.0f} above {LATENCY_GOAL}")
+                lines.append(f"workload: throughput {throughput:.0f}%, latency {latency:.0f} cycles, "
+                             f"spread {spread:.0f}")
+                if faults:
+                    passed = False
+                    note += "; " + ", ".join(faults)
+            if args.chip and name in ("bist", "faults"):
+                tests, failing, models = bist_summary(text)
+                lines.append(f"{name}: {tests} BIST tests ended, {failing} with mbist_fail, "
+                             f"{models} macro models")
+                wanted = failing == 0 if name == "bist" else 0 < failing
+                if tests == 0 or models != MACROS or not wanted:
+                    passed = False
+                    note += f"; BIST {tests} tests, {failing} failing, {models} models"
+            if args.allowed_violations:
+                released = re.findall(r"^CHIP RESET released at (\d+) ps$", text, re.M)
+                if not released:
+                    raise ValueError("no reset release")
+                listed = [line.split() for line in (folder / "violations.txt").read_text().splitlines()]
+                if any(len(fields) != 3 for fields in listed):
+                    raise ValueError("violations.txt unreadable")
+                early = [fields for fields in listed if int(fields[0]) < int(released[0])]
+                synchronizers = [fields for fields in listed
+                                 if fields not in early and re.search(args.allowed_violations, fields[1])]
+                others = [" ".join(fields[1:]) for fields in listed
+                          if fields not in early and fields not in synchronizers]
+                lines.append(f"{name}: {len(listed)} timing-check violations, {len(early)} under the first "
+                             f"reset, {len(synchronizers)} on synchronizer first stages, {len(others)} others")
+                if others:
+                    passed = False
+                    note += f"; timing check {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else "")
+        except (OSError, ValueError) as error:
+            passed = False
+            note += f"; {error}"
+
+        rows.append((name, "pass" if passed else "MISS", f"{seconds:.1f}", note))
+        if not passed:
+            failed.append(name)
+
+    table = [f"{'run':10s} {'result':6s} {'seconds':>7s}  note"]
+    table += [f"{name:10s} {result:6s} {seconds:>7s}  {note}" for name, result, seconds, note in rows]
+    table += lines
+    table.append(f"{len(rows)} runs in {total:.1f} s")
+    table.append(f"{args.word} FAIL: {', '.join(failed)}" if failed else f"{args.word} PASS")
+    text = "\n".join(table) + "\n"
+    sys.stdout.write(text)
+    (out / "summary.txt").write_text(text)
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="file lists and verdicts of the chip bench's runs")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    planner = commands.add_parser("plan", help="one file list per run of the design's bench")
+    planner.add_argument("out")
+    planner.add_argument("--design", default="design.json")
+    planner.add_argument("--rtl", action="store_true", help="simulate the design's own files")
+    planner.add_argument("--file", action="append", default=[], help="models or netlists, before the bench")
+    planner.add_argument("--bench-file", action="append", default=[], help="after the bench")
+    planner.add_argument("--test", action="append", default=[], help="only this run")
+
+    judge_parser = commands.add_parser("judge", help="verdicts of the planned runs")
+    judge_parser.add_argument("out")
+    judge_parser.add_argument("--chip", action="store_true", help="also check figures and BIST results")
+    judge_parser.add_argument("--reference", help="folder of another simulator's logs, NAME.log")
+    judge_parser.add_argument("--word", default="BENCH RUNS")
+    judge_parser.add_argument("--allowed-violations", metavar="REGEX",
+                              help="instances whose timing-check violations are accepted, from violations.txt")
+
+    args = parser.parse_args()
+    return plan(args) if args.command == "plan" else judge(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
