@@ -16,43 +16,75 @@ below gives the failing case that was worked through, its severity, the fix
 that the design plan now carries, and the test or run that covers it. The
 test names are the testbench runs of the test plan, section 4.
 
-======  ========  ==============================================================  ===========================================================  ================================================
-Row     Severity  Failing case                                                    Fix                                                          Covered by
-======  ========  ==============================================================  ===========================================================  ================================================
-R1      high      Blocks come 102.4 core cycles apart, so a stamp taken from the   One time base per run; block ``k`` starts its output at       ``workload`` over 44 blocks with ``rx_clk`` at
-                  synchronized count at each block's arrival moves by one count    ``R0 + 96k``. The read side checks only tags.                8.001 ns, ``latency_spread_cycles`` = 0
+======  ========  ================================================================  ==============================================================  ==================================================
+Row     Severity  Failing case                                                      Fix                                                             Covered by
+======  ========  ================================================================  ==============================================================  ==================================================
+R1      high      Blocks come 102.4 core cycles apart, so a stamp taken from the    One time base per run; block ``k`` starts its output at ``R0 +  ``workload`` over 44 blocks with ``rx_clk`` at
+                  synchronized count at each block's arrival moves by one count     96k``. The read side checks only tags.                          8.001 ns, ``latency_spread_cycles`` = 0
                   within a few blocks, and an exact check of consecutive stamps
                   ends normal runs.
-R2      high      An ``rx_rst_n`` that also cleared the count left blocks in       The count is cleared only by ``core_rst_n`` through its own   ``resets`` (``rx_rst_n`` alone, latency before
-                  flight with stamps far ahead of it, and the read side then gave  synchronizer on ``rx_clk``. Nothing is stamped until the       and after), four-state reset check
-                  stale slots as valid.                                            count has been seen to advance. The read side rejoins at the
-                                                                                   next block start with the old latency.
-R3      high      A programmable block length let block ``k+4`` overwrite block    Block length fixed at 96 decided symbols; only ``W`` and     ``config`` at ``W = T = 0`` and ``W = T = 16``,
-                  ``k``'s slot before it was read (``W = T = 8`` with 48 or 64     ``T`` (0 to 16) are programmable; slot margin derived for     write of 17 refused
-                  decided), and a length of 100 did not fit a slot.                every setting (195 ns at ``W = T = 0``).
-R4      medium    ``W`` or ``T`` changed at a block boundary overran an engine     ``W`` and ``T`` take effect only at a run start, and each      ``config`` (``W``, ``T`` changed with a restart)
-                  and let one block's traceback count with a newer tail length.    engine keeps them per sample-buffer half.
-R5      medium    One shared ``win_first`` restarted the engine that was still      Each engine has its own ``win_valid`` and ``win_first``.      ``workload`` (every block decided against the
-                  receiving decided samples of the previous block.                                                                              model)
-R6      high      The rotated sample buffer's Metal4 supply pins ran parallel to   Stacked vias from TopMetal1 reach the rotated macro; the     engine floorplan run, ``check_power_grid``,
-                  the Metal5 straps and stayed unconnected, and the macro covered  buffer sits 20 um in at the north end and every port is on    floorplan check script
-                  most of the east edge where the ports must go.                   the south 170 um of the east edge.
-R7      medium    Two reorder macros stacked at the spine's centre covered the     Reorder macros north and south of the centre band; spine      top floorplan and placement run, layout picture
-                  east engines' port stretch, and a 300 um spine was 65% full.     widened to about 360 um.
-R8      medium    The locked cell ceilings are twice the estimates, and no         Ceilings kept; first synthesis measured against the           first synthesis cell count in the run records;
-                  sign-off figure holds the flat insertion delay and skew.         estimates, ``TAPS`` set to come nearest; a project script    flat clock script
-                                                                                   measures flat insertion and skew.
-R9      high      After a restart or a short gap the old block still ran in its    Every run end takes ``ctl_enable`` low and the engines drop   ``restarts`` and ``gaps`` at every phase of a
-                  engine, the new block started about 244 cycles late, and the     all work; the tag carries a run parity bit.                   block period
+R2      high      An ``rx_rst_n`` that also cleared the count left blocks in        The count is cleared only by ``core_rst_n`` through its own     ``resets`` (``rx_rst_n`` alone, latency before and
+                  flight with stamps far ahead of it, and the read side then gave   synchronizer on ``rx_clk``. Nothing is stamped until the count  after), four-state reset check
+                  stale slots as valid.                                             has been seen to advance. The read side rejoins at the next
+                                                                                    block start with the old latency.
+R3      high      A programmable block length let block ``k+4`` overwrite block     Block length fixed at 96 decided symbols; only ``W`` and ``T``  ``config`` at ``W = T = 0`` and ``W = T = 16``,
+                  ``k``'s slot before it was read (``W = T = 8`` with 48 or 64      (0 to 16) are programmable; slot margin derived for every       write of 17 refused
+                  decided), and a length of 100 did not fit a slot.                 setting (195 ns at ``W = T = 0``).
+R4      medium    ``W`` or ``T`` changed at a block boundary overran an engine and  ``W`` and ``T`` take effect only at a run start, and each       ``config`` (``W``, ``T`` changed with a restart)
+                  let one block's traceback count with a newer tail length.         engine keeps them per sample-buffer half.
+R5      medium    One shared ``win_first`` restarted the engine that was still      Each engine has its own ``win_valid`` and ``win_first``.        ``workload`` (every block decided against the
+                  receiving decided samples of the previous block.                                                                                  model)
+R6      high      The rotated sample buffer's Metal4 supply pins ran parallel to    Stacked vias from TopMetal1 reach the rotated macro; the        engine floorplan run, ``check_power_grid``,
+                  the Metal5 straps and stayed unconnected, and the macro covered   buffer sits 20 um in at the north end and every port is on the  floorplan check script
+                  most of the east edge where the ports must go.                    south 170 um of the east edge.
+R7      medium    Two reorder macros stacked at the spine's centre covered the      Reorder macros north and south of the centre band; spine        top floorplan and placement run, layout picture
+                  east engines' port stretch, and a 300 um spine was 65% full.      widened to about 360 um.
+R8      medium    The locked cell ceilings are twice the estimates, and no          Ceilings kept; first synthesis measured against the estimates,  first synthesis cell count in the run records;
+                  sign-off figure holds the flat insertion delay and skew.          ``TAPS`` set to come nearest; a project script measures flat    flat clock script
+                                                                                    insertion and skew.
+R9      high      After a restart or a short gap the old block still ran in its     Every run end takes ``ctl_enable`` low and the engines drop     ``restarts`` and ``gaps`` at every phase of a
+                  engine, the new block started about 244 cycles late, and the      all work; the tag carries a run parity bit.                     block period
                   slot still held an old block whose 4-bit tag matched.
-R10     medium    A stamp measured at a moving phase gave 544 cycles in one run    The time base is measured eight cycles after the run's first  ``restarts`` (latency compared across runs at
-                  and 545 in the next, so PTP timestamps were 8 ns off until the   low ``ffe_valid`` cycle, away from any count transition.       many phases)
+R10     medium    A stamp measured at a moving phase gave 544 cycles in one run     The time base is measured eight cycles after the run's first    ``restarts`` (latency compared across runs at many
+                  and 545 in the next, so PTP timestamps were 8 ns off until the    low ``ffe_valid`` cycle, away from any count transition.        phases)
                   next restart, while a spread measured within one run was 0.
-R11     high      One missing sample looked like the normal idle cycle, so the     Two low ``ffe_valid`` cycles within 12 are a gap; legal       ``gaps`` (one missing sample at every phase)
-                  run went on one sample late with no error.                       traffic has them 15 or 16 apart.
-R12     medium    Tap words written with pauses reached an engine at its           Taps are written into shadow registers and committed at      ``config`` (taps written with pauses across
-                  ``win_first`` half updated, mixing old and new taps in a block.  once; blocks take the committed set at their start.          block starts, then committed)
-======  ========  ==============================================================  ===========================================================  ================================================
+R11     high      One missing sample looked like the normal idle cycle, so the run  Two low ``ffe_valid`` cycles within 12 are a gap; legal         ``gaps`` (one missing sample at every phase)
+                  went on one sample late with no error.                            traffic has them 15 or 16 apart.
+R12     medium    Tap words written with pauses reached an engine at its            Taps are written into shadow registers and committed at once;   ``config`` (taps written with pauses across block
+                  ``win_first`` half updated, mixing old and new taps in a block.   blocks take the committed set at their start.                   starts, then committed)
+======  ========  ================================================================  ==============================================================  ==================================================
+
+The first full layout was read again for the findings F1 to F9 below.
+
+======  ========  ================================================================  ==============================================================  ==================================================
+Row     Severity  Failing case                                                      Fix                                                             Covered by
+======  ========  ================================================================  ==============================================================  ==================================================
+F1      medium    The engine outline was sized for 18% cell growth after scan; the  The floorplan applies the measured growth of 1.098 and rounds   ``check-floorplan-final`` (routed utilization 54
+                  routed cells grew 10%, so the engine sat at 51.6% utilization     the core to the nearest row: 1320.00 x 827.82 um, the top die   within 0.5, outline goal); seen to fail on the
+                  against 54%.                                                      3065.76 x 1753.92 um.                                           first layout
+F2      high      The engine had no bench of its own, so its mutants were judged    A self-checking bench at the engine's ports, driven by the      engine bench, seven runs; mutants from ``--only
+                  at the chip's ports, where some engine outputs never show.        model's per-block data, checks decisions, ``sts_overrun``       mutants``
+                                                                                    cycle by cycle, every protocol case and the asynchronous
+                                                                                    reset.
+F3      low       ``sts_busy`` drove nothing at the top, so its logic and output    The port and its two registers were removed from the engine.    engine bench; four-state reset checks
+                  buffers served no function in any engine.
+F4      low       Flat timing found 37 drivers with open outputs: buffers that      Scan stitching removes the old driver of each scan output and   open-output count on the routed layouts: 37
+                  synthesis put between a tie cell and each scan output, which      walks back while nets stay unloaded; port nets are kept out of  before, 0 after; flat timing
+                  scan stitching left unloaded.                                     repair.
+F5      medium    The top's VSS drop was 0.825% against 0.486% for VDD: the IR      Each tap is drawn exactly as wide as its strap.                 sign-off ir; ``check-ir-top`` fails a tap under a
+                  solver joined the edge nodes of each 10 um tap only to each                                                                       quarter of the mean
+                  other, so the south VSS taps carried no current.
+F6      medium    Flat timing read the kit's Liberty (0.1.4) and sign-off the flow  The kit's files at every corner for every timing run, named in  sign-off slack; flat timing; Liberty record in
+                  platform's copy (0.1.3), whose pin capacitance ranges are         the sign-off configuration.                                     ``runs/``
+                  collapsed; setup read 150 ps apart.
+F7      low       The coverage exclusion of the residue gave its reason as a        The branch and its exclusion were removed.                      coverage at the top; bench runs
+                  folded sum of at most 3; it is at most 5, and the branch
+                  ``folded >= 6`` could never be taken.
+F8      low       The run records gave the ``rx_clk`` chain 126 and 108             The chain plan is derived in the specification, section 9, and  floorplan check; scan shift check
+                  flip-flops.                                                       the record corrected from the layout: 108.
+F9      low       Two behavioural models of ``sg13g2_slgcp_1`` existed, and the     One model is kept; the bench's runs also run on the team's      ``bench-sim``; bench-on-simulator record
+                  bench ran only in Verilator.                                      simulator.
+======  ========  ================================================================  ==============================================================  ==================================================
 
 2. Checked and Sound
 ====================

@@ -54,8 +54,8 @@ set_input_delay  {*}$outside -min 0.0        [get_ports {win_valid win_first win
 # Control interface
 set_input_delay  {*}$outside -max $top_share [get_ports {ctl_taps* ctl_warmup* ctl_tail* ctl_enable}]
 set_input_delay  {*}$outside -min 0.0        [get_ports {ctl_taps* ctl_warmup* ctl_tail* ctl_enable}]
-set_output_delay {*}$outside -max $top_share [get_ports {sts_busy sts_overrun}]
-set_output_delay {*}$outside -min 0.0        [get_ports {sts_busy sts_overrun}]
+set_output_delay {*}$outside -max $top_share [get_ports sts_overrun]
+set_output_delay {*}$outside -min 0.0        [get_ports sts_overrun]
 
 # Decision interface
 set_output_delay {*}$outside -max $top_share [get_ports {dec_valid dec_last dec_data*}]
