@@ -13,28 +13,36 @@ Froe-TCD Layout: Floorplan and Placement
 The engine outline is sized for 54% utilization on the final layout, with
 standard cells and macros counted over the core, in a 1.6:1 rectangle. The
 floorplan script derives it from the synthesized netlist each time it runs,
-so a new synthesis moves the outline with it. The figures below are those
-of the netlist with 19,542 cells and 1,613 flip-flops.
+so a new synthesis moves the outline with it.
 
-=====================================================  ==============
-Item                                                   Value
-=====================================================  ==============
-standard cells of the netlist                          248,965 um2
-scan twins, 1,613 flops at 14.5 um2 more each          23,413 um2
-clock tree and repair, 18% on the scan netlist         x 1.18
-standard cells on the final layout                     321,406 um2
-macros (two 256x64, one 256x32)                        282,628 um2
-core at 54%                                            1,118,581 um2
-core height, sqrt(area / 1.6), up to whole rows        839.16 um
-core width, 1.6 x height, to whole sites               1342.56 um
-die, one row and eight sites of margin each side       1350.24 x 846.72 um
-=====================================================  ==============
+The first pass took a growth of 18% from the scan netlist to the routed
+layout, the middle of the 15 to 20% usually met on this kit. The routed
+first-pass engine held 299,080 um2 of cells against 272,378 um2 of cells and
+scan twins in its scan netlist, a growth of 1.098, and sat at 51.6%. The
+second pass applies the measured factor and rounds the core to the nearest
+row instead of up. The figures below are those of the second pass (19,373
+cells, 1,611 flip-flops, synthesized at 8 threads).
 
-The growth of 18% is the middle of the 15 to 20% that the clock tree and
-timing repair add on this kit. The placed engine already holds 287,647 um2
-of cells (15.5% over the netlist, of which 9.4% is scan), so the final
-figure leaves about 12% for the tree and the repairs after placement. The
-aspect ratio of the die is 1.595, within 0.3% of 1.6.
+=====================================================  ==================================
+Item                                                   First pass         Second pass
+=====================================================  ==================================
+standard cells of the netlist                          248,965 um2        248,063 um2
+scan twins at 14.5 um2 more each                       23,413 um2         23,384 um2
+growth to the routed layout                            x 1.18             x 1.098 (measured)
+standard cells on the final layout, estimated          321,406 um2        298,058 um2
+macros (two 256x64, one 256x32)                        282,628 um2        282,628 um2
+core height, to whole rows                             839.16 um (up)     820.26 um (nearest)
+core width, 1.6 x height, to whole sites               1342.56 um         1312.32 um
+die, one row and eight sites of margin each side       1350.24 x 846.72   1320.00 x 827.82
+die area (goal at most 1,094,000 um2)                  1,143,275 um2      1,092,722 um2
+utilization of the routed layout                       51.6%              53.9%
+=====================================================  ==================================
+
+The routed figure is measured by ``make check-floorplan-final`` on the
+routed engine (cells without fill and antenna diodes, and macros, over the
+core), which requires 54% within 0.5 points. It failed the first-pass layout
+at 51.63% and passes the second at 53.90%. The aspect ratio of the die is
+1.595, within 0.3% of 1.6.
 
 2. Engine Floorplan
 ===================
@@ -98,20 +106,22 @@ and is not on the pattern.
 4. Top Floorplan
 ================
 
-The die is derived from the engine outline as follows.
+The die is derived from the engine outline as follows (second pass; the
+first pass, with its 1350.24 x 846.72 um engine, gave 3132.00 x 1791.72 um).
 
 =====================================================  ==============
 Item                                                   Value
 =====================================================  ==============
-engine                                                 1350.24 x 846.72 um
-spine, 360 um rounded to a whole strap pitch           377.76 um
+engine                                                 1320.00 x 827.82 um
+spine, 360 um rounded to a whole strap pitch           372.00 um
 channel between north and south engines, 10 rows       37.80 um
 east and west margins, for the supply ring             26.88 um
 north and south margins, for the collectors            30.24 um
-die                                                    3132.00 x 1791.72 um
+die                                                    3065.76 x 1753.92 um
+die area (goal at most 5,420,000 um2)                  5,377,093 um2
 =====================================================  ==============
 
-The spine is rounded so that the east engines sit 48 strap pitches east of
+The spine is rounded so that the east engines sit 47 strap pitches east of
 the west ones. Engine k (found from its ``scan_in`` bits) is placed as R0,
 MY, MX and R180 for k = 0 to 3, in the north-west, north-east, south-west
 and south-east. The reorder macros stand upright (R90, pins east) in the
@@ -159,13 +169,20 @@ its last other flop is moved to the end. The chain lists are in ``build/layout/s
 =======  ======  ==========  ===========  ==========================================
 Level    Chains  Clock       Flops        Ports
 =======  ======  ==========  ===========  ==========================================
-engine   4       core_clk    403 to 404   ``scan_in[3:0]`` to ``scan_out[3:0]``
+engine   4       core_clk    402 to 403   ``scan_in[3:0]`` to ``scan_out[3:0]``
 top      4       core_clk    217 to 218   ``scan_in[19:16]`` to ``scan_out[19:16]``
-top      1       rx_clk      126          ``scan_in[20]`` to ``scan_out[20]``
+top      1       rx_clk      108          ``scan_in[20]`` to ``scan_out[20]``
 =======  ======  ==========  ===========  ==========================================
 
-At the top the engines' ``scan_out`` pins are joined to ``scan_out[15:0]``,
-whose tie cells are removed. ``scan_en`` is buffered by repair into a tree
+The lengths are those of the second-pass layouts. The first record gave the
+``rx_clk`` chain 126 flip-flops, which no layout had: the first-pass chain
+list holds 108, as the scan shift check counted. At the top the engines'
+``scan_out`` pins are joined to ``scan_out[15:0]``. Synthesis drives each
+scan output that the RTL ties low through a buffer from a tie cell;
+stitching now removes that buffer and the tie once they are unloaded. The
+first pass removed only the tie and left 37 buffers with open outputs (4 in
+each engine, 21 at the top); the second pass leaves none, counted on both
+routed layouts. ``scan_en`` is buffered by repair into a tree
 of 375 nets in each engine.
 
 7. Placement Results

@@ -34,10 +34,27 @@ the engine. These figures come from the sign-off runs with ``--only
 lock,design,bench,coverage,mutants`` on the frozen RTL and the configuration
 of commit fdf9c10.
 
+Two changes were made after the freeze, each for a finding on the first
+layout (design review, rows F3 and F7), in commit a3f59b2:
+
+=========  ============================================  =================================================
+Commit     Change                                        Asked for by
+=========  ============================================  =================================================
+a3f59b2    the engine's ``sts_busy`` port and its two    finding F3: the port drove nothing at the top
+           registers are removed
+a3f59b2    the residue's never-taken ``folded >= 6``     finding F7: the folded digit sum is at most 5
+           branch and its coverage exclusion removed
+=========  ============================================  =================================================
+
+The engine then synthesizes to 19,373 cells with 1,611 flip-flops, and the
+top's own logic to 4,170 cells (81,662 for the design), at 8 threads.
+
 2. Outlines
 ===========
 
-The outlines at the freeze are given below. The engine outline is derived
+The outlines at the freeze, before the second layout pass, are given
+below. The second pass resized them (``runs/layout.rst``, sections 1 and 4):
+engine 1320.00 x 827.82 um, die 3065.76 x 1753.92 um. The engine outline is derived
 from the synthesized area by the floorplan script (``runs/layout.rst``).
 
 =================  =============  =============  ==============  ==========================
