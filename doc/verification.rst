@@ -226,3 +226,195 @@ high at edge 7 and ``mbist_en`` is high at edges 12 to 31, so the first
 sample of the run is due at edge 71 (sample 63), and the run began with
 sample 41 at edge 48. The counter now keeps the larger of the two periods,
 and the run passes.
+
+5. Engine Bench
+===============
+
+The engine ``tcd_engine`` has a self-checking testbench of its own in
+``tb/engine/``. It drives the engine's ports by the rules of section 9 of the
+interface specification, takes its reference decisions from the model block
+by block, and checks every output in every cycle. ``tb/engine/run_bench.sh``
+builds it in Verilator and runs the seven runs of section 5.4, each a plusarg
+``+test=NAME`` with ``+period_ns=7.5``, and sign-off runs the same list. Each
+run simulates in less than 0.1 s. The chip bench of sections 1 to 4 counts as
+a second engine bench in sign-off, where it reaches the engine through the
+top's ports.
+
+5.1 Block Files
+---------------
+
+``model/make_engine_cases.py`` writes three block sets into
+``tests/engine_cases/`` as ``workload.hex``, ``mixed.hex`` and
+``stress.hex``. Each set is drawn from a fixed seed, so the files are
+rebuilt bit for bit. The model decodes each block alone from its samples,
+taps, seed, ``W`` and ``T`` with the engine's arithmetic, and the expected
+decisions are the model's, not the sent symbols. The first word of a file is
+the number of blocks, and a record of 256 words follows for each block, laid
+out as below.
+
+===========  ================================================================
+Word         Content
+===========  ================================================================
+0            ``W`` in bits 4:0, ``T`` in bits 12:8, kind of block in bits
+             17:16 (0 channel, 1 ties, 2 lattice, 3 uniform)
+1, 2         ``ctl_taps``, bits 31:0 in word 1
+3            ``win_seed`` in bits 23:0
+4 to 131     samples 0 to ``L - 1`` as ``win_data``, unused words 0
+132 to 227   decision word of decided symbol ``i`` in word ``132 + i``, bits
+             11:0, where symbol 0 is the first after the warm-up
+228 to 255   0
+===========  ================================================================
+
+The four kinds of block are made as the table below gives.
+
+=========  ===================================================================
+Kind       Samples
+=========  ===================================================================
+channel    coded PAM5 symbols through the channel model with ``TAPS``
+           postcursor taps per pair and noise. A lead-in of 8 symbols gives
+           the tentative slicer its history, from which the seed is taken.
+ties       coded symbols at low noise, with one pair of every sample on a
+           boundary of its subset, and taps at their largest legal magnitude
+lattice    samples and taps on multiples of 16, so that the slicers of every
+           state tie, and a random seed
+uniform    samples and taps of any value, so that the sums reach the clamps,
+           and a random seed
+=========  ===================================================================
+
+The workload set holds 24 channel blocks at ``W = T = 16`` with the largest
+legal taps and the noise of the chip's workload run. The mixed set holds 24
+channel blocks at lower noise with random legal taps and 1% ties. Eight of
+them take the ends of ``W`` and ``T`` as (0, 0), (16, 16), (0, 16), (16, 0),
+(1, 15), (15, 1), (8, 3) and (3, 8), and the other 16 take random settings.
+The stress set holds 16 lattice, uniform and ties blocks, most with short
+tails, because a wrong ``T`` changes decisions only where the tail is short.
+
+5.2 Drive
+---------
+
+The bench drives ``core_clk`` at 7.5 ns and changes the inputs at the
+falling edge. Every input that the next edge ignores takes a random value in
+that cycle. This covers ``win_first`` without ``win_valid``, the block
+settings and ``win_seed`` without ``win_first``, the BIST address, data and
+port without a strobe, and ``scan_in``. While ``core_rst_n`` is low, every
+input is random. ``test_mode`` and ``scan_en`` stay low. The design starts
+from a random state (Verilator's ``--x-initial unique`` with random reset
+values).
+
+A block is offered in one of three patterns of ``win_valid``: without gaps,
+low in one cycle of 16 as the FFE hand-off gives it, or low in random cycles.
+The random gaps never hold back more samples than the block has given, so
+sample ``i`` still arrives by edge ``f + 2i``, where ``f`` is the edge of the
+block's ``win_first``.
+
+5.3 Checks
+----------
+
+A checker module applies the block rules of section 9.1 of the interface
+specification and judges the outputs a quarter period before each rising
+edge. It checks the following.
+
+- Each decision is the next one of the oldest block in the engine, in
+  reverse order, and equals the model's word. ``dec_last`` is high exactly
+  with decided symbol 0. No decision appears without a block, and
+  ``dec_last`` and ``dec_data`` are 0 while ``dec_valid`` is low.
+- Every taken block gives its 96 decisions within 560 cycles of its
+  ``win_first``, unless a reset, a low ``ctl_enable`` or a high ``mbist_en``
+  drops it.
+- ``sts_overrun`` is high exactly in the cycle after a refused
+  ``win_first``. The checker holds the engine from edge ``f`` to edge
+  ``f + 3L + 3`` for a taken block, and takes no block at the first edge
+  with ``ctl_enable`` high after a low or after a reset.
+- ``dec_valid``, ``dec_last``, ``dec_data``, ``sts_overrun`` and
+  ``mbist_fail`` are 0 a thirty-second of a period after ``core_rst_n``
+  falls and at every check while it is low.
+- A BIST read strobed at edge ``e``, whose ``mbist_data`` differs from the
+  value last written to its address, sets all three fail flags by edge
+  ``e + 4``. No flag is set
+  without such a read, and the flags are 0 from the first edge with
+  ``mbist_en`` low.
+- A run passes once every taken block has been decided or dropped, and a
+  watchdog fails it at its own edge limit.
+
+5.4 Runs
+--------
+
+The bench has the runs below.
+
+=========  ===================================================================
+Run        Content
+=========  ===================================================================
+workload   the workload set as one engine's share of a full-rate stream. Its
+           blocks start 384 samples apart, and ``win_valid`` is low in one
+           cycle of 15 to 17. The run prints ``FIGURE cycles``.
+mixed      the mixed set back to back, each block at the first edge that
+           takes it and every fourth up to 40 edges later, in the three gap
+           patterns in turn
+stress     the stress set, offered as in the mixed run
+overrun    ``win_first`` without ``win_valid`` while idle. Blocks offered in a
+           forward pass, on its last edge and on 12 edges in a row are
+           refused. The edge after a pass takes a block, and ignores a
+           ``win_first`` without ``win_valid``. A refused ``win_first``
+           within a window at samples 1, 60 and ``L - 1`` loses its sample,
+           and the following samples complete the block.
+           Samples past a window's end and ``win_valid`` without a block are
+           ignored.
+enable     ``ctl_enable`` low for 4 cycles while a window fills, for 1 cycle
+           in a forward pass, while decisions leave, on the last decision,
+           and for 30 cycles while idle. A ``win_first`` at the first edge
+           back or at an edge with ``ctl_enable`` low is no block, and the
+           rest of its window is ignored. ``mbist_en`` is raised for 12
+           cycles during a traceback, and the next block after
+           ``ctl_enable`` has been low is checked.
+resets     ``core_rst_n`` asserted at eight phases of the clock, on either
+           side of the rising edge, and held low at 2 to 5 edges. Resets
+           fall while a window fills, in a forward pass, while decisions
+           leave, on the last decision, in the cycle of an overrun pulse,
+           with fail flags set, and across eight back-to-back blocks. A
+           ``win_first`` at the first edge after the release is not taken.
+bist       March C- on all three macros in the port order of the BIST
+           controller, without a mismatch, then a wrong expected value on
+           port A and on port B. Strobes with ``mbist_en`` low are ignored,
+           and a block is decided after the test.
+=========  ===================================================================
+
+5.5 Mutants
+-----------
+
+The sign-off mutant check counts this bench and the chip bench together. On
+the current RTL they catch 28 of 30 mutants overall and 17 of 20 in the
+control. The survivors are listed below with the reason each goes unseen.
+
+======  ================================  =====================================
+Mutant  Change                            Reason
+======  ================================  =====================================
+2       ``read_done`` of the sample       the read register reloads, but with
+        buffer stuck at 1                 read data that has not changed
+7       test enable of a clock gate       shows only with ``test_mode`` high,
+        stuck at 0                        where decisions are not defined
+92      set condition of ``half_busy``    a forward pass outlasts the other
+                                          half's traceback, so
+                                          ``forward_busy`` already refuses
+                                          every block that it would
+95      ``capture_token`` without reset   the clock loads it with 0 during any
+                                          legal reset, which is low at two
+                                          edges or more
+110     ``stage2_token`` without reset    as mutant 95
+======  ================================  =====================================
+
+5.6 Known Weaknesses
+--------------------
+
+The engine bench leaves the following unchecked.
+
+- The BIST check accepts a fail flag as late as edge ``e + 4``, although the
+  design sets it one edge earlier, so a flag delayed by one edge would pass.
+- No stuck cells are injected. A mismatch comes only from a read with a wrong
+  expected value, which reaches all three macros at once, so a swap between
+  fail-flag bits would go unseen.
+- After an edge with ``mbist_en`` and ``ctl_enable`` both high, the outputs
+  are not checked until ``ctl_enable`` has been low, so only the recovery is
+  checked.
+- A BIST read of a cell not written since the function last ran leaves the
+  fail flags unchecked until ``mbist_en`` falls.
+- ``scan_out`` is not checked.
