@@ -30,12 +30,20 @@ sign-off       top       first whole run, FAIL   +0.856     0        +0.134    0
 sign-off       top       last whole run, OPEN    +0.462     0        +0.143    0         0            5,611,667
 sign-off       top       trunk fixed, OPEN       +0.532     0        +0.139    0         0            5,611,667
 flat           both      own flat timing         +0.284     0        +0.070                           5,611,667
+placement      engine    second pass, 54%        +1.10      0        (ideal)   0                      1,092,722 (die)
+eco            engine    second pass, ECO        +0.65      0        +0.13     0         0 (router)   1,092,722
+sign-off       engine    second pass, PASS       +0.587     0        +0.112    0         0            1,092,722
+eco            top       second pass, ECO        +0.01      0        +0.14     0         0 (router)   5,377,098
+sign-off       top       second pass, PASS       +0.732     0        +0.128    0         0            5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 2. Records
 ==========
 
-The records behind the rows are listed below.
+The records behind the rows are listed below. The second-pass sign-off rows
+read the kit's Liberty, the earlier ones the flow platform's copy. The top's
+ECO row reads setup with the test inputs at 0, where a flow-only path
+through the reset bypass stays negative (``top_route.rst``).
 
 =========================  =================================================
 Record                     Content
@@ -50,4 +58,10 @@ Record                     Content
 ``checks_engine.rst``      the project's own checks on the engine
 ``checks_top.rst``         the project's own checks on the top
 ``rtl_freeze.rst``         RTL freeze and outlines
+``closure.rst``            second layout pass, its sign-off and F1 to F9
+``liberty.rst``            the kit's Liberty against the platform's copy
+``em_ir.rst``              current density and IR reports
+``chip_netlist.rst``       whole-chip netlist simulation
+``bench_simulator.rst``    the bench on the team's simulator
+``views.rst``              hand-off views and their checks
 =========================  =================================================

@@ -10,53 +10,72 @@ at 133.3 MHz and the receive clock at 125 MHz. The design has two levels:
 the engine partition `tcd_engine`, placed four times, and the top
 `froe_tcd`, with 14 SRAM macros in all.
 
-![Routed engine partition](runs/pictures/engine_route.png)
+![Routed top, second pass](runs/pictures/top_route.png)
 
 ## Targets and Results
 
 The table gives each target of the requirements against the measured
-figure, with the commit whose files made it and the run that gave it.
-Sign-off figures are the `signoff` command's; flat timing, current density
-and the trunk come from the project's own scripts in `checks/`.
+figure. Unless a row says otherwise, the figures come from the whole
+sign-off runs of both levels on the second-pass layouts (flow of commit
+91c883a, runs recorded in `runs/signoff.csv` at commit eabed59, summary in
+`runs/closure.rst`). Flat timing, current density and the trunk come from
+the project's own scripts in `checks/`.
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload | 100% of 125 MBd | 100% (RTL and both final netlists) | 3469335, bench `test=workload`, gatesim |
-| Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | 3469335, bench `test=workload`, gatesim |
-| Engine cells (estimate) | about 18,000 | 19,542 at `TAPS` = 2 | b3b9d15, `runs/synthesis.rst` |
-| Top cells of its own (estimate) | about 11,000 | 4,226 (estimate corrected) | b3b9d15, `runs/synthesis.rst` |
-| Engine utilization, 1.6:1 | 54% | 51.6%, 1350.24 x 846.72 um, aspect 1.595 (*open*) | b6e467e, `runs/engine_signoff.rst` |
-| Top die | | 3132.00 x 1791.72 um, 5.61 mm2 | 3469335, `runs/top_signoff.rst` |
-| Setup slack, slow corner, every mode | at least 0 | engine +0.955 ns, top +0.532 ns, flat +0.284 ns | b6e467e, 3469335, `runs/*_signoff.rst`, `make check-flat-top` |
-| Hold slack, slow and fast, every mode | at least 0 | engine +0.123 ns, top +0.139 ns, flat +0.070 ns | as above |
-| Core-clock insertion, flat | at most 5.1 ns | 2.036 ns | 3469335, `make check-flat-top` |
-| Core-clock skew, flat | at most 0.8 ns | 0.306 ns | 3469335, `make check-flat-top` |
-| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.026% / 0.027%, top 0.486% / 0.825%, both 0.511% / 0.852% | 3469335, sign-off `ir`, `make check-ir-top` |
-| Supply current density | 48% of DC limit at workload | worst wire 29.3%, via 25.0%, tap 29.3% (VSS, TopMetal2) | 3469335, `make check-ir-top` |
-| Clock trunk width and current | twice minimum width, 48% | double width from pin through two levels in each engine; worst 6.84% | 3469335, `make check-trunk-top` |
-| DRC, LVS, antennas, router | none | 0 at both levels | b6e467e, 3469335, whole sign-off runs |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | fdf9c10, `--only coverage` |
-| Mutants | 85%, control 70% | top 86.7%, 100%; engine 90%, 65% (*open*) | fdf9c10, `--only mutants` |
+| Throughput, workload | 100% of 125 MBd | 100% (RTL, both final netlists, whole chip) | bench `test=workload`, gatesim, `check-chip-netlist` |
+| Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | as above |
+| Engine cells (estimate) | about 18,000 | 19,373 at `TAPS` = 2 | synthesis at 8 threads, `runs/rtl_freeze.rst` |
+| Top cells of its own (estimate) | about 11,000 | 4,170 (estimate corrected to about 4,300) | as above |
+| Engine outline | 54% routed, 1.6:1, at most 1,094,000 um2 | 53.90%, 1320.00 x 827.82 um (1,092,722 um2), aspect 1.595 | `check-floorplan-final`, sign-off goals |
+| Top die | at most 5,420,000 um2 | 3065.76 x 1753.92 um (5,377,098 um2) | sign-off goals |
+| Setup slack, every mode and corner | at least 0 | engine +0.587 ns, top +0.732 ns (slow, func) | whole sign-off runs |
+| Hold slack, every mode and corner | at least 0 | engine +0.112 ns, top +0.128 ns (fast) | whole sign-off runs |
+| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.067% / 0.092%, top 0.438% / 0.473% (VDD / VSS) | sign-off `ir` |
+| DRC, LVS, antennas, router | none | 0 at both levels | whole sign-off runs |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
+| Mutants | 85%, control 70% | engine 93.3%, 85% (own bench); top 86.7%, 100% | sign-off `mutants` |
+
+Flat timing, core-clock insertion and skew, current density per rail and the
+clock trunk of the second-pass layouts are made by `make checks`; their
+figures are in `runs/closure.rst` where that run finished, and the records
+`runs/checks_*.rst`, `runs/em_ir.rst` and `runs/chip_netlist.rst` still hold
+the first pass's figures (flat setup +0.284 ns, hold +0.070 ns, insertion
+2.036 ns, skew 0.306 ns, worst current density 29.3% of the DC limit).
 
 ## Status
 
-The RTL is frozen at commit abac7db (`runs/rtl_freeze.rst`).
+Both levels give SIGNOFF PASS on the second-pass layouts (runs above). The
+RTL was frozen at abac7db and changed once after it, for two findings on
+the first layout (`runs/rtl_freeze.rst`).
 
 Closed:
-- Specification, interface, test plan and review table (`doc/`).
-- Bit-exact reference model and the eleven testbench cases (`model/`, `tests/cases/`).
+- Specification, interface, test plan, design review with rows R1 to R12
+  and F1 to F9, and integration notes (`doc/`).
+- Bit-exact reference model, the chip bench's eleven cases and the engine
+  bench's block files (`model/`, `tests/`).
 - Full-size RTL of both levels (`rtl/`), with `TAPS` = 2.
-- Self-checking testbench (`tb/`): every run passes on the RTL and on both final netlists.
-- Constraints by mode for both levels (`constraints/`).
-- Both levels floorplanned, placed with scan, clock trees built, routed and streamed to GDS, with the engine's views for the top.
-- Whole sign-off runs: the engine ends OPEN on its control mutant score alone; the top ends OPEN on its levels check alone, which waits on the engine's run.
-- The project's own checks (`checks/`): scan shift, four-state reset, flat timing, IR and current density, clock trunk and netlist function pass.
+- Two self-checking benches: the chip bench (`tb/`) and the engine's own
+  bench at its ports (`tb/engine/`). Every run passes on the RTL and on the
+  final netlists.
+- Both levels laid out to GDS, the engine at 54% in its 1,094,000 um2 goal
+  and the die inside its 5,420,000 um2 goal, both signed off.
+- One set of Liberty files, the kit's, for every timing run (`runs/liberty.rst`).
+- Top supply taps drawn as wide as their straps, so that every tap carries
+  its share (VSS drop 0.825% before, 0.473% after).
+- Hand-off views (`make views`) with their checks, and a whole-chip netlist
+  simulation of the top with the four engines' final netlists.
 
-Open, each in `signoff/pending` with its figure:
-- The engine's control mutant score, 65% against 70%: seven survivors that no port of the chip shows.
-- The engine's routed utilization, 51.6% against 54%: the outline is re-sized from the measured cell growth at the next layout pass.
-
-The design is not signed off: no level gives SIGNOFF PASS yet.
+Open:
+- The Liberty-against-flat-timing check of the views fails: the engine's
+  timing views are written from the flow's nominal extraction, which differs
+  from sign-off's per-corner parasitics by up to 238 ps at the slow corner
+  on the first-pass layout (`runs/views.rst`). The top is timed by those
+  views in sign-off; flat timing across both levels stands beside it.
+- `make signoff` from a clean checkout: see `runs/closure.rst` for the run
+  and its verdicts.
+- Release 1.0 (`signoff run --release`, tag v1.0) was not run.
+- DRC ran without density rules, and the block has no metal fill.
 
 ## Using the Repository
 
@@ -68,8 +87,8 @@ It runs the testbench, coverage and mutants at both levels, the engine through
 placement with its constraint, floorplan and scan checks, equivalence of the
 placed engine with the RTL, and the early sign-off of every level. `make`
 alone rebuilds every result from the committed files, and `make signoff`
-rebuilds both levels to GDS, runs the whole sign-off of each and then the
-project's own checks. A stage reruns only
+rebuilds both levels to GDS, runs the whole sign-off of each, then the
+project's own checks, and builds and checks the hand-off views. A stage reruns only
 when the content of its inputs changes.
 
 Tools the project needs:
@@ -83,15 +102,15 @@ Tools the project needs:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | design plan, interface, test plan, design review |
+| `doc/` | design plan, interface, test plan, design review, integration notes |
 | `rtl/` | RTL: `common/`, `engine/`, `top/` |
-| `tb/` | testbench |
+| `tb/` | chip testbench; `tb/engine/` the engine's own bench |
 | `model/` | reference model and case generator |
-| `tests/cases/` | generated testbench cases |
+| `tests/` | generated cases of both benches |
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, grid, placement, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, versions |
-| `checks/` | the project's own checks: scan shift, reset, flat timing, IR and current density, trunk, netlist function |
+| `checks/` | the project's own checks: scan shift, reset, flat timing, IR and current density, trunk, netlist function, whole-chip netlist, views |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design description of the engine level |
 | `runs/` | run records and layout pictures |
