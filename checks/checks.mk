@@ -200,7 +200,7 @@ check-trunk-top: check-trunk-engine
 
 check-netlist-engine:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
-	python3 checks/netlist_function.py $(CHECK_ENGINE_RUN) $(CHECK_DIR)/netlist_engine.txt
+	python3 checks/netlist_function.py --engine-bench $(CHECK_ENGINE_RUN) $(CHECK_DIR)/netlist_engine.txt
 
 check-netlist-top:
 	$(call check_ready,$(CHECK_TOP_RUN))

@@ -34,10 +34,14 @@ def figure_faults(throughput, latency, spread):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        print("usage: netlist_function.py SIGNOFF_RUN [REPORT]")
+    # The engine's own bench checks decisions against the model and prints
+    # no chip figures; its workload logs must end in BENCH PASS instead
+    args = [arg for arg in sys.argv[1:] if arg != "--engine-bench"]
+    engine_bench = len(args) != len(sys.argv) - 1
+    if len(args) not in (1, 2):
+        print("usage: netlist_function.py [--engine-bench] SIGNOFF_RUN [REPORT]")
         return 2
-    run = Path(sys.argv[1])
+    run = Path(args[0])
     lines = []
     failed = []
     try:
@@ -46,10 +50,12 @@ def main():
         items = {item["name"]: item for item in gatesim["items"]}
 
         # Sign-off runs every bench run on the final netlist from several starts.
+        finals = sorted(name for name in items if name.startswith("final/"))
         for run_name in ("final/test=workload", "final/test=bist"):
-            item = items.get(run_name)
-            if item is None:
+            if run_name not in items:
                 raise ValueError(f"gatesim has no item {run_name}")
+        for run_name in finals:
+            item = items[run_name]
             lines.append(f"{run_name}: {item['status']}, {item.get('text', '')}")
             if item["status"] != "pass":
                 failed.append(f"{run_name} {item['status']}")
@@ -60,6 +66,17 @@ def main():
             raise ValueError(f"no workload logs in {run / 'gatesim' / 'final'}")
         for log in logs:
             start = log.name.split(".")[-2]
+            if engine_bench:
+                # The bench's verdict line, ahead of the simulator's and
+                # sign-off's own report lines
+                text = log.read_text()
+                verdict = "BENCH PASS" if re.search(r"^BENCH PASS$", text, re.M) else "no BENCH PASS"
+                if "BENCH FAIL" in text:
+                    verdict = "BENCH FAIL"
+                if verdict != "BENCH PASS":
+                    failed.append(f"workload from {start}: {verdict}")
+                lines.append(f"workload from {start:6s}: {verdict}")
+                continue
             throughput, latency, spread = workload_figures(log)
             lines.append(f"workload from {start:6s}: throughput {throughput:6.2f}%, latency {latency:.0f} "
                          f"cycles, spread {spread:.0f}")
@@ -71,9 +88,9 @@ def main():
     lines.append("NETLIST FAIL: " + "; ".join(failed) if failed else "NETLIST PASS")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
-    if len(sys.argv) == 3:
-        Path(sys.argv[2]).parent.mkdir(parents=True, exist_ok=True)
-        Path(sys.argv[2]).write_text(text)
+    if len(args) == 2:
+        Path(args[1]).parent.mkdir(parents=True, exist_ok=True)
+        Path(args[1]).write_text(text)
     return 1 if failed else 0
 
 
