@@ -101,10 +101,51 @@ check failed on a trial run of the second pass (``port_buffers``). The
 nets between ports and their buffers are now kept out of repair; the next
 run passed.
 
-3. Clean Run of make signoff
+3. Project Checks on the Second Pass
+====================================
+
+``make checks check-floorplan-final`` ran on the same layouts and sign-off
+runs (build of the main work tree, commit eabed59 with the netlist check of
+0491a9f). All checks pass except the engine's clock trunk.
+
+====================================  ==================================================  ========
+Check                                 Result                                              Verdict
+====================================  ==================================================  ========
+flat timing, every mode, slow, fast   setup +0.587 ns (func, slow), hold +0.083 ns        pass
+                                      (shift, fast, at ``cfg_out_data[6]``)
+flat ``core_clk`` tree, slow          insertion 2.069 ns (5.1), skew 0.215 ns (0.8)       pass
+IR, both levels added, workload       VDD 0.505%, VSS 0.565% (1.6%)                       pass
+IR, both levels, 1.25 x peak          VDD 0.632%, VSS 0.706% (2.0%)                       pass
+top taps, each rail                   7.29 to 8.01 mA, mean 7.84 mA                       pass
+worst current density, workload       VSS Metal1 wire 21.4%, TopVia2 14.8%, tap 16.6% of  pass
+                                      the DC limit (48%)
+top clock trunk                       double width, worst 6.84% of the limit              pass
+engine clock trunk                    ``core_clk`` port net 15.54 um of Metal4 at 0.20    fail
+                                      um, tapered by the router from the pin
+scan shift                            4 engine chains, 21 top chains                      pass
+four-state reset                      RTL, engine netlist, top netlist, whole chip        pass
+netlist function                      engine bench and chip bench on the final netlists   pass
+whole chip, zero delay                all 11 bench runs; throughput 100%, latency 544,    pass
+                                      spread 0; BIST and fault runs as expected
+whole chip, SDF (typical)             workload, BIST and faults pass                      pass
+engine outline                        53.90%, 1,092,722 um2                               pass
+====================================  ==================================================  ========
+
+The engine trunk failed because the router draws the first 15.54 um from
+the ``core_clk`` port pin at minimum width, its taper near a pin, while the
+tree's root buffer sits that far from the pin. On the first pass the root
+buffer stood beside the pin. The fix, a buffer placed at the pin ahead of
+the tree as at the top, needs a new engine layout and was not made in this
+pass; the check stays in ``signoff/pending`` as ``engine_trunk``.
+
+The Liberty-against-flat-timing check of the hand-off views fails as well
+(``runs/views.rst``), because the engine's views come from the flow's
+nominal extraction; it stays in ``signoff/pending`` as ``views_liberty``.
+
+4. Clean Run of make signoff
 ============================
 
-``make signoff`` was started in a fresh clone of commit eabed59 on an empty
-build folder. Its outcome is given in section 3.1 once it has finished; a
+``make signoff`` was started in a fresh clone of commit 0491a9f on an empty
+build folder. Its outcome is given in this section once it has finished; a
 section without figures means the run had not finished when this record
 was written.

@@ -36,12 +36,13 @@ the project's own scripts in `checks/`.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85%, control 70% | engine 93.3%, 85% (own bench); top 86.7%, 100% | sign-off `mutants` |
 
-Flat timing, core-clock insertion and skew, current density per rail and the
-clock trunk of the second-pass layouts are made by `make checks`; their
-figures are in `runs/closure.rst` where that run finished, and the records
-`runs/checks_*.rst`, `runs/em_ir.rst` and `runs/chip_netlist.rst` still hold
-the first pass's figures (flat setup +0.284 ns, hold +0.070 ns, insertion
-2.036 ns, skew 0.306 ns, worst current density 29.3% of the DC limit).
+The project's own checks on the same layouts (`runs/closure.rst`, section 3):
+flat setup +0.587 ns and hold +0.083 ns over every mode; flat core-clock
+insertion 2.069 ns (at most 5.1) and skew 0.215 ns (at most 0.8); IR of both
+levels 0.505% / 0.565% at workload (1.6%); worst current density 21.4% of the
+DC limit (48%); top taps 7.29 to 8.01 mA each; whole-chip netlist runs pass
+with throughput 100%, latency 544, spread 0. The engine's clock trunk check
+fails (below).
 
 ## Status
 
@@ -67,6 +68,8 @@ Closed:
   simulation of the top with the four engines' final netlists.
 
 Open:
+- The engine's clock trunk check fails: the first 15.54 um of the
+  `core_clk` port net are at minimum width (`signoff/pending`, `engine_trunk`).
 - The Liberty-against-flat-timing check of the views fails: the engine's
   timing views are written from the flow's nominal extraction, which differs
   from sign-off's per-corner parasitics by up to 238 ps at the slow corner
