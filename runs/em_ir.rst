@@ -38,6 +38,27 @@ trunk segments under twice minimum    0 of 87 away from pins                    
 trunk worst average current           8.55% at 1.25 x peak                            60%
 ====================================  ======================  ======================  ===========
 
+1.1 Second Pass
+---------------
+
+The same checks on the second-pass sign-off runs (``runs/closure.rst``) gave
+the figures below. The engine's power now comes from its own bench's
+workload run (21.16 mW against 17.63 mW from the chip bench), and the top's
+taps are as wide as their straps. ``check-ir-*`` and ``check-trunk-top``
+pass; ``check-trunk-engine`` fails on the engine's ``core_clk`` port net
+(``runs/closure.rst``, section 3).
+
+====================================  ======================  ======================  ===========
+Figure                                Workload                1.25 x peak             Limit
+====================================  ======================  ======================  ===========
+engine drop, VDD and VSS              0.067%, 0.092%          0.084%, 0.115%          0.6%, 0.75%
+top drop, VDD and VSS                 0.438%, 0.473%          0.548%, 0.591%          1.0%, 1.25%
+both levels, VDD and VSS              0.505%, 0.565%          0.632%, 0.706%          1.6%, 2.0%
+engine worst wire (VSS Metal1)        26.4%                   33.0%                   48%, 60%
+top worst wire, via, tap (VSS)        21.4%, 14.8%, 16.6%     26.7%, 18.6%, 20.8%     48%, 60%
+top taps, each rail                   7.29 to 8.01 mA         9.1 to 10.0 mA
+====================================  ======================  ======================  ===========
+
 2. Activity, Power and Estimates
 ================================
 
