@@ -145,7 +145,28 @@ nominal extraction; it stays in ``signoff/pending`` as ``views_liberty``.
 4. Clean Run of make signoff
 ============================
 
-``make signoff`` was started in a fresh clone of commit 0491a9f on an empty
-build folder. Its outcome is given in this section once it has finished; a
-section without figures means the run had not finished when this record
-was written.
+``make signoff`` ran in a fresh clone of commit 0491a9f on an empty build
+folder, in one go: synthesis of both levels, both layouts to GDS, the whole
+sign-off of each level, the project's checks, then the views and their
+checks. It took 1,602 s (26.7 minutes) and ended with exit status 2.
+
+==========================  ================================================
+Step                        Outcome
+==========================  ================================================
+tcd_engine sign-off         SIGNOFF PASS, 29 checks (record included)
+froe_tcd sign-off           SIGNOFF PASS, 30 checks (levels, record)
+engine scan, reset, flat    pass
+engine IR and current       pass
+engine clock trunk          FAIL, ``core_clk`` 15.54 um at default width
+other project checks        not reached: make stops at the first failing
+                            check; section 3 gives them on the same layouts
+view LEF checks             pass at both levels
+view Liberty checks         FAIL, largest differences: engine -0.239 ns
+                            (slow), -0.078 (typical), +0.116 (fast); top
+                            -0.158, -0.063, -0.060
+==========================  ================================================
+
+Both sign-off verdicts therefore come from one clean run. Its layouts equal
+those of sections 1 and 3, since the record check found every figure of the
+recorded runs again.
+

@@ -75,8 +75,9 @@ Open:
   from sign-off's per-corner parasitics by up to 238 ps at the slow corner
   on the first-pass layout (`runs/views.rst`). The top is timed by those
   views in sign-off; flat timing across both levels stands beside it.
-- `make signoff` from a clean checkout: see `runs/closure.rst` for the run
-  and its verdicts.
+- `make signoff` from a clean checkout (commit 0491a9f, 26.7 minutes): both
+  levels SIGNOFF PASS; it exits with status 2 on the engine trunk and view
+  Liberty checks above (`runs/closure.rst`, section 4).
 - Release 1.0 (`signoff run --release`, tag v1.0) was not run.
 - DRC ran without density rules, and the block has no metal fill.
 
