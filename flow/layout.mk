@@ -92,14 +92,37 @@ $(ENGINE_GDS): $(ENGINE_LAYOUT)/engine-gds.sum
 
 gds-engine: $(ENGINE_GDS)
 
-# Views for the top, one session per corner
-SUM_FILES_engine-views := $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb $(ENGINE_SETUP) flow/tcd_engine/finish.tcl
+# Sign-off's extraction of the final engine, in a run of its own. The
+# flow's extraction is nominal at every corner, which put the slow view's
+# outputs up to 0.24 ns early against flat timing on these parasitics.
+RC_CORNERS    := slow typ fast
+RC_slow       := slow_1p08V_125C
+RC_typ        := typ_1p20V_25C
+RC_fast       := fast_1p32V_m40C
+ENGINE_RC     := $(ENGINE_LAYOUT)/rc
+ENGINE_RC_SPEF := $(foreach corner,$(RC_CORNERS),$(ENGINE_RC)/parasitics/$(RC_$(corner)).spef)
+
+SUM_FILES_engine-rc := $(ENGINE_LAYOUT)/$(ENGINE_FINAL).def signoff/tcd_engine.toml
+SUM_TEXT_engine-rc  := $(shell signoff --version 2>/dev/null)
+$(ENGINE_LAYOUT)/engine-rc.sum: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).def
+
+$(ENGINE_RC_SPEF) &: $(ENGINE_LAYOUT)/engine-rc.sum
+	signoff run signoff/tcd_engine.toml --only parasitics --out $(ENGINE_RC) -j $(THREADS) \
+	  > $(ENGINE_LAYOUT)/rc.log 2>&1 || { tail -20 $(ENGINE_LAYOUT)/rc.log; exit 1; }
+	grep -q '^PASS  parasitics' $(ENGINE_LAYOUT)/rc.log
+
+# Views for the top, one session per corner, each on that corner's
+# sign-off parasitics
+SUM_FILES_engine-views := $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb $(ENGINE_RC_SPEF) $(ENGINE_SETUP) \
+                          flow/tcd_engine/finish.tcl
 SUM_TEXT_engine-views  := $(PNR_SUM_TEXT)
-$(ENGINE_LAYOUT)/engine-views.sum: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb
+$(ENGINE_LAYOUT)/engine-views.sum: $(ENGINE_LAYOUT)/$(ENGINE_FINAL).odb $(ENGINE_RC_SPEF)
 
 $(ENGINE_VIEWS) &: $(ENGINE_LAYOUT)/engine-views.sum
-	for corner in slow typ fast; do \
-	  FINISH_STEP=views LAYOUT_FINAL=$(ENGINE_FINAL) LAYOUT_CORNER=$$corner $(ENGINE_ENV) \
+	for corner in $(RC_CORNERS); do \
+	  case $$corner in slow) rc=$(RC_slow);; typ) rc=$(RC_typ);; fast) rc=$(RC_fast);; esac; \
+	  FINISH_STEP=views LAYOUT_FINAL=$(ENGINE_FINAL) LAYOUT_CORNER=$$corner \
+	    VIEWS_SPEF=$(ENGINE_RC)/parasitics/$$rc.spef $(ENGINE_ENV) \
 	    $(PNR) flow/tcd_engine/finish.tcl > $(ENGINE_LAYOUT)/views_$$corner.log 2>&1 || exit 1; \
 	done
 

@@ -16,10 +16,8 @@ VIEW_MODES   := func shift bist
 VIEWS_ENGINE_RUN := $(BUILD)/signoff/tcd_engine
 VIEWS_TOP_RUN    := $(BUILD)/signoff/froe_tcd
 
-# Sign-off's extraction corner of each Liberty corner
-VIEW_RC_slow := slow_1p08V_125C
-VIEW_RC_typ  := typ_1p20V_25C
-VIEW_RC_fast := fast_1p32V_m40C
+# Sign-off's extraction corner of each Liberty corner is RC_slow, RC_typ or RC_fast, in
+# flow/layout.mk
 
 # $(call view_files,DIR,LEVEL)
 view_files = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v \
@@ -29,7 +27,7 @@ view_files = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v \
 # $(call from_signoff,RUN,DIR,LEVEL): final netlist and parasitics of a current run
 from_signoff = python3 checks/run_ready.py $(1) && mkdir -p $(2) && \
 	cp $(1)/layout/final.v $(2)/$(3).v && \
-	$(foreach corner,$(VIEW_CORNERS),cp $(1)/parasitics/$(VIEW_RC_$(corner)).spef $(2)/$(3)_$(corner).spef &&) true
+	$(foreach corner,$(VIEW_CORNERS),cp $(1)/parasitics/$(RC_$(corner)).spef $(2)/$(3)_$(corner).spef &&) true
 
 views: views-tcd_engine views-froe_tcd
 

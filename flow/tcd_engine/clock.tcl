@@ -28,6 +28,53 @@ detailed_placement
 # the skew that the tree builder may spend on timing.
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$::env(CTS_ARGS)
 
+# ----------------------------------------------------------------------------
+# Root buffer at the pin
+# ----------------------------------------------------------------------------
+
+# The router draws the wire that leaves a pin at the default width. With
+# the root buffer 15 um above the pin, the port net ran 15.54 um of Metal4
+# at 0.20 um. The root buffer moves to the core's east edge, in the row
+# where its input lies level with the pin, so that the port net is one
+# straight Metal3 run, which takes the trunk's rule.
+set block [ord::get_db_block]
+set port_bterm [$block findBTerm core_clk]
+set roots {}
+foreach iterm [[$port_bterm getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots [$iterm getInst]
+  }
+}
+if {[llength $roots] != 1} {
+  error "core_clk drives [llength $roots] pins after the tree, not its root buffer alone"
+}
+set root [lindex $roots 0]
+set root_master [$root getMaster]
+set pin_box [[lindex [$port_bterm getBPins] 0] getBBox]
+set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set input_box [[$root_master findMTerm A] getBBox]
+set root_x [expr {[[$block getCoreArea] xMax] - [$root_master getWidth]}]
+set root_x [expr {$root_x - $root_x % [dbu $site_width]}]
+set best {}
+foreach row [$block getRows] {
+  lassign [list [[$row getBBox] yMin] [$row getOrient]] row_y orient
+  if {$orient eq "R0"} {
+    set input_y [expr {$row_y + ([$input_box yMin] + [$input_box yMax]) / 2}]
+  } else {
+    set input_y [expr {$row_y + [$root_master getHeight] - ([$input_box yMin] + [$input_box yMax]) / 2}]
+  }
+  set offset [expr {abs($input_y - $port_y)}]
+  if {$best eq "" || $offset < [lindex $best 0]} {
+    set best [list $offset $row_y $orient]
+  }
+}
+lassign $best offset root_y root_orient
+$root setOrient $root_orient
+$root setLocation $root_x $root_y
+$root setPlacementStatus FIRM
+puts [format "Root buffer %s (%s) at %.2f %.2f um, input %.2f um off the pin's centre line" \
+  [$root getName] [$root_master getName] [microns $root_x] [microns $root_y] [microns $offset]]
+
 # Trunk at twice the minimum width and spacing, down two levels from the pin
 create_ndr -name clock_double -width *2 -spacing *2
 foreach net [clock_levels core_clk 2] {

@@ -60,10 +60,11 @@ set ::sdc_views 1
 set ::clock_tree_built 1
 
 read_db $layout_dir/$final_stage.odb
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/${design}_$corner.spef
-read_spef $layout_dir/${design}_$corner.spef
+
+# The corner's parasitics from sign-off's extraction, with its corner RC.
+# The flow's own extraction is nominal at every corner, which put the
+# slow view's outputs up to 0.24 ns early against flat timing.
+read_spef $::env(VIEWS_SPEF)
 read_sdc $sdc_file
 
 write_timing_model -library_name ${design}_$corner $layout_dir/${design}_$corner.lib
