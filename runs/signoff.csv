@@ -2,30 +2,30 @@ name,figure,value
 froe_tcd,bench_latency_max_cycles,544
 froe_tcd,bench_latency_spread_cycles,0
 froe_tcd,bench_throughput_pct,100
-froe_tcd,cell_area_um2,113716
+froe_tcd,cell_area_um2,114821
 froe_tcd,core_area_um2,5.10064e+06
 froe_tcd,die_area_um2,5.3771e+06
 froe_tcd,excepted_endpoints,2082
 froe_tcd,exceptions,17
-froe_tcd,hold_slack_ns,0.12775
+froe_tcd,hold_slack_ns,0.14445
 froe_tcd,max_delays_ns,7.5
 froe_tcd,period_ns,7.5
-froe_tcd,power_mw,94.031
-froe_tcd,setup_slack_ns,0.732227
+froe_tcd,power_mw,94.3554
+froe_tcd,setup_slack_ns,0.515838
 froe_tcd,synth_cells,4170
 froe_tcd,timed_endpoints,10786
-froe_tcd,wire_length_um,718142
+froe_tcd,wire_length_um,722289
 tcd_engine,bench_cycles,9925
-tcd_engine,cell_area_um2,297574
+tcd_engine,cell_area_um2,297582
 tcd_engine,core_area_um2,1.07644e+06
 tcd_engine,die_area_um2,1.09272e+06
 tcd_engine,excepted_endpoints,1272
 tcd_engine,exceptions,11
-tcd_engine,hold_slack_ns,0.111536
+tcd_engine,hold_slack_ns,0.114042
 tcd_engine,max_delays_ns,7.5
 tcd_engine,period_ns,7.5
-tcd_engine,power_mw,21.1623
-tcd_engine,setup_slack_ns,0.587136
+tcd_engine,power_mw,21.1671
+tcd_engine,setup_slack_ns,0.581954
 tcd_engine,synth_cells,19373
 tcd_engine,timed_endpoints,10811
-tcd_engine,wire_length_um,1.32436e+06
+tcd_engine,wire_length_um,1.32112e+06
