@@ -177,11 +177,12 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
 
 .PHONY: signoff
 
-# Every level is judged even where an earlier one fails, so that one run
-# lists all the work that is left
+# Every level is judged even where an earlier one fails, and every project
+# check runs even where another fails (-k), so that one run lists all the
+# work that is left
 signoff:
 	$(MAKE) signoff-engine; engine=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
-	$(MAKE) checks check-floorplan-final; own=$$?; \
-	$(MAKE) views checks-views; views=$$?; \
+	$(MAKE) -k checks check-floorplan-final; own=$$?; \
+	$(MAKE) -k views checks-views; views=$$?; \
 	exit $$((engine | top | own | views))
