@@ -176,6 +176,17 @@ if {$side eq "view"} {
   # The view leaves out the ports' set_max_delay bounds
   unset_path_exceptions -setup -from [all_inputs]
   unset_path_exceptions -setup -to [all_outputs]
+
+  # Hold exceptions that the SDC sets -to a block's pins end at those pins
+  # only where the block is a view. Here the pins are hierarchical and the
+  # paths run on into the block, so the same paths are dropped through them.
+  if {[info exists ::env(LIBCHECK_HOLD_THROUGH)] && $::env(LIBCHECK_HOLD_THROUGH) ne ""} {
+    set pins [get_pins $::env(LIBCHECK_HOLD_THROUGH)]
+    if {[llength $pins] == 0} {
+      fail "no pin matches $::env(LIBCHECK_HOLD_THROUGH)"
+    }
+    set_false_path -hold -through $pins
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -412,10 +412,12 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	python3 checks/faults.py tie-pin $(CHIP_TOP_V) u_engine3 win_valid "1'b0" $(CHECK_FAULTS)/chip/froe_tcd.v
 	$(call check_fails,$(call chip_bench,$(CHECK_FAULTS)/chip,$(CHECK_FAULTS)/chip/froe_tcd.v,$(CHIP_ENGINE_V),--test workload))
 
-# Timed chip: one rx_clk leaf net a hundred times heavier, in the top's parasitics
+# Timed chip: one rx_clk leaf net a hundred times heavier, in the top's parasitics (the
+# tap buffer's number follows the layout)
 	mkdir -p $(CHECK_FAULTS)/timed_run/parasitics
 	ln -s $(abspath $(CHECK_TOP_RUN))/report.json $(CHECK_FAULTS)/timed_run/
+	net=$$(grep -o -m1 'clknet_leaf_8_clk_rx_tap[0-9]*' $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef) && \
 	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef \
-	  clknet_leaf_8_clk_rx_tap1955 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
+	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
 	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,workload))
 	@echo "FAULTS: every check failed on its fault"

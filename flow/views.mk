@@ -115,12 +115,17 @@ VIEW_PARASITICS_tcd_engine := =$(VIEWS_ENGINE)/tcd_engine_@CORNER@.spef
 VIEW_PARASITICS_froe_tcd   := =$(VIEWS_TOP)/froe_tcd_@CORNER@.spef \
                               $(foreach engine,u_engine0 u_engine1 u_engine2 u_engine3,$(engine)=$(VIEWS_ENGINE)/tcd_engine_@CORNER@.spef)
 
+# The top's SDC drops hold -to the engines' reset and BIST enable pins,
+# which the flat side reaches as hierarchical pins
+VIEW_HOLD_THROUGH_tcd_engine :=
+VIEW_HOLD_THROUGH_froe_tcd   := u_engine*/core_rst_n u_engine*/mbist_en
+
 # $(call check_liberty,DIR,LEVEL,CORNER,OUT): the flat side, then the view
 # against it. LIBCHECK_PORTS, where exported, narrows the comparison.
 check_liberty = export LIBCHECK_TOP=$(2) LIBCHECK_CORNER=$(3) LIBCHECK_VIEW=$(1)/$(2)_$(3).lib \
 	LIBCHECK_NETLISTS='$(VIEW_NETLISTS_$(2))' LIBCHECK_MEMORIES='$(VIEW_MEMORIES)' \
 	LIBCHECK_SDC=constraints/$(2)/flow.sdc LIBCHECK_PARASITICS='$(subst @CORNER@,$(3),$(VIEW_PARASITICS_$(2)))' \
-	LIBCHECK_AGAINST=$(4)/$(2)_$(3)_flat.txt; \
+	LIBCHECK_AGAINST=$(4)/$(2)_$(3)_flat.txt LIBCHECK_HOLD_THROUGH='$(VIEW_HOLD_THROUGH_$(2))'; \
 	LIBCHECK_SIDE=flat LIBCHECK_TABLE=$(4)/$(2)_$(3)_flat.txt \
 	  $(PNR) checks/check_liberty.tcl > $(4)/$(2)_$(3)_flat.log 2>&1; \
 	LIBCHECK_SIDE=view LIBCHECK_TABLE=$(4)/$(2)_$(3)_view.txt \
