@@ -6,7 +6,8 @@
         check-scan check-reset check-flat check-ir check-trunk check-netlist \
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
-        check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top \
+        check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top check-antenna-top \
+        check-antenna-faults \
         check-chip-netlist chip-netlists check-chip-bench check-chip-scan check-chip-reset check-chip-sdf \
         bench-sim
 
@@ -37,7 +38,8 @@ CHECK_SUPPLY := 1.20
 checks: checks-engine checks-top check-chip-netlist
 checks-engine: check-scan-engine check-reset-rtl check-reset-engine check-flat-engine check-ir-engine \
                check-trunk-engine check-netlist-engine
-checks-top: check-scan-top check-reset-top check-flat-top check-ir-top check-trunk-top check-netlist-top
+checks-top: check-scan-top check-reset-top check-flat-top check-ir-top check-trunk-top check-netlist-top \
+            check-antenna-top
 
 check-scan: check-scan-engine check-scan-top
 check-reset: check-reset-rtl check-reset-engine check-reset-top
@@ -193,6 +195,36 @@ check-trunk-top: check-trunk-engine
 	  --cell-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
 	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
 	  --liberty $(CHECK_TYP_LIB) $(CHECK_ENGINE_LIB) --report $(CHECK_DIR)/trunk_top.txt
+
+# ----------------------------------------------------------------------------
+# Antennas across the engines' edges
+# ----------------------------------------------------------------------------
+
+# The engine abstract has no diffusion, so a top net into an engine can
+# break the antenna rule in the GDS while the router's check passes. The
+# kit's deck counts a diode that only a higher metal joins, and so misses
+# most of these. Its copy here counts no diode on a net whose ratio it
+# judges. It takes about eight minutes on the top.
+CHECK_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+CHECK_TOP_GDS := $(or $(BUILD),build)/layout_top/froe_tcd.gds
+
+# $(call check_antenna,GDS,DIR). The deck reads a relative report path from
+# the layout's folder, so both paths are absolute.
+check_antenna = mkdir -p $(2) && \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(CHECK_ANTENNA_DECKS)'|" $(CHECK_ANTENNA_DECKS)/antenna.drc \
+	  > $(2)/strict.drc && \
+	grep -qF "put('has_diode', 0)" $(2)/strict.drc && grep -qF 'area(d) > 0.16 ? 0 : area(' $(2)/strict.drc && \
+	grep -qF '{ "d" => diode, var =>' $(2)/strict.drc && \
+	{ timeout 3600 klayout -b -r $(2)/strict.drc -rd input=$(abspath $(1)) -rd topcell=froe_tcd \
+	    -rd report=$(abspath $(2))/antenna.lyrdb -rd threads=4 > $(2)/antenna.log 2>&1; \
+	  python3 checks/antenna_report.py $(2)/antenna.lyrdb --log $(2)/antenna.log --top froe_tcd \
+	    --summary $(2)/summary.txt; }
+
+check-antenna-top:
+	$(call check_ready,$(CHECK_TOP_RUN))
+	rm -rf $(CHECK_DIR)/antenna_top
+	$(call check_antenna,$(CHECK_TOP_GDS),$(CHECK_DIR)/antenna_top)
 
 # ----------------------------------------------------------------------------
 # Function of the final netlist
@@ -420,4 +452,11 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef \
 	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
 	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,workload))
+	$(MAKE) check-antenna-faults
 	@echo "FAULTS: every check failed on its fault"
+
+# Antennas: the top's GDS without its antenna diodes
+check-antenna-faults:
+	rm -rf $(CHECK_FAULTS)/antenna && mkdir -p $(CHECK_FAULTS)/antenna
+	python3 checks/faults.py gds-drop-cell $(CHECK_TOP_GDS) sg13g2_antennanp $(CHECK_FAULTS)/antenna/froe_tcd.gds
+	$(call check_fails,$(call check_antenna,$(CHECK_FAULTS)/antenna/froe_tcd.gds,$(CHECK_FAULTS)/antenna))

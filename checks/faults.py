@@ -222,6 +222,26 @@ def main():
         text = text[:start] + body + text[end:]
         print(f"{out}: tables of {pin} {shift} ns later")
 
+    # Every placement of one cell removed from a layout's top cell
+    elif command == "gds-drop-cell":
+        import klayout.db as kdb
+        gds, cell, out = args
+        layout = kdb.Layout()
+        layout.read(gds)
+        target = layout.cell(cell)
+        if target is None:
+            raise SystemExit(f"{gds}: no cell {cell}")
+        top = layout.top_cell()
+        placed = [inst for inst in top.each_inst() if inst.cell_index == target.cell_index()]
+        if not placed:
+            raise SystemExit(f"{gds}: {cell} is not placed in {top.name}")
+        for inst in placed:
+            inst.delete()
+        Path(out).parent.mkdir(parents=True, exist_ok=True)
+        layout.write(out)
+        print(f"{out}: {len(placed)} placements of {cell} removed")
+        return 0
+
     else:
         raise SystemExit(f"unknown fault {command}")
 

@@ -35,8 +35,8 @@ clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$::env(CTS_ARGS)
 # The router draws the wire that leaves a pin at the default width. With
 # the root buffer 15 um above the pin, the port net ran 15.54 um of Metal4
 # at 0.20 um. The root buffer moves to the core's east edge, in the row
-# where its input lies level with the pin, so that the port net is one
-# straight Metal3 run, which takes the trunk's rule.
+# where its input lies level with the pin, so that the port net runs level
+# from the pin and only the pin access is at the default width.
 set block [ord::get_db_block]
 set port_bterm [$block findBTerm core_clk]
 set roots {}
