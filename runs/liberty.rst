@@ -87,3 +87,18 @@ file, and each SRAM ``[[macro]]`` names its kit file for each role. With
 these entries each corner reads exactly the kit's files, each once. The
 engine still meets timing with them, with +0.803 ns setup at the slow corner
 and +0.098 ns hold at the fast one.
+
+5. Top Configuration
+====================
+
+The ``[[corner]]`` entries went only into the engine's configuration. The
+top's named the kit's SRAM files alone, so its sign-off runs up to commit
+2578588 read the platform's cell files. This showed on the final layouts,
+where the top's worst setup path, the bounded crossing from
+``u_input_stage.output_start[2]`` to ``u_reorder_read.block[1]``, had
++0.516 ns in sign-off and +0.281 ns in the flat check on the same
+netlist and parasitics. The pin loads along that path read 4 to 13% lower
+with the platform's file (16.3 fF against 18.5 fF at ``u_reorder_read._274_/Y``).
+The top's configuration now has the same three entries as the engine's, and
+its sign-off figures from then on rest on the kit's files.
+

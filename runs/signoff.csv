@@ -7,11 +7,11 @@ froe_tcd,core_area_um2,5.10064e+06
 froe_tcd,die_area_um2,5.3771e+06
 froe_tcd,excepted_endpoints,2082
 froe_tcd,exceptions,17
-froe_tcd,hold_slack_ns,0.14445
+froe_tcd,hold_slack_ns,0.130262
 froe_tcd,max_delays_ns,7.5
 froe_tcd,period_ns,7.5
-froe_tcd,power_mw,94.3554
-froe_tcd,setup_slack_ns,0.515838
+froe_tcd,power_mw,94.4434
+froe_tcd,setup_slack_ns,0.281097
 froe_tcd,synth_cells,4170
 froe_tcd,timed_endpoints,10786
 froe_tcd,wire_length_um,722289

@@ -21,6 +21,28 @@ gds   = "build/layout_top/froe_tcd.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# The kit's standard-cell Liberty at every corner, as for the engine:
+# synthesis, layout and the flat timing read it. The flow platform's older
+# copy (0.1.3) has no pin capacitance ranges and reads the top's worst
+# crossing about 0.24 ns better (Liberty record in runs/).
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc   = "max"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc   = "nom"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc   = "min"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Each rail enters at its ten TopMetal2 taps, five on the north edge and
 # five on the south, and nowhere else. The points are the tap centres that
 # the grid script draws on the 3065.76 x 1753.92 um die; a new die moves them.
