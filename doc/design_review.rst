@@ -10,8 +10,8 @@ Froe-TCD Trellis Decoder: Design Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later for the cases R9 to R12. Each row
+The plan was read for faults before design work, from the requirements and
+the plan alone, and again later for the cases R9 to R12. Each row
 below gives the failing case that was worked through, its severity, the fix
 that the design plan now carries, and the test or run that covers it. The
 test names are the testbench runs of the test plan, section 4.
@@ -86,10 +86,28 @@ F9      low       Two behavioural models of ``sg13g2_slgcp_1`` existed, and the 
                   bench ran only in Verilator.                                      simulator.
 ======  ========  ================================================================  ==============================================================  ==================================================
 
+The final layouts were read again for the points C1 to C4 below.
+
+======  ========  ================================================================  ==============================================================  ==================================================
+Row     Severity  Failing case                                                      Fix                                                             Covered by
+======  ========  ================================================================  ==============================================================  ==================================================
+C1      low       The engine's clock trunk check failed: the router drew the first  The root buffer is moved to the pin's row at the core's east    ``check-trunk-engine``; seen to fail on the second
+                  15.54 um of the core_clk port net at the default width, since     edge, so only the 0.84 um pin access is at the default width.   pass
+                  the root buffer stood 15 um from the pin.
+C2      medium    The engine's timing views came from the flow's nominal            Each corner's view is written in a session of its own from      ``check-views-liberty``, within 4.9 ps
+                  extraction and were up to 239 ps off flat timing at the slow      that corner's parasitics of a parasitics-only sign-off run.
+                  corner.
+C3      medium    The top's sign-off configuration named no cell Liberty, so the    ``[[corner]]`` entries name the kit's files, as in the          top sign-off slack equal to the flat check (+0.281
+                  top's cells were timed on the platform's copy, 0.235 ns more      engine's configuration.                                         ns)
+                  optimistic on its worst path than the flat check.
+C4      low       Sign-off's antenna check cannot see nets that cross the engines'  The kit's antenna deck, made to count no diode on a judged      ``check-antenna-top``; seen to fail without the
+                  edges, because the engine abstract has no diffusion.              net, runs on the top's GDS.                                     antenna diodes
+======  ========  ================================================================  ==============================================================  ==================================================
+
 2. Checked and Sound
 ====================
 
-The reviewers also worked through the following and found them sound: the
+The following were also worked through and found sound: the
 forward pass within the engine's block period, survivor port sharing,
 reorder port A timing between engines two apart, the engine outline at 54%
 and 1.6:1, SRAM read capture after the access time and derates, port paths

@@ -15,28 +15,50 @@ the top-level logic, two reorder macros and four placed copies of the engine
 ``tcd_engine``. It uses every layer from Metal1 to TopMetal2, the kit's top
 metal, and TopMetal2 carries only the supply grid. The chip sees a
 rectangle with signal pins on three edges, ten supply taps per rail on the
-north and south edges, two clocks and three test inputs. The function, ports and registers are given in
-the Froe-TCD Trellis Decoder: Design Plan and the Froe-TCD Trellis Decoder:
-Interface, which are cited below as the Design Plan and the Interface.
+north and south edges, two clocks and three test inputs. The function, ports
+and registers are given in the Froe-TCD Trellis Decoder: Design Plan and the
+Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
+Plan and the Interface.
 
-Two layouts of the top exist. The first pass, on a 3132.00 x 1791.72 um die,
-has been through sign-off and the checks beside it, and every measured
-figure in this document comes from it. The second pass, on the
-3065.76 x 1753.92 um die of the Design Plan, section 7.2, is routed but not
-yet signed off, and the outline, pins and taps below are read from it. Every
-figure marked first pass will be replaced from the final sign-off. The runs
-that the figures come from are listed below.
+Every figure in this document is of the final layouts, as the clean
+``make signoff`` at commit 64a0833 gave them. That run started from a fresh
+clone on an empty build folder. It laid out the engine with the flow of
+commit ec985ac and placed and routed the top by the same flow against that
+engine's timing views. It then signed off both levels with whole runs, which
+end SIGNOFF PASS, and ran the project's own checks and the checks of the
+hand-off views, which all pass. Both levels are timed on the kit's cell
+Liberty at every corner. The runs are listed below.
 
-=======================================  ===========  ==========================================================
-Run                                      Layout       Record
-=======================================  ===========  ==========================================================
-top sign-off, run 5 (trunk fixed)        first pass   Froe-TCD Top Layout: Sign-Off Run, sections 1 and 3
-flat timing of both levels               first pass   Froe-TCD Top Layout: Checks Beside Sign-Off, section 4
-IR drop and current density              first pass   Froe-TCD Layout: IR Drop, Current Density, Trunk
-trial with taps as wide as their straps  first pass   Froe-TCD Layout: IR Drop, Current Density, Trunk, section 5.2
-hand-off views and their checks          first pass   Froe-TCD Hand-Off Views and Checks
-routed top                               second pass  not yet recorded; outline, pins and taps only
-=======================================  ===========  ==========================================================
+======================================  ========  ==============================================================
+Run                                     Commit    Record
+======================================  ========  ==============================================================
+layouts of both levels                  ec985ac   Froe-TCD: Closure of Both Levels, sections 1 and 2
+clean ``make signoff``                  64a0833   Froe-TCD: Closure of Both Levels, section 4
+engine sign-off, SIGNOFF PASS           64a0833   Froe-TCD: Closure of Both Levels, sections 1 and 4
+top sign-off, SIGNOFF PASS              64a0833   Froe-TCD: Closure of Both Levels, sections 1 and 4
+flat timing and clock tree              64a0833   Froe-TCD: Closure of Both Levels, section 4
+antennas across the engines' edges      64a0833   Froe-TCD: Closure of Both Levels, sections 2 and 4
+IR drop, current density, clock trunk   64a0833   Froe-TCD Layout: IR Drop, Current Density, Trunk
+whole-chip netlist runs                 64a0833   Froe-TCD Whole Chip: Final Netlist Simulation
+hand-off views and their checks         64a0833   Froe-TCD Hand-Off Views and Checks, sections 3 and 4
+======================================  ========  ==============================================================
+
+The sign-off figures of both levels equal those recorded in
+``runs/signoff.csv``, the engine's at commit 2578588 and the top's at
+commit 64a0833. The main ones are listed below.
+
+==============================  ======================  ======================
+Figure                          ``froe_tcd``            ``tcd_engine``
+==============================  ======================  ======================
+checks passed                   30                      29
+worst setup slack               +0.281 ns               +0.582 ns
+worst hold slack                +0.130 ns               +0.114 ns
+die                             3065.76 x 1753.92 um    1320.00 x 827.82 um
+power at the workload           94.443 mW               21.167 mW
+throughput, latency, spread     100%, 544 cycles, 0
+==============================  ======================  ======================
+
+The top's power counts each engine at the 21.17 mW of the engine's own run.
 
 2. Outline and Pins
 ===================
@@ -44,7 +66,7 @@ routed top                               second pass  not yet recorded; outline,
 2.1 Outline
 -----------
 
-The die is 3065.76 x 1753.92 um (5,377,093 um2), with its origin at the
+The die is 3065.76 x 1753.92 um (5,377,098 um2), with its origin at the
 south-west corner. The block's own supply ring and collectors lie inside
 margins of 26.88 um on the east and west edges and 30.24 um on the north and
 south edges, so the chip needs no ring of its own around it. Every
@@ -54,12 +76,12 @@ coordinate in this document is in the block's R0 frame.
 ---------------
 
 The 133 signal pins are rectangles of 0.20 x 0.72 um that touch the
-outline, on Metal2 to Metal5. The pins are placed by the layout flow inside
-fixed windows. The ``ffe_`` and ``pcs_`` pins lie at the ends of the channel
-between the north and south engines (858.06 to 895.86 um up), and the south
-pins lie across the spine (1346.88 to 1718.88 um across). The windows hold
-while the die holds, but each pin may move within its window on the final
-layout. The groups on the second-pass layout are listed below.
+outline, on Metal2 to Metal5. The ``ffe_`` and ``pcs_`` pins lie at the ends
+of the channel between the north and south engines (858.06 to 895.86 um
+up), and the south pins lie across the spine (1346.88 to 1718.88 um across).
+The groups are listed below with their positions in the final layout
+(``eco.def`` and the sign-off ``final.def``) and in the abstract, which
+agree.
 
 ====================================================  =====  ====  =================  ============================
 Pins                                                  Dir    Side  Layers             Position (um)
@@ -80,9 +102,10 @@ Pins                                                  Dir    Side  Layers       
 ``scan_out[20:0]``                                    out    S     Metal2, Metal4     x 1598.40 to 1609.92
 ====================================================  =====  ====  =================  ============================
 
-The south pins sit at a pitch of 0.96 um and alternate between Metal2 and
-Metal4, so the chip reaches them on both layers. ``core_clk`` and
-``scan_en`` share one position on different layers.
+The south pins sit on a 0.96 um pitch on Metal2 and Metal4, and several
+positions carry one pin on each layer, so the chip reaches them on both
+layers. ``core_clk`` (Metal4) and ``scan_en`` (Metal2) share x = 1533.12 um,
+for example.
 
 3. Supply
 =========
@@ -104,68 +127,68 @@ VSS    308.88, 920.88, 1532.88, 2144.88, 2756.88
 =====  ===============================================
 
 The taps repeat every 612 um, with each VSS tap 18 um east of its VDD tap.
-They follow the die, so a new die moves them.
 
 3.2 Currents
 ------------
 
-The block draws 79.92 mW at the workload and 99.90 mW at 1.25 times peak
+The block draws 94.44 mW at the workload and 118.05 mW at 1.25 times peak
 power, at the typical corner (1.20 V, 25 C). The workload is the most
 active functional case, and the Design Plan sets the peak equal to it. The
-currents below come from the IR analysis of the first-pass layout (Froe-TCD
-Layout: IR Drop, Current Density, Trunk, sections 2 and 5), and the share
-is of the TopMetal2 DC current density limit at the tap.
+four engines draw 84.68 mW of it (89.7%) and the reorder macros 1.64 mW.
+The currents below come from the IR analysis of the final top (the project's
+IR and current density check on the top's sign-off run), and the share is
+of the TopMetal2 DC current density limit at the tap, at 1.25 times peak.
 
 =======================================  ===============  ================  =========
 Figure                                   Workload         1.25 x peak       Tap share
 =======================================  ===============  ================  =========
-current per rail                         66.6 mA          83.3 mA
-mean current per tap                     6.66 mA          8.33 mA
-VDD taps, first pass                     4.71 to 8.36 mA  5.89 to 10.45 mA  21.8%
-VSS taps, first pass                     0 to 14.06 mA    0 to 17.58 mA     36.6%
-every tap, taps as wide as their straps  6.41 to 6.83 mA  8.01 to 8.54 mA   17.8%
+current per rail                         78.7 mA          98.4 mA
+mean current per tap                     7.87 mA          9.84 mA
+VDD taps                                 7.40 to 8.03 mA  9.25 to 10.03 mA  20.9%
+VSS taps                                 7.38 to 8.01 mA  9.22 to 10.01 mA  20.8%
 =======================================  ===============  ================  =========
 
-The first pass drew each tap 10 um wide over a 3 um strap. The IR solver
-then left the five south VSS taps unjoined, and the north taps carried the
-whole VSS current. The second pass draws the taps as wide as their straps,
-which the trial of section 5.2 of that record measured to share the current
-within 0.96 to 1.03 times the mean. Until the final sign-off confirms this,
-each tap connection should be sized for 17.6 mA at 1.25 times peak. The
+The taps share the current within 0.94 to 1.02 times the mean. Each tap
+connection of the chip should carry at least the largest tap current,
+10.03 mA at 1.25 times peak, under the chip's own current density rule. The
 power of the engines and the SRAMs rests on models, and no power run covers
 BIST mode, which exercises all 14 macros at once, so these currents are
-estimates.
+estimates and the chip should keep a margin above them.
 
 3.3 Grid of the chip
 --------------------
 
-The block's grid ends in the taps. Because TopMetal2 is the top metal, no
-chip grid can run over the block, and the chip must bring both rails to
-every tap on TopMetal2 from outside the outline, along the north and south
-edges. The IR analysis holds all twenty taps at the supply voltage, so every
-tap must be connected, and the chip's grid should hold them close to one
-potential.
+The block's grid ends in the taps. The abstract blocks TopMetal2 over the
+whole outline, and TopMetal2 is the top metal of the kit, so no chip grid
+can run over the block. The chip must bring both rails to every tap on
+TopMetal2 from outside the outline, along the north and south edges. The IR
+analysis holds all twenty taps at the supply voltage, so every tap must be
+connected, and the chip's grid should hold them close to one potential.
 
 The Design Plan, section 8, allows 2% per rail at 1.25 times peak power from
 the taps to the cells, split into 1.25% for the top and 0.75% for the
 engines. It reserves nothing for the chip, whose drop from its pads to the
 taps adds to the block's. A chip that holds 2% from pad to cell can give its
-grid what the block leaves unused. The table below gives that share at
-1.25 times peak, at 1.20 V.
+grid what the block leaves unused. The table below gives the drops at
+1.25 times peak and that share, at 1.20 V.
 
-======================================  ===========  ===========  ====================
-Case                                    VDD drop     VSS drop     Left to the chip
-======================================  ===========  ===========  ====================
-budget of the block                     2.0%         2.0%
-first pass, both levels                 0.639%       1.065%       0.935% (11.2 mV)
-taps as wide as their straps (trial)    0.510%       0.510%       1.490% (17.9 mV)
-======================================  ===========  ===========  ====================
+==================================================  ==================  ==================
+Part                                                VDD                 VSS
+==================================================  ==================  ==================
+budget of the block                                 2.0%                2.0%
+top, from its taps to the engines' pins and cells   0.549%              0.593%
+engine, from its pins                               0.085%              0.114%
+both levels                                         0.634%              0.707%
+left to the chip                                    1.366% (16.4 mV)    1.293% (15.5 mV)
+==================================================  ==================  ==================
 
-The VDD figure of the first pass is the workload's 0.511% scaled by 1.25, as
-the static analysis is linear. The chip should plan on 0.935% until the
-final sign-off gives the figure for the second-pass layout. Every wire, via
-and tap inside the block stays under 60% of its DC limit at 1.25 times peak
-(36.6% at worst on the first pass). The dynamic drop has not been analysed.
+The figures at 1.25 times peak are those of the workload scaled by 1.25, as
+the static analysis is linear (0.507% and 0.565% for both levels at the
+workload). The chip's own drop should stay within the smaller share,
+1.293% (15.5 mV), on both rails. Every wire, via and tap inside the block
+stays under 60% of its DC limit at 1.25 times peak (34.4% at worst, a VSS
+rail on Metal1 in the engine, and 31.1% in the top). The dynamic drop has
+not been analysed.
 
 4. Clocks
 =========
@@ -182,25 +205,29 @@ along the east channel to the read side at the spine.
 The Design Plan, section 9, caps the ``core_clk`` insertion delay at 5.1 ns
 and the skew at 0.8 ns at the slow corner, so that the chip can balance the
 decoder against the FFE and the echo canceller on the same clock. The flat
-analysis of both first-pass levels, from the pin to every register and macro
-clock pin (7,359 sinks), measured the figures below at the slow corner.
+analysis of both levels, from the pin to every register and macro clock pin
+(7,351 sinks), measured the figures below at the slow corner.
 
 =========================================  ===================  ===========  ========
 Figure                                     Measured             Budget       Limit
 =========================================  ===================  ===========  ========
-``core_clk`` insertion delay, largest      2.036 ns             4.0 ns       5.1 ns
-``core_clk`` skew, macros included         0.306 ns             0.8 ns       0.8 ns
-trunk, pin to the engine pins              0.677 to 0.679 ns    1.5 ns
-engine tree, in the engine's own run       1.335 ns             2.5 ns
+``core_clk`` insertion delay, largest      2.070 ns             4.0 ns       5.1 ns
+``core_clk`` skew, macros included         0.285 ns             0.8 ns       0.8 ns
+trunk, pin to the engine pins              0.735 to 0.736 ns    1.5 ns
+engine tree, in the engine's own run       1.372 ns             2.5 ns
 =========================================  ===================  ===========  ========
 
-The insertion and skew are from Froe-TCD Top Layout: Checks Beside Sign-Off,
-section 4, and form the flat row of Froe-TCD Runs: Summary, section 1. The
-trunk delay is the flow's own extraction of the same layout (Froe-TCD Top Layout: Clock
-Trunk and Routing, section 2), and the engine tree is from Froe-TCD Engine
-Layout: Checks Beside Sign-Off, section 1. All four rows are of the first
-pass. The flat figures include the engines' BIST clock pins in every mode.
-No flat figure was taken for ``rx_clk``.
+The insertion and skew come from the flat timing check of both levels on
+their sign-off netlists and parasitics, and are the same in func, shift and
+bist. The engines' BIST clock pins are included in every mode. The largest
+insertion is at a register of ``u_engine2``, and the skew lies between the
+clock pin of reorder macro 0 and a shadow register of ``u_registers``. The
+trunk delay is the layout flow's own estimate at the top's clock tree
+synthesis, with the engines' slow timing views, and the engine tree is the
+largest insertion of the engine's own flat check. The top's trees were
+balanced to the engines' mean register arrival, 2.030 ns at the slow corner
+with the views' insertion included. No flat insertion figure was taken for
+``rx_clk``.
 
 4.2 Matching the neighbours
 ---------------------------
@@ -209,31 +236,34 @@ The port budgets of section 5 count from the mean clock arrival at the
 block's registers, not from the clock pin. The chip's tree should therefore
 deliver ``core_clk`` to the registers of the FFE, the echo canceller and the
 configuration controller at the arrival below, and ``rx_clk`` to the PCS
-registers at its own. Any difference is taken from the port budget. The means
-are those of the top's registers in sign-off run 5 of the first pass
-(Froe-TCD Top Layout: Sign-Off Run, section 1).
+registers at its own. Any difference is taken from the port budget. The
+means are those of the top's registers in its sign-off run.
 
 ======  =========================  =======================
 Corner  ``core_clk`` mean arrival  ``rx_clk`` mean arrival
 ======  =========================  =======================
-slow    1.842 ns                   1.276 ns
-typ     1.158 ns                   0.809 ns
-fast    0.780 ns                   0.554 ns
+slow    1.873 ns                   1.116 ns
+typ     1.176 ns                   0.710 ns
+fast    0.795 ns                   0.485 ns
 ======  =========================  =======================
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
--40 C). The registers on port paths lie within 50 ps of the mean, and the
-top's register skew is 0.159 ns. The figures will move with the second-pass
-layout.
+-40 C). At the slow corner the 97 ``core_clk`` registers on port paths lie
+within 40 ps of the mean and the 13 ``rx_clk`` ones within 22 ps, and the
+skew of the top's own registers is 0.137 ns.
 
 5. Port Timing
 ==============
+
+5.1 Budgets
+-----------
 
 Every port budget is the delay that the chip may spend outside the block,
 counted from the clock edge at the mean arrival of section 4.2. Inputs must
 settle within the maximum and hold to the minimum, and outputs leave the
 given time for the chip's path to its capture register. The minimum is
-0 ns for every port. The budgets of each mode are listed below.
+0 ns for every port. The budgets of each mode, as the mode constraints
+(``func.sdc``, ``shift.sdc`` and ``bist.sdc``) set them, are listed below.
 
 =====================================================  ====  ========  =============  =======
 Ports                                                  Dir   Clock     func and bist  shift
@@ -255,7 +285,11 @@ for the rest. Setup uncertainty is 3% of the period and hold uncertainty
 50 ps, with a derate of 5% early and late on cells and nets. Inputs are
 timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A chip net that
 loads an output more heavily needs a buffer next to the pin, or the port
-must be timed again with the real load.
+must be timed again with the real load. With every port at these budgets,
+the top's sign-off run ends at +0.281 ns worst setup slack (shift, slow)
+and +0.130 ns worst hold slack (shift, fast) over every mode and corner.
+The worst setup path is the bounded crossing from ``core_clk`` into
+``u_reorder_read.block[1]`` on ``rx_clk``, not a port path.
 
 The other inputs carry no clocked budget. ``core_rst_n`` and ``rx_rst_n``
 are asynchronous and are bounded inside the block to one core period
@@ -265,6 +299,46 @@ constant in each mode by case analysis, with the values of section 6.2.
 change at any time. ``test_mode`` and ``scan_en`` were timed only in the
 layout flow, as ``core_clk`` inputs at 3.0 ns, and should change only
 between modes.
+
+5.2 Timing views
+----------------
+
+Each corner has one timing view (``froe_tcd_slow.lib``, ``froe_tcd_typ.lib``
+and ``froe_tcd_fast.lib``). The views are written from the layout
+constraints, in which ``test_mode``, ``scan_en`` and ``mbist_en`` stay live,
+so each view holds the port paths of every mode, and the chip selects the
+mode with the mode constraints above. The tables below give what the slow
+and fast views ask of the chip at the pins, counted from the clock edge at
+the clock pin, as the view check times them (0.1 ns input transition,
+10 fF load, the derates of 5% applied, no uncertainty). The typical view
+lies between them. The inputs are listed first. A negative setup time means
+that the input may arrive after the edge.
+
+=====================================================  ========  ==========  =========  ==========  =========
+Inputs                                                 Clock     Setup,      Hold,      Setup,      Hold,
+                                                                 slow        slow       fast        fast
+=====================================================  ========  ==========  =========  ==========  =========
+``ffe_valid``, ``ffe_data``                            core_clk  0.121 ns    1.270 ns   -0.099 ns   0.591 ns
+``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   core_clk  0.857 ns    1.162 ns   0.262 ns    0.534 ns
+``scan_in[19:0]``                                      core_clk  0.276 ns    1.140 ns   -0.018 ns   0.536 ns
+``scan_in[20]``                                        rx_clk    -0.134 ns   0.482 ns   -0.134 ns   0.275 ns
+=====================================================  ========  ==========  =========  ==========  =========
+
+The outputs are given as the largest and smallest delay from the clock pin
+to the output pin.
+
+=====================================================  ========  ==========  =========  ==========  =========
+Outputs                                                Clock     Largest,    Smallest,  Largest,    Smallest,
+                                                                 slow        slow       fast        fast
+=====================================================  ========  ==========  =========  ==========  =========
+``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  core_clk  3.931 ns    2.500 ns   1.556 ns    1.054 ns
+``mbist_done``, ``mbist_fail``                         core_clk  4.367 ns    2.982 ns   1.721 ns    1.214 ns
+``pcs_valid``, ``pcs_data``                            rx_clk    3.409 ns    2.021 ns   1.317 ns    0.844 ns
+``scan_out[19:0]``                                     core_clk  5.257 ns    2.512 ns   2.018 ns    1.056 ns
+``scan_out[20]``                                       rx_clk    3.727 ns    3.131 ns   1.420 ns    1.196 ns
+=====================================================  ========  ==========  =========  ==========  =========
+
+The views agree with flat timing of the layout within 9.1 ps (section 8).
 
 6. Reset, Modes and Test
 ========================
@@ -331,8 +405,9 @@ Bits of ``scan_in``/``out``    Clock        Owner                Flip-flops
 =============================  ===========  ===================  ===========
 
 A load takes 403 shift cycles, 16.1 us at the 25 MHz shift clock. On the
-first-pass layout the engine chains held 403 and 404 flip-flops, and the
-shift check found 0 of 6,431 bits wrong on the netlists of both levels.
+final layouts each engine's chains hold 402, 403, 403 and 403 flip-flops,
+and the shift check of the whole chip found 0 of 6,418 bits wrong in 659
+shift cycles on the netlists of both levels.
 Only the shift mode is constrained. A capture cycle, with ``test_mode`` high
 and ``scan_en`` low, is not timed by any mode.
 
@@ -362,6 +437,11 @@ Bits     Macro that failed
 If ``mbist_en`` falls before the test ends, ``mbist_done`` never rises for
 that test. The Interface, sections 8.4 and 9.4, gives the cycle rules.
 
+On the final netlists of the whole chip, both tests of the BIST run pass and
+all six tests of the faults run, which plants stuck cells in every macro
+model, end with ``mbist_fail`` high, at zero delay and with the delays of
+the typical corner.
+
 7. Physical Rules Left to the Chip
 ==================================
 
@@ -373,75 +453,85 @@ whole outline, so the chip routes no signal or supply across the block. It
 reaches each pin and tap from outside the outline, on the pin's own layer,
 and keeps its other wiring at the layer's spacing from the outline. No metal
 of the block lies outside the outline (the abstract check looked within a
-10 um frame). The block holds its own antenna diodes, and sign-off found no
-antenna violation inside it on the first pass. Every signal pin in the
-abstract carries antenna areas for the chip's own check of the nets that
-reach it.
+10 um frame). The block holds its own antenna diodes (707 in the top), and the
+antenna check of sign-off found no violation in either level. That check
+sees each engine only as its abstract, which carries no diffusion, so it
+cannot judge the top's nets that cross into the engines. These are covered
+by ``check-antenna-top``, which runs the kit's antenna deck on the top's
+merged GDS, with the deck made to count no diode on a net whose ratio it
+judges. It found no marker in 31 rules. The same GDS without its 707
+antenna diodes gives 468 markers, and the check fails on it. Every signal
+pin in the abstract carries antenna areas for the chip's own check of the
+nets that reach it.
 
 7.2 Fill and density
 --------------------
 
 The block contains no metal fill. Its rows carry plain filler cells and no
-decap cells. The density rules of the kit were not run on the block, and
-the block's DRC was run without them. The chip must therefore add fill
-inside the outline as well as around it, and must run the density rules
-with the block in place. The fill inside the outline is placed on the
-merged GDS, since the abstract shows that area as fully blocked. A local
-density failure inside the outline cannot be ruled out from the block's own
-runs.
+decap cells. The density rules of the kit were not run on the block. The
+sign-off DRC of both levels ran 862 of the kit's rules, without the density
+rules, and found no marker. The chip must therefore add fill inside the
+outline as well as around it, and must run the density rules with the block
+in place. The fill inside the outline is placed on the merged GDS, since the
+abstract shows that area as fully blocked. A local density failure inside the
+outline cannot be ruled out from the block's own runs.
 
 8. Hand-Off Views
 =================
 
 Each level has a GDS, a LEF abstract, a Liberty view and parasitics per
 corner, a netlist and an SDC per mode. The netlist and parasitics are those
-of the sign-off run. The checks of the views on the first-pass layout
-(Froe-TCD Hand-Off Views and Checks, sections 3 and 4) found the following.
+of the sign-off run. The engine's timing views were written one corner per
+session from the parasitics of a sign-off run of their own, and the top's
+from the routed top with those engine views, on each corner's hand-off
+parasitics. The checks of the views on the final layouts found the
+following, against a limit of 20 ps for the timing views.
 
 ===================================  ===========================================  ========
-View                                 Result on the first pass                     Verdict
+View                                 Result                                       Verdict
 ===================================  ===========================================  ========
-LEF against GDS, ``froe_tcd``        3132.00 x 1791.72 um, 135 pins, Metal1 to    pass
-                                     TopMetal2 blocked
-timing view against flat timing,     own ports within 7.8 ps; ports into the      fail
-``froe_tcd``                         engines up to 139 ps (slow), 52 ps (typ)
-                                     and 81 ps (fast) off
-timing view against flat timing,     up to 238 ps off at slow, 84 ps at typ,      fail
-``tcd_engine``                       79 ps at fast
+LEF against GDS, ``froe_tcd``        3065.76 x 1753.92 um, 135 pins (133          pass
+                                     signal), Metal1 to TopMetal2 blocked
+LEF against GDS, ``tcd_engine``      1320.00 x 827.82 um, 178 pins (176           pass
+                                     signal), Metal1 to TopMetal1 blocked
+timing view against flat timing,     260 port checks, within 9.1 ps (slow),       pass
+``froe_tcd``                         8.3 ps (typ) and 7.5 ps (fast), largest at
+                                     ``ffe_data[30]`` setup
+timing view against flat timing,     349 port checks, within 4.9 ps (slow),       pass
+``tcd_engine``                       3.4 ps (typ) and 2.7 ps (fast), largest at
+                                     ``ctl_enable`` setup
 ===================================  ===========================================  ========
 
-The engine's timing views were built from the flow's nominal extraction,
-which differs from the sign-off parasitics. At the slow corner the engine's
-outputs leave up to 238 ps later than its view says, and the top's view
-carries that error on ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-and ``core_rst_n``, where it promises up to 139 ps more slack than the
-layout has. Written from the sign-off parasitics, both levels agreed within
-7.9 ps in a trial. Until the views are rebuilt that way, the chip should
-time those ports with the hand-off netlist and parasitics, or allow 140 ps
-on them. Paths of the ``ffe_``, ``pcs_`` and ``cfg_`` ports stay in the
-top's logic and are not affected.
-
-The views have further limits:
+The engine's abstract leaves TopMetal2 open for the top's supply straps,
+and the top's abstract blocks it. The views have the following limits:
 
 - They hold no clock crossings and none of the ports' ``set_max_delay``
   bounds.
+- The removal check from the top's reset synchronizer into the engines'
+  registers is dropped at both levels' views. The top is timed with the
+  engines as views, and its constraints drop hold checks at the engines'
+  ``core_rst_n`` pins, while the engine's view has no removal arc at that
+  pin, because its own constraints drop hold checks from that port. The
+  check is timed only in the flat check of both levels, whose worst hold
+  or removal slack of any kind is +0.116 ns (func, fast). The hold checks
+  from the top into the engines' ``mbist_en`` pins are dropped in the top's
+  timing in the same way and are likewise covered only by the flat check.
+- The view check's flat side drops the same hold paths, so its agreement
+  does not cover them.
 - They are written without derates, which the reader must apply (5%).
 - The netlists leave out fill, tap and decap cells and keep the antenna
   diodes.
 - The mode SDC files read a helper script of the sign-off environment for
   the mean arrival, which the chip's timer needs too.
-- The views shown here are of the first-pass die and will be rebuilt from
-  the final layout.
 
 9. Open Points
 ==============
 
-- The second-pass layout, whose outline, pins and taps this document gives,
-  has not been through sign-off, IR analysis, flat timing or the view
-  checks. Every measured figure above is of the first pass and will be
-  replaced from the final sign-off.
-- The tap currents with taps as wide as their straps come from a trial on
-  the first-pass layout.
 - No power run covers BIST mode, and the dynamic drop is not analysed.
 - No flat insertion figure exists for ``rx_clk``.
-- The density rules have not been run on the block.
+- The density rules have not been run on the block, and its DRC ran
+  without them.
+- The removal check from the top's reset synchronizer into the engines is
+  timed only flat, so a chip that times the block by its views does not
+  see it.
+- A scan capture cycle is not timed by any mode.

@@ -515,7 +515,7 @@ closest to 360 um that keeps the east engines a whole number of 36 um strap
 pitches from the west ones. The channel is 10 rows (37.8 um), and the margins
 of 56 sites (26.88 um) east and west and 8 rows (30.24 um) north and south
 hold the supply ring. With the 1320.00 x 827.82 um engine the die is
-3065.76 x 1753.92 um (5,377,093 um2).
+3065.76 x 1753.92 um (5,377,098 um2).
 
 8. Power
 ========

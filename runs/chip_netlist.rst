@@ -21,12 +21,14 @@ Two kinds of run were made on the simulator:
   corner written from the sign-off parasitics of both levels, the kit's cell
   models and their timing checks.
 
-Both were made on the first-pass layouts (``build/layout_pass1/eco.def`` and
-``build/layout_top_pass1/eco.def``), whose sign-off runs are those in
-``build/signoff``. The engine in ``build/layout`` was being rebuilt at the
-time without its ``sts_busy`` port, and the top had not been laid out again
-against it. The bench and checks are those of commit f0c23bc. Every run
-passes, with the figures below.
+Both were made by the clean ``make signoff`` at commit 64a0833, in a fresh
+clone on an empty build folder (Froe-TCD: Closure of Both Levels, section
+4). That run laid out both levels with the flow of commit ec985ac, the
+engine first (``build/layout/eco.def``) and then the top against that
+engine's views (``build/layout_top/eco.def``). The timed runs use the
+netlists and parasitics of its whole sign-off runs, which both end SIGNOFF
+PASS and equal those recorded in ``runs/signoff.csv`` (engine at commit
+2578588, top at commit 64a0833). Every run passes, with the figures below.
 
 ======================================  ===================  ===================  ==========
 Figure                                  Zero-delay           Timed (typical)      Goal
@@ -38,12 +40,11 @@ BIST run, 14 macro models               2 tests, both pass   2 tests, both pass 
 faults run                              6 of 6 tests fail,   6 of 6 tests fail,   as the
                                         bench passes         bench passes         case says
 other bench runs                        8 of 8 pass          (not run)            pass
-scan shift, 21 chains                   0 of 6,431 bits      (not run)            0
+scan shift, 21 chains                   0 of 6,418 bits      (not run)            0
                                         wrong
 unknown reset samples, 17 outputs       0 of 2,551           (not run)            0
-timing-check violations outside         (no checks)          0                    0
-synchronizer first stages
-run time, 4 threads                     31 s                 80 s
+timing-check violations, others         (no checks)          0                    0
+run time, 8 threads                     30 s                 92 s
 ======================================  ===================  ===================  ==========
 
 The faults run passes when ``mbist_fail`` is high at the end of every test
@@ -52,31 +53,30 @@ the bench fails it when fewer than 14 macro models take the faults.
 
 The make target is ``check-chip-netlist``, part of ``make checks``. It runs
 ``check-chip-bench``, ``check-chip-scan``, ``check-chip-reset`` and
-``check-chip-sdf``. The runs above were made with the command below, which
-points the first three at the first-pass layouts and passes over the
-readiness test of the engine's sign-off run, whose layout file had been
-replaced by the rebuild.
+``check-chip-sdf``. ``make signoff`` runs ``make checks`` with its
+defaults, which point the first three at ``build/layout`` and
+``build/layout_top`` and the timed runs at ``build/signoff``.
 
-::
-
-   make check-chip-netlist THREADS=4 check_ready=: \
-     CHIP_ENGINE_LAYOUT=build/layout_pass1 CHIP_TOP_LAYOUT=build/layout_top_pass1
+The first whole-chip runs were made on the first-pass layouts at commit
+f0c23bc. They passed with the same bench figures, with engine chains of 403
+and 404 flip-flops and with fewer timing-check violations at the first
+``rx_clk`` edge of the faults run (7 against 28 now).
 
 2. Netlists
 ===========
 
 Each level's netlist is written by the router from its final layout
 (``eco.def``), with fill and decap cells left out, into ``build/checks/chip``.
-The engine's holds 22,781 cell and macro instances and the top's 7,012, four
-of them engines. The top's netlist equals the sign-off run's
-``layout/final.v`` but for the order of the engine's pins.
+The engine's holds 22,450 cell and macro instances and the top's 6,886, four
+of them engines and 707 of them antenna diodes. Both equal their level's
+sign-off ``layout/final.v`` instance for instance, and differ from it only
+in the order of the macros' and engines' pins.
 
 The top is simulated only with the engine that it was laid out against. The
 target fails when the top's final layout stamp (``top-eco.sum``) does not
-hold the checksum of the engine's ``tcd_engine.lef``, which is the case now
-for ``build/layout`` and ``build/layout_top``::
-
-   CHIP ERROR: build/layout_top was laid out against another build/layout/tcd_engine.lef
+hold the checksum of the engine's ``tcd_engine.lef``. The stamp of
+``build/layout_top`` holds the checksum of the current
+``build/layout/tcd_engine.lef``, so the netlists were written.
 
 3. Zero-Delay Bench Runs
 ========================
@@ -91,17 +91,17 @@ runs took the times below.
 ==========  =======  ==========  ===========================================
 Run         Result   Seconds     Note
 ==========  =======  ==========  ===========================================
-workload    pass     2.0         4,225 decisions in one stretch
-resets      pass     1.4
-config      pass     1.4
-restarts    pass     2.8
+workload    pass     2.2         4,225 decisions in one stretch
+resets      pass     2.1
+config      pass     2.2
+restarts    pass     2.9
 gaps        pass     2.9
-bist        pass     1.8         2 tests ended, ``mbist_fail`` low
+bist        pass     2.0         2 tests ended, ``mbist_fail`` low
 count       pass     6.5
 overrun     pass     1.1
-stress      pass     2.9
-faults      pass     5.1         6 tests ended, ``mbist_fail`` high
-quiet       pass     0.9
+stress      pass     3.2
+faults      pass     3.7         6 tests ended, ``mbist_fail`` high
+quiet       pass     0.8
 ==========  =======  ==========  ===========================================
 
 The workload figures are read from the bench's ``FIGURE`` lines by the same
@@ -121,27 +121,29 @@ SDF of the typical corner (1.20 V, 25 C) is written by the router from each
 level's sign-off netlist and parasitics (``typ_1p20V_25C.spef``), the top's
 with the engine's typical timing view. The engine's file is annotated under
 each of ``u_engine0`` to ``u_engine3``. Every cell of both files was
-matched. The 92 entries left over are the engines' own arcs in the top's
-file, which the engine's file replaces. The max value of each triple is
-annotated, because the router leaves the typical one empty, and with it
-nothing was annotated at all.
+matched (6,011 in the top, 22,011 in each engine). The 88 entries of the
+top's file that were not applied are engine arcs, which the engine's own
+file replaces. The max value of each triple is annotated, because the router
+leaves the typical one empty, and with it nothing was annotated at all.
 
 4.2 Input Timing
 ----------------
 
 The port budgets of the top are counted from the mean clock arrival inside
 the chip, not from the clock port (``constraints/froe_tcd/froe_tcd.sdc``
-sets them against a register near that mean). The bench changes its inputs at the
-``core_clk`` port edge, so with real clock trees the input registers took
-each sample one cycle early. The first timed workload run failed so::
+sets them against a register near that mean). The bench changes its inputs
+at the ``core_clk`` port edge, so with real clock trees the input registers
+took each sample one cycle early. On the first-pass layouts the first timed
+workload run failed so::
 
    BENCH FAIL: the stretch from rx edge 625 has a latency of 543 cycles, expected 544
 
 The timed runs therefore place the netlist behind a wrapper
 (``checks/chip_wrapper.py``) that delays every input but the clocks and
 resets by the sign-off figure of the mean ``core_clk`` arrival at this
-corner, 1.158 ns. Outputs need no such shift, since their budgets leave the
-bench's sampling edge after the output settles.
+corner, which is 1.176 ns on the final top. Outputs need no such shift,
+since their budgets leave the bench's sampling edge after the output
+settles.
 
 4.3 Results
 -----------
@@ -155,28 +157,37 @@ are accepted, each in a flop that is cleared or resolves within a cycle:
 ==========  =======  =======  ==========  =========  ============  ======
 Run         Result   Seconds  Violations  In reset   Synchronizer  Other
 ==========  =======  =======  ==========  =========  ============  ======
-workload    pass     29.5     34          0          34            0
-bist        pass     15.1     214         0          214           0
-faults      pass     34.9     106         7          99            0
+workload    pass     32.0     36          0          36            0
+bist        pass     17.0     159         0          159           0
+faults      pass     42.6     74          28         46            0
 ==========  =======  =======  ==========  =========  ============  ======
 
 Every synchronizer violation is in the Gray-coded count of ``u_rx_count``.
-The seven in the faults run fall between 1.7 and 2.1 ns, at the first
-``rx_clk`` edge of that case (1.39 ns at the port), while both resets are
-held and the nets are still settling from their unknown start. They are in
-the clock gate of ``u_reorder_ram0``, two ``u_reorder_read.index`` registers,
-one count register and the reorder macros, whose models have no timing and
-only report.
+The 28 under the first reset in the faults run are setup checks between
+1.82 and 2.11 ns, at the first ``rx_clk`` edge of that case (2.07 to
+2.09 ns at the registers), while both resets are held and the nets are
+still settling from their unknown start. They are in ten ``pcs_data``
+registers of the output stage, five read data registers of
+``u_reorder_ram1``, the ``index``, ``block``, ``read_valid`` and
+``running`` registers and the run flag synchronizer of ``u_reorder_read``,
+the ``read_taken`` register of ``u_reorder_ram0``, one Gray count register,
+and the two reorder macros, whose models have no timing and only report.
+The check at ``block[0]`` misses by 1 ps. It was met in the run of the main
+work tree on the same layouts, whose inputs were delayed by 1.175 ns.
 
 5. Scan Shift and Reset
 =======================
 
-The scan bench of ``checks/scan_shift.py`` shifted 660 cycles through all 21
+The scan bench of ``checks/scan_shift.py`` shifted 659 cycles through all 21
 chains of the two netlists, with the engines' chain lists at bits 0 to 15
-and the top's at 16 to 20::
+and the top's at 16 to 20. Each engine's chains hold 402, 403, 403 and 403
+flip-flops, the top's ``core_clk`` chains 217 to 218 and its ``rx_clk``
+chain 108::
 
-   SCAN chain 19: 218 flops, 442 bits out, 0 wrong
-   SCAN chain 20: 108 flops, 552 bits out, 0 wrong
+   SCAN chain 15: 403 flops, 256 bits out, 0 wrong
+   SCAN chain 16: 217 flops, 442 bits out, 0 wrong
+   SCAN chain 19: 218 flops, 441 bits out, 0 wrong
+   SCAN chain 20: 108 flops, 551 bits out, 0 wrong
    SCAN PASS: 21 chains
 
 The four-state reset bench ``checks/reset_top_tb.sv`` found all 17 control
@@ -188,27 +199,39 @@ outputs known in each of its 2,551 samples::
 ======================
 
 Each part was seen to fail on a bad input. The first two are kept in
-``make checks-faults``.
+``make checks-faults``, which was run in the main work tree on the same
+final layouts, because ``make signoff`` plants no faults. The other four
+were seen on the first-pass layouts.
 
-=================================================  ==========================================
-Input                                              Result
-=================================================  ==========================================
-top netlist with ``u_engine3.win_valid`` tied low  workload fails: no decision at rx edge
-                                                   913 for sample 369
-``clknet_leaf_8_clk_rx_tap1955`` 100 times         timed workload fails: no decision at rx
-heavier in the top's parasitics                    edge 914 for sample 370
-inputs not delayed to the clock arrival            timed workload fails with latency 543
-every run stopped after 1 s                        ten runs listed as time-outs, check fails
-a file list naming a broken netlist                run listed with its first error, fails
-top and engine of different layout passes          netlists are not written, check fails
-=================================================  ==========================================
+=================================================  ===========  ==========================================
+Input                                              Layouts      Result
+=================================================  ===========  ==========================================
+top netlist with ``u_engine3.win_valid`` tied low  final        workload fails: no decision at rx edge
+                                                                913 for sample 369
+``clknet_leaf_8_clk_rx_tap2041`` 100 times         final        timed workload fails: the bench passes,
+heavier in the top's parasitics                                 but 559 violations lie outside the
+                                                                synchronizers
+inputs not delayed to the clock arrival            first pass   timed workload fails with latency 543
+every run stopped after 1 s                        first pass   ten runs listed as time-outs, check fails
+a file list naming a broken netlist                first pass   run listed with its first error, fails
+top and engine of different layout passes          first pass   netlists are not written, check fails
+=================================================  ===========  ==========================================
+
+The heavier ``rx_clk`` leaf net is found in the parasitics by its name
+pattern (``clknet_leaf_8_clk_rx_tap*``), since the tap buffer's number
+changes with each layout. On the first-pass layouts the same fault made the
+bench itself fail, with no decision at rx edge 914. On the final layouts the
+decisions stay right, and the check fails on the timing checks alone::
+
+   workload: 579 timing-check violations, 0 under the first reset, 20 on synchronizer first stages, 559 others
+   TIMED FAIL: workload
+
+Of the 559, 558 are in the ``u_rx_count.rx_count`` registers and one in
+``u_reorder_read.block[1]``.
 
 7. Open Points
 ==============
 
-- The runs are of the first-pass layouts. The check must be run again once
-  the top is laid out against the rebuilt engine, and it will fail until
-  then.
 - Timed runs cover only the typical corner and three of the eleven runs.
   The slow and fast corners were not simulated.
 - Timing checks on the macros only report, as the bench's macro models have
@@ -219,3 +242,6 @@ top and engine of different layout passes          netlists are not written, che
 - The cell functions of the zero-delay runs come from the Liberty file,
   whose flops have no unknown state of their own. The timed runs use the
   kit's models and agree with them.
+- The planted clock fault of the timed check is now caught by its timing
+  checks and not by a wrong decision, so that part of the check rests on the
+  list of accepted violations.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   closure.rst -- second layout pass and its sign-off
+   closure.rst -- final layout pass and its sign-off
    ===========================================================================
 
 =====================================
@@ -10,10 +10,13 @@ Froe-TCD: Closure of Both Levels
 1. Verdicts
 ===========
 
-The second layout pass resized the engine for 54% and rebuilt both levels
-from synthesis to GDS with the flow of commit 91c883a. Whole sign-off runs
-of both levels, each written to ``runs/signoff.csv`` with ``--record``, gave
-the verdicts below.
+The final layouts come from the flow of commit ec985ac, on the outlines of
+the second pass. The engine's clock root buffer now stands at its clock pin,
+its timing views are written from sign-off's per-corner parasitics, and the
+top was placed and routed against those views. Both levels were signed off
+with whole runs, each written to ``runs/signoff.csv`` with ``--record``
+(engine at commit 2578588, top at commit 64a0833). The verdicts are listed
+below.
 
 ==========  ==============  ===============================================
 Level       Verdict         Notes
@@ -23,26 +26,28 @@ froe_tcd    SIGNOFF PASS    30 checks passed, ``levels`` on the engine's PASS
 ==========  ==============  ===============================================
 
 The worst slack of each mode and corner, in ns, is given below (setup at
-register inputs and ports, hold likewise).
+register inputs and ports, hold likewise). Both levels read the kit's
+Liberty at every corner.
 
 =====================  ===============  ===============  ===============  ===============
 Mode, corner           Engine setup     Engine hold      Top setup        Top hold
 =====================  ===============  ===============  ===============  ===============
-func, slow             +0.587           +0.403           +0.732           +0.393
-func, typical          +1.937           +0.228           +2.105           +0.254
-func, fast             +2.249           +0.112           +2.756           +0.128
-shift, slow            +13.400          +0.403           +0.732           +0.393
-shift, typical         +13.962          +0.228           +3.438           +0.254
-shift, fast            +14.274          +0.112           +4.868           +0.128
-bist, slow             +0.587           +0.359           +0.732           +0.393
-bist, typical          +1.934           +0.228           +2.105           +0.254
-bist, fast             +2.243           +0.112           +2.756           +0.128
+func, slow             +0.582           +0.398           +0.281           +0.381
+func, typical          +1.928           +0.236           +2.167           +0.232
+func, fast             +2.239           +0.114           +2.774           +0.130
+shift, slow            +4.599           +0.398           +0.281           +0.381
+shift, typical         +5.727           +0.236           +3.041           +0.232
+shift, fast            +6.365           +0.114           +4.598           +0.130
+bist, slow             +0.582           +0.358           +0.281           +0.381
+bist, typical          +1.928           +0.239           +2.167           +0.232
+bist, fast             +2.234           +0.117           +2.774           +0.130
 =====================  ===============  ===============  ===============  ===============
 
-Both runs read the kit's Liberty files at every corner. The first pass was
-signed off on the flow platform's older copy, which read the engine's
-setup about 150 ps better (``runs/liberty.rst``), so the engine's +0.955 ns
-of the first pass and its +0.587 ns here are not on the same basis.
+The top's worst setup path is the bounded crossing from
+``u_input_stage.output_start[2]`` (``core_clk``) to ``u_reorder_read.block[1]``
+(``rx_clk``), 6.87 ns of logic under its 7.5 ns ``set_max_delay``. The
+engine's worst in shift mode is its ``core_rst_n`` bound of 7.5 ns, which
+the 40 ns shift period does not relax.
 
 The other figures of the two runs follow.
 
@@ -53,23 +58,61 @@ die                                    1320.00 x 827.82 um         3065.76 x 175
 die area (goal)                        1,092,722 (1,094,000) um2   5,377,098 (5,420,000) um2
 routed utilization                     53.90% of the core          90.2% (engines as macros)
 cells, synthesis                       19,373                      4,170 own, 79,545 placed
-power at the workload, typical         21.16 mW                    94.03 mW, engines included
-IR drop, VDD / VSS                     0.067% / 0.092% (0.6%)      0.438% / 0.473% (1.0%)
-core_clk mean arrival, slow                                        1.797 ns
+power at the workload, typical         21.17 mW                    94.44 mW, engines included
+IR drop, worst rail                    0.091% (0.6%)               0.474% (1.0%)
+core_clk mean arrival, slow            1.237 ns                    1.873 ns
 DRC, LVS, antennas, router             0                           0
 coverage, lines and branches           100%, 100%                  100%, 100%
 mutants, all and control               93.3%, 85%                  86.7%, 100%
 =====================================  ==========================  ==========================
 
-The engine's power now comes from its own bench's workload run, which keeps
-all four pairs busy at the full block rate; the first pass took it from the
-chip bench (17.6 mW).
+2. Changes of the Final Pass
+============================
 
-2. Findings F1 to F9
+The second pass left two project checks failing and one configuration
+error that no check had caught. Each was fixed at its cause.
+
+==============================  ===============================================  ======================  ======================
+Item                            Cause and fix                                    Before                  After
+==============================  ===============================================  ======================  ======================
+engine clock trunk              the router draws the wire leaving a pin at the   15.54 um of Metal4 at   0.84 um pin access,
+                                default width, and the root buffer stood 15 um   0.20 um, check fails    check passes
+                                from the pin; ``flow/tcd_engine/clock.tcl`` now
+                                moves the root buffer to the pin's row at the
+                                core's east edge
+engine timing views             written from the flow's extraction, nominal at   up to 239 ps off flat   within 4.9 ps of flat
+                                every corner; now one session per corner on the  timing (slow)           at every corner
+                                parasitics of a parasitics-only sign-off run
+top view check                  the top's SDC drops hold ``-to`` the engines'    ``test_mode`` hold 151  within 9.1 ps at every
+                                reset and BIST enable pins, which bind only      ps apart (slow)         port and corner
+                                where the engines are views; the check's flat
+                                side drops the same paths through them
+top Liberty                     the top's sign-off configuration named only the  setup +0.516 ns, 0.235  setup +0.281 ns, equal
+                                SRAM files, so its cells were timed on the       ns from the flat check  to the flat check
+                                platform's copy; ``[[corner]]`` entries added
+==============================  ===============================================  ======================  ======================
+
+Two checks were added. ``check-antenna-top`` runs the kit's antenna deck,
+made to count no diode on a net whose ratio it judges, on the top's GDS,
+because the engine abstract carries no diffusion and sign-off's antenna
+check cannot see the nets that cross the engines' edges. It finds no marker
+in 31 rules; the same GDS without its 707 antenna diodes gives 468 markers
+and fails. ``make signoff`` now runs every project check with ``-k``, so
+that one failing check no longer hides the others.
+
+The top's flow reports a setup miss of -0.09 ns on ``u_engine*/core_rst_n``
+after its ECO. It comes from ``test_mode`` through the reset bypass, whose
+input delay the flow, with two scenes loaded, counts from the reference
+register's propagated arrival (1.97 ns); a session with one corner gives
++2.09 ns on the same path. Sign-off holds ``test_mode`` constant in every
+mode. Two ``sg13g2_buf_16`` that repair put on ``test_mode``
+(``rebuffer240``, ``rebuffer246``) stand on this path.
+
+3. Findings F1 to F9
 ====================
 
 Each finding is a row of the design review. The figures before come from
-the first pass, those after from the runs of section 1.
+the first pass, those after from the final runs.
 
 ======  ===============================================  ===============================  ===============================
 Item    Cause and fix                                    Before                           After
@@ -82,11 +125,12 @@ F3      ``sts_busy`` drove nothing at the top; the       4 open ports at the top
         port and its logic removed
 F4      tie buffers on scan outputs left unloaded by     37 open outputs (4 per engine,   0 at both levels
         stitching; stitching removes them                21 at the top)
-F5      10 um taps over 3 um straps: the IR solver       VDD 0.486%, VSS 0.825%; south    VDD 0.438%, VSS 0.473%
-        joined the south VSS taps to nothing; taps as    VSS taps 0 mA, north up to
+F5      10 um taps over 3 um straps: the IR solver       VDD 0.486%, VSS 0.825%; south    VDD 0.439%, VSS 0.474%; taps
+        joined the south VSS taps to nothing; taps as    VSS taps 0 mA, north up to       7.38 to 8.03 mA
         wide as their straps                             14.06 mA
-F6      flat timing on the kit's Liberty, sign-off on    150 ps apart on the worst path   one set, the kit's
-        the platform's copy; the kit's for both
+F6      flat timing on the kit's Liberty, sign-off on    150 ps apart on the worst path   one set, the kit's, at both
+        the platform's copy; the kit's for both                                           levels (top from the final
+                                                                                          pass, section 2)
 F7      exclusion reason said 3, the folded sum is at    one exclusion at the top         branch and exclusion removed
         most 5; never-taken branch removed
 F8      ``rx_clk`` chain recorded as 126 and 108         two figures                      108, chain plan in the
@@ -98,30 +142,51 @@ F9      two clock-gate models; the bench only in         two models             
 Repair also hung buffers and one register directly on the engine's
 ``core_rst_n`` port net beside its port buffer, which sign-off's electrical
 check failed on a trial run of the second pass (``port_buffers``). The
-nets between ports and their buffers are now kept out of repair; the next
-run passed.
+nets between ports and their buffers are kept out of repair.
 
-3. Project Checks on the Second Pass
-====================================
+4. Clean Run of make signoff
+============================
 
-``make checks check-floorplan-final`` ran on the same layouts and sign-off
-runs (build of the main work tree, commit eabed59 with the netlist check of
-0491a9f). All checks pass except the engine's clock trunk.
+``make signoff`` ran in a fresh clone of commit 64a0833 on an empty build
+folder, in one go: synthesis of both levels, both layouts to GDS, the
+engine's parasitics-only run and its views, the whole sign-off of each
+level, every project check, then the views and their checks. It took
+2,312 s (38.5 minutes) and ended with exit status 0.
+
+==========================  ================================================
+Step                        Outcome
+==========================  ================================================
+tcd_engine sign-off         SIGNOFF PASS, 29 checks; ``record`` found every
+                            recorded figure again
+froe_tcd sign-off           SIGNOFF PASS, 30 checks; ``levels`` and
+                            ``record`` pass
+project checks              all pass (table below)
+view LEF checks             pass at both levels
+view Liberty checks         pass at every corner of both levels, within
+                            4.9 ps (engine) and 9.1 ps (top)
+==========================  ================================================
+
+In the clone, ``lock`` found no locked limits beside the project and was
+not applicable; it passes in the main work tree and in the release runs of
+section 5.
+
+The project checks of that run are listed below.
 
 ====================================  ==================================================  ========
 Check                                 Result                                              Verdict
 ====================================  ==================================================  ========
-flat timing, every mode, slow, fast   setup +0.587 ns (func, slow), hold +0.083 ns        pass
-                                      (shift, fast, at ``cfg_out_data[6]``)
-flat ``core_clk`` tree, slow          insertion 2.069 ns (5.1), skew 0.215 ns (0.8)       pass
-IR, both levels added, workload       VDD 0.505%, VSS 0.565% (1.6%)                       pass
-IR, both levels, 1.25 x peak          VDD 0.632%, VSS 0.706% (2.0%)                       pass
-top taps, each rail                   7.29 to 8.01 mA, mean 7.84 mA                       pass
-worst current density, workload       VSS Metal1 wire 21.4%, TopVia2 14.8%, tap 16.6% of  pass
-                                      the DC limit (48%)
-top clock trunk                       double width, worst 6.84% of the limit              pass
-engine clock trunk                    ``core_clk`` port net 15.54 um of Metal4 at 0.20    fail
-                                      um, tapered by the router from the pin
+flat timing, every mode, slow, fast   setup +0.281 ns (func, slow, the top's bounded      pass
+                                      crossing), hold +0.115 ns (engine alone, fast),
+                                      +0.116 ns both levels
+flat ``core_clk`` tree, slow          insertion 2.070 ns (5.1), skew 0.285 ns (0.8)       pass
+IR, both levels added, workload       VDD 0.507%, VSS 0.565% (1.6%)                       pass
+IR, both levels, 1.25 x peak          VDD 0.634%, VSS 0.707% (2.0%)                       pass
+top taps, each rail                   7.38 to 8.03 mA                                     pass
+worst current density, workload       engine VSS Metal1 27.5%; top VSS Metal1 24.9%,      pass
+                                      TopVia2 15.1%, tap 16.7% of the DC limit (48%)
+engine and top clock trunks           every trunk segment at twice the minimum width      pass
+                                      beyond its pin access
+antennas across the engines' edges    0 markers in 31 rules                               pass
 scan shift                            4 engine chains, 21 top chains                      pass
 four-state reset                      RTL, engine netlist, top netlist, whole chip        pass
 netlist function                      engine bench and chip bench on the final netlists   pass
@@ -131,42 +196,38 @@ whole chip, SDF (typical)             workload, BIST and faults pass            
 engine outline                        53.90%, 1,092,722 um2                               pass
 ====================================  ==================================================  ========
 
-The engine trunk failed because the router draws the first 15.54 um from
-the ``core_clk`` port pin at minimum width, its taper near a pin, while the
-tree's root buffer sits that far from the pin. On the first pass the root
-buffer stood beside the pin. The fix, a buffer placed at the pin ahead of
-the tree as at the top, needs a new engine layout and was not made in this
-pass; the check stays in ``signoff/pending`` as ``engine_trunk``.
+The planted faults of every project check (``make checks-faults``) were
+run in the main work tree on the same layouts, and each check failed on
+its fault.
 
-The Liberty-against-flat-timing check of the hand-off views fails as well
-(``runs/views.rst``), because the engine's views come from the flow's
-nominal extraction; it stays in ``signoff/pending`` as ``views_liberty``.
+5. Release Runs
+===============
 
-4. Clean Run of make signoff
-============================
+``signoff run --release`` was then run on each level in the clean run's
+build, engine first. Both apply the release bars, with nothing open and
+``lock`` comparing the locked limits. Their last lines follow.
 
-``make signoff`` ran in a fresh clone of commit 0491a9f on an empty build
-folder, in one go: synthesis of both levels, both layouts to GDS, the whole
-sign-off of each level, the project's checks, then the views and their
-checks. It took 1,602 s (26.7 minutes) and ended with exit status 2.
+::
 
-==========================  ================================================
-Step                        Outcome
-==========================  ================================================
-tcd_engine sign-off         SIGNOFF PASS, 29 checks (record included)
-froe_tcd sign-off           SIGNOFF PASS, 30 checks (levels, record)
-engine scan, reset, flat    pass
-engine IR and current       pass
-engine clock trunk          FAIL, ``core_clk`` 15.54 um at default width
-other project checks        not reached: make stops at the first failing
-                            check; section 3 gives them on the same layouts
-view LEF checks             pass at both levels
-view Liberty checks         FAIL, largest differences: engine -0.239 ns
-                            (slow), -0.078 (typical), +0.116 (fast); top
-                            -0.158, -0.063, -0.060
-==========================  ================================================
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tcd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Both sign-off verdicts therefore come from one clean run. Its layouts equal
-those of sections 1 and 3, since the record check found every figure of the
-recorded runs again.
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS froe_tcd: 31 passed; not applicable: frozen, rebuilt, faults
 
+The engine's run notes that the kit's extra DRC rules were not run, since
+a release of over 10,000 cells leaves them out, and both note that density
+was not checked (``doc/integration.rst``). The engine's run took 285 s and the top's 555 s
+on 14 cores.
+
+6. Second Pass
+==============
+
+The second pass (flow of 91c883a) gave SIGNOFF PASS at both levels, with
+engine setup +0.587 ns and hold +0.112 ns and top setup +0.732 ns and hold
++0.128 ns; the top's figures rested on the platform's cell Liberty. Its
+clean ``make signoff`` (commit 0491a9f, 1,602 s) ended with exit status 2 on
+the engine trunk and view Liberty checks of section 2.

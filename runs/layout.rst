@@ -118,7 +118,7 @@ channel between north and south engines, 10 rows       37.80 um
 east and west margins, for the supply ring             26.88 um
 north and south margins, for the collectors            30.24 um
 die                                                    3065.76 x 1753.92 um
-die area (goal at most 5,420,000 um2)                  5,377,093 um2
+die area (goal at most 5,420,000 um2)                  5,377,098 um2
 =====================================================  ==============
 
 The spine is rounded so that the east engines sit 47 strap pitches east of

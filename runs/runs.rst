@@ -35,15 +35,24 @@ eco            engine    second pass, ECO        +0.65      0        +0.13     0
 sign-off       engine    second pass, PASS       +0.587     0        +0.112    0         0            1,092,722
 eco            top       second pass, ECO        +0.01      0        +0.14     0         0 (router)   5,377,098
 sign-off       top       second pass, PASS       +0.732     0        +0.128    0         0            5,377,098
+eco            engine    final, root at the pin  +0.65      0        +0.13     0         0 (router)   1,092,722
+sign-off       engine    final, PASS             +0.582     0        +0.114    0         0            1,092,722
+eco            top       final, ECO              -0.09      0        +0.14     0         0 (router)   5,377,098
+sign-off       top       final, platform cells   +0.516     0        +0.144    0         0            5,377,098
+sign-off       top       final, kit cells, PASS  +0.281     0        +0.130    0         0            5,377,098
+flat           both      own flat timing, final  +0.281     0        +0.115                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 2. Records
 ==========
 
-The records behind the rows are listed below. The second-pass sign-off rows
-read the kit's Liberty, the earlier ones the flow platform's copy. The top's
-ECO row reads setup with the test inputs at 0, where a flow-only path
-through the reset bypass stays negative (``top_route.rst``).
+The records behind the rows are listed below. The engine's sign-off rows
+from the second pass on read the kit's Liberty, and the top's only its last
+row; the others read the flow platform's copy (``liberty.rst``, section 5).
+The second pass's top ECO row reads setup with the test inputs at 0, where a
+flow-only path through the reset bypass stays negative (``top_route.rst``).
+The final top ECO row is that path, as the flow's two-scene session reads it
+(``closure.rst``, section 2).
 
 =========================  =================================================
 Record                     Content
@@ -58,7 +67,7 @@ Record                     Content
 ``checks_engine.rst``      the project's own checks on the engine
 ``checks_top.rst``         the project's own checks on the top
 ``rtl_freeze.rst``         RTL freeze and outlines
-``closure.rst``            second layout pass, its sign-off and F1 to F9
+``closure.rst``            final layout pass, its sign-off, F1 to F9, clean run
 ``liberty.rst``            the kit's Liberty against the platform's copy
 ``em_ir.rst``              current density and IR reports
 ``chip_netlist.rst``       whole-chip netlist simulation

@@ -17,8 +17,9 @@ and ``build/views/froe_tcd``. The files and their sources are listed below.
 File                     tcd_engine                                       froe_tcd
 =======================  ===============================================  ===============================================
 ``LEVEL.gds``            the engine's merged GDS                          the top's merged GDS, engines included
-``LEVEL.lef``            engine abstract from its views step              ``flow/froe_tcd/views.tcl``, slow session
-``LEVEL_CORNER.lib``     engine views, one session per corner             ``flow/froe_tcd/views.tcl``, one session per corner
+``LEVEL.lef``            ``flow/tcd_engine/finish.tcl``, slow session     ``flow/froe_tcd/views.tcl``, slow session
+``LEVEL_CORNER.lib``     ``flow/tcd_engine/finish.tcl``, one session      ``flow/froe_tcd/views.tcl``, one session per
+                         per corner                                       corner
 ``LEVEL.v``              final netlist of the level's sign-off run        final netlist of the level's sign-off run
 ``LEVEL_CORNER.spef``    parasitics of the level's sign-off run           parasitics of the level's sign-off run
 ``MODE.sdc``             ``constraints/tcd_engine``, func, shift, bist    ``constraints/froe_tcd``, func, shift, bist
@@ -33,23 +34,45 @@ and uses the via resistances of its IR analysis. ``checks/run_ready.py``
 must find the run current before anything is copied, so a netlist and
 parasitics never come from an older layout than the GDS.
 
-The top's timing views are written from the routed top with the engine's
-views of the same corner, on the corner's hand-off parasitics, and from
-``constraints/froe_tcd/flow.sdc`` without its driving cells. The abstract
-is written once, with every occupied routing layer blocked, and each signal
-pin must carry antenna areas.
+The engine's timing views are written by ``flow/tcd_engine/finish.tcl``
+(step ``views``), one corner per session, because with several corners
+loaded every view would get the slow clock-to-output. Each session reads the
+final engine layout, the corner's sign-off parasitics and
+``constraints/tcd_engine/flow.sdc`` without its driving cells. The
+parasitics come from a parasitics-only sign-off run of the engine's own,
 
-The mode files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a
-reader of the SDC needs that file.
+::
+
+   signoff run signoff/tcd_engine.toml --only parasitics --out build/layout/rc
+
+which is the stage ``engine-rc`` of ``flow/layout.mk``. Its extraction is
+the same as the whole sign-off run's, line for line but the date. The views
+are written ahead of the top's layout, which is placed, routed and timed
+against them.
+
+The top's timing views are written by ``flow/froe_tcd/views.tcl`` from the
+routed top with the engine's views of the same corner, on the corner's
+hand-off parasitics, and from ``constraints/froe_tcd/flow.sdc`` without its
+driving cells. At both levels the abstract is written in the slow session,
+with every occupied routing layer blocked, and each signal pin must carry
+antenna areas.
+
+In the clean ``make signoff`` at commit 64a0833 (Froe-TCD: Closure of
+Both Levels, section 4), the GDS of both levels and the engine's abstract
+and timing views in ``build/views`` match the checksums that its sign-off
+runs recorded for them. The mode files source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, so a reader of the SDC needs that file.
 
 2. Make Targets
 ===============
 
-The targets are defined in ``flow/views.mk``.
+The targets are defined in ``flow/views.mk``, but for ``views-engine``,
+which is in ``flow/layout.mk``.
 
 ==========================  ================================================================
 Target                      Work
 ==========================  ================================================================
+``views-engine``            the engine's abstract and timing views, in ``build/layout``
 ``views``                   both levels' views
 ``checks-views``            abstract and timing view checks of both levels
 ``check-views-lef``         abstract against GDS
@@ -73,14 +96,15 @@ the following:
   obstructions and pins of that layer, within the outline and a 10 um frame
   around it.
 
-The results on the first-pass layouts are listed below.
+The results of that clean run on the final layouts
+(``build/views/checks/lef_LEVEL.txt``) are listed below.
 
 ==========================  ============================  ============================
 Figure                      tcd_engine                    froe_tcd
 ==========================  ============================  ============================
-outline                     1350.24 x 846.72 um           3132.00 x 1791.72 um
-pins (signal)               179 (177)                     135 (133)
-pin shapes, GDS labels      253, 179                      153, 153
+outline, LEF and GDS        1320.00 x 827.82 um           3065.76 x 1753.92 um
+pins (signal)               178 (176)                     135 (133)
+pin shapes, GDS labels      250, 178                      153, 153
 blocked layers              Metal1 to TopMetal1           Metal1 to TopMetal2
 metal outside obstruction   none                          none
 verdict                     pass                          pass
@@ -105,9 +129,9 @@ applies them.
 
 Both sides use the settings below.
 
-============================  ==============================================
+============================  ====================================================
 Setting                       Value
-============================  ==============================================
+============================  ====================================================
 port delays                   0, against each port's clock in the view
 input slew                    0.1 ns
 output load                   10 fF
@@ -115,24 +139,64 @@ clock uncertainty             0
 clock tree                    propagated
 paths between clocks          asynchronous groups
 port ``set_max_delay``        removed on the flat side
-============================  ==============================================
+hold through block pins       removed on the flat side (``LIBCHECK_HOLD_THROUGH``)
+============================  ====================================================
 
 With port delays of zero, a port's setup or hold slack differs between the
 sides exactly as the view's setup, hold or clock-to-output differs from the
 layout's. Every port check must agree within 20 ps, a little over twice the
-largest difference (7.9 ps) seen where the view and the flat side share
-their parasitics.
-A check that one side has and the other lacks fails, and so does a flat
-side with a driven net that has no parasitics. The ``set_max_delay`` bounds
-of the ports are removed because the view leaves them out. Views are
-written without derates, which the reader applies. Paths between the two
-clocks of the top are not compared.
+largest difference seen where the view and the flat side share their
+parasitics (7.9 ps on the first trial, 9.1 ps on the final views). A check
+that one side has and the other lacks fails, and so does a flat side with a
+driven net that has no parasitics. The ``set_max_delay`` bounds of the
+ports are removed because the view leaves them out. Views are written
+without derates, which the reader applies. Paths between the two clocks of
+the top are not compared.
+
+The top's SDC drops hold ``-to`` the engines' ``core_rst_n`` and
+``mbist_en`` pins. Those exceptions bind only where the engines are views,
+whose pins are endpoints. On the flat side the pins are hierarchical and the
+paths run on into the engines, so the same paths are dropped there with
+``set_false_path -hold -through`` the pins. ``flow/views.mk`` sets the pins
+in ``VIEW_HOLD_THROUGH_froe_tcd`` (``u_engine*/core_rst_n
+u_engine*/mbist_en``), which reaches the check as ``LIBCHECK_HOLD_THROUGH``.
+The engine's list is empty. Without it, the top's ``test_mode`` hold
+differed by 151 ps at slow, 130 ps at typ and 95 ps at fast, through the
+reset bypass of ``u_core_reset`` into the engines' reset pins. A pattern
+that matches no pin fails the check, which was seen once.
 
 4.2 Results
 -----------
 
-The results on the first-pass layouts are listed below. A negative
-difference is a view that promises more slack than the layout has.
+The results of the clean run at commit 64a0833 on the final layouts
+(``build/views/checks/LEVEL_CORNER_view.log`` and ``.diff``) are listed
+below. They equal those of the main work tree on the same layouts. The
+difference is the flat slack minus the view's, so a negative difference is
+a view that promises more slack than the layout has.
+
+==========  ======  ===========  ===========================  ============================  ==========
+Level       Corner  Port checks  Largest difference           Largest hold difference       Over 20 ps
+==========  ======  ===========  ===========================  ============================  ==========
+tcd_engine  slow    349          +4.9 ps, ``ctl_enable``      +2.0 ps, ``mbist_fail[2]``    0
+tcd_engine  typ     349          +3.4 ps, ``ctl_enable``      +0.4 ps, ``mbist_fail[2]``    0
+tcd_engine  fast    349          +2.7 ps, ``ctl_enable``      +0.2 ps, ``dec_data[5]``      0
+froe_tcd    slow    260          -9.1 ps, ``ffe_data[30]``    +1.5 ps, ``scan_out[16]``     0
+froe_tcd    typ     260          -8.3 ps, ``ffe_data[30]``    +0.7 ps, ``scan_out[5]``      0
+froe_tcd    fast    260          -7.5 ps, ``ffe_data[30]``    +0.8 ps, ``scan_out[5]``      0
+==========  ======  ===========  ===========================  ============================  ==========
+
+Every level and corner passes. The largest differences are setup checks.
+The engine's 349 checks are the setup and hold of 175 data ports, less the
+hold of ``core_rst_n``, which its SDC drops. At the top, the ports that run
+into the engines (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
+``core_rst_n``, ``mbist_en``) agree within 8.9 ps (``scan_in[7]`` setup at
+slow), and ``test_mode`` hold within 0.1 ps at every corner.
+
+4.3 First Pass
+--------------
+
+On the first-pass layouts the check failed at every level and corner, as
+listed below.
 
 ==========  ======  =================  ===========================  ===================
 Level       Corner  Port checks        Largest difference           Checks over 20 ps
@@ -145,58 +209,43 @@ froe_tcd    typ     260                -52 ps, ``scan_in[10]``      63
 froe_tcd    fast    260                +81 ps, ``core_rst_n``       38
 ==========  ======  =================  ===========================  ===================
 
-Every level and corner fails. The engine's views are written from the
-flow's own extraction, which is nominal at every corner and has lower via
-resistance than sign-off's. At the slow corner the engine's outputs leave
-up to 238 ps later than its view says, and at the fast corner the view
-asks up to 70 ps less hold of ``mbist_addr`` than the layout needs.
-
-At the top, every port whose paths stay in the top's own logic agrees
-within 7.8 ps (``ffe_data[0]`` at the slow corner). The misses are the
-ports that run into the engines (``scan_in``, ``scan_out``, ``scan_en``,
-``test_mode``, ``core_rst_n``), which carry the engine views' error.
-
-The engine's views were written again in the same way, but on the corner's
-sign-off parasitics, and the top's views from those. Both levels then pass
-at every corner, as listed below.
-
-==========  ==========================  ==========================
-Corner      tcd_engine                  froe_tcd
-==========  ==========================  ==========================
-slow        +1.9 ps, ``mbist_fail[2]``  -7.9 ps, ``scan_in[0]``
-typ         +3.0 ps, ``ctl_tail[0]``    -7.1 ps, ``ffe_data[0]``
-fast        +3.1 ps, ``ctl_tail[0]``    -6.4 ps, ``ffe_data[0]``
-==========  ==========================  ==========================
-
-The engine's views step should therefore read the corner's sign-off
-parasitics, as ``flow/froe_tcd/views.tcl`` does, before the views are
-handed off. The top was placed and repaired against the present engine
-views, so its sign-off slack will move when they change.
+The engine's views were then written from the flow's own extraction, which
+is nominal at every corner and has lower via resistance than sign-off's. At
+the slow corner the engine's outputs left up to 238 ps later than its view
+said. At the top, every port whose paths stay in the top's own logic agreed
+within 7.8 ps, and the misses were the ports into the engines, which carried
+the engine views' error. The second-pass views, made the same way, failed
+alike (up to 239 ps at slow). A trial on the corner's sign-off parasitics
+brought both levels within 7.9 ps, which is how the engine's views are now
+written (section 1).
 
 5. Planted Faults
 =================
 
 ``checks-views-faults`` plants each fault below in a copy and passes only
-where the check fails on it.
+where the check fails on it. It was run in the main work tree on the same
+layouts, because ``make signoff`` plants no faults.
 
 ============================================  ==============================================
 Fault (``checks/faults.py``)                  Check result
 ============================================  ==============================================
 ``lef-drop-obs``: engine Metal3 obstruction   fail, Metal3 metal outside every obstruction
 ``lef-move-pin``: ``core_rst_n`` 2 um north   fail, no pin shape, metal or label under it
-``lib-shift-pin``: ``ffe_valid`` 50 ps later  fail, hold +50 ps at ``ffe_valid``
+``lib-shift-pin``: ``ffe_valid`` 50 ps later  fail, setup +47 ps and hold +50 ps at
+                                              ``ffe_valid``
 ============================================  ==============================================
 
-The timing view fault is compared on the ``ffe_*`` inputs only, which pass
-at 7.8 ps without it, because the unchanged views already fail elsewhere.
+The timing view fault is compared on the ``ffe_*`` inputs only (66 port
+checks at slow), which agree within 9.1 ps without it.
 
 6. Open and Unchecked
 =====================
 
-- The engine's timing views miss the 20 ps limit at every corner, for the
-  cause of section 4.2, and so do the top's on the ports into the engines.
-- The figures are from the first-pass layouts and their sign-off runs. The
-  first-pass engine GDS is newer than its sign-off run.
+- The removal check from the top's reset synchronizer into the engines'
+  registers is dropped at both levels' views, by the engine's SDC at its
+  ``core_rst_n`` port and by the top's at the engines' pins. It is timed only
+  in the flat timing check, whose worst hold or removal slack of any kind
+  is +0.116 ns (func, fast).
 - The hand-off netlists leave out fill, tap and decap cells. Antenna diodes
   stay.
 - The check times paths within one clock only. Crossings and the ports'

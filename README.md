@@ -10,16 +10,25 @@ at 133.3 MHz and the receive clock at 125 MHz. The design has two levels:
 the engine partition `tcd_engine`, placed four times, and the top
 `froe_tcd`, with 14 SRAM macros in all.
 
-![Routed top, second pass](runs/pictures/top_route.png)
+![Routed top, final layout](runs/pictures/top_route.png)
+
+## Release 1.0
+
+Release 1.0 is commit 64a0833, tagged `v1.0`. Its figures come from one
+clean `make signoff` of that commit in a fresh clone on an empty build
+folder (2,312 s, exit status 0), and `signoff run --release` on that build
+gave SIGNOFF PASS at both levels (`runs/closure.rst`, sections 1, 4 and 5).
+Later commits change only records and documents.
 
 ## Targets and Results
 
 The table gives each target of the requirements against the measured
 figure. Unless a row says otherwise, the figures come from the whole
-sign-off runs of both levels on the second-pass layouts (flow of commit
-91c883a, runs recorded in `runs/signoff.csv` at commit eabed59, summary in
-`runs/closure.rst`). Flat timing, current density and the trunk come from
-the project's own scripts in `checks/`.
+sign-off runs of both levels on the final layouts (flow of commit ec985ac),
+recorded in `runs/signoff.csv` (engine at 2578588, top at 64a0833) and
+found again by the clean run. Flat timing, current density, the trunk and
+antennas across the engines' edges come from the project's own scripts in
+`checks/`, in the same clean run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,30 +38,31 @@ the project's own scripts in `checks/`.
 | Top cells of its own (estimate) | about 11,000 | 4,170 (estimate corrected to about 4,300) | as above |
 | Engine outline | 54% routed, 1.6:1, at most 1,094,000 um2 | 53.90%, 1320.00 x 827.82 um (1,092,722 um2), aspect 1.595 | `check-floorplan-final`, sign-off goals |
 | Top die | at most 5,420,000 um2 | 3065.76 x 1753.92 um (5,377,098 um2) | sign-off goals |
-| Setup slack, every mode and corner | at least 0 | engine +0.587 ns, top +0.732 ns (slow, func) | whole sign-off runs |
-| Hold slack, every mode and corner | at least 0 | engine +0.112 ns, top +0.128 ns (fast) | whole sign-off runs |
-| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.067% / 0.092%, top 0.438% / 0.473% (VDD / VSS) | sign-off `ir` |
-| DRC, LVS, antennas, router | none | 0 at both levels | whole sign-off runs |
+| Setup slack, every mode and corner | at least 0 | engine +0.582 ns, top +0.281 ns (slow) | whole sign-off runs |
+| Hold slack, every mode and corner | at least 0 | engine +0.114 ns, top +0.130 ns (fast) | whole sign-off runs |
+| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.068% / 0.091%, top 0.439% / 0.474%, both 0.507% / 0.565% (VDD / VSS) | sign-off `ir`, `check-ir-top` |
+| Current density | 48% of the DC limit at workload | engine 27.5%, top 24.9% (VSS Metal1) | `check-ir-engine`, `check-ir-top` |
+| DRC, LVS, antennas, router | none | 0 at both levels; 0 antenna markers across the engines' edges | whole sign-off runs, `check-antenna-top` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85%, control 70% | engine 93.3%, 85% (own bench); top 86.7%, 100% | sign-off `mutants` |
 
-The project's own checks on the same layouts (`runs/closure.rst`, section 3):
-flat setup +0.587 ns and hold +0.083 ns over every mode; flat core-clock
-insertion 2.069 ns (at most 5.1) and skew 0.215 ns (at most 0.8); IR of both
-levels 0.505% / 0.565% at workload (1.6%); worst current density 21.4% of the
-DC limit (48%); top taps 7.29 to 8.01 mA each; whole-chip netlist runs pass
-with throughput 100%, latency 544, spread 0. The engine's clock trunk check
-fails (below).
+The project's own checks in the same run (`runs/closure.rst`, section 4):
+flat setup +0.281 ns and hold +0.115 ns over every mode; flat core-clock
+insertion 2.070 ns (at most 5.1) and skew 0.285 ns (at most 0.8); top taps
+7.38 to 8.03 mA each; clock trunks at twice the minimum width beyond their
+pin accesses; whole-chip netlist runs pass with throughput 100%, latency
+544, spread 0; the hand-off views agree with flat timing within 9.1 ps.
 
 ## Status
 
-Both levels give SIGNOFF PASS on the second-pass layouts (runs above). The
-RTL was frozen at abac7db and changed once after it, for two findings on
-the first layout (`runs/rtl_freeze.rst`).
+Both levels give SIGNOFF PASS on the final layouts, in one clean
+`make signoff` with every project check passing, and in their release runs.
+The RTL was frozen at abac7db and changed once after it, for two findings
+on the first layout (`runs/rtl_freeze.rst`).
 
 Closed:
-- Specification, interface, test plan, design review with rows R1 to R12
-  and F1 to F9, and integration notes (`doc/`).
+- Specification, interface, test plan, design review with rows R1 to R12,
+  F1 to F9 and C1 to C4, and integration notes (`doc/`).
 - Bit-exact reference model, the chip bench's eleven cases and the engine
   bench's block files (`model/`, `tests/`).
 - Full-size RTL of both levels (`rtl/`), with `TAPS` = 2.
@@ -61,25 +71,23 @@ Closed:
   final netlists.
 - Both levels laid out to GDS, the engine at 54% in its 1,094,000 um2 goal
   and the die inside its 5,420,000 um2 goal, both signed off.
-- One set of Liberty files, the kit's, for every timing run (`runs/liberty.rst`).
-- Top supply taps drawn as wide as their straps, so that every tap carries
-  its share (VSS drop 0.825% before, 0.473% after).
-- Hand-off views (`make views`) with their checks, and a whole-chip netlist
-  simulation of the top with the four engines' final netlists.
+- One set of Liberty files, the kit's, for every timing run at both levels
+  (`runs/liberty.rst`).
+- Engine clock trunk at twice the minimum width from its pin, and engine
+  timing views written from sign-off's parasitics, one corner per session.
+- Hand-off views (`make views`) with their checks, EM and IR reports, and a
+  whole-chip netlist simulation of the top with the four engines' final
+  netlists (`runs/em_ir.rst`, `runs/views.rst`, `runs/chip_netlist.rst`).
 
 Open:
-- The engine's clock trunk check fails: the first 15.54 um of the
-  `core_clk` port net are at minimum width (`signoff/pending`, `engine_trunk`).
-- The Liberty-against-flat-timing check of the views fails: the engine's
-  timing views are written from the flow's nominal extraction, which differs
-  from sign-off's per-corner parasitics by up to 238 ps at the slow corner
-  on the first-pass layout (`runs/views.rst`). The top is timed by those
-  views in sign-off; flat timing across both levels stands beside it.
-- `make signoff` from a clean checkout (commit 0491a9f, 26.7 minutes): both
-  levels SIGNOFF PASS; it exits with status 2 on the engine trunk and view
-  Liberty checks above (`runs/closure.rst`, section 4).
-- Release 1.0 (`signoff run --release`, tag v1.0) was not run.
-- DRC ran without density rules, and the block has no metal fill.
+- DRC ran without density rules, and the block has no metal fill; both are
+  left to the chip (`doc/integration.rst`). The engine's release run also
+  left out the kit's extra DRC rules, as sign-off does above 10,000 cells.
+- Removal checks from the top's reset synchronizer into the engines'
+  registers are left out of both levels' views and are timed only in the
+  flat check (`runs/views.rst`).
+- Every figure of the top that rests on the engine abstract or the SRAM
+  models' single power figure is an estimate (`runs/em_ir.rst`).
 
 ## Using the Repository
 
@@ -100,7 +108,8 @@ Tools the project needs:
   `signoff/` for each level. Only SIGNOFF PASS counts as signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/`, whose `README.rst` gives their versions and the step each runs.
-- OpenROAD, KLayout and Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`.
+- OpenROAD, KLayout (also for the kit's antenna deck) and Verilator, and
+  the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Layout of the Repository
 
@@ -114,7 +123,7 @@ Tools the project needs:
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, grid, placement, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, versions |
-| `checks/` | the project's own checks: scan shift, reset, flat timing, IR and current density, trunk, netlist function, whole-chip netlist, views |
+| `checks/` | the project's own checks: scan shift, reset, flat timing, IR and current density, trunk, antennas, netlist function, whole-chip netlist, views |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design description of the engine level |
 | `runs/` | run records and layout pictures |
