@@ -42,6 +42,15 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Metal revision ties
+# Each bit's tie pair and the buffer that it feeds are kept as placed in the
+# RTL: the ties are constants to synthesis, and one of each pair drives
+# nothing until a metal change selects it.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie* || ref_name == sg13g2_buf_1"]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # Units
