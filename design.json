@@ -16,6 +16,7 @@
     "rtl/top/froe_tcd.sv",
     "rtl/top/tcd_bist_controller.sv",
     "rtl/top/tcd_input_stage.sv",
+    "rtl/top/tcd_metal_revision.sv",
     "rtl/top/tcd_output_stage.sv",
     "rtl/top/tcd_packet_decoder.sv",
     "rtl/top/tcd_registers.sv",

@@ -238,15 +238,16 @@ Address    Name         Access  Content
 0x003      STATUS       RO      live state (section 8.2)
 0x004      ERRORS       RW1C    sticky errors (section 8.3)
 0x005      BIST         RO      bits 13:0 fail per macro, bit 15 done
+0x006      REVISION     RO      base and metal revision (section 8.5)
 0x010 +i   TAP i        RW      shadow taps ``2i`` (bits 7:0), ``2i+1`` (15:8)
 =========  ===========  ======  ============================================
 
-Tap addresses run from 0x010 to ``0x010 + 2*TAPS - 1``; others above 0x005
-are refused with code 2. Tap ``n`` is pair ``floor(n / TAPS)`` (A = 0) at
-delay ``(n mod TAPS) + 1``, an 8-bit two's complement number in sample units
-per level. A write of 1 to CONTROL bit 1 copies every shadow tap into the
-pending set in one cycle (section 4.4); a write of 1 to bit 0 ends the run
-(section 4.2). Both bits together commit first and then restart.
+Tap addresses run from 0x010 to ``0x010 + 2*TAPS - 1``. Every other address
+above 0x006 is refused with code 2. Tap ``n`` is pair ``floor(n / TAPS)``
+(A = 0) at delay ``(n mod TAPS) + 1``, an 8-bit two's complement number in
+sample units per level. A write of 1 to CONTROL bit 1 copies every shadow tap
+into the pending set in one cycle (section 4.4); a write of 1 to bit 0 ends
+the run (section 4.2). Both bits together commit first and then restart.
 
 8.2 STATUS
 ----------
@@ -290,6 +291,28 @@ the result until the next test or a core reset. Its fail bits are, from bit
 0: engine 0's sample buffer, survivor macro 0 and survivor macro 1, the same
 for engines 1 to 3 (bits 3 to 11), then reorder macros 0 and 1 (bits 12 and
 13). The links stay in service during a test.
+
+8.5 REVISION
+------------
+
+REVISION gives the revision of the silicon. The base revision is a constant
+of the RTL. Each bit of the metal revision is the output of a buffer
+(``u_metal_revision.u_bit0`` to ``u_bit3``) whose input is wired to one of a
+pair of tie cells placed beside it, the tie-low cell ``u_low0`` to ``u_low3``
+or the tie-high cell ``u_high0`` to ``u_high3``. A change on one metal or via
+layer can move the input to the other cell and flip the bit. In the design as
+built every buffer is wired to its tie-low cell, and the register reads
+0x0100. No reset, mode or command changes it.
+
+The fields are listed below.
+
+=====  ===========  ===================================================
+Bits   Name         Content
+=====  ===========  ===================================================
+15:8   BASE         base revision, 1
+7:4                 reserved
+3:0    METAL        metal revision, 0 as built
+=====  ===========  ===================================================
 
 9. Engine Ports
 ===============

@@ -88,6 +88,7 @@ module froe_tcd
   logic [15:0]                request_data;
   logic [3:0]                 response_code;
   logic [15:0]                response_data;
+  logic [3:0]                 metal_revision;
 
   // BIST
   logic                       bist_clk;
@@ -352,6 +353,10 @@ module froe_tcd
     .response_data   (response_data)
   );
 
+  tcd_metal_revision u_metal_revision (
+    .metal_revision (metal_revision)
+  );
+
   tcd_registers u_registers (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
@@ -373,6 +378,7 @@ module froe_tcd
     .bist_fail        (mbist_fail),
     .bist_result      (bist_result),
     .bist_result_done (bist_result_done),
+    .metal_revision   (metal_revision),
     .window_warmup    (window_warmup),
     .window_tail      (window_tail),
     .pending_taps     (pending_taps),

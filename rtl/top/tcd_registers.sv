@@ -27,6 +27,7 @@ module tcd_registers
   input  logic                bist_fail,
   input  logic [13:0]         bist_result,
   input  logic                bist_result_done,
+  input  logic [3:0]          metal_revision,
 
   output logic [4:0]          window_warmup,
   output logic [4:0]          window_tail,
@@ -34,33 +35,35 @@ module tcd_registers
   output logic                restart
 );
 
-  localparam int          TAP_REGISTERS   = 2 * TAPS;
-  localparam int          COMMIT_DELAY    = 4;
+  localparam int          TAP_REGISTERS    = 2 * TAPS;
+  localparam int          COMMIT_DELAY     = 4;
 
-  localparam logic [11:0] ADDRESS_ID      = 12'h000;
-  localparam logic [11:0] ADDRESS_CONTROL = 12'h001;
-  localparam logic [11:0] ADDRESS_WINDOW  = 12'h002;
-  localparam logic [11:0] ADDRESS_STATUS  = 12'h003;
-  localparam logic [11:0] ADDRESS_ERRORS  = 12'h004;
-  localparam logic [11:0] ADDRESS_BIST    = 12'h005;
-  localparam logic [11:0] ADDRESS_TAP     = 12'h010;
+  localparam logic [11:0] ADDRESS_ID       = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL  = 12'h001;
+  localparam logic [11:0] ADDRESS_WINDOW   = 12'h002;
+  localparam logic [11:0] ADDRESS_STATUS   = 12'h003;
+  localparam logic [11:0] ADDRESS_ERRORS   = 12'h004;
+  localparam logic [11:0] ADDRESS_BIST     = 12'h005;
+  localparam logic [11:0] ADDRESS_REVISION = 12'h006;
+  localparam logic [11:0] ADDRESS_TAP      = 12'h010;
 
-  localparam logic [3:0]  COMMAND_WRITE   = 4'd1;
-  localparam logic [3:0]  COMMAND_READ    = 4'd2;
+  localparam logic [3:0]  COMMAND_WRITE    = 4'd1;
+  localparam logic [3:0]  COMMAND_READ     = 4'd2;
 
-  localparam logic [3:0]  CODE_DONE       = 4'd0;
-  localparam logic [3:0]  CODE_COMMAND    = 4'd1;
-  localparam logic [3:0]  CODE_ADDRESS    = 4'd2;
-  localparam logic [3:0]  CODE_RANGE      = 4'd3;
-  localparam logic [3:0]  CODE_READ_ONLY  = 4'd4;
+  localparam logic [3:0]  CODE_DONE        = 4'd0;
+  localparam logic [3:0]  CODE_COMMAND     = 4'd1;
+  localparam logic [3:0]  CODE_ADDRESS     = 4'd2;
+  localparam logic [3:0]  CODE_RANGE       = 4'd3;
+  localparam logic [3:0]  CODE_READ_ONLY   = 4'd4;
 
-  localparam logic [15:0] ID_VALUE        = {12'h7C0, 4'(TAPS)};
+  localparam logic [15:0] ID_VALUE         = {12'h7C0, 4'(TAPS)};
+  localparam logic [7:0]  BASE_REVISION    = 8'd1;
 
   // Error bits
-  localparam int          ERROR_GAP       = 0;
-  localparam int          ERROR_TAG       = 1;
-  localparam int          ERROR_OVERRUN   = 2;
-  localparam int          ERROR_COMMAND   = 3;
+  localparam int          ERROR_GAP        = 0;
+  localparam int          ERROR_TAG        = 1;
+  localparam int          ERROR_OVERRUN    = 2;
+  localparam int          ERROR_COMMAND    = 3;
 
   logic                     is_write;
   logic                     is_read;
@@ -70,6 +73,7 @@ module tcd_registers
   logic                     select_status;
   logic                     select_errors;
   logic                     select_bist;
+  logic                     select_revision;
   logic [TAP_REGISTERS-1:0] select_tap;
   logic                     known_address;
   logic                     window_range;
@@ -93,20 +97,21 @@ module tcd_registers
   // Request decode
   // ==========================================================================
 
-  assign is_write       = request_command == COMMAND_WRITE;
-  assign is_read        = request_command == COMMAND_READ;
-  assign select_id      = request_address == ADDRESS_ID;
-  assign select_control = request_address == ADDRESS_CONTROL;
-  assign select_window  = request_address == ADDRESS_WINDOW;
-  assign select_status  = request_address == ADDRESS_STATUS;
-  assign select_errors  = request_address == ADDRESS_ERRORS;
-  assign select_bist    = request_address == ADDRESS_BIST;
+  assign is_write        = request_command == COMMAND_WRITE;
+  assign is_read         = request_command == COMMAND_READ;
+  assign select_id       = request_address == ADDRESS_ID;
+  assign select_control  = request_address == ADDRESS_CONTROL;
+  assign select_window   = request_address == ADDRESS_WINDOW;
+  assign select_status   = request_address == ADDRESS_STATUS;
+  assign select_errors   = request_address == ADDRESS_ERRORS;
+  assign select_bist     = request_address == ADDRESS_BIST;
+  assign select_revision = request_address == ADDRESS_REVISION;
 
   for (genvar i = 0; i < TAP_REGISTERS; i++) begin : gen_select
     assign select_tap[i] = request_address == ADDRESS_TAP + 12'(i);
   end
 
-  assign known_address = select_id | select_control | select_window | select_status | select_errors | select_bist | (|select_tap);
+  assign known_address = select_id | select_control | select_window | select_status | select_errors | select_bist | select_revision | (|select_tap);
   assign window_range  = (request_data[4:0] > 5'(EDGE_MAX)) | (request_data[12:8] > 5'(EDGE_MAX));
 
   always_comb begin
@@ -116,7 +121,7 @@ module tcd_registers
       response_code = CODE_ADDRESS;
     else if (is_write && select_window && window_range)
       response_code = CODE_RANGE;
-    else if (is_write && (select_id || select_status || select_bist))
+    else if (is_write && (select_id || select_status || select_bist || select_revision))
       response_code = CODE_READ_ONLY;
     else
       response_code = CODE_DONE;
@@ -148,6 +153,8 @@ module tcd_registers
       read_value = {12'd0, errors};
     if (select_bist)
       read_value = {bist_result_done, 1'b0, bist_result};
+    if (select_revision)
+      read_value = {BASE_REVISION, 4'd0, metal_revision};
   end
 
   assign response_data = (is_read && response_code == CODE_DONE) ? read_value : 16'd0;
