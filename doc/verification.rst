@@ -128,6 +128,11 @@ The bench checks the following in every run.
   a run end and while the read side is in or rejoining after reset.
 - Responses equal the expected ones, in order, and ``cfg_in_ready`` is
   high when the bench offers a request.
+- Every response to a read of REVISION is also judged against section 8.5
+  of the interface specification, whatever the case file lists. Word 0 must
+  give code 0 at address 0x006, and word 1 must hold 1 in bits 15:8, 0 in
+  bits 7:4 and the expected metal revision in bits 3:0. The bench prints
+  ``REVISION read`` with the value seen for each read.
 - ``mbist_done`` rises within 3,000 cycles of a BIST request and then holds,
   with the expected ``mbist_fail``, until ``mbist_en`` falls. Both are low
   during a core reset and by the second edge after ``mbist_en`` is seen low,
@@ -164,7 +169,8 @@ Run              Content
 ===============  ==========================================================
 workload         random PAM5 on all pairs, full rate, ``TAPS`` taps per pair
                  at their largest legal magnitude, maximum noise, 44 blocks,
-                 ``rx_clk`` 8.001 ns so the phase drifts
+                 ``rx_clk`` 8.001 ns so the phase drifts, and one REVISION
+                 read as the run starts
 resets           each reset alone in mid-traffic, at the minimum length,
                  both together, at several phases of a block and of the
                  clocks, an access in the first cycle after each reset (it
@@ -178,7 +184,10 @@ config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
                  samples of any value and taken only at the next restart,
                  back-pressure on ``cfg_out`` and on a second response word
                  alone, a pause between the words of a request, status and
-                 error registers, errors read after power-up
+                 error registers, errors read after power-up, REVISION read
+                 after power-up, a write to REVISION refused with code 4
+                 and ``ERRORS.CMD`` set and a read after it that still
+                 gives 0x0100, reads of 0x007 and 0x00F refused with code 2
 restarts         96 restart commands, one at each of the 96 phases of a
                  block period, at varying distances from a low
                  ``ffe_valid`` cycle; every run's latency must be 544
@@ -212,6 +221,13 @@ stress           samples on a lattice of 16 with taps on it, so that every
 quiet            a BIST request that ends 25 edges after a core reset's
                  release; the run must still wait 64 edges from the release
 ===============  ==========================================================
+
+The expected metal revision is 0 unless the plusarg ``+metal_revision=N``
+(0 to 15) gives another. The plusarg also replaces the case file's value of
+every REVISION read by the value of section 8.5 with ``METAL = N``, so a
+netlist changed on metal can run the config or workload case unchanged. A
+run with the plusarg fails when its case reads no REVISION. No run of
+``design.json`` gives the plusarg.
 
 The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as

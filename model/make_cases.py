@@ -12,8 +12,8 @@ from tcd_channel import Channel, Encoder, Generator, tap_budget
 from tcd_decoder import DECIDED, PAIRS, TAPS, decision_word, decode_block, sample_word
 from tcd_slicer import TentativeSlicer
 from tcd_timing import (BIST, CONTROL, ERRORS, GAP_WINDOW, ID, LATENCY, QUIET_RESTART, READ,
-                        REQUEST_SPACING, STATUS, TAP, WINDOW, WRITE, Clocks, Request, Timeline,
-                        TimingError)
+                        REQUEST_SPACING, REVISION, STATUS, TAP, WINDOW, WRITE, Clocks, Request,
+                        Timeline, TimingError)
 
 CORE_PERIOD = 7500
 RX_PERIOD = 8000
@@ -183,7 +183,8 @@ def workload():
     taps = taps_for(tap_budget(WORKLOAD_SIGMA), ((1, -1), (-1, 1), (1, 1), (-1, -1)))
     reset = case.release(60000, 52000)
     case.set_taps(reset + 3, taps)
-    case.write(reset + 3 + 4 * REQUEST_SPACING, CONTROL, 2)
+    edge = case.write(reset + 3 + 4 * REQUEST_SPACING, CONTROL, 2)
+    case.read(edge, REVISION)
 
     run = case.last_run()
     blocks = 44
@@ -252,6 +253,7 @@ def config():
     case = Case("config", 303, CASE_SIGMA, 1777)
     reset = case.release(48000, 40000)
     edge = case.read(reset + 3, ID)
+    edge = case.read(edge, REVISION)
     edge = case.read(edge, WINDOW)
     edge = case.read(edge, BIST)
     edge = case.read(edge, CONTROL)
@@ -289,11 +291,19 @@ def config():
     edge = case.write(edge, WINDOW, 0x1100)
     edge = case.command(edge, 3, WINDOW, 0x0404)
     edge = case.command(edge, 0, ID)
-    edge = case.read(edge, 0x006)
+    edge = case.read(edge, 0x007)
+    edge = case.read(edge, 0x00F)
     edge = case.write(edge, TAP + PAIRS * TAPS // 2, 0x0101)
     edge = case.write(edge, ID, 0x1234)
     edge = case.write(edge, STATUS, 0x0001)
     edge = case.read(edge + 10, ERRORS)
+    edge = case.write(edge + 10, ERRORS, 0x0008)
+    edge = case.read(edge + 10, ERRORS)
+
+    # REVISION refuses a write and keeps its value
+    edge = case.write(edge + 10, REVISION, 0xFFFF)
+    edge = case.read(edge, REVISION)
+    edge = case.read(edge, ERRORS)
     edge = case.write(edge + 10, ERRORS, 0x0008)
     edge = case.read(edge + 10, ERRORS)
     edge = case.read(edge, WINDOW)

@@ -36,9 +36,13 @@ WINDOW = 0x002
 STATUS = 0x003
 ERRORS = 0x004
 BIST = 0x005
+REVISION = 0x006
 TAP = 0x010
 
 ID_VALUE = (0x7C0 << 4) | TAPS
+REVISION_BASE = 1
+REVISION_METAL = 0
+REVISION_VALUE = (REVISION_BASE << 8) | REVISION_METAL
 WINDOW_RESET = (EDGE_MAX << 8) | EDGE_MAX
 
 ERROR_GAP = 1
@@ -460,6 +464,8 @@ class Timeline:
                 return READ_ONLY, 0, None
             self.pending_reads.append(request)
             return DONE, None, None
+        if address == REVISION:
+            return (READ_ONLY, 0, None) if write else (DONE, REVISION_VALUE, None)
         if TAP <= address <= tap_last:
             if write:
                 return DONE, 0, "tap"
