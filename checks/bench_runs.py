@@ -52,7 +52,7 @@ def plan(args):
         for stale in ("sim.log", "status", "violations.txt"):
             (folder / stale).unlink(missing_ok=True)
         lines = [str(Path(path).resolve()) for path in files]
-        lines += [f"+test={name}", f"+period_ns={period}"]
+        lines += [f"+test={name}", f"+period_ns={period}"] + args.plusarg
         (folder / "files.f").write_text("\n".join(lines) + "\n")
     (out / "plan.txt").write_text(" ".join(names) + "\n")
     print(" ".join(names))
@@ -191,6 +191,7 @@ def main():
     planner.add_argument("--file", action="append", default=[], help="models or netlists, before the bench")
     planner.add_argument("--bench-file", action="append", default=[], help="after the bench")
     planner.add_argument("--test", action="append", default=[], help="only this run")
+    planner.add_argument("--plusarg", action="append", default=[], help="added to every run, such as +name=value")
 
     judge_parser = commands.add_parser("judge", help="verdicts of the planned runs")
     judge_parser.add_argument("out")

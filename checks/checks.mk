@@ -7,7 +7,7 @@
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
         check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top check-antenna-top \
-        check-antenna-faults \
+        check-antenna-faults check-spares check-spares-engine check-spares-top \
         check-chip-netlist chip-netlists check-chip-bench check-chip-scan check-chip-reset check-chip-sdf \
         bench-sim
 
@@ -37,9 +37,9 @@ CHECK_SUPPLY := 1.20
 
 checks: checks-engine checks-top check-chip-netlist
 checks-engine: check-scan-engine check-reset-rtl check-reset-engine check-flat-engine check-ir-engine \
-               check-trunk-engine check-netlist-engine
+               check-trunk-engine check-netlist-engine check-spares-engine
 checks-top: check-scan-top check-reset-top check-flat-top check-ir-top check-trunk-top check-netlist-top \
-            check-antenna-top
+            check-antenna-top check-spares-top
 
 check-scan: check-scan-engine check-scan-top
 check-reset: check-reset-rtl check-reset-engine check-reset-top
@@ -47,6 +47,7 @@ check-flat: check-flat-engine check-flat-top
 check-ir: check-ir-engine check-ir-top
 check-trunk: check-trunk-engine check-trunk-top
 check-netlist: check-netlist-engine check-netlist-top
+check-spares: check-spares-engine check-spares-top
 
 # $(call check_ready,RUN)
 check_ready = python3 checks/run_ready.py $(1)
@@ -225,6 +226,31 @@ check-antenna-top:
 	$(call check_ready,$(CHECK_TOP_RUN))
 	rm -rf $(CHECK_DIR)/antenna_top
 	$(call check_antenna,$(CHECK_TOP_GDS),$(CHECK_DIR)/antenna_top)
+
+# ----------------------------------------------------------------------------
+# Spare cells and open outputs
+# ----------------------------------------------------------------------------
+
+# Twenty groups in the engine, all on core_clk; eight at the top, two of them
+# on rx_clk, and eight diode clusters
+CHECK_SPARES_ENGINE := --groups 20 --clock core_clk=20
+CHECK_SPARES_TOP    := --groups 8 --diodes 8 --clock core_clk=6 --clock rx_clk=2
+
+# $(call check_spares,NETLIST,CHAINS,LEFS,OPTIONS,REPORT)
+check_spares = python3 checks/spare_cells.py $(1) --chains $(2) $(addprefix --lef ,$(CHECK_CELL_LEF) $(3)) \
+	$(4) $(if $(5),--report $(5))
+
+check-spares-engine:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_spares,$(CHECK_ENGINE_V),$(CHECK_ENGINE_CHAINS), \
+	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef), \
+	  $(CHECK_SPARES_ENGINE),$(CHECK_DIR)/spares_engine.txt)
+
+check-spares-top:
+	$(call check_ready,$(CHECK_TOP_RUN))
+	$(call check_spares,$(CHECK_TOP_V),$(CHECK_TOP_CHAINS), \
+	  $(CHECK_ENGINE_LEF) $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef), \
+	  $(CHECK_SPARES_TOP),$(CHECK_DIR)/spares_top.txt)
 
 # ----------------------------------------------------------------------------
 # Function of the final netlist
@@ -435,6 +461,12 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	  --levels 2 --cell-lef $(CHECK_CELL_LEF) \
 	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) --liberty $(CHECK_TYP_LIB))
 
+# Open outputs: one register's output cut from its loads, in the engine's netlist
+	python3 checks/faults.py tie-pin $(CHECK_ENGINE_V) 'u_traceback.dec_valid$$_DFF_PN0_' Q fault_open \
+	  $(CHECK_FAULTS)/open_output.v
+	$(call check_fails,$(call check_spares,$(CHECK_FAULTS)/open_output.v,$(CHECK_ENGINE_CHAINS), \
+	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef),$(CHECK_SPARES_ENGINE),))
+
 # Netlist function: the BIST run on the final netlist failed
 	mkdir -p $(CHECK_FAULTS)/netlist_run && ln -s $(abspath $(CHECK_ENGINE_RUN))/gatesim $(CHECK_FAULTS)/netlist_run/
 	python3 checks/faults.py fail-item $(CHECK_ENGINE_RUN)/report.json final/test=bist $(CHECK_FAULTS)/netlist_run/report.json
@@ -460,3 +492,27 @@ check-antenna-faults:
 	rm -rf $(CHECK_FAULTS)/antenna && mkdir -p $(CHECK_FAULTS)/antenna
 	python3 checks/faults.py gds-drop-cell $(CHECK_TOP_GDS) sg13g2_antennanp $(CHECK_FAULTS)/antenna/froe_tcd.gds
 	$(call check_fails,$(call check_antenna,$(CHECK_FAULTS)/antenna/froe_tcd.gds,$(CHECK_FAULTS)/antenna))
+
+# ----------------------------------------------------------------------------
+# Metal revision trial
+# ----------------------------------------------------------------------------
+
+# A scratch copy of the final top with one metal revision bit moved to its
+# tie-high on Metal2 alone: its GDS against the release's, layer by layer,
+# and a netlist simulation of the configuration run, which must read the
+# new value. Nothing of it is released.
+.PHONY: revision-trial
+TRIAL_BIT := 0
+TRIAL_DIR := $(TOP_LAYOUT)/trial
+
+revision-trial: $(TOP_GDS) chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
+	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	TRIAL_BIT=$(TRIAL_BIT) TRIAL_DIR=$(TRIAL_DIR) $(TOP_ENV) $(PNR) flow/froe_tcd/revision_trial.tcl \
+	  > $(TRIAL_DIR)/trial.log 2>&1 || { tail -5 $(TRIAL_DIR)/trial.log; exit 1; }
+	LAYOUT_FINAL=$(TOP_FINAL) ENGINE_GDS=$(ENGINE_GDS) $(TOP_ENV) LAYOUT_DIR=$(TRIAL_DIR) \
+	  $(PNR) flow/froe_tcd/gds.tcl > $(TRIAL_DIR)/gds.log 2>&1 || { tail -5 $(TRIAL_DIR)/gds.log; exit 1; }
+	python3 checks/gds_layers.py $(TOP_GDS) $(TRIAL_DIR)/froe_tcd.gds --allow 10/0 | tee $(TRIAL_DIR)/layers.txt
+	$(call chip_netlist,$(TRIAL_DIR),froe_tcd,$(CHECK_TOP_MEMORIES),$(ENGINE_LAYOUT)/tcd_engine.lef,$(TRIAL_DIR)/froe_tcd.v)
+	$(call chip_bench,$(TRIAL_DIR)/bench,$(TRIAL_DIR)/froe_tcd.v,$(CHIP_ENGINE_V), \
+	  --test config --plusarg +metal_revision=$$((1 << $(TRIAL_BIT))))
+	grep -h "REVISION read" $(TRIAL_DIR)/bench/*/sim.log | sort | uniq -c

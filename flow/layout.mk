@@ -256,9 +256,11 @@ PICTURES       := $(PICTURE_DIR)/engine_floorplan.png $(PICTURE_DIR)/engine_grid
                   $(PICTURE_DIR)/engine_place.png $(PICTURE_DIR)/top_grid.png \
                   $(PICTURE_DIR)/top_place.png $(PICTURE_DIR)/top_spine.png
 
-# $(call draw_picture,DEF,PNG,SUPPLY,MEMORIES,LEFS,SPAN)
+# $(call draw_picture,DEF,PNG,SUPPLY,MEMORIES,LEFS,SPAN,MARK): MARK keeps only
+# the macros and the cells whose names match it
 draw_picture    = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_SUPPLY=$(3) \
-                  PICTURE_MEMORIES='$(4)' PICTURE_LEFS='$(5)' PICTURE_SPAN='$(6)' QT_QPA_PLATFORM=offscreen \
+                  PICTURE_MEMORIES='$(4)' PICTURE_LEFS='$(5)' PICTURE_SPAN='$(6)' PICTURE_MARK='$(7)' \
+                  QT_QPA_PLATFORM=offscreen \
                   openroad -no_init -exit flow/picture.tcl > $(2:.png=.log) 2>&1 && rm $(2:.png=.log)
 
 SUM_FILES_pictures := $(ENGINE_LAYOUT)/floorplan.def $(ENGINE_LAYOUT)/grid.def $(ENGINE_LAYOUT)/place.def \
@@ -283,4 +285,14 @@ $(PICTURE_DIR)/engine_route.png: $(ENGINE_LAYOUT)/engine-picture.sum
 	mkdir -p $(PICTURE_DIR)
 	$(call draw_picture,$(ENGINE_LAYOUT)/$(ENGINE_FINAL).def,$@,0,$(ENGINE_LEFS),)
 
-pictures: $(PICTURES) $(PICTURE_DIR)/engine_route.png
+# Spare groups on the final layouts, with the macros and, at the top, the
+# metal revision ties, and nothing else
+$(PICTURE_DIR)/engine_spares.png: $(ENGINE_LAYOUT)/engine-picture.sum
+	mkdir -p $(PICTURE_DIR)
+	$(call draw_picture,$(ENGINE_LAYOUT)/$(ENGINE_FINAL).def,$@,0,$(ENGINE_LEFS),,,spare_*)
+
+$(PICTURE_DIR)/top_spares.png: $(TOP_LAYOUT)/top-picture.sum
+	mkdir -p $(PICTURE_DIR)
+	$(call draw_picture,$(TOP_LAYOUT)/$(TOP_FINAL).def,$@,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef,0.4 0.6,spare_* u_metal_revision.*)
+
+pictures: $(PICTURES) $(PICTURE_DIR)/engine_route.png $(PICTURE_DIR)/engine_spares.png $(PICTURE_DIR)/top_spares.png

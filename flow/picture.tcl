@@ -27,4 +27,21 @@ if {$::env(PICTURE_SPAN) ne ""} {
   lappend options -area [list [expr {$from * [microns [$die xMax]]}] 0 \
     [expr {$to * [microns [$die xMax]]}] [microns [$die yMax]]]
 }
+
+# A picture of the spare cells keeps only them and the macros, without wires
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set keep [[$inst getMaster] isBlock]
+    foreach pattern $::env(PICTURE_MARK) {
+      if {[string match $pattern [$inst getName]]} {
+        set keep 1
+      }
+    }
+    if {!$keep} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 save_image -width $width {*}$options [file normalize $::env(PICTURE_PNG)]

@@ -211,7 +211,9 @@ foreach buffer $trunk_buffers {
 
 # The tree builder works below the taps and the clock gates only; the
 # trunks stay as placed. The kit's Liberty allows a fanout of 8, on clock
-# nets too, and CTS_ARGS bounds the skew that it may spend on timing.
+# nets too. Leaves take 7, so that a flop added on metal beside a spare
+# group finds a leaf with room. CTS_ARGS bounds the skew that the tree
+# builder may spend on timing.
 set tree_nets {}
 foreach root [list $tap(core) $gate_tap(core) $tap(rx) $gate_tap(rx)] {
   lappend tree_nets [[[$root findITerm X] getNet] getName]
@@ -223,7 +225,8 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -apply_ndr none {*}$::env(CTS_ARGS)
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 7 -apply_ndr none {*}$::env(CTS_ARGS)
+report_spare_leaves
 
 # ----------------------------------------------------------------------------
 # Balance

@@ -68,6 +68,10 @@ global_route -end_incremental
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
+# The metal revision bridges are drawn by hand, and held as special wiring,
+# which the router leaves alone, through every detailed route
+draw_revision_special
+
 set_thread_count 8
 detailed_route -or_seed 1 -output_drc $layout_dir/eco_drc.rpt -verbose 1
 
@@ -76,6 +80,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route -or_seed 1 -output_drc $layout_dir/eco_drc.rpt -verbose 1
 }
+route_revision_wires
 
 # ----------------------------------------------------------------------------
 # Reorder macro pin pairs

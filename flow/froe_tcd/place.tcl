@@ -27,6 +27,91 @@ foreach engine [instances_of $engine_block] {
 
 global_placement -density 0.6
 
+# ----------------------------------------------------------------------------
+# Spare cells and the metal revision
+# ----------------------------------------------------------------------------
+
+# Centre of the placed cells whose names start with PREFIX, in microns
+proc cells_centre {prefix} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix* [$inst getName]] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no placed cells under $prefix"
+  }
+  return [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+}
+
+# The spine between the engines' halos, the reorder macros' halos in it,
+# and the channels between north and south engines
+set die_centre [expr {[microns [[$block getDieArea] xMax]] / 2}]
+set spine_llx 0.0
+set spine_urx Inf
+set channel_lly 0.0
+set channel_ury Inf
+foreach engine [instances_of $engine_block] {
+  lassign [halo_box $engine] llx lly urx ury
+  if {$urx < $die_centre} {
+    set spine_llx [expr {max($spine_llx, $urx)}]
+  } else {
+    set spine_urx [expr {min($spine_urx, $llx)}]
+  }
+  if {$lly < [microns [[$block getDieArea] yMax]] / 2} {
+    set channel_lly [expr {max($channel_lly, $ury)}]
+  } else {
+    set channel_ury [expr {min($channel_ury, $lly)}]
+  }
+}
+lassign [halo_box [lindex [instances_of $reorder_macro] 0]] reorder_llx - reorder_urx -
+set core [$block getCoreArea]
+lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
+  core_llx core_lly core_urx core_ury
+set west_column [expr {($spine_llx + $reorder_llx) / 2}]
+set east_column [expr {($reorder_urx + $spine_urx) / 2}]
+set channel_y   [expr {($channel_lly + $channel_ury) / 2}]
+
+# Six core_clk groups up the spine, west and east of the reorder macros in
+# turn, and two rx_clk groups beside the output stage
+set group 0
+for {set step 0} {$step < 6} {incr step} {
+  set x [expr {$step % 2 ? $east_column : $west_column}]
+  set y [expr {$core_lly + ($step + 0.5) * ($core_ury - $core_lly) / 6}]
+  spare_group [format spare_g%02d $group] $x $y core_clk
+  incr group
+}
+lassign [cells_centre u_output_stage.] output_x output_y
+foreach offset {-30 30} {
+  spare_group [format spare_g%02d $group] [expr {$output_x + $offset}] $output_y rx_clk
+  incr group
+}
+
+# Diodes for repair on metal: three clusters along each channel, one on
+# each side of the spine's centre band
+set cluster 0
+foreach {west east} [list $core_llx $spine_llx $spine_urx $core_urx] {
+  foreach share {0.17 0.5 0.83} {
+    spare_diodes [format spare_d%02d $cluster] [expr {$west + $share * ($east - $west)}] $channel_y
+    incr cluster
+  }
+}
+foreach x [list $west_column $east_column] {
+  spare_diodes [format spare_d%02d $cluster] $x $channel_y
+  incr cluster
+}
+report_spares
+
+# Metal revision ties beside the registers that read them
+place_metal_revision {*}[cells_centre u_registers.]
+
+# Chains, the spare flops among them
 set chain_file $layout_dir/scan_chains.txt
 file delete $chain_file
 stitch_scan_chains core_clk {16 17 18 19} $chain_file

@@ -112,6 +112,10 @@ check_placement
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The metal revision bridges are drawn by hand, and held as special wiring,
+# which the router leaves alone, through every detailed route
+draw_revision_special
+
 # A fixed thread count and seed keep the wires the same from run to run
 set_thread_count 8
 detailed_route -or_seed 1 -output_drc $layout_dir/route_drc.rpt -verbose 1
@@ -122,6 +126,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route -or_seed 1 -output_drc $layout_dir/route_drc.rpt -verbose 1
 }
+route_revision_wires
 
 # ----------------------------------------------------------------------------
 # Fill

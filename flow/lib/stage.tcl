@@ -55,3 +55,14 @@ proc add_halo {inst halo} {
   set ury [expr {min($ury + $north, [microns [$core yMax]])}]
   create_blockage -region [list $llx $lly $urx $ury] -inst [$inst getName]
 }
+
+# Halo of a macro, from its placement blockage, in microns
+proc halo_box {inst} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] eq $inst} {
+      set box [$blockage getBBox]
+      return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  error "[$inst getName] has no halo"
+}

@@ -24,9 +24,11 @@ detailed_placement
 # Tree
 # ----------------------------------------------------------------------------
 
-# The kit's Liberty allows a fanout of 8, on clock nets too. CTS_ARGS bounds
-# the skew that the tree builder may spend on timing.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none {*}$::env(CTS_ARGS)
+# The kit's Liberty allows a fanout of 8, on clock nets too. Leaves take 7,
+# so that a flop added on metal beside a spare group finds a leaf with room.
+# CTS_ARGS bounds the skew that the tree builder may spend on timing.
+clock_tree_synthesis -sink_clustering_size 7 -apply_ndr none {*}$::env(CTS_ARGS)
+report_spare_leaves
 
 # ----------------------------------------------------------------------------
 # Root buffer at the pin

@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 
 set design     tcd_engine
 set layout_dir $::env(LAYOUT_DIR)
