@@ -1,16 +1,106 @@
 # ============================================================================
-# check_liberty.tcl -- a block's timing view against its flat timing
+# check_liberty.tcl -- a block's timing view and hand-off SDC
 # ============================================================================
 
 # The flat side writes the layout's port slacks and clock periods to
 # LIBCHECK_TABLE. The view side times the view alike and compares its slacks
-# with that table (LIBCHECK_AGAINST).
+# with that table (LIBCHECK_AGAINST). The sdc side reads one mode's hand-off
+# SDC (LIBCHECK_MODE_SDC) on the level's netlists.
 
 source flow/lib/kit.tcl
 
 set top    $::env(LIBCHECK_TOP)
 set side   $::env(LIBCHECK_SIDE)
 set corner $::env(LIBCHECK_CORNER)
+
+proc fail {message} {
+  puts "LIBERTY ERROR: $message"
+  exit 1
+}
+
+foreach netlist $::env(LIBCHECK_NETLISTS) {
+  if {![file exists $netlist]} {
+    fail "missing $netlist"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off SDC of one mode
+# ----------------------------------------------------------------------------
+
+# The chip reads these files without the sign-off environment, so anything
+# sourced from /opt/signoff is an error here. The SDC must read without a
+# warning, and give every port a delay but the asynchronous inputs
+# (LIBCHECK_ASYNC). Inner endpoints that a mode stops are left to sign-off.
+# Blocks are read as their timing views (LIBCHECK_LIBS), as sign-off reads
+# them, so that their pins are leaf pins.
+if {$side eq "sdc"} {
+  set sdc $::env(LIBCHECK_MODE_SDC)
+  set mode [file rootname [file tail $sdc]]
+  if {![file exists $sdc]} {
+    fail "missing $sdc"
+  }
+  read_kit_liberty $corner $::env(LIBCHECK_MEMORIES)
+  foreach library $::env(LIBCHECK_LIBS) {
+    read_liberty $library
+  }
+  foreach netlist $::env(LIBCHECK_NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $top
+
+  rename ::source ::libcheck_source
+  proc ::source {args} {
+    set file [file normalize [lindex $args end]]
+    if {[string match /opt/signoff/* $file]} {
+      error "sources $file, which the chip does not have"
+    }
+    uplevel 1 [list ::libcheck_source {*}$args]
+  }
+  foreach command {at_mean_arrival mean_clock_arrival} {
+    if {[info commands $command] ne ""} {
+      fail "$command is defined before the SDC is read"
+    }
+  }
+
+  set ::view_corner $corner
+  if {[catch {with_output_to_variable messages {read_sdc $sdc}} message]} {
+    fail "$top $mode $corner: $message"
+  }
+  foreach line [split $messages \n] {
+    if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
+      fail "$top $mode $corner: $line"
+    }
+  }
+  if {[llength [all_clocks]] == 0} {
+    fail "$top $mode $corner: no clock"
+  }
+
+  # The timer's own notes on the views ([WARNING STA-...]) are shown, not judged
+  with_output_to_variable report {check_setup -verbose -no_input_delay -unconstrained_endpoints}
+  puts $report
+  set heading ""
+  foreach line [split $report \n] {
+    set item [string trim $line]
+    if {$item eq "" || [string match {\[*} $item]} {
+      continue
+    } elseif {[regexp {^Warning: (.*)} $line -> heading]} {
+      continue
+    } elseif {[regexp {missing set_input_delay} $heading] && $item in $::env(LIBCHECK_ASYNC)} {
+      continue
+    } elseif {[regexp {unconstrained endpoint} $heading] && [string first / $item] >= 0} {
+      continue
+    }
+    fail "$top $mode $corner: check_setup: $heading $item"
+  }
+  puts "LIBERTY SDC PASS: $top $mode $corner"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view against flat timing
+# ----------------------------------------------------------------------------
+
 set view   $::env(LIBCHECK_VIEW)
 set table  $::env(LIBCHECK_TABLE)
 set limit  0.020
@@ -19,12 +109,7 @@ set limit  0.020
 set input_slew  0.1
 set output_load 0.010
 
-proc fail {message} {
-  puts "LIBERTY ERROR: $message"
-  exit 1
-}
-
-foreach file [list $view $::env(LIBCHECK_SDC) {*}$::env(LIBCHECK_NETLISTS)] {
+foreach file [list $view $::env(LIBCHECK_SDC)] {
   if {![file exists $file]} {
     fail "missing $file"
   }

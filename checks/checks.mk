@@ -132,7 +132,7 @@ check-reset-top: $(CHECK_DIR)/cells/liberty_cells.v
 # $(call check_flat,DIR): every mode at both corners with the FLAT_* settings
 # exported by the caller, and a summary of the results
 check_flat = mkdir -p $(1) && rm -f $(1)/*.txt && status=0; \
-	for mode in func shift bist; do for corner in slow fast; do \
+	for mode in func shift bist capture; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RESULT=$(1)/$${mode}_$$corner.txt \
 	    timeout 1800 $(PNR) checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep '^FLAT' $(1)/$${mode}_$$corner.log || { echo "FLAT ERROR: $$mode $$corner gave no verdict"; status=1; }; \
@@ -511,7 +511,8 @@ revision-trial: $(TOP_GDS) chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 	  > $(TRIAL_DIR)/trial.log 2>&1 || { tail -5 $(TRIAL_DIR)/trial.log; exit 1; }
 	LAYOUT_FINAL=$(TOP_FINAL) ENGINE_GDS=$(ENGINE_GDS) $(TOP_ENV) LAYOUT_DIR=$(TRIAL_DIR) \
 	  $(PNR) flow/froe_tcd/gds.tcl > $(TRIAL_DIR)/gds.log 2>&1 || { tail -5 $(TRIAL_DIR)/gds.log; exit 1; }
-	python3 checks/gds_layers.py $(TOP_GDS) $(TRIAL_DIR)/froe_tcd.gds --allow 10/0 | tee $(TRIAL_DIR)/layers.txt
+	python3 checks/gds_layers.py $(TOP_GDS) $(TRIAL_DIR)/froe_tcd.gds --allow 10/0 > $(TRIAL_DIR)/layers.txt; \
+	  status=$$?; cat $(TRIAL_DIR)/layers.txt; exit $$status
 	$(call chip_netlist,$(TRIAL_DIR),froe_tcd,$(CHECK_TOP_MEMORIES),$(ENGINE_LAYOUT)/tcd_engine.lef,$(TRIAL_DIR)/froe_tcd.v)
 	$(call chip_bench,$(TRIAL_DIR)/bench,$(TRIAL_DIR)/froe_tcd.v,$(CHIP_ENGINE_V), \
 	  --test config --plusarg +metal_revision=$$((1 << $(TRIAL_BIT))))

@@ -372,13 +372,14 @@ before. The Interface, sections 4 and 6, gives the exact edges.
 6.2 Modes
 ---------
 
-The static inputs select one of three modes, as listed below.
+The static inputs select one of four modes, as listed below.
 
 =======  =============  ===========  ============  =========================
 Mode     ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
 =======  =============  ===========  ============  =========================
 func     0              0            0             7.5 ns and 8.0 ns
 shift    1              1            0             40 ns on both
+capture  1              0            0             40 ns on both
 bist     0              0            1             7.5 ns and 8.0 ns
 =======  =============  ===========  ============  =========================
 
@@ -408,8 +409,39 @@ A load takes 403 shift cycles, 16.1 us at the 25 MHz shift clock. On the
 final layouts each engine's chains hold 402, 403, 403 and 403 flip-flops,
 and the shift check of the whole chip found 0 of 6,418 bits wrong in 659
 shift cycles on the netlists of both levels.
-Only the shift mode is constrained. A capture cycle, with ``test_mode`` high
-and ``scan_en`` low, is not timed by any mode.
+
+A capture cycle is timed as the capture mode of section 6.2, with both
+clocks at 40 ns as in shift. The capture constraints rest on two rules that
+the tester must keep:
+
+- ``core_rst_n`` and ``rx_rst_n`` stay high through every capture cycle.
+  With ``test_mode`` high the reset bypass drives the reset pins straight
+  from these inputs, those of the ``core_clk`` registers of the top and of
+  all four engines and of the ``rx_clk`` count (``u_rx_count``) from
+  ``core_rst_n``, and those of the other ``rx_clk`` registers from
+  ``rx_rst_n``. A reset edge during capture would reach the registers
+  directly.
+- ``core_clk`` and ``rx_clk`` pulse in separate capture cycles, with their
+  edges at least one core period (40 ns) apart. ``test_mode`` also opens the
+  BIST clock gate of each reorder macro, so the macro's BIST row, on
+  ``core_clk``, samples the word that ``rx_clk`` launched on port B. The
+  constraints bound this path and every other path between the two clocks
+  to 7.5 ns and drop their hold checks, which the separation covers.
+
+The capture mode was timed on the release 1.0 layouts of both levels, and
+it passes at every corner. The worst slacks are listed below.
+
+==============  ===================================================  ==================
+Level           Worst setup or recovery slack                        Worst hold slack
+==============  ===================================================  ==================
+``froe_tcd``    +0.281 ns (slow), crossing into                      +0.130 ns (fast)
+                ``u_reorder_read.block[1]``, bounded to 7.5 ns
+``tcd_engine``  +4.599 ns (slow), recovery from ``core_rst_n``       +0.114 ns (fast)
+==============  ===================================================  ==================
+
+The top's worst setup path is the same bounded crossing as in func and
+shift, and the capture clocks of 40 ns leave every path within one clock
+with more than 13 ns of setup slack.
 
 6.4 BIST
 --------
@@ -521,8 +553,38 @@ and the top's abstract blocks it. The views have the following limits:
 - They are written without derates, which the reader must apply (5%).
 - The netlists leave out fill, tap and decap cells and keep the antenna
   diodes.
-- The mode SDC files read a helper script of the sign-off environment for
-  the mean arrival, which the chip's timer needs too.
+
+The SDC of a mode is its mode file (``func.sdc``, ``shift.sdc``,
+``bist.sdc`` or ``capture.sdc``), which sources the level's shared file
+from its own folder. The constraints count every port budget from the mean
+clock arrival at the registers, which sign-off finds on the built tree with
+a script of its own environment. The hand-off copy of the shared file is
+written from the level's constraints when the views are made, as its
+heading states, and holds instead the early and late arrival of that
+register in the final layout, one row per corner. It also sets the clocks
+propagated, so it needs nothing from the sign-off environment. The reader
+selects the row by setting the Tcl variable ``view_corner`` to ``slow``,
+``typ`` or ``fast`` before reading a mode file, and a file read without it
+stops with an error. Each input delay adds the late arrival to its maximum
+and the early arrival to its minimum, and each output delay subtracts them,
+which is how sign-off counts from its reference register.
+
+On the release 1.0 layouts, the port slacks under the hand-off SDC agree
+with those under the constraints as sign-off reads them, at every corner,
+within 11.5 ps for the top in every mode and within 2.1 ps for the engine
+in func, shift and capture. In the engine's bist mode they agree within
+17 ps, because sign-off picks a different reference register there. The
+view check reads every mode file of both levels at every corner in a
+session in which sourcing a file of the sign-off environment is an error,
+with the top's engines as their timing views. Each file must read without
+a warning and give every port but the resets a delay. A shared file that
+still sources the sign-off script fails the check, and that file is one of
+the faults of the view checks.
+
+The top's SDC bounds the paths into the engines' ``core_rst_n`` and
+``mbist_en`` pins at those pins. A timer that reads the engines' netlists
+instead of their timing views finds no path ending there, warns, and drops
+these bounds.
 
 9. Open Points
 ==============

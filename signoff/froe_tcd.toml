@@ -65,6 +65,10 @@ sdc  = ["constraints/froe_tcd/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/froe_tcd/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/froe_tcd/capture.sdc"]
+
 # Ports the specification gives no budget: static mode pins, BIST results and
 # scan, each against a register row at the die edge
 [[timing.port]]
@@ -114,6 +118,12 @@ modes  = ["func", "bist"]
 reason = "board resets, asserted asynchronously and released by a synchronizer in each domain"
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n"]
+modes  = ["capture"]
+reason = "in capture the bypass muxes of u_core_reset, u_rx_reset and u_count_reset drive the reset pins of both domains straight from the ports, which the tester holds high through every capture cycle, so no reset edge reaches a register. Each is bounded to one core period by set_max_delay"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_input_stage.run_flag", "u_input_stage.run_mature", "u_output_stage.pcs_valid",
           "u_reorder_read.tag_fault", "u_rx_count.rx_gray"]
@@ -123,13 +133,29 @@ reason = "the run flags into the read side, the decision valid and the tag fault
 scheme = "qualified"
 from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
 to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+modes  = ["func", "bist"]
 reason = "R0 and the run parity are held by the core side while the run flag is high, and the read side takes them only behind its synchronized run flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
+to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+modes  = ["capture"]
+reason = "the read side takes R0 and the run parity only behind its synchronized run flag. A scanned state need not hold them, but the tester pulses core_clk and rx_clk in separate capture cycles at least one core period apart, so they have settled at every rx_clk edge, and set_max_delay bounds them to one core period"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_reorder_ram0.u_macro.B_DOUT", "u_reorder_ram1.u_macro.B_DOUT"]
 to     = ["u_reorder_ram0.b_capture", "u_reorder_ram1.b_capture"]
+modes  = ["func", "bist"]
 reason = "the BIST row is clocked only by the gated BIST clock, which runs only while BIST holds port B on that same clock, so its data never come from the rx_clk side; in functional mode the clock is stopped"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_reorder_ram0.u_macro.B_DOUT", "u_reorder_ram1.u_macro.B_DOUT"]
+to     = ["u_reorder_ram0.b_capture", "u_reorder_ram1.b_capture"]
+modes  = ["capture"]
+reason = "test_mode opens the BIST gate in capture, so the row can sample B_DOUT launched by rx_clk. The tester pulses core_clk and rx_clk in separate capture cycles at least one core period apart, and set_max_delay bounds the path to one core period, so the word has settled at the row's edge"
 
 # Coverage
 [[coverage.exclude]]

@@ -56,6 +56,10 @@ sdc  = ["constraints/tcd_engine/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/tcd_engine/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/tcd_engine/capture.sdc"]
+
 # Ports the specification leaves to the partition: each faces a register row
 # of the top, which keeps 40% of the period
 [[timing.port]]
@@ -98,9 +102,16 @@ from   = ["core_rst_n"]
 modes  = ["func", "bist"]
 reason = "the top's core reset, already released on core_clk by its synchronizer (u_core_reset), so every engine register sees a synchronous release; bounded to one period by set_max_delay"
 
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["capture"]
+reason = "in capture the top's reset bypass drives this pin straight from the top's core_rst_n port, which the tester holds high through every capture cycle, so no reset edge reaches a register. It is bounded to one period by set_max_delay"
+
 # Benches
 # The chip bench reaches the engine through the top's ports and counts for
-# coverage and mutants beside the engine's own bench
+# coverage and mutants beside the engine's own bench. Kit cells that only the
+# top instantiates come from the bench's own models.
 [[extra_bench]]
 top      = "tcd_tb"
 files    = ["rtl/top/froe_tcd.sv", "rtl/top/tcd_bist_controller.sv",
@@ -109,6 +120,8 @@ files    = ["rtl/top/froe_tcd.sv", "rtl/top/tcd_bist_controller.sv",
             "rtl/top/tcd_reorder_ram.sv", "rtl/top/tcd_reorder_read.sv",
             "rtl/top/tcd_reorder_write.sv", "rtl/top/tcd_rx_count.sv",
             "rtl/top/tcd_slicer.sv", "rtl/top/tcd_window_unit.sv",
+            "rtl/top/tcd_metal_revision.sv",
+            "tb/cells/sg13g2_tiehi.v", "tb/cells/sg13g2_tielo.v", "tb/cells/sg13g2_buf_1.v",
             "tb/tcd_case_pkg.sv", "tb/tcd_bist_driver.sv", "tb/tcd_cfg_link.sv",
             "tb/tcd_ffe_model.sv", "tb/tcd_reset_driver.sv", "tb/tcd_run_tracker.sv",
             "tb/tcd_scoreboard.sv", "tb/tcd_tb.sv"]

@@ -8,7 +8,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-if {$sdc_mode eq "shift"} {
+# Scan shift and capture run both clocks at 25 MHz
+if {$sdc_mode in {shift capture}} {
     set core_period 40.0
     set rx_period   40.0
 } else {
@@ -102,7 +103,9 @@ set_output_delay {*}$rx_outside -min 0.0         [get_ports {scan_out[20]}]
 
 # core_clk and rx_clk are asynchronous. Every crossing goes through a
 # synchronizer or is held data behind a synchronized flag, so only its delay
-# is bounded, to one core period, and its hold check is dropped.
+# is bounded, to one core period, and its hold check is dropped. In capture
+# the tester pulses the two clocks in separate cycles at least one core
+# period apart, which the same bound covers.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # The same for the receive side into the core side (run flag, count, reorder data into the BIST compare)

@@ -8,7 +8,8 @@
 # core_clk
 # ----------------------------------------------------------------------------
 
-if {$sdc_mode eq "shift"} {
+# Scan shift and capture run at 25 MHz
+if {$sdc_mode in {shift capture}} {
     set core_period 40.0
 } else {
     set core_period 7.5

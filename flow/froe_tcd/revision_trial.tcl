@@ -21,10 +21,16 @@ set high_net [[$high findITerm L_HI] getNet]
 if {[[$low findITerm L_LO] getNet] ne $bit_net} {
   error "bit $bit is not on its tie-low"
 }
+foreach item [list $high $low $buf $bit_net $high_net] {
+  $item setDoNotTouch 0
+}
 [$low findITerm L_LO] disconnect
 [$high findITerm L_HI] disconnect
 [$high findITerm L_HI] connect $bit_net
 [$low findITerm L_LO] connect $high_net
+foreach item [list $high $low $buf $bit_net $high_net] {
+  $item setDoNotTouch 1
+}
 route_revision_wires
 
 write_db  $trial_dir/eco.odb

@@ -88,9 +88,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Detailed routing starts only from timing that is near closed. Setup is
-# judged with the test inputs at 0, as in the functional mode: the flow
-# constraints also time test_mode into the engines' reset pins, a path that
-# no mode has and that cannot meet its bound once the tree is built.
+# judged with the test inputs at 0, as in the functional mode.
 set test_inputs [get_ports {scan_en test_mode mbist_en}]
 set hold_slack [worst_slack -min]
 set_case_analysis 0 $test_inputs

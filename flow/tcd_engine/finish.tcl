@@ -69,6 +69,21 @@ read_sdc $sdc_file
 
 write_timing_model -library_name ${design}_$corner $layout_dir/${design}_$corner.lib
 report_clock_latency -clock core_clk
+
+# Mean clock arrival for the hand-off SDC: the early and late arrival of the
+# register that the port delays count from. The clock pin gets the SDC's
+# driver first, as outside the views, so this comes after the view.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports core_clk]
+set words [at_mean_arrival core_clk]
+if {[lindex $words 2] ne "-reference_pin"} {
+  error "core_clk has no built tree"
+}
+set pin [lindex $words 3]
+set out [open $layout_dir/${design}_$corner.arrival w]
+puts $out [list core_clk [get_full_name $pin] [format %.4f [get_property $pin arrival_min_rise]] \
+  [format %.4f [get_property $pin arrival_max_rise]]]
+close $out
+
 if {$corner ne "slow"} {
   exit
 }
