@@ -18,6 +18,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Rows east of the sample buffer
+# ----------------------------------------------------------------------------
+
+# The strip between the sample buffer and the east core edge lies under the
+# buffer's halo and takes no cell, yet cut_rows leaves its rows. No VSS strap
+# crosses their rails, and pdngen then feeds them with a strap and pin of its
+# own at minimum width, which carries no current. The rows are removed first.
+set sample_urx [lindex [instance_box [instances_of $sample_macro]] 2]
+foreach row [[ord::get_db_block] getRows] {
+  if {[microns [[$row getBBox] xMin]] >= $sample_urx} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
