@@ -39,6 +39,11 @@ SOURCE_REACH_UM = 5.0
 # A source tap below this share of its rail's mean is not joined to the grid
 TAP_LEAST_SHARE = 0.25
 
+# Each block pin is a strap that feeds the column of one strap pitch around
+# it, and no column draws under a quarter or over twice the mean, so a pin
+# outside that band feeds nothing or carries a neighbour's column too.
+PIN_SHARE_BAND = (0.25, 2.0)
+
 BUCKET_UM = 20.0
 
 
@@ -698,6 +703,23 @@ def main():
                 if least["amps"] < TAP_LEAST_SHARE * mean:
                     failed.append(f"{net} tap at ({least['x']}, {least['y']}) carries "
                                   f"{100 * least['amps'] / mean:.0f}% of the mean, so it is not joined to the grid")
+
+            # Block pins share the rail's current within the band
+            else:
+                mean = sum(tap["amps"] for tap in taps) / len(taps)
+                if mean <= 0:
+                    raise CheckError(f"{net}: the block pins carry no current")
+                low, high = PIN_SHARE_BAND
+                report.append(f"{net}: {len(taps)} pins, mean {mean * 1e3:.4f} mA, band {100 * low:.0f}% to "
+                              f"{100 * high:.0f}% of the mean")
+                for tap in sorted(taps, key=lambda tap: (tap["x"], tap["y"])):
+                    share = tap["amps"] / mean
+                    verdict = "" if low <= share <= high else "  outside"
+                    report.append(f"{net}: pin {tap['layer']} ({tap['x']:8.2f}, {tap['y']:8.2f}) "
+                                  f"{tap['width']:5.2f} um {tap['amps'] * 1e3:8.4f} mA {100 * share:6.1f}%{verdict}")
+                    if verdict:
+                        failed.append(f"{net} pin at ({tap['x']:.2f}, {tap['y']:.2f}) carries {100 * share:.1f}% "
+                                      f"of the mean, outside {100 * low:.0f}% to {100 * high:.0f}%")
 
             # Segments on no drawn shape carry current that no limit is applied to.
             lost_wires, lost_vias = rail["lost_wires"], rail["lost_vias"]

@@ -185,7 +185,7 @@ VIEW_LEVELS   := tcd_engine froe_tcd
 VIEW_DIR_tcd_engine := $(VIEWS_ENGINE)
 VIEW_DIR_froe_tcd   := $(VIEWS_TOP)
 
-checks-views: check-views-lef check-views-liberty
+checks-views: check-views-lef check-views-liberty check-views-outline
 
 # $(call check_lef,DIR,LEVEL,OUT)
 check_lef = python3 checks/check_lef.py --lef $(1)/$(2).lef --gds $(1)/$(2).gds --top $(2) \
@@ -196,6 +196,34 @@ check-views-lef: views
 	status=0; \
 	$(foreach level,$(VIEW_LEVELS),$(call check_lef,$(VIEW_DIR_$(level)),$(level),$(VIEWS_CHECKS)) || status=1;) \
 	exit $$status
+
+# Outline, signal pins and supply pins of both abstracts against release
+# 1.0's record, which the integrator holds; the differences that 1.1
+# accepts are listed with their reasons
+OUTLINE_RECORD  := checks/release_1_0_outline.json
+OUTLINE_CHANGES := checks/release_1_1_outline_changes.txt
+OUTLINE_LEVEL_tcd_engine := engine
+OUTLINE_LEVEL_froe_tcd   := top
+
+# $(call check_outline,LEF,LEVEL,REPORT)
+check_outline = python3 checks/outline_pins.py compare $(1) --level $(OUTLINE_LEVEL_$(2)) \
+	--record $(OUTLINE_RECORD) --accept $(OUTLINE_CHANGES) --report $(3)
+
+check-views-outline: views
+	mkdir -p $(VIEWS_CHECKS)
+	status=0; \
+	$(foreach level,$(VIEW_LEVELS),$(call check_outline,$(VIEW_DIR_$(level))/$(level).lef,$(level),$(VIEWS_CHECKS)/outline_$(level).txt) \
+	  > /dev/null || status=1; tail -1 $(VIEWS_CHECKS)/outline_$(level).txt;) \
+	exit $$status
+
+# The record itself, made once from release 1.0's views (commit 64a0833,
+# make views), here for that build
+.PHONY: outline-record check-views-outline
+outline-record:
+	rm -f $(OUTLINE_RECORD)
+	$(foreach level,$(VIEW_LEVELS),python3 checks/outline_pins.py record $(VIEW_DIR_$(level))/$(level).lef \
+	  --level $(OUTLINE_LEVEL_$(level)) --record $(OUTLINE_RECORD) \
+	  --build 'release 1.0, commit 64a0833, views of make signoff' &&) true
 
 # Each level's flat timing, every engine copy on the engine's parasitics
 VIEW_NETLISTS_tcd_engine   := $(VIEWS_ENGINE)/tcd_engine.v
@@ -273,6 +301,11 @@ checks-views-faults: views
 	$(call check_fails,$(call check_lef,$(VIEWS_FAULTS)/obs,tcd_engine,$(VIEWS_FAULTS)/obs))
 	python3 checks/faults.py lef-move-pin $(VIEWS_ENGINE)/tcd_engine.lef core_rst_n 2.0 $(VIEWS_FAULTS)/pin/tcd_engine.lef
 	$(call check_fails,$(call check_lef,$(VIEWS_FAULTS)/pin,tcd_engine,$(VIEWS_FAULTS)/pin))
+
+# Outline record: the engine's core_clk pin moved 0.42 um
+	mkdir -p $(VIEWS_FAULTS)/outline
+	python3 checks/faults.py lef-move-pin $(VIEWS_ENGINE)/tcd_engine.lef core_clk 0.42 $(VIEWS_FAULTS)/outline/tcd_engine.lef
+	$(call check_fails,$(call check_outline,$(VIEWS_FAULTS)/outline/tcd_engine.lef,tcd_engine,$(VIEWS_FAULTS)/outline/report.txt))
 
 # Timing view: the tables of one top input 50 ps later. Only the top's own
 # data inputs are compared, which pass without the fault.

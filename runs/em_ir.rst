@@ -109,8 +109,9 @@ same run. They carry 0.477 mA on average, VDD 0.235 to 0.678 mA and VSS
 the 1.64 um VSS strap at the east edge (x = 1313.64 um, from y = 116.55 um
 up), which carries 0.0001 mA. Of its 94 TopVia1 stacks, the analysis gives
 current only to the lowest (0.05 uA), although the DEF stacks every one down
-to Metal1. The engine's check applies no share rule to pins, so this passes
-(section 8).
+to Metal1. The strap feeds only rails that hold no cell (section 1.5). The
+engine's check now holds every pin to a share of its rail's mean (section 3),
+so this layout fails it.
 
 1.4 Clock Trunk
 ---------------
@@ -159,6 +160,91 @@ Net           Layer    Run (um)                              Length   Width
 The first is the access to the pin, at the default width. The root buffer
 now stands in the pin's row at the core's east edge, so the rest is a
 7.80 um run on Metal5 and a step down to Metal4, both at the trunk rule.
+
+1.5 Idle East VSS Strap of the Engine
+-------------------------------------
+
+The engine's 37th VSS pin is a TopMetal1 strap of the minimum width
+(1.64 um) at x = 1313.64 um, from y = 116.55 um to the north edge, in the
+strip between the sample buffer (east edge at x = 1299.53 um) and the east
+core edge (x = 1316.16 um). It was traced on the release 1.0 build of commit
+64a0833, in the final DEF, the GDS and sign-off's ir tables.
+
+The strap holds 94 stacks, at y = 117.18 um and every 7.56 um up to
+820.26 um. Each is a single-cut TopVia1 over four-cut Via4 to Via1 arrays,
+and lands on a VSS Metal1 rail. No Metal5 strap and no macro pin lie under
+it. In the GDS every one of the 94 TopVia1 cuts reaches Metal1 through
+overlapping Metal5, Via4, Metal4, Via3, Metal3, Via2, Metal2 and Via1
+shapes, and the grid stage's connectivity check finds every VSS shape
+connected. The layout therefore has no open.
+
+The analysis is also right. It gives 0.0545 uA to the TopVia1 of the lowest
+stack and exactly nothing to the other 93, whose rails run only across the
+strip (x = 1301.76 to 1316.16 um). Above y = 121.21 um the strip holds no
+instance, so none of the VSS terminals lies there (the 171 east of
+x = 1301.7 um are input buffers below the sample buffer). The lowest stack's
+rail, at y = 117.18 um, runs west to x = 790.56 um, but its cells stand west
+of x = 1152 um, beside other straps.
+
+The cause is the floorplan's rows. The strip is the sample buffer's 20 um
+east halo, a placement blockage, but ``cut_rows`` cuts the rows only at the
+macro itself and leaves 187 rows in the strip. The VSS straps stand at
+x = 30 + 36k um, and the last (x = 1290 um) ends west of the strip, so no
+VSS strap crosses their rails. pdngen then feeds them with a strap of its own
+on the last TopMetal1 track inside the core, over those rails and the first
+shared one, and makes it a pin like the others. The VDD strap at
+x = 1308 um crosses the strip and carried 93 idle stacks into it as well.
+
+The engine grid script now removes every row whose west end lies at or east
+of the sample buffer's east edge before pdngen runs. The floorplan and grid
+stages were run with it in a scratch clone of the flow. The floorplan DEF is
+equal to release 1.0's, and the grid compares as listed below.
+
+==================================  ===================  ===================
+Figure                              Release 1.0          Fixed grid
+==================================  ===================  ===================
+rows                                404                  217
+VSS TopMetal1 pins                  37                   36
+TopVia1 stacks, x = 1313.64 um      94                   0
+TopVia1 stacks, VDD x = 1308 um     109                  15
+VDD pin at x = 1308 um, north end   824.67 um            824.26 um
+connectivity (VDD, VSS)             connected            connected
+==================================  ===================  ===================
+
+The VDD strap at x = 1308 um ends 0.41 um lower because its northmost stack
+went with the strip's last row. At the top, no TopMetal2 strap and no
+TopVia2 lies over the removed strap in any of the four engine places, and
+the VDD strap keeps its 418-cut TopVia2 array. Both changes of the engine's
+abstract are reported by the comparison with the release 1.0 abstract.
+
+The release 1.0 layout with the fixed grid put in (its rows, vias, supply
+wires and supply pins) was run through sign-off's grid, power and ir checks
+alone, and then through the engine's IR check. The results are compared below.
+
+=================================  ===================  ===================
+Figure                             Release 1.0          Fixed grid
+=================================  ===================  ===================
+power                              21.17 mW             21.17 mW
+VDD drop                           0.812 mV             0.812 mV
+VSS drop                           1.091 mV             1.090 mV
+VSS pins, mean current             37, 0.4767 mA        36, 0.4900 mA
+least pin share, VDD and VSS       49.3%, 0.0%          49.3%, 52.3%
+largest pin share, VDD and VSS     142.3%, 144.0%       142.3%, 140.1%
+pin share rule                     fails                passes
+=================================  ===================  ===================
+
+On release 1.0 the engine's check ends as follows.
+
+::
+
+   VSS: 37 pins, mean 0.4767 mA, band 25% to 200% of the mean
+   VSS: pin TopMetal1 ( 1290.00,   413.70)  3.00 um   0.3970 mA   83.3%
+   VSS: pin TopMetal1 ( 1313.64,   470.40)  1.64 um   0.0001 mA    0.0%  outside
+   IR-EM FAIL: VSS pin at (1313.64, 470.40) carries 0.0% of the mean, outside 25% to 200%
+
+The upper bound was seen to fail on a copy of the fixed grid's run in which
+the segments at the VSS pin at x = 390 um carry three times their current
+(389.9% of the mean).
 
 2. Activity, Power and Estimates
 ================================
@@ -214,6 +300,7 @@ engine, from its pins                   0.6%         0.75%
 both levels added                       1.6%         2.0%
 every wire, via and tap                 48%          60%
 least source tap, share of the mean     25%          25%
+engine pin, share of the mean           25% to 200%  25% to 200%
 trunk, average current                  48%          60%
 pin access at the default width         2 um         2 um
 ======================================  ===========  ===========
@@ -226,6 +313,11 @@ a ``[power]`` source of ``signoff/froe_tcd.toml``. Its current is the sum
 over the segments that leave the analysis nodes within 5 um of the point,
 because the solver merges a source's node into any node up to half its
 10 um node pitch away.
+
+Each engine pin is a strap that feeds the column of one strap pitch (36 um)
+around it. No column draws under a quarter or over twice the rail's mean,
+so a pin outside that band feeds nothing or also carries a neighbour's
+column. The engine's report lists every pin with its current and share.
 
 The trunk current is ``C * V * f`` at 133.3 MHz, at the corner where it is
 largest. Every segment is taken to carry the whole net's charge, which errs
@@ -333,9 +425,10 @@ trunk           ``clock_double`` at 0.20 um on Metal5                both engine
 
 - The top's drop and every current at the top rest on the engine's
   abstract and its run's total power, spread over its pins.
-- The engine's 1.64 um VSS strap at the east edge carries next to no
-  current in the analysis (0.0001 mA, section 1.3). Its cause has not been traced, and no check fails
-  on a pin that carries nothing.
+- The engine's idle east VSS strap (section 1.5) is removed by the grid
+  script, and the engine's pins lose one VSS rectangle. That grid has been
+  built only through the grid stage and judged on the release 1.0 layout
+  with the new grid put in, not yet through a whole engine run.
 - BIST runs March C- on all 14 macros at once, and no power run covers that
   mode. The peak is taken from the functional workload.
 - The tap currents depend on how the solver merges its nodes (5 um reach).
