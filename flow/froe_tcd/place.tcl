@@ -110,6 +110,7 @@ report_spares
 
 # Metal revision ties beside the registers that read them
 place_metal_revision {*}[cells_centre u_registers.]
+global_connect
 
 # Chains, the spare flops among them
 set chain_file $layout_dir/scan_chains.txt

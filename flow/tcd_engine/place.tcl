@@ -37,6 +37,7 @@ foreach point $spare_points {
   spare_group [format spare_g%02d $group] {*}$point core_clk
   incr group
 }
+global_connect
 report_spares
 lassign [spare_reach] reach reach_x reach_y
 puts [format "Spare groups: %d, farthest site %.0f um from a group, at %.0f %.0f um" \
