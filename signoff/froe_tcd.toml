@@ -5,14 +5,16 @@
 include = "signoff/froe_tcd.limits.toml"
 design  = "design.json"
 
-# The final stage; -D final=route judges the layout before the ECO
+# The final stage; -D final=route judges the layout before the ECO, and
+# -D layout=build/layout_top/trial the metal revision trial
 [vars]
-final = "eco"
+final  = "eco"
+layout = "build/layout_top"
 
 [files]
 synth = "build/synth/froe_tcd/froe_tcd.v"
-def   = "build/layout_top/$final.def"
-gds   = "build/layout_top/froe_tcd.gds"
+def   = "$layout/$final.def"
+gds   = "$layout/froe_tcd.gds"
 
 # The layout is made with the kit's own technology LEF, as the engine's is,
 # whose via rules (viaTop1Array, viaTop2Array) and TopMetal1 pitch and
@@ -132,16 +134,18 @@ reason = "the run flags into the read side, the decision valid and the tag fault
 [[crossing]]
 scheme = "qualified"
 from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
-to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity",
+          "u_reorder_read.read_valid"]
 modes  = ["func", "bist"]
-reason = "R0 and the run parity are held by the core side while the run flag is high, and the read side takes them only behind its synchronized run flag"
+reason = "R0 and the run parity are held by the core side while the run flag is high, and the read side takes them only behind its synchronized run flag. The read valid flag, whose logic synthesis shares with the run start, is taken behind the same flag"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
-to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity",
+          "u_reorder_read.read_valid"]
 modes  = ["capture"]
-reason = "the read side takes R0 and the run parity only behind its synchronized run flag. A scanned state need not hold them, but the tester pulses core_clk and rx_clk in separate capture cycles at least one core period apart, so they have settled at every rx_clk edge, and set_max_delay bounds them to one core period"
+reason = "the read side takes R0 and the run parity, and the read valid flag whose logic synthesis shares with the run start, only behind its synchronized run flag. A scanned state need not hold them, but the tester pulses core_clk and rx_clk in separate capture cycles at least one core period apart, so they have settled at every rx_clk edge, and set_max_delay bounds them to one core period"
 
 [[crossing]]
 scheme = "other"
