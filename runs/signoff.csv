@@ -2,30 +2,30 @@ name,figure,value
 froe_tcd,bench_latency_max_cycles,544
 froe_tcd,bench_latency_spread_cycles,0
 froe_tcd,bench_throughput_pct,100
-froe_tcd,cell_area_um2,114821
+froe_tcd,cell_area_um2,116967
 froe_tcd,core_area_um2,5.10064e+06
 froe_tcd,die_area_um2,5.3771e+06
-froe_tcd,excepted_endpoints,2082
-froe_tcd,exceptions,17
-froe_tcd,hold_slack_ns,0.130262
+froe_tcd,excepted_endpoints,3848
+froe_tcd,exceptions,20
+froe_tcd,hold_slack_ns,0.098438
 froe_tcd,max_delays_ns,7.5
 froe_tcd,period_ns,7.5
-froe_tcd,power_mw,94.4434
-froe_tcd,setup_slack_ns,0.281097
-froe_tcd,synth_cells,4170
-froe_tcd,timed_endpoints,10786
-froe_tcd,wire_length_um,722289
+froe_tcd,power_mw,95.0991
+froe_tcd,setup_slack_ns,1.03139
+froe_tcd,synth_cells,4187
+froe_tcd,timed_endpoints,14414
+froe_tcd,wire_length_um,726584
 tcd_engine,bench_cycles,9925
-tcd_engine,cell_area_um2,297582
+tcd_engine,cell_area_um2,302564
 tcd_engine,core_area_um2,1.07644e+06
 tcd_engine,die_area_um2,1.09272e+06
-tcd_engine,excepted_endpoints,1272
-tcd_engine,exceptions,11
-tcd_engine,hold_slack_ns,0.114042
+tcd_engine,excepted_endpoints,1696
+tcd_engine,exceptions,14
+tcd_engine,hold_slack_ns,0.122754
 tcd_engine,max_delays_ns,7.5
 tcd_engine,period_ns,7.5
-tcd_engine,power_mw,21.1671
-tcd_engine,setup_slack_ns,0.581954
+tcd_engine,power_mw,21.3071
+tcd_engine,setup_slack_ns,0.82233
 tcd_engine,synth_cells,19373
-tcd_engine,timed_endpoints,10811
-tcd_engine,wire_length_um,1.32112e+06
+tcd_engine,timed_endpoints,14526
+tcd_engine,wire_length_um,1.33167e+06
