@@ -499,8 +499,8 @@ check-antenna-faults:
 
 # A scratch copy of the final top with one metal revision bit moved to its
 # tie-high on Metal2 alone: its GDS against the release's, layer by layer,
-# and a netlist simulation of the configuration run, which must read the
-# new value. Nothing of it is released.
+# a netlist simulation of the configuration run, which must read the new
+# value, and sign-off's LVS of the edited layout. Nothing of it is released.
 .PHONY: revision-trial
 TRIAL_BIT := 0
 TRIAL_DIR := $(TOP_LAYOUT)/trial
@@ -517,3 +517,6 @@ revision-trial: $(TOP_GDS) chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 	$(call chip_bench,$(TRIAL_DIR)/bench,$(TRIAL_DIR)/froe_tcd.v,$(CHIP_ENGINE_V), \
 	  --test config --plusarg +metal_revision=$$((1 << $(TRIAL_BIT))))
 	grep -h "REVISION read" $(TRIAL_DIR)/bench/*/sim.log | sort | uniq -c
+	signoff run signoff/froe_tcd.toml -D layout=$(TRIAL_DIR) --only lvs --out $(TRIAL_DIR)/signoff -j $(THREADS) \
+	  > $(TRIAL_DIR)/lvs.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(TRIAL_DIR)/lvs.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS  lvs' $(TRIAL_DIR)/lvs.log
