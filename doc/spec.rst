@@ -59,12 +59,12 @@ the design totals about 83,000 placed cells and 14 SRAM macros.
 
 The design has two clocks, which are asynchronous to each other.
 
-===========  =======  =========  ==================================================
-Clock        Period   In shift   Clocks
-===========  =======  =========  ==================================================
-core_clk     7.5 ns   40 ns      everything but the items below
-rx_clk       8.0 ns   40 ns      reorder read side, count, output stage
-===========  =======  =========  ==================================================
+===========  =======  ===================  ========================================
+Clock        Period   In shift, capture    Clocks
+===========  =======  ===================  ========================================
+core_clk     7.5 ns   40 ns                everything but the items below
+rx_clk       8.0 ns   40 ns                reorder read side, count, output stage
+===========  =======  ===================  ========================================
 
 The core clock is the PHY's 2 GHz synthesizer divided by 15. The receive
 clock runs at the symbol rate of 125 MBd. Every macro ``BIST_CLK`` is
@@ -83,13 +83,19 @@ in the interface specification, section 6.
 
 The static settings of each mode are listed below.
 
-=======  =============  ===========  ===========  ==============================
+=======  =============  ===========  ============  ======================================
 Mode     ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
-=======  =============  ===========  ===========  ==============================
-func     0              0            0            ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
-shift    1              1            0            both 40 ns
-bist     0              0            1            ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
-=======  =============  ===========  ===========  ==============================
+=======  =============  ===========  ============  ======================================
+func     0              0            0             ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
+shift    1              1            0             both 40 ns
+bist     0              0            1             ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
+capture  1              0            0             both 40 ns
+=======  =============  ===========  ============  ======================================
+
+Capture times the functional paths as the tester captures them, with the
+clock gates open and the resets taken from the ports through the bypass.
+The tester holds both resets high and pulses ``core_clk`` and ``rx_clk`` in
+separate capture cycles, at least one core period apart.
 
 3. Decoding
 ===========
@@ -567,9 +573,61 @@ flip-flops. Each engine has four chains, each with its own top-level port
 pair, and the top has four ``core_clk`` chains and one ``rx_clk`` chain, so
 ``scan_in`` and ``scan_out`` are 21 bits wide at the top and 4 at the engine.
 
-The chain plan follows from the flip-flop counts of the synthesis. The
-engine's 1,611 flip-flops give four chains of 402 or 403. The top's 869
-``core_clk`` flip-flops give four chains of 217 or 218, about half an
-engine chain, and its 108 ``rx_clk`` flip-flops one chain. All 21 chains
-shift together, so a load takes as many cycles as the longest chain, 403,
-which is 16.1 us at the 25 MHz shift clock.
+The chain plan follows from the flip-flop counts of the synthesis and the
+spare flip-flops of section 10. The engine's 1,611 flip-flops and 20 spares
+give four chains of 407 or 408. The top's 869 ``core_clk`` flip-flops and 6
+spares give four chains of 218 or 219, about half an engine chain, and its
+108 ``rx_clk`` flip-flops and 2 spares one chain of 110. All 21 chains shift
+together, so a load takes as many cycles as the longest chain, 408, which is
+16.3 us at the 25 MHz shift clock.
+
+10. Changes on Metal
+====================
+
+From release 1.1 every later change to the function is meant to be made on
+the metal and via layers alone. The base layers therefore carry spare cells
+and a metal-programmable revision, and the capture mode of section 2.3 times
+the paths that a scan test uses.
+
+10.1 Spare cells
+----------------
+
+Spare cells stand in groups. Each group holds the cells below, and its own
+tie-low cell drives every input of its logic cells, the flip-flop's data
+input and its diodes, so that a metal change can free any input. A tie-high
+holds the flip-flop out of reset, so that scan shifts through it.
+
+=====================================  ======  ====================================
+Cell                                   Count   Use
+=====================================  ======  ====================================
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``  2 each  logic
+``sg13g2_inv_1``                       2       logic
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``  1 each  logic
+``sg13g2_buf_4``                       1       buffering, hold repair
+``sg13g2_dlygate4sd3_1``               2       hold repair
+``sg13g2_antennanp``                   2       antenna repair
+``sg13g2_sdfrbpq_1``                   1       register, on a scan chain
+``sg13g2_tielo``, ``sg13g2_tiehi``     1 each  ties
+=====================================  ======  ====================================
+
+The engine has 20 groups, about 1% of its cells, on an even grid over its
+standard-cell area at most 230 by 188 um apart, so that no site is more
+than about 150 um from a group. The top has 8 groups, 6 up the spine on
+``core_clk`` and 2 beside the output stage on ``rx_clk``, and 8 clusters of
+four diodes on a tie of their own, three along each channel and one on each
+side of the spine's centre band. Every spare is named ``spare_*``. The logic
+cells are kept out of timing repair, resizing and removal, and their outputs
+are left open. Each spare flip-flop is clocked from the tree of its region's
+clock and stands on a scan chain of that clock. Every clock leaf drives at
+most 7 of the 8 loads that the kit allows, so a flip-flop added beside a
+group finds a leaf with room.
+
+10.2 Metal revision
+-------------------
+
+Each bit of the metal revision in the ``REVISION`` register (interface
+specification, section 8.5) comes from a tie-high and a tie-low cell placed
+side by side with the buffer that the bit feeds. Both tie outputs and the
+buffer input carry a Via1, and a Metal2 bridge joins the buffer's via to one
+tie's. A new Metal2 layer alone moves the bridge to the other tie and flips
+the bit. The cells are kept through synthesis and layout.
