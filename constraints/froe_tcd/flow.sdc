@@ -21,5 +21,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode mbist_en
 # at it there, and its bound into the engines' reset pins belongs to no mode.
 # It stays free here for the paths through the muxes that it selects, while
 # its own paths are not timed, so that repair buffers it for its load alone
-# (placement had put two sg13g2_buf_16 on it for that bound).
-set_false_path -from [get_ports test_mode]
+# (placement had put two sg13g2_buf_16 on it for that bound). The timing
+# views keep its arcs, as the chip may time it.
+if {![info exists sdc_views] || !$sdc_views} {
+    set_false_path -from [get_ports test_mode]
+}
