@@ -320,8 +320,20 @@ def main():
     check.add_argument("--record", required=True)
     check.add_argument("--report")
     check.add_argument("--accept", help="file of accepted differences, 'DIFFERENCE -- REASON' a line")
+    listing = commands.add_parser("pins", help="one line per signal pin shape of a level: name layer x0 y0 x1 y1")
+    listing.add_argument("--level", required=True, choices=sorted(LEVELS))
+    listing.add_argument("--record", required=True)
     args = parser.parse_args()
 
+    if args.command == "pins":
+        content = json.loads(Path(args.record).read_text())
+        if content.get("generator") != GENERATOR:
+            print(f"{args.record} was not written by {GENERATOR}")
+            return 1
+        for name, pin in sorted(content["levels"][args.level]["pins"].items()):
+            for layer, *box in pin["shapes"]:
+                print(name, layer, *(f"{value:g}" for value in box))
+        return 0
     if args.command == "record":
         try:
             return record(args)

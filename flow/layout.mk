@@ -138,18 +138,24 @@ signoff-engine: $(ENGINE_GDS) $(ENGINE_VIEWS)
 
 TOP_LAYOUT := $(BUILD)/layout_top
 TOP_SDC    := constraints/froe_tcd/flow.sdc
+TOP_PINS   := $(TOP_LAYOUT)/pins.txt
 TOP_ENV    := LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
-              ENGINE_LAYOUT_DIR=$(ENGINE_LAYOUT)
+              ENGINE_LAYOUT_DIR=$(ENGINE_LAYOUT) LAYOUT_PINS=$(TOP_PINS)
 TOP_SETUP  := $(FLOW_LIB) flow/froe_tcd/setup.tcl tools/tools.mk $(ENGINE_VIEWS) \
               $(sort $(wildcard constraints/froe_tcd/*.sdc))
 TOP_PLACED := $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/place.def \
               $(TOP_LAYOUT)/froe_tcd.v $(TOP_LAYOUT)/scan_chains.txt
 
-SUM_FILES_top-floorplan := $(TOP_NETLIST) $(TOP_SETUP) flow/froe_tcd/floorplan.tcl
+# The pin places of release 1.0's abstract, which the chip holds, from its
+# record
+PIN_RECORD := checks/release_1_0_outline.json
+
+SUM_FILES_top-floorplan := $(TOP_NETLIST) $(TOP_SETUP) flow/froe_tcd/floorplan.tcl $(PIN_RECORD) checks/outline_pins.py
 SUM_TEXT_top-floorplan  := $(PNR_SUM_TEXT)
 $(TOP_LAYOUT)/top-floorplan.sum: $(TOP_NETLIST) $(ENGINE_VIEWS)
 
 $(TOP_LAYOUT)/floorplan.odb: $(TOP_LAYOUT)/top-floorplan.sum
+	python3 checks/outline_pins.py pins --level top --record $(PIN_RECORD) > $(TOP_PINS)
 	$(TOP_ENV) $(PNR) flow/froe_tcd/floorplan.tcl > $(TOP_LAYOUT)/floorplan.log 2>&1
 
 SUM_FILES_top-grid := $(TOP_LAYOUT)/floorplan.odb $(TOP_SETUP) flow/froe_tcd/grid.tcl

@@ -134,20 +134,33 @@ cut_rows
 # Ports
 # ----------------------------------------------------------------------------
 
-# Samples in at the west end of the west channel, decisions and the receive
-# clock out at the east end of the east channel, everything else south
-# across the spine with core_clk in the middle
-set channel_south [expr {$core_lly + $engine_height}]
-set_io_pin_constraint -pin_names [get_ports ffe_*] \
-  -region "left:$channel_south-$north_y"
-set_io_pin_constraint -pin_names [get_ports {pcs_* rx_clk rx_rst_n}] \
-  -region "right:$channel_south-$north_y"
-set south_ports [get_ports {cfg_* mbist_* scan_* test_mode core_rst_n}]
-set_io_pin_constraint -pin_names $south_ports \
-  -region "bottom:$spine_llx-[expr {$spine_llx + $spine}]"
-place_pin -pin_name core_clk -layer Metal4 -force_to_die_boundary \
-  -location [list [expr {round($die_width / 2 / $site_width) * $site_width}] 0]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 0.96
+# The pins stand where release 1.0 put them, since the chip holds that
+# abstract: samples in at the west end of the west channel, decisions and
+# the receive clock out at the east end of the east channel, everything else
+# south across the spine with core_clk in the middle. Each pin's shape comes
+# from the record of release 1.0's abstract, one "name layer x0 y0 x1 y1"
+# line each.
+set block [ord::get_db_block]
+set pin_list [open $::env(LAYOUT_PINS)]
+set placed {}
+while {[gets $pin_list line] >= 0} {
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin record: no port $name"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $bpin setPlacementStatus FIRM
+  lappend placed $name
+}
+close $pin_list
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    error "pin record: port [$bterm getName] has no place"
+  }
+}
+puts "Pins: [llength $placed] placed as release 1.0 placed them"
 
 # ----------------------------------------------------------------------------
 # Scan twins
