@@ -133,7 +133,8 @@ E5      high      With test_mode at 1 the reorder macros' BIST gate opens and th
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 
-Release 1.0 as handed over was read again for the faults G1 to G5.
+Release 1.0 as handed over was read again for the faults G1 to G5, and G6
+was found on the release 1.1 layouts.
 
 ======  ========  ================================================================  ==============================================================  ==================================================
 Row     Severity  Failing case                                                      Fix                                                             Covered by
@@ -163,6 +164,12 @@ G5      high      No mode timed a scan capture cycle, so hold on paths that exis
                   checked.                                                                                                                          (u_reorder_write.write[0] to u_reorder_ram0
                                                                                                                                                     A_MEN), recovery +1.835 ns; engine hold +0.123 ns,
                                                                                                                                                     recovery +3.750 ns
+G6      medium    Found while laying out release 1.1: sign-off's antenna check      A diode (sg13g2_antennanp) on every engine input, 153 in each   sign-off antenna at the top: 0 violations;
+                  read 203 against the limit of 200 on Metal4 for a top wire into   engine, so the abstract shows 2.0 um2 of diffusion at each      check-antenna-top
+                  u_engine3/ctl_taps[9], which the flow's check passed. The top's   input pin. The top's last routing round also repairs every net
+                  diode beside the pin joined the wire on Metal5 alone, and the     within 20% of the limit.
+                  abstract showed only a drive-1 buffer's gate (0.18 um2) behind
+                  the pin.
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 

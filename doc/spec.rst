@@ -499,6 +499,9 @@ The grid is Metal1 rails, Metal5 straps across the macros' Metal4 supply
 pins and TopMetal1 straps over everything. The rotated sample buffer's Metal4
 supply pins run east to west, parallel to Metal5, so the grid reaches them
 from TopMetal1 through stacked vias. Signals route on Metal1 to TopMetal1.
+Every input carries an antenna diode beside its buffer, so that the
+abstract shows diffusion at each input pin and no wire of the top into the
+engine breaks the antenna rule.
 
 7.2 Top
 -------

@@ -80,6 +80,12 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route -or_seed 1 -output_drc $layout_dir/eco_drc.rpt -verbose 1
 }
+
+# Sign-off's antenna check read 203 against the limit of 200 on a net into
+# an engine's ctl_taps pin that this check passed, so nets within the
+# margin are repaired too, by jumpers or diodes, and routed once more
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_route -or_seed 1 -output_drc $layout_dir/eco_drc.rpt -verbose 1
 route_revision_wires
 
 # ----------------------------------------------------------------------------

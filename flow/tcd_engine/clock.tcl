@@ -14,6 +14,27 @@ set_routing_layers -signal $routing_layers
 
 buffer_ports -inputs -outputs
 
+# A diode on every input. The top's router judges each of its wires into an
+# input by what the abstract shows behind the pin, and with only a drive-1
+# buffer's gate there, one top wire broke the antenna ratio on Metal4 (203
+# against 200) where the top's own diode joined it on Metal5 alone. With
+# the diode's diffusion in the abstract, no top wire can.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_x [expr {[[$block getCoreArea] xMax] - [$diode_master getWidth]}]
+set input_diodes 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set diode [odb::dbInst_create $block $diode_master "input_diode_$input_diodes"]
+  $diode setLocation $diode_x [expr {([$pin_box yMin] / [dbu $row_height]) * [dbu $row_height]}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$bterm getNet]
+  incr input_diodes
+}
+puts "Input diodes: $input_diodes"
+global_connect
+
 # Repair may otherwise hang new buffers, or a register, on a port's own
 # net beside its buffer, so the nets between ports and their buffers stay
 # as they are. The clock ports are left to the tree.
