@@ -16,16 +16,16 @@ froe_tcd,synth_cells,4187
 froe_tcd,timed_endpoints,14414
 froe_tcd,wire_length_um,726584
 tcd_engine,bench_cycles,9925
-tcd_engine,cell_area_um2,302564
+tcd_engine,cell_area_um2,303845
 tcd_engine,core_area_um2,1.07644e+06
 tcd_engine,die_area_um2,1.09272e+06
-tcd_engine,excepted_endpoints,1696
+tcd_engine,excepted_endpoints,1704
 tcd_engine,exceptions,14
-tcd_engine,hold_slack_ns,0.122754
+tcd_engine,hold_slack_ns,0.114327
 tcd_engine,max_delays_ns,7.5
 tcd_engine,period_ns,7.5
-tcd_engine,power_mw,21.3071
-tcd_engine,setup_slack_ns,0.82233
+tcd_engine,power_mw,21.3048
+tcd_engine,setup_slack_ns,1.03392
 tcd_engine,synth_cells,19373
-tcd_engine,timed_endpoints,14526
-tcd_engine,wire_length_um,1.33167e+06
+tcd_engine,timed_endpoints,14530
+tcd_engine,wire_length_um,1.33595e+06
