@@ -36,10 +36,12 @@ exec klayout -zz -rd design_name=$design -rd in_def=$gds_dir/$design.def \
   -r [file join [file dirname [info script]] merge_gds.py] > $gds_dir/stream.log 2>@1
 
 # The merge only warns of a LEF without vias or a cell without layout.
-# Placement blockages have no layer and are left out.
+# Placement blockages have no layer, and the routing blockages that keep
+# the metal revision's spare bridges free are no mask shapes: both are left
+# out.
 set in [open $gds_dir/stream.log]
 foreach line [split [read $in] \n] {
-  if {[regexp {ERROR|Warning} $line] && ![string match "*purpose 'BLOCKAGE'*" $line]} {
+  if {[regexp {ERROR|Warning} $line] && ![regexp {purpose '(BLOCKAGE|BLK)'} $line]} {
     error "GDS merge: $line"
   }
 }

@@ -394,7 +394,45 @@ proc revision_shapes {bit} {
   return $shapes
 }
 
+# The Metal2 path of the bridge that each bit does not use is kept free of
+# other wires, so that a new Metal2 layer can draw it without a short: the
+# first trial edit shorted to a wire that the router had run on the track
+# between the buffer's via and the tie-high's
+proc reserve_revision_bridges {} {
+  set block [ord::get_db_block]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set reserved {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set half [dbu 0.1]
+  for {set bit 0} {$bit < $::revision_bits} {incr bit} {
+    set buf [$block findInst u_metal_revision.u_bit$bit]
+    set bit_net [[$buf findITerm A] getNet]
+    lassign [revision_via $buf] - buf_x buf_y
+    foreach prefix {u_metal_revision.u_high u_metal_revision.u_low} {
+      set tie [$block findInst $prefix$bit]
+      lassign [revision_via $tie] pin tie_x tie_y
+      if {[[$tie findITerm $pin] getNet] eq $bit_net} {
+        continue
+      }
+      foreach rect [list \
+        [list [expr {min($tie_x, $buf_x) - $half}] [expr {$buf_y - $half}] \
+              [expr {max($tie_x, $buf_x) + $half}] [expr {$buf_y + $half}]] \
+        [list [expr {$tie_x - $half}] [expr {min($tie_y, $buf_y) - $half}] \
+              [expr {$tie_x + $half}] [expr {max($tie_y, $buf_y) + $half}]]] {
+        if {$rect ni $reserved} {
+          odb::dbObstruction_create $block $metal2 {*}$rect
+          lappend reserved $rect
+        }
+      }
+    }
+  }
+}
+
 proc draw_revision_special {} {
+  reserve_revision_bridges
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   set metal2 [$tech findLayer Metal2]
