@@ -113,8 +113,8 @@ Row     Severity  Failing case                                                  
 ======  ========  ================================================================  ==============================================================  ==================================================
 E1      high      A fix that needs a register takes a spare flip-flop, which with   Each spare flip-flop is a scan flop clocked from its region's   check-spares (each spare flop on a tree leaf that
                   its clock tied low needs a new core_clk leaf, and the nearest     tree (core_clk in the engine and up the spine, rx_clk beside    drives at most 7 of 8, and on a chain);
-                  leaf already drives up to 8 sinks, the kit's fanout limit. A      the output stage) and stitched into a chain of that clock,      check-scan, all 25 chains with the spares
-                  flop on no chain also loses full scan, and a dont_touch flop      with its data tied. It is not dont_touch. Every clock leaf
+                  leaf already drives up to 8 sinks, the kit's fanout limit. A      the output stage) and stitched into a chain of that clock,      check-scan: the engine's 4 chains and the chip's
+                  flop on no chain also loses full scan, and a dont_touch flop      with its data tied. It is not dont_touch. Every clock leaf      21, 0 bits wrong
                   stops the tree builder.                                           takes at most 7 sinks.
 E2      high      An antenna repair in a later metal change would add diodes,       Two sg13g2_antennanp in every group, and 32 more in clusters    check-spares (diodes per group and cluster); the
                   which change base layers, so the change would no longer be        of four beside the top's channel and spine nets, all on ties    later change's [frozen] and antenna checks
@@ -127,11 +127,10 @@ E4      high      Synthesis folds the metal revision ties into constants and    
                   nothing.                                                          layout; a hand-drawn Via1 and Metal2 bridge joins the buffer    configuration run on the edited netlist reads
                                                                                     to one tie.                                                     0x0101; sign-off LVS of the edited layout passes
 E5      high      With test_mode at 1 the reorder macros' BIST gate opens and the   Mode capture (test_mode 1, scan_en 0, mbist_en 0, both clocks   sign-off crossings and slack in capture at both
-                  reset bypass drives the rx_clk count and the engines' registers   40 ns) at both levels, with crossing entries of its own whose   levels (worst setup engine +13.606 ns, top +1.036
-                  from the core_rst_n port; the crossing entries named only func    reasons hold in capture. The locked 40 ns clock entries bind    ns; hold +0.123 ns and +0.098 ns)
-                  and bist, and their reasons were false in capture.                shift and capture.
+                  reset bypass drives the rx_clk count and the engines' registers   40 ns) at both levels, with crossing entries of its own whose   levels (top setup +0.833 ns under its 7.5 ns
+                  from the core_rst_n port; the crossing entries named only func    reasons hold in capture. The locked 40 ns clock entries bind    bound, hold +0.111 ns; engine recovery +3.772 ns,
+                  and bist, and their reasons were false in capture.                shift and capture.                                              hold +0.114 ns)
 ======  ========  ================================================================  ==============================================================  ==================================================
-
 
 Release 1.0 as handed over was read again for the faults G1 to G5, and G6
 was found on the release 1.1 layouts.
@@ -143,9 +142,9 @@ G1      low       The README said release 1.0 was tagged v1.0, but the tag was  
                   made only in a working copy, and a fresh clone of main shows no   is claimed. Release 1.0 is commit 64a0833.
                   tag.
 G2      medium    The engine's east VSS strap at x = 1313.64 um carried 0.0001 mA   The grid script removes the rows east of the sample buffer      check-ir-engine: release 1.0 fails at 0.0% on that
-                  against about 0.48 mA for its neighbours. All 94 TopVia1 stacks   before the grid is built. The strap and its pin are gone, and   pin; release 1.1 VDD 37 pins 49.6% to 142.6%, VSS
-                  reached Metal1, but on rails east of the sample buffer under its  the VDD strap ends at the last row that takes cells; the        36 pins 52.1% to 143.6%; check-views-outline
-                  halo, which take no cell. The rows there were left by cut_rows,   outline compare accepts these two supply changes by reason.
+                  against about 0.48 mA for its neighbours. All 94 TopVia1 stacks   before the grid is built. The strap and its pin are gone, and   pin; release 1.1 VDD 37 pins at 42.0% to 142.5% of
+                  reached Metal1, but on rails east of the sample buffer under its  the VDD strap ends at the last row that takes cells; the        the mean, VSS 36 pins at 52.6% to 143.9%;
+                  halo, which take no cell. The rows there were left by cut_rows,   outline compare accepts these two supply changes by reason.     check-views-outline
                   no VSS strap crossed them, and the grid generator fed them with   The engine's current-density check gains a share rule: each
                   a minimum-width strap and pin of its own. The VDD strap at x =    supply pin carries 25% to 200% of its rail's mean.
                   1308 had 93 such stacks too.
@@ -153,17 +152,17 @@ G3      medium    The views' SDC sourced the sign-off environment's helper for t
                   mean clock arrival by an absolute path on this machine, which     early and late arrival in a table, chosen by view_corner, in    mode at every corner in a session where sourcing
                   the chip's timer does not have.                                   place of the helper. It names its generator.                    anything under /opt/signoff fails; seen to fail on
                                                                                                                                                     an SDC that still sources it
-G4      low       Repair put two sg13g2_buf_16 on test_mode for a -0.09 ns miss     The flow SDC counts the static inputs' latest arrival from the  flow layout logs: test_mode drives one
-                  that only the flow saw: the flow timed test_mode into the         clock edge at the pin, and does not time test_mode's own        sg13g2_buf_1 at the final layout (placed as a
-                  engines' reset pins under a bound that ignores clock latency,     paths, which no mode has. The inputs stay free for the paths    buf_4, sized down after the tree), no
-                  with the reference register's latency counted into the input      through the muxes they select.                                  sg13g2_buf_16 (release 1.0: two); no engine
-                  delay. Sign-off holds test_mode constant in every mode.                                                                           core_rst_n pin among the flow's misses
-G5      high      No mode timed a scan capture cycle, so hold on paths that exist   Mode capture at both levels, closed at every corner (rows E5    sign-off slack in capture: top setup +1.036 ns
+G4      low       Repair put two sg13g2_buf_16 on test_mode for a -0.09 ns miss     The flow SDC counts the static inputs' latest arrival from the  layout of commit 4eae94c: no sg13g2_buf_16 on
+                  that only the flow saw: the flow timed test_mode into the         clock edge at the pin, and does not time test_mode's own        test_mode's tree (release 1.0: two); its 13
+                  engines' reset pins under a bound that ignores clock latency,     paths, which no mode has. The inputs stay free for the paths    buffers, the largest an sg13g2_buf_8, are mostly
+                  with the reference register's latency counted into the input      through the muxes they select.                                  load and slew repair; no engine core_rst_n pin
+                  delay. Sign-off holds test_mode constant in every mode.                                                                           among the flow's misses
+G5      high      No mode timed a scan capture cycle, so hold on paths that exist   Mode capture at both levels, closed at every corner (rows E5    sign-off slack in capture: top setup +0.833 ns
                   only with test_mode at 1 (the reset bypass, the clock gates'      and runs/release_1_1.rst).                                      (output_start[1] to u_reorder_read.index[0], under
-                  test enables, the BIST gate of the reorder macros) was never                                                                      its 7.5 ns bound), hold +0.098 ns
-                  checked.                                                                                                                          (u_reorder_write.write[0] to u_reorder_ram0
-                                                                                                                                                    A_MEN), recovery +1.835 ns; engine hold +0.123 ns,
-                                                                                                                                                    recovery +3.750 ns
+                  test enables, the BIST gate of the reorder macros) was never                                                                      its 7.5 ns bound), hold +0.111 ns
+                  checked.                                                                                                                          (u_reorder_write.write_data[15] to u_reorder_ram0
+                                                                                                                                                    A_DIN[15]), recovery +2.107 ns; engine hold +0.114
+                                                                                                                                                    ns, recovery +3.772 ns
 G6      medium    Found while laying out release 1.1: sign-off's antenna check      A diode (sg13g2_antennanp) on every engine input, 153 in each   sign-off antenna at the top: 0 violations;
                   read 203 against the limit of 200 on Metal4 for a top wire into   engine, so the abstract shows 2.0 um2 of diffusion at each      check-antenna-top
                   u_engine3/ctl_taps[9], which the flow's check passed. The top's   input pin. The top's last routing round also repairs every net
@@ -171,7 +170,6 @@ G6      medium    Found while laying out release 1.1: sign-off's antenna check  
                   abstract showed only a drive-1 buffer's gate (0.18 um2) behind
                   the pin.
 ======  ========  ================================================================  ==============================================================  ==================================================
-
 
 2. Checked and Sound
 ====================

@@ -20,45 +20,57 @@ and registers are given in the Froe-TCD Trellis Decoder: Design Plan and the
 Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
 Plan and the Interface.
 
-Every figure in this document is of the final layouts, as the clean
-``make signoff`` at commit 64a0833 gave them. That run started from a fresh
-clone on an empty build folder. It laid out the engine with the flow of
-commit ec985ac and placed and routed the top by the same flow against that
-engine's timing views. It then signed off both levels with whole runs, which
-end SIGNOFF PASS, and ran the project's own checks and the checks of the
-hand-off views, which all pass. Both levels are timed on the kit's cell
-Liberty at every corner. The runs are listed below.
+Every figure in this document is of the release 1.1 layouts, as the clean
+``make signoff`` of commit 4eae94c gave them, unless it
+is marked as a figure of release 1.0. That run started from a fresh clone on
+an empty build folder. It synthesized and laid out the engine, placed and
+routed the top against that engine's timing views, signed off both levels
+with whole runs, which end SIGNOFF PASS, and ran the project's own checks
+and the checks of the hand-off views, which all pass. The run ended with
+exit status 0. Both levels are timed on the kit's cell Liberty at every
+corner. The runs are listed below.
 
-======================================  ========  ==============================================================
-Run                                     Commit    Record
-======================================  ========  ==============================================================
-layouts of both levels                  ec985ac   Froe-TCD: Closure of Both Levels, sections 1 and 2
-clean ``make signoff``                  64a0833   Froe-TCD: Closure of Both Levels, section 4
-engine sign-off, SIGNOFF PASS           64a0833   Froe-TCD: Closure of Both Levels, sections 1 and 4
-top sign-off, SIGNOFF PASS              64a0833   Froe-TCD: Closure of Both Levels, sections 1 and 4
-flat timing and clock tree              64a0833   Froe-TCD: Closure of Both Levels, section 4
-antennas across the engines' edges      64a0833   Froe-TCD: Closure of Both Levels, sections 2 and 4
-IR drop, current density, clock trunk   64a0833   Froe-TCD Layout: IR Drop, Current Density, Trunk
-whole-chip netlist runs                 64a0833   Froe-TCD Whole Chip: Final Netlist Simulation
-hand-off views and their checks         64a0833   Froe-TCD Hand-Off Views and Checks, sections 3 and 4
-======================================  ========  ==============================================================
+======================================  ==============  =================================================================
+Run                                     Commit          Record
+======================================  ==============  =================================================================
+layouts of both levels                  4eae94c         Froe-TCD Release 1.1: Records
+the clean make signoff of release 1.1   4eae94c         Froe-TCD Release 1.1: Records
+engine sign-off, SIGNOFF PASS           4eae94c         Froe-TCD Release 1.1: Records
+top sign-off, SIGNOFF PASS              4eae94c         Froe-TCD Release 1.1: Records
+flat timing and clock tree              4eae94c         Froe-TCD Release 1.1: Records
+antennas across the engines' edges      4eae94c         Froe-TCD Release 1.1: Records
+IR drop, current density, clock trunk   4eae94c         Froe-TCD Release 1.1: Records, and Froe-TCD Layout: IR Drop,
+                                                        Current Density, Trunk, section 1.5
+spare cells and scan chains             4eae94c         Froe-TCD Release 1.1: Records
+whole-chip netlist runs                 4eae94c         Froe-TCD Release 1.1: Records
+hand-off views and their checks         4eae94c         Froe-TCD Release 1.1: Records, and Froe-TCD Hand-Off Views and
+                                                        Checks
+metal revision trial                    4eae94c         Froe-TCD Release 1.1: Records, section 3
+======================================  ==============  =================================================================
+
+The figures of release 1.0 that this document still quotes come from the
+clean ``make signoff`` at commit 64a0833, recorded in Froe-TCD: Closure of
+Both Levels, or from the runs on those layouts named where they are quoted.
 
 The sign-off figures of both levels equal those recorded in
-``runs/signoff.csv``, the engine's at commit 2578588 and the top's at
-commit 64a0833. The main ones are listed below.
+``runs/signoff.csv`` at commit 4eae94c. The main ones of release 1.1 are
+listed below.
 
 ==============================  ======================  ======================
 Figure                          ``froe_tcd``            ``tcd_engine``
 ==============================  ======================  ======================
-checks passed                   30                      29
-worst setup slack               +0.281 ns               +0.582 ns
-worst hold slack                +0.130 ns               +0.114 ns
+checks passed                   31                      30
+worst setup slack               +0.833 ns               +1.034 ns
+worst hold slack                +0.111 ns               +0.114 ns
 die                             3065.76 x 1753.92 um    1320.00 x 827.82 um
-power at the workload           94.443 mW               21.167 mW
+power at the workload           94.95 mW                21.30 mW
 throughput, latency, spread     100%, 544 cycles, 0
 ==============================  ======================  ======================
 
-The top's power counts each engine at the 21.17 mW of the engine's own run.
+Sign-off runs 34 checks at each level, of which 3 at the top and 4 at the
+engine do not apply to the level. The top's power counts each engine at the
+21.30 mW of the engine's own run. The die of both levels is that of release
+1.0.
 
 2. Outline and Pins
 ===================
@@ -107,6 +119,29 @@ positions carry one pin on each layer, so the chip reaches them on both
 layers. ``core_clk`` (Metal4) and ``scan_en`` (Metal2) share x = 1533.12 um,
 for example.
 
+2.3 Changes from release 1.0
+----------------------------
+
+The outline, the signal pins and the TopMetal2 taps of the block are
+unchanged from release 1.0, so a chip laid out around release 1.0 needs no
+change at the block's edge. The top's floorplan places every signal pin
+where the record of the release 1.0 abstract puts it, and the outline check
+of the views (``check-views-outline``) compares the abstracts of both levels
+with that record. The top's abstract agrees with it in its outline, all 133
+signal pins and all 20 taps.
+
+The engine's outline and signal pins are also those of release 1.0. Its
+abstract differs from the record only in two supply pins, which lie inside
+the block and which the compare accepts by reason (Froe-TCD Trellis Decoder:
+Design Review, row G2):
+
+- The engine's east VSS strap pin, from (1312.82, 116.55) to (1314.46,
+  824.26) um in the engine's own frame, is gone. It fed only rows that take
+  no cell, and no strap of the top lands on it.
+- The engine's east VDD strap pin ends at y = 824.26 um instead of
+  824.67 um, at the last row that takes cells. The top's via array on it is
+  unchanged.
+
 3. Supply
 =========
 
@@ -131,10 +166,10 @@ The taps repeat every 612 um, with each VSS tap 18 um east of its VDD tap.
 3.2 Currents
 ------------
 
-The block draws 94.44 mW at the workload and 118.05 mW at 1.25 times peak
+The block draws 94.95 mW at the workload and 118.69 mW at 1.25 times peak
 power, at the typical corner (1.20 V, 25 C). The workload is the most
 active functional case, and the Design Plan sets the peak equal to it. The
-four engines draw 84.68 mW of it (89.7%) and the reorder macros 1.64 mW.
+four engines draw 85.20 mW of it (89.7%) and the reorder macros 1.67 mW.
 The currents below come from the IR analysis of the final top (the project's
 IR and current density check on the top's sign-off run), and the share is
 of the TopMetal2 DC current density limit at the tap, at 1.25 times peak.
@@ -142,18 +177,22 @@ of the TopMetal2 DC current density limit at the tap, at 1.25 times peak.
 =======================================  ===============  ================  =========
 Figure                                   Workload         1.25 x peak       Tap share
 =======================================  ===============  ================  =========
-current per rail                         78.7 mA          98.4 mA
-mean current per tap                     7.87 mA          9.84 mA
-VDD taps                                 7.40 to 8.03 mA  9.25 to 10.03 mA  20.9%
-VSS taps                                 7.38 to 8.01 mA  9.22 to 10.01 mA  20.8%
+current per rail                         79.1 mA          98.9 mA
+mean current per tap                     7.91 mA          9.89 mA
+VDD taps                                 7.45 to 8.07 mA  9.31 to 10.09 mA  21.0%
+VSS taps                                 7.42 to 8.05 mA  9.28 to 10.07 mA  21.0%
 =======================================  ===============  ================  =========
 
 The taps share the current within 0.94 to 1.02 times the mean. Each tap
 connection of the chip should carry at least the largest tap current,
-10.03 mA at 1.25 times peak, under the chip's own current density rule. The
+10.09 mA at 1.25 times peak, under the chip's own current density rule. The
 power of the engines and the SRAMs rests on models, and no power run covers
 BIST mode, which exercises all 14 macros at once, so these currents are
 estimates and the chip should keep a margin above them.
+
+Release 1.0 drew 94.44 mW, with tap currents of 7.38 to 8.03 mA at the
+workload. Release 1.1 draws 0.51 mW more. The engines add 0.55 mW, at
+21.30 mW each against 21.17 mW, and the rest of the top draws 0.04 mW less.
 
 3.3 Grid of the chip
 --------------------
@@ -176,18 +215,18 @@ grid what the block leaves unused. The table below gives the drops at
 Part                                                VDD                 VSS
 ==================================================  ==================  ==================
 budget of the block                                 2.0%                2.0%
-top, from its taps to the engines' pins and cells   0.549%              0.593%
-engine, from its pins                               0.085%              0.114%
-both levels                                         0.634%              0.707%
-left to the chip                                    1.366% (16.4 mV)    1.293% (15.5 mV)
+top, from its taps to the engines' pins and cells   0.553%              0.597%
+engine, from its pins                               0.070%              0.094%
+both levels                                         0.623%              0.690%
+left to the chip                                    1.377% (16.5 mV)    1.310% (15.7 mV)
 ==================================================  ==================  ==================
 
 The figures at 1.25 times peak are those of the workload scaled by 1.25, as
-the static analysis is linear (0.507% and 0.565% for both levels at the
+the static analysis is linear (0.498% and 0.552% for both levels at the
 workload). The chip's own drop should stay within the smaller share,
-1.293% (15.5 mV), on both rails. Every wire, via and tap inside the block
-stays under 60% of its DC limit at 1.25 times peak (34.4% at worst, a VSS
-rail on Metal1 in the engine, and 31.1% in the top). The dynamic drop has
+1.310% (15.7 mV), on both rails. Every wire, via and tap inside the block
+stays under 60% of its DC limit at 1.25 times peak (24.9% at worst, a VSS
+rail on Metal1 in the top, and 20.7% in the engine). The dynamic drop has
 not been analysed.
 
 4. Clocks
@@ -206,28 +245,35 @@ The Design Plan, section 9, caps the ``core_clk`` insertion delay at 5.1 ns
 and the skew at 0.8 ns at the slow corner, so that the chip can balance the
 decoder against the FFE and the echo canceller on the same clock. The flat
 analysis of both levels, from the pin to every register and macro clock pin
-(7,351 sinks), measured the figures below at the slow corner.
+(7,437 sinks), measured the figures below at the slow corner.
 
 =========================================  ===================  ===========  ========
 Figure                                     Measured             Budget       Limit
 =========================================  ===================  ===========  ========
-``core_clk`` insertion delay, largest      2.070 ns             4.0 ns       5.1 ns
-``core_clk`` skew, macros included         0.285 ns             0.8 ns       0.8 ns
-trunk, pin to the engine pins              0.735 to 0.736 ns    1.5 ns
-engine tree, in the engine's own run       1.372 ns             2.5 ns
+``core_clk`` insertion delay, largest      2.168 ns             4.0 ns       5.1 ns
+``core_clk`` skew, macros included         0.447 ns             0.8 ns       0.8 ns
+trunk, pin to the engine pins              0.742 ns             1.5 ns
+engine tree, in the engine's own run       1.247 ns             2.5 ns
 =========================================  ===================  ===========  ========
 
 The insertion and skew come from the flat timing check of both levels on
-their sign-off netlists and parasitics, and are the same in func, shift and
-bist. The engines' BIST clock pins are included in every mode. The largest
-insertion is at a register of ``u_engine2``, and the skew lies between the
-clock pin of reorder macro 0 and a shadow register of ``u_registers``. The
-trunk delay is the layout flow's own estimate at the top's clock tree
+their sign-off netlists and parasitics, and are the same in func, shift,
+capture and bist. The engines' BIST clock pins are included in every mode.
+The trunk delay is the layout flow's own estimate at the top's clock tree
 synthesis, with the engines' slow timing views, and the engine tree is the
 largest insertion of the engine's own flat check. The top's trees were
-balanced to the engines' mean register arrival, 2.030 ns at the slow corner
-with the views' insertion included. No flat insertion figure was taken for
-``rx_clk``.
+balanced to the engines' mean register arrival, 1.906 ns at the slow corner
+with the views' insertion included. The tree behind the BIST clock gate of
+reorder macro 1 was already later than that, at 2.109 ns in the flow's
+estimate, and took no buffer. It holds both the largest insertion, at the
+capture register ``u_reorder_ram1.a_capture[12]``, and the skew, between the
+clock pin of that macro and the same register. No flat insertion figure was
+taken for ``rx_clk``. In release 1.0 the largest insertion was 2.070 ns and
+the skew 0.285 ns.
+
+Every clock leaf of both levels drives at most 7 sinks, one below the
+fanout of 8 that the kit's Liberty allows, so that a flip-flop added on
+metal beside a spare group (section 6.6) finds a leaf with room.
 
 4.2 Matching the neighbours
 ---------------------------
@@ -237,20 +283,26 @@ block's registers, not from the clock pin. The chip's tree should therefore
 deliver ``core_clk`` to the registers of the FFE, the echo canceller and the
 configuration controller at the arrival below, and ``rx_clk`` to the PCS
 registers at its own. Any difference is taken from the port budget. The
-means are those of the top's registers in its sign-off run.
+means are those of the top's registers in its sign-off run, and are the same
+in every mode.
 
 ======  =========================  =======================
 Corner  ``core_clk`` mean arrival  ``rx_clk`` mean arrival
 ======  =========================  =======================
-slow    1.873 ns                   1.116 ns
-typ     1.176 ns                   0.710 ns
-fast    0.795 ns                   0.485 ns
+slow    1.827 ns                   1.147 ns
+typ     1.151 ns                   0.725 ns
+fast    0.779 ns                   0.489 ns
 ======  =========================  =======================
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
--40 C). At the slow corner the 97 ``core_clk`` registers on port paths lie
-within 40 ps of the mean and the 13 ``rx_clk`` ones within 22 ps, and the
-skew of the top's own registers is 0.137 ns.
+-40 C). At the slow corner the 96 ``core_clk`` registers on port paths lie
+within 48 ps of the mean and the 14 ``rx_clk`` ones within 30 ps, and the
+skew of the top's own registers is 0.330 ns, set by the late tree of section
+4.1. Against release 1.0, the ``core_clk`` means are earlier by 46 ps at the
+slow corner and 16 ps at the fast one, and the ``rx_clk`` means are later by
+31 ps and 4 ps. A chip that was balanced to release 1.0 should move its
+arrivals at the neighbours' registers by the same amounts or take the
+differences from the port budgets.
 
 5. Port Timing
 ==============
@@ -263,11 +315,12 @@ counted from the clock edge at the mean arrival of section 4.2. Inputs must
 settle within the maximum and hold to the minimum, and outputs leave the
 given time for the chip's path to its capture register. The minimum is
 0 ns for every port. The budgets of each mode, as the mode constraints
-(``func.sdc``, ``shift.sdc`` and ``bist.sdc``) set them, are listed below.
+(``func.sdc``, ``shift.sdc``, ``capture.sdc`` and ``bist.sdc``) set them,
+are listed below.
 
-=====================================================  ====  ========  =============  =======
-Ports                                                  Dir   Clock     func and bist  shift
-=====================================================  ====  ========  =============  =======
+=====================================================  ====  ========  =============  ==================
+Ports                                                  Dir   Clock     func and bist  shift and capture
+=====================================================  ====  ========  =============  ==================
 ``ffe_valid``, ``ffe_data``                            in    core_clk  3.2 ns         3.2 ns
 ``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   in    core_clk  3.4 ns         3.4 ns
 ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  out   core_clk  3.4 ns         3.4 ns
@@ -275,30 +328,37 @@ Ports                                                  Dir   Clock     func and 
 ``pcs_valid``, ``pcs_data``                            out   rx_clk    4.0 ns         4.0 ns
 ``scan_in[19:0]``, ``scan_out[19:0]``                  both  core_clk  3.0 ns         16.0 ns
 ``scan_in[20]``, ``scan_out[20]``                      both  rx_clk    3.2 ns         16.0 ns
-=====================================================  ====  ========  =============  =======
+=====================================================  ====  ========  =============  ==================
 
 In func and bist the clocks run at 7.5 ns (``core_clk``) and 8.0 ns
-(``rx_clk``), and in shift both run at 40 ns. The scan budgets are 40% of
-the period of their clock. The sign-off limits hold every budget to at least
-3.2 ns for ``ffe_*``, 3.4 ns for ``cfg_*``, 4.0 ns for ``pcs_*`` and 3.0 ns
-for the rest. Setup uncertainty is 3% of the period and hold uncertainty
-50 ps, with a derate of 5% early and late on cells and nets. Inputs are
-timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A chip net that
-loads an output more heavily needs a buffer next to the pin, or the port
-must be timed again with the real load. With every port at these budgets,
-the top's sign-off run ends at +0.281 ns worst setup slack (shift, slow)
-and +0.130 ns worst hold slack (shift, fast) over every mode and corner.
-The worst setup path is the bounded crossing from ``core_clk`` into
-``u_reorder_read.block[1]`` on ``rx_clk``, not a port path.
+(``rx_clk``), and in shift and capture both run at 40 ns. The scan budgets
+are 40% of the period of their clock. The sign-off limits hold every budget
+to at least 3.2 ns for ``ffe_*``, 3.4 ns for ``cfg_*``, 4.0 ns for ``pcs_*``
+and 3.0 ns for the rest. Setup uncertainty is 3% of the period and hold
+uncertainty 50 ps, with a derate of 5% early and late on cells and nets.
+Inputs are timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A
+chip net that loads an output more heavily needs a buffer next to the pin,
+or the port must be timed again with the real load. With every port at these
+budgets, the top's sign-off run ends at +0.833 ns worst setup slack (slow,
+every mode) and +0.111 ns worst hold slack (fast, every mode) over every
+mode and corner. The worst setup path is the crossing from
+``u_input_stage.output_start[1]`` on ``core_clk`` to
+``u_reorder_read.index[0]`` on ``rx_clk``, which is bounded to 7.5 ns, and
+the worst path within ``core_clk`` has +1.086 ns (from
+``u_window_unit.ctl_warmup[3]`` to ``u_input_stage.output_start[9]``). The
+worst hold path runs from ``u_reorder_write.write_data[15]`` to reorder
+macro 0. None of them is a port path.
 
 The other inputs carry no clocked budget. ``core_rst_n`` and ``rx_rst_n``
 are asynchronous and are bounded inside the block to one core period
 (7.5 ns) from the pin. ``test_mode``, ``scan_en`` and ``mbist_en`` are held
 constant in each mode by case analysis, with the values of section 6.2.
 ``mbist_en`` passes a two-stage synchronizer on ``core_clk``, so it may
-change at any time. ``test_mode`` and ``scan_en`` were timed only in the
-layout flow, as ``core_clk`` inputs at 3.0 ns, and should change only
-between modes.
+change at any time. ``scan_en`` was timed only in the layout flow, as a
+``core_clk`` input 3.0 ns after the clock edge at the pin. The layout flow
+does not time the paths that start at ``test_mode``, which every mode holds
+constant, but the timing views time them (section 5.2). Both inputs should
+change only between modes.
 
 5.2 Timing views
 ----------------
@@ -307,21 +367,25 @@ Each corner has one timing view (``froe_tcd_slow.lib``, ``froe_tcd_typ.lib``
 and ``froe_tcd_fast.lib``). The views are written from the layout
 constraints, in which ``test_mode``, ``scan_en`` and ``mbist_en`` stay live,
 so each view holds the port paths of every mode, and the chip selects the
-mode with the mode constraints above. The tables below give what the slow
-and fast views ask of the chip at the pins, counted from the clock edge at
-the clock pin, as the view check times them (0.1 ns input transition,
-10 fF load, the derates of 5% applied, no uncertainty). The typical view
-lies between them. The inputs are listed first. A negative setup time means
-that the input may arrive after the edge.
+mode with the mode constraints above. The false path from ``test_mode`` that
+the layout flow applies is left out when the views are written, so the views
+keep the arcs of ``test_mode`` as a ``core_clk`` input, as they keep those
+of ``scan_en`` and ``mbist_en``. These arcs matter only where the chip times
+a change of a static input. The tables below give what the slow and fast
+views ask of the chip at the pins, counted from the clock edge at the clock
+pin, as the view check times them (0.1 ns input transition, 10 fF load, the
+derates of 5% applied, no uncertainty). The typical view lies between them.
+The inputs are listed first. A negative setup time means that the input may
+arrive after the edge.
 
 =====================================================  ========  ==========  =========  ==========  =========
 Inputs                                                 Clock     Setup,      Hold,      Setup,      Hold,
                                                                  slow        slow       fast        fast
 =====================================================  ========  ==========  =========  ==========  =========
-``ffe_valid``, ``ffe_data``                            core_clk  0.121 ns    1.270 ns   -0.099 ns   0.591 ns
-``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   core_clk  0.857 ns    1.162 ns   0.262 ns    0.534 ns
-``scan_in[19:0]``                                      core_clk  0.276 ns    1.140 ns   -0.018 ns   0.536 ns
-``scan_in[20]``                                        rx_clk    -0.134 ns   0.482 ns   -0.134 ns   0.275 ns
+``ffe_valid``, ``ffe_data``                            core_clk  0.264 ns    1.187 ns   -0.046 ns   0.563 ns
+``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   core_clk  0.762 ns    1.118 ns   0.215 ns    0.517 ns
+``scan_in[19:0]``                                      core_clk  0.313 ns    1.142 ns   -0.039 ns   0.539 ns
+``scan_in[20]``                                        rx_clk    0.089 ns    0.309 ns   -0.035 ns   0.196 ns
 =====================================================  ========  ==========  =========  ==========  =========
 
 The outputs are given as the largest and smallest delay from the clock pin
@@ -331,14 +395,15 @@ to the output pin.
 Outputs                                                Clock     Largest,    Smallest,  Largest,    Smallest,
                                                                  slow        slow       fast        fast
 =====================================================  ========  ==========  =========  ==========  =========
-``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  core_clk  3.931 ns    2.500 ns   1.556 ns    1.054 ns
-``mbist_done``, ``mbist_fail``                         core_clk  4.367 ns    2.982 ns   1.721 ns    1.214 ns
-``pcs_valid``, ``pcs_data``                            rx_clk    3.409 ns    2.021 ns   1.317 ns    0.844 ns
-``scan_out[19:0]``                                     core_clk  5.257 ns    2.512 ns   2.018 ns    1.056 ns
-``scan_out[20]``                                       rx_clk    3.727 ns    3.131 ns   1.420 ns    1.196 ns
+``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  core_clk  3.644 ns    2.462 ns   1.445 ns    1.028 ns
+``mbist_done``, ``mbist_fail``                         core_clk  4.152 ns    2.794 ns   1.633 ns    1.144 ns
+``pcs_valid``, ``pcs_data``                            rx_clk    3.193 ns    2.061 ns   1.250 ns    0.847 ns
+``scan_out[19:0]``                                     core_clk  4.384 ns    2.821 ns   1.803 ns    1.150 ns
+``scan_out[20]``                                       rx_clk    2.706 ns    2.315 ns   1.070 ns    0.917 ns
 =====================================================  ========  ==========  =========  ==========  =========
 
-The views agree with flat timing of the layout within 9.1 ps (section 8).
+The views agree with flat timing of the layout within 8.9 ps at every port
+(section 8).
 
 6. Reset, Modes and Test
 ========================
@@ -392,23 +457,27 @@ applied before the block returns to func.
 --------
 
 The block has full scan in 21 chains, which never mix clock domains. All
-chains shift together while ``test_mode`` and ``scan_en`` are high. The
-scan checks shifted with both resets held high, because in test mode they
-reach the registers directly. The chains are listed below, with the lengths
-of the Design Plan, section 9.
+chains shift together while ``test_mode`` and ``scan_en`` are high, and
+capture while ``test_mode`` is high and ``scan_en`` low. The scan checks
+shifted with both resets held high, because in test mode they reach the
+registers directly. The chains are listed below, with the lengths of the
+Design Plan, section 9, which count the spare flip-flops of section 6.6.
 
-=============================  ===========  ===================  ===========
-Bits of ``scan_in``/``out``    Clock        Owner                Flip-flops
-=============================  ===========  ===================  ===========
-``4e`` to ``4e + 3``           core_clk     engine ``e`` (0-3)   402 or 403
-16 to 19                       core_clk     top                  217 or 218
-20                             rx_clk       top                  108
-=============================  ===========  ===================  ===========
+=============================  ===========  ===================  ===========  ==============
+Bits of ``scan_in``/``out``    Clock        Owner                Flip-flops   Spare flops
+=============================  ===========  ===================  ===========  ==============
+``4e``                         core_clk     engine ``e`` (0-3)   407          11
+``4e + 1``                     core_clk     engine ``e``         408          9
+``4e + 2``, ``4e + 3``         core_clk     engine ``e``         408          0
+16                             core_clk     top                  218          1
+17, 18, 19                     core_clk     top                  219          2, 1, 2
+20                             rx_clk       top                  110          2
+=============================  ===========  ===================  ===========  ==============
 
-A load takes 403 shift cycles, 16.1 us at the 25 MHz shift clock. On the
-final layouts each engine's chains hold 402, 403, 403 and 403 flip-flops,
-and the shift check of the whole chip found 0 of 6,418 bits wrong in 659
-shift cycles on the netlists of both levels.
+A load takes 408 shift cycles, 16.3 us at the 25 MHz shift clock. The shift
+check of the whole chip found 0 of 6,435 bits wrong in 664 shift cycles on
+the netlists of both levels. The chains that hold each spare flip-flop are
+listed in section 6.6.
 
 A capture cycle is timed as the capture mode of section 6.2, with both
 clocks at 40 ns as in shift. The capture constraints rest on two rules that
@@ -428,20 +497,24 @@ the tester must keep:
   constraints bound this path and every other path between the two clocks
   to 7.5 ns and drop their hold checks, which the separation covers.
 
-The capture mode was timed on the release 1.0 layouts of both levels, and
-it passes at every corner. The worst slacks are listed below.
+The capture mode is signed off at both levels and passes at every corner.
+The worst slacks of the sign-off runs are listed below.
 
-==============  ===================================================  ==================
+==============  ===================================================  ===================================
 Level           Worst setup or recovery slack                        Worst hold slack
-==============  ===================================================  ==================
-``froe_tcd``    +0.281 ns (slow), crossing into                      +0.130 ns (fast)
-                ``u_reorder_read.block[1]``, bounded to 7.5 ns
-``tcd_engine``  +4.599 ns (slow), recovery from ``core_rst_n``       +0.114 ns (fast)
-==============  ===================================================  ==================
+==============  ===================================================  ===================================
+``froe_tcd``    +0.833 ns (slow), setup from                         +0.111 ns (fast),
+                ``u_input_stage.output_start[1]`` on ``core_clk``    ``u_reorder_write.write_data[15]``
+                to ``u_reorder_read.index[0]`` on ``rx_clk``,        to the ``A_DIN[15]`` pin of
+                bounded to 7.5 ns. Recovery +2.107 ns (slow),        reorder macro 0
+                from ``core_rst_n``
+``tcd_engine``  +3.772 ns (slow), recovery from ``core_rst_n``       +0.114 ns (fast)
+==============  ===================================================  ===================================
 
-The top's worst setup path is the same bounded crossing as in func and
-shift, and the capture clocks of 40 ns leave every path within one clock
-with more than 13 ns of setup slack.
+The top's worst setup path in capture is the same bounded crossing as in
+the other modes, and the capture clocks of 40 ns leave every path within
+one clock with more than 13 ns of setup slack (13.477 ns in the engine,
+from ``scan_in[2]``, and 20.359 ns in the top).
 
 6.4 BIST
 --------
@@ -474,6 +547,126 @@ all six tests of the faults run, which plants stuck cells in every macro
 model, end with ``mbist_fail`` high, at zero delay and with the delays of
 the typical corner.
 
+6.5 Revision
+------------
+
+The ``REVISION`` register (0x006, read only) gives the revision of the
+silicon. Bits 15 to 8 hold the base revision, which the RTL sets, bits 7
+to 4 read 0, and bits 3 to 0 hold the metal revision. Release 1.1 reads
+0x0100, which is base revision 1 and metal revision 0, and the whole-chip
+netlist runs read that value. The Interface,
+section 8.5, gives the register and its access rules.
+
+Each metal bit ``i`` is the output of the buffer
+``u_metal_revision.u_bit<i>``, whose input is tied low by
+``u_metal_revision.u_low<i>``. The tie-high ``u_metal_revision.u_high<i>``
+stands beside them in the same row. Both tie outputs and the buffer input
+carry a Via1, and one Metal2 bridge joins the buffer's via to the via of
+the tie that drives it. A new Metal2 mask alone moves the bridge to the
+other tie and flips the bit, with every other layer unchanged. The 12 cells
+are fixed in the top's spine, west of reorder macro 1, in four rows of
+three (tie-high, buffer and tie-low from west to east), one row per bit
+from bit 0 at the bottom. The block of cells is 5.76 x 15.12 um with its
+lower-left corner at (1436.16, 408.24) um. The cells are kept through
+synthesis and layout.
+
+A trial on the top's layout moves the bridge of bit 0 to its tie-high on
+Metal2 alone (Froe-TCD Release 1.1: Records, section 3). On the layout of
+commit 4eae94c it changed GDS layer 10/0 (Metal2) alone and the chip bench
+read ``REVISION`` as 0x0101 from the edited netlist, but the new bridge
+shorted to another net's Metal2 wire on the track between the two vias, so
+a metal change there must also move that wire. From commit 74ca878 the
+Metal2 path of each unused bridge is a routing blockage, and the trial then
+passed sign-off's LVS with 0 opens and 0 shorts. That layout is not yet
+signed off, and the figures of this document are of commit 4eae94c.
+
+6.6 Spare cells
+---------------
+
+Both levels carry spare cells in groups, for changes made on the metal and
+via layers alone. Every spare is named ``spare_*``. Each group holds the
+cells below in two rows, 27.36 x 7.56 um. Its own tie-low drives every
+input of its logic cells, the flip-flop's data input and its diodes, so
+that a metal change can free any input.
+
+=====================================  ==========  ================================
+Cell                                   Per group   Use
+=====================================  ==========  ================================
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``  2 each      logic
+``sg13g2_inv_1``                       2           logic
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``  1 each      logic
+``sg13g2_buf_4``                       1           buffering, hold repair
+``sg13g2_dlygate4sd3_1``               2           hold repair
+``sg13g2_antennanp``                   2           antenna repair
+``sg13g2_sdfrbpq_1``                   1           register, on a scan chain
+``sg13g2_tielo``, ``sg13g2_tiehi``     1 each      ties
+=====================================  ==========  ================================
+
+The spare flip-flop takes its data from the group's tie-low, its reset is
+held off by the group's tie-high, and it is clocked from the tree of its
+clock and stands on a scan chain of that clock, so it shifts with the rest
+of the chain. The outputs of the spare logic cells are left open. The logic
+cells, the ties and their nets are kept out of timing repair, resizing and
+removal. Every clock leaf drives at most 7 of the 8 loads that the kit's
+Liberty allows (section 4.1).
+
+The engine has 20 groups, 320 cells in each engine, all on ``core_clk``.
+They stand on an even grid over its standard-cell area, and no site is more
+than 151 um from a group. The lower-left corners of the groups, in the
+engine's own frame, are listed below.
+
+================  ===============================================================
+Groups            Lower-left corners, um
+================  ===============================================================
+g00 to g04        (104.64, 219.24), (334.56, 219.24), (564.48, 219.24),
+                  (793.92, 219.24), (1023.84, 219.24)
+g05 to g09        (104.64, 408.24), (334.56, 408.24), (564.48, 408.24),
+                  (793.92, 408.24), (1023.84, 408.24)
+g10 to g14        (104.64, 597.24), (334.56, 597.24), (564.48, 597.24),
+                  (793.92, 597.24), (1023.84, 597.24)
+g15, g16          (873.12, 752.22), (1050.24, 752.22)
+g17, g18, g19     (870.72, 52.92), (1043.52, 52.92), (1215.84, 52.92)
+================  ===============================================================
+
+In the top, engine 0 is placed unrotated at (26.88, 895.86) um, engine 1
+mirrored east to west at (1718.88, 895.86) um, engine 2 mirrored north to
+south at (26.88, 30.24) um and engine 3 turned by 180 degrees at
+(1718.88, 30.24) um, so each engine's groups lie at the mirrored places in
+the top's frame.
+
+The top has 8 groups and 8 diode clusters, 168 cells in all. Each diode
+cluster holds a tie-low and four ``sg13g2_antennanp`` on it in one row of
+7.68 x 3.78 um. The groups and clusters are listed below.
+
+==================  ========  ===========================================  ==============================
+Groups              Clock     Lower-left corners, um                       Place
+==================  ========  ===========================================  ==============================
+spare_g00 to g05    core_clk  (1389.12, 166.32), (1648.32, 449.82),        up the spine
+                              (1389.12, 729.54), (1648.32, 1013.04),
+                              (1389.12, 1296.54), (1648.32, 1576.26)
+spare_g06, g07      rx_clk    (1612.80, 892.08), (1672.80, 892.08)         beside the output stage
+spare_d00 to d02              (248.16, 873.18), (685.44, 873.18),          west channel
+                              (1122.72, 873.18)
+spare_d03 to d05              (1934.88, 873.18), (2372.16, 873.18),        east channel
+                              (2809.44, 873.18)
+spare_d06, d07                (1398.72, 873.18), (1658.40, 873.18)         centre band of the spine
+==================  ========  ===========================================  ==============================
+
+The spare flip-flops stand on the chains below. Each engine's chains are
+the same in all four engines.
+
+==================  =====================  ============================================
+Level               Chain                  Spare flip-flops
+==================  =====================  ============================================
+``tcd_engine``      0 (``scan_in[4e]``)    g03, g04, g08, g09, g13 to g19
+``tcd_engine``      1 (``scan_in[4e+1]``)  g00 to g02, g05 to g07, g10 to g12
+``froe_tcd``        16                     g03
+``froe_tcd``        17                     g00, g04
+``froe_tcd``        18                     g02
+``froe_tcd``        19                     g01, g05
+``froe_tcd``        20 (``rx_clk``)        g06, g07
+==================  =====================  ============================================
+
 7. Physical Rules Left to the Chip
 ==================================
 
@@ -485,16 +678,21 @@ whole outline, so the chip routes no signal or supply across the block. It
 reaches each pin and tap from outside the outline, on the pin's own layer,
 and keeps its other wiring at the layer's spacing from the outline. No metal
 of the block lies outside the outline (the abstract check looked within a
-10 um frame). The block holds its own antenna diodes (707 in the top), and the
-antenna check of sign-off found no violation in either level. That check
-sees each engine only as its abstract, which carries no diffusion, so it
-cannot judge the top's nets that cross into the engines. These are covered
-by ``check-antenna-top``, which runs the kit's antenna deck on the top's
-merged GDS, with the deck made to count no diode on a net whose ratio it
-judges. It found no marker in 31 rules. The same GDS without its 707
-antenna diodes gives 468 markers, and the check fails on it. Every signal
-pin in the abstract carries antenna areas for the chip's own check of the
-nets that reach it.
+10 um frame). The block holds its own antenna diodes, and the antenna check
+of sign-off found no violation in either level. The top has 707 diodes on
+its own nets, besides the 48 spare diodes of section 6.6. Each engine has
+one ``sg13g2_antennanp`` on every input but ``core_clk``, 153 in all, next
+to the input pin (Froe-TCD Trellis Decoder: Design Review, row G6),
+besides its 40 spare diodes. The engine's abstract therefore shows
+ANTENNADIFFAREA 2.0154 um2 at each of these 153 input pins, and sign-off's
+check at the top, which sees each engine only as its abstract, counts that
+diode on the top's nets that end at an engine. The top's nets into the
+engines are also covered by ``check-antenna-top``, which runs the kit's
+antenna deck on the top's merged GDS, with the deck made to count no diode
+on a net whose ratio it judges. It found no marker in 31 rules. On the
+release 1.0 layout, the same GDS without its 707 antenna diodes gave 468
+markers, and the check failed on it. Every signal pin in the top's abstract
+carries antenna areas for the chip's own check of the nets that reach it.
 
 7.2 Fill and density
 --------------------
@@ -516,7 +714,7 @@ corner, a netlist and an SDC per mode. The netlist and parasitics are those
 of the sign-off run. The engine's timing views were written one corner per
 session from the parasitics of a sign-off run of their own, and the top's
 from the routed top with those engine views, on each corner's hand-off
-parasitics. The checks of the views on the final layouts found the
+parasitics. The checks of the views on the release 1.1 layouts found the
 following, against a limit of 20 ps for the timing views.
 
 ===================================  ===========================================  ========
@@ -526,16 +724,24 @@ LEF against GDS, ``froe_tcd``        3065.76 x 1753.92 um, 135 pins (133        
                                      signal), Metal1 to TopMetal2 blocked
 LEF against GDS, ``tcd_engine``      1320.00 x 827.82 um, 178 pins (176           pass
                                      signal), Metal1 to TopMetal1 blocked
-timing view against flat timing,     260 port checks, within 9.1 ps (slow),       pass
-``froe_tcd``                         8.3 ps (typ) and 7.5 ps (fast), largest at
-                                     ``ffe_data[30]`` setup
-timing view against flat timing,     349 port checks, within 4.9 ps (slow),       pass
-``tcd_engine``                       3.4 ps (typ) and 2.7 ps (fast), largest at
-                                     ``ctl_enable`` setup
+LEF against the release 1.0          outline, 133 signal pins and 20 taps         pass
+record, ``froe_tcd``                 equal (section 2.3)
+LEF against the release 1.0          outline and signal pins equal, two supply    pass
+record, ``tcd_engine``               pins changed and accepted (section 2.3)
+timing view against flat timing,     260 port checks, within 8.9 ps (slow),       pass
+``froe_tcd``                         8.2 ps (typ) and 7.3 ps (fast), largest at
+                                     ``scan_in[0]`` setup
+timing view against flat timing,     349 port checks, within 10.9 ps (slow),      pass
+``tcd_engine``                       9.3 ps (typ) and 6.2 ps (fast), largest at
+                                     ``mbist_en`` setup
+SDC of every mode, both levels       4 modes at 3 corners each, read without      pass
+                                     a warning and with every port delayed
 ===================================  ===========================================  ========
 
-The engine's abstract leaves TopMetal2 open for the top's supply straps,
-and the top's abstract blocks it. The views have the following limits:
+The engine's abstract leaves TopMetal2 open for the top's supply straps, and
+the top's abstract blocks it. The engine's abstract shows the diffusion of
+its input diodes at its input pins (section 7.1). The views have the
+following limits:
 
 - They hold no clock crossings and none of the ports' ``set_max_delay``
   bounds.
@@ -545,14 +751,15 @@ and the top's abstract blocks it. The views have the following limits:
   ``core_rst_n`` pins, while the engine's view has no removal arc at that
   pin, because its own constraints drop hold checks from that port. The
   check is timed only in the flat check of both levels, whose worst hold
-  or removal slack of any kind is +0.116 ns (func, fast). The hold checks
-  from the top into the engines' ``mbist_en`` pins are dropped in the top's
-  timing in the same way and are likewise covered only by the flat check.
+  or removal slack of any kind is +0.111 ns (fast, in every mode). The
+  hold checks from the top into the engines' ``mbist_en`` pins are dropped
+  in the top's timing in the same way and are likewise covered only by the
+  flat check.
 - The view check's flat side drops the same hold paths, so its agreement
   does not cover them.
 - They are written without derates, which the reader must apply (5%).
 - The netlists leave out fill, tap and decap cells and keep the antenna
-  diodes.
+  diodes, the spare cells and the revision cells.
 
 The SDC of a mode is its mode file (``func.sdc``, ``shift.sdc``,
 ``bist.sdc`` or ``capture.sdc``), which sources the level's shared file
@@ -596,4 +803,6 @@ these bounds.
 - The removal check from the top's reset synchronizer into the engines is
   timed only flat, so a chip that times the block by its views does not
   see it.
-- A scan capture cycle is not timed by any mode.
+- A flow for changes on the metal layers alone is not part of this release.
+  The spare cells and the revision ties are in place, and only the trial of
+  section 6.5 has changed a metal layer.

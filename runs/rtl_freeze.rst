@@ -70,3 +70,30 @@ outline was sized for 18% growth of the cell area from the scan netlist
 through the clock tree and repair, and the routed engine's cells grew 10%
 (272,378 to 299,080 um2). The
 next layout pass sizes the outline from the measured growth.
+
+3. Release 1.1
+==============
+
+Release 1.0 (commit 64a0833) is the frozen design as handed over. The RTL
+was opened once more for release 1.1, for two reasons. Every later change
+to the function is to be made on metal and via layers alone, which needs a
+revision field that a metal change can set, and release 1.0 timed no scan
+capture cycle (design review, rows E1 to E5 and G5). The RTL change is the
+one below; spare cells and the capture mode need none.
+
+=========  ============================================  =================================================
+Commit     Change                                        Asked for by
+=========  ============================================  =================================================
+e0c464e    ``REVISION`` register at 0x006, with the      metal-only change readiness (design review,
+           metal revision bits from the tie pairs of     row E4)
+           the new wrapper ``tcd_metal_revision``
+=========  ============================================  =================================================
+
+The engine's RTL is unchanged and synthesizes to the same 19,373 cells with
+1,611 flip-flops. The top's own logic synthesizes to 4,187 cells (4,170
+before, 12 of them the revision ties and buffers), 81,679 for the design,
+at 8 threads. The spare cells, which the layout adds, are counted on a row
+of their own and not in these figures: 320 in each engine (1,280 in all)
+and 168 at the top. The outlines, pin places and supply taps of release
+1.0 stand, apart from the two engine supply pin changes of design review
+row G2.

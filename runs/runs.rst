@@ -41,6 +41,13 @@ eco            top       final, ECO              -0.09      0        +0.14     0
 sign-off       top       final, platform cells   +0.516     0        +0.144    0         0            5,377,098
 sign-off       top       final, kit cells, PASS  +0.281     0        +0.130    0         0            5,377,098
 flat           both      own flat timing, final  +0.281     0        +0.115                           5,377,098
+eco            engine    1.1, spares             +0.89      0        +0.13     0         0 (router)   1,092,722
+sign-off       engine    1.1, first, FAIL        +0.822     0        +0.123    0         0            1,092,722
+sign-off       top       1.1, first, FAIL        +1.031     0        +0.098    0         0            5,377,098
+eco            engine    1.1, input diodes       +1.05      0        +0.14     0         0 (router)   1,092,722
+eco            top       1.1, 1.0 pins, diodes   +0.88      0        +0.14     0         0 (router)   5,377,098
+sign-off       engine    1.1, release            +1.034     0        +0.114    0         0            1,092,722
+sign-off       top       1.1, release            +0.833     0        +0.111    0         0            5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 2. Records
@@ -52,7 +59,9 @@ row; the others read the flow platform's copy (``liberty.rst``, section 5).
 The second pass's top ECO row reads setup with the test inputs at 0, where a
 flow-only path through the reset bypass stays negative (``top_route.rst``).
 The final top ECO row is that path, as the flow's two-scene session reads it
-(``closure.rst``, section 2).
+(``closure.rst``, section 2). The rows from "1.1" on are release 1.1's
+layouts (``release_1_1.rst``); its first sign-off runs failed on the record
+file, a crossing entry and the levels check, which followed from them.
 
 =========================  =================================================
 Record                     Content
@@ -73,4 +82,6 @@ Record                     Content
 ``chip_netlist.rst``       whole-chip netlist simulation
 ``bench_simulator.rst``    the bench on the team's simulator
 ``views.rst``              hand-off views and their checks
+``release_1_1.rst``        release 1.1: spare cells, revision trial, capture,
+                           faults G1 to G6, clean run and release runs
 =========================  =================================================

@@ -12,74 +12,128 @@ the engine partition `tcd_engine`, placed four times, and the top
 
 ![Routed top, final layout](runs/pictures/top_route.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 64a0833, tagged `v1.0`. Its figures come from one
-clean `make signoff` of that commit in a fresh clone on an empty build
-folder (2,312 s, exit status 0), and `signoff run --release` on that build
-gave SIGNOFF PASS at both levels (`runs/closure.rst`, sections 1, 4 and 5).
-Later commits change only records and documents.
+Each release is named by its commit; the repository carries no release tag.
+
+| Release | Commit | What it is |
+|---|---|---|
+| 1.1 | not yet marked | REVISION register, spare cells and a timed capture mode in new base layers, on the 1.0 outlines, pins and taps; faults G1 to G6 fixed |
+| 1.0 | 64a0833 | first signed-off release |
+
+Release 1.0 stays buildable: check out commit 64a0833 and run `make signoff`.
+
+Release 1.1's design is signed off at commit 4eae94c: one clean
+`make signoff` in a fresh clone on an empty build folder (4,396 s, exit
+status 0; started at ee73cf5, the clone took in 898b4b4, b342361 and
+4eae94c while it ran, which add only pictures and the record file) gave
+SIGNOFF PASS at both levels with every project and view check passing, and
+`signoff run --release` on that build gave SIGNOFF PASS at both levels
+(`runs/release_1_1.rst`). The figures below come from that run.
+
+Release 1.1 is not marked at 4eae94c. Its metal revision trial moved bit 0
+on Metal2 alone and the netlist read 0x0101, but sign-off's LVS of the
+edited layout found a short: the router had run another net's Metal2 wire on
+the track between the buffer's via and the tie-high's, where the other
+bridge must go. Commit 74ca878 keeps that path of every bit free of other
+wires; its trial changes only Metal2, the netlist reads 0x0101, and sign-off's LVS of the
+edited layout finds 0 opens and 0 shorts over 6,627 nets. Its layouts have not had the whole sign-off
+and the clean run, which is the open work before 1.1 is marked.
+
+### What changed since 1.0, and why
+
+Every later change to the function is to be made on metal and via layers
+alone, and 1.0 could not do that (design review, rows E1 to E5):
+- `REVISION` (0x006) reads base revision 1 and metal revision 0 (0x0100).
+  Each metal revision bit comes from a tie-high and tie-low pair beside the
+  buffer that it feeds, joined by a hand-drawn Metal2 bridge; a trial in a
+  scratch copy moves a bit on Metal2 alone (see above).
+- Spare groups: 20 in each engine on an even grid (no site more than 151 um
+  from one), 8 at the top (6 up the spine on `core_clk`, 2 beside the output
+  stage on `rx_clk`) and 8 clusters of spare antenna diodes in the channels.
+  Each group has logic cells, two delay cells, two diodes, a scan flip-flop
+  on the tree and on a chain of its clock, and its own tie-low.
+- Capture mode at both levels: `test_mode` 1, `scan_en` 0, `mbist_en` 0,
+  both clocks at 40 ns, with crossing entries of its own.
+
+Faults of 1.0 fixed (rows G1 to G5): no tag is claimed (G1); the engine's
+east VSS strap that carried no current is gone with the empty rows under
+the sample buffer's halo, and the engine's current check holds every
+supply pin to a share of the mean (G2); the hand-off SDCs are
+self-contained (G3); the flow no longer buffers `test_mode` for a bound that
+no mode has (G4); the capture cycle is timed (G5).
 
 ## Targets and Results
 
 The table gives each target of the requirements against the measured
-figure. Unless a row says otherwise, the figures come from the whole
-sign-off runs of both levels on the final layouts (flow of commit ec985ac),
-recorded in `runs/signoff.csv` (engine at 2578588, top at 64a0833) and
-found again by the clean run. Flat timing, current density, the trunk and
-antennas across the engines' edges come from the project's own scripts in
-`checks/`, in the same clean run.
+figure of release 1.1. Unless a row says otherwise, the figures come from
+the whole sign-off runs of both levels in the clean run above, recorded in
+`runs/signoff.csv`. Flat timing, current density, the trunk, antennas
+across the engines' edges and the spare cells come from the project's own
+scripts in `checks/`, in the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload | 100% of 125 MBd | 100% (RTL, both final netlists, whole chip) | bench `test=workload`, gatesim, `check-chip-netlist` |
 | Fixed latency | at most 600 rx cycles, no spread | 544, spread 0 | as above |
 | Engine cells (estimate) | about 18,000 | 19,373 at `TAPS` = 2 | synthesis at 8 threads, `runs/rtl_freeze.rst` |
-| Top cells of its own (estimate) | about 11,000 | 4,170 (estimate corrected to about 4,300) | as above |
-| Engine outline | 54% routed, 1.6:1, at most 1,094,000 um2 | 53.90%, 1320.00 x 827.82 um (1,092,722 um2), aspect 1.595 | `check-floorplan-final`, sign-off goals |
-| Top die | at most 5,420,000 um2 | 3065.76 x 1753.92 um (5,377,098 um2) | sign-off goals |
-| Setup slack, every mode and corner | at least 0 | engine +0.582 ns, top +0.281 ns (slow) | whole sign-off runs |
-| Hold slack, every mode and corner | at least 0 | engine +0.114 ns, top +0.130 ns (fast) | whole sign-off runs |
-| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.068% / 0.091%, top 0.439% / 0.474%, both 0.507% / 0.565% (VDD / VSS) | sign-off `ir`, `check-ir-top` |
-| Current density | 48% of the DC limit at workload | engine 27.5%, top 24.9% (VSS Metal1) | `check-ir-engine`, `check-ir-top` |
+| Top cells of its own (estimate) | about 11,000 | 4,187 (estimate corrected to about 4,300) | as above |
+| Spare cells (not in the rows above) | about 1% of the engine, 2% of the top | 320 in each engine, 168 at the top | `check-spares` |
+| Engine outline | 54% routed, 1.6:1, at most 1,094,000 um2 | 54.38%, 1320.00 x 827.82 um (1,092,722 um2), aspect 1.595, spares counted | `check-floorplan-final`, sign-off goals |
+| Top die | at most 5,420,000 um2 | 3065.76 x 1753.92 um (5,377,098 um2), outline and pins of 1.0 | sign-off goals, `check-views-outline` |
+| Setup slack, every mode and corner | at least 0 | engine +1.034 ns, top +0.833 ns (slow) | whole sign-off runs |
+| Hold slack, every mode and corner | at least 0 | engine +0.114 ns, top +0.111 ns (fast) | whole sign-off runs |
+| Capture mode | closed at slow and fast | engine recovery +3.772, hold +0.114 ns; top setup +0.833, hold +0.111 ns | whole sign-off runs |
+| Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.056% / 0.075%, top 0.442% / 0.477%, both 0.498% / 0.552% (VDD / VSS) | sign-off `ir`, `check-ir-top` |
+| Current density | 48% of the DC limit at workload | engine 16.5% (VSS Metal1), top 19.9% (VSS Metal1) | `check-ir-engine`, `check-ir-top` |
 | DRC, LVS, antennas, router | none | 0 at both levels; 0 antenna markers across the engines' edges | whole sign-off runs, `check-antenna-top` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85%, control 70% | engine 93.3%, 85% (own bench); top 86.7%, 100% | sign-off `mutants` |
 
-The project's own checks in the same run (`runs/closure.rst`, section 4):
-flat setup +0.281 ns and hold +0.115 ns over every mode; flat core-clock
-insertion 2.070 ns (at most 5.1) and skew 0.285 ns (at most 0.8); top taps
-7.38 to 8.03 mA each; clock trunks at twice the minimum width beyond their
-pin accesses; whole-chip netlist runs pass with throughput 100%, latency
-544, spread 0; the hand-off views agree with flat timing within 9.1 ps.
+The project's own checks in the same run: flat setup +0.076 ns and hold
++0.111 ns over every mode; flat core-clock insertion 2.168 ns (at most
+5.1) and skew 0.447 ns (at most 0.8); top taps 7.42 to 8.07 mA each; engine
+supply pins 42.0% to 143.9% of their rail's mean; clock trunks at twice the
+minimum width beyond their pin accesses; spare flip-flops on tree leaves
+with room and on chains; whole-chip netlist runs pass with throughput 100%,
+latency 544, spread 0, REVISION 0x0100; the hand-off views agree with flat
+timing within 10.9 ps, and their abstracts with 1.0's outline and pins.
 
 ## Status
 
-Both levels give SIGNOFF PASS on the final layouts, in one clean
-`make signoff` with every project check passing, and in their release runs.
-The RTL was frozen at abac7db and changed once after it, for two findings
-on the first layout (`runs/rtl_freeze.rst`).
+Commit 4eae94c gives SIGNOFF PASS at both levels in every mode (func,
+shift, bist and capture), in one clean `make signoff` with every project
+check passing, and in the release runs. Release 1.1 waits on the whole
+sign-off of the revision bridge fix (above).
 
 Closed:
 - Specification, interface, test plan, design review with rows R1 to R12,
-  F1 to F9 and C1 to C4, and integration notes (`doc/`).
+  F1 to F9, C1 to C4, E1 to E5 and G1 to G5, and integration notes
+  (`doc/`).
 - Bit-exact reference model, the chip bench's eleven cases and the engine
   bench's block files (`model/`, `tests/`).
-- Full-size RTL of both levels (`rtl/`), with `TAPS` = 2.
+- Full-size RTL of both levels (`rtl/`), with `TAPS` = 2, and the
+  `REVISION` register with its metal revision ties.
 - Two self-checking benches: the chip bench (`tb/`) and the engine's own
   bench at its ports (`tb/engine/`). Every run passes on the RTL and on the
   final netlists.
-- Both levels laid out to GDS, the engine at 54% in its 1,094,000 um2 goal
-  and the die inside its 5,420,000 um2 goal, both signed off.
-- One set of Liberty files, the kit's, for every timing run at both levels
-  (`runs/liberty.rst`).
-- Engine clock trunk at twice the minimum width from its pin, and engine
-  timing views written from sign-off's parasitics, one corner per session.
-- Hand-off views (`make views`) with their checks, EM and IR reports, and a
-  whole-chip netlist simulation of the top with the four engines' final
-  netlists (`runs/em_ir.rst`, `runs/views.rst`, `runs/chip_netlist.rst`).
+- Both levels laid out to GDS on the 1.0 outlines, the engine at 54% in its
+  1,094,000 um2 goal with the spare cells counted, both signed off.
+- Spare groups at both levels, with their flip-flops on the trees and the
+  chains, pictured in `runs/pictures/engine_spares.png` and
+  `runs/pictures/top_spares.png`.
+- A trial edit of one metal revision bit on Metal2 alone, read back by a
+  netlist simulation and judged by sign-off's LVS (`make revision-trial`,
+  `runs/release_1_1.rst`); it is not released. At 4eae94c it shorted (see
+  above).
+- Hand-off views (`make views`) with self-contained SDCs and their checks,
+  EM and IR reports, and a whole-chip netlist simulation of the top with the
+  four engines' final netlists.
 
 Open:
+- Release 1.1 is not marked: the layouts of commit 74ca878, which keep the
+  revision bridges' Metal2 paths free, need one clean `make signoff` and the
+  release runs.
 - DRC ran without density rules, and the block has no metal fill; both are
   left to the chip (`doc/integration.rst`). The engine's release run also
   left out the kit's extra DRC rules, as sign-off does above 10,000 cells.
@@ -88,6 +142,9 @@ Open:
   flat check (`runs/views.rst`).
 - Every figure of the top that rests on the engine abstract or the SRAM
   models' single power figure is an estimate (`runs/em_ir.rst`).
+- The metal-only change flow itself (a changed netlist on the 1.1
+  database, judged by sign-off's `[frozen]` check) is the next piece of work
+  and is not in this release.
 
 ## Using the Repository
 
