@@ -88,6 +88,41 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_route -or_seed 1 -output_drc $layout_dir/eco_drc.rpt -verbose 1
 route_revision_wires
 
+# The Metal2 blockages over the unused revision bridges served the router
+# alone. Left in the final layout, they touch the vias of the bridges in
+# use, which sign-off's routing check reads as shorts with an obstruction
+# (12 on the first run with them). A later change on metal that runs the
+# router puts them back first (reserve_revision_bridges).
+set revision_cells {}
+for {set bit 0} {$bit < $::revision_bits} {incr bit} {
+  foreach prefix {u_high u_low u_bit} {
+    lappend revision_cells [[ord::get_db_block] findInst u_metal_revision.$prefix$bit]
+  }
+}
+set revision_xs {}
+set revision_ys {}
+foreach inst $revision_cells {
+  set box [$inst getBBox]
+  lappend revision_xs [$box xMin] [$box xMax]
+  lappend revision_ys [$box yMin] [$box yMax]
+}
+set released 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal2" && [$obstruction getInstance] eq "NULL" &&
+      [$box xMin] >= [tcl::mathfunc::min {*}$revision_xs] &&
+      [$box xMax] <= [tcl::mathfunc::max {*}$revision_xs] &&
+      [$box yMin] >= [tcl::mathfunc::min {*}$revision_ys] &&
+      [$box yMax] <= [tcl::mathfunc::max {*}$revision_ys]} {
+    odb::dbObstruction_destroy $obstruction
+    incr released
+  }
+}
+if {$released != 2 * $::revision_bits} {
+  error "revision bridges: $released Metal2 blockages found, [expr {2 * $::revision_bits}] expected"
+}
+puts "Revision bridges: $released Metal2 blockages removed after the last route"
+
 # ----------------------------------------------------------------------------
 # Reorder macro pin pairs
 # ----------------------------------------------------------------------------
