@@ -2,19 +2,19 @@ name,figure,value
 froe_tcd,bench_latency_max_cycles,544
 froe_tcd,bench_latency_spread_cycles,0
 froe_tcd,bench_throughput_pct,100
-froe_tcd,cell_area_um2,117254
+froe_tcd,cell_area_um2,117261
 froe_tcd,core_area_um2,5.10064e+06
 froe_tcd,die_area_um2,5.3771e+06
 froe_tcd,excepted_endpoints,3848
 froe_tcd,exceptions,20
-froe_tcd,hold_slack_ns,0.111416
+froe_tcd,hold_slack_ns,0.108286
 froe_tcd,max_delays_ns,7.5
 froe_tcd,period_ns,7.5
-froe_tcd,power_mw,94.9516
-froe_tcd,setup_slack_ns,0.833317
+froe_tcd,power_mw,94.9547
+froe_tcd,setup_slack_ns,0.835079
 froe_tcd,synth_cells,4187
 froe_tcd,timed_endpoints,14414
-froe_tcd,wire_length_um,727213
+froe_tcd,wire_length_um,727087
 tcd_engine,bench_cycles,9925
 tcd_engine,cell_area_um2,303845
 tcd_engine,core_area_um2,1.07644e+06
