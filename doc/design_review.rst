@@ -127,8 +127,8 @@ E4      high      Synthesis folds the metal revision ties into constants and    
                   nothing.                                                          layout; a hand-drawn Via1 and Metal2 bridge joins the buffer    configuration run on the edited netlist reads
                                                                                     to one tie.                                                     0x0101; sign-off LVS of the edited layout passes
 E5      high      With test_mode at 1 the reorder macros' BIST gate opens and the   Mode capture (test_mode 1, scan_en 0, mbist_en 0, both clocks   sign-off crossings and slack in capture at both
-                  reset bypass drives the rx_clk count and the engines' registers   40 ns) at both levels, with crossing entries of its own whose   levels (top setup +0.833 ns under its 7.5 ns
-                  from the core_rst_n port; the crossing entries named only func    reasons hold in capture. The locked 40 ns clock entries bind    bound, hold +0.111 ns; engine recovery +3.772 ns,
+                  reset bypass drives the rx_clk count and the engines' registers   40 ns) at both levels, with crossing entries of its own whose   levels (top setup +0.835 ns under its 7.5 ns
+                  from the core_rst_n port; the crossing entries named only func    reasons hold in capture. The locked 40 ns clock entries bind    bound, hold +0.108 ns; engine recovery +3.772 ns,
                   and bist, and their reasons were false in capture.                shift and capture.                                              hold +0.114 ns)
 ======  ========  ================================================================  ==============================================================  ==================================================
 
@@ -152,16 +152,16 @@ G3      medium    The views' SDC sourced the sign-off environment's helper for t
                   mean clock arrival by an absolute path on this machine, which     early and late arrival in a table, chosen by view_corner, in    mode at every corner in a session where sourcing
                   the chip's timer does not have.                                   place of the helper. It names its generator.                    anything under /opt/signoff fails; seen to fail on
                                                                                                                                                     an SDC that still sources it
-G4      low       Repair put two sg13g2_buf_16 on test_mode for a -0.09 ns miss     The flow SDC counts the static inputs' latest arrival from the  layout of commit 4eae94c: no sg13g2_buf_16 on
+G4      low       Repair put two sg13g2_buf_16 on test_mode for a -0.09 ns miss     The flow SDC counts the static inputs' latest arrival from the  layout of commit fdf899c: no sg13g2_buf_16 on
                   that only the flow saw: the flow timed test_mode into the         clock edge at the pin, and does not time test_mode's own        test_mode's tree (release 1.0: two); its 13
                   engines' reset pins under a bound that ignores clock latency,     paths, which no mode has. The inputs stay free for the paths    buffers, the largest an sg13g2_buf_8, are mostly
                   with the reference register's latency counted into the input      through the muxes they select.                                  load and slew repair; no engine core_rst_n pin
                   delay. Sign-off holds test_mode constant in every mode.                                                                           among the flow's misses
-G5      high      No mode timed a scan capture cycle, so hold on paths that exist   Mode capture at both levels, closed at every corner (rows E5    sign-off slack in capture: top setup +0.833 ns
+G5      high      No mode timed a scan capture cycle, so hold on paths that exist   Mode capture at both levels, closed at every corner (rows E5    sign-off slack in capture: top setup +0.835 ns
                   only with test_mode at 1 (the reset bypass, the clock gates'      and runs/release_1_1.rst).                                      (output_start[1] to u_reorder_read.index[0], under
-                  test enables, the BIST gate of the reorder macros) was never                                                                      its 7.5 ns bound), hold +0.111 ns
+                  test enables, the BIST gate of the reorder macros) was never                                                                      its 7.5 ns bound), hold +0.108 ns
                   checked.                                                                                                                          (u_reorder_write.write_data[15] to u_reorder_ram0
-                                                                                                                                                    A_DIN[15]), recovery +2.107 ns; engine hold +0.114
+                                                                                                                                                    A_DIN[15]), recovery +2.104 ns; engine hold +0.114
                                                                                                                                                     ns, recovery +3.772 ns
 G6      medium    Found while laying out release 1.1: sign-off's antenna check      A diode (sg13g2_antennanp) on every engine input, 153 in each   sign-off antenna at the top: 0 violations;
                   read 203 against the limit of 200 on Metal4 for a top wire into   engine, so the abstract shows 2.0 um2 of diffusion at each      check-antenna-top

@@ -21,7 +21,7 @@ Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
 Plan and the Interface.
 
 Every figure in this document is of the release 1.1 layouts, as the clean
-``make signoff`` of commit 4eae94c gave them, unless it
+``make signoff`` of commit fdf899c gave them, unless it
 is marked as a figure of release 1.0. That run started from a fresh clone on
 an empty build folder. It synthesized and laid out the engine, placed and
 routed the top against that engine's timing views, signed off both levels
@@ -33,19 +33,19 @@ corner. The runs are listed below.
 ======================================  ==============  =================================================================
 Run                                     Commit          Record
 ======================================  ==============  =================================================================
-layouts of both levels                  4eae94c         Froe-TCD Release 1.1: Records
-the clean make signoff of release 1.1   4eae94c         Froe-TCD Release 1.1: Records
-engine sign-off, SIGNOFF PASS           4eae94c         Froe-TCD Release 1.1: Records
-top sign-off, SIGNOFF PASS              4eae94c         Froe-TCD Release 1.1: Records
-flat timing and clock tree              4eae94c         Froe-TCD Release 1.1: Records
-antennas across the engines' edges      4eae94c         Froe-TCD Release 1.1: Records
-IR drop, current density, clock trunk   4eae94c         Froe-TCD Release 1.1: Records, and Froe-TCD Layout: IR Drop,
-                                                        Current Density, Trunk, section 1.5
-spare cells and scan chains             4eae94c         Froe-TCD Release 1.1: Records
-whole-chip netlist runs                 4eae94c         Froe-TCD Release 1.1: Records
-hand-off views and their checks         4eae94c         Froe-TCD Release 1.1: Records, and Froe-TCD Hand-Off Views and
-                                                        Checks
-metal revision trial                    4eae94c         Froe-TCD Release 1.1: Records, section 3
+layouts of both levels                  fdf899c         Froe-TCD Release 1.1: Records
+the clean make signoff of release 1.1   fdf899c         Froe-TCD Release 1.1: Records
+engine sign-off, SIGNOFF PASS           fdf899c         Froe-TCD Release 1.1: Records
+top sign-off, SIGNOFF PASS              fdf899c         Froe-TCD Release 1.1: Records
+flat timing and clock tree              fdf899c         Froe-TCD Release 1.1: Records, section 7
+antennas across the engines' edges      fdf899c         Froe-TCD Release 1.1: Records, section 7
+IR drop, current density, clock trunk   fdf899c         Froe-TCD Release 1.1: Records, section 7, and Froe-TCD Layout:
+                                                        IR Drop, Current Density, Trunk, section 1.5
+spare cells and scan chains             fdf899c         Froe-TCD Release 1.1: Records, section 7
+whole-chip netlist runs                 fdf899c         Froe-TCD Release 1.1: Records, section 7
+hand-off views and their checks         fdf899c         Froe-TCD Release 1.1: Records, section 7, and Froe-TCD Hand-Off
+                                                        Views and Checks
+metal revision trial                    fdf899c         Froe-TCD Release 1.1: Records, section 3
 ======================================  ==============  =================================================================
 
 The figures of release 1.0 that this document still quotes come from the
@@ -53,15 +53,15 @@ clean ``make signoff`` at commit 64a0833, recorded in Froe-TCD: Closure of
 Both Levels, or from the runs on those layouts named where they are quoted.
 
 The sign-off figures of both levels equal those recorded in
-``runs/signoff.csv`` at commit 4eae94c. The main ones of release 1.1 are
+``runs/signoff.csv`` at commit fdf899c. The main ones of release 1.1 are
 listed below.
 
 ==============================  ======================  ======================
 Figure                          ``froe_tcd``            ``tcd_engine``
 ==============================  ======================  ======================
 checks passed                   31                      30
-worst setup slack               +0.833 ns               +1.034 ns
-worst hold slack                +0.111 ns               +0.114 ns
+worst setup slack               +0.835 ns               +1.034 ns
+worst hold slack                +0.108 ns               +0.114 ns
 die                             3065.76 x 1753.92 um    1320.00 x 827.82 um
 power at the workload           94.95 mW                21.30 mW
 throughput, latency, spread     100%, 544 cycles, 0
@@ -250,8 +250,8 @@ analysis of both levels, from the pin to every register and macro clock pin
 =========================================  ===================  ===========  ========
 Figure                                     Measured             Budget       Limit
 =========================================  ===================  ===========  ========
-``core_clk`` insertion delay, largest      2.168 ns             4.0 ns       5.1 ns
-``core_clk`` skew, macros included         0.447 ns             0.8 ns       0.8 ns
+``core_clk`` insertion delay, largest      2.180 ns             4.0 ns       5.1 ns
+``core_clk`` skew, macros included         0.459 ns             0.8 ns       0.8 ns
 trunk, pin to the engine pins              0.742 ns             1.5 ns
 engine tree, in the engine's own run       1.247 ns             2.5 ns
 =========================================  ===================  ===========  ========
@@ -339,12 +339,12 @@ uncertainty 50 ps, with a derate of 5% early and late on cells and nets.
 Inputs are timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A
 chip net that loads an output more heavily needs a buffer next to the pin,
 or the port must be timed again with the real load. With every port at these
-budgets, the top's sign-off run ends at +0.833 ns worst setup slack (slow,
-every mode) and +0.111 ns worst hold slack (fast, every mode) over every
+budgets, the top's sign-off run ends at +0.835 ns worst setup slack (slow,
+every mode) and +0.108 ns worst hold slack (fast, every mode) over every
 mode and corner. The worst setup path is the crossing from
 ``u_input_stage.output_start[1]`` on ``core_clk`` to
 ``u_reorder_read.index[0]`` on ``rx_clk``, which is bounded to 7.5 ns, and
-the worst path within ``core_clk`` has +1.086 ns (from
+the worst path within ``core_clk`` has +1.069 ns (from
 ``u_window_unit.ctl_warmup[3]`` to ``u_input_stage.output_start[9]``). The
 worst hold path runs from ``u_reorder_write.write_data[15]`` to reorder
 macro 0. None of them is a port path.
@@ -503,10 +503,10 @@ The worst slacks of the sign-off runs are listed below.
 ==============  ===================================================  ===================================
 Level           Worst setup or recovery slack                        Worst hold slack
 ==============  ===================================================  ===================================
-``froe_tcd``    +0.833 ns (slow), setup from                         +0.111 ns (fast),
+``froe_tcd``    +0.835 ns (slow), setup from                         +0.108 ns (fast),
                 ``u_input_stage.output_start[1]`` on ``core_clk``    ``u_reorder_write.write_data[15]``
                 to ``u_reorder_read.index[0]`` on ``rx_clk``,        to the ``A_DIN[15]`` pin of
-                bounded to 7.5 ns. Recovery +2.107 ns (slow),        reorder macro 0
+                bounded to 7.5 ns. Recovery +2.104 ns (slow),        reorder macro 0
                 from ``core_rst_n``
 ``tcd_engine``  +3.772 ns (slow), recovery from ``core_rst_n``       +0.114 ns (fast)
 ==============  ===================================================  ===================================
@@ -571,14 +571,17 @@ lower-left corner at (1436.16, 408.24) um. The cells are kept through
 synthesis and layout.
 
 A trial on the top's layout moves the bridge of bit 0 to its tie-high on
-Metal2 alone (Froe-TCD Release 1.1: Records, section 3). On the layout of
-commit 4eae94c it changed GDS layer 10/0 (Metal2) alone and the chip bench
-read ``REVISION`` as 0x0101 from the edited netlist, but the new bridge
-shorted to another net's Metal2 wire on the track between the two vias, so
-a metal change there must also move that wire. From commit 74ca878 the
-Metal2 path of each unused bridge is a routing blockage, and the trial then
-passed sign-off's LVS with 0 opens and 0 shorts. That layout is not yet
-signed off, and the figures of this document are of commit 4eae94c.
+Metal2 alone (Froe-TCD Release 1.1: Records, section 3). On the released
+layout it changes GDS layer 10/0 (Metal2) alone, the chip bench reads
+``REVISION`` as 0x0101 from the edited netlist, and sign-off's LVS of the
+edited layout passes with 0 opens and 0 shorts. While the top is routed,
+the Metal2 path of each unused bridge is a routing blockage, so no other
+wire takes the track between the two vias; the blockages are removed after
+the last detailed route and are not in the database, the DEF or the GDS. A
+change on metal that runs the router on this database first puts them back
+(``reserve_revision_bridges`` in ``flow/lib/spares.tcl``), or a wire may
+take that track. An earlier layout, without the blockages, shorted the new
+bridge to such a wire.
 
 6.6 Spare cells
 ---------------
@@ -751,7 +754,7 @@ following limits:
   ``core_rst_n`` pins, while the engine's view has no removal arc at that
   pin, because its own constraints drop hold checks from that port. The
   check is timed only in the flat check of both levels, whose worst hold
-  or removal slack of any kind is +0.111 ns (fast, in every mode). The
+  or removal slack of any kind is +0.108 ns (fast, in every mode). The
   hold checks from the top into the engines' ``mbist_en`` pins are dropped
   in the top's timing in the same way and are likewise covered only by the
   flat check.

@@ -12,18 +12,17 @@ Froe-TCD Release 1.1: Records
 
 Release 1.1 adds the ``REVISION`` register, spare cells and the capture
 mode in new base layers on the outlines, pins and supply taps of release 1.0
-(commit 64a0833), and fixes the faults G1 to G6 of the design review. Its
-design was signed off at commit 4eae94c, by one clean ``make signoff`` in a
-fresh clone on an empty build folder and ``signoff run --release`` of both
-levels on that build. The clone was made at ee73cf5 and took in 898b4b4,
-b342361 and 4eae94c while the run went on, which add only pictures and the
-record file. The verdicts are listed below. Release 1.1 is not marked at
-that commit, for the trial of section 3.
+(commit 64a0833), and fixes the faults G1 to G6 of the design review.
+Release 1.1 is commit fdf899c. It was signed off by one clean ``make
+signoff`` in a fresh clone of that commit on an empty build folder, and by
+``signoff run --release`` of both levels on that build. The verdicts are
+listed below. An earlier design, commit 4eae94c, passed the same runs, but
+its metal revision trial failed (section 3), and it is not released.
 
 ==================================  ==============  ==============================================
 Run                                 Verdict         Notes
 ==================================  ==============  ==============================================
-clean ``make signoff``              exit status 0   4,396 s; every project check and view check
+clean ``make signoff``              exit status 0   3,779 s; every project check and view check
                                                     passes
 tcd_engine, whole run               SIGNOFF PASS    30 checks passed, ``lock`` and ``record`` among
                                                     them
@@ -47,22 +46,22 @@ the table). Both levels read the kit's Liberty at every corner.
 =====================  ===============  ===============  ===============  ===============
 Mode, corner           Engine setup     Engine hold      Top setup        Top hold
 =====================  ===============  ===============  ===============  ===============
-func, slow             +1.034           +0.398           +0.833           +0.370
-func, typical          +1.987           +0.235           +2.234           +0.237
-func, fast             +2.282           +0.114           +2.842           +0.111
-shift, slow            +7.418           +0.398           +0.833           +0.370
-shift, typical         +7.451           +0.235           +3.326           +0.237
-shift, fast            +7.470           +0.114           +4.776           +0.111
-bist, slow             +1.034           +0.398           +0.833           +0.370
-bist, typical          +1.986           +0.235           +2.234           +0.237
-bist, fast             +2.284           +0.122           +2.842           +0.111
-capture, slow          +7.418           +0.398           +0.833           +0.370
-capture, typical       +7.451           +0.235           +3.326           +0.237
-capture, fast          +7.470           +0.114           +4.776           +0.111
+func, slow             +1.034           +0.398           +0.835           +0.370
+func, typical          +1.987           +0.235           +2.198           +0.240
+func, fast             +2.282           +0.114           +2.814           +0.108
+shift, slow            +7.418           +0.398           +0.835           +0.370
+shift, typical         +7.451           +0.235           +3.327           +0.240
+shift, fast            +7.470           +0.114           +4.776           +0.108
+bist, slow             +1.034           +0.398           +0.835           +0.370
+bist, typical          +1.986           +0.235           +2.198           +0.240
+bist, fast             +2.284           +0.122           +2.814           +0.108
+capture, slow          +7.418           +0.398           +0.835           +0.370
+capture, typical       +7.451           +0.235           +3.327           +0.240
+capture, fast          +7.470           +0.114           +4.776           +0.108
 =====================  ===============  ===============  ===============  ===============
 
 The worst recovery slack is +3.772 ns in the engine (``core_rst_n`` into
-the survivor store's BIST address, func at the slow corner) and +2.107 ns at
+the survivor store's BIST address, func at the slow corner) and +2.104 ns at
 the top (``core_rst_n`` into the BIST controller, shift); the worst removal
 slack is +0.263 ns at the top (the count's reset synchronizer into
 ``u_rx_count``, func at the fast corner). The main figures of both runs
@@ -139,7 +138,7 @@ with ``+metal_revision=1``, and runs sign-off's LVS on the edited layout.
 Nothing of it is released. The lines below are from the run on the final
 layouts.
 
-The trial was run twice. On the signed-off layout of commit 4eae94c it
+The trial was run three times. On the signed-off layout of commit 4eae94c it
 changed Metal2 alone and the netlist read the new value, but sign-off's LVS
 of the edited layout found a short:
 
@@ -172,9 +171,30 @@ take it. The top laid out again with it gave:
 That LVS run ended in one error, on the engine only: its item for the
 engine black box asks for the engine's whole run on the same GDS file, and
 the engine's GDS had been written again (it equals the signed-off one layer
-by layer, with 265,310 instances the same). The layouts of commit 74ca878
-have not had the whole sign-off; that and the clean run are the open work
-before release 1.1 is marked.
+by layer, with 265,310 instances the same).
+
+The whole sign-off of the top on that layout then failed one check,
+``routing``: the router's checker read the blockages as obstructions that
+touch the vias of the bridges in use, 12 shorts in all (``obstruction`` with
+``u_metal_revision._05_`` at (1437.600, 413.390) um and 11 more). The
+blockages serve the router alone, so commit 038cb51 removes them from the
+top's database after its last detailed route. Nothing else in the flow
+changed, and the top's main figures (setup +0.835 ns, hold +0.108 ns, wire
+length 727,087 um, power 94.95 mW) equal those of the run before; the two
+layouts were not compared shape by shape. The trial on that layout, the release's, gave:
+
+::
+
+    instances: 120123 the same
+    layer 10/0: 2 polygons differ, area 1.104 um2
+    LAYERS PASS: only 10/0 differs
+          2 REVISION read 0x0101
+    PASS  lvs          11 of 11 items passed, 534 s
+
+with 0 opens, 0 shorts, 0 faults at the engine's and the reorder macro's
+edges, and 39,120 instances, 6,627 nets and 135 ports compared. A change on
+metal that runs the router on this database puts the blockages back first
+(``reserve_revision_bridges`` in ``flow/lib/spares.tcl``).
 
 4. Capture Mode
 ===============
@@ -190,10 +210,10 @@ make safe. The worst capture paths are listed below.
 ==========  ========  =========  ===================================================================
 Level       Check     Slack      Path, corner
 ==========  ========  =========  ===================================================================
-froe_tcd    setup     +0.833 ns  ``u_input_stage.output_start[1]`` to ``u_reorder_read.index[0]``,
+froe_tcd    setup     +0.835 ns  ``u_input_stage.output_start[1]`` to ``u_reorder_read.index[0]``,
                                  under its 7.5 ns bound, slow
-froe_tcd    recovery  +2.107 ns  ``core_rst_n`` to ``u_bist_controller.address[5]``, slow
-froe_tcd    hold      +0.111 ns  ``u_reorder_write.write_data[15]`` to ``u_reorder_ram0`` ``A_DIN[15]``,
+froe_tcd    recovery  +2.104 ns  ``core_rst_n`` to ``u_bist_controller.address[5]``, slow
+froe_tcd    hold      +0.108 ns  ``u_reorder_write.write_data[15]`` to ``u_reorder_ram0`` ``A_DIN[15]``,
                                  fast
 tcd_engine  recovery  +3.772 ns  ``core_rst_n`` to the survivor store's BIST address, slow
 tcd_engine  setup     +7.418 ns  ``core_rst_n`` to an input diode under its 7.5 ns bound, slow
@@ -204,8 +224,8 @@ tcd_engine  hold      +0.114 ns  ``u_control.sample_write_data[10]`` to the samp
 The top's worst setup path is the bounded crossing of func and shift, and
 every path within one clock has more than 13 ns of setup slack at 40 ns.
 The flat check over both levels (``checks/flat_timing.tcl``) gives capture
-setup +0.833 ns at the slow corner (``core_rst_n`` through the bypass into
-an engine's survivor store) and hold +0.111 ns at the fast corner.
+setup +0.829 ns at the slow corner (``core_rst_n`` through the bypass into
+an engine's survivor store) and hold +0.108 ns at the fast corner.
 
 5. Faults of Release 1.0
 ========================
@@ -251,6 +271,10 @@ views of that run                  106 top pins moved by the pin placer (212    
 top sign-off, second run           antenna ratio 203 against 200 on Metal4 at          a diode on every engine input;
                                    ``u_engine3/ctl_taps[9]``, passed by the flow's     one more antenna round at the top
                                    own check
+metal revision trial, first        LVS short between the new bridge and a wire on      Metal2 blockages on every unused
+                                   the free track between the two vias                 bridge path while routing
+top sign-off, third run            routing check: 12 shorts between the blockages      blockages removed after the last
+                                   and the vias of the bridges in use                  detailed route
 =================================  ==================================================  ====================================
 
 The engine grid lost the rows under the sample buffer's halo (row G2) before
@@ -259,7 +283,48 @@ for G6; it took the engine to 54.66% routed, over its 54.5% bound, and the
 diodes, which the utilization check leaves out as the kit's antenna cells,
 took its place.
 
-7. Open
+7. Project Checks on the Release Layouts
+========================================
+
+The clean run of section 1 ran every project check and view check on the
+release layouts after the two whole sign-off runs. Their results are listed
+below; each passed.
+
+=================================  =========================================================================
+Check                              Result
+=================================  =========================================================================
+whole-chip netlist, zero delay     the top's and the four engines' final netlists: 11 chip-bench runs
+(``check-chip-netlist``)           pass in 90.3 s; workload throughput 100%, latency 544 cycles, spread 0;
+                                   BIST 2 tests, 0 failed; fault run 6 tests, 6 with ``mbist_fail`` as
+                                   planted; ``REVISION`` read as 0x0100
+whole-chip netlist, with SDF       typical corner: workload, BIST and faults pass (251.9 s); timing-check
+                                   violations only under the first reset and on synchronizer first stages
+scan shift                         21 chains (16 engine chains of 407 and 408, top 218, 219, 219, 219
+                                   and ``rx_clk`` 110), 0 bits wrong
+four-state reset                   17 control outputs known in 2,551 samples
+flat timing, both levels           setup +0.064 ns (bist, slow, ``u_engine0/u_control.issue_index[3]``),
+                                   hold +0.108 ns (fast); ``core_clk`` insertion 2.180 ns (at most 5.1),
+                                   skew 0.459 ns (at most 0.8)
+IR and current density, top        VDD 0.442%, VSS 0.477%; both levels 0.498% and 0.552% (1.6%);
+                                   worst density 19.87% (VSS Metal1 wire); taps 7.45 to 8.07 mA (VDD)
+                                   and 7.42 to 8.05 mA (VSS), mean 7.91 mA
+IR and current density, engine     VDD 0.056%, VSS 0.075%; worst density 16.5% (VSS Metal1); supply
+                                   pins VDD 42.0% to 142.5%, VSS 52.6% to 143.9% of their rail's mean
+clock trunks                       both levels pass: twice the minimum width beyond the pin accesses
+antennas across the engines'       the kit's deck made stricter on the top's GDS: 31 rules, 0 markers
+edges
+spare cells                        engine 20 groups, top 8 groups and 8 diode clusters pass
+netlist function                   engine and top final netlists pass the workload from four seeds
+views: abstracts                   LEF against GDS pass at both levels; outline and pins against
+                                   release 1.0's record pass at both levels
+views: timing                      349 engine and 260 top port checks against flat timing at three
+                                   corners, largest differences 10.9 ps (engine, slow, ``mbist_en``)
+                                   and 8.9 ps (top, slow, ``scan_in[0]``); every view SDC read in a
+                                   session without the sign-off helper, in all four modes
+engine floorplan                   54.38% routed (54 within 0.5), 1,092,722 um2, aspect 1.595
+=================================  =========================================================================
+
+8. Open
 =======
 
 - The DRC ran without density rules, and the block has no metal fill. The

@@ -47,7 +47,9 @@ sign-off       top       1.1, first, FAIL        +1.031     0        +0.098    0
 eco            engine    1.1, input diodes       +1.05      0        +0.14     0         0 (router)   1,092,722
 eco            top       1.1, 1.0 pins, diodes   +0.88      0        +0.14     0         0 (router)   5,377,098
 sign-off       engine    1.1, release            +1.034     0        +0.114    0         0            1,092,722
-sign-off       top       1.1, release            +0.833     0        +0.111    0         0            5,377,098
+sign-off       top       1.1, bridges reserved   +0.835     0        +0.108    0         0            5,377,098
+sign-off       top       1.1, release            +0.835     0        +0.108    0         0            5,377,098
+flat           both      own flat timing, 1.1    +0.099     0        +0.108                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 2. Records
@@ -61,7 +63,12 @@ flow-only path through the reset bypass stays negative (``top_route.rst``).
 The final top ECO row is that path, as the flow's two-scene session reads it
 (``closure.rst``, section 2). The rows from "1.1" on are release 1.1's
 layouts (``release_1_1.rst``); its first sign-off runs failed on the record
-file, a crossing entry and the levels check, which followed from them.
+file, a crossing entry and the levels check, which followed from them. The
+row "1.1, bridges reserved" is the top's run with the Metal2 blockages over
+the unused revision bridges left in its final layout: it failed the routing
+check only (12 shorts with an obstruction), and the figures of the row are
+those of that run, equal to the release's. Once the blockages were taken out
+after the last route, the release rows are of commit fdf899c.
 
 =========================  =================================================
 Record                     Content

@@ -18,27 +18,25 @@ Each release is named by its commit; the repository carries no release tag.
 
 | Release | Commit | What it is |
 |---|---|---|
-| 1.1 | not yet marked | REVISION register, spare cells and a timed capture mode in new base layers, on the 1.0 outlines, pins and taps; faults G1 to G6 fixed |
+| 1.1 | fdf899c | REVISION register, spare cells and a timed capture mode in new base layers, on the 1.0 outlines, pins and taps; faults G1 to G6 fixed |
 | 1.0 | 64a0833 | first signed-off release |
 
-Release 1.0 stays buildable: check out commit 64a0833 and run `make signoff`.
+Each release stays buildable: check out its commit and run `make signoff`.
 
-Release 1.1's design is signed off at commit 4eae94c: one clean
-`make signoff` in a fresh clone on an empty build folder (4,396 s, exit
-status 0; started at ee73cf5, the clone took in 898b4b4, b342361 and
-4eae94c while it ran, which add only pictures and the record file) gave
-SIGNOFF PASS at both levels with every project and view check passing, and
+Release 1.1 is commit fdf899c. One clean `make signoff` in a fresh clone of
+that commit on an empty build folder (3,779 s, exit status 0) gave SIGNOFF
+PASS at both levels with every project and view check passing, and
 `signoff run --release` on that build gave SIGNOFF PASS at both levels
-(`runs/release_1_1.rst`). The figures below come from that run.
+(`runs/release_1_1.rst`). The figures below come from that run. Later
+commits change only documents and records.
 
-Release 1.1 is not marked at 4eae94c. Its metal revision trial moved bit 0
-on Metal2 alone and the netlist read 0x0101, but sign-off's LVS of the
-edited layout found a short: the router had run another net's Metal2 wire on
-the track between the buffer's via and the tie-high's, where the other
-bridge must go. Commit 74ca878 keeps that path of every bit free of other
-wires; its trial changes only Metal2, the netlist reads 0x0101, and sign-off's LVS of the
-edited layout finds 0 opens and 0 shorts over 6,627 nets. Its layouts have not had the whole sign-off
-and the clean run, which is the open work before 1.1 is marked.
+An earlier design, commit 4eae94c, passed the same runs, but its metal
+revision trial then shorted: the router had run another net's Metal2 wire on
+the track between the buffer's via and the tie-high's, where the other bridge
+must go. Release 1.1 keeps that path of every bit free of wires by routing
+blockages that are taken out after the last route; its trial changes only
+Metal2, the netlist reads 0x0101, and sign-off's LVS of the edited layout
+passes.
 
 ### What changed since 1.0, and why
 
@@ -81,18 +79,18 @@ scripts in `checks/`, in the same run.
 | Spare cells (not in the rows above) | about 1% of the engine, 2% of the top | 320 in each engine, 168 at the top | `check-spares` |
 | Engine outline | 54% routed, 1.6:1, at most 1,094,000 um2 | 54.38%, 1320.00 x 827.82 um (1,092,722 um2), aspect 1.595, spares counted | `check-floorplan-final`, sign-off goals |
 | Top die | at most 5,420,000 um2 | 3065.76 x 1753.92 um (5,377,098 um2), outline and pins of 1.0 | sign-off goals, `check-views-outline` |
-| Setup slack, every mode and corner | at least 0 | engine +1.034 ns, top +0.833 ns (slow) | whole sign-off runs |
-| Hold slack, every mode and corner | at least 0 | engine +0.114 ns, top +0.111 ns (fast) | whole sign-off runs |
-| Capture mode | closed at slow and fast | engine recovery +3.772, hold +0.114 ns; top setup +0.833, hold +0.111 ns | whole sign-off runs |
+| Setup slack, every mode and corner | at least 0 | engine +1.034 ns, top +0.835 ns (slow) | whole sign-off runs |
+| Hold slack, every mode and corner | at least 0 | engine +0.114 ns, top +0.108 ns (fast) | whole sign-off runs |
+| Capture mode | closed at slow and fast | engine recovery +3.772, hold +0.114 ns; top setup +0.835, hold +0.108 ns | whole sign-off runs |
 | Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.056% / 0.075%, top 0.442% / 0.477%, both 0.498% / 0.552% (VDD / VSS) | sign-off `ir`, `check-ir-top` |
 | Current density | 48% of the DC limit at workload | engine 16.5% (VSS Metal1), top 19.9% (VSS Metal1) | `check-ir-engine`, `check-ir-top` |
 | DRC, LVS, antennas, router | none | 0 at both levels; 0 antenna markers across the engines' edges | whole sign-off runs, `check-antenna-top` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85%, control 70% | engine 93.3%, 85% (own bench); top 86.7%, 100% | sign-off `mutants` |
 
-The project's own checks in the same run: flat setup +0.076 ns and hold
-+0.111 ns over every mode; flat core-clock insertion 2.168 ns (at most
-5.1) and skew 0.447 ns (at most 0.8); top taps 7.42 to 8.07 mA each; engine
+The project's own checks in the same run: flat setup +0.064 ns and hold
++0.108 ns over every mode; flat core-clock insertion 2.180 ns (at most
+5.1) and skew 0.459 ns (at most 0.8); top taps 7.42 to 8.07 mA each; engine
 supply pins 42.0% to 143.9% of their rail's mean; clock trunks at twice the
 minimum width beyond their pin accesses; spare flip-flops on tree leaves
 with room and on chains; whole-chip netlist runs pass with throughput 100%,
@@ -101,14 +99,14 @@ timing within 10.9 ps, and their abstracts with 1.0's outline and pins.
 
 ## Status
 
-Commit 4eae94c gives SIGNOFF PASS at both levels in every mode (func,
-shift, bist and capture), in one clean `make signoff` with every project
-check passing, and in the release runs. Release 1.1 waits on the whole
-sign-off of the revision bridge fix (above).
+Release 1.1 is marked at commit fdf899c: SIGNOFF PASS at both levels in
+every mode (func, shift, bist and capture), in one clean `make signoff`
+with every project check passing, and in the release runs. The figures of
+this README come from that run.
 
 Closed:
 - Specification, interface, test plan, design review with rows R1 to R12,
-  F1 to F9, C1 to C4, E1 to E5 and G1 to G5, and integration notes
+  F1 to F9, C1 to C4, E1 to E5 and G1 to G6, and integration notes
   (`doc/`).
 - Bit-exact reference model, the chip bench's eleven cases and the engine
   bench's block files (`model/`, `tests/`).
@@ -124,16 +122,13 @@ Closed:
   `runs/pictures/top_spares.png`.
 - A trial edit of one metal revision bit on Metal2 alone, read back by a
   netlist simulation and judged by sign-off's LVS (`make revision-trial`,
-  `runs/release_1_1.rst`); it is not released. At 4eae94c it shorted (see
-  above).
+  `runs/release_1_1.rst`); it is not released. On release 1.1 it passes
+  LVS; at 4eae94c it shorted (see above).
 - Hand-off views (`make views`) with self-contained SDCs and their checks,
   EM and IR reports, and a whole-chip netlist simulation of the top with the
   four engines' final netlists.
 
 Open:
-- Release 1.1 is not marked: the layouts of commit 74ca878, which keep the
-  revision bridges' Metal2 paths free, need one clean `make signoff` and the
-  release runs.
 - DRC ran without density rules, and the block has no metal fill; both are
   left to the chip (`doc/integration.rst`). The engine's release run also
   left out the kit's extra DRC rules, as sign-off does above 10,000 cells.
@@ -144,7 +139,9 @@ Open:
   models' single power figure is an estimate (`runs/em_ir.rst`).
 - The metal-only change flow itself (a changed netlist on the 1.1
   database, judged by sign-off's `[frozen]` check) is the next piece of work
-  and is not in this release.
+  and is not in this release. A change there that runs the router must first
+  put back the Metal2 blockages over the unused revision bridges
+  (`reserve_revision_bridges`), which the release's database no longer holds.
 
 ## Using the Repository
 
