@@ -125,7 +125,13 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 # Engine boundary
 # ----------------------------------------------------------------------------
 
-# The engines take their reset and BIST enable as asynchronous pins, so the
-# top's side of those nets is bounded like the resets.
+# The engines' reset pins are asynchronous. Their BIST enable pins are not:
+# inside the engine mbist_en gates the control's output enable, a core_clk
+# path into run, block_arrival, block_start and issue_index. The engine holds
+# the pin constant in every mode, and here it is only bounded like the
+# resets, without the tree's latency and without hold, so neither level
+# times that path and only the flat check times it whole. The fix, a
+# register at the engine's input timed at its port budget, needs new base
+# layers (design review H1).
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_engine*/core_rst_n u_engine*/mbist_en}]
 set_false_path -hold -to [get_pins {u_engine*/core_rst_n u_engine*/mbist_en}]
