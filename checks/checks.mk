@@ -35,6 +35,9 @@ CHECK_ENGINE_LIB := $(or $(BUILD),build)/layout/tcd_engine_typ.lib
 # Supply of the typical corner, at which sign-off runs the power analysis
 CHECK_SUPPLY := 1.20
 
+# The top's sign-off configuration, whose [power] sources the IR check reads
+CHECK_TOP_CONFIG := signoff/froe_tcd.toml
+
 checks: checks-engine checks-top check-chip-netlist
 checks-engine: check-scan-engine check-reset-rtl check-reset-engine check-flat-engine check-ir-engine \
                check-trunk-engine check-netlist-engine check-spares-engine
@@ -170,7 +173,7 @@ check-ir-engine:
 # $(call check_ir_top,RUN): the top's drop adds to the engine's, and each engine
 # draws the power of its own run at its pins
 check_ir_top = python3 checks/ir_em.py $(1) --level top --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
-	  --config signoff/froe_tcd.toml --abstract tcd_engine \
+	  --config $(CHECK_TOP_CONFIG) --abstract tcd_engine \
 	  --macro-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
 	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)
 
@@ -272,9 +275,14 @@ CHIP_DIR           := $(CHECK_DIR)/chip
 CHIP_ENGINE_LAYOUT := $(or $(BUILD),build)/layout
 CHIP_TOP_LAYOUT    := $(or $(BUILD),build)/layout_top
 CHIP_FINAL         := eco
+CHIP_TOP_SUM       := $(CHIP_TOP_LAYOUT)/top-$(CHIP_FINAL).sum
+CHIP_TOP_CHAINS    := $(CHIP_TOP_LAYOUT)/scan_chains.txt
 CHIP_ENGINE_V      := $(CHIP_DIR)/tcd_engine.v
 CHIP_TOP_V         := $(CHIP_DIR)/froe_tcd.v
 CHIP_TIMEOUT       := 900
+
+# Options of the bench's plan, such as another design description
+CHIP_PLAN :=
 
 # The bench's own macro models, which take its memory faults
 CHIP_MODELS := $(CHECK_DIR)/cells/liberty_cells.v tb/cells/sg13g2_slgcp_1.v $(sort $(wildcard tb/models/*.v))
@@ -291,7 +299,7 @@ chip_netlist = NETLIST_DEF=$(1)/$(CHIP_FINAL).def NETLIST_TOP=$(2) NETLIST_MEMOR
 chip-netlists:
 	mkdir -p $(CHIP_DIR)
 	grep -q "^$$(sha256sum < $(CHIP_ENGINE_LAYOUT)/tcd_engine.lef | cut -d' ' -f1) " \
-	  $(CHIP_TOP_LAYOUT)/top-$(CHIP_FINAL).sum || \
+	  $(CHIP_TOP_SUM) || \
 	  { echo "CHIP ERROR: $(CHIP_TOP_LAYOUT) was laid out against another $(CHIP_ENGINE_LAYOUT)/tcd_engine.lef"; exit 1; }
 	$(call chip_netlist,$(CHIP_ENGINE_LAYOUT),tcd_engine,$(CHECK_ENGINE_MEMORIES),,$(CHIP_ENGINE_V))
 	$(call chip_netlist,$(CHIP_TOP_LAYOUT),froe_tcd,$(CHECK_TOP_MEMORIES),$(CHIP_ENGINE_LAYOUT)/tcd_engine.lef,$(CHIP_TOP_V))
@@ -311,10 +319,10 @@ chip_bench = tests=$$(python3 checks/bench_runs.py plan $(1) $(4) \
 # Every run of the bench; the workload's figures and the BIST results are
 # checked beside the bench's own verdicts.
 check-chip-bench: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
-	$(call chip_bench,$(CHIP_DIR)/bench,$(CHIP_TOP_V),$(CHIP_ENGINE_V),)
+	$(call chip_bench,$(CHIP_DIR)/bench,$(CHIP_TOP_V),$(CHIP_ENGINE_V),$(CHIP_PLAN))
 
 check-chip-scan: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
-	$(call check_scan_top,$(CHIP_TOP_V),$(CHIP_ENGINE_V),$(CHIP_TOP_LAYOUT)/scan_chains.txt,\
+	$(call check_scan_top,$(CHIP_TOP_V),$(CHIP_ENGINE_V),$(CHIP_TOP_CHAINS),\
 	  $(CHIP_ENGINE_LAYOUT)/scan_chains.txt,$(CHIP_DIR)/scan)
 
 check-chip-reset: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
@@ -351,7 +359,7 @@ bench_run_timed = start=$$(date +%s.%N); \
 	echo "$$? $$start $$(date +%s.%N)" > $(2)/status; \
 	$(call timing_violations,$(2)/sim.log) > $(2)/violations.txt || rm -f $(2)/violations.txt
 
-# $(call chip_timed,DIR,TOP_RUN,TESTS): timed runs of the signed-off netlists.
+# $(call chip_timed,DIR,TOP_RUN,TESTS,PLAN_OPTIONS): timed runs of the signed-off netlists.
 # The bench changes its inputs at the clock ports, while their budgets are
 # counted from the mean clock arrival inside, so the inputs are delayed by it.
 chip_timed = rm -rf $(1) && mkdir -p $(1) && \
@@ -361,7 +369,7 @@ chip_timed = rm -rf $(1) && mkdir -p $(1) && \
 	python3 checks/chip_wrapper.py $(CHECK_TOP_V) --report $(2)/report.json \
 	  --figure clock_arrival_core_clk_func_$(CHIP_SDF_CORNER)_ns \
 	  $(addprefix --keep ,core_clk rx_clk core_rst_n rx_rst_n) --out $(1) && \
-	tests=$$(python3 checks/bench_runs.py plan $(1) $(addprefix --test ,$(3)) \
+	tests=$$(python3 checks/bench_runs.py plan $(1) $(addprefix --test ,$(3))$(if $(4), $(4)) \
 	  $(addprefix --file ,$(CHIP_CELL_MODELS) $(sort $(wildcard tb/models/*.v)) $(1)/froe_tcd_routed.v \
 	    $(1)/froe_tcd_wrapper.v $(CHECK_ENGINE_V)) --bench-file checks/chip_monitor.sv) || exit 1; \
 	for test in $$tests; do $(call bench_run_timed,$(1),$(1)/$$test); done; \
@@ -370,7 +378,7 @@ chip_timed = rm -rf $(1) && mkdir -p $(1) && \
 check-chip-sdf:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	$(call check_ready,$(CHECK_TOP_RUN))
-	$(call chip_timed,$(CHIP_SDF_DIR),$(CHECK_TOP_RUN),$(CHIP_SDF_TESTS))
+	$(call chip_timed,$(CHIP_SDF_DIR),$(CHECK_TOP_RUN),$(CHIP_SDF_TESTS),$(CHIP_PLAN))
 
 # ----------------------------------------------------------------------------
 # The bench's runs on the RTL in the simulator
@@ -485,6 +493,7 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
 	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,workload))
 	$(MAKE) check-antenna-faults
+	$(MAKE) check-base-layers-fault
 	@echo "FAULTS: every check failed on its fault"
 
 # Antennas: the top's GDS without its antenna diodes
@@ -520,3 +529,9 @@ revision-trial: $(TOP_GDS) chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 	signoff run signoff/froe_tcd.toml -D layout=$(TRIAL_DIR) --only lvs --out $(TRIAL_DIR)/signoff -j $(THREADS) \
 	  > $(TRIAL_DIR)/lvs.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(TRIAL_DIR)/lvs.log; \
 	  [ $$status -eq 0 ] && grep -q '^PASS  lvs' $(TRIAL_DIR)/lvs.log
+
+# ----------------------------------------------------------------------------
+# Base layers of release 1.1's top
+# ----------------------------------------------------------------------------
+
+include checks/base_layers.mk
