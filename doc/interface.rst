@@ -227,27 +227,31 @@ side rejoin the same run at a block start.
 8.1 Register map
 ----------------
 
-The registers are 16 bits wide. Reserved bits read 0 and ignore writes.
+The registers are 16 bits wide. Reserved bits read 0 and ignore writes. The
+map is given below, with the release in which each register first appears.
 
-=========  ===========  ======  ============================================
-Address    Name         Access  Content
-=========  ===========  ======  ============================================
-0x000      ID           RO      bits 15:4 0x7C0, bits 3:0 ``TAPS``
-0x001      CONTROL      WO      bit 0 restart, bit 1 commit taps; reads 0
-0x002      WINDOW       RW      bits 4:0 ``W``, bits 12:8 ``T``; reset 0x1010
-0x003      STATUS       RO      live state (section 8.2)
-0x004      ERRORS       RW1C    sticky errors (section 8.3)
-0x005      BIST         RO      bits 13:0 fail per macro, bit 15 done
-0x006      REVISION     RO      base and metal revision (section 8.5)
-0x010 +i   TAP i        RW      shadow taps ``2i`` (bits 7:0), ``2i+1`` (15:8)
-=========  ===========  ======  ============================================
+=========  ===========  ======  =======  ============================================
+Address    Name         Access  Release  Content
+=========  ===========  ======  =======  ============================================
+0x000      ID           RO      1.0      bits 15:4 0x7C0, bits 3:0 ``TAPS``
+0x001      CONTROL      WO      1.0      bit 0 restart, bit 1 commit taps; reads 0
+0x002      WINDOW       RW      1.0      bits 4:0 ``W``, bits 12:8 ``T``; reset 0x1010
+0x003      STATUS       RO      1.0      live state (section 8.2)
+0x004      ERRORS       RW1C    1.0      sticky errors (section 8.3)
+0x005      BIST         RO      1.0      bits 13:0 fail per macro, bit 15 done
+0x006      REVISION     RO      1.1      base and metal revision (section 8.5)
+0x007      LATENCY      RO      1.2      decoder latency, 0x0220 (section 8.6)
+0x010 +i   TAP i        RW      1.0      shadow taps ``2i`` (bits 7:0), ``2i+1`` (15:8)
+=========  ===========  ======  =======  ============================================
 
 Tap addresses run from 0x010 to ``0x010 + 2*TAPS - 1``. Every other address
-above 0x006 is refused with code 2. Tap ``n`` is pair ``floor(n / TAPS)``
-(A = 0) at delay ``(n mod TAPS) + 1``, an 8-bit two's complement number in
-sample units per level. A write of 1 to CONTROL bit 1 copies every shadow tap
-into the pending set in one cycle (section 4.4); a write of 1 to bit 0 ends
-the run (section 4.2). Both bits together commit first and then restart.
+above 0x007 is refused with code 2. A release older than a register refuses
+its address with code 2 as well, as release 1.1 does for 0x007. Tap ``n`` is
+pair ``floor(n / TAPS)`` (A = 0) at delay ``(n mod TAPS) + 1``, an 8-bit two's
+complement number in sample units per level. A write of 1 to CONTROL bit 1
+copies every shadow tap into the pending set in one cycle (section 4.4); a
+write of 1 to bit 0 ends the run (section 4.2). Both bits together commit
+first and then restart.
 
 8.2 STATUS
 ----------
@@ -300,9 +304,11 @@ of the RTL. Each bit of the metal revision is the output of a buffer
 (``u_metal_revision.u_bit0`` to ``u_bit3``) whose input is wired to one of a
 pair of tie cells placed beside it, the tie-low cell ``u_low0`` to ``u_low3``
 or the tie-high cell ``u_high0`` to ``u_high3``. A change on one metal or via
-layer can move the input to the other cell and flip the bit. In the design as
-built every buffer is wired to its tie-low cell, and the register reads
-0x0100. No reset, mode or command changes it.
+layer can move the input to the other cell and flip the bit. Release 1.1 has
+every buffer wired to its tie-low cell and reads 0x0100. Release 1.2 moves
+bit 0 to its tie-high cell ``u_high0`` by a new Metal2 bridge, leaves bits
+1 to 3 on their tie-low cells, and reads 0x0101. No reset, mode or command
+changes the register.
 
 The fields are listed below.
 
@@ -311,8 +317,21 @@ Bits   Name         Content
 =====  ===========  ===================================================
 15:8   BASE         base revision, 1
 7:4                 reserved
-3:0    METAL        metal revision, 0 as built
+3:0    METAL        metal revision, 1 in release 1.2 and 0 in release 1.1
 =====  ===========  ===================================================
+
+8.6 LATENCY
+-----------
+
+LATENCY reads 0x0220 (544), the fixed latency of section 7 in ``rx_clk``
+cycles. It counts from the ``rx_clk`` edge at which the FFE takes a sample
+(section 3) to the edge at which the PCS takes that sample's decision from
+``pcs_data``. The value is a constant of the design, the same in every run,
+and no reset or command changes it. The chip's PTP timestamping reads it to
+correct each timestamp by the decoder's latency.
+
+A read gives code 0 and leaves ``ERRORS`` unchanged. A write is refused with
+code 4 and sets ``ERRORS.CMD``, as a write to REVISION does.
 
 9. Engine Ports
 ===============

@@ -596,9 +596,9 @@ the paths that a scan test uses.
 ----------------
 
 Spare cells stand in groups. Each group holds the cells below, and its own
-tie-low cell drives every input of its logic cells, the flip-flop's data
-input and its diodes, so that a metal change can free any input. A tie-high
-holds the flip-flop out of reset, so that scan shifts through it.
+tie-low cell drives every input of its unused logic cells, the flip-flop's
+data input and its diodes, so that a metal change can free any input. A
+tie-high holds the flip-flop out of reset, so that scan shifts through it.
 
 =====================================  ======  ====================================
 Cell                                   Count   Use
@@ -619,11 +619,11 @@ than about 150 um from a group. The top has 8 groups, 6 up the spine on
 ``core_clk`` and 2 beside the output stage on ``rx_clk``, and 8 clusters of
 four diodes on a tie of their own, three along each channel and one on each
 side of the spine's centre band. Every spare is named ``spare_*``. The logic
-cells are kept out of timing repair, resizing and removal, and their outputs
-are left open. Each spare flip-flop is clocked from the tree of its region's
-clock and stands on a scan chain of that clock. Every clock leaf drives at
-most 7 of the 8 loads that the kit allows, so a flip-flop added beside a
-group finds a leaf with room.
+cells are kept out of timing repair, resizing and removal, and the outputs
+of those not in use (section 10.3) are left open. Each spare flip-flop is
+clocked from the tree of its region's clock and stands on a scan chain of
+that clock. Every clock leaf drives at most 7 of the 8 loads that the kit
+allows, so a flip-flop added beside a group finds a leaf with room.
 
 10.2 Metal revision
 -------------------
@@ -634,3 +634,68 @@ side by side with the buffer that the bit feeds. Both tie outputs and the
 buffer input carry a Via1, and a Metal2 bridge joins the buffer's via to one
 tie's. A new Metal2 layer alone moves the bridge to the other tie and flips
 the bit. The cells are kept through synthesis and layout.
+
+10.3 Changes made
+-----------------
+
+The changes made on metal are listed below in order.
+
+=======  ===================================================  ===========
+Release  Change                                               Spare cells
+=======  ===================================================  ===========
+1.2      LATENCY register at 0x007, metal revision 1          13
+=======  ===================================================  ===========
+
+Release 1.2 is made on the routed top of release 1.1. The engine is
+unchanged, and every cell of the top keeps its master, place and
+orientation, fillers included. No cell is added, removed, moved or resized.
+The change adds the read-only LATENCY register at 0x007, which reads the
+fixed latency of section 5.3 (interface specification, section 8.6). It
+also moves bit 0 of the metal revision to its tie-high by a new Metal2
+bridge (section 10.2), and REVISION reads 0x0101.
+
+The new logic takes its cells from the two ``core_clk`` groups nearest the
+packet decoder, ``spare_g00`` beside it and ``spare_g01`` next up the spine.
+The cells used and left in each group are given below.
+
+=============  ==================================  ==========================================
+Group          Used                                Left
+=============  ==================================  ==========================================
+``spare_g00``  2 nor2, 2 nand2, 2 inv, 1 mux2      1 a21oi, 1 buf_4, 2 dlygate, 2 diodes,
+                                                   the flip-flop and the ties
+``spare_g01``  1 nor2, 2 nand2, 2 inv, 1 mux2      1 nor2, 1 a21oi, 1 buf_4, 2 dlygate,
+                                                   2 diodes, the flip-flop and the ties
+=============  ==================================  ==========================================
+
+The tie-high of ``spare_g01`` also drives the constant 1 at one input of
+its mux, and it still holds the group's flip-flop out of reset. The groups
+``spare_g02`` to ``spare_g07``, the diode clusters and the engines' groups
+are untouched.
+
+Five registers take new next-state logic, listed below. Each keeps its
+cell, and only the net on its D pin changes.
+
+=====================================  =====================  ==========================================
+Register                               Holds                  New next state
+=====================================  =====================  ==========================================
+``u_packet_decoder.cfg_out_data[13]``  response code, bit 1   cleared for a request to 0x007, so that
+                                                              code 2 becomes 0 for a read and 4 for a
+                                                              write
+``u_packet_decoder.cfg_out_data[14]``  response code, bit 2   set for a write to 0x007
+``u_packet_decoder.reply_data[5]``     read data, bit 5       set for a read of 0x007
+``u_packet_decoder.reply_data[9]``     read data, bit 9       set for a read of 0x007
+``u_registers.errors[3]``              ``ERRORS.CMD``         held for a read of 0x007, which is no
+                                                              longer refused
+=====================================  =====================  ==========================================
+
+The new routes are kept below TopMetal1, to avoid new masks for TopVia1 and
+the layers above it. The mask layers of release 1.2 compare with those of
+release 1.1 as follows.
+
+==========================================  ===========
+Layers                                      Release 1.2
+==========================================  ===========
+base layers                                 unchanged
+Metal1 to Metal5, Via1 to Via4              changed
+TopVia1, TopMetal1, TopVia2, TopMetal2      unchanged
+==========================================  ===========

@@ -25,11 +25,26 @@ FFE model, the configuration links and the resets as the case file says,
 checks every decision on ``pcs_*`` against the model, and measures
 throughput and latency itself. A watchdog ends any run that stalls.
 
+The sources in ``model/``, ``tb/`` and ``tests/`` stay as release 1.1's, so
+that release 1.1 can still be built. Release 1.2's model, bench and case
+files are a patched copy of them, which ``make eco-sources`` builds under
+``build/eco/tree``. It applies ``eco/release_1_2.patch`` to a copy of the
+sources, writes the case files again with the patched generator, and writes
+the copy's design description ``build/eco/design.json``. Release 1.2 is
+signed off with ``signoff/froe_tcd_eco.toml``, which reads that description.
+This plan describes release 1.2's bench and gives release 1.1's where it
+differs.
+
 2. Case Files
 =============
 
 Each case folder holds three files for ``$readmemh``, one 32-bit hex word per
-line.
+line. The bench reads the folder ``DIR/NAME`` for the run ``+test=NAME``,
+where ``DIR`` is given by the plusarg ``+cases=DIR`` and is ``tests/cases``
+by default. Release 1.2's design description gives every run
+``+cases=build/eco/tree/tests/cases``, so that the patched copy runs from
+the repository's root. Release 1.1's bench has no such plusarg and always
+reads ``tests/cases``.
 
 2.1 header.hex
 --------------
@@ -133,6 +148,11 @@ The bench checks the following in every run.
   give code 0 at address 0x006, and word 1 must hold 1 in bits 15:8, 0 in
   bits 7:4 and the expected metal revision in bits 3:0. The bench prints
   ``REVISION read`` with the value seen for each read.
+- In release 1.2, every response to a read of LATENCY is judged in the same
+  way against section 8.6 of the interface specification. Word 0 must give
+  code 0 at address 0x007, and word 1 must be 0x0220. The bench prints
+  ``LATENCY read`` with the value seen for each read. No plusarg changes the
+  expected value.
 - ``mbist_done`` rises within 3,000 cycles of a BIST request and then holds,
   with the expected ``mbist_fail``, until ``mbist_en`` falls. Both are low
   during a core reset and by the second edge after ``mbist_en`` is seen low,
@@ -187,7 +207,13 @@ config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
                  error registers, errors read after power-up, REVISION read
                  after power-up, a write to REVISION refused with code 4
                  and ``ERRORS.CMD`` set and a read after it that still
-                 gives 0x0100, reads of 0x007 and 0x00F refused with code 2
+                 gives the expected value. In release 1.2, LATENCY read
+                 among the refused requests (0x0220, code 0) with reads of
+                 0x008 and 0x00F refused with code 2, then LATENCY read,
+                 written (refused with code 4, with ``ERRORS.CMD`` clear
+                 before the write and set after it in ERRORS reads) and
+                 read again. In release 1.1, reads of 0x007 and 0x00F
+                 refused with code 2
 restarts         96 restart commands, one at each of the 96 phases of a
                  block period, at varying distances from a low
                  ``ffe_valid`` cycle; every run's latency must be 544
@@ -222,12 +248,15 @@ quiet            a BIST request that ends 25 edges after a core reset's
                  release; the run must still wait 64 edges from the release
 ===============  ==========================================================
 
-The expected metal revision is 0 unless the plusarg ``+metal_revision=N``
-(0 to 15) gives another. The plusarg also replaces the case file's value of
-every REVISION read by the value of section 8.5 with ``METAL = N``, so a
-netlist changed on metal can run the config or workload case unchanged. A
-run with the plusarg fails when its case reads no REVISION. No run of
-``design.json`` gives the plusarg.
+The expected metal revision is 1 in release 1.2's bench and 0 in release
+1.1's, and each release's case files list the matching REVISION value in the
+workload and config runs, 0x0101 in release 1.2 and 0x0100 in release 1.1.
+The plusarg ``+metal_revision=N`` (0 to 15) sets another expected metal
+revision. It also replaces the case file's value of every REVISION read by
+the value of section 8.5 with ``METAL = N``, so a netlist changed on metal
+can run the config or workload case unchanged. A run with the plusarg fails
+when its case reads no REVISION. No run of either release's design
+description gives the plusarg.
 
 The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as
