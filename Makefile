@@ -166,7 +166,7 @@ ci-early: $(BUILD)/layout/place.def $(TOP_NETLIST)
 	signoff run signoff/tcd_engine.toml --early $(BUILD)/layout/place.def
 	signoff run signoff/froe_tcd.toml --early $(TOP_NETLIST)
 
-ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
+ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early ci-eco
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level and the project's own checks
@@ -174,6 +174,7 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
 
 -include checks/checks.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 .PHONY: signoff
 
@@ -185,4 +186,6 @@ signoff:
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) -k checks check-floorplan-final; own=$$?; \
 	$(MAKE) -k views checks-views; views=$$?; \
-	exit $$((engine | top | own | views))
+	$(MAKE) signoff-eco; eco=$$?; \
+	$(MAKE) -k checks-eco views-eco checks-views-eco eco-layers; eco_own=$$?; \
+	exit $$((engine | top | own | views | eco | eco_own))

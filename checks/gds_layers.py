@@ -8,6 +8,10 @@ import sys
 
 import klayout.db as db
 
+# The GDS merge writes each routed via as an instance of a cell of this
+# prefix. Vias are wiring, so they are compared as shapes of their layers.
+VIA_PREFIX = "VIA_"
+
 
 def top_cell(path):
     layout = db.Layout()
@@ -19,11 +23,21 @@ def top_cell(path):
 
 
 def placements(layout, cell):
-    """Sorted child cells with their transformations."""
+    """Sorted child cells with their transformations, vias left out."""
     found = []
     for instance in cell.each_inst():
-        found.append((layout.cell(instance.cell_index).name, str(instance.cplx_trans)))
+        name = layout.cell(instance.cell_index).name
+        if not name.startswith(VIA_PREFIX):
+            found.append((name, str(instance.cplx_trans)))
     return sorted(found)
+
+
+def wiring(layout, cell):
+    """The top cell's own shapes with its vias flattened into their layers."""
+    for instance in list(cell.each_inst()):
+        if not layout.cell(instance.cell_index).name.startswith(VIA_PREFIX):
+            instance.delete()
+    cell.flatten(True)
 
 
 def main():
@@ -43,9 +57,11 @@ def main():
         print("instances differ")
         failed = True
     else:
-        print(f"instances: {len(placements(layout_a, top_a))} the same")
+        print(f"instances: {len(placements(layout_a, top_a))} the same, vias aside")
+    wiring(layout_a, top_a)
+    wiring(layout_b, top_b)
 
-    # Each layer of the top cell's own shapes, compared by XOR
+    # Each layer of the top cell's own shapes and vias, compared by XOR
     layers = {}
     for layout in (layout_a, layout_b):
         for index in layout.layer_indexes():
