@@ -175,6 +175,7 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early ci-e
 -include checks/checks.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include checks/eco_checks.mk
 
 .PHONY: signoff
 

@@ -621,7 +621,8 @@ def main():
         report.append(f"{run}: {args.level} level, {' and '.join(args.nets)} at {args.volts:.2f} V")
         report.append(f"activity: sign-off's power run, {power['test']}, mode {power['mode']}, "
                       f"corner {power['corner']}")
-        if power["test"] != "test=workload":
+        # Sign-off names a run by all its plusargs, such as test=workload,cases=cases
+        if power["test"].split(",")[0] != "test=workload":
             failed.append(f"power taken from {power['test']}, not the workload")
         report.append(f"power: {power['mw']:.2f} mW at workload, which is the peak; "
                       f"{power['mw'] * STRESS:.2f} mW at {PEAK_MARGIN} x peak")

@@ -47,7 +47,8 @@ def main():
     try:
         result = json.loads((run / "report.json").read_text())
         gatesim = result["checks"]["gatesim"]
-        items = {item["name"]: item for item in gatesim["items"]}
+        # Sign-off names a run by all its plusargs, such as test=workload,cases=cases
+        items = {item["name"].split(",")[0]: item for item in gatesim["items"]}
 
         # Sign-off runs every bench run on the final netlist from several starts.
         finals = sorted(name for name in items if name.startswith("final/"))
@@ -61,7 +62,7 @@ def main():
                 failed.append(f"{run_name} {item['status']}")
 
         # Its figures are printed by the bench into each start's log.
-        logs = sorted((run / "gatesim" / "final").glob("run.test=workload.*.log"))
+        logs = sorted((run / "gatesim" / "final").glob("run.test=workload[.,]*.log"))
         if not logs:
             raise ValueError(f"no workload logs in {run / 'gatesim' / 'final'}")
         for log in logs:

@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--diodes", type=int, default=0, help="diode clusters expected")
     parser.add_argument("--clock", action="append", required=True,
                         help="CLOCK=COUNT: groups whose flop that clock port drives")
+    parser.add_argument("--in-use", action="append", default=[],
+                        help="spare cell that a change on metal has taken into the logic")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -173,6 +175,16 @@ def main():
             master, connections = instances[name]
             if re.search(r"_(tie_low|tie_high|flop)$", name):
                 continue
+            if name in args.in_use:
+                # A cell in use takes no input from the group's tie-low and
+                # drives a load
+                for pin, direction in pins[master].items():
+                    if direction == "INPUT" and connections.get(pin) in (None, low):
+                        fail(f"{name}.{pin} is on {connections.get(pin)}, though the cell is in use")
+                    if direction == "OUTPUT" and not any(
+                            loads.get(bit) for bit in split_bus(connections.get(pin, ""))):
+                        fail(f"{name}.{pin} drives nothing, though the cell is in use")
+                continue
             for pin, direction in pins[master].items():
                 if direction == "INPUT" and connections.get(pin) != low:
                     fail(f"{name}.{pin} is on {connections.get(pin)}, not the group's tie-low")
@@ -214,6 +226,13 @@ def main():
             fail(f"{flop} is on no scan chain")
         lines.append(f"{group:12} flop on {root}, leaf {leaf[0][0]} drives {fanout} of {FANOUT_LIMIT}, "
                      f"on a chain; logic inputs on {low}")
+
+    members_all = {name for names in members.values() for name in names}
+    for name in args.in_use:
+        if name not in members_all:
+            fail(f"{name} is in use, but no spare group holds it")
+    if args.in_use:
+        lines.append(f"in use: {len(args.in_use)} spare cells, {', '.join(sorted(args.in_use))}")
 
     wanted = Counter()
     for item in args.clock:
