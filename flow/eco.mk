@@ -2,7 +2,7 @@
 # eco.mk -- release 1.2, a metal-only change on release 1.1's top
 # ============================================================================
 
-.PHONY: eco-sources synth-eco eco-start layout-eco gds-eco signoff-eco eco-layers ci-eco
+.PHONY: eco-sources synth-eco eco-start layout-eco gds-eco signoff-eco eco-layers ci-eco picture-eco
 
 # Release 1.1's sources and flow stay as they are, so that make still builds
 # 1.1. The change to the RTL, model and testbench is a patch, applied to a
@@ -119,3 +119,21 @@ eco-layers: $(ECO_GDS)
 
 ci-eco: $(ECO_DESIGN)
 	signoff run signoff/froe_tcd_eco.toml --only lock,design,bench --out $(CI_OUT)/froe_tcd_eco
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The spine strip of the ECO's top with the macros, the two spare groups in
+# use, the metal revision and the register block alone
+ECO_PICTURE := runs/pictures/eco_spares.png
+
+SUM_FILES_eco-picture := $(ECO_LAYOUT)/eco.def $(ENGINE_LAYOUT)/tcd_engine.lef flow/picture.tcl $(FLOW_LIB)
+$(ECO_LAYOUT)/eco-picture.sum: $(ECO_LAYOUT)/eco.def
+
+$(ECO_PICTURE): $(ECO_LAYOUT)/eco-picture.sum
+	mkdir -p $(@D)
+	$(call draw_picture,$(ECO_LAYOUT)/eco.def,$@,0,$(TOP_LEFS),$(ENGINE_LAYOUT)/tcd_engine.lef,0.4 0.6,\
+	  spare_g00_* spare_g01_* u_metal_revision.* u_packet_decoder.* u_registers.*)
+
+picture-eco: $(ECO_PICTURE)
