@@ -169,6 +169,19 @@ G6      medium    Found while laying out release 1.1: sign-off's antenna check  
                   diode beside the pin joined the wire on Metal5 alone, and the     within 20% of the limit.
                   abstract showed only a drive-1 buffer's gate (0.18 um2) behind
                   the pin.
+H1      medium    The engines' mbist_en pins are driven by bist_mode, a core_clk    Planned for the next base-layer release: a register at the      Open. The flat check in every mode: it reads the
+                  register of the BIST controller, and inside the engine the pin    engine's mbist_en input, timed at its port budget, with both    top SDC's exceptions on the engines' hierarchical
+                  gates the control's output enable, a core_clk path into run,      levels timing the pin as the synchronous input that it is.      pins as matching nothing, so it times setup and
+                  block_arrival, block_start and issue_index. The engine holds      Release 1.2 changes metal only and keeps the path; the top      hold of the path (release 1.1: setup +0.064 ns,
+                  mbist_en constant in every mode, and the top bounds the pins at   SDC's comment no longer calls the pin asynchronous.             hold +0.881 ns; no removal, since no asynchronous
+                  7.5 ns without clock latency and drops their hold, so neither                                                                     pin lies behind mbist_en). Trace in the release
+                  level times the path. Only the flat check times it whole: +0.064                                                                  1.2 run record, section 6.
+                  ns on release 1.1 (bist, slow, u_engine0 issue_index[3]), +0.281
+                  ns on 1.0, against +1.034 and +0.835 ns in the levels' own
+                  sign-off.
+H2      low       The runs table's last flat row gave +0.099 ns, the func figure    Each flat row names its layouts and run and gives the func      Froe-TCD Runs: Summary, sections 1 and 2
+                  of the release run, while the release's flat figure was +0.064    figure, as the table's other rows do; a table under it gives
+                  ns (bist), and no flat row said which layouts it read.            the worst over every mode with its mode.
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 2. Checked and Sound

@@ -29,7 +29,7 @@ route          top       detailed route, ECO     +0.32      0        +0.14     0
 sign-off       top       first whole run, FAIL   +0.856     0        +0.134    0         8,192        5,611,667
 sign-off       top       last whole run, OPEN    +0.462     0        +0.143    0         0            5,611,667
 sign-off       top       trunk fixed, OPEN       +0.532     0        +0.139    0         0            5,611,667
-flat           both      own flat timing         +0.284     0        +0.070                           5,611,667
+flat           both      first pass layouts      +0.284     0        +0.070                           5,611,667
 placement      engine    second pass, 54%        +1.10      0        (ideal)   0                      1,092,722 (die)
 eco            engine    second pass, ECO        +0.65      0        +0.13     0         0 (router)   1,092,722
 sign-off       engine    second pass, PASS       +0.587     0        +0.112    0         0            1,092,722
@@ -40,7 +40,7 @@ sign-off       engine    final, PASS             +0.582     0        +0.114    0
 eco            top       final, ECO              -0.09      0        +0.14     0         0 (router)   5,377,098
 sign-off       top       final, platform cells   +0.516     0        +0.144    0         0            5,377,098
 sign-off       top       final, kit cells, PASS  +0.281     0        +0.130    0         0            5,377,098
-flat           both      own flat timing, final  +0.281     0        +0.115                           5,377,098
+flat           both      1.0 clean run, 64a0833  +0.281     0        +0.115                           5,377,098
 eco            engine    1.1, spares             +0.89      0        +0.13     0         0 (router)   1,092,722
 sign-off       engine    1.1, first, FAIL        +0.822     0        +0.123    0         0            1,092,722
 sign-off       top       1.1, first, FAIL        +1.031     0        +0.098    0         0            5,377,098
@@ -49,8 +49,29 @@ eco            top       1.1, 1.0 pins, diodes   +0.88      0        +0.14     0
 sign-off       engine    1.1, release            +1.034     0        +0.114    0         0            1,092,722
 sign-off       top       1.1, bridges reserved   +0.835     0        +0.108    0         0            5,377,098
 sign-off       top       1.1, release            +0.835     0        +0.108    0         0            5,377,098
-flat           both      own flat timing, 1.1    +0.099     0        +0.108                           5,377,098
+flat           both      1.1 clean run, fdf899c  +0.099     0        +0.108                           5,377,098
+eco            top       1.2, metal ECO          +0.83      0        +0.14     0         0 (router)   5,377,098
+sign-off       top       1.2, ECO, PASS          +0.690     0        +0.108    0         0            5,377,098
+flat           both      1.2 clean run, 734d840  +0.060     0        +0.108                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
+
+The flat rows are the project's flat timing of both levels
+(``check-flat-top``), on the sign-off runs' netlists and parasitics of the
+layouts below. Like the other rows they give setup in func mode at the slow
+corner; the worst setup over every mode is given beside it.
+
+=======================  ==========================================  ======================  ============
+Row                      Layouts and run                             Worst setup, any mode   Func setup
+=======================  ==========================================  ======================  ============
+first pass layouts       first layout pass, top with the first       +0.284 (func)           +0.284
+                         trunk buffer over the port, main tree
+1.0 clean run, 64a0833   release 1.0, clean ``make signoff`` of      +0.280 (shift)          +0.281
+                         commit 64a0833
+1.1 clean run, fdf899c   release 1.1, clean ``make signoff`` of      +0.064 (bist)           +0.099
+                         commit fdf899c
+1.2 clean run, 734d840   release 1.2's ECO layout, clean             +0.025 (bist)           +0.060
+                         ``make signoff`` of commit 734d840
+=======================  ==========================================  ======================  ============
 
 2. Records
 ==========
@@ -68,7 +89,9 @@ row "1.1, bridges reserved" is the top's run with the Metal2 blockages over
 the unused revision bridges left in its final layout: it failed the routing
 check only (12 shorts with an obstruction), and the figures of the row are
 those of that run, equal to the release's. Once the blockages were taken out
-after the last route, the release rows are of commit fdf899c.
+after the last route, the release rows are of commit fdf899c. The rows from
+"1.2" on are release 1.2's ECO on that layout (``release_1_2.rst``); its
+ECO row is the flow's own timing after the ECO stage.
 
 =========================  =================================================
 Record                     Content
@@ -91,4 +114,6 @@ Record                     Content
 ``views.rst``              hand-off views and their checks
 ``release_1_1.rst``        release 1.1: spare cells, revision trial, capture,
                            faults G1 to G6, clean run and release runs
+``release_1_2.rst``        release 1.2: the metal ECO, its sign-off and checks,
+                           faults H1 and H2, clean run and release run
 =========================  =================================================
