@@ -31,7 +31,7 @@ froe_tcd (release 1.1), whole run   SIGNOFF PASS    31 checks passed, ``levels``
 froe_tcd_eco, whole run             SIGNOFF PASS    32 checks passed, ``frozen``, ``goals``,
                                                     ``levels``, ``lock`` and ``record`` among them
 froe_tcd_eco, ``--release``         SIGNOFF PASS    32 checks passed, own ``--out``
-``.ci/run``, clean clone           passed          388 s with an empty HOME, at commit 835341b;
+``.ci/run``, a clean clone          passed          388 s with an empty HOME, at commit 835341b;
                                                     625 s at 734d840
 ==================================  ==============  ==============================================
 
