@@ -70,9 +70,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +revision=0x0200",
       "+test=resets",
-      "+test=config",
+      "+test=config +revision=0x0200",
       "+test=restarts",
       "+test=gaps",
       "+test=bist",
@@ -80,7 +80,8 @@
       "+test=overrun",
       "+test=stress",
       "+test=faults",
-      "+test=quiet"
+      "+test=quiet",
+      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0200"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,7 +47,10 @@
       "+test=overrun",
       "+test=enable",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=short",
+      "+test=tail",
+      "+test=warmup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,34 +17,36 @@ the design does: windows, tentative slicer, per-survivor feedback, ACS with
 its tie rules, traceback and run control. It also simulates the clock edges
 of the testbench and the FFE hand-off of the interface specification, so it
 knows at which ``core_clk`` edge each sample is transferred, where gaps are
-detected and where each run starts. It writes one case folder per testbench
-run into ``tests/cases/``.
+detected and where each run starts. It writes one case folder for each case
+and divider into ``tests/cases/``.
 
 The testbench ``tb/tcd_tb.sv`` is self-checking. It drives the clocks, the
 FFE model, the configuration links and the resets as the case file says,
 checks every decision on ``pcs_*`` against the model, and measures
 throughput and latency itself. A watchdog ends any run that stalls.
 
-The sources in ``model/``, ``tb/`` and ``tests/`` stay as release 1.1's, so
-that release 1.1 can still be built. Release 1.2's model, bench and case
-files are a patched copy of them, which ``make eco-sources`` builds under
-``build/eco/tree``. It applies ``eco/release_1_2.patch`` to a copy of the
-sources, writes the case files again with the patched generator, and writes
-the copy's design description ``build/eco/design.json``. Release 1.2 is
-signed off with ``signoff/froe_tcd_eco.toml``, which reads that description.
-This plan describes release 1.2's bench and gives release 1.1's where it
-differs.
+The chip runs at either divider of the 2 GHz synthesizer that CLOCK
+accepts, 15 (``core_clk`` 7.5 ns) or 13 (6.5 ns), with ``rx_clk`` at 8.0 ns
+in both. Every case exists at both dividers, and at divider 13 its register
+writes set CLOCK to 13 after every core reset, before the next run starts.
+One simulation plays one or more cases at one or more dividers in turn, each
+such part on a time axis of its own. Between two parts both resets are
+asserted and both clocks stop for 100 ns, so each part after the first
+starts from the state that a reset leaves rather than from a random one.
+
+The same bench and case files serve release 1.3, signed off at 7.5 ns, and
+release 2.0, signed off at 6.5 ns. Sign-off adds ``+period_ns`` last to every
+run, and a run without ``+divider`` plays its cases at the divider of that
+period, so the default runs follow the design description's ``core_clk``.
 
 2. Case Files
 =============
 
-Each case folder holds three files for ``$readmemh``, one 32-bit hex word per
-line. The bench reads the folder ``DIR/NAME`` for the run ``+test=NAME``,
-where ``DIR`` is given by the plusarg ``+cases=DIR`` and is ``tests/cases``
-by default. Release 1.2's design description gives every run
-``+cases=build/eco/tree/tests/cases``, so that the patched copy runs from
-the repository's root. Release 1.1's bench has no such plusarg and always
-reads ``tests/cases``.
+Each case folder holds four files for ``$readmemh``, one 32-bit hex word per
+line. ``model/make_cases.py`` writes them all, and ``model/selftest.py``
+fails when a stored file differs from a fresh generation. The bench reads
+the folder ``DIR/dN/NAME`` for case ``NAME`` at divider ``N``, where ``DIR``
+is given by the plusarg ``+cases=DIR`` and is ``tests/cases`` by default.
 
 2.1 header.hex
 --------------
@@ -52,7 +54,7 @@ reads ``tests/cases``.
 ======  =====================================================================
 Word    Content
 ======  =====================================================================
-0       ``core_clk`` period in ps
+0       ``core_clk`` period in ps, 500 times the divider
 1       ``rx_clk`` period in ps
 2       time of the first ``rx_clk`` rising edge in ps (never a multiple of
         the ``core_clk`` half period, so no two edges coincide)
@@ -132,7 +134,7 @@ is listed as read.
 3. Checks
 =========
 
-The bench checks the following in every run.
+The bench checks the following in every part of every run.
 
 - Each ``pcs_valid`` cycle at ``rx_clk`` edge ``x`` gives the decision of the
   source sample ``x - D`` exactly, where ``D`` is the stretch's offset found
@@ -143,24 +145,37 @@ The bench checks the following in every run.
   a run end and while the read side is in or rejoining after reset.
 - Responses equal the expected ones, in order, and ``cfg_in_ready`` is
   high when the bench offers a request.
-- Every response to a read of REVISION is also judged against section 8.5
-  of the interface specification, whatever the case file lists. Word 0 must
-  give code 0 at address 0x006, and word 1 must hold 1 in bits 15:8, 0 in
-  bits 7:4 and the expected metal revision in bits 3:0. The bench prints
-  ``REVISION read`` with the value seen for each read.
-- In release 1.2, every response to a read of LATENCY is judged in the same
-  way against section 8.6 of the interface specification. Word 0 must give
-  code 0 at address 0x007, and word 1 must be 0x0220. The bench prints
-  ``LATENCY read`` with the value seen for each read. No plusarg changes the
+- Every response to a read of REVISION gives code 0 at address 0x006 and
+  the value of the run's ``+revision`` plusarg, whatever the case file
+  lists, because REVISION changes from release to release. A run that reads
+  REVISION without the plusarg fails, as does a run that gives it and reads
+  no REVISION. The bench prints ``REVISION read`` with the value seen.
+- Every response to a read of LATENCY gives code 0 at address 0x007 and
+  0x0220, against section 8.6 of the interface specification. The bench
+  prints ``LATENCY read`` with the value seen. No plusarg changes the
   expected value.
+- The case's core period is 500 ps times the part's divider, and its
+  latency is 544.
+- When a run starts, the CLOCK value that the accepted writes since the
+  last core reset give (15 without one) equals the part's divider. A case
+  that runs at divider 13 without writing CLOCK therefore fails.
+- The bench follows run starts and ends itself, with the gap window of the
+  divider that the run took (11 edges at divider 15, 4 at divider 13), so a
+  run that the design ends where the bench expects none leaves due
+  decisions missing, and the reverse gives decisions after the end.
 - ``mbist_done`` rises within 3,000 cycles of a BIST request and then holds,
   with the expected ``mbist_fail``, until ``mbist_en`` falls. Both are low
   during a core reset and by the second edge after ``mbist_en`` is seen low,
   and ``mbist_done`` stays low in a test that ``mbist_en`` leaves early.
+- Every part with output has a throughput of 100% and a latency of exactly
+  544 with no spread, where throughput counts the ``rx_clk`` cycles of each
+  run's output at which a listed decision is due and no ``rx_rst_n`` or
+  rejoin excuses it. Each such part prints a line with these figures.
 - Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog gives
-  ``BENCH FAIL`` when the simulation passes its length by 10%.
+  ``BENCH FAIL`` when a part passes its length by 10%.
 
-The workload run prints the figures below.
+The workload run, which plays the workload case alone, prints the figures
+below for sign-off.
 
 =================================  ==========================================
 Figure                             Measured as
@@ -177,20 +192,44 @@ looks for the offset between 500 and 600 at which its first 16 decisions
 match the listed samples, takes that offset for the stretch, and checks every
 decision of the stretch at it.
 
+3.1 Plusargs
+------------
+
+A run is set by the plusargs below.
+
+====================  =========================================================
+Plusarg               Meaning
+====================  =========================================================
+``+test=A,B``         cases to play, in order
+``+divider=13,15``    dividers to play every case at, in order; without it,
+                      the divider of ``+period_ns``
+``+period_ns=P``      ``core_clk`` period of the design description, 7.5 or
+                      6.5 within 1%; any other value fails the run
+``+revision=V``       expected REVISION, such as ``0x0200``; needed by every
+                      run that reads REVISION
+``+cases=DIR``        root of the case folders, ``tests/cases`` by default
+====================  =========================================================
+
 4. Runs
 =======
 
-The bench has the runs below, each a plusarg ``+test=NAME``. Together they
-stay under 40 s in Verilator, and ``tb/run_bench.sh`` and ``design.json``
-run all of them.
+The cases are listed below. Each exists at divider 15 and at divider 13.
+Where the CLOCK write, the taps and their commit after a core reset outlast
+the reset's quiet period (workload, restarts and gaps at divider 13, and
+windows at both), the FFE starts after the commit, so that the first block
+takes the committed taps.
 
 ===============  ==========================================================
 Run              Content
 ===============  ==========================================================
 workload         random PAM5 on all pairs, full rate, ``TAPS`` taps per pair
                  at their largest legal magnitude, maximum noise, 44 blocks,
-                 ``rx_clk`` 8.001 ns so the phase drifts, and one REVISION
-                 read as the run starts
+                 ``rx_clk`` 8.001 ns (8.002 ns at divider 13) so the phase
+                 drifts, and one REVISION read as the run starts
+windows          traffic as in the workload case at ``W = T = 0`` from the
+                 first run for 16 blocks, then at ``W = 0`` and ``T = 16``
+                 from a restart, where every traceback starts at the fixed
+                 edge of ``W = T = 16``
 resets           each reset alone in mid-traffic, at the minimum length,
                  both together, at several phases of a block and of the
                  clocks, an access in the first cycle after each reset (it
@@ -207,19 +246,28 @@ config           ``W = T = 0`` and ``W = T = 16``, a write of 17 refused,
                  error registers, errors read after power-up, REVISION read
                  after power-up, a write to REVISION refused with code 4
                  and ``ERRORS.CMD`` set and a read after it that still
-                 gives the expected value. In release 1.2, LATENCY read
-                 among the refused requests (0x0220, code 0) with reads of
-                 0x008 and 0x00F refused with code 2, then LATENCY read,
-                 written (refused with code 4, with ``ERRORS.CMD`` clear
-                 before the write and set after it in ERRORS reads) and
-                 read again. In release 1.1, reads of 0x007 and 0x00F
-                 refused with code 2
+                 gives the expected value. LATENCY read among the refused
+                 requests (0x0220, code 0), an unknown command to it
+                 (code 1), reads of 0x009 and 0x00F and a write to 0x009
+                 refused with code 2, then LATENCY read, written (refused
+                 with code 4, with ``ERRORS.CMD`` clear before the write
+                 and set after it in ERRORS reads) and read again. CLOCK
+                 read after power-up (15, or 13 after the write that every
+                 case at divider 13 begins with), writes of 14, 12 and 0
+                 refused with code 3, the run's divider written with bit 4
+                 set and read back without it. In mid-run the other
+                 divider is written and read back, and the run goes on
+                 with its own divider (at divider 13 the gap window of 15
+                 would end it at once). The run's divider is then written
+                 with every reserved bit set and again plainly, and read
+                 back each time, before the next restart
 restarts         96 restart commands, one at each of the 96 phases of a
                  block period, at varying distances from a low
                  ``ffe_valid`` cycle; every run's latency must be 544
 gaps             96 single missing samples, one at each of the 96 block
-                 phases, at every distance from 1 to 11 edges after a low
-                 ``ffe_valid`` cycle, each reported and the run restarted
+                 phases, at every distance from 1 to 11 edges (1 to 4 at
+                 divider 13) after a low ``ffe_valid`` cycle, each reported
+                 and the run restarted
 bist             March C- on all 14 macros passes; BIST requested during
                  traffic ends the run
 faults           March C- with a stuck cell in every macro, stuck at 0 and
@@ -243,20 +291,52 @@ stress           samples on a lattice of 16 with taps on it, so that every
                  symbols with one pair of each on a boundary of its subset;
                  eight settings of ``W``, ``T`` and taps, each through a
                  commit and restart, with short tails, which change
-                 decisions where long ones do not
+                 decisions where long ones do not; then 96 blocks of coded
+                 symbols at low noise in which half the samples carry one
+                 pair sent at level 0 exactly on +32 or -32, so that every
+                 engine, survivor state and pair decides subset B at both
+                 ties on the decided path (at least once in each of the 256
+                 combinations at either divider)
 quiet            a BIST request that ends 25 edges after a core reset's
                  release; the run must still wait 64 edges from the release
 ===============  ==========================================================
 
-The expected metal revision is 1 in release 1.2's bench and 0 in release
-1.1's, and each release's case files list the matching REVISION value in the
-workload and config runs, 0x0101 in release 1.2 and 0x0100 in release 1.1.
-The plusarg ``+metal_revision=N`` (0 to 15) sets another expected metal
-revision. It also replaces the case file's value of every REVISION read by
-the value of section 8.5 with ``METAL = N``, so a netlist changed on metal
-can run the config or workload case unchanged. A run with the plusarg fails
-when its case reads no REVISION. No run of either release's design
-description gives the plusarg.
+Sign-off allows a bench twelve runs, so the eleven cases of release 1.2 keep
+one run each at the divider of ``+period_ns``, and one more run plays the
+cases that matter most at both dividers. The runs of ``design.json`` are
+given below, and ``signoff/tcd_engine.toml`` gives the same list to its
+chip bench. ``tb/run_bench.sh`` builds the bench in Verilator and runs them
+all, with the period of the design description or of ``BENCH_PERIOD``.
+
+=====================================  ============  =============  =====
+``+test``                              ``+divider``  ``+revision``  Parts
+=====================================  ============  =============  =====
+workload                                             0x0200         1
+resets                                                              1
+config                                               0x0200         1
+restarts                                                            1
+gaps                                                                1
+bist                                                                1
+count                                                               1
+overrun                                                             1
+stress                                                              1
+faults                                                              1
+quiet                                                               1
+workload,windows,config,resets,gaps    13,15         0x0200         10
+=====================================  ============  =============  =====
+
+The run times in Verilator on the release 1.3 RTL are given below.
+
+===========================  ========  ========
+Run                          7.5 ns    6.5 ns
+===========================  ========  ========
+the eleven single cases      3.0 s     2.9 s
+both dividers, five cases    1.1 s     1.4 s
+all twelve runs              4.1 s     4.3 s
+===========================  ========  ========
+
+Release 2.0 reads REVISION 0x0300 with the same bench, given
+``+revision=0x0300``.
 
 The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as
@@ -272,6 +352,61 @@ sample of the run is due at edge 71 (sample 63), and the run began with
 sample 41 at edge 48. The counter now keeps the larger of the two periods,
 and the run passes.
 
+4.1 Checks Seen to Fail
+-----------------------
+
+Each check added for release 1.3 was seen to fail on a copy of the RTL with
+one change, built outside the repository and run at both periods. The
+changes and the first failure that each gave are listed below.
+
+========================  ===============================  ==========================================
+Change to the RTL         Runs that fail                   First failure
+========================  ===============================  ==========================================
+LATENCY reads 545         config, both dividers run        ``LATENCY read 0x0221 (545)``
+CLOCK accepts 14          config, both dividers run        response 0x0008 to the write of 14, where
+                                                           code 3 (0x3008) is expected
+gap window 11 at          both dividers run at 7.5 ns,     workload at divider 13, no decision for
+divider 13                every run at 6.5 ns              sample 88, because the design ended the
+                                                           run at a legal low cycle
+gap window 4 at           gaps at 7.5 ns, both dividers    gaps at divider 15, ERRORS reads 0 where
+divider 15                run                              ``GAP`` is expected
+gap window taken from     config at 6.5 ns, both           config at divider 13, no decision for
+CLOCK in every cycle      dividers run                     sample 736 after the mid-run write of 15
+REVISION base 3           workload, config, both           ``REVISION read 0x0300``, expected
+                          dividers run                     0x0200; all pass with ``+revision=0x0300``
+release 1.1's engine      both dividers run at 7.5 ns;     windows at divider 13, no decision for
+(traceback at the end     config and stress as well at     sample 176
+of the forward pass)      6.5 ns
+========================  ===============================  ==========================================
+
+The checks of the bench's own inputs fail as follows on the release 1.3 RTL.
+A copy of the quiet case at divider 13 whose CLOCK write gives 15 fails with
+``run starts at core edge 72 with CLOCK 15, but core_clk runs at divider
+13``. ``+period_ns=7.0`` and ``+divider=14`` fail before any part starts. The
+config case without ``+revision`` and the quiet case with it both fail.
+
+4.2 Known Weaknesses
+--------------------
+
+The chip bench leaves the following unchecked.
+
+- The throughput check counts exactly the cycles that the missing-decision
+  check judges, so it cannot fail unless that check fails first. It gives a
+  figure for every part, not a new check.
+- Only the first part of a run starts from a random state. Later parts start
+  from the state that a reset leaves.
+- Restarts, bist, count, overrun, stress, faults and quiet run at the divider
+  of ``+period_ns`` only, so at 7.5 ns they never run at divider 13.
+- That CLOCK takes effect only at a run start shows through the gap window
+  at divider 13. At divider 15 a mid-run write of 13 shortens the window to
+  4 edges, which legal traffic never reaches, so an early take of the
+  divider there would show only through the time base.
+- No case runs ``rx_clk`` faster than 8.0 ns, and the workload and windows
+  cases at divider 13 drift at 250 ppm instead of 125 ppm.
+- No chip case starts a run with a CLOCK value that differs from the clock,
+  which ends the run by a gap at the second low cycle at 6.5 ns. Only the
+  model's self-test covers it.
+
 5. Engine Bench
 ===============
 
@@ -279,18 +414,20 @@ The engine ``tcd_engine`` has a self-checking testbench of its own in
 ``tb/engine/``. It drives the engine's ports by the rules of section 9 of the
 interface specification, takes its reference decisions from the model block
 by block, and checks every output in every cycle. ``tb/engine/run_bench.sh``
-builds it in Verilator and runs the seven runs of section 5.4, each a plusarg
-``+test=NAME`` with ``+period_ns=7.5``, and sign-off runs the same list. Each
-run simulates in less than 0.1 s. The chip bench of sections 1 to 4 counts as
-a second engine bench in sign-off, where it reaches the engine through the
-top's ports.
+builds it in Verilator and runs the ten runs of section 5.4, each a plusarg
+``+test=NAME`` with ``+period_ns`` set from ``PERIOD_NS`` (7.5 by default).
+Sign-off runs the same list with the ``core_clk`` period of the engine's
+design description. The bench counts edges, not time, so it gives the same
+result at 7.5 ns and at 6.5 ns. Each run simulates in about 0.1 s. The chip
+bench of sections 1 to 4 counts as a second engine bench in sign-off, where
+it reaches the engine through the top's ports.
 
 5.1 Block Files
 ---------------
 
-``model/make_engine_cases.py`` writes three block sets into
-``tests/engine_cases/`` as ``workload.hex``, ``mixed.hex`` and
-``stress.hex``. Each set is drawn from a fixed seed, so the files are
+``model/make_engine_cases.py`` writes four block sets into
+``tests/engine_cases/`` as ``workload.hex``, ``mixed.hex``, ``stress.hex``
+and ``short.hex``. Each set is drawn from a fixed seed, so the files are
 rebuilt bit for bit. The model decodes each block alone from its samples,
 taps, seed, ``W`` and ``T`` with the engine's arithmetic, and the expected
 decisions are the model's, not the sent symbols. The first word of a file is
@@ -333,13 +470,17 @@ them take the ends of ``W`` and ``T`` as (0, 0), (16, 16), (0, 16), (16, 0),
 (1, 15), (15, 1), (8, 3) and (3, 8), and the other 16 take random settings.
 The stress set holds 16 lattice, uniform and ties blocks, most with short
 tails, because a wrong ``T`` changes decisions only where the tail is short.
+The short set holds 28 blocks of all four kinds. Blocks 0 to 3 are at
+``W = T = 16``, blocks 4 to 11 at ``W = T = 0``, blocks 12 to 19 at ``W = 0``
+and ``T = 16``, and blocks 20 to 27 at ``W = 16`` and ``T = 0``.
 
 5.2 Drive
 ---------
 
-The bench drives ``core_clk`` at 7.5 ns and changes the inputs at the
-falling edge. Every input that the next edge ignores takes a random value in
-that cycle. This covers ``win_first`` without ``win_valid``, the block
+The bench drives ``core_clk`` at the period of ``+period_ns`` and changes
+the inputs at the falling edge. Every input that the next edge ignores takes
+a random value in that cycle. This covers ``win_first`` without
+``win_valid``, the block
 settings and ``win_seed`` without ``win_first``, the BIST address, data and
 port without a strobe, and ``scan_in``. While ``core_rst_n`` is low, every
 input is random. ``test_mode`` and ``scan_en`` stay low. The design starts
@@ -368,18 +509,38 @@ edge. It checks the following.
   drops it.
 - ``sts_overrun`` is high exactly in the cycle after a refused
   ``win_first``. The checker holds the engine from edge ``f`` to edge
-  ``f + 3L + 3`` for a taken block, and takes no block at the first edge
-  with ``ctl_enable`` high after a low or after a reset.
+  ``f + 3L + 3`` for a taken block. It takes no block at the first edge
+  with ``ctl_enable`` high after a low or after a reset, and drops all work
+  at an edge where ``mbist_en`` is high at that edge or the one before.
 - ``dec_valid``, ``dec_last``, ``dec_data``, ``sts_overrun`` and
   ``mbist_fail`` are 0 a thirty-second of a period after ``core_rst_n``
   falls and at every check while it is low.
-- A BIST read strobed at edge ``e``, whose ``mbist_data`` differs from the
-  value last written to its address, sets all three fail flags by edge
-  ``e + 4``. No flag is set
-  without such a read, and the flags are 0 from the first edge with
-  ``mbist_en`` low.
+- The engine registers ``mbist_en``, so its BIST port follows the pin one
+  edge late. A strobe at edge ``e`` acts only where ``mbist_en`` is high at
+  edges ``e - 1`` and ``e``, which ignores a strobe at the first edge after
+  a rise and takes one at the second. A BIST read that acts and whose
+  ``mbist_data`` differs from the value last written to its address sets all
+  three fail flags by edge ``e + 4``. No flag is set without such a read.
+  After ``mbist_en`` falls, the flags hold at the first edge with it low and
+  are 0 from the second.
+- A block taken at edge ``f`` after which the engine takes no other
+  ``win_first`` until its first decision is a lone block. By section 9.1 of
+  the interface specification, ``dec_valid`` rises with that decision at
+  edge ``f + T + 391`` for every ``W`` and ``T``. A traceback that starts at
+  the end of the forward pass, as in release 1.1, comes ``3 (32 - W - T)``
+  edges early. Each run prints the number of lone blocks it checked.
 - A run passes once every taken block has been decided or dropped, and a
   watchdog fails it at its own edge limit.
+
+``tb/engine/run_bench.sh`` also binds ``tb/engine/tcd_engine_probe.sv`` into
+the engine control and passes ``+probe``. The probe records every edge at
+which ``traceback_start`` is high, and the checker gives each start to the
+oldest taken block that has none. Every block must start its traceback at
+edge ``f + 387``, also where blocks follow each other, and must have started
+it before its first decision. A start with no block waiting comes from
+dropped work and is counted, not judged. Sign-off builds the bench without
+the probe, because its bench may not reach into the design, and ``PROBE=0``
+gives the same build. A run given ``+probe`` fails when no probe is bound.
 
 5.4 Runs
 --------
@@ -418,9 +579,19 @@ resets     ``core_rst_n`` asserted at eight phases of the clock, on either
            with fail flags set, and across eight back-to-back blocks. A
            ``win_first`` at the first edge after the release is not taken.
 bist       March C- on all three macros in the port order of the BIST
-           controller, without a mismatch, then a wrong expected value on
-           port A and on port B. Strobes with ``mbist_en`` low are ignored,
-           and a block is decided after the test.
+           controller, its first write at the second edge with ``mbist_en``
+           high, without a mismatch, then a wrong expected value on port A
+           and on port B. Strobes with ``mbist_en`` low are ignored. At the
+           first edge after a rise a write and a read with a wrong expected
+           value are ignored, and at the second both act. After a fall the
+           flags hold for one edge and a write at that edge is ignored. A
+           block is decided after the test.
+short      the short set at ``W = T = 0``: block 0 alone, blocks 4 to 11
+           alone in the three gap patterns, block 1 alone, then blocks 4 to
+           11 back to back with blocks 2, 3 and 0 among them. The run fails
+           unless all ten blocks offered alone count as lone blocks.
+tail       as the short run, with blocks 12 to 19 (``W = 0``, ``T = 16``)
+warmup     as the short run, with blocks 20 to 27 (``W = 16``, ``T = 0``)
 =========  ===================================================================
 
 5.5 Mutants
@@ -437,14 +608,14 @@ Mutant  Change                            Reason
         buffer stuck at 1                 read data that has not changed
 7       test enable of a clock gate       shows only with ``test_mode`` high,
         stuck at 0                        where decisions are not defined
-92      set condition of ``half_busy``    a forward pass outlasts the other
+93      set condition of ``half_busy``    a forward pass outlasts the other
                                           half's traceback, so
                                           ``forward_busy`` already refuses
                                           every block that it would
-95      ``capture_token`` without reset   the clock loads it with 0 during any
+96      ``capture_token`` without reset   the clock loads it with 0 during any
                                           legal reset, which is low at two
                                           edges or more
-110     ``stage2_token`` without reset    as mutant 95
+113     ``stage2_token`` without reset    as mutant 96
 ======  ================================  =====================================
 
 5.6 Known Weaknesses
@@ -454,6 +625,13 @@ The engine bench leaves the following unchecked.
 
 - The BIST check accepts a fail flag as late as edge ``e + 4``, although the
   design sets it one edge earlier, so a flag delayed by one edge would pass.
+- The traceback start is seen at the ports only through lone blocks. Where
+  blocks follow each other, only the probe checks the start, and sign-off
+  runs without it.
+- The last decision of a block followed at once by the next comes 559 edges
+  after its ``win_first`` in the tail and overrun runs, one edge inside the
+  deadline of section 9.1 of the interface specification.
+- A strobe at the last edge with ``mbist_en`` high is not run.
 - No stuck cells are injected. A mismatch comes only from a read with a wrong
   expected value, which reaches all three macros at once, so a swap between
   fail-flag bits would go unseen.

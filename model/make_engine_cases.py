@@ -123,7 +123,18 @@ def stress():
     return [block(generator, kind, warmup, tail) for kind, warmup, tail in settings]
 
 
-SETS = {"workload": workload, "mixed": mixed, "stress": stress}
+def short():
+    # Reference blocks at the longest window, then eight blocks at each short
+    # setting, so that a traceback start that follows W or T shows
+    generator = Generator(504)
+    kinds = ["channel", "ties", "uniform", "lattice"]
+    blocks = [block(generator, kind, EDGE_MAX, EDGE_MAX) for kind in kinds]
+    for warmup, tail in [(0, 0), (0, EDGE_MAX), (EDGE_MAX, 0)]:
+        blocks += [block(generator, kind, warmup, tail) for kind in kinds + kinds[:3] + ["ties"]]
+    return blocks
+
+
+SETS = {"workload": workload, "mixed": mixed, "stress": stress, "short": short}
 
 
 # =============================================================================

@@ -8,7 +8,6 @@ from tcd_decoder import DECIDED, EDGE_MAX, PAIRS, TAPS
 
 LATENCY = 544
 RING_DEPTH = 4
-GAP_WINDOW = 11
 SETTLE = 20
 REQUEST_SPACING = 12
 
@@ -16,6 +15,14 @@ QUIET_RESET = 64
 QUIET_GAP = 16
 QUIET_RESTART = 16
 QUIET_BIST = 16
+
+# Core clock from the 2 GHz synthesizer, and the gap window of each divider.
+# At 6.5 ns, 16 core periods equal 13 receive periods, so legal low cycles
+# come 5 or 6 edges apart and the window shrinks to 4.
+SYNTHESIZER_STEP = 500
+DIVIDERS = (15, 13)
+DIVIDER_RESET = 15
+GAP_WINDOWS = {15: 11, 13: 4}
 
 COMMIT_FREE_FIRST = 3
 COMMIT_FREE_LAST = 7
@@ -37,12 +44,15 @@ STATUS = 0x003
 ERRORS = 0x004
 BIST = 0x005
 REVISION = 0x006
+LATENCY_REGISTER = 0x007
+CLOCK = 0x008
 TAP = 0x010
 
 ID_VALUE = (0x7C0 << 4) | TAPS
-REVISION_BASE = 1
+REVISION_BASE = 2
 REVISION_METAL = 0
 REVISION_VALUE = (REVISION_BASE << 8) | REVISION_METAL
+LATENCY_VALUE = LATENCY
 WINDOW_RESET = (EDGE_MAX << 8) | EDGE_MAX
 
 ERROR_GAP = 1
@@ -62,6 +72,10 @@ TAG_SYNC = 4
 FORWARD_FILL = 5
 FORWARD_MARGIN = 4
 
+# Last decision of a block after its win_first, in core cycles. Traceback
+# starts where W = T = 16 puts it, whatever the run's W and T.
+DECISIONS_DONE = 560
+
 DONE = 0
 UNKNOWN_COMMAND = 1
 NO_REGISTER = 2
@@ -71,6 +85,16 @@ READ_ONLY = 4
 
 class TimingError(Exception):
     pass
+
+
+def core_period(divider):
+    return divider * SYNTHESIZER_STEP
+
+
+def gap_window(divider):
+    if divider not in GAP_WINDOWS:
+        raise TimingError("divider %d is not one that CLOCK accepts" % divider)
+    return GAP_WINDOWS[divider]
 
 
 class Clocks:
@@ -151,11 +175,12 @@ class Request:
 
 
 class Run:
-    def __init__(self, number, start, warmup, tail):
+    def __init__(self, number, start, warmup, tail, divider):
         self.number = number
         self.start = start
         self.warmup = warmup
         self.tail = tail
+        self.divider = divider
         self.sources = []
         self.edges = []
         self.end = None
@@ -226,6 +251,7 @@ class Timeline:
             bist_fall[edge + hold] = edge
 
         window = WINDOW_RESET
+        clock = DIVIDER_RESET
         shadow = zero_taps()
         errors = 0
         start = None
@@ -250,6 +276,7 @@ class Timeline:
                 if edge == first:
                     self.tap_history.append((edge, zero_taps()))
                 window = WINDOW_RESET
+                clock = DIVIDER_RESET
                 shadow = zero_taps()
                 errors = 0
                 start = None
@@ -269,13 +296,16 @@ class Timeline:
             # Request taking effect
             if edge in requests:
                 request = requests[edge]
-                code, data, action = self.register_access(request, window, shadow, errors)
+                code, data, action = self.register_access(request, window, clock, shadow, errors)
                 request.response = [(code << 12) | request.address, data]
                 if code != DONE:
                     errors |= ERROR_CMD
                     self.error_changes.append(edge)
                 elif action == "window":
                     window = request.data & 0x1F1F
+                    self.window_writes.append(edge)
+                elif action == "clock":
+                    clock = request.data & 0xF
                     self.window_writes.append(edge)
                 elif action == "tap":
                     index = request.address - TAP
@@ -308,7 +338,7 @@ class Timeline:
             source = self.transfers[edge]
             if run is not None:
                 if source is None:
-                    if run.last_low is not None and edge - run.last_low <= GAP_WINDOW:
+                    if run.last_low is not None and edge - run.last_low <= gap_window(run.divider):
                         self.end_run(run, edge, self.clocks.core_time(edge), "gap")
                         run = None
                         errors |= ERROR_GAP
@@ -325,7 +355,7 @@ class Timeline:
                         self.error_changes.append(edge)
             elif start is not None and edge >= start and source is not None \
                     and edge not in bist_high:
-                run = Run(len(self.runs), edge, window & 0x1F, (window >> 8) & 0x1F)
+                run = Run(len(self.runs), edge, window & 0x1F, (window >> 8) & 0x1F, clock)
                 run.sources.append(source)
                 run.edges.append(edge)
                 self.block_refused(run, edge)
@@ -432,7 +462,7 @@ class Timeline:
         run.end_time = time
         run.cause = cause
 
-    def register_access(self, request, window, shadow, errors):
+    def register_access(self, request, window, clock, shadow, errors):
         address = request.address
         if request.command not in (WRITE, READ):
             return UNKNOWN_COMMAND, 0, None
@@ -466,6 +496,14 @@ class Timeline:
             return DONE, None, None
         if address == REVISION:
             return (READ_ONLY, 0, None) if write else (DONE, REVISION_VALUE, None)
+        if address == LATENCY_REGISTER:
+            return (READ_ONLY, 0, None) if write else (DONE, LATENCY_VALUE, None)
+        if address == CLOCK:
+            if not write:
+                return DONE, clock, None
+            if request.data & 0xF not in DIVIDERS:
+                return OUT_OF_RANGE, 0, None
+            return DONE, 0, "clock"
         if TAP <= address <= tap_last:
             if write:
                 return DONE, 0, "tap"
@@ -625,7 +663,7 @@ class Timeline:
         for write in self.window_writes:
             for run in self.runs:
                 if abs(run.start - write) < 4:
-                    raise TimingError("WINDOW write at edge %d meets a run start" % write)
+                    raise TimingError("WINDOW or CLOCK write at edge %d meets a run start" % write)
 
         limit = self.clocks.core_period // 10
         for assert_time, length in self.core_resets + self.rx_resets:

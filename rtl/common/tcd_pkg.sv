@@ -38,6 +38,10 @@ package tcd_pkg;
   // Latency in rx_clk cycles
   parameter int LATENCY       = 544;
 
+  // Dividers of the 2 GHz synthesizer for core_clk, 7.5 and 6.5 ns
+  parameter logic [3:0] DIVIDER_SLOW = 4'd15;
+  parameter logic [3:0] DIVIDER_FAST = 4'd13;
+
   // Receive-cycle count range. The count wraps after 65,280 cycles, a whole
   // number of eight-block periods (768 cycles), so block positions survive
   // the wrap, and its Gray code still changes one bit there.

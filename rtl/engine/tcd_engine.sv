@@ -44,6 +44,22 @@ module tcd_engine
   assign scan_out = '0;
 
   // ==========================================================================
+  // BIST enable
+  // ==========================================================================
+
+  // Every use in the engine takes this copy, so the pin sees one flip-flop
+  // and the top times it like any other input.
+  logic bist_enable;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_enable <= 1'b0;
+    end else begin
+      bist_enable <= mbist_en;
+    end
+  end
+
+  // ==========================================================================
   // Block sequencing
   // ==========================================================================
 
@@ -61,6 +77,7 @@ module tcd_engine
   logic                                          stage2_enable;
   logic                                          stage3_enable;
   logic [7:0]                                    survivor_write_address;
+  logic                                          traceback_search;
   logic                                          traceback_start;
   logic [4:0]                                    traceback_warmup;
   logic [4:0]                                    traceback_tail;
@@ -80,7 +97,7 @@ module tcd_engine
     .ctl_warmup             (ctl_warmup),
     .ctl_tail               (ctl_tail),
     .ctl_enable             (ctl_enable),
-    .mbist_en               (mbist_en),
+    .mbist_en               (bist_enable),
     .run                    (run),
     .output_enable          (output_enable),
     .taps                   (taps),
@@ -95,6 +112,7 @@ module tcd_engine
     .stage2_enable          (stage2_enable),
     .stage3_enable          (stage3_enable),
     .survivor_write_address (survivor_write_address),
+    .traceback_search       (traceback_search),
     .traceback_start        (traceback_start),
     .traceback_warmup       (traceback_warmup),
     .traceback_tail         (traceback_tail),
@@ -120,7 +138,7 @@ module tcd_engine
     .read          (sample_read),
     .read_address  (sample_read_address),
     .read_data     (sample),
-    .mbist_en      (mbist_en),
+    .mbist_en      (bist_enable),
     .mbist_addr    (mbist_addr),
     .mbist_data    (mbist_data),
     .mbist_write   (mbist_write),
@@ -202,7 +220,7 @@ module tcd_engine
     .read_address   (read_address),
     .read_grant     (read_grant),
     .read_data      (read_data),
-    .mbist_en       (mbist_en),
+    .mbist_en       (bist_enable),
     .mbist_addr     (mbist_addr),
     .mbist_data     (mbist_data),
     .mbist_write    (mbist_write),
@@ -217,6 +235,7 @@ module tcd_engine
     .run           (run),
     .output_enable (output_enable),
     .path_metric   (path_metric),
+    .search        (traceback_search),
     .start         (traceback_start),
     .start_half    (traceback_half),
     .start_warmup  (traceback_warmup),

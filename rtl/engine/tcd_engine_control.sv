@@ -36,6 +36,7 @@ module tcd_engine_control
   output logic                                   stage3_enable,
   output logic [7:0]                             survivor_write_address,
 
+  output logic                                   traceback_search,
   output logic                                   traceback_start,
   output logic [4:0]                             traceback_warmup,
   output logic [4:0]                             traceback_tail,
@@ -207,8 +208,9 @@ module tcd_engine_control
   // ==========================================================================
 
   // One symbol every three cycles, read from the buffer two cycles after the
-  // block's first sample. Samples arrive at 1.07 cycles each, so every read
-  // finds its sample written.
+  // block's first sample. Samples arrive at 1.07 cycles each at divider 15 and
+  // 1.23 at 13, so every read finds its sample written and the pass takes the
+  // same cycles at both.
 
   logic                 issue_active;
   logic [1:0]           issue_phase;
@@ -331,13 +333,45 @@ module tcd_engine_control
   // Traceback start
   // ==========================================================================
 
-  // A traceback reads at most 112 words in under 180 cycles, and the next
-  // forward pass takes at least 291, so tracebacks never queue.
+  // The best state is searched as the forward pass ends, while the final
+  // metrics stand, and the reads wait another 3 * (32 - W - T) cycles, so
+  // every traceback starts in cycle 386 after its block start, as at
+  // W = T = 16. An earlier start for a short block would let its decisions
+  // overwrite a reorder slot before the block four earlier is read out.
+  // The next forward pass ends at least 291 cycles later and a traceback
+  // takes under 180, so searches and tracebacks never queue.
 
-  assign traceback_start  = run & forward_last;
-  assign traceback_half   = forward_half;
-  assign traceback_warmup = warmup_half[forward_half];
-  assign traceback_tail   = tail_half[forward_half];
+  logic [6:0] wait_cycles;
+  logic       waiting;
+  logic [6:0] wait_count;
+  logic       wait_half;
 
+  assign wait_cycles = 7'(3) * (7'(2 * EDGE_MAX) - 7'(warmup_half[forward_half])
+                                                 - 7'(tail_half[forward_half]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting    <= 1'b0;
+      wait_count <= '0;
+      wait_half  <= 1'b0;
+    end else if (!run) begin
+      waiting <= 1'b0;
+    end else if (forward_last) begin
+      waiting    <= wait_cycles != '0;
+      wait_count <= wait_cycles;
+      wait_half  <= forward_half;
+    end else if (waiting) begin
+      wait_count <= wait_count - 1'b1;
+      if (wait_count == 7'd1) begin
+        waiting <= 1'b0;
+      end
+    end
+  end
+
+  assign traceback_search = run & forward_last;
+  assign traceback_start  = run & (forward_last ? wait_cycles == '0 : waiting & (wait_count == 7'd1));
+  assign traceback_half   = waiting ? wait_half : forward_half;
+  assign traceback_warmup = warmup_half[traceback_half];
+  assign traceback_tail   = tail_half[traceback_half];
 
 endmodule

@@ -13,6 +13,7 @@ module tcd_traceback
 
   input  logic [STATES-1:0][METRIC_W-1:0]        path_metric,
 
+  input  logic                                   search,
   input  logic                                   start,
   input  logic                                   start_half,
   input  logic [4:0]                             start_warmup,
@@ -37,8 +38,10 @@ module tcd_traceback
   // Best state search
   // ==========================================================================
 
-  // The final metrics stand from the start edge. Three compare levels, one
-  // per cycle, give the state a cycle before the first read word is used.
+  // The final metrics stand from the search edge until the next block
+  // start. Three compare levels, one per cycle, give the state a cycle
+  // before the first read word is used, also when the reads start with the
+  // search.
 
   logic                                   search_clk;
   logic [2:0]                             search_token;
@@ -59,7 +62,7 @@ module tcd_traceback
     if (!rst_n) begin
       search_token <= '0;
     end else begin
-      search_token <= {search_token[1:0], start};
+      search_token <= {search_token[1:0], search};
     end
   end
 

@@ -61,6 +61,7 @@ module froe_tcd
   logic [4:0]                 window_warmup;
   logic [4:0]                 window_tail;
   logic [TAPSET_W-1:0]        pending_taps;
+  logic [3:0]                 clock_divider;
   logic [TAPSET_W-1:0]        slicer_taps;
   logic [SEED_W-1:0]          slicer_seed;
   logic [3:0]                 win_valid;
@@ -165,24 +166,25 @@ module froe_tcd
   );
 
   tcd_input_stage u_input_stage (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .ffe_valid    (ffe_valid),
-    .ffe_data     (ffe_data),
-    .restart      (restart),
-    .bist_request (bist_request),
-    .run_warmup   (ctl_warmup),
-    .count        (core_count),
-    .sample_valid (sample_valid),
-    .sample_first (sample_first),
-    .sample_data  (sample_data),
-    .run_active   (run_active),
-    .ctl_enable   (ctl_enable),
-    .gap          (gap),
-    .output_start (output_start),
-    .run_parity   (run_parity),
-    .run_flag     (run_flag),
-    .run_mature   (run_mature)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .ffe_valid     (ffe_valid),
+    .ffe_data      (ffe_data),
+    .restart       (restart),
+    .bist_request  (bist_request),
+    .run_warmup    (ctl_warmup),
+    .clock_divider (clock_divider),
+    .count         (core_count),
+    .sample_valid  (sample_valid),
+    .sample_first  (sample_first),
+    .sample_data   (sample_data),
+    .run_active    (run_active),
+    .ctl_enable    (ctl_enable),
+    .gap           (gap),
+    .output_start  (output_start),
+    .run_parity    (run_parity),
+    .run_flag      (run_flag),
+    .run_mature    (run_mature)
   );
 
   tcd_window_unit u_window_unit (
@@ -382,6 +384,7 @@ module froe_tcd
     .window_warmup    (window_warmup),
     .window_tail      (window_tail),
     .pending_taps     (pending_taps),
+    .clock_divider    (clock_divider),
     .restart          (restart)
   );
 

@@ -14,6 +14,7 @@ module tcd_input_stage
   input  logic                      restart,
   input  logic                      bist_request,
   input  logic [4:0]                run_warmup,
+  input  logic [3:0]                clock_divider,
   input  logic [COUNT_W-1:0]        count,
 
   output logic                      sample_valid,
@@ -38,26 +39,43 @@ module tcd_input_stage
   localparam int QUIET_GAP     = 15;
   localparam int QUIET_RESTART = 14;
   localparam int QUIET_BIST    = 15;
-  localparam int GAP_SPAN      = 11;
+
+  // Legal low cycles are 15 or 16 edges apart at divider 15, 5 or 6 at 13
+  localparam int GAP_SPAN_15   = 11;
+  localparam int GAP_SPAN_13   = 4;
 
   // The first low ffe_valid cycle of a run, at edge L, follows a core edge
-  // (L - 3) that fell just before a receive edge. Edge L + 5 then falls 3.5 to
-  // 4 ns after a receive edge, so the count synchronizer samples a settled
-  // value there. It is decoded at step 7, and the sample of that receive edge
-  // transfers at L + 8, step 8.
+  // (L - 3) that falls less than 0.5 ns (divider 15) or 1.5 ns (divider 13)
+  // before a receive edge. The count synchronizer takes the count of that
+  // receive edge at edge L + 5 (3.5 to 4 ns after it) at divider 15 and at
+  // edge L - 1 (3.5 to 5 ns after it, 3 ns or more before the next) at 13.
+  // The stamp takes the decoded count three edges later, at the edge at
+  // which the sample of that receive edge transfers, one step before the
+  // start step.
   localparam int STEP_W        = 4;
-  localparam int STAMP_STEP    = 7;
-  localparam int START_STEP    = 8;
-  localparam int FLAG_STEP     = 9;
+  localparam int STAMP_STEP_15 = 7;
+  localparam int START_STEP_15 = 8;
+  localparam int FLAG_STEP_15  = 9;
+  localparam int STAMP_STEP_13 = 1;
+  localparam int START_STEP_13 = 2;
+  localparam int FLAG_STEP_13  = 3;
 
-  // Sample s has receive count N - s* + s, where s* is the index of the sample
-  // transferred at step 8, and the PCS takes its decision at the receive edge
-  // whose count is that value plus the latency. R0 is that count for the
-  // first decided sample W, R0 = N - s* + W + LATENCY, which is R = 545 in
-  // R0 = N - m + W + R, because m = s* + 1 samples are taken up to count N.
+  // Sample s has receive count N - s* + s, where s* is the index of the
+  // sample that transfers with the stamp, and the PCS takes its decision at
+  // the receive edge whose count is that value plus the latency. R0 is that
+  // count for the first decided sample W, R0 = N - s* + W + LATENCY, which is
+  // R = 545 in R0 = N - m + W + R, because m = s* + 1 samples are taken up to
+  // count N.
   localparam int SUM_W         = COUNT_W + 2;
   localparam int MATURE_FIRST  = 256;
   localparam int MATURE_LAST   = COUNT_SPAN / 2 - 1;
+
+  logic                      run_fast;
+  logic                      fast;
+  logic [3:0]                gap_span;
+  logic [STEP_W-1:0]         stamp_step;
+  logic [STEP_W-1:0]         start_step;
+  logic [STEP_W-1:0]         flag_step;
 
   logic                      ffe_valid_q;
   logic [PAIRS*SAMPLE_W-1:0] ffe_data_q;
@@ -96,6 +114,27 @@ module tcd_input_stage
       ffe_data_q  <= ffe_data;
     end
   end
+
+  // ==========================================================================
+  // Divider of the run
+  // ==========================================================================
+
+  // Taken with the run's first sample, when the window unit takes W and T.
+  // Only a low in that first cycle needs the register's value directly, as
+  // no measurement step has begun yet.
+  assign fast = sample_first ? (clock_divider == DIVIDER_FAST) : run_fast;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      run_fast <= 1'b0;
+    else if (sample_first)
+      run_fast <= clock_divider == DIVIDER_FAST;
+  end
+
+  assign gap_span   = fast     ? 4'(GAP_SPAN_13)        : 4'(GAP_SPAN_15);
+  assign stamp_step = run_fast ? STEP_W'(STAMP_STEP_13) : STEP_W'(STAMP_STEP_15);
+  assign start_step = run_fast ? STEP_W'(START_STEP_13) : STEP_W'(START_STEP_15);
+  assign flag_step  = run_fast ? STEP_W'(FLAG_STEP_13)  : STEP_W'(FLAG_STEP_15);
 
   // ==========================================================================
   // Run start and end
@@ -150,7 +189,7 @@ module tcd_input_stage
     else if (run_start)
       low_window <= '0;
     else if (low_in_run)
-      low_window <= 4'(GAP_SPAN);
+      low_window <= gap_span;
     else if (low_window != '0)
       low_window <= low_window - 1'b1;
   end
@@ -182,7 +221,7 @@ module tcd_input_stage
       measured     <= 1'b0;
     end else if (measure_go) begin
       measure_step <= STEP_W'(1);
-    end else if (measure_step == STEP_W'(FLAG_STEP)) begin
+    end else if (measure_step == flag_step) begin
       measure_step <= '0;
       measured     <= 1'b1;
     end else if (measure_step != '0) begin
@@ -217,9 +256,9 @@ module tcd_input_stage
       stamp        <= COUNT_W'(COUNT_FIRST);
       output_start <= COUNT_W'(COUNT_FIRST);
     end else begin
-      if (measure_step == STEP_W'(STAMP_STEP))
+      if (measure_step == stamp_step)
         stamp <= count;
-      if (measure_step == STEP_W'(START_STEP))
+      if (measure_step == start_step)
         output_start <= start_wrapped;
     end
   end
@@ -246,7 +285,7 @@ module tcd_input_stage
       run_mature <= 1'b0;
     end else begin
       run_parity <= run_parity ^ run_start;
-      run_flag   <= ~run_end & (run_flag | (measure_step == STEP_W'(FLAG_STEP)));
+      run_flag   <= ~run_end & (run_flag | (measure_step == flag_step));
       run_mature <= ~run_end & run_flag & (run_mature | mature_now);
     end
   end

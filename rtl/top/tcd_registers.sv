@@ -32,6 +32,7 @@ module tcd_registers
   output logic [4:0]          window_warmup,
   output logic [4:0]          window_tail,
   output logic [TAPSET_W-1:0] pending_taps,
+  output logic [3:0]          clock_divider,
   output logic                restart
 );
 
@@ -45,6 +46,8 @@ module tcd_registers
   localparam logic [11:0] ADDRESS_ERRORS   = 12'h004;
   localparam logic [11:0] ADDRESS_BIST     = 12'h005;
   localparam logic [11:0] ADDRESS_REVISION = 12'h006;
+  localparam logic [11:0] ADDRESS_LATENCY  = 12'h007;
+  localparam logic [11:0] ADDRESS_CLOCK    = 12'h008;
   localparam logic [11:0] ADDRESS_TAP      = 12'h010;
 
   localparam logic [3:0]  COMMAND_WRITE    = 4'd1;
@@ -57,7 +60,13 @@ module tcd_registers
   localparam logic [3:0]  CODE_READ_ONLY   = 4'd4;
 
   localparam logic [15:0] ID_VALUE         = {12'h7C0, 4'(TAPS)};
-  localparam logic [7:0]  BASE_REVISION    = 8'd1;
+  localparam logic [7:0]  BASE_REVISION    = 8'd2;
+
+  // Fixed latency of the decoder in rx_clk cycles, from the edge at which
+  // the FFE takes a sample to the edge at which the PCS takes its decision
+  // from pcs_data (interface specification, section 7), for the timestamp
+  // correction of PTP. Added on metal in release 1.2.
+  localparam logic [15:0] LATENCY_VALUE    = 16'd544;
 
   // Error bits
   localparam int          ERROR_GAP        = 0;
@@ -74,9 +83,12 @@ module tcd_registers
   logic                     select_errors;
   logic                     select_bist;
   logic                     select_revision;
+  logic                     select_latency;
+  logic                     select_clock;
   logic [TAP_REGISTERS-1:0] select_tap;
   logic                     known_address;
   logic                     window_range;
+  logic                     divider_range;
   logic                     write_done;
   logic [15:0]              read_value;
   logic [15:0]              tap_value;
@@ -106,22 +118,26 @@ module tcd_registers
   assign select_errors   = request_address == ADDRESS_ERRORS;
   assign select_bist     = request_address == ADDRESS_BIST;
   assign select_revision = request_address == ADDRESS_REVISION;
+  assign select_latency  = request_address == ADDRESS_LATENCY;
+  assign select_clock    = request_address == ADDRESS_CLOCK;
 
   for (genvar i = 0; i < TAP_REGISTERS; i++) begin : gen_select
     assign select_tap[i] = request_address == ADDRESS_TAP + 12'(i);
   end
 
-  assign known_address = select_id | select_control | select_window | select_status | select_errors | select_bist | select_revision | (|select_tap);
+  assign known_address = select_id | select_control | select_window | select_status | select_errors | select_bist | select_revision |
+                         select_latency | select_clock | (|select_tap);
   assign window_range  = (request_data[4:0] > 5'(EDGE_MAX)) | (request_data[12:8] > 5'(EDGE_MAX));
+  assign divider_range = (request_data[3:0] != DIVIDER_SLOW) & (request_data[3:0] != DIVIDER_FAST);
 
   always_comb begin
     if (!is_write && !is_read)
       response_code = CODE_COMMAND;
     else if (!known_address)
       response_code = CODE_ADDRESS;
-    else if (is_write && select_window && window_range)
+    else if (is_write && ((select_window && window_range) || (select_clock && divider_range)))
       response_code = CODE_RANGE;
-    else if (is_write && (select_id || select_status || select_bist || select_revision))
+    else if (is_write && (select_id || select_status || select_bist || select_revision || select_latency))
       response_code = CODE_READ_ONLY;
     else
       response_code = CODE_DONE;
@@ -155,12 +171,16 @@ module tcd_registers
       read_value = {bist_result_done, 1'b0, bist_result};
     if (select_revision)
       read_value = {BASE_REVISION, 4'd0, metal_revision};
+    if (select_latency)
+      read_value = LATENCY_VALUE;
+    if (select_clock)
+      read_value = {12'd0, clock_divider};
   end
 
   assign response_data = (is_read && response_code == CODE_DONE) ? read_value : 16'd0;
 
   // ==========================================================================
-  // Window and control
+  // Window, clock and control
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,6 +191,13 @@ module tcd_registers
       window_warmup <= request_data[4:0];
       window_tail   <= request_data[12:8];
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clock_divider <= DIVIDER_SLOW;
+    else if (write_done & select_clock)
+      clock_divider <= request_data[3:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
