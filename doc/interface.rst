@@ -70,9 +70,15 @@ the testbench's FFE model reproduces:
    edge; otherwise ``ffe_valid`` is low for that cycle.
 
 A sample is transferred at the ``core_clk`` edge at which ``ffe_valid`` is
-high. Because 16 core periods equal 15 receive periods, ``ffe_valid`` is low
-in one cycle of about 16. Low cycles are 15 or 16 cycles apart, and 17 at
-the clocks' tolerance.
+high. The pattern of low cycles follows from the two clocks, as listed
+below.
+
+=======  ==========  ======================  ===================  =====================================
+Divider  core_clk    16 core periods equal   ``ffe_valid`` low    Low cycles apart
+=======  ==========  ======================  ===================  =====================================
+15       7.5 ns      15 receive periods      1 cycle in 16        15 or 16, 17 at the clocks' tolerance
+13       6.5 ns      13 receive periods      3 cycles in 16       5 or 6
+=======  ==========  ======================  ===================  =====================================
 
 4. Runs
 =======
@@ -92,9 +98,9 @@ restart command                edge ``c + 16``, ``c`` the transfer of its second
 ``mbist_en`` falls             edge ``b + 16``, ``b`` the first edge with ``mbist_en`` low
 =============================  ==============================================
 
-Where several of these events meet, the next run starts after the latest
-of their edges. Samples before that edge are discarded. The samples of a run
-are numbered from 0.
+The edge counts are the same at both dividers. Where several of these events
+meet, the next run starts after the latest of their edges. Samples before
+that edge are discarded. The samples of a run are numbered from 0.
 
 4.2 End
 -------
@@ -109,19 +115,20 @@ sets ``ERRORS.GAP``; a restart, a reset and BIST set nothing.
 --------
 
 During a run, ``ffe_valid`` low at edge ``g`` when it was also low at any of
-edges ``g - 11`` to ``g - 1`` is a gap. The run ends at edge ``g``. The first
-low cycle of a run never counts as the second low of a gap, whatever came
-before the run.
+edges ``g - G`` to ``g - 1`` is a gap, with ``G`` = 11 when the run's divider
+is 15 and ``G`` = 4 when it is 13 (section 8.7). The run ends at edge ``g``.
+The first low cycle of a run never counts as the second low of a gap,
+whatever came before the run.
 
 4.4 Windows and taps
 --------------------
 
-``W`` and ``T`` are read when a run starts and hold for the whole run. A tap
-commit whose second word transfers at edge ``c`` applies to every block whose
-first sample transfers at edge ``c + 8`` or later, in the engine and in the
-tentative slicer, and to no block whose first sample transfers at edge
-``c + 2`` or earlier; between those edges the order is free. Writes to the
-tap shadow registers never reach a block until a commit.
+``W``, ``T`` and ``DIVIDER`` are read together when a run starts and hold for
+the whole run. A tap commit whose second word transfers at edge ``c`` applies
+to every block whose first sample transfers at edge ``c + 8`` or later, in
+the engine and in the tentative slicer, and to no block whose first sample
+transfers at edge ``c + 2`` or earlier; between those edges the order is
+free. Writes to the tap shadow registers never reach a block until a commit.
 
 5. Configuration Links
 ======================
@@ -151,7 +158,7 @@ Code   Meaning
 0      done
 1      unknown command
 2      no register at that address
-3      value out of range (``W`` or ``T`` above 16); nothing is written
+3      value out of range (``W`` or ``T`` above 16, ``DIVIDER`` not 13 or 15); nothing is written
 4      write to a read-only register; nothing is written
 =====  ===================================================================
 
@@ -241,17 +248,18 @@ Address    Name         Access  Release  Content
 0x005      BIST         RO      1.0      bits 13:0 fail per macro, bit 15 done
 0x006      REVISION     RO      1.1      base and metal revision (section 8.5)
 0x007      LATENCY      RO      1.2      decoder latency, 0x0220 (section 8.6)
+0x008      CLOCK        RW      1.3      bits 3:0 ``DIVIDER``; reset 0x000F (section 8.7)
 0x010 +i   TAP i        RW      1.0      shadow taps ``2i`` (bits 7:0), ``2i+1`` (15:8)
 =========  ===========  ======  =======  ============================================
 
 Tap addresses run from 0x010 to ``0x010 + 2*TAPS - 1``. Every other address
-above 0x007 is refused with code 2. A release older than a register refuses
-its address with code 2 as well, as release 1.1 does for 0x007. Tap ``n`` is
-pair ``floor(n / TAPS)`` (A = 0) at delay ``(n mod TAPS) + 1``, an 8-bit two's
-complement number in sample units per level. A write of 1 to CONTROL bit 1
-copies every shadow tap into the pending set in one cycle (section 4.4); a
-write of 1 to bit 0 ends the run (section 4.2). Both bits together commit
-first and then restart.
+above 0x008 is refused with code 2. A release older than a register refuses
+its address with code 2 as well, as release 1.1 does for 0x007 and release
+1.2 for 0x008. Tap ``n`` is pair ``floor(n / TAPS)`` (A = 0) at delay ``(n
+mod TAPS) + 1``, an 8-bit two's complement number in sample units per level.
+A write of 1 to CONTROL bit 1 copies every shadow tap into the pending set in
+one cycle (section 4.4); a write of 1 to bit 0 ends the run (section 4.2).
+Both bits together commit first and then restart.
 
 8.2 STATUS
 ----------
@@ -307,17 +315,18 @@ or the tie-high cell ``u_high0`` to ``u_high3``. A change on one metal or via
 layer can move the input to the other cell and flip the bit. Release 1.1 has
 every buffer wired to its tie-low cell and reads 0x0100. Release 1.2 moves
 bit 0 to its tie-high cell ``u_high0`` by a new Metal2 bridge, leaves bits
-1 to 3 on their tie-low cells, and reads 0x0101. No reset, mode or command
-changes the register.
+1 to 3 on their tie-low cells, and reads 0x0101. Release 1.3 has base
+revision 2 with every buffer on its tie-low cell, and reads 0x0200. No
+reset, mode or command changes the register.
 
 The fields are listed below.
 
 =====  ===========  ===================================================
 Bits   Name         Content
 =====  ===========  ===================================================
-15:8   BASE         base revision, 1
+15:8   BASE         base revision, 2 from release 1.3 and 1 before
 7:4                 reserved
-3:0    METAL        metal revision, 1 in release 1.2 and 0 in release 1.1
+3:0    METAL        metal revision, 1 in release 1.2 and 0 in 1.1 and 1.3
 =====  ===========  ===================================================
 
 8.6 LATENCY
@@ -326,12 +335,36 @@ Bits   Name         Content
 LATENCY reads 0x0220 (544), the fixed latency of section 7 in ``rx_clk``
 cycles. It counts from the ``rx_clk`` edge at which the FFE takes a sample
 (section 3) to the edge at which the PCS takes that sample's decision from
-``pcs_data``. The value is a constant of the design, the same in every run,
-and no reset or command changes it. The chip's PTP timestamping reads it to
-correct each timestamp by the decoder's latency.
+``pcs_data``. The value is a constant of the design, the same in every run
+and at both dividers, and no reset or command changes it. The chip's PTP
+timestamping reads it to correct each timestamp by the decoder's latency.
 
 A read gives code 0 and leaves ``ERRORS`` unchanged. A write is refused with
 code 4 and sets ``ERRORS.CMD``, as a write to REVISION does.
+
+8.7 CLOCK
+---------
+
+CLOCK holds the divider of the PHY's 2 GHz synthesizer that gives
+``core_clk``. Software must write the divider of the clock actually fed to
+``core_clk``: 15 at 7.5 ns and 13 at 6.5 ns. ``rx_clk`` stays at 8.0 ns
+with both. The gap rule (section 4.3) and the input stage's time base follow
+the divider, and the latency of section 7 is the same with both. The fields
+are listed below.
+
+=====  ===========  ===================================================
+Bits   Name         Content
+=====  ===========  ===================================================
+15:4                reserved
+3:0    DIVIDER      core clock divider, 13 or 15; reset 15
+=====  ===========  ===================================================
+
+A write whose bits 3:0 are 13 or 15 is taken, and bits 15:4 are ignored. A
+write of any other value in bits 3:0 is refused with code 3, writes nothing
+and sets ``ERRORS.CMD``. A read returns the stored ``DIVIDER`` with 0 in
+bits 15:4. A run takes ``DIVIDER`` when it starts, together with ``W`` and
+``T`` (section 4.4), and keeps it to its end, so a write during a run
+applies from the next run. A core reset sets 15.
 
 9. Engine Ports
 ===============
@@ -355,7 +388,7 @@ ctl_warmup     in     5             ``W``
 ctl_tail       in     5             ``T``
 ctl_enable     in     1             low: drop all work and stay idle
 sts_overrun    out    1             one-cycle pulse: ``win_first`` met a busy half
-mbist_en       in     1             BIST mode: macros on their BIST ports
+mbist_en       in     1             BIST mode, registered at the input (section 9.4)
 mbist_addr     in     8             BIST address
 mbist_data     in     1             background, written and expected on every bit
 mbist_write    in     1             BIST write strobe
@@ -381,8 +414,11 @@ with ``dec_last``, and the last of them no later than 560 cycles after
 ``win_first``. ``dec_last`` and ``dec_data`` are 0 while ``dec_valid`` is low.
 
 The forward pass of a taken block holds the engine from edge ``f`` to edge
-``f + 3L + 3``. A ``win_first`` at edge ``e`` has the outcome of the first
-row below that applies.
+``f + 3L + 3``. Its traceback starts at edge ``f + 387`` whatever ``W`` and
+``T`` are, unless the block is dropped first. If the engine takes no other
+``win_first`` before the block's first decision, ``dec_valid`` rises with
+that decision at edge ``f + T + 391``. A ``win_first`` at edge ``e`` has the
+outcome of the first row below that applies.
 
 =================================================================  =====================================
 Condition at edge ``e``                                            Outcome
@@ -430,9 +466,13 @@ flags, and the macros keep their contents. The first edge with
 9.4 BIST
 --------
 
+The engine registers ``mbist_en`` at its input in one flip-flop, which
+``core_rst_n`` resets to 0, and every part of the engine takes that copy.
 Each strobe acts on all three macros at ``mbist_addr``, on the sample buffer
 through the port that ``mbist_port`` selects. A strobe at edge ``e`` acts on
-the macros at edge ``e + 1``. A read is compared with the ``mbist_data`` of
-its own strobe, and a mismatch sets the macro's fail flag by edge ``e + 4``.
-Strobes are ignored while ``mbist_en`` is low, and the flags are 0 from the
-first edge with ``mbist_en`` low.
+the macros at edge ``e + 1`` when ``mbist_en`` was high at edges ``e - 1``
+and ``e``, and is ignored otherwise, so strobes act from the second edge
+after ``mbist_en`` rises. A read is compared with the ``mbist_data`` of its
+own strobe, and a mismatch sets the macro's fail flag by edge ``e + 4`` when
+``mbist_en`` is still high at edge ``e + 2``. The flags are 0 from the second
+edge with ``mbist_en`` low on.

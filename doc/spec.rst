@@ -59,16 +59,22 @@ the design totals about 83,000 placed cells and 14 SRAM macros.
 
 The design has two clocks, which are asynchronous to each other.
 
-===========  =======  ===================  ========================================
-Clock        Period   In shift, capture    Clocks
-===========  =======  ===================  ========================================
-core_clk     7.5 ns   40 ns                everything but the items below
-rx_clk       8.0 ns   40 ns                reorder read side, count, output stage
-===========  =======  ===================  ========================================
+===========  ==============  ===================  ========================================
+Clock        Period          In shift, capture    Clocks
+===========  ==============  ===================  ========================================
+core_clk     7.5 or 6.5 ns   40 ns                everything but the items below
+rx_clk       8.0 ns          40 ns                reorder read side, count, output stage
+===========  ==============  ===================  ========================================
 
-The core clock is the PHY's 2 GHz synthesizer divided by 15. The receive
-clock runs at the symbol rate of 125 MBd. Every macro ``BIST_CLK`` is
-``core_clk`` through a clock gate that opens only while BIST runs.
+The core clock is the PHY's 2 GHz synthesizer divided by 15 (7.5 ns) or by
+13 (6.5 ns). Software writes the divider in use to the CLOCK register
+(interface specification, section 8.7), and each run takes it with its
+first sample. The input stage derives its gap rule and its time base
+measurement from it (section 4.2); everything else counts the same core
+edges at both dividers. The timing of this release is closed at 7.5 ns.
+The receive clock runs at the symbol rate of 125 MBd. Every macro
+``BIST_CLK`` is ``core_clk`` through a clock gate that opens only while
+BIST runs.
 
 2.2 Resets
 ----------
@@ -77,6 +83,19 @@ clock runs at the symbol rate of 125 MBd. Every macro ``BIST_CLK`` is
 released through a two-stage synchronizer in their own domain. The engines
 take the top's synchronized core reset. What each reset alone does is given
 in the interface specification, section 6.
+
+The release of the core reset into the engines' registers is timed at both
+levels, with no exception on the engine pin. The engine constrains its
+``core_rst_n`` port as a synchronous input of ``core_clk``, with half the
+period left to the top, and its own sign-off times the recovery and removal
+of every register behind it. The engine's timing view carries these checks
+as setup and hold arcs of the pin, so the top's sign-off times the path from
+its synchronizer to each engine pin against them. Arcs in the view were
+chosen over a synchronizer stage inside the engine because they add no
+cycle to the reset and leave the engine's cycle behaviour and its testbench
+as they were. In shift and capture the top's reset bypass drives the pin
+from the ``core_rst_n`` port, which the top bounds as an asynchronous input
+and which the tester holds high through every capture cycle.
 
 2.3 Modes
 ---------
@@ -91,6 +110,13 @@ shift    1              1            0             both 40 ns
 bist     0              0            1             ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
 capture  1              0            0             both 40 ns
 =======  =============  ===========  ============  ======================================
+
+The settings are those of the top's ports. From release 1.3 each engine
+registers its ``mbist_en`` pin in one flip-flop and every use takes that
+copy, so the engine's own constraints hold the pin in no mode and time it
+as a ``core_clk`` input, with 60% of the period left to the top. The top
+times the path from the BIST controller's ``bist_mode`` register to each
+engine pin through the engine's timing view.
 
 Capture times the functional paths as the tester captures them, with the
 clock gates open and the resets taken from the ports through the bypass.
@@ -239,12 +265,88 @@ new run never meets work of the old one.
 ------------------
 
 The FFE is fed from the receive clock, so samples arrive at exactly one per
-``rx_clk`` period on average. Because 16 core periods equal 15 receive
-periods, ``ffe_valid`` is low in one core cycle of about 16. During a run a
-low cycle within 11 cycles after another low cycle is a gap: a sample was
-lost, the run ends and the error is reported. Such a double low cannot occur
-in legal traffic, whose low cycles are 15 or 16 cycles apart, with 17 at the
-clocks' tolerance.
+``rx_clk`` period on average, and ``ffe_valid`` is low in the core cycles
+that carry no sample. How often that happens depends on the divider, as the
+next table shows.
+
+=======  ========  ===================  ==========  =================  ======
+Divider  core_clk  16 core periods      Low cycles  Legal low spacing  Span G
+=======  ========  ===================  ==========  =================  ======
+15       7.5 ns    15 receive, 120 ns   1 in 16     15 or 16 edges     11
+13       6.5 ns    13 receive, 104 ns   3 in 16     5 or 6 edges       4
+=======  ========  ===================  ==========  =================  ======
+
+During a run, a low cycle at most ``G`` cycles after another low cycle of the
+same run is a gap: a sample was lost, the run ends and the error is
+reported. The spacing of 15 or 16 edges at divider 15 becomes 17 at the
+clocks' tolerance. At divider 13 the spacing is 5 or 6 at every phase and
+tolerance, because a core edge that follows an empty period lies 0 to
+1.5 ns before a receive edge, and the phase then advances by 1.5 ns a core
+period until the next empty period, 5 or 6 periods later. A lost sample
+adds a low cycle at most 8 edges (divider 15) or 3 edges (divider 13) from
+the nearest legal one, so ``G`` must be at least 8 or 3 to see it, and it
+must stay under the shortest legal spacing, 15 or 5. The values 11 and 4
+meet both bounds.
+
+The first low cycle of a run also fixes the phase of the clocks for the
+run's time base (section 4.6). With ``ffe_valid`` low at edge ``L``, no
+receive edge fell between core edges ``L - 4`` and ``L - 3`` (section 3 of
+the interface specification), so edge ``L - 3`` lies less than the
+difference of the periods before a receive edge: 0 to 0.5 ns at divider 15
+and 0 to 1.5 ns at divider 13. The count synchronizer's first stage takes
+its sample ``k`` core periods after edge ``L - 3``. That sample must lie at
+least 2.5 ns from every receive edge over the whole range of phases, so that
+the Gray count has settled and reads as one value. The choice for each
+divider is given below.
+
+=======  ==================  ================  ===========  =============  ==================
+Divider  Sample edge         ``k``, time       After edge   Before next    Stamp, start, flag
+=======  ==================  ================  ===========  =============  ==================
+15       ``L + 5``           8, 60 ns          3.5 to 4 ns  4 to 4.5 ns    steps 7, 8, 9
+13       ``L - 1``           2, 13 ns          3.5 to 5 ns  3 to 4.5 ns    steps 1, 2, 3
+=======  ==================  ================  ===========  =============  ==================
+
+Edge ``L - 3 + k`` lies ``7.5k`` or ``6.5k`` ns after the receive edge
+that follows edge ``L - 3``, modulo 8 ns and less the phase above. At
+divider 15 this offset moves by 0.5 ns a period, and ``k`` = 7 and 8 both
+keep 3.5 ns clear. The earlier releases' 8 is kept. At divider 13, 16 core
+periods equal 13 receive periods, so the 16 values of ``k`` give offsets
+0.5 ns apart. Only ``k`` = 2 and 13 keep 3 ns clear on both sides, and 2 is
+taken because it ends the measurement 11 cycles sooner. Edge ``L - 1``
+comes before the low is seen, which works because the decoded count reaches
+the stamp three edges after the synchronizer's sample, at step 1.
+
+In both cases the sample edge is the first core edge after the receive edge
+whose count ``N`` it takes. The FFE's toggle for the sample taken at that
+receive edge is seen at the same core edge, so that sample transfers three
+edges later, at the edge at which the stamp takes ``N``, and ``m`` counts
+the samples transferred before it. ``N`` and ``m`` therefore have the same
+relation at both dividers, and ``R0 = N - m + W + R`` with the same ``R``
+gives the latency of 544 receive cycles at both, with no spread. The output
+start is written one step later and the run flag rises one step after
+that.
+
+Every other constant of the input stage keeps its value at both dividers,
+for the reasons given below.
+
+==========================  ===============  ===============================================
+Constant                    Value            Reason
+==========================  ===============  ===============================================
+quiet after a core reset    64 core edges    The count restarts through its reset
+                                             synchronizer on ``rx_clk`` and must be seen to
+                                             advance before the first stamp, which takes
+                                             about 7 receive periods. 64 edges are 60
+                                             receive periods at divider 15 and 52 at 13.
+quiet after a gap or a      16 core edges    The engines need ``ctl_enable`` low for 4
+restart                                      cycles, and the read side must see the run flag
+                                             low at two receive edges. The flag stays low
+                                             for at least 19 core periods, 123 ns at 13.
+quiet after ``mbist_en``    16 core edges    The BIST mode and the engines' registered copy
+falls                                        of it fall within 2 core edges of the
+                                             synchronized ``mbist_en``.
+maturity window             256 to 32,639    Counted in receive cycles past ``R0``, not in
+                            receive cycles   core edges.
+==========================  ===============  ===============================================
 
 4.3 Blocks and windows
 ----------------------
@@ -277,8 +379,10 @@ arrive. The exact cycle rule is in the interface specification.
 
 The engine writes a block's samples into one half of its sample buffer,
 chosen by address bit 7, and starts its forward pass with the first sample,
-reading one symbol every three cycles. Writes come at 1.07 cycles a sample,
-so reads never overtake them. The recursion has three register stages:
+reading one symbol every three cycles. Samples are written at 1.07 cycles
+each at divider 15 and 1.23 at divider 13, so reads never overtake them, and
+a block of length ``L`` holds the forward pass for ``3L + 3`` cycles at both
+dividers. The recursion has three register stages:
 
 1. feedback cancellation, ``z[s][p]`` for all 32 state-pair combinations;
 2. 1D slicing and the metrics and decisions of the 32 branches;
@@ -294,6 +398,16 @@ macros are single port. The forward pass writes in one cycle of three and has
 priority, and the traceback reads in the others. Read addresses do not depend
 on read data, so reads are pipelined, and the read data are registered at the
 macro edge before the state selection.
+
+Every traceback starts at the same cycle, 387 edges after the edge that
+takes the block's ``win_first``, whatever ``W`` and ``T`` are. That is the
+start that the longest block (``W = T = 16``) has right after its last
+survivor word. The best state is found as the forward pass ends, while the
+final metrics stand, and the reads then wait ``3 x (32 - W - T)`` cycles. A
+short block therefore gives its decisions no sooner than a long one, which
+keeps every reorder slot from being rewritten before it is read (section
+5.5) at both dividers. The engine still takes its next block as soon as the
+forward pass ends, which may be before the traceback starts.
 
 4.6 Reorder buffer and stamps
 -----------------------------
@@ -337,43 +451,63 @@ least 8 cycles ahead, with exactly the latency that it had before.
 5. Throughput and Latency
 =========================
 
+The forward pass and the traceback are paced by ``core_clk`` alone, so every
+engine cycle count below is the same at both dividers. Edge ``f`` is the
+engine edge that takes a block's ``win_first``. One engine's blocks arrive
+384 samples apart, which is a fixed time, 3072 ns, and so a different number
+of core cycles at each divider.
+
 5.1 Throughput
 --------------
 
 The engine budget for the longest block, ``W = T = 16``, is derived below.
 
-=================================================  ===========================
-Item                                               Value
-=================================================  ===========================
-forward pass, 128 symbols at 3 cycles, 5 to fill   389 cycles, 2918 ns
-one engine's block period, 384 samples at 8 ns     3072 ns, 409.6 cycles
-engine margin                                      20.6 cycles, 5.0%
-decision rate of four engines                      131.6 MBd against 125 MBd
-=================================================  ===========================
+================================================  =====================  =====================
+Item                                              Divider 15, 7.5 ns     Divider 13, 6.5 ns
+================================================  =====================  =====================
+forward pass, 128 symbols at 3 cycles, 3 to fill  387 cycles, 2902.5 ns  387 cycles, 2515.5 ns
+one engine's arrival period, 3072 ns              409.6 cycles           472.6 cycles
+engine margin                                     22.6 cycles, 5.5%      85.6 cycles, 18.1%
+decision rate of four engines                     132.3 MBd              152.7 MBd
+================================================  =====================  =====================
 
-A forward pass therefore always ends before the same engine's next
-``win_first``, and the sample buffer half that it reads is not rewritten
-until the block after next.
+Both rates exceed the 125 MBd of the input. A forward pass therefore always
+ends before the same engine's next ``win_first``, and the sample buffer half
+that it reads is not rewritten until the block after next.
 
 5.2 Survivor port sharing
 -------------------------
 
-The traceback of block ``k`` starts after its last survivor word, at about
-cycle 389 of the block. Until block ``k+4`` starts at cycle 409.6 it reads
-one word a cycle, and afterwards two words in three cycles beside that
-block's forward pass. It reads ``T + 96`` words, at most 112:
+The traceback of block ``k`` starts at edge ``f + 387``, whatever ``W`` and
+``T`` are, and reads ``T + 96`` words, at most 112, from the block's last
+symbol down. It reads one word a
+cycle until the engine's next block, which arrives 409 or 410 cycles after
+``f`` at divider 15 and 472 or 473 at divider 13, writes its first survivor
+word five cycles after its own ``win_first``. From then on the traceback
+reads two words in three cycles beside that forward pass. The worst case,
+``T = 16`` with the next block at the earlier of its two cycles, is derived
+below.
 
-=================================================  ===========================
-Item                                               Cycles
-=================================================  ===========================
-full rate, cycles 389 to 409                       20 words
-two in three, 92 words                             138
-read pipeline and reorder write                    5
-last decision written                              about cycle 552
-=================================================  ===========================
+=================================================  ==================  ==================
+Item                                               Divider 15          Divider 13
+=================================================  ==================  ==================
+first read                                         cycle ``f + 387``   cycle ``f + 387``
+next block's first survivor write                  cycle ``f + 414``   cycle ``f + 477``
+words at full rate                                 27                  90
+words at two in three                              85                  22
+last read                                          cycle ``f + 541``   cycle ``f + 509``
+read pipeline, output and reorder write            7 edges             7 edges
+last decision written into the reorder macro       edge ``f + 548``    edge ``f + 516``
+=================================================  ==================  ==================
 
-The traceback ends long before block ``k+8`` rewrites its half at cycle 819,
-and before the next traceback starts at cycle 798.
+The last read comes at ``f + 517 + floor(1.5 T)`` at divider 15 and at
+``f + 485 + ceil(1.5 T)`` at divider 13. The traceback ends before the next
+traceback starts at ``f + 796`` (``f + 859``) and long before block ``k + 8``
+starts in the same half at ``f + 819`` (``f + 945``). One engine's decisions
+leave between edges ``f + 391`` and ``f + 545`` (``f + 513``), and the
+engine that shares its reorder macro takes block ``k + 2`` 204.8 cycles
+later (236.3 at divider 13), so two engines never write one macro in the
+same cycle.
 
 5.3 Latency
 -----------
@@ -381,22 +515,42 @@ and before the next traceback starts at cycle 798.
 Latency is counted in whole receive cycles, from the cycle in which the FFE
 takes a sample from its ``rx_clk``-timed source to the cycle in which its
 decision is on ``pcs_data``. The worst sample is a block's first decided
-sample, since it is traced last.
+sample, since it is traced last. Because every traceback starts at the same
+cycle, its decision is written latest at ``T = 16``, and it is read earliest
+at ``W = 0``, where it is the block's first sample. That case is derived
+below, with times from the receive edge at which the FFE takes the sample.
 
-===========================================================  ==============
-Item                                                         Time
-===========================================================  ==============
-first decided sample taken, 16 after the block's first       128 ns
-FFE hand-off to ``core_clk`` and input register              about 4 cycles
-last decision written (section 5.2)                          4140 ns
-age of that decision when written                            about 505 cycles
-reorder write to read, read pipeline, output register        about 6 cycles
-===========================================================  ==============
+=================================================  ==================  ==================
+Item                                               Divider 15          Divider 13
+=================================================  ==================  ==================
+FFE hand-off, input register, input stage and      6 to 7 cycles,      6 to 7 cycles,
+window unit, to the engine's edge ``f``            at most 52.5 ns     at most 45.5 ns
+last decision written (section 5.2)                ``f + 548``,        ``f + 516``,
+                                                   at most 4162.5 ns   at most 3399.5 ns
+reorder read, 3 receive cycles before the PCS      4328 ns             4328 ns
+takes the decision, 541 x 8 ns
+margin                                             165.5 ns            928.5 ns
+=================================================  ==================  ==================
 
-The fixed latency is set at 544 receive cycles, about 33 cycles over the
-worst case and 56 under the limit of 600. The constant ``R`` in the output
-start is chosen so that the latency measured from the FFE model of the
-interface specification is exactly 544.
+For any setting the margin is ``(541 + W) x 8 - (14 + g) x Tc`` ns, where
+``g`` is the cycle of the last read after ``f`` (section 5.2) and ``Tc`` the
+core period. It falls with ``T`` and grows with ``W``, so the corners below
+bound every legal setting.
+
+=======  =======  ==================  ==================
+``W``    ``T``    Divider 15          Divider 13
+=======  =======  ==================  ==================
+0        0        345.5 ns            1084.5 ns
+0        16       165.5 ns            928.5 ns
+16       0        473.5 ns            1212.5 ns
+16       16       293.5 ns            1056.5 ns
+=======  =======  ==================  ==================
+
+The fixed latency is set at 544 receive cycles. Every decision is then
+written at least 165.5 ns (20.7 cycles) before it is read, at both dividers
+and every ``W`` and ``T``, and the latency stays 56 cycles under the limit
+of 600. The constant ``R`` in the output start is chosen so that the latency
+measured from the FFE model of the interface specification is exactly 544.
 
 The time base of section 4.6 removes the one-count uncertainty of a measured
 stamp, so the latency is the same in every run, whatever the phase of the two
@@ -414,17 +568,34 @@ modulo order needs.
 5.5 Reorder slot bound
 ----------------------
 
-A slot is rewritten by the block four later. Block ``k``'s last read is at
-``(W + 95 + 544) * 8`` ns after its first sample. Block ``k+4``'s first write
-comes 3072 ns after block ``k``'s first sample, plus its forward pass
-``(3L + 5) * 7.5`` ns, its tail trace ``T * 7.5`` ns (the next forward pass
-has not started then) and 5 cycles of pipeline. The margin is
+A slot is rewritten by the block four later, whose first sample the FFE
+takes 3072 ns after block ``k``'s. Block ``k`` reads its entry 95 last, at
+``(W + 636) x 8`` ns after its first sample. Block ``k + 4`` writes entry 95
+first. It reads that word after its ``T`` tail words, at cycle
+``f + 387 + T``, always at full rate because its own next block has not yet
+written a survivor word, and the word reaches the macro 7 edges later. With
+the hand-off of section 5.3, that write comes
+``3072 + (400 + T) x Tc + d`` ns after block ``k``'s first sample, where
+``d`` lies between 0 and one core period. The margin is
 
-    ``195 + 14.5 W + 30 T`` ns
+    ``(400 + T) x Tc - (252 + W) x 8 + d`` ns
 
-which is positive for every legal setting and smallest, 195 ns, at
-``W = T = 0``. The latency at ``W = T = 0`` is met too: the last decision is
-written near cycle 395, about 370 receive cycles after its sample.
+Every other entry is read sooner by block ``k`` and written later by block
+``k + 4``, so entry 95 bounds the slot. The margin grows with ``T`` and falls
+with ``W``. Its corners, with ``d`` = 0, are given below.
+
+=======  =======  ==================  ==================
+``W``    ``T``    Divider 15          Divider 13
+=======  =======  ==================  ==================
+0        0        984 ns              584 ns
+0        16       1104 ns             688 ns
+16       0        856 ns              456 ns
+16       16       976 ns              560 ns
+=======  =======  ==================  ==================
+
+No slot is rewritten before it is read at any legal setting. The smallest
+margin, at ``W = 16`` and ``T = 0``, is 856 ns at divider 15 and 456 ns at
+divider 13.
 
 6. Memories and BIST
 ====================
@@ -463,6 +634,17 @@ M5       down         read 0 (port B)
 A single-port macro takes each operation on its only port. Data are solid
 backgrounds, with every mask bit set. Each collar compares read data one
 cycle after they are captured and keeps one sticky fail flag per macro.
+
+The engine registers ``mbist_en`` in one flip-flop at its input, reset to 0
+by the engine's core reset and scanned like its neighbours. The control's
+output enable and sample reads, the survivor store, the collars, the macros'
+BIST selects and the BIST clock gates all take that copy, so the pin drives
+nothing else and is timed as an ordinary ``core_clk`` input. The engine's
+strobes therefore act, and its fail flags clear, from the second
+``core_clk`` edge after ``mbist_en`` changes (interface specification,
+section 9.4). The BIST controller waits at least two cycles
+after ``bist_mode`` rises before its first macro access, and lowers
+``bist_mode`` only after its last compare.
 
 7. Floorplan
 ============

@@ -232,10 +232,10 @@ VIEW_PARASITICS_tcd_engine := =$(VIEWS_ENGINE)/tcd_engine_@CORNER@.spef
 VIEW_PARASITICS_froe_tcd   := =$(VIEWS_TOP)/froe_tcd_@CORNER@.spef \
                               $(foreach engine,u_engine0 u_engine1 u_engine2 u_engine3,$(engine)=$(VIEWS_ENGINE)/tcd_engine_@CORNER@.spef)
 
-# The top's SDC drops hold -to the engines' reset and BIST enable pins,
-# which the flat side reaches as hierarchical pins
+# Neither level drops hold at the engines' pins, so both sides time every
+# path into them alike
 VIEW_HOLD_THROUGH_tcd_engine :=
-VIEW_HOLD_THROUGH_froe_tcd   := u_engine*/core_rst_n u_engine*/mbist_en
+VIEW_HOLD_THROUGH_froe_tcd   :=
 
 # $(call check_liberty,DIR,LEVEL,CORNER,OUT): the flat side, then the view
 # against it. LIBCHECK_PORTS, where exported, narrows the comparison.
@@ -250,8 +250,9 @@ check_liberty = export LIBCHECK_TOP=$(2) LIBCHECK_CORNER=$(3) LIBCHECK_VIEW=$(1)
 	grep -h '^LIBERTY' $(4)/$(2)_$(3)_flat.log $(4)/$(2)_$(3)_view.log | grep -v '^LIBERTY TABLE' | head -4; \
 	grep -q '^LIBERTY PASS' $(4)/$(2)_$(3)_view.log
 
-# Inputs without an input delay: the asynchronous resets
-VIEW_ASYNC_tcd_engine := core_rst_n
+# Inputs without an input delay: the top's asynchronous resets. The engine's
+# core_rst_n is timed against its budget.
+VIEW_ASYNC_tcd_engine :=
 VIEW_ASYNC_froe_tcd   := core_rst_n rx_rst_n
 
 # The top's SDC bounds paths at the engines' pins, so it is read with the

@@ -95,19 +95,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched after placement"
 
-# Crossings
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["func", "bist"]
-reason = "the top's core reset, already released on core_clk by its synchronizer (u_core_reset), so every engine register sees a synchronous release; bounded to one period by set_max_delay"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["capture"]
-reason = "in capture the top's reset bypass drives this pin straight from the top's core_rst_n port, which the tester holds high through every capture cycle, so no reset edge reaches a register. It is bounded to one period by set_max_delay"
-
 # Benches
 # The chip bench reaches the engine through the top's ports and counts for
 # coverage and mutants beside the engine's own bench. Kit cells that only the
@@ -125,6 +112,7 @@ files    = ["rtl/top/froe_tcd.sv", "rtl/top/tcd_bist_controller.sv",
             "tb/tcd_case_pkg.sv", "tb/tcd_bist_driver.sv", "tb/tcd_cfg_link.sv",
             "tb/tcd_ffe_model.sv", "tb/tcd_reset_driver.sv", "tb/tcd_run_tracker.sv",
             "tb/tcd_scoreboard.sv", "tb/tcd_tb.sv"]
-plusargs = ["+test=workload", "+test=resets", "+test=config", "+test=restarts",
-            "+test=gaps", "+test=bist", "+test=count", "+test=overrun",
-            "+test=stress", "+test=faults", "+test=quiet"]
+plusargs = ["+test=workload +revision=0x0200", "+test=resets", "+test=config +revision=0x0200",
+            "+test=restarts", "+test=gaps", "+test=bist", "+test=count", "+test=overrun",
+            "+test=stress", "+test=faults", "+test=quiet",
+            "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0200"]

@@ -11,14 +11,12 @@ source [file join [file dirname [info script]] froe_tcd.sdc]
 # sign-off modes. Here they stay live and are timed as core_clk inputs, which
 # is tighter than any mode needs, so that shift and BIST paths get setup and
 # hold repair and scan_en gets a buffer tree.
-# Their latest arrival counts from the clock edge at the pin, not from the
-# reference register, so that a bound that ignores clock latency (mbist_en
-# into the engines' BIST enable pins) does not count the tree into it. Their earliest arrival keeps the reference for hold.
-set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode mbist_en}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode mbist_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode mbist_en}]
 
 # test_mode is held by case analysis in every sign-off mode, so no path starts
-# at it there, and its bound into the engines' reset pins belongs to no mode.
+# at it there, and its paths through the reset bypass into the engines belong
+# to no mode.
 # It stays free here for the paths through the muxes that it selects, while
 # its own paths are not timed, so that repair buffers it for its load alone
 # (placement had put two sg13g2_buf_16 on it for that bound). The timing

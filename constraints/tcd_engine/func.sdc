@@ -8,7 +8,6 @@ set sdc_mode func
 set_case_analysis 0 [get_ports test_mode]
 # No shift: flip-flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
-# No BIST: macros on their functional ports
-set_case_analysis 0 [get_ports mbist_en]
+# mbist_en is registered at the input and timed as data, so no mode holds it
 
 source [file join [file dirname [info script]] tcd_engine.sdc]

@@ -8,11 +8,19 @@
 # core_clk
 # ----------------------------------------------------------------------------
 
+# The core clock of the grade, 7.5 ns in sign-off. A speed survey sets
+# FROE_CORE_PERIOD to time the same layout at another grade.
+if {[info exists ::env(FROE_CORE_PERIOD)]} {
+    set grade_period $::env(FROE_CORE_PERIOD)
+} else {
+    set grade_period 7.5
+}
+
 # Scan shift and capture run at 25 MHz
 if {$sdc_mode in {shift capture}} {
     set core_period 40.0
 } else {
-    set core_period 7.5
+    set core_period $grade_period
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -79,10 +87,19 @@ set_output_delay {*}$outside -max $scan_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0         [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
-# Asynchronous inputs
+# Reset and BIST enable
 # ----------------------------------------------------------------------------
 
-# The core reset is released by the top's synchronizer but bypasses it in test
-# mode, so it is bounded to one core period rather than timed to the clock.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# The top releases core_rst_n from its synchronizer on core_clk and launches
+# mbist_en from a register, so both are timed like the other ports, with no
+# exception. Their release and their change reach the engine's registers as
+# recovery, removal, setup and hold checks, which the timing view carries to
+# the top. Both sources sit in the top's logic, farther from the engines than
+# the rows across the channel. mbist_en runs to a single register here, so
+# the top gets 60% of the period for it, as for the scan ports. The reset
+# fans out to every register, so the period is split evenly.
+set reset_share [expr {0.5 * $core_period}]
+set_input_delay  {*}$outside -max $reset_share [get_ports core_rst_n]
+set_input_delay  {*}$outside -min 0.0          [get_ports core_rst_n]
+set_input_delay  {*}$outside -max $scan_share  [get_ports mbist_en]
+set_input_delay  {*}$outside -min 0.0          [get_ports mbist_en]
