@@ -166,7 +166,7 @@ ci-early: $(BUILD)/layout/place.def $(TOP_NETLIST)
 	signoff run signoff/tcd_engine.toml --early $(BUILD)/layout/place.def
 	signoff run signoff/froe_tcd.toml --early $(TOP_NETLIST)
 
-ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early ci-eco
+ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level and the project's own checks
@@ -174,8 +174,6 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early ci-e
 
 -include checks/checks.mk
 -include flow/views.mk
--include flow/eco.mk
--include checks/eco_checks.mk
 
 .PHONY: signoff
 
@@ -186,7 +184,5 @@ signoff:
 	$(MAKE) signoff-engine; engine=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) -k checks check-floorplan-final; own=$$?; \
-	$(MAKE) -k views checks-views; views=$$?; \
-	$(MAKE) signoff-eco; eco=$$?; \
-	$(MAKE) -k checks-eco views-eco checks-views-eco eco-layers; eco_own=$$?; \
-	exit $$((engine | top | own | views | eco | eco_own))
+	$(MAKE) -k views checks-views check-base-layers; views=$$?; \
+	exit $$((engine | top | own | views))

@@ -1,35 +1,43 @@
 # ============================================================================
-# base_layers.mk -- the ECO start's base layers against release 1.1
+# base_layers.mk -- routed layouts against release 1.3's base layers
 # ============================================================================
 
-.PHONY: base-layers-record check-base-layers-start check-base-layers-fault
+.PHONY: base-layers-record check-base-layers check-base-layers-fault
 
-BASE_LAYERS_RECORD := checks/release_1_1_base_layers.txt
-BASE_LAYERS_SOURCE  = $(or $(BUILD),build)/layout_top/eco.def
-BASE_LAYERS_DEF    ?= $(BASE_LAYERS_SOURCE)
-BASE_LAYERS_LOG     = $(or $(BUILD),build)/checks/base_layers_start.txt
-BASE_LAYERS_FAULT   = $(or $(BUILD),build)/checks/faults/base_layers
+BASE_LAYERS_LEVELS        := engine top
+BASE_LAYERS_RECORD_engine := checks/release_1_3_engine_base_layers.txt
+BASE_LAYERS_RECORD_top    := checks/release_1_3_top_base_layers.txt
+BASE_LAYERS_SOURCE_engine  = $(or $(BUILD),build)/layout/eco.def
+BASE_LAYERS_SOURCE_top     = $(or $(BUILD),build)/layout_top/eco.def
+BASE_LAYERS_LOG            = $(or $(BUILD),build)/checks/base_layers_$(1).txt
+BASE_LAYERS_FAULT          = $(or $(BUILD),build)/checks/faults/base_layers
 
 # ----------------------------------------------------------------------------
-# Record
+# Records
 # ----------------------------------------------------------------------------
 
-# The record is of release 1.1, so it is rewritten only while the build holds
-# 1.1's routed top. A failed run leaves the committed record as it was.
+# The records are of release 1.3, so they are rewritten only while the build
+# holds 1.3's routed layouts. A failed run leaves the committed record as it was.
 base-layers-record:
-	python3 checks/base_layers.py write $(BASE_LAYERS_SOURCE) > $(BASE_LAYERS_RECORD).new || \
-	  { rm -f $(BASE_LAYERS_RECORD).new; exit 1; }
-	mv $(BASE_LAYERS_RECORD).new $(BASE_LAYERS_RECORD)
-	wc -lc $(BASE_LAYERS_RECORD)
+	for level in $(BASE_LAYERS_LEVELS); do \
+	  case $$level in engine) source=$(BASE_LAYERS_SOURCE_engine); record=$(BASE_LAYERS_RECORD_engine);; \
+	                  top) source=$(BASE_LAYERS_SOURCE_top); record=$(BASE_LAYERS_RECORD_top);; esac; \
+	  python3 checks/base_layers.py write $$source > $$record.new || { rm -f $$record.new; exit 1; }; \
+	  mv $$record.new $$record; wc -lc $$record; \
+	done
 
 # ----------------------------------------------------------------------------
-# Start of the ECO
+# Rebuilt layouts against the records
 # ----------------------------------------------------------------------------
 
-check-base-layers-start:
-	mkdir -p $(dir $(BASE_LAYERS_LOG))
-	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD) $(BASE_LAYERS_DEF) \
-	  > $(BASE_LAYERS_LOG); status=$$?; cat $(BASE_LAYERS_LOG); exit $$status
+# A later metal change starts from a layout that matches these records
+check-base-layers: $(BASE_LAYERS_SOURCE_engine) $(BASE_LAYERS_SOURCE_top)
+	mkdir -p $(dir $(call BASE_LAYERS_LOG,engine))
+	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD_engine) $(BASE_LAYERS_SOURCE_engine) \
+	  > $(call BASE_LAYERS_LOG,engine); engine=$$?; cat $(call BASE_LAYERS_LOG,engine); \
+	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD_top) $(BASE_LAYERS_SOURCE_top) \
+	  > $(call BASE_LAYERS_LOG,top); top=$$?; cat $(call BASE_LAYERS_LOG,top); \
+	exit $$((engine | top))
 
 # ----------------------------------------------------------------------------
 # One standard cell moved by a site, which the comparison must find
@@ -40,15 +48,15 @@ check-base-layers-start:
 # the moved cell, since an ERROR would not show that a move is found.
 check-base-layers-fault:
 	rm -rf $(BASE_LAYERS_FAULT) && mkdir -p $(BASE_LAYERS_FAULT)
-	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD) $(BASE_LAYERS_SOURCE)
+	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD_top) $(BASE_LAYERS_SOURCE_top)
 	awk '!moved && /^ *- / && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_fill_/ && / PLACED \( / { \
 	    for (i = 4; i < NF; i++) if ($$i == "(") { \
 	      print $$2, $$(i + 1), $$(i + 2) > "$(BASE_LAYERS_FAULT)/moved.txt"; $$(i + 1) += 480; moved = 1; break } } \
-	  { print }' $(BASE_LAYERS_SOURCE) > $(BASE_LAYERS_FAULT)/moved.def
+	  { print }' $(BASE_LAYERS_SOURCE_top) > $(BASE_LAYERS_FAULT)/moved.def
 	test -s $(BASE_LAYERS_FAULT)/moved.txt
-	! cmp -s $(BASE_LAYERS_SOURCE) $(BASE_LAYERS_FAULT)/moved.def
+	! cmp -s $(BASE_LAYERS_SOURCE_top) $(BASE_LAYERS_FAULT)/moved.def
 	read name x y < $(BASE_LAYERS_FAULT)/moved.txt; echo "moved $$name from x $$x by 480 on row $$y"; \
-	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD) $(BASE_LAYERS_FAULT)/moved.def \
+	python3 checks/base_layers.py compare --record $(BASE_LAYERS_RECORD_top) $(BASE_LAYERS_FAULT)/moved.def \
 	  > $(BASE_LAYERS_FAULT)/compare.txt; status=$$?; cat $(BASE_LAYERS_FAULT)/compare.txt; \
 	if [ $$status -eq 1 ] && grep -q '^BASE LAYERS DIFFER' $(BASE_LAYERS_FAULT)/compare.txt && \
 	   grep -q "^row $$y " $(BASE_LAYERS_FAULT)/compare.txt; then echo "FAULT FOUND"; \

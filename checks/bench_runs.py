@@ -17,12 +17,36 @@ LATENCY_GOAL = 600
 MACROS = 14
 
 
+def run_name(entry):
+    """Sign-off's name of a run: its plusargs without the plus signs, joined by commas."""
+    words = entry.split()
+    if not words or any(not re.fullmatch(r"\+\w+=[\w.,]+", word) for word in words):
+        raise SystemExit(f"unparsed bench plusargs entry '{entry}'")
+    return ",".join(word[1:] for word in words)
+
+
+def run_test(entry):
+    """The value of +test= of a run, such as workload or workload,windows."""
+    found = re.search(r"(?:^|\s)\+test=([\w,]+)(?:\s|$)", entry)
+    if not found:
+        raise SystemExit(f"bench plusargs entry '{entry}' has no +test=")
+    return found.group(1)
+
+
 def read_design(path):
     design = json.loads(Path(path).read_text())
     bench = design["bench"]
-    names = [re.fullmatch(r"\+test=(\w+)", plusarg).group(1) for plusarg in bench["plusargs"]]
+    runs = {run_name(entry): entry.split() for entry in bench["plusargs"]}
     period = design["clocks"][0]["period_ns"]
-    return design["files"], bench, names, period
+    return design["files"], bench, runs, period
+
+
+def single_test(name):
+    """workload for the run test=workload,revision=0x0200; None for a run of several cases."""
+    fields = name.split(",")
+    if "divider=" in name or any("=" not in field for field in fields):
+        return None
+    return dict(field.split("=", 1) for field in fields).get("test")
 
 
 # ----------------------------------------------------------------------------
@@ -30,15 +54,24 @@ def read_design(path):
 # ----------------------------------------------------------------------------
 
 def plan(args):
-    design_files, bench, names, period = read_design(args.design)
+    design_files, bench, runs, period = read_design(args.design)
     if bench["top"] != "tcd_tb":
         raise SystemExit(f"{args.design}: bench top is {bench['top']}, not tcd_tb")
 
+    # A run is picked by its whole name, by its +test= value, or by one of
+    # its plusargs (divider=13 picks the run of both dividers)
+    def picks(test, name):
+        if "=" in test:
+            return test == name or test in name.split(",")
+        return test == run_test(" ".join(runs[name]))
+
+    names = list(runs)
     if args.test:
-        unknown = sorted(set(args.test) - set(names))
+        picked = [name for name in names if any(picks(test, name) for test in args.test)]
+        unknown = sorted(test for test in args.test if not any(picks(test, name) for name in names))
         if unknown:
             raise SystemExit(f"{args.design}: the bench has no run {', '.join(unknown)}")
-        names = [name for name in names if name in args.test]
+        names = picked
 
     files = (design_files if args.rtl else []) + args.file + bench["files"] + args.bench_file
     missing = [path for path in files if not Path(path).is_file()]
@@ -51,8 +84,10 @@ def plan(args):
         folder.mkdir(parents=True, exist_ok=True)
         for stale in ("sim.log", "status", "violations.txt"):
             (folder / stale).unlink(missing_ok=True)
+        # Added plusargs come first, so that they win over the run's own
+        # where both give a value, and the period comes last, as in sign-off
         lines = [str(Path(path).resolve()) for path in files]
-        lines += [f"+test={name}", f"+period_ns={period}"] + args.plusarg
+        lines += args.plusarg + runs[name] + [f"+period_ns={period}"]
         (folder / "files.f").write_text("\n".join(lines) + "\n")
     (out / "plan.txt").write_text(" ".join(names) + "\n")
     print(" ".join(names))
@@ -126,7 +161,7 @@ def judge(args):
                 note += "; differs from the reference: " + " | ".join(reference_lines(text))
 
         try:
-            if args.chip and name == "workload":
+            if args.chip and single_test(name) == "workload":
                 throughput, latency, spread = workload_figures(folder / "sim.log")
                 faults = figure_faults(throughput, latency, spread)
                 if latency > LATENCY_GOAL:
@@ -136,11 +171,11 @@ def judge(args):
                 if faults:
                     passed = False
                     note += "; " + ", ".join(faults)
-            if args.chip and name in ("bist", "faults"):
+            if args.chip and single_test(name) in ("bist", "faults"):
                 tests, failing, models = bist_summary(text)
                 lines.append(f"{name}: {tests} BIST tests ended, {failing} with mbist_fail, "
                              f"{models} macro models")
-                wanted = failing == 0 if name == "bist" else 0 < failing
+                wanted = failing == 0 if single_test(name) == "bist" else 0 < failing
                 if tests == 0 or models != MACROS or not wanted:
                     passed = False
                     note += f"; BIST {tests} tests, {failing} failing, {models} models"
@@ -169,8 +204,9 @@ def judge(args):
         if not passed:
             failed.append(name)
 
-    table = [f"{'run':10s} {'result':6s} {'seconds':>7s}  note"]
-    table += [f"{name:10s} {result:6s} {seconds:>7s}  {note}" for name, result, seconds, note in rows]
+    width = max([len(row[0]) for row in rows] + [10])
+    table = [f"{'run':{width}s} {'result':6s} {'seconds':>7s}  note"]
+    table += [f"{name:{width}s} {result:6s} {seconds:>7s}  {note}" for name, result, seconds, note in rows]
     table += lines
     table.append(f"{len(rows)} runs in {total:.1f} s")
     table.append(f"{args.word} FAIL: {', '.join(failed)}" if failed else f"{args.word} PASS")

@@ -338,7 +338,8 @@ check-chip-reset: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 # typical corner with the kit's cell models and their timing checks.
 CHIP_SDF_DIR     := $(CHIP_DIR)/timed
 CHIP_SDF_CORNER  := typ_1p20V_25C
-CHIP_SDF_TESTS   := workload bist faults
+# divider=13 picks the run that plays its cases at both dividers
+CHIP_SDF_TESTS   := workload bist faults divider=13
 CHIP_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # Only a synchronizer's first stage may see its input change inside its window.
@@ -524,14 +525,14 @@ revision-trial: $(TOP_GDS) chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 	  status=$$?; cat $(TRIAL_DIR)/layers.txt; exit $$status
 	$(call chip_netlist,$(TRIAL_DIR),froe_tcd,$(CHECK_TOP_MEMORIES),$(ENGINE_LAYOUT)/tcd_engine.lef,$(TRIAL_DIR)/froe_tcd.v)
 	$(call chip_bench,$(TRIAL_DIR)/bench,$(TRIAL_DIR)/froe_tcd.v,$(CHIP_ENGINE_V), \
-	  --test config --plusarg +metal_revision=$$((1 << $(TRIAL_BIT))))
+	  --test config --plusarg +revision=$$(printf '0x%04x' $$((0x200 | (1 << $(TRIAL_BIT))))))
 	grep -h "REVISION read" $(TRIAL_DIR)/bench/*/sim.log | sort | uniq -c
 	signoff run signoff/froe_tcd.toml -D layout=$(TRIAL_DIR) --only lvs --out $(TRIAL_DIR)/signoff -j $(THREADS) \
 	  > $(TRIAL_DIR)/lvs.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(TRIAL_DIR)/lvs.log; \
 	  [ $$status -eq 0 ] && grep -q '^PASS  lvs' $(TRIAL_DIR)/lvs.log
 
 # ----------------------------------------------------------------------------
-# Base layers of release 1.1's top
+# Base layers of release 1.3
 # ----------------------------------------------------------------------------
 
 include checks/base_layers.mk
