@@ -124,6 +124,25 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 20
   detailed_route -or_seed 1 -output_drc $layout_dir/route_drc.rpt -verbose 1
 }
+
+# The router's report always holds the revision bridges against their
+# blockages, which are taken out below. Any other fault left open is routed
+# again from the wires in place, two rounds at most.
+proc route_faults {report} {
+  set faults 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:} $line] && ![regexp {net:u_metal_revision\S* obstruction:} $line]} {
+      incr faults
+    }
+  }
+  close $channel
+  return $faults
+}
+for {set round 0} {$round < 2 && [route_faults $layout_dir/route_drc.rpt] > 0} {incr round} {
+  puts "Route faults besides the revision bridges: [route_faults $layout_dir/route_drc.rpt]"
+  detailed_route -or_seed 1 -output_drc $layout_dir/route_drc.rpt -verbose 1
+}
 route_revision_wires
 
 # ----------------------------------------------------------------------------
