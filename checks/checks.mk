@@ -536,3 +536,35 @@ revision-trial: $(TOP_GDS) chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 # ----------------------------------------------------------------------------
 
 include checks/base_layers.mk
+
+# ----------------------------------------------------------------------------
+# Speed survey at another core grade
+# ----------------------------------------------------------------------------
+
+# The signed-off layouts timed flat with FROE_CORE_PERIOD, whose setup
+# uncertainty (3%) and crossing bounds follow the period. This is a survey,
+# not a sign-off: its failing endpoints are recorded by class, not enforced.
+.PHONY: survey
+SURVEY_PERIOD := 6.5
+SURVEY_DIR    := $(CHECK_DIR)/survey_$(SURVEY_PERIOD)
+
+survey_flat = mkdir -p $(1) && for mode in func bist; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_RESULT=$(1)/$${mode}_slow.txt FLAT_FAILING=$(1)/$${mode}_failing.txt \
+	    FROE_CORE_PERIOD=$(SURVEY_PERIOD) timeout 1800 $(PNR) checks/flat_timing.tcl > $(1)/$${mode}_slow.log 2>&1; \
+	  grep '^FLAT' $(1)/$${mode}_slow.log || { echo "SURVEY ERROR: $$mode gave no verdict"; exit 1; }; \
+	  test -f $(1)/$${mode}_failing.txt || { echo "SURVEY ERROR: $$mode wrote no endpoint list"; exit 1; }; \
+	done
+
+survey:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	rm -rf $(SURVEY_DIR)
+	export FLAT_TOP=tcd_engine FLAT_NETLISTS='$(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/tcd_engine \
+	  FLAT_PARASITICS='=$(CHECK_ENGINE_RUN)/parasitics/@CORNER@.spef' \
+	  FLAT_MEMORIES='$(CHECK_ENGINE_MEMORIES)'; \
+	$(call survey_flat,$(SURVEY_DIR)/engine)
+	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
+	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)'; \
+	$(call survey_flat,$(SURVEY_DIR)/top)
+	python3 checks/survey.py $(SURVEY_DIR) > $(SURVEY_DIR)/survey.txt
+	cat $(SURVEY_DIR)/survey.txt

@@ -157,6 +157,17 @@ if {$corner eq "slow"} {
 
 close $out
 
+# A speed survey lists every failing setup endpoint with its worst path
+if {[info exists ::env(FLAT_FAILING)] && $::env(FLAT_FAILING) ne ""} {
+  set listing [open $::env(FLAT_FAILING) w]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -sort_by_slack \
+                  -group_path_count 200000 -endpoint_path_count 1] {
+    puts $listing [format "%8.3f %s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $listing
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
