@@ -157,6 +157,28 @@ if {$corner eq "slow"} {
 
 close $out
 
+# Named boundary pins: the worst setup and hold paths through them, as
+# ordinary timed paths of the flat design
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+  set out [open $result a]
+  foreach pattern $::env(FLAT_THROUGH) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      fail "no pin matches $pattern"
+    }
+    foreach {check side} {through-setup max through-hold min} {
+      set paths [find_timing_paths -path_delay $side -through $pins -sort_by_slack -group_path_count 1]
+      if {[llength $paths] == 0} {
+        fail "no $side path through $pattern"
+      }
+      set worst [lindex $paths 0]
+      puts $out [format "%-6s %-5s %-13s %8.3f  %s to %s" $mode $corner $check [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+  close $out
+}
+
 # A speed survey lists every failing setup endpoint with its worst path
 if {[info exists ::env(FLAT_FAILING)] && $::env(FLAT_FAILING) ne ""} {
   set listing [open $::env(FLAT_FAILING) w]
