@@ -153,15 +153,19 @@ check-flat-engine:
 CHECK_TOP_PARASITICS := =$(CHECK_TOP_RUN)/parasitics/@CORNER@.spef \
 	$(foreach engine,$(CHECK_ENGINES),$(engine)=$(CHECK_ENGINE_RUN)/parasitics/@CORNER@.spef)
 
-# The engines' reset and BIST enable pins, whose paths both levels time
-CHECK_FLAT_THROUGH := u_engine*/core_rst_n u_engine*/mbist_en
+# The engines' reset and BIST enable pins, whose paths both levels time. In
+# shift and capture the reset bypass drives the reset pins from the
+# core_rst_n port, whose hold the top drops as an asynchronous input, so the
+# paths are reported in func and bist.
+CHECK_FLAT_THROUGH       := u_engine*/core_rst_n u_engine*/mbist_en
+CHECK_FLAT_THROUGH_MODES := func bist
 
 check-flat-top:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	$(call check_ready,$(CHECK_TOP_RUN))
 	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
 	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
-	  FLAT_THROUGH='$(CHECK_FLAT_THROUGH)'; \
+	  FLAT_THROUGH='$(CHECK_FLAT_THROUGH)' FLAT_THROUGH_MODES='$(CHECK_FLAT_THROUGH_MODES)'; \
 	$(call check_flat,$(CHECK_DIR)/flat_top)
 
 # ----------------------------------------------------------------------------

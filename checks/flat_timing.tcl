@@ -159,7 +159,8 @@ close $out
 
 # Named boundary pins: the worst setup and hold paths through them, as
 # ordinary timed paths of the flat design
-if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+set through_modes [expr {[info exists ::env(FLAT_THROUGH_MODES)] ? $::env(FLAT_THROUGH_MODES) : $mode}]
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne "" && $mode in $through_modes} {
   set out [open $result a]
   foreach pattern $::env(FLAT_THROUGH) {
     set pins [get_pins -quiet $pattern]
