@@ -59,8 +59,8 @@ def main():
         for slack, start, end in rows:
             classes[classify(start, end, level == "engine")].append((slack, start, end))
         title = "engine alone" if level == "engine" else "both levels flat"
-        out.append(f"{title}, {mode}: {len(rows)} failing setup endpoints, worst "
-                   f"{min((row[0] for row in rows), default=0.0):+.3f} ns")
+        worst = f"worst {min(row[0] for row in rows):+.3f} ns" if rows else "none"
+        out.append(f"{title}, {mode}: {len(rows)} failing setup endpoints, {worst}")
         for (region, pair), members in sorted(classes.items(), key=lambda item: min(m[0] for m in item[1])):
             worst = min(members)
             out.append(f"  {region:18s} {pair:40s} {len(members):6d}  worst {worst[0]:+.3f}  "
