@@ -11,7 +11,8 @@ Froe-TCD Trellis Decoder: Design Review
 ===========
 
 The plan was read for faults before design work, from the requirements and
-the plan alone, and again later for the cases R9 to R12. Each row
+the plan alone, again later for the cases R9 to R12, and before release
+1.3 for the two core clock grades (rows J1 to J5). Each row
 below gives the failing case that was worked through, its severity, the fix
 that the design plan now carries, and the test or run that covers it. The
 test names are the testbench runs of the test plan, section 4.
@@ -62,7 +63,7 @@ Row     Severity  Failing case                                                  
 F1      medium    The engine outline was sized for 18% cell growth after scan; the  The floorplan applies the measured growth of 1.098 and rounds   ``check-floorplan-final`` (routed utilization 54
                   routed cells grew 10%, so the engine sat at 51.6% utilization     the core to the nearest row: 1320.00 x 827.82 um, the top die   within 0.5, outline goal); seen to fail on the
                   against 54%.                                                      3065.76 x 1753.92 um.                                           first layout
-F2      high      The engine had no bench of its own, so its mutants were judged    A self-checking bench at the engine's ports, driven by the      engine bench, seven runs; mutants from ``--only
+F2      high      The engine had no bench of its own, so its mutants were judged    A self-checking bench at the engine's ports, driven by the      engine bench, ten runs; mutants from ``--only
                   at the chip's ports, where some engine outputs never show.        model's per-block data, checks decisions, ``sts_overrun``       mutants``
                                                                                     cycle by cycle, every protocol case and the asynchronous
                                                                                     reset.
@@ -169,19 +170,46 @@ G6      medium    Found while laying out release 1.1: sign-off's antenna check  
                   diode beside the pin joined the wire on Metal5 alone, and the     within 20% of the limit.
                   abstract showed only a drive-1 buffer's gate (0.18 um2) behind
                   the pin.
-H1      medium    The engines' mbist_en pins are driven by bist_mode, a core_clk    Planned for the next base-layer release: a register at the      Open. The flat check in every mode: it reads the
-                  register of the BIST controller, and inside the engine the pin    engine's mbist_en input, timed at its port budget, with both    top SDC's exceptions on the engines' hierarchical
-                  gates the control's output enable, a core_clk path into run,      levels timing the pin as the synchronous input that it is.      pins as matching nothing, so it times setup and
-                  block_arrival, block_start and issue_index. The engine holds      Release 1.2 changes metal only and keeps the path; the top      hold of the path (release 1.1: setup +0.064 ns,
-                  mbist_en constant in every mode, and the top bounds the pins at   SDC's comment no longer calls the pin asynchronous.             hold +0.881 ns; no removal, since no asynchronous
-                  7.5 ns without clock latency and drops their hold, so neither                                                                     pin lies behind mbist_en). Trace in the release
-                  level times the path. Only the flat check times it whole: +0.064                                                                  1.2 run record, section 6.
-                  ns on release 1.1 (bist, slow, u_engine0 issue_index[3]), +0.281
-                  ns on 1.0, against +1.034 and +0.835 ns in the levels' own
-                  sign-off.
+H1      medium    The engines' mbist_en pins are driven by bist_mode, a core_clk    Closed in release 1.3: the engine registers mbist_en in one     Closed, release 1.3 runs: engine sign-off times
+                  register of the BIST controller, and inside the engine the pin    flip-flop, reset to 0, and every use takes that copy. The       the pin at its budget (+1.669 ns setup, +0.156 ns
+                  gated the control's output enable, a core_clk path into run,      engine holds the pin in no mode and times it with 60% of the    hold); top sign-off times bist_mode to the pins
+                  block_arrival, block_start and issue_index. The engine held       period left to the top. The top times bist_mode to each engine  through the views (+1.959 ns, +0.681 ns); flat
+                  mbist_en constant in every mode, and the top bounded the pins at  pin through the engine's timing view, with no exception.        check; Froe-TCD Release 1.3: Records, section 3
+                  7.5 ns without clock latency and dropped their hold, so neither
+                  level timed the path. Only the flat check timed it whole: +0.064
+                  ns on release 1.1 (bist, slow, u_engine0 issue_index[3]).
 H2      low       The runs table's last flat row gave +0.099 ns, the func figure    Each flat row names its layouts and run and gives the func      Froe-TCD Runs: Summary, sections 1 and 2
                   of the release run, while the release's flat figure was +0.064    figure, as the table's other rows do; a table under it gives
                   ns (bist), and no flat row said which layouts it read.            the worst over every mode with its mode.
+J1      high      The gap rule counted 11 core edges, so no run survived at 6.5     The CLOCK register (0x008) gives the divider of the 2 GHz       chip bench run divider=13,15 (workload, windows,
+                  ns. At that clock 3 core cycles in 16 carry no sample and legal   synthesizer, 15 or 13, reset 15, taken when a run starts. It    config, resets and gaps at both dividers) and the
+                  low ffe_valid cycles are 5 or 6 edges apart, so the second low    selects a gap window of 11 or 4 edges and the time base's       gaps run; a copy with the 11-edge window at
+                  of every run fell inside the 11-edge window and ended it with     sampling step (interface specification, sections 3, 4.3 and     divider 13 fails the run at both periods; the
+                  ERRORS.GAP before its run flag rose. Every period under 7.33 ns   8.7; design plan, section 4.2).                                 bench passes with +period_ns at 7.5 and at 6.5 ns
+                  failed.
+J2      high      At W = T = 0 and 6.5 ns, block 4's traceback rewrote the last     Every traceback starts 387 cycles after the engine's            chip bench windows case (W = T = 0, then W = 0, T
+                  entries of reorder slot 0 about 53 ns before block 0 read them,   win_first, the start that W = T = 16 gives: the best-state      = 16) at both dividers; engine bench runs short,
+                  so the tag check ended the output about 5 us into every run. W =  search runs when the forward pass ends and the reads wait a     tail and warmup; the release 1.1 engine fails
+                  8, T = 0 and W = 0, T = 3 failed too.                             further 3 x (32 - W - T) cycles. The slot margin is at least    windows at divider 13 and the three engine runs
+                                                                                    +456 ns (6.5 ns, W = 16, T = 0) and the latency margin at
+                                                                                    least +165.5 ns (7.5 ns, W = 0, T = 16), so 544 cycles hold
+                                                                                    with no spread (design plan, sections 5.3 and 5.5).
+J3      medium    With the sampling step of divider 15, a 7.0 ns clock would        The design supports the dividers 15 and 13 only, and CLOCK      config run (writes of 14, 12 and 0 refused with
+                  sample the synchronized receive count within 1 ns of the receive  refuses any other value with code 3. Each divider has its own   code 3, the run's divider read back); workload at
+                  edge at which it changes, so R0 and the latency would vary by     sampling step: edge L + 5 (3.5 to 4 ns after the receive edge)  both dividers with latency 544 and spread 0
+                  one cycle from run to run while LATENCY reads 544.                at 15 and L - 1 (3.5 to 5 ns after it, 3.0 ns or more before
+                                                                                    the next) at 13. The count's path into its synchronizer is
+                                                                                    bounded to 2.0 ns.
+J4      medium    The engine bench lowered mbist_en after a failing read and        Strobes act, and the fail flags clear, from the second edge     engine bench bist run: nothing acts at the first
+                  expected mbist_fail at 0 from the next edge, while the            after mbist_en changes (interface specification, section 9.4).  edge after a change and both act at the second; an
+                  registered enable still held 1 at that edge and cleared the flag  The engine's model and bench follow that rule, and the BIST     engine without the register fails it at edge 2596
+                  one edge later.                                                   controller waits more than two cycles after bist_mode rises
+                                                                                    before its first access.
+J5      low       The top dropped hold to u_engine*/core_rst_n and the engine       The engine times its core_rst_n port as a core_clk input with   both levels' sign-off with no exception on the
+                  dropped hold from its core_rst_n port, so the release edge from   half the period left to the top, with no exception, and its     pin: engine recovery +1.072 ns, removal +0.163 ns;
+                  the top's synchronizer into the engines' registers was checked    timing views carry the recovery and removal checks as setup     top through the engine's views +1.369 ns (setup
+                  for removal only by the flat script (+0.108 ns at 1.2).           and hold arcs of the pin, which the top's sign-off times        arc) and +1.150 ns (hold arc); flat check,
+                                                                                    (design plan, section 2.2).                                     Froe-TCD Release 1.3: Records, section 3
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 2. Checked and Sound

@@ -22,8 +22,8 @@ Plan and the Interface.
 
 Every figure in this document is of the release 1.1 layouts, as the clean
 ``make signoff`` of commit fdf899c gave them, unless it
-is marked as a figure of release 1.0 or of release 1.2. Release 1.2 changes
-only the top's metal, and section 1.1 gives what that changes. That run started from a fresh clone on
+is marked as a figure of release 1.0 or of release 1.3. Section 1.1 gives
+what release 1.3 changes. That run started from a fresh clone on
 an empty build folder. It synthesized and laid out the engine, placed and
 routed the top against that engine's timing views, signed off both levels
 with whole runs, which end SIGNOFF PASS, and ran the project's own checks
@@ -73,53 +73,47 @@ engine do not apply to the level. The top's power counts each engine at the
 21.30 mW of the engine's own run. The die of both levels is that of release
 1.0.
 
-1.1 Release 1.2
+1.1 Release 1.3
 ---------------
 
-Release 1.2 (commit 734d840) is release 1.1 changed on the metal and via
-layers alone. It adds the read-only ``LATENCY`` register at 0x007, which
-reads 544 (0x0220), the decoder's fixed latency in ``rx_clk`` cycles
-(Interface, sections 7 and 8.6), for the correction of PTP timestamps. A
-write to it is refused with code 4 and sets ``ERRORS.CMD``. ``REVISION``
-reads 0x0101, metal revision 1 (section 6.5). Every cell of the top keeps
-its master, place and orientation, the engine is unchanged, and Metal1 to
-Metal5 and Via1 to Via4 are the only mask layers that differ from release
-1.1. The views that the chip must take again, and those it keeps, are
-listed below.
+Release 1.3 is a new set of base layers for both levels, on the outlines,
+pins and supply taps of release 1.0, so the chip takes every view of both
+levels again: GDS, LEF, netlists, SPEF, Liberty and SDCs. The outline and
+the pin places are those of section 2. Its figures are recorded in
+Froe-TCD Release 1.3: Records, from the working-build runs named there; a
+clean run of the release has not been made yet, and the other sections of
+this document still give the figures of release 1.1.
 
-==================================  ===========================================================
-View                                Release 1.2
-==================================  ===========================================================
-``froe_tcd`` GDS                    new: Metal1 to Metal5 and Via1 to Via4 changed
-``froe_tcd`` netlist                new: 13 spare cells wired into the logic
-``froe_tcd`` SPEF, every corner     new
-``froe_tcd`` Liberty, every corner  new: the configuration paths through the new cells
-``froe_tcd`` SDCs                   new copies, with the clock arrivals of the new layout
-``froe_tcd`` LEF                    unchanged, byte for byte equal to release 1.1's
-``tcd_engine`` views                unchanged
-==================================  ===========================================================
+The changes that the chip sees are the following.
 
-The figures of the top that change are listed below, from the clean ``make
-signoff`` of commit 734d840, which rebuilt release 1.1 and ran the ECO on it
-(Froe-TCD Release 1.2: Records). Every other figure of this document holds
-for release 1.2 as given: the ECO's own checks found the same supply drops,
-tap currents, pins, trees and scan chains.
+- **Engine pins.** Each engine registers ``mbist_en`` in one flip-flop, so
+  its BIST port acts from the second ``core_clk`` edge after the pin
+  changes (Interface, section 9.4). Both ``mbist_en`` and ``core_rst_n`` are
+  timed at both levels with no exception: the engine's views carry setup and
+  hold arcs on both pins, the latter from the recovery and removal checks of
+  the registers behind the reset pin. Top sign-off reads +1.369 ns and
+  +1.150 ns on the reset release and +1.959 ns and +0.681 ns on
+  ``mbist_en``.
+- **Registers.** ``LATENCY`` (0x007) reads 544, ``REVISION`` reads 0x0200,
+  and the new CLOCK register (0x008) holds the core clock divider.
+- **Timing of the top's ports.** Every port budget of section 5 is
+  unchanged.
 
-==============================  ======================  ======================
-Figure                          Release 1.1             Release 1.2
-==============================  ======================  ======================
-worst setup slack, top          +0.835 ns               +0.690 ns
-worst hold slack, top           +0.108 ns               +0.108 ns
-flat setup slack, both levels   +0.064 ns               +0.025 ns
-power at the workload           94.955 mW               94.957 mW
-``REVISION``                    0x0100                  0x0101
-==============================  ======================  ======================
+The design runs at two core clock grades from the same 2 GHz synthesizer,
+with ``rx_clk`` at 125 MHz in both. Software writes CLOCK to match the clock
+that the chip feeds to ``core_clk``, after every core reset and before the
+first run, as listed below. A run takes the value when it starts, so a write
+during a run applies to the next run. Any other value is refused with code 3
+and leaves the field as it was.
 
-The new worst path of the top runs from ``cfg_out_ready`` through the
-packet decoder's state logic and two spare cells into ``cfg_out_data[13]``,
-under the port's budget of 3.4 ns. The flat figure is the path of the
-engines' ``mbist_en`` pins (section 9), whose launch clock the ECO's new
-wires load a little more.
+==========================  ==============  ====================================
+Core clock                  CLOCK value     Status in this release
+==========================  ==============  ====================================
+2 GHz / 15, 7.5 ns          0x000F (reset)  signed off
+2 GHz / 13, 6.5 ns          0x000D          function only; timing is left to the
+                                            next release (section 5 of the
+                                            record gives a survey)
+==========================  ==============  ====================================
 
 2. Outline and Pins
 ===================
@@ -603,14 +597,15 @@ The ``REVISION`` register (0x006, read only) gives the revision of the
 silicon. Bits 15 to 8 hold the base revision, which the RTL sets, bits 7
 to 4 read 0, and bits 3 to 0 hold the metal revision. Release 1.1 reads
 0x0100, which is base revision 1 and metal revision 0. Release 1.2 reads
-0x0101, metal revision 1, and the whole-chip netlist runs of each release
-read its value. The Interface,
+0x0101, metal revision 1, and release 1.3 reads 0x0200, base revision 2
+and metal revision 0. The whole-chip netlist runs of each release read its
+value. The Interface,
 section 8.5, gives the register and its access rules.
 
 Each metal bit ``i`` is the output of the buffer
 ``u_metal_revision.u_bit<i>``, whose input is tied low by
-``u_metal_revision.u_low<i>`` (in release 1.2, bit 0 is tied high by
-``u_metal_revision.u_high0``). The tie-high ``u_metal_revision.u_high<i>``
+``u_metal_revision.u_low<i>`` (release 1.2 tied bit 0 high by
+``u_metal_revision.u_high0``; release 1.3 ties every bit low again). The tie-high ``u_metal_revision.u_high<i>``
 stands beside them in the same row. Both tie outputs and the buffer input
 carry a Via1, and one Metal2 bridge joins the buffer's via to the via of
 the tie that drives it. A new Metal2 mask alone moves the bridge to the
@@ -854,13 +849,5 @@ these bounds.
 - No flat insertion figure exists for ``rx_clk``.
 - The density rules have not been run on the block, and its DRC ran
   without them.
-- The removal check from the top's reset synchronizer into the engines is
-  timed only flat, so a chip that times the block by its views does not
-  see it.
-- The engines' ``mbist_en`` pins feed synchronous logic in the engine's
-  control, which the top's views bound without clock latency and time
-  without hold, and the engine's views hold constant. Only the project's
-  flat timing times that path (+0.025 ns at the slow corner in release
-  1.2). A chip that changes the timing of ``mbist_en`` must keep the
-  arrival at those pins within the engine's port budget. A register at the
-  engine's input, in new base layers, is the planned fix.
+- Release 1.3 has not yet been signed off by a clean run of a fresh clone,
+  and its figures come from the working-build runs of its record.

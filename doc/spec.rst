@@ -429,9 +429,11 @@ nothing until it has seen the synchronized count advance after reset.
 
 The run's time base is measured once, away from any count transition. The
 first low ``ffe_valid`` cycle of a run marks the phase at which a core edge
-falls just before a receive edge. Eight cycles later a core edge falls 3.5 to
-4 ns from the nearest receive edge, so the synchronized count ``N`` and the
-number of samples ``m`` taken before that cycle are read without ambiguity.
+falls just before a receive edge. The count is sampled at a core edge that
+falls at least 3.0 ns clear of every receive edge, eight cycles later at
+divider 15 and two at divider 13 (section 4.2), so the synchronized count
+``N`` and the number of samples ``m`` taken before that cycle are read
+without ambiguity.
 Sample ``s`` of the run then has the receive time ``N - m + s``, and the
 run's output start is
 

@@ -53,6 +53,13 @@ flat           both      1.1 clean run, fdf899c  +0.099     0        +0.108     
 eco            top       1.2, metal ECO          +0.83      0        +0.14     0         0 (router)   5,377,098
 sign-off       top       1.2, ECO, PASS          +0.690     0        +0.108    0         0            5,377,098
 flat           both      1.2 clean run, 734d840  +0.060     0        +0.108                           5,377,098
+eco            engine    1.3, working build      +1.06      0        +0.14     0         0 (router)   1,092,722
+sign-off       engine    1.3, working, PASS      +0.995     0        +0.123    0         0            1,092,722
+eco            top       1.3, first, open route  -          -        -         0         2 (router)   5,377,098
+eco            top       1.3, knot closed        +0.69      0        +0.14     0         0 (router)   5,377,098
+sign-off       top       1.3, first, FAIL        +0.677     0        +0.116    0         0            5,377,098
+sign-off       top       1.3, working, PASS      +0.677     0        +0.116    0         0            5,377,098
+flat           both      1.3 working build       +0.677     0        +0.116                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 The flat rows are the project's flat timing of both levels
@@ -71,6 +78,8 @@ first pass layouts       first layout pass, top with the first       +0.284 (fun
                          commit fdf899c
 1.2 clean run, 734d840   release 1.2's ECO layout, clean             +0.025 (bist)           +0.060
                          ``make signoff`` of commit 734d840
+1.3 working build        release 1.3's layouts, working build of     +0.677 (every mode)     +0.677
+                         commits a1b41f3 to a8ba29c, no clean run
 =======================  ==========================================  ======================  ============
 
 2. Records
@@ -91,7 +100,12 @@ check only (12 shorts with an obstruction), and the figures of the row are
 those of that run, equal to the release's. Once the blockages were taken out
 after the last route, the release rows are of commit fdf899c. The rows from
 "1.2" on are release 1.2's ECO on that layout (``release_1_2.rst``); its
-ECO row is the flow's own timing after the ECO stage.
+ECO row is the flow's own timing after the ECO stage. The rows from "1.3" on are
+release 1.3's new layouts on the working build (``release_1_3.rst``). Its
+first top route left two router faults at the pin edge of a reorder macro,
+which the ECO stage's timing then could not extract, so that row has no
+slack; the next route, with further rounds, closed in the ECO stage. Its
+first top sign-off failed only on a stale crossing entry.
 
 =========================  =================================================
 Record                     Content
