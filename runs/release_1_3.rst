@@ -42,6 +42,17 @@ top project checks                    pass            scan (21 chains), reset, f
 ``.ci/run``, a clean clone            passed          419 s with an empty HOME, at commit 2636c84
 ====================================  ==============  ==============================================
 
+The whole runs printed the lines below.
+
+::
+
+    SIGNOFF PASS tcd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL froe_tcd (not signed off): 29 passed; failed: crossings; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS froe_tcd: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``record`` is not applicable in a run with ``--record``, which writes the
+figures to ``runs/signoff.csv`` instead of comparing them.
+
 2. What Changed Since 1.2, and Why
 ==================================
 

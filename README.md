@@ -12,9 +12,9 @@ the engine partition `tcd_engine`, placed four times, and the top
 
 ![Routed top, final layout](runs/pictures/top_route.png)
 
-The picture shows release 1.1's top; release 1.2's change in the spine is in
-`runs/pictures/eco_spares.png` (drawn at commit 4c3a9f7). Neither has been
-drawn again for release 1.3.
+The picture shows release 1.3's routed top on the working build
+(`make picture-top`); release 1.2's change in the spine is in
+`runs/pictures/eco_spares.png`, drawn at commit 4c3a9f7.
 
 ## Releases
 
