@@ -33,12 +33,14 @@ froe_tcd, whole run after the fix     SIGNOFF PASS    30 checks passed, ``levels
                                                       PASS, ``record`` written
 engine project checks                 all pass but    floorplan: routed utilization 54.72%,
                                       one             over the check's 54.5%
-top project checks                    pass            scan (21 chains), reset, flat timing (every
+top project checks                    all pass but    scan (21 chains), reset, flat timing (every
+                                      one
                                                       mode, both corners), IR and current density,
                                                       trunk, netlist function, antennas, spares
                                                       (8 groups, 8 diode clusters, none in use),
                                                       whole-chip netlist at zero delay (12 runs,
-                                                      both dividers)
+                                                      both dividers); the SDF runs fail in two of
+                                                      four (section 6)
 ``.ci/run``, a clean clone            passed          419 s with an empty HOME, at commit 2636c84
 ====================================  ==============  ==============================================
 
@@ -207,9 +209,19 @@ for the next layout pass.
   enable and hold at the two timed pins), on the unchanged outline.
 - The engine boundary arrivals of section 3 are derived from slacks, not
   reported by a run of their own.
+- The whole-chip runs with SDF (typical corner, ``check-chip-netlist``)
+  fail in two of four runs. ``bist`` and ``faults`` pass, with 0 timing-check
+  violations after the first reset. The workload run stops with "cfg_in_ready
+  1, cfg_out_valid 0 at core edge 11, under 3 edges after core reset", and
+  the run at both dividers with "cfg_in_ready 1, cfg_out_valid 0 at core edge
+  1972 during core reset" in its resets case at divider 13. The zero-delay
+  runs of the same netlists pass. These checks of the ports around a core
+  reset are new in this release's bench; whether the bench samples those
+  ports without allowing for the delays of the routed netlist, or the
+  netlist misbehaves, has not been analysed yet.
 - The hand-off views of both levels and their checks (``make views
-  checks-views``) and the whole-chip runs with SDF had not finished when this
-  record was written, so they are not recorded here.
+  checks-views``) had not finished when this record was written, so they are
+  not recorded here.
 - Mutant 18 of the top's draw (the ``mbist_en`` synchronizer's first stage
   without reset) survives: it shows only as a BIST start one edge earlier
   when ``mbist_en`` is high at the reset release, and the interface gives the

@@ -126,10 +126,13 @@ Open:
   `signoff run --release` yet, so it is not marked at a commit.
 - The engine's routed utilization is 54.72%, over the floorplan check's
   54.5% around the 54% of the requirements (`check-floorplan-final` fails).
-- The hand-off views of the 1.3 layouts and their checks, and the
-  whole-chip runs with SDF, have not been recorded (`runs/release_1_3.rst`,
-  section 6). Every other project check passes on the 1.3 layouts except
-  the engine's utilization.
+- The whole-chip runs with SDF fail in the workload run and the run at both
+  dividers, on the bench's new checks of `cfg_in_ready` around a core reset;
+  `bist` and `faults` pass, and so do all 12 zero-delay runs. The cause has
+  not been analysed (`runs/release_1_3.rst`, section 6).
+- The hand-off views of the 1.3 layouts and their checks have not been
+  recorded. Every other project check passes on the 1.3 layouts except the
+  engine's utilization.
 - Timing at 6.5 ns is the next release's work: the survey finds 27 failing
   flat endpoints, all in the top's own logic, worst -0.323 ns; the engine
   alone passes with +0.024 ns (`runs/release_1_3.rst`, section 5).
