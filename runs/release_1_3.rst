@@ -41,7 +41,10 @@ top project checks                    all pass but    scan (21 chains), reset, f
                                                       whole-chip netlist at zero delay (12 runs,
                                                       both dividers); the SDF runs fail in two of
                                                       four (section 6)
-``.ci/run``, a clean clone            passed          419 s with an empty HOME, at commit 2636c84
+hand-off views and their checks      all pass but    engine outline and pins against 1.0's record:
+                                      one             270 pin differences (section 6)
+``.ci/run``, a clean clone            passed          419 s with an empty HOME, at commit 2636c84;
+                                                      455 s at ba4d3ef
 ====================================  ==============  ==============================================
 
 The whole runs printed the lines below.
@@ -209,6 +212,16 @@ for the next layout pass.
   enable and hold at the two timed pins), on the unchanged outline.
 - The engine boundary arrivals of section 3 are derived from slacks, not
   reported by a run of their own.
+- The engine's pins are not at release 1.0's places: the view check of the
+  outline and pins (``check-views-outline``) finds 270 differences in the
+  engine's LEF, with its outline unchanged. The engine flow places its pins
+  with ``place_pins`` in the two regions of the east edge, which kept 1.0's
+  places through release 1.1 but not with this netlist. The top's outline and
+  pins match 1.0's record, so the chip sees no change, but the engine level
+  misses the release's rule. The fix is to place the engine's pins from the
+  record, as the top's flow already does, and lay both levels out again.
+- The hand-off views of both levels pass their Liberty and SDC checks
+  (``make views checks-views``), apart from the engine outline check above.
 - The whole-chip runs with SDF (typical corner, ``check-chip-netlist``)
   fail in two of four runs. ``bist`` and ``faults`` pass, with 0 timing-check
   violations after the first reset. The workload run stops with "cfg_in_ready
@@ -219,9 +232,6 @@ for the next layout pass.
   reset are new in this release's bench; whether the bench samples those
   ports without allowing for the delays of the routed netlist, or the
   netlist misbehaves, has not been analysed yet.
-- The hand-off views of both levels and their checks (``make views
-  checks-views``) had not finished when this record was written, so they are
-  not recorded here.
 - Mutant 18 of the top's draw (the ``mbist_en`` synchronizer's first stage
   without reset) survives: it shows only as a BIST start one edge earlier
   when ``mbist_en`` is high at the reset release, and the interface gives the

@@ -130,8 +130,11 @@ Open:
   dividers, on the bench's new checks of `cfg_in_ready` around a core reset;
   `bist` and `faults` pass, and so do all 12 zero-delay runs. The cause has
   not been analysed (`runs/release_1_3.rst`, section 6).
-- The hand-off views of the 1.3 layouts and their checks have not been
-  recorded. Every other project check passes on the 1.3 layouts except the
+- The engine's pins moved from release 1.0's places (270 differences in the
+  outline and pin check of its view; the outline is unchanged). The top's
+  outline and pins match 1.0. The engine flow must place its pins from the
+  record, as the top's does, and both levels be laid out again.
+- Every other project and view check passes on the 1.3 layouts except the
   engine's utilization.
 - Timing at 6.5 ns is the next release's work: the survey finds 27 failing
   flat endpoints, all in the top's own logic, worst -0.323 ns; the engine
