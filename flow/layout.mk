@@ -17,7 +17,9 @@ PNR_SUM_TEXT := $(PNR) $(PNR_VERSION)
 
 ENGINE_LAYOUT := $(BUILD)/layout
 ENGINE_SDC    := constraints/tcd_engine/flow.sdc
-ENGINE_ENV    := LAYOUT_DIR=$(ENGINE_LAYOUT) LAYOUT_NETLIST=$(ENGINE_NETLIST) LAYOUT_SDC=$(ENGINE_SDC)
+ENGINE_PINS   := $(ENGINE_LAYOUT)/pins.txt
+ENGINE_ENV    := LAYOUT_DIR=$(ENGINE_LAYOUT) LAYOUT_NETLIST=$(ENGINE_NETLIST) LAYOUT_SDC=$(ENGINE_SDC) \
+                 LAYOUT_PINS=$(ENGINE_PINS)
 ENGINE_SETUP  := $(FLOW_LIB) flow/tcd_engine/setup.tcl tools/tools.mk \
                  $(sort $(wildcard constraints/tcd_engine/*.sdc))
 ENGINE_PLACED := $(ENGINE_LAYOUT)/place.odb $(ENGINE_LAYOUT)/place.def \
@@ -25,11 +27,17 @@ ENGINE_PLACED := $(ENGINE_LAYOUT)/place.odb $(ENGINE_LAYOUT)/place.def \
 ENGINE_VIEWS  := $(ENGINE_LAYOUT)/tcd_engine.lef \
                  $(foreach corner,slow typ fast,$(ENGINE_LAYOUT)/tcd_engine_$(corner).lib)
 
-SUM_FILES_engine-floorplan := $(ENGINE_NETLIST) $(ENGINE_SETUP) flow/tcd_engine/floorplan.tcl
+# The pin places of release 1.0's abstracts, which the top and the chip hold,
+# from their record
+PIN_RECORD := checks/release_1_0_outline.json
+
+SUM_FILES_engine-floorplan := $(ENGINE_NETLIST) $(ENGINE_SETUP) flow/tcd_engine/floorplan.tcl \
+                              $(PIN_RECORD) checks/outline_pins.py
 SUM_TEXT_engine-floorplan  := $(PNR_SUM_TEXT)
 $(ENGINE_LAYOUT)/engine-floorplan.sum: $(ENGINE_NETLIST)
 
 $(ENGINE_LAYOUT)/floorplan.odb: $(ENGINE_LAYOUT)/engine-floorplan.sum
+	python3 checks/outline_pins.py pins --level engine --record $(PIN_RECORD) > $(ENGINE_PINS)
 	$(ENGINE_ENV) $(PNR) flow/tcd_engine/floorplan.tcl > $(ENGINE_LAYOUT)/floorplan.log 2>&1
 
 SUM_FILES_engine-grid := $(ENGINE_LAYOUT)/floorplan.odb $(ENGINE_SETUP) flow/tcd_engine/grid.tcl
@@ -145,10 +153,6 @@ TOP_SETUP  := $(FLOW_LIB) flow/froe_tcd/setup.tcl tools/tools.mk $(ENGINE_VIEWS)
               $(sort $(wildcard constraints/froe_tcd/*.sdc))
 TOP_PLACED := $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/place.def \
               $(TOP_LAYOUT)/froe_tcd.v $(TOP_LAYOUT)/scan_chains.txt
-
-# The pin places of release 1.0's abstract, which the chip holds, from its
-# record
-PIN_RECORD := checks/release_1_0_outline.json
 
 SUM_FILES_top-floorplan := $(TOP_NETLIST) $(TOP_SETUP) flow/froe_tcd/floorplan.tcl $(PIN_RECORD) checks/outline_pins.py
 SUM_TEXT_top-floorplan  := $(PNR_SUM_TEXT)

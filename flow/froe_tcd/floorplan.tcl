@@ -140,27 +140,8 @@ cut_rows
 # south across the spine with core_clk in the middle. Each pin's shape comes
 # from the record of release 1.0's abstract, one "name layer x0 y0 x1 y1"
 # line each.
-set block [ord::get_db_block]
-set pin_list [open $::env(LAYOUT_PINS)]
-set placed {}
-while {[gets $pin_list line] >= 0} {
-  lassign $line name layer x0 y0 x1 y1
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "pin record: no port $name"
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  $bpin setPlacementStatus FIRM
-  lappend placed $name
-}
-close $pin_list
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] ni $placed && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-    error "pin record: port [$bterm getName] has no place"
-  }
-}
-puts "Pins: [llength $placed] placed as release 1.0 placed them"
+set placed [place_recorded_pins $::env(LAYOUT_PINS)]
+puts "Pins: $placed placed as release 1.0 placed them"
 
 # ----------------------------------------------------------------------------
 # Scan twins

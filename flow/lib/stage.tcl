@@ -66,3 +66,89 @@ proc halo_box {inst} {
   }
   error "[$inst getName] has no halo"
 }
+
+# Pins from a record, one "name layer x0 y0 x1 y1" line each; every signal
+# port must have a line
+proc place_recorded_pins {file} {
+  set block [ord::get_db_block]
+  set pin_list [open $file]
+  set placed {}
+  while {[gets $pin_list line] >= 0} {
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin record: no port $name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus FIRM
+    lappend placed $name
+  }
+  close $pin_list
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $placed && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      error "pin record: port [$bterm getName] has no place"
+    }
+  }
+  return [llength $placed]
+}
+
+# Tie cells shared by nearby loads
+# Repair gives each load of a constant a tie cell of its own. Loads within
+# one square of the grid share a tie cell instead, up to the Liberty fanout
+# limit, and the nets are kept whole under dont_touch. The spare groups'
+# own ties are left as they are.
+proc share_tie_cells {square max_loads} {
+  set block [ord::get_db_block]
+  set step [dbu $square]
+  set shared 0
+  foreach {tie_master output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set master [[ord::get_db] findMaster $tie_master]
+    set old_ties {}
+    set bins {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
+        continue
+      }
+      foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lassign [[$iterm getInst] getLocation] x y
+          dict lappend bins "[expr {$x / $step}] [expr {$y / $step}]" $iterm
+        }
+      }
+      lappend old_ties $inst
+    }
+
+    dict for {bin loads} $bins {
+      for {set first 0} {$first < [llength $loads]} {incr first $max_loads} {
+        set group [lrange $loads $first [expr {$first + $max_loads - 1}]]
+        set name [format "tie_shared_%d" $shared]
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm $output] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        incr shared
+      }
+    }
+
+    foreach inst $old_ties {
+      set net [[$inst findITerm $output] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return $shared
+}

@@ -103,12 +103,11 @@ cut_rows
 # Ports
 # ----------------------------------------------------------------------------
 
-# South 170 um of the east edge, window, decisions and clock lowest
-set first_ports [get_ports {core_clk win_* dec_*}]
-set other_ports [delete_from_list [get_ports *] $first_ports]
-set_io_pin_constraint -pin_names $first_ports -region right:0-70
-set_io_pin_constraint -pin_names $other_ports -region right:70-170
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 0.84
+# The pins stand where release 1.0 put them, since the top and the chip hold
+# that abstract: the south 170 um of the east edge, window, decisions and
+# clock lowest
+set placed [place_recorded_pins $::env(LAYOUT_PINS)]
+puts "Pins: $placed placed as release 1.0 placed them"
 
 # ----------------------------------------------------------------------------
 # Scan twins

@@ -58,6 +58,11 @@ if {[llength [unchained_flops]] > 0} {
 # Placement
 # ----------------------------------------------------------------------------
 
+# Synthesis buffered the nets before the cells had places, so its buffers
+# go and repair_design buffers again from the placed wires
+remove_buffers
+
+puts "Tie cells: [share_tie_cells 30 8] shared by nearby loads"
 global_placement -timing_driven -routability_driven -density 0.6
 
 estimate_parasitics -placement
