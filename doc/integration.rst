@@ -473,6 +473,12 @@ sequence is as follows:
    ``r + 64``, and its decisions appear on ``pcs_data`` 544 ``rx_clk`` cycles
    after the FFE took each sample.
 
+Edge ``r`` is exact for a release that comes at least the block's clock
+insertion (up to 2.2 ns at the slow corner) after a ``core_clk`` edge at the
+pins; an earlier release may be taken one edge sooner (Interface, section
+6.4). Software that counts edges from the release should allow for that
+edge, or release the reset late in the clock's period.
+
 An ``rx_rst_n`` alone clears only the read side and the output stage. The
 read side then rejoins the run at a block start with the latency that it had
 before. The Interface, sections 4 and 6, gives the exact edges.

@@ -215,6 +215,17 @@ functional and BIST modes. That covers both two-stage synchronizers of the
 slower clock and the count's reset synchronizer, and every pipeline that a
 reset clears is cleared asynchronously. The resets may overlap in any way.
 
+6.4 Reset timing
+----------------
+
+Both resets are asynchronous, and the rules above count from the edge at
+which the chip takes the change. A release less than the clock insertion
+(up to 2.2 ns at the slow corner) after an edge at the pins may be taken at
+that edge, so ``r`` is then one edge earlier than the first edge with the
+reset high at the pins. An assertion less than 2.6 ns before an edge may
+not have reached the ports at that edge. A release later in the period and
+an assertion earlier give exactly the edges of sections 4.1 and 6.2.
+
 7. Output and Latency
 =====================
 

@@ -113,6 +113,15 @@ Kind    Event                    Arguments
                                  and its bit in bits 7:0, modulo the width
 ======  =======================  ===========================================
 
+Each reset is asserted between 10% and 60% of both clocks' periods after
+an edge and released between 40% and 90%. The chip's clock insertion (up to
+2.2 ns) then passes before a release, and an assertion reaches the ports
+before the next edge, so that the bench and the netlist take the same edge
+``r`` (interface section 6.4). The whole-chip runs with routed delays depend
+on this. With a window of 10% on either side of an edge, a release 0.8 ns
+after an edge was taken one edge early by the routed netlist, and an
+assertion 1.2 ns before an edge had not reached ``cfg_in_ready`` by it.
+
 A memory fault is a cell that reads its stuck value on either port. The
 macro models in ``tb/models`` take it from variables of the bench's package
 and otherwise behave as the kit's functional models. A case with faults

@@ -34,6 +34,8 @@ ZERO_TIE_SIGMA = 1.0
 ZERO_TIE_RATE = 0.5
 PLANNING_RX = 15000
 RESET_MINIMUM = 32000
+ASSERT_WINDOW = (0.1, 0.6)
+RELEASE_WINDOW = (0.4, 0.9)
 RESTART_END_RX = 14000
 COUNT_SOURCE = 64000
 COUNT_SPAN = 65280
@@ -175,18 +177,23 @@ def check_rx_first(clocks):
 
 
 def quiet_time(clocks, near, length=0):
-    # Both edges of a reset are kept clear of both clocks' edges
-    limit = clocks.core_period // 10
+    # A reset is asserted between 10% and 60% of both clocks' periods after
+    # an edge and released between 40% and 90%. The chip's clock insertion
+    # (up to 2.2 ns) then passes before a release, and the reset reaches the
+    # ports before the next edge, so that edge r is the same in the chip and
+    # at its pins. A length of 0 places a release alone.
+    def clear(time, window):
+        for period, first in ((clocks.core_period, 0), (clocks.rx_period, clocks.rx_first)):
+            phase = (time - first) % period
+            if not window[0] * period <= phase <= window[1] * period:
+                return False
+        return True
+
     time = near
     while True:
-        clear = True
-        for edge in (time, time + length):
-            core = edge % clocks.core_period
-            rx = (edge - clocks.rx_first) % clocks.rx_period
-            if min(core, clocks.core_period - core) < limit or \
-                    min(rx, clocks.rx_period - rx) < limit:
-                clear = False
-        if clear:
+        if length == 0 and clear(time, RELEASE_WINDOW):
+            return time
+        if length > 0 and clear(time, ASSERT_WINDOW) and clear(time + length, RELEASE_WINDOW):
             return time
         time += 100
 
