@@ -63,6 +63,7 @@ if {[llength [unchained_flops]] > 0} {
 remove_buffers
 
 puts "Tie cells: [share_tie_cells 30 8] shared by nearby loads"
+global_connect
 global_placement -timing_driven -routability_driven -density 0.6
 
 estimate_parasitics -placement
