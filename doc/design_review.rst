@@ -170,12 +170,12 @@ G6      medium    Found while laying out release 1.1: sign-off's antenna check  
                   diode beside the pin joined the wire on Metal5 alone, and the     within 20% of the limit.
                   abstract showed only a drive-1 buffer's gate (0.18 um2) behind
                   the pin.
-H1      medium    The engines' mbist_en pins are driven by bist_mode, a core_clk    Closed in release 1.3: the engine registers mbist_en in one     Closed, release 1.3 runs: engine sign-off times
-                  register of the BIST controller, and inside the engine the pin    flip-flop, reset to 0, and every use takes that copy. The       the pin at its budget (+1.669 ns setup, +0.156 ns
-                  gated the control's output enable, a core_clk path into run,      engine holds the pin in no mode and times it with 60% of the    hold); top sign-off times bist_mode to the pins
-                  block_arrival, block_start and issue_index. The engine held       period left to the top. The top times bist_mode to each engine  through the views (+1.959 ns, +0.681 ns); flat
-                  mbist_en constant in every mode, and the top bounded the pins at  pin through the engine's timing view, with no exception.        check; Froe-TCD Release 1.3: Records, section 3
-                  7.5 ns without clock latency and dropped their hold, so neither
+H1      medium    The engines' mbist_en pins are driven by bist_mode, a core_clk    Closed in release 1.3: the engine registers mbist_en in one     Closed, clean run of release 1.3: engine sign-off
+                  register of the BIST controller, and inside the engine the pin    flip-flop, reset to 0, and every use takes that copy. The       times the pin at its budget (+1.563 ns setup,
+                  gated the control's output enable, a core_clk path into run,      engine holds the pin in no mode and times it with 60% of the    +0.229 ns hold); top sign-off times bist_mode to
+                  block_arrival, block_start and issue_index. The engine held       period left to the top. The top times bist_mode to each engine  the pins through the views (+2.940 ns, +0.792 ns);
+                  mbist_en constant in every mode, and the top bounded the pins at  pin through the engine's timing view, with no exception.        flat check +2.941 ns and +0.792 ns; Froe-TCD
+                  7.5 ns without clock latency and dropped their hold, so neither                                                                   Release 1.3: Records, section 3
                   level timed the path. Only the flat check timed it whole: +0.064
                   ns on release 1.1 (bist, slow, u_engine0 issue_index[3]).
 H2      low       The runs table's last flat row gave +0.099 ns, the func figure    Each flat row names its layouts and run and gives the func      Froe-TCD Runs: Summary, sections 1 and 2
@@ -206,10 +206,11 @@ J4      medium    The engine bench lowered mbist_en after a failing read and    
                   one edge later.                                                   controller waits more than two cycles after bist_mode rises
                                                                                     before its first access.
 J5      low       The top dropped hold to u_engine*/core_rst_n and the engine       The engine times its core_rst_n port as a core_clk input with   both levels' sign-off with no exception on the
-                  dropped hold from its core_rst_n port, so the release edge from   half the period left to the top, with no exception, and its     pin: engine recovery +1.072 ns, removal +0.163 ns;
-                  the top's synchronizer into the engines' registers was checked    timing views carry the recovery and removal checks as setup     top through the engine's views +1.369 ns (setup
-                  for removal only by the flat script (+0.108 ns at 1.2).           and hold arcs of the pin, which the top's sign-off times        arc) and +1.150 ns (hold arc); flat check,
-                                                                                    (design plan, section 2.2).                                     Froe-TCD Release 1.3: Records, section 3
+                  dropped hold from its core_rst_n port, so the release edge from   half the period left to the top, with no exception, and its     pin, clean run of release 1.3: engine recovery
+                  the top's synchronizer into the engines' registers was checked    timing views carry the recovery and removal checks as setup     +1.347 ns, removal +0.106 ns; top through the
+                  for removal only by the flat script (+0.108 ns at 1.2).           and hold arcs of the pin, which the top's sign-off times        engine's views +1.465 ns (setup arc) and +0.859 ns
+                                                                                    (design plan, section 2.2).                                     (hold arc); flat check +1.466 ns and +0.859 ns;
+                                                                                                                                                    Froe-TCD Release 1.3: Records, section 3
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 2. Checked and Sound

@@ -80,9 +80,10 @@ Release 1.3 is a new set of base layers for both levels, on the outlines,
 pins and supply taps of release 1.0, so the chip takes every view of both
 levels again: GDS, LEF, netlists, SPEF, Liberty and SDCs. The outline and
 the pin places are those of section 2. Its figures are recorded in
-Froe-TCD Release 1.3: Records, from the working-build runs named there; a
-clean run of the release has not been made yet, and the other sections of
-this document still give the figures of release 1.1.
+Froe-TCD Release 1.3: Records, from the clean ``make signoff`` of commit
+e4edf20 and the release runs of both levels on that build. The other
+sections of this document still give the figures of release 1.1 unless a
+figure is marked as one of release 1.3.
 
 The changes that the chip sees are the following.
 
@@ -91,13 +92,26 @@ The changes that the chip sees are the following.
   changes (Interface, section 9.4). Both ``mbist_en`` and ``core_rst_n`` are
   timed at both levels with no exception: the engine's views carry setup and
   hold arcs on both pins, the latter from the recovery and removal checks of
-  the registers behind the reset pin. Top sign-off reads +1.369 ns and
-  +1.150 ns on the reset release and +1.959 ns and +0.681 ns on
-  ``mbist_en``.
+  the registers behind the reset pin. Top sign-off of release 1.3 reads
+  +1.465 ns and +0.859 ns on the reset release and +2.940 ns and +0.792 ns
+  on ``mbist_en``.
 - **Registers.** ``LATENCY`` (0x007) reads 544, ``REVISION`` reads 0x0200,
   and the new CLOCK register (0x008) holds the core clock divider.
 - **Timing of the top's ports.** Every port budget of section 5 is
   unchanged.
+
+The main sign-off figures of release 1.3 are listed below, from the clean
+run of commit e4edf20.
+
+==============================  ======================  ======================
+Figure                          ``froe_tcd``            ``tcd_engine``
+==============================  ======================  ======================
+checks passed                   31                      30
+worst setup slack               +0.533 ns               +1.052 ns
+worst hold slack                +0.124 ns               +0.069 ns
+power at the workload           94.99 mW                21.27 mW
+static IR drop, VDD / VSS       0.442% / 0.477%         0.061% / 0.054%
+==============================  ======================  ======================
 
 The design runs at two core clock grades from the same 2 GHz synthesizer,
 with ``rx_clk`` at 125 MHz in both. Software writes CLOCK to match the clock

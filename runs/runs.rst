@@ -60,6 +60,12 @@ eco            top       1.3, knot closed        +0.69      0        +0.14     0
 sign-off       top       1.3, first, FAIL        +0.677     0        +0.116    0         0            5,377,098
 sign-off       top       1.3, working, PASS      +0.677     0        +0.116    0         0            5,377,098
 flat           both      1.3 working build       +0.677     0        +0.116                           5,377,098
+eco            engine    1.3, pins, shared ties  +1.10      0        +0.07     0         0 (router)   1,092,722
+sign-off       engine    1.3, first, FAIL        +1.052     0        +0.069    0         0            1,092,722
+eco            top       1.3, laid out again     +0.57      0        +0.14     0         0 (router)   5,377,098
+sign-off       engine    1.3, clean, PASS        +1.052     0        +0.069    0         0            1,092,722
+sign-off       top       1.3, clean, PASS        +0.533     0        +0.124    0         0            5,377,098
+flat           both      1.3 clean run, e4edf20  +0.532     0        +0.076                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 The flat rows are the project's flat timing of both levels
@@ -80,6 +86,8 @@ first pass layouts       first layout pass, top with the first       +0.284 (fun
                          ``make signoff`` of commit 734d840
 1.3 working build        release 1.3's layouts, working build of     +0.677 (every mode)     +0.677
                          commits a1b41f3 to a8ba29c, no clean run
+1.3 clean run, e4edf20   release 1.3's final layouts, clean          +0.532 (func, bist)     +0.532
+                         ``make signoff`` of commit e4edf20
 =======================  ==========================================  ======================  ============
 
 2. Records
@@ -105,7 +113,11 @@ release 1.3's new layouts on the working build (``release_1_3.rst``). Its
 first top route left two router faults at the pin edge of a reorder macro,
 which the ECO stage's timing then could not extract, so that row has no
 slack; the next route, with further rounds, closed in the ECO stage. Its
-first top sign-off failed only on a stale crossing entry.
+first top sign-off failed only on a stale crossing entry. The engine and the top were then laid out again,
+with the engine's pins from release 1.0's record and shared tie cells; the
+engine's first sign-off of that layout failed only on the record file (wire
+length 2.2% over), and the rows "1.3, clean" are the clean ``make signoff``
+of commit e4edf20.
 
 =========================  =================================================
 Record                     Content
