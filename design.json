@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.5,
+      "target_ns": 6.5
     },
     {
       "port": "rx_clk",
@@ -70,9 +70,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=0x0200",
+      "+test=workload +revision=0x0300",
       "+test=resets",
-      "+test=config +revision=0x0200",
+      "+test=config +revision=0x0300",
       "+test=restarts",
       "+test=gaps",
       "+test=bist",
@@ -81,7 +81,7 @@
       "+test=stress",
       "+test=faults",
       "+test=quiet",
-      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0200"
+      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0300"
     ]
   },
   "spec": "doc/spec.rst",

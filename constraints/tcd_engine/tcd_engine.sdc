@@ -8,12 +8,12 @@
 # core_clk
 # ----------------------------------------------------------------------------
 
-# The core clock of the grade, 7.5 ns in sign-off. A speed survey sets
+# The core clock of the grade, 6.5 ns in sign-off. A speed survey sets
 # FROE_CORE_PERIOD to time the same layout at another grade.
 if {[info exists ::env(FROE_CORE_PERIOD)]} {
     set grade_period $::env(FROE_CORE_PERIOD)
 } else {
-    set grade_period 7.5
+    set grade_period 6.5
 }
 
 # Scan shift and capture run at 25 MHz
