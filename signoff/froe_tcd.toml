@@ -134,16 +134,16 @@ reason = "the run flags into the read side, the decision valid and the tag fault
 [[crossing]]
 scheme = "qualified"
 from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
-to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+to     = ["u_reorder_read.held_start", "u_reorder_read.parity"]
 modes  = ["func", "bist"]
-reason = "R0 and the run parity are held by the core side while the run flag is high, and the read side takes them only behind its synchronized run flag"
+reason = "R0 and the run parity are held by the core side while the run flag is high. The read side loads its copy of R0 only while its synchronized run flag is low and holds it while the flag is high, and takes the parity only behind that flag, so the seek that follows is timed on rx_clk alone"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_input_stage.output_start", "u_input_stage.run_parity"]
-to     = ["u_reorder_read.block", "u_reorder_read.index", "u_reorder_read.running", "u_reorder_read.parity"]
+to     = ["u_reorder_read.held_start", "u_reorder_read.parity"]
 modes  = ["capture"]
-reason = "the read side takes R0 and the run parity only behind its synchronized run flag. A scanned state need not hold them, but the tester pulses core_clk and rx_clk in separate capture cycles at least one core period apart, so they have settled at every rx_clk edge, and set_max_delay bounds them to one core period"
+reason = "the read side loads its copy of R0 while its synchronized run flag is low and takes the run parity only behind that flag. A scanned state need not hold them, but the tester pulses core_clk and rx_clk in separate capture cycles at least one core period apart, so they have settled at every rx_clk edge, and set_max_delay bounds them to one core period"
 
 [[crossing]]
 scheme = "other"

@@ -62,7 +62,9 @@ module froe_tcd
   logic [4:0]                 window_tail;
   logic [TAPSET_W-1:0]        pending_taps;
   logic [3:0]                 clock_divider;
-  logic [TAPSET_W-1:0]        slicer_taps;
+  logic                       next_valid;
+  logic                       next_first;
+  logic                       next_zero;
   logic [SEED_W-1:0]          slicer_seed;
   logic [3:0]                 win_valid;
   logic [3:0]                 win_first;
@@ -101,6 +103,12 @@ module froe_tcd
   logic                       bist_write;
   logic                       bist_read;
   logic                       bist_port;
+  logic                       spine_mode;
+  logic [7:0]                 spine_address;
+  logic                       spine_data;
+  logic                       spine_write;
+  logic                       spine_read;
+  logic                       spine_port;
   logic [1:0]                 reorder_bist_fail;
   logic [13:0]                bist_result;
   logic                       bist_result_done;
@@ -177,6 +185,8 @@ module froe_tcd
     .count         (core_count),
     .sample_valid  (sample_valid),
     .sample_first  (sample_first),
+    .next_valid    (next_valid),
+    .next_first    (next_first),
     .sample_data   (sample_data),
     .run_active    (run_active),
     .ctl_enable    (ctl_enable),
@@ -198,7 +208,7 @@ module froe_tcd
     .window_tail   (window_tail),
     .pending_taps  (pending_taps),
     .slicer_seed   (slicer_seed),
-    .slicer_taps   (slicer_taps),
+    .next_zero     (next_zero),
     .win_valid     (win_valid),
     .win_first     (win_first),
     .win_data      (win_data),
@@ -211,10 +221,12 @@ module froe_tcd
   tcd_slicer u_slicer (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .sample_valid (sample_valid),
-    .sample_first (sample_first),
+    .test_mode    (test_mode),
+    .next_valid   (next_valid),
+    .next_first   (next_first),
+    .next_zero    (next_zero),
     .sample_data  (sample_data),
-    .taps         (slicer_taps),
+    .pending_taps (pending_taps),
     .seed         (slicer_seed)
   );
 
@@ -237,12 +249,12 @@ module froe_tcd
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
     .sts_overrun (engine_overrun[0]),
-    .mbist_en    (bist_mode),
-    .mbist_addr  (bist_address),
-    .mbist_data  (bist_data),
-    .mbist_write (bist_write),
-    .mbist_read  (bist_read),
-    .mbist_port  (bist_port),
+    .mbist_en    (spine_mode),
+    .mbist_addr  (spine_address),
+    .mbist_data  (spine_data),
+    .mbist_write (spine_write),
+    .mbist_read  (spine_read),
+    .mbist_port  (spine_port),
     .mbist_fail  (engine_bist_fail[2:0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -265,12 +277,12 @@ module froe_tcd
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
     .sts_overrun (engine_overrun[1]),
-    .mbist_en    (bist_mode),
-    .mbist_addr  (bist_address),
-    .mbist_data  (bist_data),
-    .mbist_write (bist_write),
-    .mbist_read  (bist_read),
-    .mbist_port  (bist_port),
+    .mbist_en    (spine_mode),
+    .mbist_addr  (spine_address),
+    .mbist_data  (spine_data),
+    .mbist_write (spine_write),
+    .mbist_read  (spine_read),
+    .mbist_port  (spine_port),
     .mbist_fail  (engine_bist_fail[5:3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -293,12 +305,12 @@ module froe_tcd
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
     .sts_overrun (engine_overrun[2]),
-    .mbist_en    (bist_mode),
-    .mbist_addr  (bist_address),
-    .mbist_data  (bist_data),
-    .mbist_write (bist_write),
-    .mbist_read  (bist_read),
-    .mbist_port  (bist_port),
+    .mbist_en    (spine_mode),
+    .mbist_addr  (spine_address),
+    .mbist_data  (spine_data),
+    .mbist_write (spine_write),
+    .mbist_read  (spine_read),
+    .mbist_port  (spine_port),
     .mbist_fail  (engine_bist_fail[8:6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -321,12 +333,12 @@ module froe_tcd
     .ctl_tail    (ctl_tail),
     .ctl_enable  (ctl_enable),
     .sts_overrun (engine_overrun[3]),
-    .mbist_en    (bist_mode),
-    .mbist_addr  (bist_address),
-    .mbist_data  (bist_data),
-    .mbist_write (bist_write),
-    .mbist_read  (bist_read),
-    .mbist_port  (bist_port),
+    .mbist_en    (spine_mode),
+    .mbist_addr  (spine_address),
+    .mbist_data  (spine_data),
+    .mbist_write (spine_write),
+    .mbist_read  (spine_read),
+    .mbist_port  (spine_port),
     .mbist_fail  (engine_bist_fail[11:9]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -421,6 +433,29 @@ module froe_tcd
     .result_done  (bist_result_done)
   );
 
+  // One stage on the free-running clock at the spine, ahead of every macro
+  // and engine. The controller's own clock stops two edges after the
+  // request falls, before bist_mode could be seen low through a stage on
+  // it. Each collar and engine compares against its own delayed strobes,
+  // so the extra edge shifts the compare with the access.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      spine_mode    <= 1'b0;
+      spine_address <= '0;
+      spine_data    <= 1'b0;
+      spine_write   <= 1'b0;
+      spine_read    <= 1'b0;
+      spine_port    <= 1'b0;
+    end else begin
+      spine_mode    <= bist_mode;
+      spine_address <= bist_address;
+      spine_data    <= bist_data;
+      spine_write   <= bist_write;
+      spine_read    <= bist_read;
+      spine_port    <= bist_port;
+    end
+  end
+
   // ==========================================================================
   // Reorder buffer and output
   // ==========================================================================
@@ -451,12 +486,12 @@ module froe_tcd
     .read          (reorder_read[0]),
     .read_address  (reorder_read_address),
     .read_data     (reorder_read_data[0]),
-    .bist_mode     (bist_mode),
-    .bist_address  (bist_address),
-    .bist_data     (bist_data),
-    .bist_write    (bist_write),
-    .bist_read     (bist_read),
-    .bist_port     (bist_port),
+    .bist_mode     (spine_mode),
+    .bist_address  (spine_address),
+    .bist_data     (spine_data),
+    .bist_write    (spine_write),
+    .bist_read     (spine_read),
+    .bist_port     (spine_port),
     .bist_fail     (reorder_bist_fail[0])
   );
 
@@ -472,12 +507,12 @@ module froe_tcd
     .read          (reorder_read[1]),
     .read_address  (reorder_read_address),
     .read_data     (reorder_read_data[1]),
-    .bist_mode     (bist_mode),
-    .bist_address  (bist_address),
-    .bist_data     (bist_data),
-    .bist_write    (bist_write),
-    .bist_read     (bist_read),
-    .bist_port     (bist_port),
+    .bist_mode     (spine_mode),
+    .bist_address  (spine_address),
+    .bist_data     (spine_data),
+    .bist_write    (spine_write),
+    .bist_read     (spine_read),
+    .bist_port     (spine_port),
     .bist_fail     (reorder_bist_fail[1])
   );
 

@@ -19,6 +19,8 @@ module tcd_input_stage
 
   output logic                      sample_valid,
   output logic                      sample_first,
+  output logic                      next_valid,
+  output logic                      next_first,
   output logic [PAIRS*SAMPLE_W-1:0] sample_data,
   output logic                      run_active,
   output logic                      ctl_enable,
@@ -49,16 +51,17 @@ module tcd_input_stage
   // before a receive edge. The count synchronizer takes the count of that
   // receive edge at edge L + 5 (3.5 to 4 ns after it) at divider 15 and at
   // edge L - 1 (3.5 to 5 ns after it, 3 ns or more before the next) at 13.
-  // The stamp takes the decoded count three edges later, at the edge at
-  // which the sample of that receive edge transfers, one step before the
-  // start step.
+  // The decoded count arrives four edges later, at the edge after the one
+  // at which the sample of that receive edge transfers. The stamp takes it
+  // there, together with the sample index of the edge before, and the
+  // start step forms R0 from both one edge later.
   localparam int STEP_W        = 4;
-  localparam int STAMP_STEP_15 = 7;
-  localparam int START_STEP_15 = 8;
-  localparam int FLAG_STEP_15  = 9;
-  localparam int STAMP_STEP_13 = 1;
-  localparam int START_STEP_13 = 2;
-  localparam int FLAG_STEP_13  = 3;
+  localparam int STAMP_STEP_15 = 8;
+  localparam int START_STEP_15 = 9;
+  localparam int FLAG_STEP_15  = 10;
+  localparam int STAMP_STEP_13 = 2;
+  localparam int START_STEP_13 = 3;
+  localparam int FLAG_STEP_13  = 4;
 
   // Sample s has receive count N - s* + s, where s* is the index of the
   // sample that transfers with the stamp, and the PCS takes its decision at
@@ -94,12 +97,14 @@ module tcd_input_stage
   logic                      measured;
   logic                      measure_go;
   logic [COUNT_W-1:0]        sample_count;
-  logic [COUNT_W-1:0]        stamp;
+  logic [COUNT_W-1:0]        stamp_index;
+  logic signed [SUM_W-1:0]   stamp_sum;
   logic signed [SUM_W-1:0]   start_sum;
   logic [COUNT_W-1:0]        start_wrapped;
   logic signed [SUM_W-1:0]   distance;
   logic signed [SUM_W-1:0]   distance_wrapped;
   logic                      mature_now;
+  logic                      mature_seen;
 
   // ==========================================================================
   // FFE registers
@@ -182,6 +187,10 @@ module tcd_input_stage
       sample_data <= ffe_data_q;
   end
 
+  // The slicer keeps its own copies of sample_valid and sample_first
+  assign next_valid = take;
+  assign next_first = run_start;
+
   // Gap detection, blind to lows before the run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -239,8 +248,8 @@ module tcd_input_stage
       sample_count <= sample_count + 1'b1;
   end
 
-  // Output start R0
-  assign start_sum = SUM_W'(stamp) + SUM_W'(run_warmup) + SUM_W'(LATENCY) - SUM_W'(sample_count);
+  // Output start R0, the constant part added at the stamp step
+  assign start_sum = stamp_sum - SUM_W'(stamp_index);
 
   always_comb begin
     if (start_sum > SUM_W'(COUNT_LAST))
@@ -253,11 +262,14 @@ module tcd_input_stage
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp        <= COUNT_W'(COUNT_FIRST);
+      stamp_sum    <= SUM_W'(COUNT_FIRST + LATENCY);
+      stamp_index  <= '0;
       output_start <= COUNT_W'(COUNT_FIRST);
     end else begin
-      if (measure_step == stamp_step)
-        stamp <= count;
+      if (measure_step == stamp_step) begin
+        stamp_sum   <= SUM_W'(count) + SUM_W'(run_warmup) + SUM_W'(LATENCY);
+        stamp_index <= sample_count;
+      end
       if (measure_step == start_step)
         output_start <= start_wrapped;
     end
@@ -277,6 +289,14 @@ module tcd_input_stage
 
   assign mature_now = (distance_wrapped >= SUM_W'(MATURE_FIRST)) & (distance_wrapped <= SUM_W'(MATURE_LAST));
 
+  // The compare is taken one cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mature_seen <= 1'b0;
+    else
+      mature_seen <= mature_now;
+  end
+
   // Held data and flags for the read side
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,7 +306,7 @@ module tcd_input_stage
     end else begin
       run_parity <= run_parity ^ run_start;
       run_flag   <= ~run_end & (run_flag | (measure_step == flag_step));
-      run_mature <= ~run_end & run_flag & (run_mature | mature_now);
+      run_mature <= ~run_end & run_flag & (run_mature | mature_seen);
     end
   end
 

@@ -36,6 +36,7 @@ module tcd_reorder_read
 
   logic                         run_sync;
   logic                         mature_sync;
+  logic [COUNT_W-1:0]           held_start;
   logic signed [DISTANCE_W-1:0] raw_distance;
   logic [COUNT_W-1:0]           distance;
   logic                         parity;
@@ -94,10 +95,21 @@ module tcd_reorder_read
   // Seek
   // ==========================================================================
 
+  // R0 is taken on this clock while the run flag is not yet seen and held
+  // while it is. The core side writes R0 a core period before it raises the
+  // flag and holds it while the flag is high, so the edge at which run_sync
+  // rises has loaded the settled value, and the seek below is timed on
+  // rx_clk alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      held_start <= COUNT_W'(COUNT_FIRST);
+    else if (!run_sync)
+      held_start <= output_start;
+  end
+
   // Distance from R0 to the output edge of a read addressed now, modulo the
-  // count span. R0 and the parity are held by the core side while the run
-  // flag is high.
-  assign raw_distance = DISTANCE_W'(count) + DISTANCE_W'(LEAD) - DISTANCE_W'(output_start);
+  // count span
+  assign raw_distance = DISTANCE_W'(count) + DISTANCE_W'(LEAD) - DISTANCE_W'(held_start);
 
   always_comb begin
     if (raw_distance < 0)

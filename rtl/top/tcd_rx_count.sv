@@ -21,6 +21,7 @@ module tcd_rx_count
   logic [COUNT_W-1:0] next_count;
   logic [COUNT_W-1:0] rx_gray;
   logic [COUNT_W-1:0] core_gray;
+  logic [COUNT_W-1:0] core_gray_held;
   logic [COUNT_W-1:0] core_binary;
 
   // ==========================================================================
@@ -56,9 +57,19 @@ module tcd_rx_count
     );
   end
 
+  // The synchronized value is registered once more and decoded in the
+  // next cycle, so core_count trails the synchronizer by two edges. The
+  // input stage takes its stamp one edge later to match.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_gray_held <= FIRST_GRAY;
+    else
+      core_gray_held <= core_gray;
+  end
+
   // Gray decode
   for (genvar i = 0; i < COUNT_W; i++) begin : gen_decode
-    assign core_binary[i] = ^core_gray[COUNT_W-1:i];
+    assign core_binary[i] = ^core_gray_held[COUNT_W-1:i];
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

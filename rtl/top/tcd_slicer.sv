@@ -7,11 +7,13 @@ module tcd_slicer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
-  input  logic                      sample_valid,
-  input  logic                      sample_first,
+  input  logic                      next_valid,
+  input  logic                      next_first,
+  input  logic                      next_zero,
   input  logic [PAIRS*SAMPLE_W-1:0] sample_data,
-  input  logic [TAPSET_W-1:0]       taps,
+  input  logic [TAPSET_W-1:0]       pending_taps,
 
   output logic [SEED_W-1:0]         seed
 );
@@ -21,6 +23,13 @@ module tcd_slicer
 
   logic [SEED_W-1:0]     history;
   logic [DECISION_W-1:0] decision;
+  logic [PAIRS-1:0]      valid_copy;
+  logic [PAIRS-1:0]      first_copy;
+  logic [PAIRS-1:0]      zero_copy;
+  logic [PAIRS-1:0]      block_start;
+  logic                  taps_clk;
+  logic [TAPSET_W-1:0]   held_taps;
+  logic [TAPSET_W-1:0]   taps;
 
   // Tap times level, the level being one of -2 to +2
   function automatic logic signed [PRODUCT_W-1:0] tap_product(
@@ -58,27 +67,78 @@ module tcd_slicer
       slice = level[LEVEL_W-1:0];
   endfunction
 
-  // History is zero before the first sample of a run
-  assign seed = sample_first ? '0 : history;
+  // ==========================================================================
+  // Sample strobes
+  // ==========================================================================
 
+  // Copies of the input stage's sample_valid and sample_first and of the
+  // window unit's block position, one set per pair, loaded at the same edges
+  // as the originals. They sit beside the slicer so that the history enable
+  // and the tap select do not cross the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_copy <= '0;
+      first_copy <= '0;
+      zero_copy  <= '1;
+    end else begin
+      valid_copy <= {PAIRS{next_valid}};
+      first_copy <= {PAIRS{next_first}};
+      zero_copy  <= {PAIRS{next_zero}};
+    end
+  end
+
+  assign block_start = valid_copy & (first_copy | zero_copy);
+
+  // ==========================================================================
+  // Taps
+  // ==========================================================================
+
+  // The block's taps, committed at its start together with ctl_taps. The
+  // block's first sample takes the pending taps directly.
+  tcd_clock_gate u_taps_gate (
+    .clk         (clk),
+    .enable      (block_start[0]),
+    .test_enable (test_mode),
+    .gated_clk   (taps_clk)
+  );
+
+  // No reset: loaded at every block start, before it is read
+  always_ff @(posedge taps_clk)
+    held_taps <= pending_taps;
+
+  // ==========================================================================
+  // Decisions
+  // ==========================================================================
+
+  // History is zero before the first sample of a run
   for (genvar p = 0; p < PAIRS; p++) begin : gen_pair
     logic [TAP_W*TAPS-1:0]   pair_taps;
     logic [LEVEL_W*TAPS-1:0] pair_history;
 
     for (genvar k = 0; k < TAPS; k++) begin : gen_delay
+      assign taps[TAP_W*(p*TAPS + k) +: TAP_W] = block_start[p] ? pending_taps[TAP_W*(p*TAPS + k) +: TAP_W]
+                                                                : held_taps[TAP_W*(p*TAPS + k) +: TAP_W];
+      assign seed[DECISION_W*k + LEVEL_W*p +: LEVEL_W] = first_copy[p] ? '0
+                                                                       : history[DECISION_W*k + LEVEL_W*p +: LEVEL_W];
       assign pair_taps[TAP_W*k +: TAP_W]        = taps[TAP_W*(p*TAPS + k) +: TAP_W];
       assign pair_history[LEVEL_W*k +: LEVEL_W] = seed[DECISION_W*k + LEVEL_W*p +: LEVEL_W];
     end
 
     assign decision[LEVEL_W*p +: LEVEL_W] = slice(sample_data[SAMPLE_W*p +: SAMPLE_W], pair_taps, pair_history);
-  end
 
-  // Decision history, one delay per 12-bit word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      history <= '0;
-    else if (sample_valid)
-      history <= SEED_W'({seed, decision});
+    // Decision history, one delay per 12-bit word
+    logic [TAPS-1:0][LEVEL_W-1:0] pair_store;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pair_store <= '0;
+      else if (valid_copy[p])
+        pair_store <= {pair_history[LEVEL_W*(TAPS-1)-1:0], decision[LEVEL_W*p +: LEVEL_W]};
+    end
+
+    for (genvar k = 0; k < TAPS; k++) begin : gen_store
+      assign history[DECISION_W*k + LEVEL_W*p +: LEVEL_W] = pair_store[k];
+    end
   end
 
 endmodule

@@ -16,7 +16,7 @@ module tcd_window_unit
   input  logic [4:0]                window_tail,
   input  logic [TAPSET_W-1:0]       pending_taps,
   input  logic [SEED_W-1:0]         slicer_seed,
-  output logic [TAPSET_W-1:0]       slicer_taps,
+  output logic                      next_zero,
 
   output logic [3:0]                win_valid,
   output logic [3:0]                win_first,
@@ -114,8 +114,7 @@ module tcd_window_unit
     win_seed <= slicer_seed;
   end
 
-  // The slicer takes the new block's taps with its first sample, a cycle
-  // before they reach ctl_taps
-  assign slicer_taps = block_start ? pending_taps : ctl_taps;
+  // The slicer keeps its own copy of the block position, loaded from this
+  assign next_zero = sample_valid ? block_end : (position == '0);
 
 endmodule
