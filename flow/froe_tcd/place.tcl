@@ -127,6 +127,41 @@ if {[llength [unchained_flops]] > 0} {
 
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Capture rows at the reorder macros' pin edge. Each row register is moved
+# just outside the halo, under the output pin that feeds it, because the
+# macro's read access leaves little of the period for the wire.
+set moved 0
+foreach macro [instances_of $reorder_macro] {
+  set macro_box [$macro getBBox]
+  lassign [halo_box $macro] - halo_lly - halo_ury
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || ![string match *DOUT* [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set row_y [expr {$halo_lly - 4.0}]
+    } else {
+      set row_y [expr {$halo_ury + 1.0}]
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      $inst setLocation [dbu $pin_x] [dbu $row_y]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+if {$moved == 0} {
+  error "no capture register found at the reorder macros' outputs"
+}
+puts "capture rows: $moved registers moved to the reorder macros' pin edge"
+
 # The south-end region has done its work. Legalization keeps every cell
 # outside its group out of it, port buffers and repeaters too, which left
 # the south ports' buffers 200 um from their pins, so it is removed here.
