@@ -7,7 +7,7 @@
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
         check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top check-antenna-top \
-        check-antenna-faults check-spares check-spares-engine check-spares-top \
+        check-boundary-fault check-antenna-faults check-spares check-spares-engine check-spares-top \
         check-chip-netlist chip-netlists check-chip-bench check-chip-scan check-chip-reset check-chip-sdf \
         bench-sim
 
@@ -160,12 +160,19 @@ CHECK_TOP_PARASITICS := =$(CHECK_TOP_RUN)/parasitics/@CORNER@.spef \
 CHECK_FLAT_THROUGH       := u_engine*/core_rst_n u_engine*/mbist_en
 CHECK_FLAT_THROUGH_MODES := func bist
 
+# Each engine pin class against the engine's port budget at the slow corner,
+# written to boundary_MODE_slow.txt, in the modes of the reset pins above.
+# Every class is timed in both, the scan inputs too through the flip-flops'
+# setup check on their scan input, so none is named in FLAT_BOUNDARY_UNTIMED.
+CHECK_FLAT_BOUNDARY_MODES := func bist
+
 check-flat-top:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	$(call check_ready,$(CHECK_TOP_RUN))
 	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
 	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
-	  FLAT_THROUGH='$(CHECK_FLAT_THROUGH)' FLAT_THROUGH_MODES='$(CHECK_FLAT_THROUGH_MODES)'; \
+	  FLAT_THROUGH='$(CHECK_FLAT_THROUGH)' FLAT_THROUGH_MODES='$(CHECK_FLAT_THROUGH_MODES)' \
+	  FLAT_BOUNDARY='$(CHECK_ENGINES)' FLAT_BOUNDARY_MODES='$(CHECK_FLAT_BOUNDARY_MODES)'; \
 	$(call check_flat,$(CHECK_DIR)/flat_top)
 
 # ----------------------------------------------------------------------------
@@ -501,9 +508,27 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef \
 	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
 	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,workload))
+	$(MAKE) check-boundary-fault
 	$(MAKE) check-antenna-faults
 	$(MAKE) check-base-layers-fault
 	@echo "FAULTS: every check failed on its fault"
+
+# Engine boundary: the top's net into u_engine0's ctl_enable a hundred times
+# heavier, which must put the control inputs over their budget
+CHECK_BOUNDARY_FAULT := $(CHECK_FAULTS)/boundary
+
+check-boundary-fault:
+	rm -rf $(CHECK_BOUNDARY_FAULT) && mkdir -p $(CHECK_BOUNDARY_FAULT)
+	net=$$(awk '/ u_engine0 \(/,/\);/' $(CHECK_TOP_V) | sed -n 's/.*\.ctl_enable(\([^)]*\)).*/\1/p') && \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 100 \
+	  $(CHECK_BOUNDARY_FAULT)/slow_1p08V_125C.spef
+	$(call check_fails,export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' \
+	  FLAT_SDC_DIR=constraints/froe_tcd FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
+	  FLAT_PARASITICS='=$(CHECK_BOUNDARY_FAULT)/@CORNER@.spef $(filter-out =%,$(CHECK_TOP_PARASITICS))' \
+	  FLAT_BOUNDARY='$(CHECK_ENGINES)' FLAT_MODE=func FLAT_CORNER=slow FLAT_RESULT=$(CHECK_BOUNDARY_FAULT)/func_slow.txt; \
+	  timeout 1800 $(PNR) checks/flat_timing.tcl > $(CHECK_BOUNDARY_FAULT)/func_slow.log 2>&1; \
+	  grep '^FLAT' $(CHECK_BOUNDARY_FAULT)/func_slow.log; \
+	  ! grep -q '^FLAT FAIL: .*input class control at' $(CHECK_BOUNDARY_FAULT)/func_slow.log)
 
 # Antennas: the top's GDS without its antenna diodes
 check-antenna-faults:
@@ -561,6 +586,8 @@ survey_flat = mkdir -p $(1) && for mode in func bist; do \
 	    FROE_CORE_PERIOD=$(SURVEY_PERIOD) timeout 1800 $(PNR) checks/flat_timing.tcl > $(1)/$${mode}_slow.log 2>&1; \
 	  grep '^FLAT' $(1)/$${mode}_slow.log || { echo "SURVEY ERROR: $$mode gave no verdict"; exit 1; }; \
 	  test -f $(1)/$${mode}_failing.txt || { echo "SURVEY ERROR: $$mode wrote no endpoint list"; exit 1; }; \
+	  test -z "$$FLAT_BOUNDARY" || test -f $(1)/boundary_$${mode}_slow.txt || \
+	    { echo "SURVEY ERROR: $$mode wrote no boundary table"; exit 1; }; \
 	done
 
 survey:
@@ -572,7 +599,8 @@ survey:
 	  FLAT_MEMORIES='$(CHECK_ENGINE_MEMORIES)'; \
 	$(call survey_flat,$(SURVEY_DIR)/engine)
 	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
-	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)'; \
+	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
+	  FLAT_BOUNDARY='$(CHECK_ENGINES)'; \
 	$(call survey_flat,$(SURVEY_DIR)/top)
 	python3 checks/survey.py $(SURVEY_DIR) > $(SURVEY_DIR)/survey.txt
 	cat $(SURVEY_DIR)/survey.txt

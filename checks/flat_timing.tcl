@@ -180,6 +180,171 @@ if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne "" && $mode in 
   close $out
 }
 
+# ----------------------------------------------------------------------------
+# Engine boundary against the engine's port budgets
+# ----------------------------------------------------------------------------
+
+# Engine pin classes and the top's share of the period for each, before the
+# pin for inputs and after it for outputs, as the engine's constraints set them
+set boundary_classes {
+  input  window     0.4 {win_valid win_first win_data* win_seed*}
+  input  control    0.4 {ctl_taps* ctl_warmup* ctl_tail* ctl_enable}
+  input  bist       0.4 {mbist_addr* mbist_data mbist_write mbist_read mbist_port}
+  input  mbist_en   0.6 mbist_en
+  input  core_rst_n 0.5 core_rst_n
+  input  scan       0.6 scan_in*
+  output control    0.4 sts_overrun
+  output decision   0.4 {dec_valid dec_last dec_data*}
+  output bist       0.4 mbist_fail*
+  output scan       0.6 scan_out*
+}
+set boundary_free {core_clk scan_en test_mode}
+
+set boundary_modes [expr {[info exists ::env(FLAT_BOUNDARY_MODES)] ? $::env(FLAT_BOUNDARY_MODES) : $mode}]
+set boundary_untimed [expr {[info exists ::env(FLAT_BOUNDARY_UNTIMED)] ? $::env(FLAT_BOUNDARY_UNTIMED) : {}}]
+set boundary_result [file join [file dirname $result] boundary_${mode}_${corner}.txt]
+set boundary_wanted [expr {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""
+                           && $mode in $boundary_modes && $corner eq "slow"}]
+file delete -force $boundary_result
+
+if {$boundary_wanted} {
+  set instances $::env(FLAT_BOUNDARY)
+  foreach instance $instances {
+    if {[llength [get_cells -quiet $instance]] != 1} {
+      fail "no engine instance $instance"
+    }
+  }
+
+  # Pins outside every class
+  set first [lindex $instances 0]
+  foreach pin [get_pins $first/*] {
+    set port [string range [get_full_name $pin] [string length $first/] end]
+    set known [expr {$port in $boundary_free}]
+    foreach {side name share patterns} $boundary_classes {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          set known 1
+        }
+      }
+    }
+    if {!$known} {
+      fail "engine pin $port is in no boundary class"
+    }
+  }
+
+  # Mean core_clk arrival at each engine's registers, midway between early and
+  # late, without clock gates and dividers, as the engine's constraints take it
+  set middles {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    if {$instance ni $instances} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    set clocking 0
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set clocking 1
+      }
+    }
+    if {!$clocking} {
+      dict lappend middles $instance [expr {($late + $early) / 2}]
+    }
+  }
+  foreach instance $instances {
+    if {![dict exists $middles $instance]} {
+      fail "no clocked register in $instance"
+    }
+    set values [dict get $middles $instance]
+    set mean($instance) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+
+  set period [get_property [get_clocks core_clk] period]
+  # Setup uncertainty of core_clk, the same share of the period in both SDCs
+  set uncertainty [expr {0.03 * $period}]
+
+  # An input budget is the time the top may take before the pin, counted from
+  # the launching edge at the engine's mean clock arrival, so an input figure
+  # is the arrival at the pin less that mean. An output figure is the time the
+  # top takes after the pin, up to the capturing edge at the engine's mean less
+  # the setup uncertainty, with the pin's latest arrival plus its worst slack
+  # as the required time there.
+  set table {}
+  foreach {side name share patterns} $boundary_classes {
+    set budget [expr {$share * $period}]
+    set pins {}
+    foreach instance $instances {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet $instance/$pattern]
+      }
+    }
+    if {[llength $pins] == 0} {
+      fail "no engine pin in $side class $name"
+    }
+
+    set worst {}
+    foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      set instance [lindex [split $pin_name /] 0]
+      foreach edge {rise fall} {
+        set paths [find_timing_paths -path_delay max -${edge}_through $pin -sort_by_slack -group_path_count 1]
+        if {[llength $paths] == 0} {
+          continue
+        }
+        foreach path $paths {
+          foreach end {startpoint_clock endpoint_clock} {
+            set clock [get_property $path $end]
+            if {$clock eq "" || [get_name $clock] ne "core_clk"} {
+              fail "$pin_name has a path outside core_clk, from [get_full_name [get_property $path startpoint]]"
+            }
+          }
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set far_end [get_full_name [get_property $path [expr {$side eq "input" ? "startpoint" : "endpoint"}]]]
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$side eq "input"} {
+          set figure [expr {$arrival - $mean($instance)}]
+        } else {
+          set figure [expr {$period - $uncertainty + $mean($instance) - $arrival - $slack}]
+        }
+        if {$worst eq "" || $figure > [lindex $worst 0]} {
+          set worst [list $figure $pin_name $far_end]
+        }
+      }
+    }
+
+    if {$worst ne ""} {
+      lassign $worst figure pin_name far_end
+      lappend table [format "%-6s %-5s %-6s %-10s %8.3f %8.3f %8.3f  %s %s" $mode $corner $side $name \
+        $figure $budget [expr {$budget - $figure}] $pin_name $far_end]
+    } elseif {"$side/$name" in $boundary_untimed} {
+      lappend table [format "%-6s %-5s %-6s %-10s %8s %8.3f %8s  %s %s" $mode $corner $side $name \
+        untimed $budget - - -]
+    } else {
+      lappend table [format "%-6s %-5s %-6s %-10s %8s %8.3f %8s  %s %s" $mode $corner $side $name \
+        missing $budget - - -]
+    }
+  }
+
+  if {[catch {
+    set out [open $boundary_result w]
+    puts $out "# mode corner side class figure budget margin pin far_end (ns)"
+    foreach instance $instances {
+      puts $out [format "# %s mean core_clk arrival %.3f ns over %d registers" \
+        $instance $mean($instance) [llength [dict get $middles $instance]]]
+    }
+    puts $out [join $table \n]
+    close $out
+  } message]} {
+    fail "can't write $boundary_result: $message"
+  }
+}
+
 # A speed survey lists every failing setup endpoint with its worst path
 if {[info exists ::env(FLAT_FAILING)] && $::env(FLAT_FAILING) ne ""} {
   set listing [open $::env(FLAT_FAILING) w]
@@ -213,6 +378,33 @@ foreach line [split [read $in] \n] {
   }
 }
 close $in
+
+# Boundary: every class timed, or untimed by name, and inside its budget
+if {$boundary_wanted} {
+  if {[catch {open $boundary_result} in]} {
+    fail "no boundary table $boundary_result"
+  }
+  set classes 0
+  foreach line [split [read $in] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 9} {
+      fail "unparsed boundary line '$line'"
+    }
+    lassign $line - - side name figure budget margin pin
+    incr classes
+    if {$figure eq "missing"} {
+      lappend failed "no timed path through $side class $name"
+    } elseif {$figure ne "untimed" && $margin < 0} {
+      lappend failed "$side class $name at $figure ns over its budget of $budget ns ($pin)"
+    }
+  }
+  close $in
+  if {$classes != [llength $boundary_classes] / 4} {
+    fail "boundary table holds $classes classes, not [expr {[llength $boundary_classes] / 4}]"
+  }
+}
 
 if {[llength $failed] > 0} {
   puts "FLAT FAIL: $mode $corner: [join $failed {, }]"
