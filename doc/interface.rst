@@ -327,17 +327,18 @@ layer can move the input to the other cell and flip the bit. Release 1.1 has
 every buffer wired to its tie-low cell and reads 0x0100. Release 1.2 moves
 bit 0 to its tie-high cell ``u_high0`` by a new Metal2 bridge, leaves bits
 1 to 3 on their tie-low cells, and reads 0x0101. Release 1.3 has base
-revision 2 with every buffer on its tie-low cell, and reads 0x0200. No
-reset, mode or command changes the register.
+revision 2 with every buffer on its tie-low cell, and reads 0x0200. Release
+2.0 has base revision 3 with every buffer on its tie-low cell, and reads
+0x0300. No reset, mode or command changes the register.
 
 The fields are listed below.
 
 =====  ===========  ===================================================
 Bits   Name         Content
 =====  ===========  ===================================================
-15:8   BASE         base revision, 2 from release 1.3 and 1 before
+15:8   BASE         base revision, 3 in release 2.0, 2 in 1.3, 1 before
 7:4                 reserved
-3:0    METAL        metal revision, 1 in release 1.2 and 0 in 1.1 and 1.3
+3:0    METAL        metal revision, 1 in release 1.2 and 0 in the others
 =====  ===========  ===================================================
 
 8.6 LATENCY

@@ -114,9 +114,10 @@ capture  1              0            0             both 40 ns
 The settings are those of the top's ports. From release 1.3 each engine
 registers its ``mbist_en`` pin in one flip-flop and every use takes that
 copy, so the engine's own constraints hold the pin in no mode and time it
-as a ``core_clk`` input, with 60% of the period left to the top. The top
-times the path from the BIST controller's ``bist_mode`` register to each
-engine pin through the engine's timing view.
+as a ``core_clk`` input, with 60% of the period left to the top. From
+release 2.0 the pin is driven by a register stage at the spine (section 6),
+and the top times the path from that register to each engine pin through
+the engine's timing view.
 
 Capture times the functional paths as the tester captures them, with the
 clock gates open and the resets taken from the ports through the bypass.
@@ -302,8 +303,8 @@ divider is given below.
 =======  ==================  ================  ===========  =============  ==================
 Divider  Sample edge         ``k``, time       After edge   Before next    Stamp, start, flag
 =======  ==================  ================  ===========  =============  ==================
-15       ``L + 5``           8, 60 ns          3.5 to 4 ns  4 to 4.5 ns    steps 7, 8, 9
-13       ``L - 1``           2, 13 ns          3.5 to 5 ns  3 to 4.5 ns    steps 1, 2, 3
+15       ``L + 5``           8, 60 ns          3.5 to 4 ns  4 to 4.5 ns    steps 8, 9, 10
+13       ``L - 1``           2, 13 ns          3.5 to 5 ns  3 to 4.5 ns    steps 2, 3, 4
 =======  ==================  ================  ===========  =============  ==================
 
 Edge ``L - 3 + k`` lies ``7.5k`` or ``6.5k`` ns after the receive edge
@@ -314,17 +315,27 @@ periods equal 13 receive periods, so the 16 values of ``k`` give offsets
 0.5 ns apart. Only ``k`` = 2 and 13 keep 3 ns clear on both sides, and 2 is
 taken because it ends the measurement 11 cycles sooner. Edge ``L - 1``
 comes before the low is seen, which works because the decoded count reaches
-the stamp three edges after the synchronizer's sample, at step 1.
+the stamp four edges after the synchronizer's sample, at step 2.
+
+Step ``s`` is taken at edge ``L + 1 + s``. The synchronizer's output is
+registered once more and then decoded into a register, so the stamp at
+step 8 (step 2 at divider 13) takes the count four edges after the sample
+edge.
 
 In both cases the sample edge is the first core edge after the receive edge
 whose count ``N`` it takes. The FFE's toggle for the sample taken at that
 receive edge is seen at the same core edge, so that sample transfers three
-edges later, at the edge at which the stamp takes ``N``, and ``m`` counts
-the samples transferred before it. ``N`` and ``m`` therefore have the same
-relation at both dividers, and ``R0 = N - m + W + R`` with the same ``R``
-gives the latency of 544 receive cycles at both, with no spread. The output
-start is written one step later and the run flag rises one step after
-that.
+edges later, one edge before the decoded ``N`` arrives, and ``m`` counts the
+samples transferred before it. At the stamp step the input stage takes
+``N``, adds the constant part ``W + R`` and takes ``m`` from its sample
+index, which has not yet counted that sample. The start step
+subtracts ``m`` one edge later and wraps the result into the count's range.
+``N`` and ``m`` therefore have the same relation at both dividers, and
+``R0 = N - m + W + R`` with the same ``R`` gives the latency of 544 receive
+cycles at both, with no spread. ``R0`` keeps the value of release 1.3 in
+every run. The run flag rises one step after the start step, at edge
+``L + 11`` at divider 15 and ``L + 5`` at 13, one core edge later than in
+release 1.3.
 
 Every other constant of the input stage keeps its value at both dividers,
 for the reasons given below.
@@ -334,18 +345,28 @@ Constant                    Value            Reason
 ==========================  ===============  ===============================================
 quiet after a core reset    64 core edges    The count restarts through its reset
                                              synchronizer on ``rx_clk`` and must be seen to
-                                             advance before the first stamp, which takes
-                                             about 7 receive periods. 64 edges are 60
-                                             receive periods at divider 15 and 52 at 13.
+                                             advance before the first stamp. It first
+                                             advances at the third receive edge after the
+                                             release, and the input stage sees the advance
+                                             within six more core edges, 69 ns (about 9
+                                             receive periods) after the release at the
+                                             latest. 64 edges are 60 receive periods at
+                                             divider 15 and 52 at 13.
 quiet after a gap or a      16 core edges    The engines need ``ctl_enable`` low for 4
 restart                                      cycles, and the read side must see the run flag
                                              low at two receive edges. The flag stays low
-                                             for at least 19 core periods, 123 ns at 13.
-quiet after ``mbist_en``    16 core edges    The BIST mode and the engines' registered copy
-falls                                        of it fall within 2 core edges of the
-                                             synchronized ``mbist_en``.
+                                             for at least 20 core periods, 130 ns at 13.
+quiet after ``mbist_en``    16 core edges    Every copy of the BIST mode is low by edge
+falls                                        ``b + 5``, ``b`` being the first edge with
+                                             ``mbist_en`` low (section 6), and the next
+                                             run's first block reaches an engine at
+                                             ``b + 19`` or later.
 maturity window             256 to 32,639    Counted in receive cycles past ``R0``, not in
-                            receive cycles   core edges.
+                            receive cycles   core edges. The compare is registered and the
+                                             count trails by one more edge, so the flag
+                                             rises two core edges later than in release
+                                             1.3. The read side's rule before maturity
+                                             holds for half the count span past ``R0``.
 ==========================  ===============  ===============================================
 
 4.3 Blocks and windows
@@ -369,10 +390,46 @@ of one block and a decided sample of the previous one.
 
 Taps are written into shadow registers and committed by one command, which
 copies all ``4*TAPS`` of them at once into the pending set. The window unit
-hands the pending set to ``ctl_taps`` at each block start, the tentative
-slicer uses it from that block's first sample, and the engine latches it at
-its ``win_first``. A block therefore never mixes taps, however the words
-arrive. The exact cycle rule is in the interface specification.
+hands the pending set to ``ctl_taps`` at each block start, and the engine
+latches ``ctl_taps`` at its ``win_first``. The tentative slicer keeps its own
+copy of the taps, loaded from the pending set at the same block start edge,
+and slices a block's first sample with the pending set directly.
+
+The slicer also keeps its own copies of ``sample_valid``, ``sample_first``
+and the window unit's flag for block position zero, one set per pair, so
+that the history enable and the tap select stay beside the pairs. Each copy
+is loaded at every edge from its original's next-state value: the input
+stage's ``take`` and ``run_start``, and the window unit's ``next_zero``, the
+next value of ``position == 0``. The copies therefore equal the originals at
+every edge, and the slicer sees a block start in exactly the cycles in which
+the window unit does.
+
+Block ``k`` then gets its taps as follows. Let its first sample transfer at
+edge ``s``. The window unit and the slicer see the block start in the cycle
+after edge ``s + 1``, in which the slicer uses the pending set as it stands.
+At edge ``s + 2`` both ``ctl_taps`` and the slicer's copy take that same
+set, and neither changes until block ``k + 1`` starts. Every later sample of
+block ``k``, up to its 96th, is therefore sliced with the set of its first
+sample, and the engine that takes ``win_first`` at edge ``s + 3`` latches
+the same set.
+
+A commit whose second word transfers at edge ``c`` changes the pending set
+at edge ``c + 5``. Block ``k`` takes the new set if ``c + 5`` is no later
+than ``s + 1`` and keeps the old one otherwise, for all of its samples. A
+change after edge ``s + 1`` reaches the slicer and the engines only at the
+start of block ``k + 1``. A block therefore never mixes taps, however the
+words arrive, and the slicer and the engine use the same set for it. The
+exact cycle rule is in the interface specification.
+
+At ``W = 0`` the block's first sample is decided, and its feedback comes
+straight from the seed, so the seed must be exactly the slicer's decisions
+for the ``TAPS`` samples before the block's first sample (section 3.6). The
+window unit takes it into ``win_seed`` at edge ``s + 2`` from the slicer's
+history, which then holds the decisions of samples ``96k - TAPS`` to
+``96k - 1``. Those samples belong to block ``k - 1`` and were sliced with
+its set. The history moves only with the slicer's copy of ``sample_valid``,
+so low cycles between those samples leave it as it is, and the copy of
+``sample_first`` gives a run's first block its zero seed.
 
 4.5 Engine
 ----------
@@ -443,7 +500,29 @@ in receive cycles, where ``R`` is the design constant of section 5.3. Later
 blocks need no measurement: block ``k`` starts its output at ``R0 + 96k``,
 which is exact because the input is one sample per receive period and a gap
 ends the run. ``R0`` and the run parity travel to the read side as held data,
-with a synchronized run flag that rises after them.
+with a synchronized run flag that rises one core edge after ``R0`` is
+written. The core side holds both while the flag is high.
+
+The read side takes ``R0`` into its own register (``held_start``) at every
+``rx_clk`` edge while its synchronized flag is low, and holds it while the
+flag is high. The seek (distance to ``R0``, wrap, phase and block start
+compare) works from that register, so it is a path of one receive period on
+``rx_clk`` and the crossing ends at ``held_start``. The path from ``R0``
+into ``held_start`` is bounded to 6.5 ns, one core period at divider 13.
+
+With that bound the value held is the settled ``R0``. It is written at the
+core edge before the one at which the flag rises, so it has reached
+``held_start`` by the flag's edge. The synchronizer's first stage takes the
+flag at a receive edge after that, and the synchronized flag rises one
+receive period later, at the edge at which ``held_start`` loads for the
+last time. ``R0`` has then been unchanged for at least a core period plus a
+receive period, and settled at ``held_start`` for at least a receive period.
+In the cycle in which the flag is first seen high, the seek therefore uses
+the same ``R0`` as in release 1.3, and no receive cycle is added to the
+run's first output or to a rejoin. A new run writes ``R0`` at least 19 core
+periods after the previous run's flag fell (section 4.2), when the read
+side's flag has long been low, so ``held_start`` never follows a change
+while the flag is high.
 
 The read side reads one entry every ``rx_clk`` cycle, from ``R0`` on, and
 checks each word's tag. A wrong tag ends the run's output and is reported.
@@ -558,6 +637,35 @@ The time base of section 4.6 removes the one-count uncertainty of a measured
 stamp, so the latency is the same in every run, whatever the phase of the two
 clocks when it starts.
 
+The read side must also see the run flag before it seeks the run's first
+block start. A block start is found five receive cycles before the PCS takes
+its first decision, so the seek for sample ``W`` comes in the receive cycle
+that starts ``539 + W`` edges after the receive edge at which the FFE takes
+sample 0. The flag rises at edge ``L + 11`` (``L + 5`` at divider 13), where
+``L``, the run's first low cycle, comes at most 16 edges (5 at divider 13)
+after the edge ``P`` at which sample 0 transfers, because legal low cycles
+are at most 17 edges apart (6 at divider 13). ``P`` lies at most four
+core periods after the receive edge of sample 0 (section 3 of the interface
+specification). The worst case, at ``W = 0``, is derived below. Times and
+receive edges count from the receive edge at which the FFE takes sample 0,
+and one receive edge is added for a first synchronizer stage that resolves
+late.
+
+=================================================  ==================  ==================
+Item                                               Divider 15          Divider 13
+=================================================  ==================  ==================
+sample 0 transferred, edge ``P``                   at most 30 ns       at most 26 ns
+first low cycle ``L``, at most                     ``P + 16``, 150 ns  ``P + 5``, 58.5 ns
+run flag rises                                     ``L + 11``,         ``L + 5``,
+                                                   at most 232.5 ns    at most 91 ns
+synchronized flag high, ``held_start`` loaded      receive edge 32     receive edge 14
+seek of the first block start at ``W = 0``         receive edge 539    receive edge 539
+margin                                             507 cycles          525 cycles
+=================================================  ==================  ==================
+
+``T`` does not enter, and a larger ``W`` adds to the margin. The extra core
+edge of release 2.0 before the flag costs at most one receive cycle of it.
+
 5.4 Metric span
 ---------------
 
@@ -637,16 +745,68 @@ A single-port macro takes each operation on its only port. Data are solid
 backgrounds, with every mask bit set. Each collar compares read data one
 cycle after they are captured and keeps one sticky fail flag per macro.
 
+The controller's outputs (``bist_mode`` and the address, data, write, read
+and port strobes) pass one register stage at the spine before they reach the
+engines and both reorder collars. The stage runs on the free-running
+``core_clk`` and is cleared by the core reset. It can't run on the
+controller's gated clock, because the last edge of that clock after the
+request falls is the one at which ``bist_mode`` falls, so a stage on it
+would keep ``bist_mode`` high. Each collar and engine compares a read with
+its own delayed copy of the strobe, so the compare moves with the access.
+
 The engine registers ``mbist_en`` in one flip-flop at its input, reset to 0
 by the engine's core reset and scanned like its neighbours. The control's
 output enable and sample reads, the survivor store, the collars, the macros'
 BIST selects and the BIST clock gates all take that copy, so the pin drives
 nothing else and is timed as an ordinary ``core_clk`` input. The engine's
 strobes therefore act, and its fail flags clear, from the second
-``core_clk`` edge after ``mbist_en`` changes (interface specification,
-section 9.4). The BIST controller waits at least two cycles
-after ``bist_mode`` rises before its first macro access, and lowers
-``bist_mode`` only after its last compare.
+``core_clk`` edge after ``mbist_en`` changes at its pin (interface
+specification, section 9.4). The pin follows the controller's ``bist_mode``
+by one edge, so counted from ``bist_mode`` this is the third edge. The edges
+at which each copy of the mode changes are given below, counted from the
+controller's edge ``M`` at which ``bist_mode`` rises and from the first edge
+``b`` with ``mbist_en`` low at the port.
+
+===========================  =======  =======  ==============================================
+Copy of the mode             Rises    Falls    Drives
+===========================  =======  =======  ==============================================
+controller's ``bist_mode``   ``M``    ``b+2``  the spine stage
+spine stage                  ``M+1``  ``b+3``  engine pins, reorder macros' ``BIST_EN`` and
+                                               BIST clock gates, reorder collars
+engine's registered copy     ``M+2``  ``b+4``  engine control, BIST clock gates, collars
+engine macros' ``BIST_EN``   ``M+3``  ``b+5``  sample buffer and survivor macros
+===========================  =======  =======  ==============================================
+
+The controller first takes the synchronized request at edge ``q``, at which
+the run ends and the run flag falls. It raises ``bist_mode`` at wait count
+24 (``MODE_CYCLE``), so ``M = q + 25``, and starts the march at wait count
+32 (``MARCH_CYCLE``). Its first strobe leaves it at ``M + 9`` and passes the
+spine stage at ``M + 10``. The reorder macros act on it at ``M + 11``. The
+engines take it at ``M + 11`` and their macros act at ``M + 12``. The rule
+at the pins needs the mode at the strobe's edge and the one before, which
+the pins give from ``M + 2``, so the first strobe has 8 edges to spare.
+The reorder macros leave their functional port B at ``M + 1``, 169 ns after
+the run flag fell at divider 13. The read side makes its last read and
+captures it within five receive edges of the flag's fall (40 ns), so no
+receive-side read meets a BIST access.
+
+The controller registers its last strobe at edge ``E`` and takes the fail
+flags at ``E + 7`` (``DRAIN_CYCLES`` 6). The spine stage passes that strobe
+at ``E + 1``. A reorder macro reads at ``E + 2``, and its collar captures
+the word at ``E + 3``, compares at ``E + 4`` and sets its flag at ``E + 5``.
+An engine's collar registers the strobe at ``E + 2``, its macro reads at
+``E + 3``, the word is captured at ``E + 4`` and the flag is set at
+``E + 5``. Every flag is therefore in place one edge before the controller
+takes it, where release 1.3 had two. The controller holds ``bist_mode``
+high until ``mbist_en`` falls, after it has taken the result.
+
+After ``mbist_en`` falls, the reorder macros' last BIST clock edge comes at
+``b + 3`` and the engine macros' at ``b + 4``, and every copy of the mode is
+low from ``b + 5``. The reorder collars clear their flags at ``b + 4`` and
+the engines' collars at ``b + 5``. The next run's first sample transfers at
+``b + 16`` or later and reaches an engine at edge ``b + 19`` or later, with
+``ctl_enable`` high from ``b + 16``. That run starts, measures its time base
+and gives its output as any other run does.
 
 7. Floorplan
 ============

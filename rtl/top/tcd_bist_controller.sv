@@ -32,7 +32,8 @@ module tcd_bist_controller (
   localparam int MODE_CYCLE  = 24;
   localparam int MARCH_CYCLE = 32;
 
-  // The last compare settles four cycles after the last strobe
+  // The last fail flag is set five cycles after the last strobe, one of
+  // them in the spine stage
   localparam int DRAIN_CYCLES = 6;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;

@@ -63,12 +63,11 @@ module tcd_input_stage
   localparam int START_STEP_13 = 3;
   localparam int FLAG_STEP_13  = 4;
 
-  // Sample s has receive count N - s* + s, where s* is the index of the
-  // sample that transfers with the stamp, and the PCS takes its decision at
-  // the receive edge whose count is that value plus the latency. R0 is that
-  // count for the first decided sample W, R0 = N - s* + W + LATENCY, which is
-  // R = 545 in R0 = N - m + W + R, because m = s* + 1 samples are taken up to
-  // count N.
+  // Sample s has receive count N - m + s, where m is the index of the
+  // sample of the receive edge that counts N, which the stamp step reads as
+  // the index of the next sample. The PCS takes a decision at the receive
+  // edge whose count is that value plus the latency, so R0, the count of the
+  // first decided sample W, is N - m + W + LATENCY.
   localparam int SUM_W         = COUNT_W + 2;
   localparam int MATURE_FIRST  = 256;
   localparam int MATURE_LAST   = COUNT_SPAN / 2 - 1;

@@ -25,8 +25,8 @@ module tcd_reorder_read
 
   // A block start found in cycle j is addressed at edge j + 1, read at
   // j + 2, captured at j + 3, put on pcs_data at j + 4 and taken by the PCS
-  // at j + 5, so the seek looks five counts ahead. The seek has no register
-  // of its own: after an rx_rst_n the run flag is first seen in cycle r + 3,
+  // at j + 5, so the seek looks five counts ahead. The hit is not
+  // registered: after an rx_rst_n the run flag is first seen in cycle r + 3,
   // r being the first edge with rx_rst_n high, and a block that the PCS
   // takes at r + 8 must still be found.
   localparam int LEAD       = 5;
