@@ -123,7 +123,7 @@ reason = "board resets, asserted asynchronously and released by a synchronizer i
 scheme = "other"
 from   = ["core_rst_n", "rx_rst_n"]
 modes  = ["capture"]
-reason = "in capture the bypass muxes of u_core_reset, u_rx_reset and u_count_reset drive the reset pins of both domains straight from the ports, which the tester holds high through every capture cycle, so no reset edge reaches a register. Each is bounded to one core period by set_max_delay"
+reason = "in capture the bypass muxes of u_core_reset, u_rx_reset, u_count_reset and the engines' reset stages (gen_engine_reset) drive the reset pins of both domains straight from the ports, which the tester holds high through every capture cycle, so no reset edge reaches a register. Each is bounded to one core period by set_max_delay"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -38,6 +38,7 @@ module froe_tcd
 
   // Resets
   logic                       core_reset_n;
+  logic [3:0]                 engine_reset_n;
   logic                       rx_reset_n;
   logic                       count_reset_n;
 
@@ -50,7 +51,7 @@ module froe_tcd
   logic                       sample_first;
   logic [PAIRS*SAMPLE_W-1:0]  sample_data;
   logic                       run_active;
-  logic                       ctl_enable;
+  logic [3:0]                 ctl_enable;
   logic                       gap;
   logic [COUNT_W-1:0]         output_start;
   logic                       run_parity;
@@ -68,11 +69,12 @@ module froe_tcd
   logic [SEED_W-1:0]          slicer_seed;
   logic [3:0]                 win_valid;
   logic [3:0]                 win_first;
-  logic [PAIRS*SAMPLE_W-1:0]  win_data;
-  logic [SEED_W-1:0]          win_seed;
-  logic [TAPSET_W-1:0]        ctl_taps;
+  logic [3:0][PAIRS*SAMPLE_W-1:0] win_data;
+  logic [3:0][SEED_W-1:0]     win_seed;
+  logic [3:0][TAPSET_W-1:0]   ctl_taps;
   logic [4:0]                 ctl_warmup;
-  logic [4:0]                 ctl_tail;
+  logic [3:0][4:0]            engine_warmup;
+  logic [3:0][4:0]            engine_tail;
 
   // Engines
   logic [3:0]                 dec_valid;
@@ -103,12 +105,12 @@ module froe_tcd
   logic                       bist_write;
   logic                       bist_read;
   logic                       bist_port;
-  logic                       spine_mode;
-  logic [7:0]                 spine_address;
-  logic                       spine_data;
-  logic                       spine_write;
-  logic                       spine_read;
-  logic                       spine_port;
+  logic [5:0]                 spine_mode;
+  logic [5:0][7:0]            spine_address;
+  logic [5:0]                 spine_data;
+  logic [5:0]                 spine_write;
+  logic [5:0]                 spine_read;
+  logic [5:0]                 spine_port;
   logic [1:0]                 reorder_bist_fail;
   logic [13:0]                bist_result;
   logic                       bist_result_done;
@@ -137,6 +139,29 @@ module froe_tcd
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
   );
+
+  // Each engine's reset leaves one core edge after the top's from a stage
+  // beside the engine, so that the release does not cross the die through
+  // the top's reset tree inside the engine's recovery budget. The engines
+  // stay idle far longer than one edge after a reset. In test mode the
+  // stage is bypassed, as the synchronizer is.
+  for (genvar e = 0; e < 4; e++) begin : gen_engine_reset
+    logic stage;
+
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n)
+        stage <= 1'b0;
+      else
+        stage <= 1'b1;
+    end
+
+    sg13g2_mux2_1 u_bypass (
+      .A0 (stage),
+      .A1 (core_reset_n),
+      .S  (test_mode),
+      .X  (engine_reset_n[e])
+    );
+  end
 
   tcd_reset_sync u_rx_reset (
     .clk       (rx_clk),
@@ -209,13 +234,14 @@ module froe_tcd
     .pending_taps  (pending_taps),
     .slicer_seed   (slicer_seed),
     .next_zero     (next_zero),
+    .ctl_warmup    (ctl_warmup),
     .win_valid     (win_valid),
     .win_first     (win_first),
     .win_data      (win_data),
     .win_seed      (win_seed),
     .ctl_taps      (ctl_taps),
-    .ctl_warmup    (ctl_warmup),
-    .ctl_tail      (ctl_tail)
+    .engine_warmup (engine_warmup),
+    .engine_tail   (engine_tail)
   );
 
   tcd_slicer u_slicer (
@@ -236,25 +262,25 @@ module froe_tcd
 
   tcd_engine u_engine0 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (engine_reset_n[0]),
     .win_valid   (win_valid[0]),
     .win_first   (win_first[0]),
-    .win_data    (win_data),
-    .win_seed    (win_seed),
+    .win_data    (win_data[0]),
+    .win_seed    (win_seed[0]),
     .dec_valid   (dec_valid[0]),
     .dec_last    (dec_last[0]),
     .dec_data    (dec_data[0]),
-    .ctl_taps    (ctl_taps),
-    .ctl_warmup  (ctl_warmup),
-    .ctl_tail    (ctl_tail),
-    .ctl_enable  (ctl_enable),
+    .ctl_taps    (ctl_taps[0]),
+    .ctl_warmup  (engine_warmup[0]),
+    .ctl_tail    (engine_tail[0]),
+    .ctl_enable  (ctl_enable[0]),
     .sts_overrun (engine_overrun[0]),
-    .mbist_en    (spine_mode),
-    .mbist_addr  (spine_address),
-    .mbist_data  (spine_data),
-    .mbist_write (spine_write),
-    .mbist_read  (spine_read),
-    .mbist_port  (spine_port),
+    .mbist_en    (spine_mode[0]),
+    .mbist_addr  (spine_address[0]),
+    .mbist_data  (spine_data[0]),
+    .mbist_write (spine_write[0]),
+    .mbist_read  (spine_read[0]),
+    .mbist_port  (spine_port[0]),
     .mbist_fail  (engine_bist_fail[2:0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -264,25 +290,25 @@ module froe_tcd
 
   tcd_engine u_engine1 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (engine_reset_n[1]),
     .win_valid   (win_valid[1]),
     .win_first   (win_first[1]),
-    .win_data    (win_data),
-    .win_seed    (win_seed),
+    .win_data    (win_data[1]),
+    .win_seed    (win_seed[1]),
     .dec_valid   (dec_valid[1]),
     .dec_last    (dec_last[1]),
     .dec_data    (dec_data[1]),
-    .ctl_taps    (ctl_taps),
-    .ctl_warmup  (ctl_warmup),
-    .ctl_tail    (ctl_tail),
-    .ctl_enable  (ctl_enable),
+    .ctl_taps    (ctl_taps[1]),
+    .ctl_warmup  (engine_warmup[1]),
+    .ctl_tail    (engine_tail[1]),
+    .ctl_enable  (ctl_enable[1]),
     .sts_overrun (engine_overrun[1]),
-    .mbist_en    (spine_mode),
-    .mbist_addr  (spine_address),
-    .mbist_data  (spine_data),
-    .mbist_write (spine_write),
-    .mbist_read  (spine_read),
-    .mbist_port  (spine_port),
+    .mbist_en    (spine_mode[1]),
+    .mbist_addr  (spine_address[1]),
+    .mbist_data  (spine_data[1]),
+    .mbist_write (spine_write[1]),
+    .mbist_read  (spine_read[1]),
+    .mbist_port  (spine_port[1]),
     .mbist_fail  (engine_bist_fail[5:3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -292,25 +318,25 @@ module froe_tcd
 
   tcd_engine u_engine2 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (engine_reset_n[2]),
     .win_valid   (win_valid[2]),
     .win_first   (win_first[2]),
-    .win_data    (win_data),
-    .win_seed    (win_seed),
+    .win_data    (win_data[2]),
+    .win_seed    (win_seed[2]),
     .dec_valid   (dec_valid[2]),
     .dec_last    (dec_last[2]),
     .dec_data    (dec_data[2]),
-    .ctl_taps    (ctl_taps),
-    .ctl_warmup  (ctl_warmup),
-    .ctl_tail    (ctl_tail),
-    .ctl_enable  (ctl_enable),
+    .ctl_taps    (ctl_taps[2]),
+    .ctl_warmup  (engine_warmup[2]),
+    .ctl_tail    (engine_tail[2]),
+    .ctl_enable  (ctl_enable[2]),
     .sts_overrun (engine_overrun[2]),
-    .mbist_en    (spine_mode),
-    .mbist_addr  (spine_address),
-    .mbist_data  (spine_data),
-    .mbist_write (spine_write),
-    .mbist_read  (spine_read),
-    .mbist_port  (spine_port),
+    .mbist_en    (spine_mode[2]),
+    .mbist_addr  (spine_address[2]),
+    .mbist_data  (spine_data[2]),
+    .mbist_write (spine_write[2]),
+    .mbist_read  (spine_read[2]),
+    .mbist_port  (spine_port[2]),
     .mbist_fail  (engine_bist_fail[8:6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -320,25 +346,25 @@ module froe_tcd
 
   tcd_engine u_engine3 (
     .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (engine_reset_n[3]),
     .win_valid   (win_valid[3]),
     .win_first   (win_first[3]),
-    .win_data    (win_data),
-    .win_seed    (win_seed),
+    .win_data    (win_data[3]),
+    .win_seed    (win_seed[3]),
     .dec_valid   (dec_valid[3]),
     .dec_last    (dec_last[3]),
     .dec_data    (dec_data[3]),
-    .ctl_taps    (ctl_taps),
-    .ctl_warmup  (ctl_warmup),
-    .ctl_tail    (ctl_tail),
-    .ctl_enable  (ctl_enable),
+    .ctl_taps    (ctl_taps[3]),
+    .ctl_warmup  (engine_warmup[3]),
+    .ctl_tail    (engine_tail[3]),
+    .ctl_enable  (ctl_enable[3]),
     .sts_overrun (engine_overrun[3]),
-    .mbist_en    (spine_mode),
-    .mbist_addr  (spine_address),
-    .mbist_data  (spine_data),
-    .mbist_write (spine_write),
-    .mbist_read  (spine_read),
-    .mbist_port  (spine_port),
+    .mbist_en    (spine_mode[3]),
+    .mbist_addr  (spine_address[3]),
+    .mbist_data  (spine_data[3]),
+    .mbist_write (spine_write[3]),
+    .mbist_read  (spine_read[3]),
+    .mbist_port  (spine_port[3]),
     .mbist_fail  (engine_bist_fail[11:9]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
@@ -437,22 +463,25 @@ module froe_tcd
   // and engine. The controller's own clock stops two edges after the
   // request falls, before bist_mode could be seen low through a stage on
   // it. Each collar and engine compares against its own delayed strobes,
-  // so the extra edge shifts the compare with the access.
+  // so the extra edge shifts the compare with the access. The stage has one
+  // copy for each engine (0 to 3) and each reorder collar (4, 5), placed
+  // beside it, so that the wide BIST fanout stays out of the engines' input
+  // budget.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      spine_mode    <= 1'b0;
+      spine_mode    <= '0;
       spine_address <= '0;
-      spine_data    <= 1'b0;
-      spine_write   <= 1'b0;
-      spine_read    <= 1'b0;
-      spine_port    <= 1'b0;
+      spine_data    <= '0;
+      spine_write   <= '0;
+      spine_read    <= '0;
+      spine_port    <= '0;
     end else begin
-      spine_mode    <= bist_mode;
-      spine_address <= bist_address;
-      spine_data    <= bist_data;
-      spine_write   <= bist_write;
-      spine_read    <= bist_read;
-      spine_port    <= bist_port;
+      spine_mode    <= {6{bist_mode}};
+      spine_address <= {6{bist_address}};
+      spine_data    <= {6{bist_data}};
+      spine_write   <= {6{bist_write}};
+      spine_read    <= {6{bist_read}};
+      spine_port    <= {6{bist_port}};
     end
   end
 
@@ -486,12 +515,12 @@ module froe_tcd
     .read          (reorder_read[0]),
     .read_address  (reorder_read_address),
     .read_data     (reorder_read_data[0]),
-    .bist_mode     (spine_mode),
-    .bist_address  (spine_address),
-    .bist_data     (spine_data),
-    .bist_write    (spine_write),
-    .bist_read     (spine_read),
-    .bist_port     (spine_port),
+    .bist_mode     (spine_mode[4]),
+    .bist_address  (spine_address[4]),
+    .bist_data     (spine_data[4]),
+    .bist_write    (spine_write[4]),
+    .bist_read     (spine_read[4]),
+    .bist_port     (spine_port[4]),
     .bist_fail     (reorder_bist_fail[0])
   );
 
@@ -507,12 +536,12 @@ module froe_tcd
     .read          (reorder_read[1]),
     .read_address  (reorder_read_address),
     .read_data     (reorder_read_data[1]),
-    .bist_mode     (spine_mode),
-    .bist_address  (spine_address),
-    .bist_data     (spine_data),
-    .bist_write    (spine_write),
-    .bist_read     (spine_read),
-    .bist_port     (spine_port),
+    .bist_mode     (spine_mode[5]),
+    .bist_address  (spine_address[5]),
+    .bist_data     (spine_data[5]),
+    .bist_write    (spine_write[5]),
+    .bist_read     (spine_read[5]),
+    .bist_port     (spine_port[5]),
     .bist_fail     (reorder_bist_fail[1])
   );
 

@@ -23,7 +23,7 @@ module tcd_input_stage
   output logic                      next_first,
   output logic [PAIRS*SAMPLE_W-1:0] sample_data,
   output logic                      run_active,
-  output logic                      ctl_enable,
+  output logic [3:0]                ctl_enable,
   output logic                      gap,
 
   output logic [COUNT_W-1:0]        output_start,
@@ -165,14 +165,14 @@ module tcd_input_stage
     if (!rst_n) begin
       quiet        <= QUIET_W'(QUIET_RESET);
       run_active   <= 1'b0;
-      ctl_enable   <= 1'b0;
+      ctl_enable   <= '0;
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       gap          <= 1'b0;
     end else begin
       quiet        <= quiet_next;
       run_active   <= (run_active & ~run_end) | run_start;
-      ctl_enable   <= quiet_next == '0;
+      ctl_enable   <= {4{quiet_next == '0}};
       sample_valid <= take;
       sample_first <= run_start;
       gap          <= gap_now;

@@ -18,13 +18,15 @@ module tcd_window_unit
   input  logic [SEED_W-1:0]         slicer_seed,
   output logic                      next_zero,
 
+  output logic [4:0]                ctl_warmup,
+
   output logic [3:0]                win_valid,
   output logic [3:0]                win_first,
-  output logic [PAIRS*SAMPLE_W-1:0] win_data,
-  output logic [SEED_W-1:0]         win_seed,
-  output logic [TAPSET_W-1:0]       ctl_taps,
-  output logic [4:0]                ctl_warmup,
-  output logic [4:0]                ctl_tail
+  output logic [3:0][PAIRS*SAMPLE_W-1:0] win_data,
+  output logic [3:0][SEED_W-1:0]    win_seed,
+  output logic [3:0][TAPSET_W-1:0]  ctl_taps,
+  output logic [3:0][4:0]           engine_warmup,
+  output logic [3:0][4:0]           engine_tail
 );
 
   localparam int ENGINES    = 4;
@@ -42,6 +44,7 @@ module tcd_window_unit
   logic                  block_start;
   logic                  block_end;
   logic                  taps_clk;
+  logic [4:0]            ctl_tail;
 
   // ==========================================================================
   // Block cutting
@@ -62,13 +65,21 @@ module tcd_window_unit
       position     <= '0;
       engine       <= '0;
       overlap_open <= 1'b0;
-      win_data     <= '0;
     end else if (sample_valid) begin
       position     <= block_end ? '0 : current_position + 1'b1;
       engine       <= current_engine + 2'(block_end);
       overlap_open <= current_overlap | block_end;
-      win_data     <= sample_data;
     end
+  end
+
+  // The buses to the engines leave from one copy of each register per
+  // engine, placed beside it, so that no broadcast wire crosses the die
+  // inside the engine's input budget
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      win_data <= '0;
+    else if (sample_valid)
+      win_data <= {ENGINES{sample_data}};
   end
 
   // Engine strobes: the block's own engine, and the previous block's engine
@@ -88,11 +99,15 @@ module tcd_window_unit
   // Window sizes, fixed for the run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_warmup <= 5'(EDGE_MAX);
-      ctl_tail   <= 5'(EDGE_MAX);
+      ctl_warmup    <= 5'(EDGE_MAX);
+      ctl_tail      <= 5'(EDGE_MAX);
+      engine_warmup <= {ENGINES{5'(EDGE_MAX)}};
+      engine_tail   <= {ENGINES{5'(EDGE_MAX)}};
     end else if (sample_valid & sample_first) begin
-      ctl_warmup <= window_warmup;
-      ctl_tail   <= window_tail;
+      ctl_warmup    <= window_warmup;
+      ctl_tail      <= window_tail;
+      engine_warmup <= {ENGINES{window_warmup}};
+      engine_tail   <= {ENGINES{window_tail}};
     end
   end
 
@@ -110,8 +125,8 @@ module tcd_window_unit
   // No reset: loaded at every block start, before the engines and the
   // slicer read them
   always_ff @(posedge taps_clk) begin
-    ctl_taps <= pending_taps;
-    win_seed <= slicer_seed;
+    ctl_taps <= {ENGINES{pending_taps}};
+    win_seed <= {ENGINES{slicer_seed}};
   end
 
   // The slicer keeps its own copy of the block position, loaded from this
