@@ -162,9 +162,11 @@ CHECK_FLAT_THROUGH_MODES := func bist
 
 # Each engine pin class against the engine's port budget at the slow corner,
 # written to boundary_MODE_slow.txt, in the modes of the reset pins above.
-# Every class is timed in both, the scan inputs too through the flip-flops'
-# setup check on their scan input, so none is named in FLAT_BOUNDARY_UNTIMED.
-CHECK_FLAT_BOUNDARY_MODES := func bist
+# The scan ports carry chain data only in shift, at 40 ns, where both
+# levels' sign-off time them, so their classes are listed and not judged in
+# func and bist.
+CHECK_FLAT_BOUNDARY_MODES   := func bist
+CHECK_FLAT_BOUNDARY_UNTIMED := input/scan output/scan
 
 check-flat-top:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
@@ -172,7 +174,8 @@ check-flat-top:
 	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
 	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
 	  FLAT_THROUGH='$(CHECK_FLAT_THROUGH)' FLAT_THROUGH_MODES='$(CHECK_FLAT_THROUGH_MODES)' \
-	  FLAT_BOUNDARY='$(CHECK_ENGINES)' FLAT_BOUNDARY_MODES='$(CHECK_FLAT_BOUNDARY_MODES)'; \
+	  FLAT_BOUNDARY='$(CHECK_ENGINES)' FLAT_BOUNDARY_MODES='$(CHECK_FLAT_BOUNDARY_MODES)' \
+	  FLAT_BOUNDARY_UNTIMED='$(CHECK_FLAT_BOUNDARY_UNTIMED)'; \
 	$(call check_flat,$(CHECK_DIR)/flat_top)
 
 # ----------------------------------------------------------------------------

@@ -318,13 +318,13 @@ if {$boundary_wanted} {
       }
     }
 
-    if {$worst ne ""} {
+    if {"$side/$name" in $boundary_untimed} {
+      lappend table [format "%-6s %-5s %-6s %-10s %8s %8.3f %8s  %s %s" $mode $corner $side $name \
+        untimed $budget - - -]
+    } elseif {$worst ne ""} {
       lassign $worst figure pin_name far_end
       lappend table [format "%-6s %-5s %-6s %-10s %8.3f %8.3f %8.3f  %s %s" $mode $corner $side $name \
         $figure $budget [expr {$budget - $figure}] $pin_name $far_end]
-    } elseif {"$side/$name" in $boundary_untimed} {
-      lappend table [format "%-6s %-5s %-6s %-10s %8s %8.3f %8s  %s %s" $mode $corner $side $name \
-        untimed $budget - - -]
     } else {
       lappend table [format "%-6s %-5s %-6s %-10s %8s %8.3f %8s  %s %s" $mode $corner $side $name \
         missing $budget - - -]

@@ -88,12 +88,14 @@ set_output_delay {*}$rx_outside -min 0.0 [get_ports pcs_*]
 # ----------------------------------------------------------------------------
 
 # Bits 0 to 19 are the engines' and the top's core_clk chains, bit 20 the rx_clk chain.
-# The tester takes 40% of the period on each side.
+# The tester takes 3.0 ns on each side of the core chains in every mode, the
+# port budget of the die-edge registers, and 40% of the receive period on
+# the rx_clk chain.
 set core_chains {}
 for {set bit 0} {$bit < 20} {incr bit} {
     lappend core_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set scan_share [expr {0.4 * $core_period}]
+set scan_share 3.0
 set_input_delay  {*}$core_outside -max $scan_share [get_ports [lsearch -all -inline $core_chains scan_in*]]
 set_input_delay  {*}$core_outside -min 0.0         [get_ports [lsearch -all -inline $core_chains scan_in*]]
 set_output_delay {*}$core_outside -max $scan_share [get_ports [lsearch -all -inline $core_chains scan_out*]]
