@@ -97,6 +97,17 @@ as they were. In shift and capture the top's reset bypass drives the pin
 from the ``core_rst_n`` port, which the top bounds as an asynchronous input
 and which the tester holds high through every capture cycle.
 
+From release 2.0 each engine's ``core_rst_n`` pin is driven by a stage of
+its own beside the engine. The stage is one flip-flop, cleared by the top's
+synchronized core reset and set at the first core edge after its release,
+so an engine is released one core edge after the top's registers and the
+assertion still reaches it at once. The path to the engine pin is then
+short enough for the half period that the engine leaves the top. No engine
+can act in that edge, because every run waits at least 64 core edges after
+a core reset (section 4.2) and the BIST controller waits 24 cycles before
+it raises ``bist_mode``. In shift and capture a mux bypasses the stage, as
+it does the synchronizer.
+
 2.3 Modes
 ---------
 
@@ -384,6 +395,15 @@ Block ``k`` goes to engine ``k mod 4``. A sample ``s`` belongs to block
 block before. The sample bus and the seed are broadcast. Each engine has its
 own ``win_valid`` and ``win_first``, because one sample is a warm-up sample
 of one block and a decided sample of the previous one.
+
+From release 2.0 the broadcast reaches each engine from registers of its
+own. The window unit keeps ``win_data``, ``win_seed``, ``ctl_taps``,
+``ctl_warmup`` and ``ctl_tail`` once per engine, and the input stage keeps
+``ctl_enable`` once per engine. Each copy is loaded at the same edge and
+from the same value as the single register of release 1.3, so every engine
+sees the same values in the same cycles. The copies are placed beside their
+engine, so that the top's part of each path stays inside the 40% of the
+period that the engine's constraints leave it.
 
 4.4 Taps
 --------
@@ -747,7 +767,9 @@ cycle after they are captured and keeps one sticky fail flag per macro.
 
 The controller's outputs (``bist_mode`` and the address, data, write, read
 and port strobes) pass one register stage at the spine before they reach the
-engines and both reorder collars. The stage runs on the free-running
+engines and both reorder collars. The stage has one copy for each engine
+and each collar, placed beside it, so that the wide fanout of the strobes
+and the address stays out of the engine's input budget. It runs on the free-running
 ``core_clk`` and is cleared by the core reset. It can't run on the
 controller's gated clock, because the last edge of that clock after the
 request falls is the one at which ``bist_mode`` falls, so a stage on it
