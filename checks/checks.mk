@@ -300,6 +300,7 @@ CHIP_TOP_V         := $(CHIP_DIR)/froe_tcd.v
 CHIP_TIMEOUT       := 900
 
 # Options of the bench's plan, such as another design description
+# (--design=FILE, which the timed runs' wrapper reads for the clock period)
 CHIP_PLAN :=
 
 # The bench's own macro models, which take its memory faults
@@ -352,19 +353,26 @@ check-chip-reset: chip-netlists $(CHECK_DIR)/cells/liberty_cells.v
 # Whole chip with the delays of the sign-off parasitics
 # ----------------------------------------------------------------------------
 
-# The signed-off netlists, since the parasitics name their nets, at the
-# typical corner with the kit's cell models and their timing checks.
+# The signed-off netlists, since the parasitics name their nets, with the
+# kit's cell models and their timing checks, at the slow corner with max RC
+# and at the fast corner with min RC. Each corner has its own folder and
+# verdict, and both must pass.
 CHIP_SDF_DIR     := $(CHIP_DIR)/timed
-CHIP_SDF_CORNER  := typ_1p20V_25C
+CHIP_SDF_CORNERS := slow fast
 # divider=13 picks the run that plays its cases at both dividers
 CHIP_SDF_TESTS   := workload bist faults divider=13
 CHIP_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
+# Sign-off's name of each corner, as in its parasitics and figures
+CHIP_CORNER_slow := slow_1p08V_125C
+CHIP_CORNER_typ  := typ_1p20V_25C
+CHIP_CORNER_fast := fast_1p32V_m40C
+
 # Only a synchronizer's first stage may see its input change inside its window.
 CHIP_SYNC_STAGES := \.stage1(\$$\w*)?$$
 
-# $(call chip_sdf,TOP,NETLIST,RUN,BLOCK_LIBS,MEMORIES,SDF)
-chip_sdf = SDF_TOP=$(1) SDF_NETLIST=$(2) SDF_PARASITICS=$(3)/parasitics/$(CHIP_SDF_CORNER).spef \
+# $(call chip_sdf,TOP,NETLIST,RUN,BLOCK_LIBS,MEMORIES,SDF,CORNER)
+chip_sdf = SDF_CORNER=$(7) SDF_TOP=$(1) SDF_NETLIST=$(2) SDF_PARASITICS=$(3)/parasitics/$(CHIP_CORNER_$(7)).spef \
 	SDF_BLOCK_LIBS='$(4)' SDF_MEMORIES='$(5)' SDF_OUT=$(6) $(PNR) checks/write_sdf.tcl > $(basename $(6)).log 2>&1 || \
 	{ grep -E 'ERROR' $(basename $(6)).log; exit 1; }
 
@@ -378,26 +386,44 @@ bench_run_timed = start=$$(date +%s.%N); \
 	echo "$$? $$start $$(date +%s.%N)" > $(2)/status; \
 	$(call timing_violations,$(2)/sim.log) > $(2)/violations.txt || rm -f $(2)/violations.txt
 
-# $(call chip_timed,DIR,TOP_RUN,TESTS,PLAN_OPTIONS): timed runs of the signed-off netlists.
+# $(call chip_timed_setup,DIR,TOP_RUN,CORNER,TESTS,PLAN_OPTIONS): both SDF files
+# of one corner, a laypnr session each, the wrapper and the runs' file lists.
 # The bench changes its inputs at the clock ports, while their budgets are
-# counted from the mean clock arrival inside, so the inputs are delayed by it.
-chip_timed = rm -rf $(1) && mkdir -p $(1) && \
-	$(call chip_sdf,tcd_engine,$(CHECK_ENGINE_V),$(CHECK_ENGINE_RUN),,$(CHECK_ENGINE_MEMORIES),$(1)/tcd_engine.sdf) && \
-	$(call chip_sdf,froe_tcd,$(CHECK_TOP_V),$(2),$(CHIP_ENGINE_LAYOUT)/tcd_engine_typ.lib,\
-	  $(CHECK_TOP_MEMORIES),$(1)/froe_tcd.sdf) && \
+# counted from the mean clock arrival inside, so the inputs are delayed by
+# that corner's arrival.
+chip_timed_setup = rm -rf $(1) && mkdir -p $(1) && \
+	$(call chip_sdf,tcd_engine,$(CHECK_ENGINE_V),$(CHECK_ENGINE_RUN),,$(CHECK_ENGINE_MEMORIES),$(1)/tcd_engine.sdf,$(3)) && \
+	$(call chip_sdf,froe_tcd,$(CHECK_TOP_V),$(2),$(CHIP_ENGINE_LAYOUT)/tcd_engine_$(3).lib,\
+	  $(CHECK_TOP_MEMORIES),$(1)/froe_tcd.sdf,$(3)) && \
 	python3 checks/chip_wrapper.py $(CHECK_TOP_V) --report $(2)/report.json \
-	  --figure clock_arrival_core_clk_func_$(CHIP_SDF_CORNER)_ns \
+	  --figure clock_arrival_core_clk_func_$(CHIP_CORNER_$(3))_ns $(filter --design=%,$(5)) \
 	  $(addprefix --keep ,core_clk rx_clk core_rst_n rx_rst_n) --out $(1) && \
-	tests=$$(python3 checks/bench_runs.py plan $(1) $(addprefix --test ,$(3))$(if $(4), $(4)) \
+	python3 checks/bench_runs.py plan $(1) $(addprefix --test ,$(4))$(if $(5), $(5)) \
 	  $(addprefix --file ,$(CHIP_CELL_MODELS) $(sort $(wildcard tb/models/*.v)) $(1)/froe_tcd_routed.v \
-	    $(1)/froe_tcd_wrapper.v $(CHECK_ENGINE_V)) --bench-file checks/chip_monitor.sv) || exit 1; \
-	for test in $$tests; do $(call bench_run_timed,$(1),$(1)/$$test); done; \
-	python3 checks/bench_runs.py judge $(1) --chip --word TIMED --allowed-violations '$(CHIP_SYNC_STAGES)'
+	    $(1)/froe_tcd_wrapper.v $(CHECK_ENGINE_V)) --bench-file checks/chip_monitor.sv > /dev/null
 
+# $(call chip_timed_runs,DIR,CORNER): every planned run, then the corner's
+# verdict. A corner without a plan fails as having no planned runs.
+chip_timed_runs = for test in $$(cat $(1)/plan.txt 2>/dev/null); do $(call bench_run_timed,$(1),$(1)/$$test); done; \
+	python3 checks/bench_runs.py judge $(1) --chip --word "TIMED $(2)" --allowed-violations '$(CHIP_SYNC_STAGES)'
+
+# $(call chip_timed,DIR,TOP_RUN,CORNER,TESTS,PLAN_OPTIONS): one corner alone
+chip_timed = $(call chip_timed_setup,$(1),$(2),$(3),$(4),$(5)) && { $(call chip_timed_runs,$(1),$(3)); }
+
+# The SDF files are written one session at a time at full threads. The
+# corners' runs then go side by side at SIM_SIDE_THREADS each, with their
+# tables printed in turn.
 check-chip-sdf:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	$(call check_ready,$(CHECK_TOP_RUN))
-	$(call chip_timed,$(CHIP_SDF_DIR),$(CHECK_TOP_RUN),$(CHIP_SDF_TESTS),$(CHIP_PLAN))
+	$(foreach corner,$(CHIP_SDF_CORNERS),( $(call chip_timed_setup,$(CHIP_SDF_DIR)_$(corner),$(CHECK_TOP_RUN),$(corner),\
+	  $(CHIP_SDF_TESTS),$(CHIP_PLAN)) ) || echo "CHIP ERROR: no timed runs at $(corner)";)
+	pids=; for corner in $(CHIP_SDF_CORNERS); do \
+	  { $(call chip_timed_runs,$(CHIP_SDF_DIR)_$$corner,$$corner); } > $(CHIP_SDF_DIR)_$$corner.txt 2>&1 & \
+	  pids="$$pids $$!"; done; \
+	set -- $$pids; failed=; for corner in $(CHIP_SDF_CORNERS); do \
+	  wait $$1 || failed="$$failed $$corner"; shift; echo "-- $$corner"; cat $(CHIP_SDF_DIR)_$$corner.txt; done; \
+	if [ -n "$$failed" ]; then echo "TIMED FAIL:$$failed"; exit 1; fi; echo "TIMED PASS"
 
 # ----------------------------------------------------------------------------
 # The bench's runs on the RTL in the simulator
@@ -503,14 +529,15 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
 	python3 checks/faults.py tie-pin $(CHIP_TOP_V) u_engine3 win_valid "1'b0" $(CHECK_FAULTS)/chip/froe_tcd.v
 	$(call check_fails,$(call chip_bench,$(CHECK_FAULTS)/chip,$(CHECK_FAULTS)/chip/froe_tcd.v,$(CHIP_ENGINE_V),--test workload))
 
-# Timed chip: one rx_clk leaf net a hundred times heavier, in the top's parasitics (the
-# tap buffer's number follows the layout)
+# Timed chip: the rx_clk leaf net of rx_count[4] a hundred times heavier, in the top's
+# parasitics of the slow corner. The net is found by the register it clocks, because
+# the leaf and tap numbers change with each layout.
 	mkdir -p $(CHECK_FAULTS)/timed_run/parasitics
 	ln -s $(abspath $(CHECK_TOP_RUN))/report.json $(CHECK_FAULTS)/timed_run/
-	net=$$(grep -o -m1 'clknet_leaf_8_clk_rx_tap[0-9]*' $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef) && \
-	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_SDF_CORNER).spef \
-	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_SDF_CORNER).spef
-	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,workload))
+	net=$$(grep -A1 'u_rx_count.rx_count\[4\]\$$_DFF_PN0_ ' $(CHECK_TOP_V) | grep -o -m1 'clknet_leaf_[0-9]*_clk_rx_tap[0-9]*') && \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_CORNER_slow).spef \
+	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_CORNER_slow).spef
+	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,slow,workload))
 	$(MAKE) check-boundary-fault
 	$(MAKE) check-antenna-faults
 	$(MAKE) check-base-layers-fault

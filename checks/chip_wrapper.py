@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--top", default="froe_tcd")
     parser.add_argument("--report", required=True, help="sign-off report of the top")
     parser.add_argument("--figure", required=True, help="mean clock arrival in ns")
+    parser.add_argument("--design", default="design.json", help="design description with the clock periods")
+    parser.add_argument("--clock", default="core_clk", help="clock port whose period bounds the arrival")
     parser.add_argument("--keep", action="append", default=[], help="input passed without delay")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -28,8 +30,13 @@ def main():
         delay = float(json.loads(Path(args.report).read_text())["figures"][args.figure])
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise SystemExit(f"{args.report}: no figure {args.figure} ({error})")
-    if not 0.0 < delay < 7.5:
-        raise SystemExit(f"{args.figure} is {delay} ns")
+    try:
+        clocks = json.loads(Path(args.design).read_text())["clocks"]
+        period = float(next(clock["period_ns"] for clock in clocks if clock["port"] == args.clock))
+    except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
+        raise SystemExit(f"{args.design}: no period of clock {args.clock} ({error!r})")
+    if not 0.0 < delay < period:
+        raise SystemExit(f"{args.figure} is {delay} ns, outside the {period} ns period of {args.clock}")
 
     ports = read_ports(args.netlist, args.top)
     unknown = sorted(set(args.keep) - set(ports))
