@@ -66,12 +66,19 @@ without_output = perl -0pe 's{(module\s+\S+\s*\()([^;]*?)(\)\s*;)}{$$1 . join(",
 # Simulation: Poppy, timed runs
 # ----------------------------------------------------------------------------
 
+# The slow and fast corners run side by side, each with half the threads.
+# Poppy's compile also keeps to --threads, and a bench run gave the same log
+# at 4 and at 8.
+SIM_SIDE_THREADS := $(shell expr $(THREADS) / 2)
+SIM_SIDE         := poppy sim --threads $(SIM_SIDE_THREADS)
+
 # $(call simulate_timed,TOP,FILE_LIST,LOG,SCOPE=SDF ...)
 # Four states with each SDF file's delays in its scope. The max values are
 # taken because laypnr leaves the typical one of each triple empty, and
-# Poppy then annotates nothing. A violated timing check makes its flop
-# unknown and is listed in LOG.tchk.
-simulate_timed = $(SIM) --top $(1) -f $(2) $(addprefix -sdf max:,$(4)) -tchk_xgen -tchk_report $(3).tchk \
+# Poppy then annotates nothing. Each SDF file holds a single corner, so its
+# max values are that corner's delays. A violated timing check makes its
+# flop unknown and is listed in LOG.tchk.
+simulate_timed = $(SIM_SIDE) --top $(1) -f $(2) $(addprefix -sdf max:,$(4)) -tchk_xgen -tchk_report $(3).tchk \
 	> $(3) 2>&1
 
 # $(call timing_violations,LOG): TIME INSTANCE CHECK for every violation of a
