@@ -85,6 +85,7 @@ module froe_tcd
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                 engine_overrun;
   logic [11:0]                engine_bist_fail;
+  logic [11:0]                engine_fail_held;
 
   // Configuration
   logic                       request;
@@ -112,6 +113,7 @@ module froe_tcd
   logic [5:0]                 spine_read;
   logic [5:0]                 spine_port;
   logic [1:0]                 reorder_bist_fail;
+  logic [1:0]                 reorder_fail_held;
   logic [13:0]                bist_result;
   logic                       bist_result_done;
 
@@ -443,8 +445,8 @@ module froe_tcd
     .clk          (bist_clk),
     .rst_n        (core_reset_n),
     .request      (bist_request),
-    .engine_fail  (engine_bist_fail),
-    .reorder_fail (reorder_bist_fail),
+    .engine_fail  (engine_fail_held),
+    .reorder_fail (reorder_fail_held),
     .active       (bist_active),
     .busy         (bist_busy),
     .bist_mode    (bist_mode),
@@ -458,6 +460,20 @@ module froe_tcd
     .result       (bist_result),
     .result_done  (bist_result_done)
   );
+
+  // The fail flags are taken beside each engine and collar one edge after
+  // they are set, so that the flags' wire to the controller is a whole
+  // cycle. The last flag is set five edges after the last strobe and taken
+  // here at six, before the controller reads the flags at seven.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      engine_fail_held  <= '0;
+      reorder_fail_held <= '0;
+    end else begin
+      engine_fail_held  <= engine_bist_fail;
+      reorder_fail_held <= reorder_bist_fail;
+    end
+  end
 
   // One stage on the free-running clock at the spine, ahead of every macro
   // and engine. The controller's own clock stops two edges after the

@@ -33,7 +33,8 @@ module tcd_bist_controller (
   localparam int MARCH_CYCLE = 32;
 
   // The last fail flag is set five cycles after the last strobe, one of
-  // them in the spine stage
+  // them in the spine stage, and reaches the controller through the flags'
+  // own stage at six
   localparam int DRAIN_CYCLES = 6;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
