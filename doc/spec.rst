@@ -818,8 +818,12 @@ at ``E + 1``. A reorder macro reads at ``E + 2``, and its collar captures
 the word at ``E + 3``, compares at ``E + 4`` and sets its flag at ``E + 5``.
 An engine's collar registers the strobe at ``E + 2``, its macro reads at
 ``E + 3``, the word is captured at ``E + 4`` and the flag is set at
-``E + 5``. Every flag is therefore in place one edge before the controller
-takes it, where release 1.3 had two. The controller holds ``bist_mode``
+``E + 5``. A register beside each engine and collar takes the flags at
+``E + 6``, so that their wire to the controller is a whole cycle, and the
+controller reads that copy at ``E + 7``. Every flag is therefore in place
+when the controller takes it, with no edge to spare, where release 1.3 had
+two. The drain is a fixed count of edges, so the bench's fault runs see
+every flag in the result. The controller holds ``bist_mode``
 high until ``mbist_en`` falls, after it has taken the result.
 
 After ``mbist_en`` falls, the reorder macros' last BIST clock edge comes at
