@@ -2,7 +2,7 @@
 # checks.mk -- checks that the sign-off command leaves out
 # ============================================================================
 
-.PHONY: checks checks-engine checks-top checks-faults \
+.PHONY: classes checks checks-engine checks-top checks-faults \
         check-scan check-reset check-flat check-ir check-trunk check-netlist \
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
@@ -619,6 +619,25 @@ survey_flat = mkdir -p $(1) && for mode in func bist; do \
 	  test -z "$$FLAT_BOUNDARY" || test -f $(1)/boundary_$${mode}_slow.txt || \
 	    { echo "SURVEY ERROR: $$mode wrote no boundary table"; exit 1; }; \
 	done
+
+# The speed survey's endpoint classes on the signed-off layouts, in func and
+# bist at the slow corner: endpoints, failing endpoints and worst setup slack
+CLASSES_DIR := $(CHECK_DIR)/classes
+
+classes:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	mkdir -p $(CLASSES_DIR) && rm -f $(CLASSES_DIR)/*.txt
+	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
+	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
+	  FLAT_CLASSES=checks/survey_classes.txt; \
+	for mode in func bist; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_RESULT=$(CLASSES_DIR)/$${mode}_slow.txt \
+	    timeout 1800 $(PNR) checks/flat_timing.tcl > $(CLASSES_DIR)/$${mode}_slow.log 2>&1; \
+	  grep '^FLAT' $(CLASSES_DIR)/$${mode}_slow.log || { echo "CLASSES ERROR: $$mode gave no verdict"; exit 1; }; \
+	  test -s $(CLASSES_DIR)/classes_$${mode}_slow.txt || { echo "CLASSES ERROR: $$mode wrote no classes"; exit 1; }; \
+	done
+	cat $(CLASSES_DIR)/classes_*_slow.txt
 
 survey:
 	$(call check_ready,$(CHECK_ENGINE_RUN))

@@ -180,6 +180,49 @@ if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne "" && $mode in 
   close $out
 }
 
+# Endpoint classes of the speed survey: the worst setup slack into each and
+# the number of failing endpoints, a record for the release notes
+if {[info exists ::env(FLAT_CLASSES)] && $::env(FLAT_CLASSES) ne ""} {
+  if {[catch {open $::env(FLAT_CLASSES)} in]} {
+    fail "no class list $::env(FLAT_CLASSES)"
+  }
+  set class_lines [split [read $in] \n]
+  close $in
+  set out [open [file join [file dirname $result] classes_${mode}_${corner}.txt] w]
+  foreach line $class_lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set patterns [lassign $line name option]
+    if {$option eq "-to"} {
+      set objects [get_cells -quiet $patterns]
+    } elseif {$option eq "-through"} {
+      set objects [get_pins -quiet $patterns]
+    } else {
+      fail "unparsed class line '$line'"
+    }
+    if {[llength $objects] == 0} {
+      fail "class $name matches nothing"
+    }
+    set paths [find_timing_paths -path_delay max $option $objects -sort_by_slack \
+                 -group_path_count 10000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "class $name has no timed path"
+    }
+    set failing 0
+    foreach path $paths {
+      if {[get_property $path slack] < 0} {
+        incr failing
+      }
+    }
+    set worst [lindex $paths 0]
+    puts $out [format "%-6s %-5s %-17s %5d %5d %8.3f  %s to %s" $mode $corner $name [llength $paths] $failing \
+      [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+      [get_full_name [get_property $worst endpoint]]]
+  }
+  close $out
+}
+
 # ----------------------------------------------------------------------------
 # Engine boundary against the engine's port budgets
 # ----------------------------------------------------------------------------
