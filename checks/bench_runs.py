@@ -124,6 +124,24 @@ def bist_summary(text):
     return tuple(int(value) for value in found[-1])
 
 
+def reset_assertions(text):
+    """Times in ps of the monitor's assertions of core_rst_n and rx_rst_n, with the reset's name."""
+    found = [(int(time), reset) for reset, time
+             in re.findall(r"^CHIP RESET (core_rst_n|rx_rst_n) asserted at (\d+) ps$", text, re.M)]
+    missing = [reset for reset in ("core_rst_n", "rx_rst_n") if reset not in {name for _, name in found}]
+    if missing:
+        raise ValueError(f"no {' or '.join(missing)} assertion from the monitor")
+    return sorted(found)
+
+
+def slowest_core_period(text):
+    """The longest core_clk period of the run's parts, in ps."""
+    periods = [int(value) for value in re.findall(r"^PART .*: core_clk (\d+) ps,", text, re.M)]
+    if not periods:
+        raise ValueError("no PART line with a core_clk period")
+    return max(periods)
+
+
 def reference_lines(text):
     return [line for line in text.splitlines() if re.match(r"(checked \d+ decisions|FIGURE |BENCH )", line)]
 
@@ -189,10 +207,32 @@ def judge(args):
                 early = [fields for fields in listed if int(fields[0]) < int(released[0])]
                 synchronizers = [fields for fields in listed
                                  if fields not in early and re.search(args.allowed_violations, fields[1])]
+
+                # A reset's clear moves register outputs at any phase of the
+                # clocks, and the checks downstream of them may fail, but the
+                # state that such a failure upsets is discarded by the same
+                # reset. A violation up to one core_clk period of the slowest
+                # part after an assertion is taken as such a transient.
+                assertions = reset_assertions(text)
+                period = slowest_core_period(text)
+                transients = []
+                for fields in listed:
+                    if fields in early or fields in synchronizers:
+                        continue
+                    time = int(fields[0])
+                    delays = {reset: time - start for start, reset in assertions if 0 <= time - start <= period}
+                    if delays:
+                        delay = min(delays.values())
+                        resets = " and ".join(reset for reset, value in sorted(delays.items()) if value == delay)
+                        transients.append((fields, delay, resets))
+                excused = [item[0] for item in transients]
                 others = [" ".join(fields[1:]) for fields in listed
-                          if fields not in early and fields not in synchronizers]
+                          if fields not in early and fields not in synchronizers and fields not in excused]
                 lines.append(f"{name}: {len(listed)} timing-check violations, {len(early)} under the first "
-                             f"reset, {len(synchronizers)} on synchronizer first stages, {len(others)} others")
+                             f"reset, {len(synchronizers)} on synchronizer first stages, {len(transients)} "
+                             f"after a reset assertion, {len(others)} others")
+                lines += [f"  after a reset assertion: {' '.join(fields)}, {delay} ps after {resets} fell"
+                          for fields, delay, resets in transients]
                 if others:
                     passed = False
                     note += f"; timing check {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else "")

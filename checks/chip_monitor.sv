@@ -1,5 +1,5 @@
 // ============================================================================
-// chip_monitor.sv -- BIST results at the chip's pins
+// chip_monitor.sv -- resets and BIST results at the chip's pins
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -17,6 +17,13 @@ module chip_monitor;
       released = 1'b1;
       $display("CHIP RESET released at %0d ps", $rtoi($realtime * 1000.0));
     end
+
+  // Each assertion of either reset
+  always @(negedge tcd_tb.core_rst_n)
+    $display("CHIP RESET core_rst_n asserted at %0d ps", $rtoi($realtime * 1000.0 + 0.5));
+
+  always @(negedge tcd_tb.rx_rst_n)
+    $display("CHIP RESET rx_rst_n asserted at %0d ps", $rtoi($realtime * 1000.0 + 0.5));
 
   // Sampled on the falling edge, half a period from the registers that drive
   // both pins, so done and fail are read together.

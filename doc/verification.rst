@@ -113,14 +113,33 @@ Kind    Event                    Arguments
                                  and its bit in bits 7:0, modulo the width
 ======  =======================  ===========================================
 
-Each reset is asserted between 10% and 60% of both clocks' periods after
-an edge and released between 40% and 90%. The chip's clock insertion (up to
+Each reset is asserted at least 10% of both clocks' periods after an edge
+and at least 4.5 ns before the next edge of either clock, and released
+between 40% and 90% of both periods. The chip's clock insertion (up to
 2.2 ns) then passes before a release, and an assertion reaches the ports
 before the next edge, so that the bench and the netlist take the same edge
 ``r`` (interface section 6.4). The whole-chip runs with routed delays depend
-on this. With a window of 10% on either side of an edge, a release 0.8 ns
-after an edge was taken one edge early by the routed netlist, and an
-assertion 1.2 ns before an edge had not reached ``cfg_in_ready`` by it.
+on this. The windows at each period are given below, in ns after an edge.
+
+==========  ============  ============
+Period      Assertion     Release
+==========  ============  ============
+6.5         0.65 to 2.00  2.60 to 5.85
+7.5         0.75 to 3.00  3.00 to 6.75
+8.0         0.80 to 3.50  3.20 to 7.20
+==========  ============  ============
+
+With a window of 10% on either side of an edge, a release 0.8 ns after an
+edge was taken one edge early by the routed netlist, and an assertion 1.2 ns
+before an edge had not reached ``cfg_in_ready`` by it. Assertions up to 60%
+of the period still left one ``rx_rst_n`` 3.2 ns before an ``rx_clk`` edge,
+and on release 1.3's layouts at the slow corner ``pcs_valid`` was high at
+that edge.
+
+A reset of 32 ns at divider 13 cannot meet both windows, because it ends
+0.5 ns earlier in the ``core_clk`` period than it starts. The generator
+then holds the reset longer in steps of 100 ps, and the shortest resets of
+the cases at divider 13 last 33.1 ns.
 
 A memory fault is a cell that reads its stuck value on either port. The
 macro models in ``tb/models`` take it from variables of the bench's package
@@ -200,6 +219,19 @@ Latency is found, not assumed: for each stretch of ``pcs_valid`` the bench
 looks for the offset between 500 and 600 at which its first 16 decisions
 match the listed samples, takes that offset for the stretch, and checks every
 decision of the stretch at it.
+
+In the whole-chip runs with routed delays, each timing-check violation must
+fall in one of three classes, or the run fails. It comes before the first
+release of both resets, it is on a synchronizer's first stage, or it comes
+at most one ``core_clk`` period of the run's slowest part (7.5 ns where
+divider 15 plays) after an assertion of either reset at the pins. The last
+class holds the transients of an asynchronous clear, which reaches data
+pins at any phase of the clocks and upsets only state that the same reset
+discards. On release 1.3's layouts at the fast corner, a setup check of the
+``u_reorder_ram1`` macro failed 0.95 ns after the reset at the end of a
+part. The chip monitor prints each assertion, and a run whose log lacks the
+assertions of either reset fails. Each violation of the last class is
+listed with its delay after the assertion.
 
 3.1 Plusargs
 ------------

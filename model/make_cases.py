@@ -34,7 +34,8 @@ ZERO_TIE_SIGMA = 1.0
 ZERO_TIE_RATE = 0.5
 PLANNING_RX = 15000
 RESET_MINIMUM = 32000
-ASSERT_WINDOW = (0.1, 0.6)
+ASSERT_AFTER = 0.1
+ASSERT_LEAD = 4500
 RELEASE_WINDOW = (0.4, 0.9)
 RESTART_END_RX = 14000
 COUNT_SOURCE = 64000
@@ -133,8 +134,8 @@ class Case:
         return self.timeline().runs[-1]
 
     def release(self, core_length, rx_length):
-        self.core_reset(0, quiet_time(self.clocks, core_length))
-        self.rx_reset(0, quiet_time(self.clocks, rx_length))
+        self.core_reset(0, release_time(self.clocks, core_length))
+        self.rx_reset(0, release_time(self.clocks, rx_length))
         return self.clocks.core_edge_after(self.core_resets[-1][1])
 
     def set_taps(self, edge, taps):
@@ -176,26 +177,45 @@ def check_rx_first(clocks):
         raise TimingError("first rx_clk edge at %d ps" % clocks.rx_first)
 
 
-def quiet_time(clocks, near, length=0):
-    # A reset is asserted between 10% and 60% of both clocks' periods after
-    # an edge and released between 40% and 90%. The chip's clock insertion
-    # (up to 2.2 ns) then passes before a release, and the reset reaches the
-    # ports before the next edge, so that edge r is the same in the chip and
-    # at its pins. A length of 0 places a release alone.
-    def clear(time, window):
-        for period, first in ((clocks.core_period, 0), (clocks.rx_period, clocks.rx_first)):
-            phase = (time - first) % period
-            if not window[0] * period <= phase <= window[1] * period:
-                return False
-        return True
+# A reset is asserted at least 10% of both clocks' periods after an edge and
+# at least 4.5 ns before the next one, and released between 40% and 90% of
+# both periods. The chip's clock insertion (up to 2.2 ns) then passes before
+# a release, and an assertion reaches the ports (3.9 ns at the slow corner)
+# before the next edge, so that edge r is the same in the chip and at its
+# pins.
+def clock_phases(clocks, time):
+    return [(period, (time - first) % period)
+            for period, first in ((clocks.core_period, 0), (clocks.rx_period, clocks.rx_first))]
 
+
+def assert_clear(clocks, time):
+    return all(ASSERT_AFTER * period <= phase <= period - ASSERT_LEAD
+               for period, phase in clock_phases(clocks, time))
+
+
+def release_clear(clocks, time):
+    return all(RELEASE_WINDOW[0] * period <= phase <= RELEASE_WINDOW[1] * period
+               for period, phase in clock_phases(clocks, time))
+
+
+def release_time(clocks, near):
     time = near
-    while True:
-        if length == 0 and clear(time, RELEASE_WINDOW):
-            return time
-        if length > 0 and clear(time, ASSERT_WINDOW) and clear(time + length, RELEASE_WINDOW):
-            return time
+    while not release_clear(clocks, time):
         time += 100
+    return time
+
+
+def reset_time(clocks, near, length):
+    # The length grows by 100 ps until some time within a common period of
+    # the clocks fits. A 32 ns reset at divider 13 never fits, because it
+    # ends 500 ps earlier in the core period than it starts, which puts its
+    # release before 1.5 ns.
+    span = math.lcm(clocks.core_period, clocks.rx_period)
+    while True:
+        for time in range(near, near + span, 100):
+            if assert_clear(clocks, time) and release_clear(clocks, time + length):
+                return time, length
+        length += 100
 
 
 def tap_word(taps, index):
@@ -245,45 +265,45 @@ def resets(divider):
     run = case.last_run()
     case.write(edge_of(run, 200), WINDOW, 0x0808)
     case.write(edge_of(run, 220), TAP + 1, 0x5AA5)
-    case.rx_reset(quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 600)) + 1900,
-                             RESET_MINIMUM), RESET_MINIMUM)
-    time = quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 8 + 5)) + 1200,
-                      RESET_MINIMUM)
-    case.core_reset(time, RESET_MINIMUM)
+    case.rx_reset(*reset_time(case.clocks, case.clocks.core_time(edge_of(run, 600)) + 1900,
+                              RESET_MINIMUM))
+    time, length = reset_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 8 + 5)) + 1200,
+                              RESET_MINIMUM)
+    case.core_reset(time, length)
 
     # Run 1: core reset alone at another phase, released while mbist_en
     # is high; mbist_en falls at the second edge after
-    reset = case.clocks.core_edge_after(time + RESET_MINIMUM)
+    reset = case.clocks.core_edge_after(time + length)
     case.bist(reset - 3, 5)
     edge = case.read(case.set_clock(reset + 3), WINDOW)
     case.read(edge, TAP + 1)
     run = case.last_run()
-    time = quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 37)) + 5300,
-                      RESET_MINIMUM)
-    case.core_reset(time, RESET_MINIMUM)
+    time, length = reset_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 37)) + 5300,
+                              RESET_MINIMUM)
+    case.core_reset(time, length)
 
     # Run 2: both resets, rx first
-    reset = case.clocks.core_edge_after(time + RESET_MINIMUM)
+    reset = case.clocks.core_edge_after(time + length)
     case.read(case.set_clock(reset + 3), ID)
     run = case.last_run()
-    time = quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 70)) + 3400,
-                      RESET_MINIMUM)
-    case.rx_reset(quiet_time(case.clocks, time - 9000, 45000), 45000)
-    case.core_reset(time, RESET_MINIMUM)
+    time, length = reset_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 70)) + 3400,
+                              RESET_MINIMUM)
+    case.rx_reset(*reset_time(case.clocks, time - 9000, 45000))
+    case.core_reset(time, length)
 
     # Run 3: rx reset alone, then both resets, core first
-    reset = case.clocks.core_edge_after(time + RESET_MINIMUM)
+    reset = case.clocks.core_edge_after(time + length)
     case.read(case.set_clock(reset + 3), WINDOW)
     run = case.last_run()
-    case.rx_reset(quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 625)) + 6100,
-                             RESET_MINIMUM), RESET_MINIMUM)
-    time = quiet_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 93)) + 800,
-                      RESET_MINIMUM + 11000)
-    case.core_reset(time, RESET_MINIMUM + 11000)
-    case.rx_reset(quiet_time(case.clocks, time + 20000, RESET_MINIMUM), RESET_MINIMUM)
+    case.rx_reset(*reset_time(case.clocks, case.clocks.core_time(edge_of(run, 625)) + 6100,
+                              RESET_MINIMUM))
+    time, length = reset_time(case.clocks, case.clocks.core_time(edge_of(run, 96 * 7 + 93)) + 800,
+                              RESET_MINIMUM + 11000)
+    case.core_reset(time, length)
+    case.rx_reset(*reset_time(case.clocks, time + 20000, RESET_MINIMUM))
 
     # Run 4 runs to the end
-    reset = case.clocks.core_edge_after(time + RESET_MINIMUM + 11000)
+    reset = case.clocks.core_edge_after(time + length)
     case.read(case.set_clock(reset + 3), TAP + 1)
     run = case.last_run()
     case.finish(run, run.warmup + 2 * DECIDED - 1)
@@ -585,7 +605,7 @@ def faults(divider):
     edge = case.read(output_edge(run.warmup + 5) + 40, ERRORS)
     case.write(edge + 10, ERRORS, 0x2)
     time = case.clocks.rx_time(run.sources[run.warmup + 96 + 40] + LATENCY)
-    case.rx_reset(quiet_time(case.clocks, time, RESET_MINIMUM), RESET_MINIMUM)
+    case.rx_reset(*reset_time(case.clocks, time, RESET_MINIMUM))
     case.fault(output_edge(run.warmup + 5 * DECIDED), 1 << 13, 128 + 40, 3, 1)
     case.read(output_edge(run.warmup + 5 * DECIDED) + 40, ERRORS)
     case.finish(run, run.warmup + 8 * DECIDED + 60)
@@ -607,7 +627,7 @@ def count(divider):
     run = case.last_run()
     case.read(edge_of(run, 30), ERRORS)
     time = case.clocks.core_time(edge_of(run, 600)) + 2100
-    case.rx_reset(quiet_time(case.clocks, time, RESET_MINIMUM), RESET_MINIMUM)
+    case.rx_reset(*reset_time(case.clocks, time, RESET_MINIMUM))
 
     # Run 1 takes its time base before the wrap and starts its output on
     # the third count after it. The read side's distance then passes the
@@ -627,7 +647,7 @@ def count(divider):
     run = following
     for sample in (730, 1030):
         time = case.clocks.core_time(edge_of(run, sample)) + 3300
-        case.rx_reset(quiet_time(case.clocks, time, RESET_MINIMUM), RESET_MINIMUM)
+        case.rx_reset(*reset_time(case.clocks, time, RESET_MINIMUM))
     case.read(edge_of(run, 500), STATUS)
     case.finish(run, run.warmup + 12 * DECIDED)
     return case
