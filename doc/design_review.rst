@@ -12,7 +12,8 @@ Froe-TCD Trellis Decoder: Design Review
 
 The plan was read for faults before design work, from the requirements and
 the plan alone, again later for the cases R9 to R12, and before release
-1.3 for the two core clock grades (rows J1 to J5). Each row
+1.3 for the two core clock grades (rows J1 to J5), and for the timing
+stages of release 2.0 (rows L1 to L3). Each row
 below gives the failing case that was worked through, its severity, the fix
 that the design plan now carries, and the test or run that covers it. The
 test names are the testbench runs of the test plan, section 4.
@@ -211,6 +212,25 @@ J5      low       The top dropped hold to u_engine*/core_rst_n and the engine   
                   for removal only by the flat script (+0.108 ns at 1.2).           and hold arcs of the pin, which the top's sign-off times        engine's views +1.465 ns (setup arc) and +0.859 ns
                                                                                     (design plan, section 2.2).                                     (hold arc); flat check +1.466 ns and +0.859 ns;
                                                                                                                                                     Froe-TCD Release 1.3: Records, section 3
+L1      medium    A commit in mid-stream changes the pending taps at ``c+5``, and   Closed in release 2.0: the slicer keeps its own copy of the     chip bench ``config`` run at both dividers
+                  block k+1 takes them at its start at ``c+20`` through the         taps, loaded from the pending set at every block start, the     (commits in mid-stream, ``W`` = 0), RTL and both
+                  block-start select in the window unit. A copy justified only at   edge at which the window unit loads ``ctl_taps``, and a         final netlists; Froe-TCD Release 2.0: Records,
+                  run start keeps the run's first taps, so block k+2's seed is      block's first sample takes the pending set directly. The        section 2
+                  sliced with old taps and at ``W`` = 0 the decisions leave the     specification argues it block by block (section 4.4).
+                  model. Loading it at the commit slices block k's last samples
+                  with new taps.
+L2      medium    ``output_start`` is already a flop. The failing endpoints         Closed in release 2.0: ``R0`` is taken into                     top sign-off ``crossings`` (13 of 13) and
+                  (``block``, ``index``, ``running``) sit behind the read side's    ``u_reorder_read.held_start`` on ``rx_clk`` while the           ``slack`` in func, shift, bist and capture; chip
+                  18-bit distance, wrap, phase and hit compare, all under the 6.5   synchronized run flag is low and held while it is high, so the  bench ``resets`` run (rejoin); Froe-TCD Release
+                  ns crossing bound. A second core flop removes only wire. Capture  seek is an 8 ns ``rx_clk`` path, no receive cycle is added,     2.0: Records, section 2
+                  has the same path: +0.835 ns at 7.5 ns in 1.1, so about -0.165    and the crossing entries name the new register (specification,
+                  ns at 6.5 ns.                                                     section 4.6).
+L3      medium    ``mbist_en`` falls at ``b``. The controller lowers ``bist_mode``  Closed in release 2.0: the spine stage runs on the              chip bench ``bist`` and ``quiet`` runs, in which a
+                  at ``b+2``, which is the gated clock's last edge, so a stage on   free-running ``core_clk`` with the core reset, one copy for     run follows a BIST request, on the RTL, both final
+                  that clock holds 1. Each engine's copy stays 1 and ignores every  each engine and collar. BIST exit followed by a run is derived  netlists and the whole-chip netlist runs; Froe-TCD
+                  block of the next run, the reorder macros stay on their BIST      again (specification, section 6): every copy of the mode is     Release 2.0: Records, section 2
+                  ports, and the read side reports ``ERRORS.TAG`` with              low by ``b+5`` and the next run reaches an engine at ``b+19``
+                  ``pcs_valid`` low until a core reset.                             or later.
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 2. Checked and Sound
