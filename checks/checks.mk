@@ -369,7 +369,11 @@ CHIP_CORNER_typ  := typ_1p20V_25C
 CHIP_CORNER_fast := fast_1p32V_m40C
 
 # Only a synchronizer's first stage may see its input change inside its window.
+# Its data checks are taken off the top's SDF, so that such a sample gives the
+# old or the new value, as a resolved flop does, and not an unknown that the
+# logic behind the synchronizer could hold.
 CHIP_SYNC_STAGES := \.stage1(\$$\w*)?$$
+CHIP_SYNC_CELLS  := \.stage1\$$
 
 # $(call chip_sdf,TOP,NETLIST,RUN,BLOCK_LIBS,MEMORIES,SDF,CORNER)
 chip_sdf = SDF_CORNER=$(7) SDF_TOP=$(1) SDF_NETLIST=$(2) SDF_PARASITICS=$(3)/parasitics/$(CHIP_CORNER_$(7)).spef \
@@ -394,7 +398,10 @@ bench_run_timed = start=$$(date +%s.%N); \
 chip_timed_setup = rm -rf $(1) && mkdir -p $(1) && \
 	$(call chip_sdf,tcd_engine,$(CHECK_ENGINE_V),$(CHECK_ENGINE_RUN),,$(CHECK_ENGINE_MEMORIES),$(1)/tcd_engine.sdf,$(3)) && \
 	$(call chip_sdf,froe_tcd,$(CHECK_TOP_V),$(2),$(CHIP_ENGINE_LAYOUT)/tcd_engine_$(3).lib,\
-	  $(CHECK_TOP_MEMORIES),$(1)/froe_tcd.sdf,$(3)) && \
+	  $(CHECK_TOP_MEMORIES),$(1)/froe_tcd_checked.sdf,$(3)) && \
+	python3 checks/sdf_sync_checks.py $(1)/froe_tcd_checked.sdf --instance '$(CHIP_SYNC_CELLS)' \
+	  --expect $$(grep -o '\\[^ ]*$(CHIP_SYNC_CELLS)[A-Za-z0-9_]* ' $(CHECK_TOP_V) | sort -u | wc -l) \
+	  --out $(1)/froe_tcd.sdf && \
 	python3 checks/chip_wrapper.py $(CHECK_TOP_V) --report $(2)/report.json \
 	  --figure clock_arrival_core_clk_func_$(CHIP_CORNER_$(3))_ns $(filter --design=%,$(5)) \
 	  $(addprefix --keep ,core_clk rx_clk core_rst_n rx_rst_n) --out $(1) && \

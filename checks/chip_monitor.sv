@@ -25,9 +25,10 @@ module chip_monitor;
   always @(negedge tcd_tb.rx_rst_n)
     $display("CHIP RESET rx_rst_n asserted at %0d ps", $rtoi($realtime * 1000.0 + 0.5));
 
-  // Sampled on the falling edge, half a period from the registers that drive
-  // both pins, so done and fail are read together.
-  always @(negedge tcd_tb.core_clk) begin
+  // Sampled at the rising edge, a whole period after the registers that
+  // drive both pins changed them. At the slow corner the pins settle about
+  // 3.6 ns after the edge, after the falling edge at 6.5 ns.
+  always @(posedge tcd_tb.core_clk) begin
     if (tcd_tb.mbist_done === 1'b1 && done_before !== 1'b1) begin
       tests++;
       if (tcd_tb.mbist_fail !== 1'b0)
