@@ -2,29 +2,29 @@ name,figure,value
 froe_tcd,bench_latency_max_cycles,544
 froe_tcd,bench_latency_spread_cycles,0
 froe_tcd,bench_throughput_pct,100
-froe_tcd,cell_area_um2,117602
+froe_tcd,cell_area_um2,167983
 froe_tcd,core_area_um2,5.10064e+06
 froe_tcd,die_area_um2,5.3771e+06
-froe_tcd,excepted_endpoints,3860
+froe_tcd,excepted_endpoints,5092
 froe_tcd,exceptions,19
-froe_tcd,hold_slack_ns,0.12352
-froe_tcd,max_delays_ns,9.5
-froe_tcd,period_ns,7.5
-froe_tcd,power_mw,94.9914
-froe_tcd,setup_slack_ns,0.53252
-froe_tcd,synth_cells,4250
-froe_tcd,timed_endpoints,14474
-froe_tcd,wire_length_um,743508
+froe_tcd,hold_slack_ns,0.11567
+froe_tcd,max_delays_ns,8.5
+froe_tcd,period_ns,6.5
+froe_tcd,power_mw,113.883
+froe_tcd,setup_slack_ns,0.096835
+froe_tcd,synth_cells,5297
+froe_tcd,timed_endpoints,20662
+froe_tcd,wire_length_um,963489
 tcd_engine,bench_cycles,9925
-tcd_engine,cell_area_um2,303090
+tcd_engine,cell_area_um2,302386
 tcd_engine,core_area_um2,1.07644e+06
 tcd_engine,die_area_um2,1.09272e+06
 tcd_engine,excepted_endpoints,0
 tcd_engine,exceptions,8
-tcd_engine,hold_slack_ns,0.068696
-tcd_engine,period_ns,7.5
-tcd_engine,power_mw,21.2737
-tcd_engine,setup_slack_ns,1.05184
-tcd_engine,synth_cells,19610
+tcd_engine,hold_slack_ns,0.080668
+tcd_engine,period_ns,6.5
+tcd_engine,power_mw,24.7946
+tcd_engine,setup_slack_ns,0.124496
+tcd_engine,synth_cells,19446
 tcd_engine,timed_endpoints,15768
-tcd_engine,wire_length_um,1.3452e+06
+tcd_engine,wire_length_um,1.35396e+06
