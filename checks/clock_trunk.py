@@ -13,8 +13,6 @@ from pathlib import Path
 
 from ir_em import CheckError, LIMIT_SHARE, LIMIT_SHARE_PEAK, PEAK_MARGIN, STRESS, read_tech_lef
 
-CLOCK_MHZ = 133.33
-
 # Corner supplies, by the stem of the corner's parasitics file
 VOLTS = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
 
@@ -235,9 +233,16 @@ def main():
         pin_caps = read_pin_caps(args.liberty)
         nets, components, rules = read_nets(def_file)
         trunk = trunk_nets(nets, components, outputs, args.port, args.levels, set(args.blocks))
+        figures = json.loads((run / "report.json").read_text())["figures"]
         transition_ps = args.transition_ps
         if transition_ps is None:
-            transition_ps = json.loads((run / "report.json").read_text())["figures"]["clock_slew_ps"]
+            transition_ps = figures["clock_slew_ps"]
+
+        # The clock rate is the run's own, the period that its sign-off timed
+        period_figure = f"period_{args.port}_ns"
+        if period_figure not in figures:
+            raise CheckError(f"the run gives no {period_figure}")
+        clock_mhz = 1e3 / figures[period_figure]
 
         caps = {}
         for stem in VOLTS:
@@ -246,7 +251,7 @@ def main():
                 raise CheckError(f"missing {spef}")
             caps[stem] = read_caps(spef, trunk)
 
-        report.append(f"{run}: {len(trunk)} trunk nets of {args.port}, {CLOCK_MHZ} MHz, "
+        report.append(f"{run}: {len(trunk)} trunk nets of {args.port}, {clock_mhz:.2f} MHz, "
                       f"{transition_ps:.0f} ps transition")
         report.append(f"limits: {100 * LIMIT_SHARE:.0f}% of the DC limit at workload, {100 * LIMIT_SHARE_PEAK:.0f}% "
                       f"at {PEAK_MARGIN} x peak, on average current; RMS and peak are shown against the same "
@@ -277,13 +282,13 @@ def main():
             worst_stem = None
             for stem, volts in VOLTS.items():
                 charge = (caps[stem][name] + load_cap) * 1e-12 * volts
-                if charge * CLOCK_MHZ * 1e6 > amps:
-                    amps = charge * CLOCK_MHZ * 1e6
+                if charge * clock_mhz * 1e6 > amps:
+                    amps = charge * clock_mhz * 1e6
                     worst_stem = stem
-            charge = amps / (CLOCK_MHZ * 1e6)
+            charge = amps / (clock_mhz * 1e6)
             transition = transition_ps * 1e-12
             peak = charge / transition
-            rms = charge * math.sqrt(2 * CLOCK_MHZ * 1e6 / transition)
+            rms = charge * math.sqrt(2 * clock_mhz * 1e6 / transition)
 
             # Every segment is taken to carry the whole net's current.
             narrowest = None
