@@ -20,114 +20,102 @@ and registers are given in the Froe-TCD Trellis Decoder: Design Plan and the
 Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
 Plan and the Interface.
 
-Every figure in this document is of the release 1.1 layouts, as the clean
-``make signoff`` of commit fdf899c gave them, unless it
-is marked as a figure of release 1.0 or of release 1.3. Section 1.1 gives
-what release 1.3 changes. That run started from a fresh clone on
-an empty build folder. It synthesized and laid out the engine, placed and
-routed the top against that engine's timing views, signed off both levels
-with whole runs, which end SIGNOFF PASS, and ran the project's own checks
-and the checks of the hand-off views, which all pass. The run ended with
-exit status 0. Both levels are timed on the kit's cell Liberty at every
-corner. The runs are listed below.
+Every figure in this document is of release 2.0, from the clean run of
+release 2.0 (Froe-TCD Release 2.0: Records), unless it is marked as a
+figure of an earlier release. That run started from a fresh clone on an
+empty build folder. It synthesized and laid out both levels, signed off
+each level with a whole run, which ends SIGNOFF PASS, and ran the project's
+own checks and the checks of the hand-off views. Both levels are timed on
+the kit's cell Liberty at every corner. The runs are listed below with the
+section of the record that gives them.
 
-======================================  ==============  =================================================================
-Run                                     Commit          Record
-======================================  ==============  =================================================================
-layouts of both levels                  fdf899c         Froe-TCD Release 1.1: Records
-the clean make signoff of release 1.1   fdf899c         Froe-TCD Release 1.1: Records
-engine sign-off, SIGNOFF PASS           fdf899c         Froe-TCD Release 1.1: Records
-top sign-off, SIGNOFF PASS              fdf899c         Froe-TCD Release 1.1: Records
-flat timing and clock tree              fdf899c         Froe-TCD Release 1.1: Records, section 7
-antennas across the engines' edges      fdf899c         Froe-TCD Release 1.1: Records, section 7
-IR drop, current density, clock trunk   fdf899c         Froe-TCD Release 1.1: Records, section 7, and Froe-TCD Layout:
-                                                        IR Drop, Current Density, Trunk, section 1.5
-spare cells and scan chains             fdf899c         Froe-TCD Release 1.1: Records, section 7
-whole-chip netlist runs                 fdf899c         Froe-TCD Release 1.1: Records, section 7
-hand-off views and their checks         fdf899c         Froe-TCD Release 1.1: Records, section 7, and Froe-TCD Hand-Off
-                                                        Views and Checks
-metal revision trial                    fdf899c         Froe-TCD Release 1.1: Records, section 3
-======================================  ==============  =================================================================
+==========================================  ==========================================
+Run                                         Record
+==========================================  ==========================================
+sign-off of both levels, SIGNOFF PASS       Froe-TCD Release 2.0: Records, section 1
+project checks and hand-off views           Froe-TCD Release 2.0: Records, section 1
+flat timing and engine boundary             Froe-TCD Release 2.0: Records, section 3
+speed survey classes, before and after      Froe-TCD Release 2.0: Records, section 4
+whole-chip netlist runs                     Froe-TCD Release 2.0: Records, section 6
+==========================================  ==========================================
 
-The figures of release 1.0 that this document still quotes come from the
-clean ``make signoff`` at commit 64a0833, recorded in Froe-TCD: Closure of
-Both Levels, or from the runs on those layouts named where they are quoted.
+Figures of earlier releases come from the clean ``make signoff`` of each:
+release 1.0 at commit 64a0833 (Froe-TCD: Closure of Both Levels), release
+1.1 at commit fdf899c (Froe-TCD Release 1.1: Records) and release 1.3 at
+commit e4edf20 (Froe-TCD Release 1.3: Records).
 
-The sign-off figures of both levels equal those recorded in
-``runs/signoff.csv`` at commit fdf899c. The main ones of release 1.1 are
-listed below.
+The main sign-off figures of release 2.0 are listed below.
 
 ==============================  ======================  ======================
 Figure                          ``froe_tcd``            ``tcd_engine``
 ==============================  ======================  ======================
-checks passed                   31                      30
-worst setup slack               +0.835 ns               +1.034 ns
-worst hold slack                +0.108 ns               +0.114 ns
+checks passed                   30                      29
+worst setup slack               +0.097 ns               +0.124 ns
+worst hold slack                +0.116 ns               +0.081 ns
 die                             3065.76 x 1753.92 um    1320.00 x 827.82 um
-power at the workload           94.95 mW                21.30 mW
+power at the workload           113.88 mW               24.79 mW
+static IR drop, VDD / VSS       0.520% / 0.559%         0.067% / 0.076%
 throughput, latency, spread     100%, 544 cycles, 0
 ==============================  ======================  ======================
 
-Sign-off runs 34 checks at each level, of which 3 at the top and 4 at the
-engine do not apply to the level. The top's power counts each engine at the
-21.30 mW of the engine's own run. The die of both levels is that of release
+Sign-off runs 34 checks at each level. The rest do not apply, 3 at the top
+and 4 at the engine because of the level, and the record check because the
+runs wrote the record. The top's power counts each engine at the
+24.79 mW of the engine's own run. The die of both levels is that of release
 1.0.
 
-1.1 Release 1.3
+1.1 Release 2.0
 ---------------
 
-Release 1.3 is a new set of base layers for both levels, on the outlines,
-pins and supply taps of release 1.0, so the chip takes every view of both
-levels again: GDS, LEF, netlists, SPEF, Liberty and SDCs. The outline and
-the pin places are those of section 2. Its figures are recorded in
-Froe-TCD Release 1.3: Records, from the clean ``make signoff`` of commit
-e4edf20 and the release runs of both levels on that build. The other
-sections of this document still give the figures of release 1.1 unless a
-figure is marked as one of release 1.3.
+Release 2.0 has the function of release 1.3 and is signed off with
+``core_clk`` at 6.5 ns, the 2 GHz synthesizer divided by 13. Its sign-off
+limits differ from those of release 1.3 only in that period, in the setup
+uncertainty of ``core_clk`` (0.195 ns) and in the bound on clock crossings
+and asynchronous inputs (6.5 ns). It is a new set of base layers for both
+levels on the outlines, pins and supply taps of release 1.0. The engine was
+laid out again at 6.5 ns from unchanged RTL, and the top has new register
+stages, which keep the cycle behaviour of every port.
 
-The changes that the chip sees are the following.
+No view of release 1.3 matches the new layers, so the chip takes every view
+of the block again: the GDS, the LEF abstract, the Liberty view and the
+parasitics of every corner, the netlist and the SDC of every mode. The
+changes that the chip
+sees are the following.
 
-- **Engine pins.** Each engine registers ``mbist_en`` in one flip-flop, so
-  its BIST port acts from the second ``core_clk`` edge after the pin
-  changes (Interface, section 9.4). Both ``mbist_en`` and ``core_rst_n`` are
-  timed at both levels with no exception: the engine's views carry setup and
-  hold arcs on both pins, the latter from the recovery and removal checks of
-  the registers behind the reset pin. Top sign-off of release 1.3 reads
-  +1.465 ns and +0.859 ns on the reset release and +2.940 ns and +0.792 ns
-  on ``mbist_en``.
-- **Registers.** ``LATENCY`` (0x007) reads 544, ``REVISION`` reads 0x0200,
-  and the new CLOCK register (0x008) holds the core clock divider.
-- **Timing of the top's ports.** Every port budget of section 5 is
-  unchanged.
+- **Core clock.** The block is signed off at 6.5 ns and still runs at
+  7.5 ns. Software writes CLOCK for the clock in use, as the table below
+  gives.
+- **Registers.** ``REVISION`` reads 0x0300 (section 6.5). ``LATENCY`` and
+  CLOCK are those of release 1.3.
+- **Port timing.** Every budget of section 5 is unchanged, except that the
+  ``core_clk`` scan ports keep 3.0 ns in shift and capture, where they had
+  16.0 ns.
+- **Clock arrival.** The mean ``rx_clk`` arrival at the top's registers is
+  0.451 ns later at the slow corner than in release 1.3 (section 4.2).
+- **Supply.** The block draws 113.88 mW at the workload, against 94.99 mW
+  in release 1.3 (section 3.2).
+- **Scan.** The top's chains are longer and follow the new placement, so
+  the test patterns are generated again (section 6.3).
 
-The main sign-off figures of release 1.3 are listed below, from the clean
-run of commit e4edf20.
+Release 1.3 is the last release signed off at 7.5 ns. Its changes at the
+engine pins (``mbist_en`` registered in each engine, and both
+``mbist_en`` and ``core_rst_n`` timed at both levels), the ``LATENCY``
+register and the CLOCK register stay in release 2.0 as they were.
 
-==============================  ======================  ======================
-Figure                          ``froe_tcd``            ``tcd_engine``
-==============================  ======================  ======================
-checks passed                   31                      30
-worst setup slack               +0.533 ns               +1.052 ns
-worst hold slack                +0.124 ns               +0.069 ns
-power at the workload           94.99 mW                21.27 mW
-static IR drop, VDD / VSS       0.442% / 0.477%         0.061% / 0.054%
-==============================  ======================  ======================
+The core clock grades and their CLOCK values are listed below. ``rx_clk``
+runs at 125 MHz with both. Software writes CLOCK to match the clock that the
+chip feeds to ``core_clk``, after every core reset and before the first
+run. A run takes the value when it starts, so a write during a run applies
+to the next run.
 
-The design runs at two core clock grades from the same 2 GHz synthesizer,
-with ``rx_clk`` at 125 MHz in both. Software writes CLOCK to match the clock
-that the chip feeds to ``core_clk``, after every core reset and before the
-first run, as listed below. A run takes the value when it starts, so a write
-during a run applies to the next run. Any other value is refused with code 3
-and leaves the field as it was.
-
-==========================  ==============  ====================================
-Core clock                  CLOCK value     Status in this release
-==========================  ==============  ====================================
-2 GHz / 15, 7.5 ns          0x000F (reset)  signed off
-2 GHz / 13, 6.5 ns          0x000D          function only; timing is left to the
-                                            next release (section 5 of the
-                                            record gives a survey)
-==========================  ==============  ====================================
+==========================  ================  ==================================
+Core clock                  CLOCK value       Status in release 2.0
+==========================  ================  ==================================
+2 GHz / 13, 6.5 ns          13 (0x000D)       signed off
+2 GHz / 15, 7.5 ns          15 (0x000F),      supported, last signed off in
+                            reset value       release 1.3
+any other value             refused           code 3, the field is unchanged
+==========================  ================  ==================================
 
 2. Outline and Pins
 ===================
@@ -179,18 +167,19 @@ for example.
 2.3 Changes from release 1.0
 ----------------------------
 
-The outline, the signal pins and the TopMetal2 taps of the block are
-unchanged from release 1.0, so a chip laid out around release 1.0 needs no
-change at the block's edge. The top's floorplan places every signal pin
-where the record of the release 1.0 abstract puts it, and the outline check
-of the views (``check-views-outline``) compares the abstracts of both levels
-with that record. The top's abstract agrees with it in its outline, all 133
-signal pins and all 20 taps.
+Release 2.0 changes nothing at the block's edge. The outline, the signal
+pins and the TopMetal2 taps of both levels are those of release 1.0, as in
+every release since, so a chip laid out around release 1.0 needs no change
+there. The top's floorplan places every signal pin where the record of the
+release 1.0 abstract puts it, and the outline check of the views
+(``check-views-outline``) compares the abstracts of both levels with that
+record. In release 1.1 the top's abstract agreed with it in its outline,
+all 133 signal pins and all 20 taps.
 
-The engine's outline and signal pins are also those of release 1.0. Its
-abstract differs from the record only in two supply pins, which lie inside
-the block and which the compare accepts by reason (Froe-TCD Trellis Decoder:
-Design Review, row G2):
+The engine's outline and signal pins are also those of release 1.0. In
+release 1.1 its abstract differed from the record only in two supply pins,
+which lie inside the block and which the compare accepts by reason
+(Froe-TCD Trellis Decoder: Design Review, row G2):
 
 - The engine's east VSS strap pin, from (1312.82, 116.55) to (1314.46,
   824.26) um in the engine's own frame, is gone. It fed only rows that take
@@ -223,33 +212,35 @@ The taps repeat every 612 um, with each VSS tap 18 um east of its VDD tap.
 3.2 Currents
 ------------
 
-The block draws 94.95 mW at the workload and 118.69 mW at 1.25 times peak
-power, at the typical corner (1.20 V, 25 C). The workload is the most
-active functional case, and the Design Plan sets the peak equal to it. The
-four engines draw 85.20 mW of it (89.7%) and the reorder macros 1.67 mW.
-The currents below come from the IR analysis of the final top (the project's
-IR and current density check on the top's sign-off run), and the share is
-of the TopMetal2 DC current density limit at the tap, at 1.25 times peak.
+The block draws 113.88 mW at the workload and 142.35 mW at 1.25 times peak
+power, at the typical corner (1.20 V, 25 C) with ``core_clk`` at 6.5 ns.
+The workload is the most active functional case, and the Design Plan sets
+the peak equal to it. The four engines draw 99.16 mW of it (87.1%) and the
+reorder macros 1.57 mW. The currents below come from the IR analysis of the
+final top (the project's IR and current density check on the top's sign-off
+run), and the share is of the TopMetal2 DC current density limit at the
+tap, at 1.25 times peak.
 
-=======================================  ===============  ================  =========
-Figure                                   Workload         1.25 x peak       Tap share
-=======================================  ===============  ================  =========
-current per rail                         79.1 mA          98.9 mA
-mean current per tap                     7.91 mA          9.89 mA
-VDD taps                                 7.45 to 8.07 mA  9.31 to 10.09 mA  21.0%
-VSS taps                                 7.42 to 8.05 mA  9.28 to 10.07 mA  21.0%
-=======================================  ===============  ================  =========
+=======================================  ===============  =================  =========
+Figure                                   Workload         1.25 x peak        Tap share
+=======================================  ===============  =================  =========
+current per rail                         94.9 mA          118.6 mA
+mean current per tap                     9.49 mA          11.86 mA
+VDD taps                                 9.36 to 9.68 mA  11.70 to 12.10 mA  25.2%
+VSS taps                                 9.42 to 9.65 mA  11.78 to 12.06 mA  25.1%
+=======================================  ===============  =================  =========
 
-The taps share the current within 0.94 to 1.02 times the mean. Each tap
+The taps share the current within 0.99 to 1.02 times the mean. Each tap
 connection of the chip should carry at least the largest tap current,
-10.09 mA at 1.25 times peak, under the chip's own current density rule. The
+12.10 mA at 1.25 times peak, under the chip's own current density rule. The
 power of the engines and the SRAMs rests on models, and no power run covers
 BIST mode, which exercises all 14 macros at once, so these currents are
 estimates and the chip should keep a margin above them.
 
-Release 1.0 drew 94.44 mW, with tap currents of 7.38 to 8.03 mA at the
-workload. Release 1.1 draws 0.51 mW more. The engines add 0.55 mW, at
-21.30 mW each against 21.17 mW, and the rest of the top draws 0.04 mW less.
+Release 1.3 drew 94.99 mW at 7.5 ns, with each engine at 21.27 mW. Release
+2.0 draws 18.89 mW more. The engines add 14.08 mW at the faster clock, at
+24.79 mW each, and the rest of the top adds 4.81 mW, with its new register
+stages.
 
 3.3 Grid of the chip
 --------------------
@@ -262,29 +253,36 @@ analysis holds all twenty taps at the supply voltage, so every tap must be
 connected, and the chip's grid should hold them close to one potential.
 
 The Design Plan, section 8, allows 2% per rail at 1.25 times peak power from
-the taps to the cells, split into 1.25% for the top and 0.75% for the
-engines. It reserves nothing for the chip, whose drop from its pads to the
-taps adds to the block's. A chip that holds 2% from pad to cell can give its
-grid what the block leaves unused. The table below gives the drops at
-1.25 times peak and that share, at 1.20 V.
+the taps to the cells, which is 1.6% at the workload's power. It splits the
+budget into 1.25% for the top and 0.75% for the engines at 1.25 times peak.
+It reserves nothing for the chip, whose drop from its pads to the taps adds
+to the block's. A chip that holds 2% from pad to cell can give its grid what
+the block leaves unused. The table below gives the static drops at both
+powers, at 1.20 V.
 
-==================================================  ==================  ==================
-Part                                                VDD                 VSS
-==================================================  ==================  ==================
-budget of the block                                 2.0%                2.0%
-top, from its taps to the engines' pins and cells   0.553%              0.597%
-engine, from its pins                               0.070%              0.094%
-both levels                                         0.623%              0.690%
-left to the chip                                    1.377% (16.5 mV)    1.310% (15.7 mV)
-==================================================  ==================  ==================
+============================  ========  ========  =================  =================
+Part                          Workload  Workload  1.25 x peak        1.25 x peak
+                              VDD       VSS       VDD                VSS
+============================  ========  ========  =================  =================
+budget of the block           1.6%      1.6%      2.0%               2.0%
+top, from its taps to the     0.520%    0.559%    0.650%             0.699%
+engines' pins and cells
+engine, from its pins         0.067%    0.076%    0.084%             0.095%
+both levels                   0.587%    0.635%    0.734%             0.794%
+left to the chip              1.013%    0.965%    1.266% (15.2 mV)   1.206% (14.5 mV)
+============================  ========  ========  =================  =================
 
-The figures at 1.25 times peak are those of the workload scaled by 1.25, as
-the static analysis is linear (0.498% and 0.552% for both levels at the
-workload). The chip's own drop should stay within the smaller share,
-1.310% (15.7 mV), on both rails. Every wire, via and tap inside the block
-stays under 60% of its DC limit at 1.25 times peak (24.9% at worst, a VSS
-rail on Metal1 in the top, and 20.7% in the engine). The dynamic drop has
-not been analysed.
+The static analysis is linear, so the figures at 1.25 times peak are those
+of the workload scaled by 1.25. The chip's own drop should stay within the
+smaller share, 1.206% (14.5 mV) at 1.25 times peak, on both rails.
+
+Every wire, via and tap inside the block stays under 48% of its DC current
+density limit at the workload, and so under 60% at 1.25 times peak. The
+worst is a VSS rail on Metal1 in the top, at 26.25% at the workload (32.8%
+at 1.25 times peak), and a VSS rail on Metal1 in the engine, at 17.6%
+(22.0%). On the supply layers of the top the worst figures at the workload
+are 20.2% on a TopMetal2 strap at a VDD tap and 18.0% on a TopVia2 array.
+The dynamic drop has not been analysed.
 
 4. Clocks
 =========
@@ -302,15 +300,15 @@ The Design Plan, section 9, caps the ``core_clk`` insertion delay at 5.1 ns
 and the skew at 0.8 ns at the slow corner, so that the chip can balance the
 decoder against the FFE and the echo canceller on the same clock. The flat
 analysis of both levels, from the pin to every register and macro clock pin
-(7,437 sinks), measured the figures below at the slow corner.
+(8,092 sinks), measured the figures below at the slow corner.
 
 =========================================  ===================  ===========  ========
 Figure                                     Measured             Budget       Limit
 =========================================  ===================  ===========  ========
-``core_clk`` insertion delay, largest      2.180 ns             4.0 ns       5.1 ns
-``core_clk`` skew, macros included         0.459 ns             0.8 ns       0.8 ns
-trunk, pin to the engine pins              0.742 ns             1.5 ns
-engine tree, in the engine's own run       1.247 ns             2.5 ns
+``core_clk`` insertion delay, largest      2.076 ns             4.0 ns       5.1 ns
+``core_clk`` skew, macros included         0.311 ns             0.8 ns       0.8 ns
+trunk, pin to the engine pins              0.741 ns             1.5 ns
+engine tree, in the engine's own run       1.294 ns             2.5 ns
 =========================================  ===================  ===========  ========
 
 The insertion and skew come from the flat timing check of both levels on
@@ -319,14 +317,12 @@ capture and bist. The engines' BIST clock pins are included in every mode.
 The trunk delay is the layout flow's own estimate at the top's clock tree
 synthesis, with the engines' slow timing views, and the engine tree is the
 largest insertion of the engine's own flat check. The top's trees were
-balanced to the engines' mean register arrival, 1.906 ns at the slow corner
-with the views' insertion included. The tree behind the BIST clock gate of
-reorder macro 1 was already later than that, at 2.109 ns in the flow's
-estimate, and took no buffer. It holds both the largest insertion, at the
-capture register ``u_reorder_ram1.a_capture[12]``, and the skew, between the
-clock pin of that macro and the same register. No flat insertion figure was
-taken for ``rx_clk``. In release 1.0 the largest insertion was 2.070 ns and
-the skew 0.285 ns.
+balanced to the engines' mean register arrival, 1.949 ns at the slow corner
+with the views' insertion included. The largest insertion is at the stamp
+register ``u_input_stage.stamp_index[7]``, and the skew lies between that
+register and the clock pin of engine 0's sample buffer. No flat insertion
+figure was taken for ``rx_clk``. In release 1.3 the largest insertion was
+2.110 ns and the skew 0.302 ns.
 
 Every clock leaf of both levels drives at most 7 sinks, one below the
 fanout of 8 that the kit's Liberty allows, so that a flip-flop added on
@@ -346,20 +342,23 @@ in every mode.
 ======  =========================  =======================
 Corner  ``core_clk`` mean arrival  ``rx_clk`` mean arrival
 ======  =========================  =======================
-slow    1.827 ns                   1.147 ns
-typ     1.151 ns                   0.725 ns
-fast    0.779 ns                   0.489 ns
+slow    1.870 ns                   1.506 ns
+typ     1.180 ns                   0.958 ns
+fast    0.799 ns                   0.660 ns
 ======  =========================  =======================
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
--40 C). At the slow corner the 96 ``core_clk`` registers on port paths lie
-within 48 ps of the mean and the 14 ``rx_clk`` ones within 30 ps, and the
-skew of the top's own registers is 0.330 ns, set by the late tree of section
-4.1. Against release 1.0, the ``core_clk`` means are earlier by 46 ps at the
-slow corner and 16 ps at the fast one, and the ``rx_clk`` means are later by
-31 ps and 4 ps. A chip that was balanced to release 1.0 should move its
-arrivals at the neighbours' registers by the same amounts or take the
-differences from the port budgets.
+-40 C). At the slow corner the 97 ``core_clk`` registers on port paths lie
+within 94 ps of the mean and the 15 ``rx_clk`` ones within 9 ps, and the
+skew of the top's own registers is 0.190 ns.
+
+Against release 1.3 the ``core_clk`` means are earlier by 46 ps at the slow
+corner, 24 ps at the typical and 13 ps at the fast one. The ``rx_clk``
+means are later by 451 ps, 288 ps and 205 ps, because the top's ``rx_clk``
+tree of release 2.0 is balanced to a later target. A chip that was balanced
+to release 1.3 should move its arrivals at the neighbours' registers by the
+same amounts or take the differences from the port budgets. For ``pcs_*``
+at the slow corner that is 0.451 ns of the 4.0 ns budget.
 
 5. Port Timing
 ==============
@@ -383,84 +382,66 @@ Ports                                                  Dir   Clock     func and 
 ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  out   core_clk  3.4 ns         3.4 ns
 ``mbist_done``, ``mbist_fail``                         out   core_clk  3.4 ns         3.4 ns
 ``pcs_valid``, ``pcs_data``                            out   rx_clk    4.0 ns         4.0 ns
-``scan_in[19:0]``, ``scan_out[19:0]``                  both  core_clk  3.0 ns         16.0 ns
+``scan_in[19:0]``, ``scan_out[19:0]``                  both  core_clk  3.0 ns         3.0 ns
 ``scan_in[20]``, ``scan_out[20]``                      both  rx_clk    3.2 ns         16.0 ns
 =====================================================  ====  ========  =============  ==================
 
-In func and bist the clocks run at 7.5 ns (``core_clk``) and 8.0 ns
-(``rx_clk``), and in shift and capture both run at 40 ns. The scan budgets
-are 40% of the period of their clock. The sign-off limits hold every budget
-to at least 3.2 ns for ``ffe_*``, 3.4 ns for ``cfg_*``, 4.0 ns for ``pcs_*``
-and 3.0 ns for the rest. Setup uncertainty is 3% of the period and hold
+In func and bist the clocks run at 6.5 ns (``core_clk``) and 8.0 ns
+(``rx_clk``), and in shift and capture both run at 40 ns. The sign-off
+limits hold every budget to at least 3.2 ns for ``ffe_*``, 3.4 ns for
+``cfg_*``, 4.0 ns for ``pcs_*`` and 3.0 ns for the rest. The ``rx_clk``
+scan ports take 40% of their clock's period. The ``core_clk`` scan ports
+keep the tester's 3.0 ns in every mode, since 40% of 6.5 ns (2.6 ns) is
+below that limit. Setup uncertainty is 3% of the period (0.195 ns on
+``core_clk`` and 0.24 ns on ``rx_clk`` in func and bist) and hold
 uncertainty 50 ps, with a derate of 5% early and late on cells and nets.
 Inputs are timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A
 chip net that loads an output more heavily needs a buffer next to the pin,
-or the port must be timed again with the real load. With every port at these
-budgets, the top's sign-off run ends at +0.835 ns worst setup slack (slow,
-every mode) and +0.108 ns worst hold slack (fast, every mode) over every
-mode and corner. The worst setup path is the crossing from
-``u_input_stage.output_start[1]`` on ``core_clk`` to
-``u_reorder_read.index[0]`` on ``rx_clk``, which is bounded to 7.5 ns, and
-the worst path within ``core_clk`` has +1.069 ns (from
-``u_window_unit.ctl_warmup[3]`` to ``u_input_stage.output_start[9]``). The
-worst hold path runs from ``u_reorder_write.write_data[15]`` to reorder
-macro 0. None of them is a port path.
+or the port must be timed again with the real load.
+
+With every port at these budgets, the top's sign-off run ends at +0.097 ns
+worst setup slack (slow, func and bist) and +0.116 ns worst hold slack
+(fast, every mode) over every mode and corner. The worst setup path runs
+within ``core_clk``, from ``u_registers.pending_taps[9]`` to
+``u_slicer.gen_pair[0].pair_store[0]``, and the worst hold path from
+``u_reorder_write.write[0]`` to reorder macro 0. Neither is a port path.
+The worst port paths are the output setup of ``scan_out[1]`` from engine 0,
+at +0.706 ns (slow, func and bist), and the output hold of
+``cfg_out_data[3]``, at +0.200 ns (fast).
 
 The other inputs carry no clocked budget. ``core_rst_n`` and ``rx_rst_n``
 are asynchronous and are bounded inside the block to one core period
-(7.5 ns) from the pin. ``test_mode``, ``scan_en`` and ``mbist_en`` are held
+(6.5 ns) from the pin. ``test_mode``, ``scan_en`` and ``mbist_en`` are held
 constant in each mode by case analysis, with the values of section 6.2.
 ``mbist_en`` passes a two-stage synchronizer on ``core_clk``, so it may
 change at any time. ``scan_en`` was timed only in the layout flow, as a
-``core_clk`` input 3.0 ns after the clock edge at the pin. The layout flow
-does not time the paths that start at ``test_mode``, which every mode holds
-constant, but the timing views time them (section 5.2). Both inputs should
-change only between modes.
+``core_clk`` input 2.6 ns (40% of the period) after the clock edge at the
+pin. The layout flow does not time the paths that start at ``test_mode``,
+which every mode holds constant, but the timing views time them (section
+5.2). Both inputs should change only between modes.
 
 5.2 Timing views
 ----------------
 
 Each corner has one timing view (``froe_tcd_slow.lib``, ``froe_tcd_typ.lib``
-and ``froe_tcd_fast.lib``). The views are written from the layout
-constraints, in which ``test_mode``, ``scan_en`` and ``mbist_en`` stay live,
-so each view holds the port paths of every mode, and the chip selects the
-mode with the mode constraints above. The false path from ``test_mode`` that
-the layout flow applies is left out when the views are written, so the views
-keep the arcs of ``test_mode`` as a ``core_clk`` input, as they keep those
-of ``scan_en`` and ``mbist_en``. These arcs matter only where the chip times
-a change of a static input. The tables below give what the slow and fast
-views ask of the chip at the pins, counted from the clock edge at the clock
-pin, as the view check times them (0.1 ns input transition, 10 fF load, the
-derates of 5% applied, no uncertainty). The typical view lies between them.
-The inputs are listed first. A negative setup time means that the input may
-arrive after the edge.
-
-=====================================================  ========  ==========  =========  ==========  =========
-Inputs                                                 Clock     Setup,      Hold,      Setup,      Hold,
-                                                                 slow        slow       fast        fast
-=====================================================  ========  ==========  =========  ==========  =========
-``ffe_valid``, ``ffe_data``                            core_clk  0.264 ns    1.187 ns   -0.046 ns   0.563 ns
-``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``   core_clk  0.762 ns    1.118 ns   0.215 ns    0.517 ns
-``scan_in[19:0]``                                      core_clk  0.313 ns    1.142 ns   -0.039 ns   0.539 ns
-``scan_in[20]``                                        rx_clk    0.089 ns    0.309 ns   -0.035 ns   0.196 ns
-=====================================================  ========  ==========  =========  ==========  =========
-
-The outputs are given as the largest and smallest delay from the clock pin
-to the output pin.
-
-=====================================================  ========  ==========  =========  ==========  =========
-Outputs                                                Clock     Largest,    Smallest,  Largest,    Smallest,
-                                                                 slow        slow       fast        fast
-=====================================================  ========  ==========  =========  ==========  =========
-``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``  core_clk  3.644 ns    2.462 ns   1.445 ns    1.028 ns
-``mbist_done``, ``mbist_fail``                         core_clk  4.152 ns    2.794 ns   1.633 ns    1.144 ns
-``pcs_valid``, ``pcs_data``                            rx_clk    3.193 ns    2.061 ns   1.250 ns    0.847 ns
-``scan_out[19:0]``                                     core_clk  4.384 ns    2.821 ns   1.803 ns    1.150 ns
-``scan_out[20]``                                       rx_clk    2.706 ns    2.315 ns   1.070 ns    0.917 ns
-=====================================================  ========  ==========  =========  ==========  =========
-
-The views agree with flat timing of the layout within 8.9 ps at every port
+and ``froe_tcd_fast.lib``), written at a ``core_clk`` period of 6.5 ns. The
+views are written from the layout constraints, in which ``test_mode``,
+``scan_en`` and ``mbist_en`` stay live, so each view holds the port paths of
+every mode, and the chip selects the mode with the mode constraints above.
+The false path from ``test_mode`` that the layout flow applies is left out
+when the views are written, so the views keep the arcs of ``test_mode`` as a
+``core_clk`` input, as they keep those of ``scan_en`` and ``mbist_en``.
+These arcs matter only where the chip times a change of a static input. The
+setup and hold that the views ask at each input pin, and the delay to each
+output pin, are read from the views at the chip's own transitions and loads.
+The view check compares the views with flat timing of the layout
 (section 8).
+
+Release 2.0 is a new set of base layers, so every view of the block
+changes, and the chip takes all of them again: the LEF abstract, the GDS,
+the Liberty view and the parasitics of every corner, the netlist and the
+SDC of every mode. The views of release 1.3 and earlier describe other
+layouts, timed at 7.5 ns, and must not be mixed with those of release 2.0.
 
 6. Reset, Modes and Test
 ========================
@@ -480,7 +461,8 @@ sequence is as follows:
 3. Offer the first configuration word at or after ``core_clk`` edge
    ``r + 3``, where ``r`` is the first edge with ``core_rst_n`` high.
    ``cfg_in_ready`` rises after edge ``r + 2``.
-4. Write ``WINDOW`` and the tap registers, and commit the taps through
+4. Write CLOCK for the core clock in use (13 at 6.5 ns, section 1.1), then
+   ``WINDOW`` and the tap registers, and commit the taps through
    ``CONTROL`` bit 1. A new ``W`` or ``T`` needs a restart (``CONTROL``
    bit 0) to take effect.
 5. Send samples. The first run starts with the first sample at or after edge
@@ -489,9 +471,19 @@ sequence is as follows:
 
 Edge ``r`` is exact for a release that comes at least the block's clock
 insertion (up to 2.2 ns at the slow corner) after a ``core_clk`` edge at the
-pins; an earlier release may be taken one edge sooner (Interface, section
+pins. An earlier release may be taken one edge sooner (Interface, section
 6.4). Software that counts edges from the release should allow for that
 edge, or release the reset late in the clock's period.
+
+An assertion takes effect at the next edge only if it comes early enough in
+the period. At the slow corner the outputs take their reset values within
+4.5 ns of an assertion at the pins (Interface, section 6.4), so an
+assertion less than 4.5 ns before an edge of either clock may not have
+reached the ports by that edge. With ``core_clk`` at 6.5 ns an assertion in
+the first 2.0 ns after a ``core_clk`` edge meets the rule for that clock,
+and at 7.5 ns one in the first 3.0 ns. Logic of the chip that samples the
+block's outputs at the first edge after an assertion should allow for one
+edge more otherwise.
 
 An ``rx_rst_n`` alone clears only the read side and the output stage. The
 read side then rejoins the run at a block start with the latency that it had
@@ -505,16 +497,17 @@ The static inputs select one of four modes, as listed below.
 =======  =============  ===========  ============  =========================
 Mode     ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
 =======  =============  ===========  ============  =========================
-func     0              0            0             7.5 ns and 8.0 ns
+func     0              0            0             6.5 ns and 8.0 ns
 shift    1              1            0             40 ns on both
 capture  1              0            0             40 ns on both
-bist     0              0            1             7.5 ns and 8.0 ns
+bist     0              0            1             6.5 ns and 8.0 ns
 =======  =============  ===========  ============  =========================
 
-Decisions are defined only in func. ``test_mode`` opens every clock gate and
-lets both resets bypass their synchronizers, which changes the function.
-After a scan test the registers hold pattern data, so both resets must be
-applied before the block returns to func.
+The block also runs func and bist with ``core_clk`` at 7.5 ns, as section
+1.1 gives. Decisions are defined only in func. ``test_mode`` opens every
+clock gate and lets both resets bypass their synchronizers, which changes
+the function. After a scan test the registers hold pattern data, so both
+resets must be applied before the block returns to func.
 
 6.3 Scan
 --------
@@ -523,24 +516,28 @@ The block has full scan in 21 chains, which never mix clock domains. All
 chains shift together while ``test_mode`` and ``scan_en`` are high, and
 capture while ``test_mode`` is high and ``scan_en`` low. The scan checks
 shifted with both resets held high, because in test mode they reach the
-registers directly. The chains are listed below, with the lengths of the
-Design Plan, section 9, which count the spare flip-flops of section 6.6.
+registers directly. The chains are listed below, with their lengths in the
+final layouts, which count the spare flip-flops of section 6.6.
 
 =============================  ===========  ===================  ===========  ==============
 Bits of ``scan_in``/``out``    Clock        Owner                Flip-flops   Spare flops
 =============================  ===========  ===================  ===========  ==============
-``4e``                         core_clk     engine ``e`` (0-3)   407          11
-``4e + 1``                     core_clk     engine ``e``         408          9
-``4e + 2``, ``4e + 3``         core_clk     engine ``e``         408          0
-16                             core_clk     top                  218          1
-17, 18, 19                     core_clk     top                  219          2, 1, 2
-20                             rx_clk       top                  110          2
+``4e``                         core_clk     engine ``e`` (0-3)   410          11
+``4e + 1``                     core_clk     engine ``e``         410          9
+``4e + 2``                     core_clk     engine ``e``         410          0
+``4e + 3``                     core_clk     engine ``e``         411          0
+16, 17                         core_clk     top                  372          1, 2
+18, 19                         core_clk     top                  373          1, 2
+20                             rx_clk       top                  126          2
 =============================  ===========  ===================  ===========  ==============
 
-A load takes 408 shift cycles, 16.3 us at the 25 MHz shift clock. The shift
-check of the whole chip found 0 of 6,435 bits wrong in 664 shift cycles on
+A load takes 411 shift cycles, 16.4 us at the 25 MHz shift clock. The shift
+check of the whole chip found 0 of 5,827 bits wrong in 667 shift cycles on
 the netlists of both levels. The chains that hold each spare flip-flop are
-listed in section 6.6.
+listed in section 6.6. The engine's chains are as long as in release 1.3.
+Release 2.0 adds registers to the top, so each of its ``core_clk`` chains
+holds 152 or 153 flip-flops more than in release 1.3 (220) and its
+``rx_clk`` chain 16 more (110).
 
 A capture cycle is timed as the capture mode of section 6.2, with both
 clocks at 40 ns as in shift. The capture constraints rest on two rules that
@@ -558,7 +555,7 @@ the tester must keep:
   BIST clock gate of each reorder macro, so the macro's BIST row, on
   ``core_clk``, samples the word that ``rx_clk`` launched on port B. The
   constraints bound this path and every other path between the two clocks
-  to 7.5 ns and drop their hold checks, which the separation covers.
+  to 6.5 ns and drop their hold checks, which the separation covers.
 
 The capture mode is signed off at both levels and passes at every corner.
 The worst slacks of the sign-off runs are listed below.
@@ -566,25 +563,25 @@ The worst slacks of the sign-off runs are listed below.
 ==============  ===================================================  ===================================
 Level           Worst setup or recovery slack                        Worst hold slack
 ==============  ===================================================  ===================================
-``froe_tcd``    +0.835 ns (slow), setup from                         +0.108 ns (fast),
-                ``u_input_stage.output_start[1]`` on ``core_clk``    ``u_reorder_write.write_data[15]``
-                to ``u_reorder_read.index[0]`` on ``rx_clk``,        to the ``A_DIN[15]`` pin of
-                bounded to 7.5 ns. Recovery +2.104 ns (slow),        reorder macro 0
-                from ``core_rst_n``
-``tcd_engine``  +3.772 ns (slow), recovery from ``core_rst_n``       +0.114 ns (fast)
+``froe_tcd``    +0.387 ns (slow), setup from port B of reorder       +0.116 ns (fast),
+                macro 1 on ``rx_clk`` to ``u_reorder_ram1``          ``u_reorder_write.write[0]``
+                ``b_capture[12]`` on ``core_clk``, bounded to        to the ``A_MEN`` pin of
+                6.5 ns. Recovery +1.359 ns (slow), from              reorder macro 0
+                ``core_rst_n``
+``tcd_engine``  +13.197 ns (slow), setup from ``scan_in[2]``.        +0.081 ns (fast)
+                Recovery +16.388 ns (slow), from ``core_rst_n``
 ==============  ===================================================  ===================================
 
-The top's worst setup path in capture is the same bounded crossing as in
-the other modes, and the capture clocks of 40 ns leave every path within
-one clock with more than 13 ns of setup slack (13.477 ns in the engine,
-from ``scan_in[2]``, and 20.359 ns in the top).
+The top's worst setup path in capture is a crossing under the 6.5 ns bound,
+which shift shares. The capture clocks of 40 ns leave the engine's paths
+within one clock with 13.197 ns of setup slack or more.
 
 6.4 BIST
 --------
 
 A rise of ``mbist_en`` ends any run and starts one March C- test of all 14
 macros at once, on ``core_clk``. The test ends within 3,000 cycles
-(22.5 us). ``mbist_done`` then rises and stays high, with ``mbist_fail``,
+(19.5 us at 6.5 ns). ``mbist_done`` then rises and stays high, with ``mbist_fail``,
 until ``mbist_en`` falls, and both are low by the second edge after
 ``mbist_en`` is seen low. The next run starts 16 edges after ``mbist_en``
 falls. The configuration links stay in service during a test, and the
@@ -605,10 +602,11 @@ Bits     Macro that failed
 If ``mbist_en`` falls before the test ends, ``mbist_done`` never rises for
 that test. The Interface, sections 8.4 and 9.4, gives the cycle rules.
 
-On the final netlists of the whole chip, both tests of the BIST run pass and
-all six tests of the faults run, which plants stuck cells in every macro
-model, end with ``mbist_fail`` high, at zero delay and with the delays of
-the typical corner.
+On the final netlists of the whole chip at zero delay, both tests of the
+BIST run pass and all six tests of the faults run, which plants stuck cells
+in every macro model, end with ``mbist_fail`` high. The same runs pass with
+the routed delays of the slow and the fast corner (Froe-TCD Release 2.0:
+Records, section 6).
 
 6.5 Revision
 ------------
@@ -618,27 +616,28 @@ silicon. Bits 15 to 8 hold the base revision, which the RTL sets, bits 7
 to 4 read 0, and bits 3 to 0 hold the metal revision. Release 1.1 reads
 0x0100, which is base revision 1 and metal revision 0. Release 1.2 reads
 0x0101, metal revision 1, and release 1.3 reads 0x0200, base revision 2
+and metal revision 0. Release 2.0 reads 0x0300, which is base revision 3
 and metal revision 0. The whole-chip netlist runs of each release read its
-value. The Interface,
-section 8.5, gives the register and its access rules.
+value. The Interface, section 8.5, gives the register and its access rules.
 
 Each metal bit ``i`` is the output of the buffer
 ``u_metal_revision.u_bit<i>``, whose input is tied low by
 ``u_metal_revision.u_low<i>`` (release 1.2 tied bit 0 high by
-``u_metal_revision.u_high0``; release 1.3 ties every bit low again). The tie-high ``u_metal_revision.u_high<i>``
-stands beside them in the same row. Both tie outputs and the buffer input
-carry a Via1, and one Metal2 bridge joins the buffer's via to the via of
-the tie that drives it. A new Metal2 mask alone moves the bridge to the
+``u_metal_revision.u_high0``, and releases 1.3 and 2.0 tie every bit low).
+The tie-high ``u_metal_revision.u_high<i>`` stands beside them in the same
+row. Both tie outputs and the buffer input carry a Via1, and one Metal2
+bridge joins the buffer's via to the via of the tie that drives it. A new Metal2 mask alone moves the bridge to the
 other tie and flips the bit, with every other layer unchanged. The 12 cells
 are fixed in the top's spine, west of reorder macro 1, in four rows of
 three (tie-high, buffer and tie-low from west to east), one row per bit
 from bit 0 at the bottom. The block of cells is 5.76 x 15.12 um with its
-lower-left corner at (1436.16, 408.24) um. The cells are kept through
-synthesis and layout.
+lower-left corner at (1415.04, 385.56) um. The placement puts the block at
+the centre of the register unit's cells, so it moves with each layout. The
+cells are kept through synthesis and layout.
 
 A trial on the top's layout moves the bridge of bit 0 to its tie-high on
-Metal2 alone (Froe-TCD Release 1.1: Records, section 3). On the released
-layout it changes GDS layer 10/0 (Metal2) alone, the chip bench reads
+Metal2 alone (Froe-TCD Release 1.1: Records, section 3). On the release
+1.1 layout it changes GDS layer 10/0 (Metal2) alone, the chip bench reads
 ``REVISION`` as 0x0101 from the edited netlist, and sign-off's LVS of the
 edited layout passes with 0 opens and 0 shorts. While the top is routed,
 the Metal2 path of each unused bridge is a routing blockage, so no other
@@ -713,7 +712,7 @@ Groups              Clock     Lower-left corners, um                       Place
 spare_g00 to g05    core_clk  (1389.12, 166.32), (1648.32, 449.82),        up the spine
                               (1389.12, 729.54), (1648.32, 1013.04),
                               (1389.12, 1296.54), (1648.32, 1576.26)
-spare_g06, g07      rx_clk    (1612.80, 892.08), (1672.80, 892.08)         beside the output stage
+spare_g06, g07      rx_clk    (1605.12, 892.08), (1665.12, 892.08)         beside the output stage
 spare_d00 to d02              (248.16, 873.18), (685.44, 873.18),          west channel
                               (1122.72, 873.18)
 spare_d03 to d05              (1934.88, 873.18), (2372.16, 873.18),        east channel
@@ -748,7 +747,7 @@ reaches each pin and tap from outside the outline, on the pin's own layer,
 and keeps its other wiring at the layer's spacing from the outline. No metal
 of the block lies outside the outline (the abstract check looked within a
 10 um frame). The block holds its own antenna diodes, and the antenna check
-of sign-off found no violation in either level. The top has 707 diodes on
+of sign-off found no violation in either level. The top has 704 diodes on
 its own nets, besides the 48 spare diodes of section 6.6. Each engine has
 one ``sg13g2_antennanp`` on every input but ``core_clk``, 153 in all, next
 to the input pin (Froe-TCD Trellis Decoder: Design Review, row G6),
@@ -758,9 +757,11 @@ check at the top, which sees each engine only as its abstract, counts that
 diode on the top's nets that end at an engine. The top's nets into the
 engines are also covered by ``check-antenna-top``, which runs the kit's
 antenna deck on the top's merged GDS, with the deck made to count no diode
-on a net whose ratio it judges. It found no marker in 31 rules. On the
-release 1.0 layout, the same GDS without its 707 antenna diodes gave 468
-markers, and the check failed on it. Every signal pin in the top's abstract
+on a net whose ratio it judges. On the release 1.1 layout it found no
+marker in 31 rules, and its result on release 2.0 is among the project
+checks of Froe-TCD Release 2.0: Records, section 1. On the release 1.0
+layout, the same GDS without its 707 antenna diodes gave 468 markers, and
+the check failed on it. Every signal pin in the top's abstract
 carries antenna areas for the chip's own check of the nets that reach it.
 
 7.2 Fill and density
@@ -784,7 +785,9 @@ of the sign-off run. The engine's timing views were written one corner per
 session from the parasitics of a sign-off run of their own, and the top's
 from the routed top with those engine views, on each corner's hand-off
 parasitics. The checks of the views on the release 1.1 layouts found the
-following, against a limit of 20 ps for the timing views.
+following, against a limit of 20 ps for the timing views. The same checks
+on the views of release 2.0 are among the project checks of Froe-TCD
+Release 2.0: Records, section 1.
 
 ===================================  ===========================================  ========
 View                                 Result                                       Verdict
@@ -814,18 +817,13 @@ following limits:
 
 - They hold no clock crossings and none of the ports' ``set_max_delay``
   bounds.
-- The removal check from the top's reset synchronizer into the engines'
-  registers is dropped at both levels' views. The top is timed with the
-  engines as views, and its constraints drop hold checks at the engines'
-  ``core_rst_n`` pins, while the engine's view has no removal arc at that
-  pin, because its own constraints drop hold checks from that port. The
-  check is timed only in the flat check of both levels, whose worst hold
-  or removal slack of any kind is +0.108 ns (fast, in every mode). The
-  hold checks from the top into the engines' ``mbist_en`` pins are dropped
-  in the top's timing in the same way and are likewise covered only by the
-  flat check.
-- The view check's flat side drops the same hold paths, so its agreement
-  does not cover them.
+- The engine's views carry the recovery and removal checks of the
+  registers behind ``core_rst_n`` as setup and hold arcs of that pin, and
+  setup and hold arcs on ``mbist_en``, so the top's timing covers both pins
+  through the views with no exception, as it has since release 1.3. The
+  flat check of both levels times the same paths through the pins, and its
+  worst hold or removal slack of any kind is +0.081 ns (fast, in every
+  mode).
 - They are written without derates, which the reader must apply (5%).
 - The netlists leave out fill, tap and decap cells and keep the antenna
   diodes, the spare cells and the revision cells.
@@ -857,11 +855,6 @@ a warning and give every port but the resets a delay. A shared file that
 still sources the sign-off script fails the check, and that file is one of
 the faults of the view checks.
 
-The top's SDC bounds the paths into the engines' ``core_rst_n`` and
-``mbist_en`` pins at those pins. A timer that reads the engines' netlists
-instead of their timing views finds no path ending there, warns, and drops
-these bounds.
-
 9. Open Points
 ==============
 
@@ -869,5 +862,10 @@ these bounds.
 - No flat insertion figure exists for ``rx_clk``.
 - The density rules have not been run on the block, and its DRC ran
   without them.
-- Release 1.3 has not yet been signed off by a clean run of a fresh clone,
-  and its figures come from the working-build runs of its record.
+- The layouts of release 2.0 are signed off at 6.5 ns only. The 7.5 ns
+  grade rests on release 1.3's sign-off, on the chip bench at 7.5 ns on the
+  RTL and on the argument that a longer period adds setup slack to every
+  path and bound and leaves hold unchanged. No timing or gate-level run at
+  7.5 ns was made on the layouts of release 2.0.
+- The whole-chip runs with routed delays are made at the slow and the fast
+  corner. The typical corner is no longer simulated with delays.

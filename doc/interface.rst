@@ -24,7 +24,7 @@ The ports of ``froe_tcd`` are listed below by interface.
 =================  =====  ======  ==========  ======  =================================================
 Port               Dir    Width   Clock       Edge    Function
 =================  =====  ======  ==========  ======  =================================================
-core_clk           in     1                   south   core clock, 7.5 ns
+core_clk           in     1                   south   core clock, 6.5 or 7.5 ns
 core_rst_n         in     1       async       south   core reset, active low
 rx_clk             in     1                   east    receive clock, 8.0 ns
 rx_rst_n           in     1       async       east    receive reset, active low

@@ -71,7 +71,8 @@ The core clock is the PHY's 2 GHz synthesizer divided by 15 (7.5 ns) or by
 (interface specification, section 8.7), and each run takes it with its
 first sample. The input stage derives its gap rule and its time base
 measurement from it (section 4.2); everything else counts the same core
-edges at both dividers. The timing of this release is closed at 7.5 ns.
+edges at both dividers. The timing of release 2.0 is closed at 6.5 ns,
+which also covers 7.5 ns; releases 1.0 to 1.3 were closed at 7.5 ns.
 The receive clock runs at the symbol rate of 125 MBd. Every macro
 ``BIST_CLK`` is ``core_clk`` through a clock gate that opens only while
 BIST runs.
@@ -116,9 +117,9 @@ The static settings of each mode are listed below.
 =======  =============  ===========  ============  ======================================
 Mode     ``test_mode``  ``scan_en``  ``mbist_en``  Clocks
 =======  =============  ===========  ============  ======================================
-func     0              0            0             ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
+func     0              0            0             ``core_clk`` 6.5 ns, ``rx_clk`` 8.0 ns
 shift    1              1            0             both 40 ns
-bist     0              0            1             ``core_clk`` 7.5 ns, ``rx_clk`` 8.0 ns
+bist     0              0            1             ``core_clk`` 6.5 ns, ``rx_clk`` 8.0 ns
 capture  1              0            0             both 40 ns
 =======  =============  ===========  ============  ======================================
 
@@ -947,12 +948,13 @@ pair, and the top has four ``core_clk`` chains and one ``rx_clk`` chain, so
 ``scan_in`` and ``scan_out`` are 21 bits wide at the top and 4 at the engine.
 
 The chain plan follows from the flip-flop counts of the synthesis and the
-spare flip-flops of section 10. The engine's 1,611 flip-flops and 20 spares
-give four chains of 407 or 408. The top's 869 ``core_clk`` flip-flops and 6
-spares give four chains of 218 or 219, about half an engine chain, and its
-108 ``rx_clk`` flip-flops and 2 spares one chain of 110. All 21 chains shift
-together, so a load takes as many cycles as the longest chain, 408, which is
-16.3 us at the 25 MHz shift clock.
+spare flip-flops of section 10. In release 2.0 the engine's 1,621
+flip-flops and 20 spares give four chains of 410 or 411. The top's 1,484
+``core_clk`` flip-flops, with the per-engine copies of section 4.3, and 6
+spares give four chains of 372 or 373, and its 124 ``rx_clk`` flip-flops
+and 2 spares one chain of 126. All 21 chains shift together, so a load
+takes as many cycles as the longest chain, 411, which is 16.4 us at the
+25 MHz shift clock.
 
 10. Changes on Metal
 ====================

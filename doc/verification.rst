@@ -34,8 +34,9 @@ such part on a time axis of its own. Between two parts both resets are
 asserted and both clocks stop for 100 ns, so each part after the first
 starts from the state that a reset leaves rather than from a random one.
 
-The same bench and case files serve release 1.3, signed off at 7.5 ns, and
-release 2.0, signed off at 6.5 ns. Sign-off adds ``+period_ns`` last to every
+The same bench serves release 1.3, signed off at 7.5 ns, and release 2.0,
+signed off at 6.5 ns, with case files that the same model writes (section
+6.1). Sign-off adds ``+period_ns`` last to every
 run, and a run without ``+divider`` plays its cases at the divider of that
 period, so the default runs follow the design description's ``core_clk``.
 
@@ -246,7 +247,7 @@ Plusarg               Meaning
                       the divider of ``+period_ns``
 ``+period_ns=P``      ``core_clk`` period of the design description, 7.5 or
                       6.5 within 1%; any other value fails the run
-``+revision=V``       expected REVISION, such as ``0x0200``; needed by every
+``+revision=V``       expected REVISION, such as ``0x0300``; needed by every
                       run that reads REVISION
 ``+cases=DIR``        root of the case folders, ``tests/cases`` by default
 ====================  =========================================================
@@ -352,9 +353,9 @@ all, with the period of the design description or of ``BENCH_PERIOD``.
 =====================================  ============  =============  =====
 ``+test``                              ``+divider``  ``+revision``  Parts
 =====================================  ============  =============  =====
-workload                                             0x0200         1
+workload                                             0x0300         1
 resets                                                              1
-config                                               0x0200         1
+config                                               0x0300         1
 restarts                                                            1
 gaps                                                                1
 bist                                                                1
@@ -363,7 +364,7 @@ overrun                                                             1
 stress                                                              1
 faults                                                              1
 quiet                                                               1
-workload,windows,config,resets,gaps    13,15         0x0200         10
+workload,windows,config,resets,gaps    13,15         0x0300         10
 =====================================  ============  =============  =====
 
 The run times in Verilator on the release 1.3 RTL are given below.
@@ -376,8 +377,7 @@ both dividers, five cases    1.1 s     1.4 s
 all twelve runs              4.1 s     4.3 s
 ===========================  ========  ========
 
-Release 2.0 reads REVISION 0x0300 with the same bench, given
-``+revision=0x0300``.
+Release 1.3 ran the same list with ``+revision=0x0200``.
 
 The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as
@@ -682,3 +682,173 @@ The engine bench leaves the following unchecked.
 - A BIST read of a cell not written since the function last ran leaves the
   fail flags unchecked until ``mbist_en`` falls.
 - ``scan_out`` is not checked.
+
+6. Release 2.0
+==============
+
+6.1 Bench and Cases
+-------------------
+
+Release 2.0 is verified with the chip bench and the engine bench of release
+1.3. The bench files in ``tb/`` are those of release 1.3 and are locked for
+the 153.8 MHz grade, and sign-off's lock check finds none of its 25 locked
+files missing or changed. The engine's RTL is unchanged, and the top's new stages
+keep the cycle behaviour of every port, so the bench judges release 2.0 by
+the same rules as release 1.3.
+
+Only the case files changed. ``model/make_cases.py`` wrote them again for
+REVISION 0x0300 and for the reset windows of section 2.3, and the model's
+self-test passes 96 of 96. Sign-off runs the twelve runs of ``design.json``
+at its ``core_clk`` of 6.5 ns, so the eleven single cases play at divider
+13 and the last run plays five cases at both dividers. All twelve pass on
+the RTL and on the top's synthesized and final netlists from four start
+states each, and the engine bench's ten runs pass in the same way at the
+engine level.
+
+The bench was run once more at 7.5 ns, on the same RTL, with sign-off's
+design and bench checks alone and a design description whose ``core_clk``
+is 7.5 ns. The top's bench check passed 16 of 16 items, the twelve runs and
+the checks of the applied clocks and reset, and the engine's passed 13 of
+13, its ten runs and the same kind of checks. Sign-off takes the period
+from ``design.json`` and does not repeat this run.
+
+6.2 Whole-Chip Netlist Runs
+---------------------------
+
+The final netlists of both levels also run the chip bench as one chip, with
+the engine's netlist in all four places (``check-chip-netlist``). At zero
+delay all twelve runs pass at both dividers (``CHIP PASS``), with a
+throughput of 100%, a latency of 544 cycles and a spread of 0 in the
+workload run.
+
+The runs with routed delays (``check-chip-sdf``) are made at the slow and
+the fast corner with ``core_clk`` at 6.5 ns. Up to release 1.3 they were
+made at the typical corner alone. Each corner plays the workload, bist and
+faults runs and the run at both dividers, in its own folder
+(``build/checks/chip/timed_slow`` and ``timed_fast``), and gives its own
+verdict. Both must pass. The SDF of each level is written for one corner a
+session, from that corner's Liberty, memory and engine views and the
+sign-off parasitics. The inputs other than the clocks and resets are
+delayed by that corner's mean ``core_clk`` arrival, which must lie inside
+the period of ``design.json``.
+
+In the clean run of release 2.0 all four runs pass at both corners
+(``TIMED slow PASS`` and ``TIMED fast PASS``). No violation falls on a
+synchronizer's first stage or outside the three classes of section 3. The
+slow corner lists 54 violations after a reset assertion, all in the run at
+both dividers, and the fast corner one. Froe-TCD Whole Chip: Final Netlist
+Simulation, section 7, gives the runs in full.
+
+6.3 Judging the Timed Runs
+--------------------------
+
+A timed run passes when the bench passes and every timing-check violation
+falls in one of the three classes of section 3. The rules below keep those
+classes narrow.
+
+- **Synchronizer first stages.** ``checks/sdf_sync_checks.py`` takes the
+  data checks (setup and hold on ``D``) of the top's 24 synchronizer first
+  stages off the top's SDF, and fails unless it finds every first stage that
+  the netlist names. A sample inside the window then gives the old or the
+  new value, as a resolved flop does, and not an unknown. With the checks in
+  place, an unknown from a first stage of the Gray count at the fast corner
+  was held by ``run_mature`` and then by the read side, and the resets part
+  lost its decisions at rx edge 3021. The same run passed without the
+  checks, with no other violation. The other checks of those cells stay.
+- **Transients after a reset assertion.** A violation at most one core
+  period of the run's slowest part after an assertion of either reset is
+  listed with its delay after the assertion, as section 3 gives, and a run
+  whose log lacks the chip monitor's assertion lines fails. The cases assert
+  each reset at least 4.5 ns before the next edge of both clocks, so the
+  ports have taken their reset values by the edge at which the bench checks
+  them.
+- **BIST results.** The chip monitor reads ``mbist_done`` and
+  ``mbist_fail`` at the rising edge of ``core_clk``, a whole period after
+  the registers that drive them change. At the slow corner the pins settle
+  about 3.6 ns after the edge, which is after the falling edge at 6.5 ns,
+  and a monitor that sampled at the falling edge counted 0 of the 6 failing
+  tests of the faults run.
+
+The planted fault of the timed check loads the ``rx_clk`` leaf net of
+``u_rx_count.rx_count[4]`` a hundred times in the top's slow parasitics.
+The net is found by the register that it clocks, since its name changes
+with each layout, and the timed workload run must fail on it.
+
+6.4 Flat Timing of the Engine Boundary
+--------------------------------------
+
+The flat timing of both levels (``check-flat-top``) writes a table of the
+engine boundary in func and bist at the slow corner. For every engine pin
+class it gives the worst figure over the four engines against the engine's
+own port budget. An input's figure is its arrival at the pin less the
+engine's mean clock arrival, which is how the engine's constraints count the
+top's share, and an output's figure is the time that the top takes after
+the pin. The check fails on a class over its budget, on a class with no
+timed path or no pin, on an engine pin that no class lists and on a table
+that it cannot read. ``check-boundary-fault``, which loads the
+``ctl_enable`` net of ``u_engine0`` a hundred times, fails it. The scan
+classes carry chain data only in shift at 40 ns, where the sign-off of both
+levels times them, so they are listed and not judged in func and bist.
+
+The table of release 2.0 is given below, with the worse of func and bist in
+each class. Func and bist give the same figures except in the output
+control class, which takes 1.028 ns in func and 1.091 ns in bist.
+
+==================  =========  =========  ========  =================================
+Class               Figure     Budget     Margin    Worst pin
+==================  =========  =========  ========  =================================
+input window        1.686 ns   2.600 ns   +0.914    ``u_engine0/win_data[17]``
+input control       1.517 ns   2.600 ns   +1.083    ``u_engine3/ctl_tail[4]``
+input bist          1.728 ns   2.600 ns   +0.872    ``u_engine0/mbist_read``
+input mbist_en      1.255 ns   3.900 ns   +2.645    ``u_engine2/mbist_en``
+input core_rst_n    1.458 ns   3.250 ns   +1.792    ``u_engine2/core_rst_n``
+output control      1.091 ns   2.600 ns   +1.509    ``u_engine1/sts_overrun`` (bist)
+output decision     0.674 ns   2.600 ns   +1.926    ``u_engine1/dec_valid``
+output bist         0.451 ns   2.600 ns   +2.149    ``u_engine2/mbist_fail[0]``
+input, output scan  untimed    3.900 ns             listed, not judged
+==================  =========  =========  ========  =================================
+
+``make classes`` times the endpoint classes of the speed survey
+(``checks/survey_classes.txt``) flat on the signed-off layouts, in func and
+bist at the slow corner, and gives the endpoints, the failing endpoints and
+the worst setup slack of each class. A class that matches no endpoint or has
+no timed path stops the run, as a class named ``bogus`` did::
+
+   FLAT ERROR: class bogus matches nothing
+
+Its figures for release 2.0 are given in Froe-TCD Release 2.0: Records,
+section 4.
+
+6.5 Known Weaknesses
+--------------------
+
+Release 2.0 leaves the following unchecked.
+
+- Sign-off plays restarts, bist, count, overrun, stress, faults and quiet
+  at divider 13 only. Divider 15 is reached by the five cases of the run at
+  both dividers, by the same run in the timed chip runs and by the one
+  recorded run at 7.5 ns.
+- No timed or gate-level run was made at 7.5 ns on the layouts of release
+  2.0.
+- The timed runs cover four of the twelve runs, at the slow and the fast
+  corner. The typical corner is no longer simulated with delays.
+- A timed run cannot show a slow path into a synchronizer's first stage,
+  since its data checks are gone. Only the static bounds cover that path.
+  The SDF edit, its expected count and the excused class all go by the
+  instance name ``stage1``, so a register of another kind with that name
+  would lose its data checks unseen.
+- The transient class excuses any check within one core period after an
+  assertion, also one on state that the reset does not clear, such as the
+  setup check of ``u_reorder_ram1`` that failed 0.95 ns after a reset on
+  release 1.3's layouts at the fast corner. The macro models' checks only
+  report.
+- The transient window is the core period of the run's slowest part, not
+  of the part in which the violation falls. In the run at both dividers of
+  release 2.0 it accepted 13 setup checks of engine 2's macros 6.6 to
+  7.0 ns after an assertion in the resets part at divider 13, beyond its
+  6.5 ns period.
+- Sign-off's mutant check of the top catches 26 of 30 mutants and 20 of 20
+  in the control. The four survivors are those of release 1.3: the engine's
+  traceback ``done`` never reset (7), the window unit's ``win_valid``
+  compare stuck at 1 (9), the first stage of the ``mbist_en`` synchronizer
+  never reset (18) and the engine's ``bist_enable`` never reset (23).

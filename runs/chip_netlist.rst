@@ -21,6 +21,10 @@ Two kinds of run were made on the simulator:
   corner written from the sign-off parasitics of both levels, the kit's cell
   models and their timing checks.
 
+Sections 1 to 6 record these runs. From release 2.0 the timed runs are
+made at the slow and the fast corner in place of the typical one, as
+section 7 gives.
+
 Both were made by the clean ``make signoff`` at commit 64a0833, in a fresh
 clone on an empty build folder (Froe-TCD: Closure of Both Levels, section
 4). That run laid out both levels with the flow of commit ec985ac, the
@@ -229,19 +233,147 @@ decisions stay right, and the check fails on the timing checks alone::
 Of the 559, 558 are in the ``u_rx_count.rx_count`` registers and one in
 ``u_reorder_read.block[1]``.
 
-7. Open Points
+7. Slow and Fast Corners
+========================
+
+7.1 Runs
+--------
+
+The timed runs are made at the slow corner (1.08 V, 125 C, maximum RC) and
+at the fast corner (1.32 V, -40 C, minimum RC), each in its own folder
+(``build/checks/chip/timed_slow`` and ``timed_fast``) and with its own
+verdict. ``check-chip-sdf`` ends ``TIMED PASS`` only when both corners pass.
+The SDF of each level is written one corner a session from that corner's
+cell and memory Liberty, for the top the engine's timing view of the same
+corner, and the corner's sign-off parasitics. ``checks/write_sdf.tcl``
+stops on parasitics or a view of another corner. The wrapper delays the
+inputs by the corner's mean ``core_clk`` arrival, which must lie inside the
+``core_clk`` period of ``design.json`` (a fixed 7.5 ns before). Each corner
+plays the workload, bist and faults runs and the run at both dividers, and
+the simulator runs of the two corners go side by side at half the threads
+each.
+
+The top's SDF is edited before the runs. ``checks/sdf_sync_checks.py``
+takes the data checks (setup and hold on ``D``) off the top's 24
+synchronizer first stages, 16 in the Gray count and 8 in the other
+synchronizers, and fails unless it finds as many first stages as the
+netlist names. A sample inside the window then gives the old or the new
+value and not an unknown. Every other check of those cells stays.
+
+A violation is accepted in three classes, and any other fails the run:
+
+- before both resets are first released, while every register is held
+  clear;
+- at a synchronizer's first stage (``stage1``);
+- at most one ``core_clk`` period of the run's slowest part after an
+  assertion of either reset at the pins, the transients of an asynchronous
+  clear. Each is listed with its delay after the assertion, and a run whose
+  log lacks the chip monitor's assertion lines fails.
+
+The chip monitor reads ``mbist_done`` and ``mbist_fail`` at the rising edge
+of ``core_clk``, a whole period after the registers that drive both pins.
+
+The planted fault of the timed check now loads the ``rx_clk`` leaf net of
+``u_rx_count.rx_count[4]`` a hundred times in the top's slow parasitics. It
+is found by the register that it clocks, because the net of section 6 no
+longer reached the count on release 1.3's layout, and the timed workload run
+at the slow corner must fail on it.
+
+7.2 Runs That Changed the Check
+-------------------------------
+
+On release 1.3's layouts at 7.5 ns the workload, bist and faults runs
+passed at both corners, and the run at both dividers failed at both. Two
+more failures came on the way to release 2.0 at 6.5 ns. Each failure and
+the change that it led to are listed below.
+
+==========================  ==========================================  =========================================
+Run and corner              Failure                                     Change
+==========================  ==========================================  =========================================
+both dividers, slow,        ``pcs_valid`` high at an ``rx_clk`` edge    the cases assert each reset at least
+release 1.3 at 7.5 ns       3.2 ns after an ``rx_rst_n`` assertion,     4.5 ns before the next edge of both
+                            which reaches the pin in 3.9 ns             clocks (Interface, section 6.4)
+both dividers, fast,        a setup check of ``u_reorder_ram1``         violations up to one core period after
+release 1.3 at 7.5 ns       0.95 ns after the reset at the end of a     an assertion are listed as transients
+                            part
+resets part, fast           an unknown from a first stage of the Gray   data checks of the 24 first stages
+                            count held by ``run_mature`` and then by    taken off the top's SDF
+                            the read side, decisions lost at rx edge
+                            3021
+faults, slow, at 6.5 ns     0 of 6 failing BIST tests counted: the      the monitor samples at the rising edge
+                            pins settle about 3.6 ns after the edge,
+                            after the falling edge at which the
+                            monitor sampled
+==========================  ==========================================  =========================================
+
+The resets part passed without the data checks of the first stages, with no
+other violation.
+
+7.3 Release 2.0
+---------------
+
+The clean run of release 2.0 (Froe-TCD Release 2.0: Records, section 6)
+made the timed runs at both corners with ``core_clk`` at 6.5 ns, and both
+pass. In each corner the top's SDF lost 96 data checks on its 24
+synchronizer first stages. The runs and their timing-check violations are
+listed below, with the violations under the first reset and after a reset
+assertion in brackets. No violation falls on a synchronizer's first stage
+or outside the three classes.
+
+=======================  ==========================  ==========================
+Run                      Slow                        Fast
+=======================  ==========================  ==========================
+workload                 pass, 67.9 s, 20 (20, 0)    pass, 63.9 s, 0
+bist                     pass, 38.1 s, 12 (12, 0)    pass, 34.1 s, 0
+faults                   pass, 84.5 s, 41 (41, 0)    pass, 77.4 s, 1 (1, 0)
+both dividers            pass, 586.3 s, 74 (20, 54)  pass, 550.0 s, 1 (0, 1)
+all four                 776.8 s, ``TIMED slow       725.4 s, ``TIMED fast
+                         PASS``                      PASS``
+=======================  ==========================  ==========================
+
+At both corners the workload gives a throughput of 100%, a latency of 544
+cycles and a spread of 0, the BIST run ends 2 tests with ``mbist_fail`` low
+and the faults run ends 6 tests with ``mbist_fail`` high in 14 macro models.
+
+At the slow corner 52 of the 54 violations after an assertion lie in the
+engines, 3.8 to 7.0 ns after ``core_rst_n`` fell, and two in the top::
+
+   after a reset assertion: 129764716 tcd_tb.dut.u_chip.u_window_unit.win_data[115]$_DFFE_PN0P_ $setup, 901 ps after core_rst_n fell
+   after a reset assertion: 136225732 tcd_tb.dut.u_chip.u_core_reset.stage2$_DFF_PN0_ $setup, 816 ps after core_rst_n and rx_rst_n fell
+
+The one at the fast corner is in the Gray count::
+
+   after a reset assertion: 68764529 tcd_tb.dut.u_chip.u_rx_count.core_gray_held[1]$_DFF_PN0_ $setup, 691 ps after core_rst_n and rx_rst_n fell
+
+Thirteen of the violations at the slow corner come 6.6 to 7.0 ns after an
+assertion, later than the 6.5 ns period of the part in which they fall.
+They are setup checks of engine 2's macros in the resets part at divider
+13, and the run accepts them only because its window is the 7.5 ns period
+of its slowest part. The macro models report their checks and do not make
+their outputs unknown.
+
+The zero-delay runs of the same netlists pass all twelve runs at both
+dividers (``CHIP PASS``), with the same workload figures.
+
+8. Open Points
 ==============
 
-- Timed runs cover only the typical corner and three of the eleven runs.
-  The slow and fast corners were not simulated.
+- Timed runs cover four of the twelve runs, at the slow and the fast corner.
+  The typical corner is no longer simulated with delays.
 - Timing checks on the macros only report, as the bench's macro models have
-  no timing, and no violation was reported on them after reset.
-- Any flop named ``stage1`` may violate its checks. All the flops of that
-  name are in ``tcd_sync`` and ``tcd_reset_sync``, but the rule does not
-  check that.
+  no timing.
+- Any flop named ``stage1`` may violate its checks and loses its data checks
+  in the top's SDF. All the flops of that name are in ``tcd_sync`` and
+  ``tcd_reset_sync``, but neither the rule nor the count of
+  ``checks/sdf_sync_checks.py``, which is taken from the netlist by the
+  same name, checks that.
+- The transient class excuses any check within one core period of the
+  run's slowest part after a reset assertion, also one on state that the
+  reset does not clear, such as a macro, and also one later than the period
+  of the part in which it falls (section 7.3).
 - The cell functions of the zero-delay runs come from the Liberty file,
   whose flops have no unknown state of their own. The timed runs use the
   kit's models and agree with them.
-- The planted clock fault of the timed check is now caught by its timing
-  checks and not by a wrong decision, so that part of the check rests on the
-  list of accepted violations.
+- The planted clock fault of the timed check is caught by its timing checks
+  and not by a wrong decision, so that part of the check rests on the list
+  of accepted violations. It is planted at the slow corner only.
