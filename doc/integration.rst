@@ -865,7 +865,8 @@ the faults of the view checks.
 - The layouts of release 2.0 are signed off at 6.5 ns only. The 7.5 ns
   grade rests on release 1.3's sign-off, on the chip bench at 7.5 ns on the
   RTL and on the argument that a longer period adds setup slack to every
-  path and bound and leaves hold unchanged. No timing or gate-level run at
-  7.5 ns was made on the layouts of release 2.0.
+  path and bound and leaves hold unchanged. The whole-chip runs with routed
+  delays play their divider-15 parts at 7.5 ns on 2.0's layouts at both
+  corners; no static timing run at 7.5 ns was made on them.
 - The whole-chip runs with routed delays are made at the slow and the fast
   corner. The typical corner is no longer simulated with delays.
