@@ -66,6 +66,20 @@ eco            top       1.3, laid out again     +0.57      0        +0.14     0
 sign-off       engine    1.3, clean, PASS        +1.052     0        +0.069    0         0            1,092,722
 sign-off       top       1.3, clean, PASS        +0.533     0        +0.124    0         0            5,377,098
 flat           both      1.3 clean run, e4edf20  +0.532     0        +0.076                           5,377,098
+eco            engine    2.0, 6.5 ns             +0.18      0        +0.10     0         0 (router)   1,092,722
+sign-off       engine    2.0, first, FAIL        +0.125     0        +0.081    0         0            1,092,722
+eco            top       2.0, survey fixes       +0.31      0        +0.14     0         0 (router)   5,377,098
+flat           both      2.0 survey fixes        +0.124     0        +0.283                           5,377,098
+eco            top       2.0, engine copies      +0.16      0        +0.14     0         0 (router)   5,377,098
+sign-off       top       2.0, copies, FAIL       +0.107     0        +0.111    0         0            5,377,098
+flat           both      2.0 engine copies       +0.106     0        +0.079                           5,377,098
+eco            top       2.0, fail flags held    +0.28      0        +0.14     0         0 (router)   5,377,098
+sign-off       engine    2.0, working, PASS      +0.125     0        +0.081    0         0            1,092,722
+sign-off       top       2.0, working, PASS      +0.097     0        +0.116    0         0            5,377,098
+flat           both      2.0 working build       +0.096     0        +0.081                           5,377,098
+sign-off       engine    2.0, clean, PASS        +0.125     0        +0.081    0         0            1,092,722
+sign-off       top       2.0, clean, PASS        +0.097     0        +0.116    0         0            5,377,098
+flat           both      2.0 clean run, 512bb83  +0.096     0        +0.081                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 The flat rows are the project's flat timing of both levels
@@ -88,6 +102,15 @@ first pass layouts       first layout pass, top with the first       +0.284 (fun
                          commits a1b41f3 to a8ba29c, no clean run
 1.3 clean run, e4edf20   release 1.3's final layouts, clean          +0.532 (func, bist)     +0.532
                          ``make signoff`` of commit e4edf20
+2.0 survey fixes         release 2.0's first layouts at 6.5 ns,      not run                 +0.124
+                         func at the slow corner only (hold at the
+                         slow corner)
+2.0 engine copies        second layouts, per-engine registers;       +0.106 (func, bist)     +0.106
+                         boundary table failed on the BIST outputs
+2.0 working build        final layouts, working build of commit      +0.096 (func, bist)     +0.096
+                         d7bcc20
+2.0 clean run, 512bb83   release 2.0's final layouts, clean          +0.096 (func, bist)     +0.096
+                         ``make signoff`` of commit 512bb83
 =======================  ==========================================  ======================  ============
 
 2. Records
@@ -117,7 +140,14 @@ first top sign-off failed only on a stale crossing entry. The engine and the top
 with the engine's pins from release 1.0's record and shared tie cells; the
 engine's first sign-off of that layout failed only on the record file (wire
 length 2.2% over), and the rows "1.3, clean" are the clean ``make signoff``
-of commit e4edf20.
+of commit e4edf20. The rows from "2.0" on are release 2.0's layouts at 6.5 ns
+(``release_2_0.rst``): the engine laid out again against its 6.5 ns budgets,
+and the top first with the speed survey's fixes, then with the per-engine
+registers at the engine boundary, then with the BIST fail flags held beside
+the engines. The engine's first sign-off failed on its configuration's
+``REVISION`` and on the record file, the top's on ``levels`` and the record
+file; the working rows are the runs with ``--record``, and the rows "2.0,
+clean" are the clean ``make signoff`` of commit 512bb83.
 
 =========================  =================================================
 Record                     Content
