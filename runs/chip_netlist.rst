@@ -323,11 +323,11 @@ or outside the three classes.
 =======================  ==========================  ==========================
 Run                      Slow                        Fast
 =======================  ==========================  ==========================
-workload                 pass, 67.9 s, 20 (20, 0)    pass, 63.9 s, 0
-bist                     pass, 38.1 s, 12 (12, 0)    pass, 34.1 s, 0
-faults                   pass, 84.5 s, 41 (41, 0)    pass, 77.4 s, 1 (1, 0)
-both dividers            pass, 586.3 s, 74 (20, 54)  pass, 550.0 s, 1 (0, 1)
-all four                 776.8 s, ``TIMED slow       725.4 s, ``TIMED fast
+workload                 pass, 66.6 s, 20 (20, 0)    pass, 62.7 s, 0
+bist                     pass, 38.1 s, 12 (12, 0)    pass, 38.8 s, 0
+faults                   pass, 77.9 s, 41 (41, 0)    pass, 74.8 s, 1 (1, 0)
+both dividers            pass, 596.1 s, 74 (20, 54)  pass, 548.7 s, 1 (0, 1)
+all four                 778.7 s, ``TIMED slow       725.0 s, ``TIMED fast
                          PASS``                      PASS``
 =======================  ==========================  ==========================
 
