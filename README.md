@@ -103,7 +103,7 @@ figures, at 7.5 ns, are in `runs/release_1_3.rst`.
 | Top die | at most 5,420,000 um2 | 3065.76 x 1753.92 um (5,377,098 um2), outline and pins of 1.0 | sign-off goals, `check-views-outline` |
 | Setup slack, every mode and corner | at least 0 | engine +0.125 ns, top +0.097 ns (slow) | whole sign-off runs |
 | Hold slack, every mode and corner | at least 0 | engine +0.081 ns, top +0.116 ns (fast) | whole sign-off runs |
-| Engine boundary | timed at both levels, no exception, inside the engine's budgets | every input class 0.87 ns or more inside its budget and every output class 1.09 ns or more, in func and bist (flat) | `check-flat-top` |
+| Engine boundary | timed at both levels, no exception, inside the engine's budgets | every input class 0.87 ns or more inside its budget and every output class 1.50 ns or more, in func and bist (flat) | `check-flat-top` |
 | Static IR drop per rail | 1.6% at workload (0.6% engine, 1.0% top) | engine 0.067% / 0.076%, top 0.520% / 0.559%, both 0.587% / 0.635% (VDD / VSS) | sign-off `ir`, `check-ir` |
 | Current density | 48% of the DC limit at workload | engine 17.6% (VSS Metal1), top 26.3% (VSS Metal1) | `check-ir` |
 | DRC, LVS, antennas, router | none | 0 at both levels | whole sign-off runs |
