@@ -77,6 +77,7 @@ module tcd_engine
   logic                                          stage2_enable;
   logic                                          stage3_enable;
   logic [7:0]                                    survivor_write_address;
+  logic                                          survivor_write_used;
   logic                                          traceback_search;
   logic                                          traceback_start;
   logic [4:0]                                    traceback_warmup;
@@ -112,6 +113,7 @@ module tcd_engine
     .stage2_enable          (stage2_enable),
     .stage3_enable          (stage3_enable),
     .survivor_write_address (survivor_write_address),
+    .survivor_write_used    (survivor_write_used),
     .traceback_search       (traceback_search),
     .traceback_start        (traceback_start),
     .traceback_warmup       (traceback_warmup),
@@ -214,6 +216,7 @@ module tcd_engine
     .run            (run),
     .write_request  (stage3_enable),
     .write_address  (survivor_write_address),
+    .write_used     (survivor_write_used),
     .write_decision (latest_decision),
     .write_index    (predecessor),
     .read_request   (read_request),

@@ -35,6 +35,7 @@ module tcd_engine_control
   output logic                                   stage2_enable,
   output logic                                   stage3_enable,
   output logic [7:0]                             survivor_write_address,
+  output logic                                   survivor_write_used,
 
   output logic                                   traceback_search,
   output logic                                   traceback_start,
@@ -328,6 +329,12 @@ module tcd_engine_control
   end
 
   assign survivor_write_address = {forward_half, write_index};
+
+  // The traceback reads the block's words down to index W, so the W
+  // warm-up symbols' words are never read. Their write cycles keep the
+  // forward pass's slot in the survivor macros, and the macros stay
+  // unselected in them.
+  assign survivor_write_used = write_index >= INDEX_W'(warmup_half[forward_half]);
 
   // ==========================================================================
   // Traceback start

@@ -59,8 +59,12 @@ module tcd_sample_ram (
       bist_access_b <= mbist_en & mbist_port & (mbist_write | mbist_read);
       bist_write_b  <= mbist_en & mbist_port & mbist_write;
       bist_read_b   <= mbist_en & mbist_port & mbist_read;
-      bist_address  <= mbist_addr;
-      bist_data     <= mbist_data;
+      // The BIST ports' address and data are taken only in BIST, so that
+      // the macro's BIST inputs stand still in function mode
+      if (mbist_en) begin
+        bist_address <= mbist_addr;
+        bist_data    <= mbist_data;
+      end
     end
   end
 

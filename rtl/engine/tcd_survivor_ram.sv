@@ -49,8 +49,12 @@ module tcd_survivor_ram (
       bist_access  <= mbist_en & (mbist_write | mbist_read);
       bist_write   <= mbist_en & mbist_write;
       bist_read    <= mbist_en & mbist_read;
-      bist_address <= mbist_addr;
-      bist_data    <= mbist_data;
+      // The BIST port's address and data are taken only in BIST, so that
+      // the macro's BIST inputs stand still in function mode
+      if (mbist_en) begin
+        bist_address <= mbist_addr;
+        bist_data    <= mbist_data;
+      end
     end
   end
 

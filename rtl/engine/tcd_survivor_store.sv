@@ -12,6 +12,7 @@ module tcd_survivor_store
 
   input  logic                                   write_request,
   input  logic [7:0]                             write_address,
+  input  logic                                   write_used,
   input  logic [STATES-1:0][DECISION_W-1:0]      write_decision,
   input  logic [STATES-1:0][1:0]                 write_index,
 
@@ -31,7 +32,8 @@ module tcd_survivor_store
   localparam int HALF_STATES = STATES / 2;
 
   // The forward pass writes in the cycle after each stage 3 and always wins,
-  // so the traceback reads in the other two cycles.
+  // so the traceback reads in the other two cycles. A write whose word the
+  // traceback never reads keeps its cycle but selects no macro.
   logic                                    access_enable;
   logic                                    access_write;
   logic                                    access_read;
@@ -47,8 +49,8 @@ module tcd_survivor_store
       access_read    <= 1'b0;
       access_address <= '0;
     end else begin
-      access_enable <= run & ~mbist_en & (write_request | read_request);
-      access_write  <= run & ~mbist_en & write_request;
+      access_enable <= run & ~mbist_en & (write_request ? write_used : read_request);
+      access_write  <= run & ~mbist_en & write_request & write_used;
       access_read   <= ~mbist_en & read_grant;
       if (write_request) begin
         access_address <= write_address;
