@@ -38,7 +38,7 @@ CHECK_SUPPLY := 1.20
 # The top's sign-off configuration, whose [power] sources the IR check reads
 CHECK_TOP_CONFIG := signoff/froe_tcd.toml
 
-checks: checks-engine checks-top check-chip-netlist
+checks: checks-engine checks-top check-chip-netlist power-breakdown
 checks-engine: check-scan-engine check-reset-rtl check-reset-engine check-flat-engine check-ir-engine \
                check-trunk-engine check-netlist-engine check-spares-engine
 checks-top: check-scan-top check-reset-top check-flat-top check-ir-top check-trunk-top check-netlist-top \
@@ -458,7 +458,7 @@ CHECK_FAULTS := $(CHECK_DIR)/faults
 # $(call check_fails,COMMANDS): the commands must end in failure
 check_fails = if ( $(1) ); then echo "FAULT MISSED"; exit 1; else echo "FAULT FOUND"; fi
 
-checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists
+checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-breakdown-fault
 	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
 
 # Scan: a chain cut, and two chains crossed
@@ -660,3 +660,34 @@ survey:
 	$(call survey_flat,$(SURVEY_DIR)/top)
 	python3 checks/survey.py $(SURVEY_DIR) > $(SURVEY_DIR)/survey.txt
 	cat $(SURVEY_DIR)/survey.txt
+
+# ----------------------------------------------------------------------------
+# Workload power by unit, clock gate, cell class and macro
+# ----------------------------------------------------------------------------
+
+.PHONY: power-breakdown check-power-breakdown-fault
+
+power-breakdown:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	$(call check_ready,$(CHECK_TOP_RUN))
+	python3 checks/power_breakdown.py $(CHECK_ENGINE_RUN) --level engine --liberty $(CHECK_TYP_LIB) \
+	  --report $(CHECK_DIR)/power_engine.txt
+	python3 checks/power_breakdown.py $(CHECK_TOP_RUN) --level top --liberty $(CHECK_TYP_LIB) \
+	  --report $(CHECK_DIR)/power_top.txt
+
+# The engine's run without the power row of one survivor macro, which must put
+# the tables' sums off the run's power
+CHECK_POWER_FAULT := $(CHECK_FAULTS)/power_run
+
+check-power-breakdown-fault:
+	$(call check_ready,$(CHECK_ENGINE_RUN))
+	rm -rf $(CHECK_POWER_FAULT) && mkdir -p $(CHECK_POWER_FAULT)/power
+	ln -s $(abspath $(CHECK_ENGINE_RUN))/report.json $(abspath $(CHECK_ENGINE_RUN))/activity \
+	  $(abspath $(CHECK_ENGINE_RUN))/layout $(CHECK_POWER_FAULT)/
+	cp $(CHECK_ENGINE_RUN)/power/power.tcl $(CHECK_ENGINE_RUN)/power/macro*.lib $(CHECK_POWER_FAULT)/power/
+	awk -F'\t' '$$2 ~ /^RM_IHPSG13_1P_/ && !dropped++ { next } { print }' \
+	  $(CHECK_ENGINE_RUN)/power/instances.tsv > $(CHECK_POWER_FAULT)/power/instances.tsv
+	! cmp -s $(CHECK_ENGINE_RUN)/power/instances.tsv $(CHECK_POWER_FAULT)/power/instances.tsv
+	$(call check_fails,python3 checks/power_breakdown.py $(CHECK_POWER_FAULT) --level engine \
+	  --liberty $(CHECK_TYP_LIB) --report $(CHECK_POWER_FAULT)/power_engine.txt; \
+	  ! grep -q '^POWER-BREAKDOWN FAIL: .*table 1 sums to .*table 3 sums to' $(CHECK_POWER_FAULT)/power_engine.txt)
