@@ -134,12 +134,38 @@ def reset_assertions(text):
     return sorted(found)
 
 
-def slowest_core_period(text):
-    """The longest core_clk period of the run's parts, in ps."""
-    periods = [int(value) for value in re.findall(r"^PART .*: core_clk (\d+) ps,", text, re.M)]
-    if not periods:
+def run_parts(text):
+    """Each part's name and core_clk period, with the times in ps between which it began."""
+    parts = []
+    latest = 0
+    for line in text.splitlines():
+        part = re.match(r"PART (.*): core_clk (\d+) ps,", line)
+        stamp = re.match(r"CHIP .* at (\d+) ps$", line)
+        if part:
+            parts.append({"name": part.group(1), "period": int(part.group(2)), "after": latest, "before": None})
+        elif stamp:
+            latest = int(stamp.group(1))
+            for entry in parts:
+                if entry["before"] is None:
+                    entry["before"] = latest
+    if not parts:
         raise ValueError("no PART line with a core_clk period")
-    return max(periods)
+    return parts
+
+
+def core_period_at(parts, time):
+    """The core_clk period of the part in which a time in ps falls."""
+    # The PART line carries no time, so a part begins somewhere between the
+    # monitor's lines around it. A time there that could lie in either of two
+    # parts is placed only if both have the same period.
+    candidates = [part for index, part in enumerate(parts)
+                  if part["after"] <= time and (index + 1 == len(parts) or parts[index + 1]["before"] is None
+                                                or time < parts[index + 1]["before"])]
+    periods = {part["period"] for part in candidates}
+    if len(periods) != 1:
+        names = ", ".join(part["name"] for part in candidates) or "no part"
+        raise ValueError(f"violation at {time} ps can't be placed in a part ({names})")
+    return periods.pop()
 
 
 def reference_lines(text):
@@ -211,28 +237,29 @@ def judge(args):
                 # A reset's clear moves register outputs at any phase of the
                 # clocks, and the checks downstream of them may fail, but the
                 # state that such a failure upsets is discarded by the same
-                # reset. A violation up to one core_clk period of the slowest
-                # part after an assertion is taken as such a transient.
+                # reset. A violation up to one core_clk period of its own part
+                # after an assertion is taken as such a transient.
                 assertions = reset_assertions(text)
-                period = slowest_core_period(text)
+                parts = run_parts(text)
                 transients = []
                 for fields in listed:
                     if fields in early or fields in synchronizers:
                         continue
                     time = int(fields[0])
-                    delays = {reset: time - start for start, reset in assertions if 0 <= time - start <= period}
+                    window = core_period_at(parts, time)
+                    delays = {reset: time - start for start, reset in assertions if 0 <= time - start <= window}
                     if delays:
                         delay = min(delays.values())
                         resets = " and ".join(reset for reset, value in sorted(delays.items()) if value == delay)
-                        transients.append((fields, delay, resets))
+                        transients.append((fields, delay, resets, window))
                 excused = [item[0] for item in transients]
                 others = [" ".join(fields[1:]) for fields in listed
                           if fields not in early and fields not in synchronizers and fields not in excused]
                 lines.append(f"{name}: {len(listed)} timing-check violations, {len(early)} under the first "
                              f"reset, {len(synchronizers)} on synchronizer first stages, {len(transients)} "
                              f"after a reset assertion, {len(others)} others")
-                lines += [f"  after a reset assertion: {' '.join(fields)}, {delay} ps after {resets} fell"
-                          for fields, delay, resets in transients]
+                lines += [f"  after a reset assertion: {' '.join(fields)}, {delay} ps after {resets} fell, "
+                          f"window {window} ps" for fields, delay, resets, window in transients]
                 if others:
                     passed = False
                     note += f"; timing check {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else "")

@@ -458,7 +458,7 @@ CHECK_FAULTS := $(CHECK_DIR)/faults
 # $(call check_fails,COMMANDS): the commands must end in failure
 check_fails = if ( $(1) ); then echo "FAULT MISSED"; exit 1; else echo "FAULT FOUND"; fi
 
-checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-breakdown-fault
+checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-breakdown-fault check-transient-fault
 	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
 
 # Scan: a chain cut, and two chains crossed
@@ -691,3 +691,25 @@ check-power-breakdown-fault:
 	$(call check_fails,python3 checks/power_breakdown.py $(CHECK_POWER_FAULT) --level engine \
 	  --liberty $(CHECK_TYP_LIB) --report $(CHECK_POWER_FAULT)/power_engine.txt; \
 	  ! grep -q '^POWER-BREAKDOWN FAIL: .*table 1 sums to .*table 3 sums to' $(CHECK_POWER_FAULT)/power_engine.txt)
+
+# ----------------------------------------------------------------------------
+# Judge of the timed runs: a reset transient beyond its part's own period
+# ----------------------------------------------------------------------------
+
+.PHONY: check-transient-fault
+
+# The divider 13 and 15 resets of release 2.0's slow run, with a sample
+# buffer check 6.8 ns after an assertion in a 6.5 ns part, which the
+# slowest part's 7.5 ns window would have excused
+CHECK_TRANSIENT_FAULT := $(CHECK_FAULTS)/transient
+
+check-transient-fault:
+	rm -rf $(CHECK_TRANSIENT_FAULT) && mkdir -p $(CHECK_TRANSIENT_FAULT)
+	run=divider=13,15,test=resets && mkdir $(CHECK_TRANSIENT_FAULT)/$$run && \
+	  echo $$run > $(CHECK_TRANSIENT_FAULT)/plan.txt && \
+	  echo "0 0 0" > $(CHECK_TRANSIENT_FAULT)/$$run/status && \
+	  grep -v -e '^#' -e '^VIOLATION ' checks/transient_fault.txt > $(CHECK_TRANSIENT_FAULT)/$$run/sim.log && \
+	  sed -n 's/^VIOLATION //p' checks/transient_fault.txt > $(CHECK_TRANSIENT_FAULT)/$$run/violations.txt
+	$(call check_fails,python3 checks/bench_runs.py judge $(CHECK_TRANSIENT_FAULT) --chip --word "TIMED FAULT" \
+	  --allowed-violations '$(CHIP_SYNC_STAGES)'; \
+	  ! grep -q 'timing check tcd_tb.dut.u_chip.u_engine2.u_sample_ram.u_macro \$$setup$$' $(CHECK_TRANSIENT_FAULT)/summary.txt)
