@@ -475,7 +475,10 @@ edge, once it has been low at two edges or more. From its assertion on,
 before the next edge, ``dec_valid``, ``dec_last``, ``dec_data``,
 ``sts_overrun`` and ``mbist_fail`` are 0, and they stay 0 while it is low,
 whatever the other inputs do. The reset drops all work and clears the BIST
-flags, and the macros keep their contents. The first edge with
+flags, and the macros keep their contents: no access that had started is
+cut short, since the macros' function strobes fall at an edge. A reset
+during BIST may leave the word of the BIST access in flight undefined,
+which the next BIST writes again. The first edge with
 ``core_rst_n`` high takes no block (section 9.1).
 
 9.4 BIST

@@ -477,6 +477,25 @@ priority, and the traceback reads in the others. Read addresses do not depend
 on read data, so reads are pipelined, and the read data are registered at the
 macro edge before the state selection.
 
+The words of the ``W`` warm-up symbols (``i < W``) are never read, because
+every traceback ends at ``i = W``. Symbol ``i`` is written at cycle
+``f + 5 + 3i`` at both dividers, so the warm-up writes fall in cycles
+``f + 5`` to ``f + 2 + 3W``, at most 16 of them in a block. In those cycles
+the forward pass keeps its slot and the traceback waits as before, but
+neither survivor macro is selected. The store takes the condition
+``i >= W`` with each write, where ``W`` is the value that the engine
+registered for the block's half at its ``win_first``. A block at ``W = 16``
+and ``T = 16`` thus writes 112 of its 128 words.
+
+The registers that drive the macros' function ports, which are the survivor
+store's select, write, read and address and the sample buffer's write and
+read strobes and addresses, have no reset. A reset that cleared them between
+two clock edges could move a macro pin inside the setup and hold window of
+the access at the edge just taken, and such a write leaves its word
+undefined. Each strobe is gated by ``run`` instead, which the core reset
+clears, so the strobes fall at the first edge after the reset reaches
+``run`` and an access that had started completes as it was set up.
+
 Every traceback starts at the same cycle, 387 edges after the edge that
 takes the block's ``win_first``, whatever ``W`` and ``T`` are. That is the
 start that the longest block (``W = T = 16``) has right after its last
@@ -776,6 +795,13 @@ controller's gated clock, because the last edge of that clock after the
 request falls is the one at which ``bist_mode`` falls, so a stage on it
 would keep ``bist_mode`` high. Each collar and engine compares a read with
 its own delayed copy of the strobe, so the compare moves with the access.
+
+The collars take the BIST address and data only at edges at which the
+engine's registered copy of the mode is high, and hold them otherwise, so
+the macros' BIST address and data pins stand still in function mode. Every
+BIST access and compare uses values taken at such an edge. The copy rises at
+``M+2``, nine edges before the first strobe reaches the engine at ``M+11``,
+and falls at ``b+4``, after the last strobe at ``E+2`` (``b > E+7``).
 
 The engine registers ``mbist_en`` in one flip-flop at its input, reset to 0
 by the engine's core reset and scanned like its neighbours. The control's

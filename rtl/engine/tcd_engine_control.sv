@@ -178,17 +178,14 @@ module tcd_engine_control
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_write         <= 1'b0;
-      sample_write_address <= '0;
-    end else begin
-      sample_write <= sample_write_next;
-      if (block_start) begin
-        sample_write_address <= {next_half, INDEX_W'(0)};
-      end else if (fill_write) begin
-        sample_write_address <= {forward_half, fill_index};
-      end
+  // No reset on the sample buffer's strobes and addresses, as in the
+  // survivor store: they fall through run at the first edge after a reset
+  always_ff @(posedge clk) begin
+    sample_write <= sample_write_next;
+    if (block_start) begin
+      sample_write_address <= {next_half, INDEX_W'(0)};
+    end else if (fill_write) begin
+      sample_write_address <= {forward_half, fill_index};
     end
   end
 
@@ -256,15 +253,16 @@ module tcd_engine_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_read         <= 1'b0;
-      sample_read_address <= '0;
-      read_last           <= 1'b0;
-    end else begin
-      sample_read <= run & ~mbist_en & issue_now;
-      if (issue_now) begin
-        sample_read_address <= {forward_half, issue_index};
-        read_last           <= issue_index == last_index;
-      end
+      read_last <= 1'b0;
+    end else if (issue_now) begin
+      read_last <= issue_index == last_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_read <= run & ~mbist_en & issue_now;
+    if (issue_now) begin
+      sample_read_address <= {forward_half, issue_index};
     end
   end
 

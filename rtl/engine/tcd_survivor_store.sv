@@ -42,21 +42,17 @@ module tcd_survivor_store
 
   assign read_grant = run & read_request & ~write_request;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_enable  <= 1'b0;
-      access_write   <= 1'b0;
-      access_read    <= 1'b0;
-      access_address <= '0;
-    end else begin
-      access_enable <= run & ~mbist_en & (write_request ? write_used : read_request);
-      access_write  <= run & ~mbist_en & write_request & write_used;
-      access_read   <= ~mbist_en & read_grant;
-      if (write_request) begin
-        access_address <= write_address;
-      end else if (read_request) begin
-        access_address <= read_address;
-      end
+  // No reset: these registers drive the macros' pins, and a reset that
+  // cleared them between two clock edges would cut an access short. They
+  // fall through run at the first edge after the reset reaches it.
+  always_ff @(posedge clk) begin
+    access_enable <= run & ~mbist_en & (write_request ? write_used : read_request);
+    access_write  <= run & ~mbist_en & write_request & write_used;
+    access_read   <= ~mbist_en & read_grant;
+    if (write_request) begin
+      access_address <= write_address;
+    end else if (read_request) begin
+      access_address <= read_address;
     end
   end
 
