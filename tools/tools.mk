@@ -32,6 +32,11 @@ PNR_VERSION := $(shell laypnr --version)
 # Tree builder options for clock.tcl. Unbounded, it spends skew on timing.
 PNR_CTS_ARGS := -max_skew 0.25
 
+# The top's tree spans the die, and with drive-16 cells on its upper levels
+# it drew 3.4 of the top's own 14.7 mW. Without them it drew 2.9 mW at the
+# clock stage, with the gated branches still within 0.2 ns of the engines.
+PNR_TOP_CTS_ARGS := $(PNR_CTS_ARGS) -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # ----------------------------------------------------------------------------
 # Simulation: Poppy
 # ----------------------------------------------------------------------------
