@@ -323,13 +323,20 @@ def main():
     listing = commands.add_parser("pins", help="one line per signal pin shape of a level: name layer x0 y0 x1 y1")
     listing.add_argument("--level", required=True, choices=sorted(LEVELS))
     listing.add_argument("--record", required=True)
+    size = commands.add_parser("outline", help="width and height of a level's outline in um")
+    size.add_argument("--level", required=True, choices=sorted(LEVELS))
+    size.add_argument("--record", required=True)
     args = parser.parse_args()
 
-    if args.command == "pins":
+    if args.command in ("pins", "outline"):
         content = json.loads(Path(args.record).read_text())
         if content.get("generator") != GENERATOR:
             print(f"{args.record} was not written by {GENERATOR}")
             return 1
+        if args.command == "outline":
+            width, height = content["levels"][args.level]["outline"]["size"]
+            print(f"{width:g} {height:g}")
+            return 0
         for name, pin in sorted(content["levels"][args.level]["pins"].items()):
             for layer, *box in pin["shapes"]:
                 print(name, layer, *(f"{value:g}" for value in box))

@@ -16,20 +16,22 @@ PNR_SUM_TEXT := $(PNR) $(PNR_VERSION)
 # ----------------------------------------------------------------------------
 
 ENGINE_LAYOUT := $(BUILD)/layout
+
+# The outlines and pin places of release 1.0's abstracts, which the top and
+# the chip hold, from their record
+PIN_RECORD := checks/release_1_0_outline.json
+
 ENGINE_SDC    := constraints/tcd_engine/flow.sdc
 ENGINE_PINS   := $(ENGINE_LAYOUT)/pins.txt
+ENGINE_OUTLINE := $(ENGINE_LAYOUT)/outline.txt
 ENGINE_ENV    := LAYOUT_DIR=$(ENGINE_LAYOUT) LAYOUT_NETLIST=$(ENGINE_NETLIST) LAYOUT_SDC=$(ENGINE_SDC) \
-                 LAYOUT_PINS=$(ENGINE_PINS)
+                 LAYOUT_PINS=$(ENGINE_PINS) LAYOUT_OUTLINE=$(ENGINE_OUTLINE)
 ENGINE_SETUP  := $(FLOW_LIB) flow/tcd_engine/setup.tcl tools/tools.mk \
                  $(sort $(wildcard constraints/tcd_engine/*.sdc))
 ENGINE_PLACED := $(ENGINE_LAYOUT)/place.odb $(ENGINE_LAYOUT)/place.def \
                  $(ENGINE_LAYOUT)/tcd_engine.v $(ENGINE_LAYOUT)/scan_chains.txt
 ENGINE_VIEWS  := $(ENGINE_LAYOUT)/tcd_engine.lef \
                  $(foreach corner,slow typ fast,$(ENGINE_LAYOUT)/tcd_engine_$(corner).lib)
-
-# The pin places of release 1.0's abstracts, which the top and the chip hold,
-# from their record
-PIN_RECORD := checks/release_1_0_outline.json
 
 SUM_FILES_engine-floorplan := $(ENGINE_NETLIST) $(ENGINE_SETUP) flow/tcd_engine/floorplan.tcl \
                               $(PIN_RECORD) checks/outline_pins.py
@@ -38,6 +40,7 @@ $(ENGINE_LAYOUT)/engine-floorplan.sum: $(ENGINE_NETLIST)
 
 $(ENGINE_LAYOUT)/floorplan.odb: $(ENGINE_LAYOUT)/engine-floorplan.sum
 	python3 checks/outline_pins.py pins --level engine --record $(PIN_RECORD) > $(ENGINE_PINS)
+	python3 checks/outline_pins.py outline --level engine --record $(PIN_RECORD) > $(ENGINE_OUTLINE)
 	$(ENGINE_ENV) $(PNR) flow/tcd_engine/floorplan.tcl > $(ENGINE_LAYOUT)/floorplan.log 2>&1
 
 SUM_FILES_engine-grid := $(ENGINE_LAYOUT)/floorplan.odb $(ENGINE_SETUP) flow/tcd_engine/grid.tcl
@@ -184,11 +187,11 @@ TOP_SCENES := $(TOP_SETUP) flow/froe_tcd/scenes.tcl
 
 # Clock trunks and trees
 SUM_FILES_top-cts := $(TOP_LAYOUT)/place.odb $(TOP_SCENES) flow/froe_tcd/clock.tcl
-SUM_TEXT_top-cts  := $(PNR_SUM_TEXT) $(PNR_CTS_ARGS)
+SUM_TEXT_top-cts  := $(PNR_SUM_TEXT) $(PNR_TOP_CTS_ARGS)
 $(TOP_LAYOUT)/top-cts.sum: $(TOP_LAYOUT)/place.odb
 
 $(TOP_LAYOUT)/cts.odb $(TOP_LAYOUT)/cts.def &: $(TOP_LAYOUT)/top-cts.sum
-	CTS_ARGS='$(PNR_CTS_ARGS)' $(TOP_ENV) $(PNR) flow/froe_tcd/clock.tcl > $(TOP_LAYOUT)/cts.log 2>&1
+	CTS_ARGS='$(PNR_TOP_CTS_ARGS)' $(TOP_ENV) $(PNR) flow/froe_tcd/clock.tcl > $(TOP_LAYOUT)/cts.log 2>&1
 
 cts-top: $(TOP_LAYOUT)/cts.odb
 

@@ -48,8 +48,15 @@ set margin_y $row_height
 # rounding the core up by most of a row
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+puts [format "Outline  estimate core %.2f x %.2f um" $core_width $core_height]
+
+# The top and the chip hold release 1.0's outline, so the die comes from its
+# record and the estimate above only shows the utilization that it gives
+set outline_file [open $::env(LAYOUT_OUTLINE)]
+lassign [read $outline_file] die_width die_height
+close $outline_file
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 puts [format "Outline  cells %.0f  scan %.0f  growth %.3f  final %.0f  macros %.0f um2" \
   $cell_area $scan_area $repair_growth $final_area $macro_area]
