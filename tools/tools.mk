@@ -48,6 +48,10 @@ SIM_VERSION := $(shell poppy --version)
 # Four states from an unknown start, with the cells' timing left out.
 simulate = $(SIM) -nospecify --top $(1) -f $(2) > $(3) 2>&1
 
+# $(call simulate_dump,TOP,FILE_LIST,LOG,VCD)
+# As simulate, with the value changes of every net written to VCD
+simulate_dump = $(SIM) -nospecify --top $(1) -f $(2) -vcd $(4) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence: eqcheck
 # ----------------------------------------------------------------------------
