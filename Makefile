@@ -173,6 +173,7 @@ ci: ci-function check-constraints check-floorplan eq-engine-placed ci-early
 # ----------------------------------------------------------------------------
 
 -include checks/checks.mk
+-include checks/peak.mk
 -include flow/views.mk
 
 .PHONY: signoff

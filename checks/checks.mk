@@ -182,20 +182,21 @@ check-flat-top:
 # IR drop and current density
 # ----------------------------------------------------------------------------
 
-check-ir-engine:
+# The currents scale to the workload's peak over one block period
+check-ir-engine: peak-engine
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	python3 checks/ir_em.py $(CHECK_ENGINE_RUN) --level engine --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
-	  --macro-lef $(CHECK_CELL_LEF) $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
+	  --peak $(CHECK_DIR)/peak_engine.json --macro-lef $(CHECK_CELL_LEF) $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef) \
 	  --report $(CHECK_DIR)/ir_engine.txt
 
 # $(call check_ir_top,RUN): the top's drop adds to the engine's, and each engine
 # draws the power of its own run at its pins
 check_ir_top = python3 checks/ir_em.py $(1) --level top --tech-lef $(CHECK_TECH_LEF) --volts $(CHECK_SUPPLY) \
-	  --config $(CHECK_TOP_CONFIG) --abstract tcd_engine \
+	  --config $(CHECK_TOP_CONFIG) --abstract tcd_engine --peak $(CHECK_DIR)/peak_top.json \
 	  --macro-lef $(CHECK_CELL_LEF) $(CHECK_ENGINE_LEF) \
 	    $(foreach memory,$(CHECK_TOP_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef)
 
-check-ir-top: check-ir-engine
+check-ir-top: check-ir-engine peak-top
 	$(call check_ready,$(CHECK_TOP_RUN))
 	$(call check_ir_top,$(CHECK_TOP_RUN)) --inner $(CHECK_DIR)/ir_engine.txt --report $(CHECK_DIR)/ir_top.txt
 
@@ -458,7 +459,7 @@ CHECK_FAULTS := $(CHECK_DIR)/faults
 # $(call check_fails,COMMANDS): the commands must end in failure
 check_fails = if ( $(1) ); then echo "FAULT MISSED"; exit 1; else echo "FAULT FOUND"; fi
 
-checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-breakdown-fault check-transient-fault
+checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-breakdown-fault check-transient-fault peak-faults
 	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
 
 # Scan: a chain cut, and two chains crossed
@@ -501,7 +502,7 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-brea
 	cp $(CHECK_ENGINE_RUN)/ir/VDD.voltage.csv $(CHECK_ENGINE_RUN)/ir/VSS.*.csv $(CHECK_FAULTS)/ir_run/ir/
 	python3 checks/faults.py scale-current $(CHECK_ENGINE_RUN)/ir/VDD.current.csv 20 $(CHECK_FAULTS)/ir_run/ir/VDD.current.csv
 	$(call check_fails,python3 checks/ir_em.py $(CHECK_FAULTS)/ir_run --level engine --tech-lef $(CHECK_TECH_LEF) \
-	  --volts $(CHECK_SUPPLY) --macro-lef $(CHECK_CELL_LEF) \
+	  --volts $(CHECK_SUPPLY) --peak $(CHECK_DIR)/peak_engine.json --macro-lef $(CHECK_CELL_LEF) \
 	  $(foreach memory,$(CHECK_ENGINE_MEMORIES),$(CHECK_KIT)/sg13g2_sram/lef/$(memory).lef))
 
 # Supply taps: the top's middle north VSS tap cut off the grid

@@ -21,12 +21,11 @@ from pathlib import Path
 PEAK_MARGIN      = 1.25
 LIMIT_SHARE_PEAK = 0.60
 
-# The specification gives no peak figure of its own. Its pairs of limits
-# (2% and 1.6%, 60% and 48%) differ by exactly the margin, so the peak is
-# the workload's power.
-PEAK_OVER_WORKLOAD = 1.0
-STRESS      = PEAK_MARGIN * PEAK_OVER_WORKLOAD
-LIMIT_SHARE = LIMIT_SHARE_PEAK / STRESS
+# The run's currents are at the workload's average power. They are scaled to
+# the margin times the peak, the highest power over a window of one block
+# period, which is measured apart or stated; main sets both from it.
+STRESS      = None
+LIMIT_SHARE = None
 
 # Drop budgets at workload power, in percent
 LEVEL_DROP_PCT = {"engine": 0.6, "top": 1.0}
@@ -586,7 +585,21 @@ def item_line(net, kind, layer, x, y, size, amps, share, mark):
             f"{100 * share * STRESS:6.2f}%  {mark}").rstrip()
 
 
+def read_peak(path, run):
+    """Peak and average power of the run's workload, from a summary of its windows."""
+    summary = json.loads(Path(path).read_text().splitlines()[0])
+    if summary.get("verdict") != "pass":
+        raise CheckError(f"{path}: the peak measurement did not pass ({summary.get('error', 'failed')})")
+    report = json.loads((Path(run) / "report.json").read_text())
+    if summary["top"] != report.get("top") or abs(summary["signoff_mw"] - report["figures"]["power_mw"]) > 1e-6:
+        raise CheckError(f"{path}: measured on {summary['top']} at {summary['signoff_mw']:.3f} mW, not on this run")
+    if summary["peak_mw"] < summary["average_mw"] or summary["average_mw"] <= 0:
+        raise CheckError(f"{path}: peak {summary['peak_mw']} mW under average {summary['average_mw']} mW")
+    return summary
+
+
 def main():
+    global STRESS, LIMIT_SHARE
     parser = argparse.ArgumentParser(description="IR drop and current density of each rail")
     parser.add_argument("run", help="sign-off output folder of one level")
     parser.add_argument("--level", required=True, choices=sorted(LEVEL_DROP_PCT))
@@ -598,11 +611,15 @@ def main():
     parser.add_argument("--volts", type=float, required=True, help="supply of the power run's corner")
     parser.add_argument("--inner", help="report of the level below, whose drop adds to this level's")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--peak", help="summary of the workload's power over windows of one block period")
+    parser.add_argument("--peak-basis-mw", type=float, help="stated peak, where none was measured")
     args = parser.parse_args()
 
     report = []
     failed = []
     try:
+        if (args.peak is None) == (args.peak_basis_mw is None):
+            raise CheckError("give the peak power once: --peak, or --peak-basis-mw for a stated figure")
         run = Path(args.run)
         layers, order, tech_vias = read_tech_lef(args.tech_lef)
         macros = read_macro_lef(args.macro_lef)
@@ -624,8 +641,21 @@ def main():
         # Sign-off names a run by all its plusargs, such as test=workload,cases=cases
         if power["test"].split(",")[0] != "test=workload":
             failed.append(f"power taken from {power['test']}, not the workload")
-        report.append(f"power: {power['mw']:.2f} mW at workload, which is the peak; "
-                      f"{power['mw'] * STRESS:.2f} mW at {PEAK_MARGIN} x peak")
+        # Peak over the workload's average
+        if args.peak:
+            peak = read_peak(args.peak, run)
+            peak_mw, average_mw = peak["peak_mw"], peak["average_mw"]
+            report.append(f"peak: {peak_mw:.2f} mW, highest window of {peak['window_ns']:.0f} ns from "
+                          f"{peak['peak_start_ns']:.0f} ns, over an average of {average_mw:.2f} mW "
+                          f"({peak['windows']} windows, sign-off {peak['signoff_mw']:.2f} mW), from {args.peak}")
+        else:
+            peak_mw, average_mw = args.peak_basis_mw, power["mw"]
+            report.append(f"peak: {peak_mw:.2f} mW is a stated basis, not a measurement, over the "
+                          f"workload's {average_mw:.2f} mW")
+        STRESS = PEAK_MARGIN * peak_mw / average_mw
+        LIMIT_SHARE = LIMIT_SHARE_PEAK / STRESS
+        report.append(f"power: {power['mw']:.2f} mW at workload; peak/average {peak_mw / average_mw:.4f}, "
+                      f"so {power['mw'] * STRESS:.2f} mW at {PEAK_MARGIN} x peak (x{STRESS:.4f})")
         for name, count, each in power["blocks"]:
             report.append(f"power: {count} x {name} at {each:.2f} mW = {count * each:.2f} mW "
                           f"({100 * count * each / power['mw']:.1f}%), estimate: its own run, drawn at its supply pins")
@@ -634,7 +664,7 @@ def main():
                       f"single-figure Liberty power, drawn at the macros' supply pins")
         report.append(f"limits: {100 * LIMIT_SHARE:.0f}% of the DC limit at workload, "
                       f"{100 * LIMIT_SHARE_PEAK:.0f}% at {PEAK_MARGIN} x peak; drop at this level "
-                      f"{level_pct:.2f}% and {level_pct * STRESS:.2f}%")
+                      f"{level_pct:.2f}% at workload and {level_pct * PEAK_MARGIN:.2f}% at {PEAK_MARGIN} x peak")
 
         inner = {}
         if args.inner:
@@ -658,16 +688,22 @@ def main():
             report.append(f"{net}: drop {drop * 1e3:.3f} mV ({pct:.3f}%) at {instance}/{terminal} "
                           f"({x:.2f}, {y:.2f}) {mark}".rstrip())
             report.append(f"{net}: {PEAK_MARGIN} x peak drop {drop * STRESS * 1e3:.3f} mV "
-                          f"({pct * STRESS:.3f}%), level budget {level_pct:.2f}% and {level_pct * STRESS:.2f}%")
+                          f"({pct * STRESS:.3f}%), level budget {level_pct:.2f}% and {level_pct * PEAK_MARGIN:.2f}%")
             if pct > level_pct:
                 failed.append(f"{net} drop {pct:.3f}% over the level's {level_pct}%")
+            if pct * STRESS > level_pct * PEAK_MARGIN:
+                failed.append(f"{net} drop {pct * STRESS:.3f}% at {PEAK_MARGIN} x peak over the level's "
+                              f"{level_pct * PEAK_MARGIN:.2f}%")
             if net in inner:
                 total = pct + inner[net]
                 report.append(f"{net}: drop of both levels {pct:.3f}% + {inner[net]:.3f}% = {total:.3f}% "
                               f"(budget {CHIP_DROP_PCT}%), {total * STRESS:.3f}% at {PEAK_MARGIN} x peak "
-                              f"(budget {CHIP_DROP_PCT * STRESS:.1f}%)")
+                              f"(budget {CHIP_DROP_PCT * PEAK_MARGIN:.1f}%)")
                 if total > CHIP_DROP_PCT:
                     failed.append(f"{net} drop of both levels {total:.3f}% over {CHIP_DROP_PCT}%")
+                if total * STRESS > CHIP_DROP_PCT * PEAK_MARGIN:
+                    failed.append(f"{net} drop of both levels {total * STRESS:.3f}% at {PEAK_MARGIN} x peak "
+                                  f"over {CHIP_DROP_PCT * PEAK_MARGIN:.1f}%")
             report.append(f"{net}: {rail['wires']} wire and {rail['vias']} via segments, {rail['arrays']} via "
                           f"arrays, {len(rail['taps'])} taps, {rail['links']} links inside cells")
 
