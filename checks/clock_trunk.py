@@ -11,7 +11,12 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from ir_em import CheckError, LIMIT_SHARE, LIMIT_SHARE_PEAK, PEAK_MARGIN, STRESS, read_tech_lef
+from ir_em import CheckError, LIMIT_SHARE_PEAK, PEAK_MARGIN, read_tech_lef
+
+# A clock trunk toggles at every edge whatever the data do, so its current at
+# the peak is its workload current, and only the margin applies
+STRESS      = PEAK_MARGIN
+LIMIT_SHARE = LIMIT_SHARE_PEAK / STRESS
 
 # Corner supplies, by the stem of the corner's parasitics file
 VOLTS = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
