@@ -459,7 +459,7 @@ CHECK_FAULTS := $(CHECK_DIR)/faults
 # $(call check_fails,COMMANDS): the commands must end in failure
 check_fails = if ( $(1) ); then echo "FAULT MISSED"; exit 1; else echo "FAULT FOUND"; fi
 
-checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-breakdown-fault check-transient-fault peak-faults
+checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists peak-engine
 	rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
 
 # Scan: a chain cut, and two chains crossed
@@ -549,6 +549,9 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists check-power-brea
 	$(MAKE) check-boundary-fault
 	$(MAKE) check-antenna-faults
 	$(MAKE) check-base-layers-fault
+	$(MAKE) check-power-breakdown-fault
+	$(MAKE) check-transient-fault
+	$(MAKE) peak-faults
 	@echo "FAULTS: every check failed on its fault"
 
 # Engine boundary: the top's net into u_engine0's ctl_enable a hundred times
