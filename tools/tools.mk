@@ -32,10 +32,11 @@ PNR_VERSION := $(shell laypnr --version)
 # Tree builder options for clock.tcl. Unbounded, it spends skew on timing.
 PNR_CTS_ARGS := -max_skew 0.25
 
-# The top's tree spans the die, and with drive-16 cells on its upper levels
-# it drew 3.4 of the top's own 14.7 mW. Without them it drew 2.9 mW at the
-# clock stage, with the gated branches still within 0.2 ns of the engines.
-PNR_TOP_CTS_ARGS := $(PNR_CTS_ARGS) -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The top's tree keeps the engine's options. Built without drive-16 cells
+# it drew 0.49 mW less, but its skew rose from 0.19 to 0.38 ns, and in that
+# layout the core reset's clear reached cfg_in_ready 5.3 ns after the pin at
+# the slow corner (4.1 ns with these options), later than the bench allows.
+PNR_TOP_CTS_ARGS := $(PNR_CTS_ARGS)
 
 # ----------------------------------------------------------------------------
 # Simulation: Poppy
