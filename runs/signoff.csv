@@ -16,15 +16,15 @@ froe_tcd,synth_cells,5297
 froe_tcd,timed_endpoints,20662
 froe_tcd,wire_length_um,963489
 tcd_engine,bench_cycles,9925
-tcd_engine,cell_area_um2,302386
+tcd_engine,cell_area_um2,301622
 tcd_engine,core_area_um2,1.07644e+06
 tcd_engine,die_area_um2,1.09272e+06
 tcd_engine,excepted_endpoints,0
 tcd_engine,exceptions,8
-tcd_engine,hold_slack_ns,0.080668
+tcd_engine,hold_slack_ns,0.085707
 tcd_engine,period_ns,6.5
-tcd_engine,power_mw,24.7946
-tcd_engine,setup_slack_ns,0.124496
-tcd_engine,synth_cells,19446
-tcd_engine,timed_endpoints,15768
-tcd_engine,wire_length_um,1.35396e+06
+tcd_engine,power_mw,21.3379
+tcd_engine,setup_slack_ns,0.377643
+tcd_engine,synth_cells,19419
+tcd_engine,timed_endpoints,15652
+tcd_engine,wire_length_um,1.368e+06
