@@ -12,8 +12,9 @@ Froe-TCD Trellis Decoder: Design Review
 
 The plan was read for faults before design work, from the requirements and
 the plan alone, again later for the cases R9 to R12, and before release
-1.3 for the two core clock grades (rows J1 to J5), and for the timing
-stages of release 2.0 (rows L1 to L3). Each row
+1.3 for the two core clock grades (rows J1 to J5), for the timing
+stages of release 2.0 (rows L1 to L3), and for the power recovery of
+release 2.1 (rows N1 to N5). Each row
 below gives the failing case that was worked through, its severity, the fix
 that the design plan now carries, and the test or run that covers it. The
 test names are the testbench runs of the test plan, section 4.
@@ -231,6 +232,43 @@ L3      medium    ``mbist_en`` falls at ``b``. The controller lowers ``bist_mode
                   block of the next run, the reorder macros stay on their BIST      again (specification, section 6): every copy of the mode is     Release 2.0: Records, section 2
                   ports, and the read side reports ``ERRORS.TAG`` with              low by ``b+5`` and the next run reaches an engine at ``b+19``
                   ``pcs_valid`` low until a core reset.                             or later.
+N1      high      The spine stage reloads unchanged values in func, so a            Closed in release 2.1: the spine stage, the fail-flag           chip bench ``bist``, ``quiet`` and ``faults`` runs
+                  change-based enable would fit it. Its last change is at ``b+3``,  registers and the collars stay on the free-running              and the engine bench ``bist`` run, on the RTL and
+                  where it takes the fall of ``bist_mode`` from the controller's    ``core_clk``, and no gate or change-based enable was added on   both final netlists; Froe-TCD Release 2.1:
+                  last gated edge. An enable taken from the controller's activity   the BIST path. The collars take the BIST address and data only  Records, section 2
+                  is low at ``b+3``, so every copy keeps ``bist_mode`` at 1 and     at edges with the engine's registered mode high, from ``M+2``
+                  the next run gets no port B reads. A collar gate enabled by the   to ``b+4``, around every strobe from ``M+11`` to ``E+2``
+                  registered ``mbist_en`` shuts from ``b+5``, where the flags must  (specification, section 6).
+                  clear.
+N2      high      The top is at 26 of 30 mutants with the bench locked. A new       Closed in release 2.1: the top's RTL changed only in            sign-off ``mutants``: top 26/30 and control 20/20
+                  gate's test enable tied to 0 shows only in shift, which the       ``REVISION``. The top's goal is met by the engines' savings; a  before and after, with the same survivors (7, 9,
+                  bench doesn't run, and a narrowed BIST-path enable only in BIST   top tree without drive-16 cells saved 0.49 mW but lengthened    18, 23); engine 28/30 before and after, control
+                  timing, which the bench checks to 3,000 cycles. One such draw     the core reset's path to the outputs and was taken back. Each   17/20 before and 18/20 after; Froe-TCD Release
+                  puts the top at 25 of 30.                                         engine RTL change (collar stage, warm-up writes, strobes        2.1: Records, section 3
+                                                                                    without reset) was run through the mutant check at both levels
+                                                                                    before it was adopted, and the draws are recorded before and
+                                                                                    after.
+N3      medium    The forward pass holds the branch and ACS units to ``f+387``.     Closed in release 2.1: no gate enable was added. The breakdown  engine bench; chip bench ``workload`` and
+                  The traceback starts there, reads both survivor macros in at      shows the forward units' four gates enabled in 31% of cycles,   ``windows`` at both dividers; power breakdown
+                  least two cycles of three and, with the decision output, runs up  only in their stage cycles, so they are already shut in the     (``make power-breakdown``), section 1 of Froe-TCD
+                  to 87 cycles into the next block. No cycle has the whole engine   idle window. The savings act per access (the warm-up writes,    Release 2.1: Records
+                  idle, and only the forward units are idle, about 18% at 6.5 ns    at ``f+5`` to ``f+2+3W``) and per mode (the BIST inputs), each
+                  and 5% at 7.5 ns. Gating on the block rhythm would stop the       derived in the specification (sections 4.5 and 6).
+                  traceback.
+N4      medium    The engine's worst setup path, from stage 3 history to stage 1    Closed in release 2.1: both trees keep 2.0's options. Memory    engine and top sign-off ``slack`` in func, shift,
+                  feedback, had +0.125 ns and its reset removal +0.132 ns.          clocks taken one tree stage early were tried on a full engine   bist and capture at every corner; flat check with
+                  Separate gates for stages 1 and 3 with trees per gated net can    layout and raised the engine's skew from 0.107 to 0.297 ns,     the engine boundary table; Froe-TCD Release 2.1:
+                  put the capture branch 0.13 ns early at the slow corner or late   against its 0.3 ns share, with more delay cells after routing   Records, sections 4 and 5
+                  at the fast one. That fails sign-off while the flat skew stays    (213 against 200). A top tree without drive-16 cells doubled
+                  far under 0.8 ns.                                                 the top's skew (0.19 to 0.38 ns) and lengthened the reset's
+                                                                                    path. Neither was adopted. The loop's worst path has +0.408 ns
+                                                                                    and the engine's reset removal +0.105 ns.
+N5      low       Idle gating lowers the workload's average power but not the       Closed in release 2.1: the IR and current-density check scales  ``make peak-engine peak-top``,
+                  current of a forward pass. Scaled to 1.25 times a lower average,  the run's currents to 1.25 times the peak, the highest power    ``check-ir-engine``, ``check-ir-top``; fault cases
+                  the IR check understates the drop during a pass, where 2.0's      over windows of one block period (3,072 ns, stepped by 768      ``peak-faults`` and the IR cases; Froe-TCD: EM and
+                  figures left 12.5% margin, not 25%.                               ns), measured on each level's final netlist, and prints it      IR Report
+                                                                                    with the average. Drop at peak is judged against 1.25 times
+                                                                                    each budget.
 ======  ========  ================================================================  ==============================================================  ==================================================
 
 2. Checked and Sound

@@ -20,51 +20,95 @@ and registers are given in the Froe-TCD Trellis Decoder: Design Plan and the
 Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
 Plan and the Interface.
 
-Every figure in this document is of release 2.0, from the clean run of
-release 2.0 (Froe-TCD Release 2.0: Records), unless it is marked as a
-figure of an earlier release. That run started from a fresh clone on an
+Every figure in this document is of release 2.1, from the clean run of
+commit a0f1e7d (Froe-TCD Release 2.1: Records), unless it is marked as
+a figure of an earlier release. That run started from a fresh clone on an
 empty build folder. It synthesized and laid out both levels, signed off
 each level with a whole run, which ends SIGNOFF PASS, and ran the project's
 own checks and the checks of the hand-off views. Both levels are timed on
 the kit's cell Liberty at every corner. The runs are listed below with the
-section of the record that gives them.
+document that gives them.
 
 ==========================================  ==========================================
 Run                                         Record
 ==========================================  ==========================================
-sign-off of both levels, SIGNOFF PASS       Froe-TCD Release 2.0: Records, section 1
-project checks and hand-off views           Froe-TCD Release 2.0: Records, section 1
-flat timing and engine boundary             Froe-TCD Release 2.0: Records, section 3
-speed survey classes, before and after      Froe-TCD Release 2.0: Records, section 4
-whole-chip netlist runs                     Froe-TCD Release 2.0: Records, section 6
+sign-off of both levels, SIGNOFF PASS       Froe-TCD Release 2.1: Records, section 1
+project checks and hand-off views           Froe-TCD Release 2.1: Records, section 1
+power breakdown, before and after           Froe-TCD Release 2.1: Records, section 2
+flat timing and engine boundary             Froe-TCD Release 2.1: Records, section 4
+peak power, IR drop, current density        Froe-TCD: EM and IR Report
+whole-chip netlist runs                     Froe-TCD Release 2.1: Records, section 6
 ==========================================  ==========================================
 
 Figures of earlier releases come from the clean ``make signoff`` of each:
 release 1.0 at commit 64a0833 (Froe-TCD: Closure of Both Levels), release
-1.1 at commit fdf899c (Froe-TCD Release 1.1: Records) and release 1.3 at
-commit e4edf20 (Froe-TCD Release 1.3: Records).
+1.1 at commit fdf899c (Froe-TCD Release 1.1: Records), release 1.3 at
+commit e4edf20 (Froe-TCD Release 1.3: Records) and release 2.0 at commit
+512bb83 (Froe-TCD Release 2.0: Records).
 
-The main sign-off figures of release 2.0 are listed below.
+The main sign-off figures of release 2.1 are listed below.
 
 ==============================  ======================  ======================
 Figure                          ``froe_tcd``            ``tcd_engine``
 ==============================  ======================  ======================
-checks passed                   30                      29
-worst setup slack               +0.097 ns               +0.124 ns
-worst hold slack                +0.116 ns               +0.081 ns
+checks passed                   31                      30
+worst setup slack               +0.004 ns               +0.378 ns
+worst hold slack                +0.113 ns               +0.086 ns
 die                             3065.76 x 1753.92 um    1320.00 x 827.82 um
-power at the workload           113.88 mW               24.79 mW
-static IR drop, VDD / VSS       0.520% / 0.559%         0.067% / 0.076%
+power at the workload           100.74 mW               21.34 mW
+power goal (locked limits)      102.5 mW                22.3 mW
+peak over a block period        109.16 mW               23.27 mW
+static IR drop, VDD / VSS       0.457% / 0.494%         0.050% / 0.070%
 throughput, latency, spread     100%, 544 cycles, 0
 ==============================  ======================  ======================
 
-Sign-off runs 34 checks at each level. The rest do not apply, 3 at the top
-and 4 at the engine because of the level, and the record check because the
-runs wrote the record. The top's power counts each engine at the
-24.79 mW of the engine's own run. The die of both levels is that of release
-1.0.
+Sign-off runs 34 checks at each level. The rest do not apply. Neither level
+lists frozen cells, rebuilt views or planted faults, and the engine has no
+level below it. The top's power counts each engine at the 21.34 mW of the
+engine's own run. The die of both levels is that of release 1.0.
 
-1.1 Release 2.0
+1.1 Release 2.1
+---------------
+
+Release 2.1 has the function and the clocks of release 2.0, with the power
+at the workload 13.9% lower in the engine and 11.5% lower at the top. It
+is signed off against release 2.0's limits with goals on the power, at most
+22.3 mW for the engine and 102.5 mW for the top. It is a new set of base
+layers for both levels on the outlines, pins and supply taps of release
+1.0. Inside the engine, the macros' BIST inputs stand still outside BIST,
+the survivor macros are not selected for the warm-up symbols' writes, and
+the registers that drive the macros' function ports have no reset. The
+top's RTL changed only in ``REVISION``, and its clock trees are built with
+the engine's tree options, as in release 2.0.
+
+No view of release 2.0 matches the new layers, so the chip takes every view
+of the block again: the GDS, the LEF abstract, the Liberty view and the
+parasitics of every corner, the netlist and the SDC of every mode. The
+changes that the chip sees are the following.
+
+- **Registers.** ``REVISION`` reads 0x0400 (section 6.5). The register map,
+  ``LATENCY`` and CLOCK are those of release 2.0.
+- **Pins and port timing.** Nothing changes. The outline, the signal pins
+  and the supply taps are those of release 1.0 (section 2.3), every budget
+  of section 5 is that of release 2.0, and no port changes its cycle
+  behaviour. The BIST sequence at the ports is unchanged.
+- **Clock arrival.** The mean ``core_clk`` arrival at the top's port
+  registers is 65 ps earlier at the slow corner than in release 2.0 and
+  31 ps earlier at the fast one, and the ``rx_clk`` arrival is 12 to 14 ps
+  earlier (section 4.2).
+- **Supply.** The block draws 100.74 mW at the workload, against
+  113.88 mW in release 2.0, and its peak over a block period is measured
+  at 109.16 mW (section 3.2).
+- **Reset.** A core reset no longer cuts short an access to an engine's
+  macro, so the macros keep their contents across a reset outside BIST
+  (Interface, section 9.3).
+- **Scan.** The chains keep their lengths, but the netlists are new, so the
+  test patterns are generated again (section 6.3).
+
+The core clock grades and their CLOCK values are those of release 2.0
+(section 1.2).
+
+1.2 Release 2.0
 ---------------
 
 Release 2.0 has the function of release 1.3 and is signed off with
@@ -93,7 +137,7 @@ sees are the following.
 - **Clock arrival.** The mean ``rx_clk`` arrival at the top's registers is
   0.451 ns later at the slow corner than in release 1.3 (section 4.2).
 - **Supply.** The block draws 113.88 mW at the workload, against 94.99 mW
-  in release 1.3 (section 3.2).
+  in release 1.3 (Froe-TCD Release 2.0: Records).
 - **Scan.** The top's chains are longer and follow the new placement, so
   the test patterns are generated again (section 6.3).
 
@@ -102,11 +146,11 @@ engine pins (``mbist_en`` registered in each engine, and both
 ``mbist_en`` and ``core_rst_n`` timed at both levels), the ``LATENCY``
 register and the CLOCK register stay in release 2.0 as they were.
 
-The core clock grades and their CLOCK values are listed below. ``rx_clk``
-runs at 125 MHz with both. Software writes CLOCK to match the clock that the
-chip feeds to ``core_clk``, after every core reset and before the first
-run. A run takes the value when it starts, so a write during a run applies
-to the next run.
+The core clock grades and their CLOCK values are listed below, and are the
+same in release 2.1. ``rx_clk`` runs at 125 MHz with both. Software writes
+CLOCK to match the clock that the chip feeds to ``core_clk``, after every
+core reset and before the first run. A run takes the value when it starts,
+so a write during a run applies to the next run.
 
 ==========================  ================  ==================================
 Core clock                  CLOCK value       Status in release 2.0
@@ -167,14 +211,16 @@ for example.
 2.3 Changes from release 1.0
 ----------------------------
 
-Release 2.0 changes nothing at the block's edge. The outline, the signal
-pins and the TopMetal2 taps of both levels are those of release 1.0, as in
-every release since, so a chip laid out around release 1.0 needs no change
-there. The top's floorplan places every signal pin where the record of the
-release 1.0 abstract puts it, and the outline check of the views
+Release 2.1 changes nothing at the block's edge, and neither did release
+2.0. The outline, the signal pins and the TopMetal2 taps of both levels are
+those of release 1.0, as in every release since, so a chip laid out around
+release 1.0 needs no change there. The engine's floorplan takes its die from
+the record of the release 1.0 abstract, so a larger netlist cannot grow it.
+The top's floorplan places every signal pin where the record of the release
+1.0 abstract puts it, and the outline check of the views
 (``check-views-outline``) compares the abstracts of both levels with that
-record. In release 1.1 the top's abstract agreed with it in its outline,
-all 133 signal pins and all 20 taps.
+record. In release 1.1 the top's abstract agreed with it in its outline, all
+133 signal pins and all 20 taps.
 
 The engine's outline and signal pins are also those of release 1.0. In
 release 1.1 its abstract differed from the record only in two supply pins,
@@ -212,35 +258,42 @@ The taps repeat every 612 um, with each VSS tap 18 um east of its VDD tap.
 3.2 Currents
 ------------
 
-The block draws 113.88 mW at the workload and 142.35 mW at 1.25 times peak
-power, at the typical corner (1.20 V, 25 C) with ``core_clk`` at 6.5 ns.
-The workload is the most active functional case, and the Design Plan sets
-the peak equal to it. The four engines draw 99.16 mW of it (87.1%) and the
-reorder macros 1.57 mW. The currents below come from the IR analysis of the
-final top (the project's IR and current density check on the top's sign-off
-run), and the share is of the TopMetal2 DC current density limit at the
-tap, at 1.25 times peak.
+The block draws 100.74 mW at the workload, at the typical corner (1.20 V,
+25 C) with ``core_clk`` at 6.5 ns. The four engines draw 85.36 mW of it
+(84.7%) and the reorder macros 1.54 mW. The peak is the highest power over
+a window of one block period (3,072 ns), measured on the final netlists of
+the workload run. It is 109.16 mW, 1.071 times the average of the windows,
+and is taken as the top's own cells' highest window plus four times the
+engine's peak (23.27 mW), which need not coincide. The IR analysis scales
+the run by 1.25 times that ratio, so 1.25 times peak power is 134.80 mW
+(Froe-TCD: EM and IR Report, section 2). The currents below come from the
+IR analysis of the final top (the project's IR and current density check
+on the top's sign-off run), and the share is of the TopMetal2 DC current
+density limit at the tap, at 1.25 times peak.
 
 =======================================  ===============  =================  =========
 Figure                                   Workload         1.25 x peak        Tap share
 =======================================  ===============  =================  =========
-current per rail                         94.9 mA          118.6 mA
-mean current per tap                     9.49 mA          11.86 mA
-VDD taps                                 9.36 to 9.68 mA  11.70 to 12.10 mA  25.2%
-VSS taps                                 9.42 to 9.65 mA  11.78 to 12.06 mA  25.1%
+current per rail                         84.0 mA          112.3 mA
+mean current per tap                     8.40 mA          11.23 mA
+VDD taps                                 8.18 to 8.98 mA  10.95 to 12.02 mA  25.0%
+VSS taps                                 8.24 to 8.94 mA  11.03 to 11.96 mA  24.9%
 =======================================  ===============  =================  =========
 
-The taps share the current within 0.99 to 1.02 times the mean. Each tap
-connection of the chip should carry at least the largest tap current,
-12.10 mA at 1.25 times peak, under the chip's own current density rule. The
-power of the engines and the SRAMs rests on models, and no power run covers
-BIST mode, which exercises all 14 macros at once, so these currents are
-estimates and the chip should keep a margin above them.
+The taps share the current within 0.97 to 1.07 times the mean, and the
+middle taps, over the spine, carry the most. Each tap connection of the
+chip should carry at least the largest tap current, 12.02 mA at 1.25 times
+peak, under the chip's own current density rule. The power of the engines
+and the SRAMs rests on models, and no power run covers BIST mode, which
+exercises all 14 macros at once, so these currents are estimates and the
+chip should keep a margin above them.
 
-Release 1.3 drew 94.99 mW at 7.5 ns, with each engine at 21.27 mW. Release
-2.0 draws 18.89 mW more. The engines add 14.08 mW at the faster clock, at
-24.79 mW each, and the rest of the top adds 4.81 mW, with its new register
-stages.
+Release 2.0 drew 113.88 mW, with each engine at 24.79 mW. Release 2.1
+draws 13.14 mW less. The engines draw 13.80 mW less, at 21.34 mW each,
+and the top's own cells 0.67 mW more (15.39 mW against 14.72 mW). Most of
+the engines' gain is in their macros' BIST inputs, which the engine's own
+bench drove at random outside BIST. In the chip the BIST controller holds
+those inputs still, so a chip's own draw falls by less than these figures.
 
 3.3 Grid of the chip
 --------------------
@@ -265,24 +318,26 @@ Part                          Workload  Workload  1.25 x peak        1.25 x peak
                               VDD       VSS       VDD                VSS
 ============================  ========  ========  =================  =================
 budget of the block           1.6%      1.6%      2.0%               2.0%
-top, from its taps to the     0.520%    0.559%    0.650%             0.699%
+top, from its taps to the     0.457%    0.494%    0.612%             0.660%
 engines' pins and cells
-engine, from its pins         0.067%    0.076%    0.084%             0.095%
-both levels                   0.587%    0.635%    0.734%             0.794%
-left to the chip              1.013%    0.965%    1.266% (15.2 mV)   1.206% (14.5 mV)
+engine, from its pins         0.050%    0.070%    0.068%             0.095%
+both levels                   0.507%    0.564%    0.679%             0.754%
+left to the chip              1.093%    1.036%    1.321% (15.9 mV)   1.246% (15.0 mV)
 ============================  ========  ========  =================  =================
 
 The static analysis is linear, so the figures at 1.25 times peak are those
-of the workload scaled by 1.25. The chip's own drop should stay within the
-smaller share, 1.206% (14.5 mV) at 1.25 times peak, on both rails.
+of the workload scaled by 1.25 times the measured peak over the average,
+1.338 at the top and 1.349 in the engine. The sum of both levels is scaled
+by the top's factor. The chip's own drop should stay within the smaller
+share, 1.246% (15.0 mV) at 1.25 times peak, on both rails.
 
-Every wire, via and tap inside the block stays under 48% of its DC current
-density limit at the workload, and so under 60% at 1.25 times peak. The
-worst is a VSS rail on Metal1 in the top, at 26.25% at the workload (32.8%
-at 1.25 times peak), and a VSS rail on Metal1 in the engine, at 17.6%
-(22.0%). On the supply layers of the top the worst figures at the workload
-are 20.2% on a TopMetal2 strap at a VDD tap and 18.0% on a TopVia2 array.
-The dynamic drop has not been analysed.
+Every wire, via and tap inside the block stays under 60% of its DC current
+density limit at 1.25 times peak, which is 44.8% at the top's workload and
+44.5% at the engine's. The worst is a VSS link on Metal1 in the top, at
+22.2% at the workload (29.7% at 1.25 times peak), and a VSS link on Metal1
+in the engine, at 13.5% (18.3%). On the supply layers of the top the worst
+figures at the workload are 18.7% on the TopMetal2 at the middle south VDD
+tap and 15.8% on a TopVia2 array. The dynamic drop has not been analysed.
 
 4. Clocks
 =========
@@ -305,10 +360,10 @@ analysis of both levels, from the pin to every register and macro clock pin
 =========================================  ===================  ===========  ========
 Figure                                     Measured             Budget       Limit
 =========================================  ===================  ===========  ========
-``core_clk`` insertion delay, largest      2.076 ns             4.0 ns       5.1 ns
-``core_clk`` skew, macros included         0.311 ns             0.8 ns       0.8 ns
-trunk, pin to the engine pins              0.741 ns             1.5 ns
-engine tree, in the engine's own run       1.294 ns             2.5 ns
+``core_clk`` insertion delay, largest      2.001 ns             4.0 ns       5.1 ns
+``core_clk`` skew, macros included         0.278 ns             0.8 ns       0.8 ns
+trunk, pin to the engine pins              0.743 ns             1.5 ns
+engine tree, in the engine's own run       1.250 ns             2.5 ns
 =========================================  ===================  ===========  ========
 
 The insertion and skew come from the flat timing check of both levels on
@@ -317,12 +372,19 @@ capture and bist. The engines' BIST clock pins are included in every mode.
 The trunk delay is the layout flow's own estimate at the top's clock tree
 synthesis, with the engines' slow timing views, and the engine tree is the
 largest insertion of the engine's own flat check. The top's trees were
-balanced to the engines' mean register arrival, 1.949 ns at the slow corner
-with the views' insertion included. The largest insertion is at the stamp
-register ``u_input_stage.stamp_index[7]``, and the skew lies between that
-register and the clock pin of engine 0's sample buffer. No flat insertion
-figure was taken for ``rx_clk``. In release 1.3 the largest insertion was
-2.110 ns and the skew 0.302 ns.
+balanced to the engines' mean register arrival, 1.909 ns at the slow corner
+with the views' insertion included. The largest insertion is at the
+capture register ``u_reorder_ram1.b_capture[3]``, and the skew lies
+between that register and the BIST clock pin of engine 0's survivor
+macro 0. No flat insertion figure was taken for ``rx_clk``. In release 2.0
+the largest insertion was 2.076 ns and the skew 0.311 ns, and in release
+1.3 2.110 ns and 0.302 ns.
+
+Sign-off finds the skew of the top's own registers at 0.118 ns at the slow
+corner, against 0.190 ns in release 2.0, and the engine tree's skew in the
+engine's own run at 0.132 ns, against 0.098 ns. A top tree without
+drive-16 cells was tried for release 2.1 and taken back (Froe-TCD Release
+2.1: Records, section 6.3).
 
 Every clock leaf of both levels drives at most 7 sinks, one below the
 fanout of 8 that the kit's Liberty allows, so that a flip-flop added on
@@ -342,23 +404,27 @@ in every mode.
 ======  =========================  =======================
 Corner  ``core_clk`` mean arrival  ``rx_clk`` mean arrival
 ======  =========================  =======================
-slow    1.870 ns                   1.506 ns
-typ     1.180 ns                   0.958 ns
-fast    0.799 ns                   0.660 ns
+slow    1.804 ns                   1.495 ns
+typ     1.138 ns                   0.946 ns
+fast    0.768 ns                   0.646 ns
 ======  =========================  =======================
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 -40 C). At the slow corner the 97 ``core_clk`` registers on port paths lie
-within 94 ps of the mean and the 15 ``rx_clk`` ones within 9 ps, and the
-skew of the top's own registers is 0.190 ns.
+within 46 ps of the mean and the 15 ``rx_clk`` ones within 26 ps.
 
-Against release 1.3 the ``core_clk`` means are earlier by 46 ps at the slow
-corner, 24 ps at the typical and 13 ps at the fast one. The ``rx_clk``
-means are later by 451 ps, 288 ps and 205 ps, because the top's ``rx_clk``
-tree of release 2.0 is balanced to a later target. A chip that was balanced
-to release 1.3 should move its arrivals at the neighbours' registers by the
-same amounts or take the differences from the port budgets. For ``pcs_*``
-at the slow corner that is 0.451 ns of the 4.0 ns budget.
+Against release 2.0 the ``core_clk`` means are earlier by 65 ps at the
+slow corner, 42 ps at the typical and 31 ps at the fast one. The ``rx_clk``
+means are earlier by 12 ps, 13 ps and 14 ps. A chip balanced to release 2.0
+should move its arrivals by the same amounts or take the differences from
+the port budgets, which is at most 65 ps of any budget.
+
+Release 2.0 had moved them against release 1.3. Its ``core_clk`` means
+were earlier by 46 ps at the slow corner, 24 ps at the typical and 13 ps at
+the fast one, and its ``rx_clk`` means later by 451 ps, 288 ps and 205 ps,
+because its ``rx_clk`` tree is balanced to a later target. A chip that was
+balanced to release 1.3 takes both steps. For ``pcs_*`` at the slow corner
+that is 0.439 ns of the 4.0 ns budget.
 
 5. Port Timing
 ==============
@@ -399,15 +465,17 @@ Inputs are timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A
 chip net that loads an output more heavily needs a buffer next to the pin,
 or the port must be timed again with the real load.
 
-With every port at these budgets, the top's sign-off run ends at +0.097 ns
-worst setup slack (slow, func and bist) and +0.116 ns worst hold slack
+With every port at these budgets, the top's sign-off run ends at +0.004 ns
+worst setup slack (slow, func and bist) and +0.113 ns worst hold slack
 (fast, every mode) over every mode and corner. The worst setup path runs
-within ``core_clk``, from ``u_registers.pending_taps[9]`` to
-``u_slicer.gen_pair[0].pair_store[0]``, and the worst hold path from
-``u_reorder_write.write[0]`` to reorder macro 0. Neither is a port path.
-The worst port paths are the output setup of ``scan_out[1]`` from engine 0,
-at +0.706 ns (slow, func and bist), and the output hold of
-``cfg_out_data[3]``, at +0.200 ns (fast).
+within ``rx_clk``, from ``u_rx_count.rx_count[1]`` to
+``u_reorder_read.index[3]``, and the worst hold path from
+``u_reorder_write.write_address[2]`` to reorder macro 0. Neither is a port
+path. The worst output paths are the setup of ``scan_out[2]`` from
+engine 0, at +0.552 ns (slow, func and bist), and the hold of
+``cfg_out_data[0]``, at +0.191 ns (fast). The worst input paths are the
+setup of ``cfg_out_ready``, at +0.561 ns (slow, func and bist), and the
+hold of ``scan_in[18]``, at +0.121 ns (fast, every mode).
 
 The other inputs carry no clocked budget. ``core_rst_n`` and ``rx_rst_n``
 are asynchronous and are bounded inside the block to one core period
@@ -437,11 +505,11 @@ output pin, are read from the views at the chip's own transitions and loads.
 The view check compares the views with flat timing of the layout
 (section 8).
 
-Release 2.0 is a new set of base layers, so every view of the block
+Release 2.1 is a new set of base layers, so every view of the block
 changes, and the chip takes all of them again: the LEF abstract, the GDS,
 the Liberty view and the parasitics of every corner, the netlist and the
-SDC of every mode. The views of release 1.3 and earlier describe other
-layouts, timed at 7.5 ns, and must not be mixed with those of release 2.0.
+SDC of every mode. The views of release 2.0 and earlier describe other
+layouts and must not be mixed with those of release 2.1.
 
 6. Reset, Modes and Test
 ========================
@@ -461,7 +529,7 @@ sequence is as follows:
 3. Offer the first configuration word at or after ``core_clk`` edge
    ``r + 3``, where ``r`` is the first edge with ``core_rst_n`` high.
    ``cfg_in_ready`` rises after edge ``r + 2``.
-4. Write CLOCK for the core clock in use (13 at 6.5 ns, section 1.1), then
+4. Write CLOCK for the core clock in use (13 at 6.5 ns, section 1.2), then
    ``WINDOW`` and the tap registers, and commit the taps through
    ``CONTROL`` bit 1. A new ``W`` or ``T`` needs a restart (``CONTROL``
    bit 0) to take effect.
@@ -504,7 +572,7 @@ bist     0              0            1             6.5 ns and 8.0 ns
 =======  =============  ===========  ============  =========================
 
 The block also runs func and bist with ``core_clk`` at 7.5 ns, as section
-1.1 gives. Decisions are defined only in func. ``test_mode`` opens every
+1.2 gives. Decisions are defined only in func. ``test_mode`` opens every
 clock gate and lets both resets bypass their synchronizers, which changes
 the function. After a scan test the registers hold pattern data, so both
 resets must be applied before the block returns to func.
@@ -531,13 +599,14 @@ Bits of ``scan_in``/``out``    Clock        Owner                Flip-flops   Sp
 20                             rx_clk       top                  126          2
 =============================  ===========  ===================  ===========  ==============
 
-A load takes 411 shift cycles, 16.4 us at the 25 MHz shift clock. The shift
-check of the whole chip found 0 of 5,827 bits wrong in 667 shift cycles on
-the netlists of both levels. The chains that hold each spare flip-flop are
+A load takes 411 shift cycles, 16.4 us at the 25 MHz shift clock. On release
+2.0's netlists the shift check of the whole chip found 0 of 5,827 bits wrong
+in 667 shift cycles, and the scan checks of release 2.1 shift every chain of
+each level without error. The chains that hold each spare flip-flop are
 listed in section 6.6. The engine's chains are as long as in release 1.3.
 Release 2.0 adds registers to the top, so each of its ``core_clk`` chains
 holds 152 or 153 flip-flops more than in release 1.3 (220) and its
-``rx_clk`` chain 16 more (110).
+``rx_clk`` chain 16 more (110). Release 2.1 keeps release 2.0's lengths.
 
 A capture cycle is timed as the capture mode of section 6.2, with both
 clocks at 40 ns as in shift. The capture constraints rest on two rules that
@@ -563,18 +632,18 @@ The worst slacks of the sign-off runs are listed below.
 ==============  ===================================================  ===================================
 Level           Worst setup or recovery slack                        Worst hold slack
 ==============  ===================================================  ===================================
-``froe_tcd``    +0.387 ns (slow), setup from port B of reorder       +0.116 ns (fast),
-                macro 1 on ``rx_clk`` to ``u_reorder_ram1``          ``u_reorder_write.write[0]``
-                ``b_capture[12]`` on ``core_clk``, bounded to        to the ``A_MEN`` pin of
-                6.5 ns. Recovery +1.359 ns (slow), from              reorder macro 0
+``froe_tcd``    +0.155 ns (slow), setup from port B of reorder       +0.113 ns (fast),
+                macro 1 on ``rx_clk`` to ``u_reorder_ram1``          ``u_reorder_write.write_address[2]``
+                ``b_capture[8]`` on ``core_clk``, bounded to         to the ``A_ADDR[2]`` pin of
+                6.5 ns. Recovery +2.456 ns (slow), from              reorder macro 0
                 ``core_rst_n``
-``tcd_engine``  +13.197 ns (slow), setup from ``scan_in[2]``.        +0.081 ns (fast)
-                Recovery +16.388 ns (slow), from ``core_rst_n``
+``tcd_engine``  +13.242 ns (slow), output setup to ``scan_out[2]``.  +0.086 ns (fast)
+                Recovery +16.265 ns (slow), from ``core_rst_n``
 ==============  ===================================================  ===================================
 
 The top's worst setup path in capture is a crossing under the 6.5 ns bound,
 which shift shares. The capture clocks of 40 ns leave the engine's paths
-within one clock with 13.197 ns of setup slack or more.
+within one clock with 13.242 ns of setup slack or more.
 
 6.4 BIST
 --------
@@ -604,9 +673,11 @@ that test. The Interface, sections 8.4 and 9.4, gives the cycle rules.
 
 On the final netlists of the whole chip at zero delay, both tests of the
 BIST run pass and all six tests of the faults run, which plants stuck cells
-in every macro model, end with ``mbist_fail`` high. The same runs pass with
-the routed delays of the slow and the fast corner (Froe-TCD Release 2.0:
-Records, section 6).
+in every macro model, end with ``mbist_fail`` high. On release 2.0's
+layouts the same runs passed with the routed delays of the slow and the
+fast corner (Froe-TCD Release 2.0: Records, section 6). The runs with
+routed delays on release 2.1's layouts are given in Froe-TCD Release 2.1:
+Records, section 6.
 
 6.5 Revision
 ------------
@@ -616,14 +687,16 @@ silicon. Bits 15 to 8 hold the base revision, which the RTL sets, bits 7
 to 4 read 0, and bits 3 to 0 hold the metal revision. Release 1.1 reads
 0x0100, which is base revision 1 and metal revision 0. Release 1.2 reads
 0x0101, metal revision 1, and release 1.3 reads 0x0200, base revision 2
-and metal revision 0. Release 2.0 reads 0x0300, which is base revision 3
-and metal revision 0. The whole-chip netlist runs of each release read its
+and metal revision 0. Release 2.0 reads 0x0300, base revision 3 and metal
+revision 0, and release 2.1 reads 0x0400, which is base revision 4 and
+metal revision 0. The whole-chip netlist runs of each release read its
 value. The Interface, section 8.5, gives the register and its access rules.
 
 Each metal bit ``i`` is the output of the buffer
 ``u_metal_revision.u_bit<i>``, whose input is tied low by
 ``u_metal_revision.u_low<i>`` (release 1.2 tied bit 0 high by
-``u_metal_revision.u_high0``, and releases 1.3 and 2.0 tie every bit low).
+``u_metal_revision.u_high0``, and releases 1.3, 2.0 and 2.1 tie every bit
+low).
 The tie-high ``u_metal_revision.u_high<i>`` stands beside them in the same
 row. Both tie outputs and the buffer input carry a Via1, and one Metal2
 bridge joins the buffer's via to the via of the tie that drives it. A new Metal2 mask alone moves the bridge to the
@@ -758,8 +831,8 @@ diode on the top's nets that end at an engine. The top's nets into the
 engines are also covered by ``check-antenna-top``, which runs the kit's
 antenna deck on the top's merged GDS, with the deck made to count no diode
 on a net whose ratio it judges. On the release 1.1 layout it found no
-marker in 31 rules, and its result on release 2.0 is among the project
-checks of Froe-TCD Release 2.0: Records, section 1. On the release 1.0
+marker in 31 rules, and its result on release 2.1 is among the project
+checks of Froe-TCD Release 2.1: Records, section 1. On the release 1.0
 layout, the same GDS without its 707 antenna diodes gave 468 markers, and
 the check failed on it. Every signal pin in the top's abstract
 carries antenna areas for the chip's own check of the nets that reach it.
@@ -786,8 +859,8 @@ session from the parasitics of a sign-off run of their own, and the top's
 from the routed top with those engine views, on each corner's hand-off
 parasitics. The checks of the views on the release 1.1 layouts found the
 following, against a limit of 20 ps for the timing views. The same checks
-on the views of release 2.0 are among the project checks of Froe-TCD
-Release 2.0: Records, section 1.
+on the views of release 2.1 are among the project checks of Froe-TCD
+Release 2.1: Records, section 1.
 
 ===================================  ===========================================  ========
 View                                 Result                                       Verdict
@@ -822,7 +895,7 @@ following limits:
   setup and hold arcs on ``mbist_en``, so the top's timing covers both pins
   through the views with no exception, as it has since release 1.3. The
   flat check of both levels times the same paths through the pins, and its
-  worst hold or removal slack of any kind is +0.081 ns (fast, in every
+  worst hold or removal slack of any kind is +0.086 ns (fast, in every
   mode).
 - They are written without derates, which the reader must apply (5%).
 - The netlists leave out fill, tap and decap cells and keep the antenna
@@ -862,11 +935,14 @@ the faults of the view checks.
 - No flat insertion figure exists for ``rx_clk``.
 - The density rules have not been run on the block, and its DRC ran
   without them.
-- The layouts of release 2.0 are signed off at 6.5 ns only. The 7.5 ns
-  grade rests on release 1.3's sign-off, on the chip bench at 7.5 ns on the
-  RTL and on the argument that a longer period adds setup slack to every
-  path and bound and leaves hold unchanged. The whole-chip runs with routed
-  delays play their divider-15 parts at 7.5 ns on 2.0's layouts at both
-  corners; no static timing run at 7.5 ns was made on them.
+- The layouts of releases 2.0 and 2.1 are signed off at 6.5 ns only. The
+  7.5 ns grade rests on release 1.3's sign-off, on the chip bench at 7.5 ns
+  on the RTL and on the argument that a longer period adds setup slack to
+  every path and bound and leaves hold unchanged. The whole-chip runs with
+  routed delays play their divider-15 parts at 7.5 ns at both corners; no
+  static timing run at 7.5 ns was made on these layouts.
+- The peak power is measured on each level's own workload run, and the
+  top's adds four engine peaks to its own cells' peak, which need not fall
+  in the same window. No window of the whole chip was measured.
 - The whole-chip runs with routed delays are made at the slow and the fast
   corner. The typical corner is no longer simulated with delays.

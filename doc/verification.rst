@@ -34,9 +34,9 @@ such part on a time axis of its own. Between two parts both resets are
 asserted and both clocks stop for 100 ns, so each part after the first
 starts from the state that a reset leaves rather than from a random one.
 
-The same bench serves release 1.3, signed off at 7.5 ns, and release 2.0,
-signed off at 6.5 ns, with case files that the same model writes (section
-6.1). Sign-off adds ``+period_ns`` last to every
+The same bench serves release 1.3, signed off at 7.5 ns, and releases 2.0
+and 2.1, signed off at 6.5 ns, with case files that the same model writes
+(sections 6.1 and 7.1). Sign-off adds ``+period_ns`` last to every
 run, and a run without ``+divider`` plays its cases at the divider of that
 period, so the default runs follow the design description's ``core_clk``.
 
@@ -224,15 +224,23 @@ decision of the stretch at it.
 In the whole-chip runs with routed delays, each timing-check violation must
 fall in one of three classes, or the run fails. It comes before the first
 release of both resets, it is on a synchronizer's first stage, or it comes
-at most one ``core_clk`` period of the run's slowest part (7.5 ns where
-divider 15 plays) after an assertion of either reset at the pins. The last
-class holds the transients of an asynchronous clear, which reaches data
-pins at any phase of the clocks and upsets only state that the same reset
-discards. On release 1.3's layouts at the fast corner, a setup check of the
-``u_reorder_ram1`` macro failed 0.95 ns after the reset at the end of a
-part. The chip monitor prints each assertion, and a run whose log lacks the
-assertions of either reset fails. Each violation of the last class is
-listed with its delay after the assertion.
+at most one ``core_clk`` period of the part in which it falls after an
+assertion of either reset at the pins. The last class holds the transients
+of an asynchronous clear, which reaches data pins at any phase of the
+clocks and upsets only state that the same reset discards. On release 1.3's
+layouts at the fast corner, a setup check of the ``u_reorder_ram1`` macro
+failed 0.95 ns after the reset at the end of a part. The chip monitor
+prints each assertion, and a run whose log lacks the assertions of either
+reset fails.
+
+A part's ``PART`` line carries no time, so a part is taken to begin
+somewhere between the chip monitor's lines on either side of that line. A
+violation in that span is placed only when both parts have the same
+period, and a violation that cannot be placed in a part fails the run. Each
+violation of the last class is listed with its delay after the assertion
+and its window. Release 2.0 took the window from the run's slowest part
+(7.5 ns where divider 15 plays), which excused checks up to 1 ns beyond the
+period of a part at divider 13 (section 7.2).
 
 3.1 Plusargs
 ------------
@@ -247,7 +255,7 @@ Plusarg               Meaning
                       the divider of ``+period_ns``
 ``+period_ns=P``      ``core_clk`` period of the design description, 7.5 or
                       6.5 within 1%; any other value fails the run
-``+revision=V``       expected REVISION, such as ``0x0300``; needed by every
+``+revision=V``       expected REVISION, such as ``0x0400``; needed by every
                       run that reads REVISION
 ``+cases=DIR``        root of the case folders, ``tests/cases`` by default
 ====================  =========================================================
@@ -353,9 +361,9 @@ all, with the period of the design description or of ``BENCH_PERIOD``.
 =====================================  ============  =============  =====
 ``+test``                              ``+divider``  ``+revision``  Parts
 =====================================  ============  =============  =====
-workload                                             0x0300         1
+workload                                             0x0400         1
 resets                                                              1
-config                                               0x0300         1
+config                                               0x0400         1
 restarts                                                            1
 gaps                                                                1
 bist                                                                1
@@ -364,7 +372,7 @@ overrun                                                             1
 stress                                                              1
 faults                                                              1
 quiet                                                               1
-workload,windows,config,resets,gaps    13,15         0x0300         10
+workload,windows,config,resets,gaps    13,15         0x0400         10
 =====================================  ============  =============  =====
 
 The run times in Verilator on the release 1.3 RTL are given below.
@@ -377,7 +385,8 @@ both dividers, five cases    1.1 s     1.4 s
 all twelve runs              4.1 s     4.3 s
 ===========================  ========  ========
 
-Release 1.3 ran the same list with ``+revision=0x0200``.
+Release 1.3 ran the same list with ``+revision=0x0200``, and release 2.0
+with ``+revision=0x0300``.
 
 The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as
@@ -639,8 +648,10 @@ warmup     as the short run, with blocks 20 to 27 (``W = 16``, ``T = 0``)
 -----------
 
 The sign-off mutant check counts this bench and the chip bench together. On
-the current RTL they catch 28 of 30 mutants overall and 17 of 20 in the
-control. The survivors are listed below with the reason each goes unseen.
+release 2.1's RTL they catch 28 of 30 mutants overall and 18 of 20 in the
+control (17 of 20 in 2.0, whose draw also had mutant 113). The survivors
+of both releases are listed below with the reason each goes unseen; the
+2.1 draw numbers the control survivors 94 and 98.
 
 ======  ================================  =====================================
 Mutant  Change                            Reason
@@ -656,7 +667,7 @@ Mutant  Change                            Reason
 96      ``capture_token`` without reset   the clock loads it with 0 during any
                                           legal reset, which is low at two
                                           edges or more
-113     ``stage2_token`` without reset    as mutant 96
+113     ``stage2_token`` without reset    as mutant 96 (2.0's draw only)
 ======  ================================  =====================================
 
 5.6 Known Weaknesses
@@ -732,12 +743,13 @@ sign-off parasitics. The inputs other than the clocks and resets are
 delayed by that corner's mean ``core_clk`` arrival, which must lie inside
 the period of ``design.json``.
 
-In the clean run of release 2.0 all four runs pass at both corners
-(``TIMED slow PASS`` and ``TIMED fast PASS``). No violation falls on a
-synchronizer's first stage or outside the three classes of section 3. The
-slow corner lists 54 violations after a reset assertion, all in the run at
-both dividers, and the fast corner one. Froe-TCD Whole Chip: Final Netlist
-Simulation, section 7, gives the runs in full.
+In the clean run of release 2.0 all four runs passed at both corners
+under that release's judge (``TIMED slow PASS`` and ``TIMED fast PASS``).
+No violation fell on a synchronizer's first stage or outside the three
+classes as that judge drew them. The slow corner listed 54 violations after
+a reset assertion, all in the run at both dividers, and the fast corner
+one. Froe-TCD Whole Chip: Final Netlist Simulation, section 7, gives the
+runs in full, and section 7.2 below judges them again.
 
 6.3 Judging the Timed Runs
 --------------------------
@@ -756,9 +768,10 @@ classes narrow.
   lost its decisions at rx edge 3021. The same run passed without the
   checks, with no other violation. The other checks of those cells stay.
 - **Transients after a reset assertion.** A violation at most one core
-  period of the run's slowest part after an assertion of either reset is
-  listed with its delay after the assertion, as section 3 gives, and a run
-  whose log lacks the chip monitor's assertion lines fails. The cases assert
+  period of its own part after an assertion of either reset is listed with
+  its delay after the assertion and its window, as section 3 gives. A run
+  whose log lacks the chip monitor's assertion lines fails, as does a
+  violation that cannot be placed in a part. The cases assert
   each reset at least 4.5 ns before the next edge of both clocks, so the
   ports have taken their reset values by the edge at which the bench checks
   them.
@@ -842,13 +855,143 @@ Release 2.0 leaves the following unchecked.
   setup check of ``u_reorder_ram1`` that failed 0.95 ns after a reset on
   release 1.3's layouts at the fast corner. The macro models' checks only
   report.
-- The transient window is the core period of the run's slowest part, not
-  of the part in which the violation falls. In the run at both dividers of
-  release 2.0 it accepted 13 setup checks of engine 2's macros 6.6 to
-  7.0 ns after an assertion in the resets part at divider 13, beyond its
-  6.5 ns period.
+- Release 2.0's judge took the transient window from the run's slowest
+  part, not from the part in which the violation falls. In the run at both
+  dividers it accepted 13 setup checks of engine 2's macros 6.6 to 7.0 ns
+  after an assertion in the resets part at divider 13, beyond its 6.5 ns
+  period. Section 7.2 gives the judge that replaced it.
 - Sign-off's mutant check of the top catches 26 of 30 mutants and 20 of 20
   in the control. The four survivors are those of release 1.3: the engine's
   traceback ``done`` never reset (7), the window unit's ``win_valid``
   compare stuck at 1 (9), the first stage of the ``mbist_en`` synchronizer
   never reset (18) and the engine's ``bist_enable`` never reset (23).
+
+7. Release 2.1
+==============
+
+7.1 Bench and Cases
+-------------------
+
+Release 2.1 is verified with the same chip bench and engine bench, whose
+files in ``tb/`` are still those of release 1.3. REVISION reads 0x0400
+(base revision 4), so ``model/make_cases.py`` wrote the workload and config
+cases again at both dividers, and every run of section 4 that reads
+REVISION gives ``+revision=0x0400``.
+
+The engine's registers that drive the macros' function ports have no reset
+in release 2.1, for the reason given in section 7.2. These are the survivor
+store's select, write, read and address registers and the sample buffer's
+strobes and addresses. Each strobe is gated by ``run``, which the core reset
+clears, so the strobes fall at the first edge after the reset and an access
+that had started completes as it was set up (the Design Plan, section 4.5,
+and the interface specification, section 9.3).
+
+7.2 Reset Transients
+--------------------
+
+The judge of the timed runs takes the transient window from the part in
+which a violation falls (section 3). Release 2.0's clean-run logs were
+judged again by this rule, with the verdicts below.
+
+=======  ================================  ========================================
+Corner   Release 2.0's judge               Window of the part's own period
+=======  ================================  ========================================
+slow     PASS, 54 after an assertion       FAIL, 41 after an assertion, 13 others
+fast     PASS, 1 after an assertion        PASS, 1 after an assertion
+=======  ================================  ========================================
+
+The 13 are setup checks of engine 2's macros in the resets part at divider
+13, 6.6 to 7.0 ns after a core reset assertion in a part at 6.5 ns. The
+``A_MEN`` and ``A_WEN`` pins of the survivor macros and ``A_ADDR`` of the
+sample buffer changed 0.27 to 0.66 ns after the first macro clock edge
+after the assertion, inside the hold window of that edge's access, because
+the registers that drive them were cleared asynchronously. A write cut
+short in this way leaves its word undefined, but the kit's macro model only
+reports the check, so the simulation cannot show it. Release 2.1 removes
+the cause in the design (section 7.1).
+
+``check-transient-fault``, part of ``make checks-faults``, judges the bench
+lines of release 2.0's run at both dividers at the slow corner with five of
+its violations (``checks/transient_fault.txt``). One of them is a setup
+check of engine 2's sample buffer 6.82 ns after a core reset assertion in
+a part at 6.5 ns, which only the 7.5 ns window of the parts at divider 15
+would excuse. The case passes only when the judge fails the run on that
+check.
+
+7.3 Peak Power
+--------------
+
+The IR drop and current density check scales the currents of sign-off's
+workload run to 1.25 times the workload's peak power. ``make peak-engine``
+and ``make peak-top`` measure that peak. Each plays the workload run of the
+level's sign-off activity run on the level's final netlist, with the value
+changes of every net written to VCD. The run is cut into windows of one
+block period (3,072 ns at either divider), stepped by 768 ns, and the power
+of each window is computed from its own VCD with the libraries and the
+typical parasitics of sign-off's power run. The highest window is the peak.
+
+The measurement fails when the average of the windows differs from
+sign-off's power figure by more than 3%, or when the simulated run ends
+more than one step from sign-off's. The top counts each engine with the
+engine's own measurement. Its peak is the highest window of its own cells
+plus four times the engine's peak, wherever each falls, and only its own
+cells are compared with sign-off's figure for them. On release 2.0's
+layouts the engine peaked at 26.82 mW over an average of 25.01 mW (1.072
+times), and the top at 122.66 mW.
+
+``checks/ir_em.py`` takes the peak from the measured summary (``--peak``),
+or from a stated figure (``--peak-basis-mw``) where none was measured, and
+fails when it is given neither or both. It also fails on a summary that did
+not pass or that was measured on another run. The drop at the workload is
+judged against each budget, and the drop at 1.25 times peak against 1.25
+times each budget. Every wire and via must stay under 60% of its DC limit
+at 1.25 times peak. Release 2.0 took the workload's average as the peak.
+
+7.4 Power Breakdown
+-------------------
+
+``make power-breakdown``, part of ``make checks``, breaks the power of each
+level's sign-off run down in four tables: by unit, by clock gate, by cell
+class and by macro access. It fails unless tables 1 and 3 each sum to the
+run's power within 0.5%, and when it cannot read the run. The share of the
+register clock pins is an estimate from the Liberty clock-pin energy of
+each register, and the report marks it so.
+
+7.5 Checks Seen to Fail
+-----------------------
+
+The fault cases of the checks of sections 7.2 to 7.4 are part of
+``make checks-faults`` and are listed below. Each must end in failure.
+
+=================================  ==========================================  ==============================
+Fault case                         Input                                       Failure expected
+=================================  ==========================================  ==============================
+``check-transient-fault``          release 2.0's slow run at both dividers,    sample buffer check outside
+                                   a sample buffer check 6.82 ns after an      its part's 6.5 ns window
+                                   assertion at divider 13
+``peak-faults``                    the engine's windows against a copy of its  windows' average more than 3%
+                                   run whose power figure is doubled           from sign-off's figure
+``peak-faults``                    the engine's IR check without a peak        no peak given
+IR cases of ``checks-faults``      every VDD current of the engine twenty      the IR check of the level,
+                                   times over, and a VSS tap of the top cut    scaled to its measured peak
+                                   off the grid
+``check-power-breakdown-fault``    the engine's run without the power row of   table 1 and table 3 sums
+                                   one survivor macro
+=================================  ==========================================  ==============================
+
+7.6 Known Weaknesses
+--------------------
+
+Release 2.1 leaves the following unchecked.
+
+- The transient class still goes by time alone. Judged again, release
+  2.0's slow run has six macro setup checks inside the 6.5 ns window, on the
+  survivor0 macros of engines 0 and 3 and the sample buffer of engine 2,
+  6.04 to 6.42 ns after the assertion, and all six are excused.
+- The top's peak adds the highest window of its own cells to four engine
+  peaks that need not coincide, so it can exceed what the chip draws in
+  any one window.
+- The peak is measured on the typical parasitics and with the workload run
+  alone, and only the average of the windows is compared with sign-off.
+- The register clock-pin share of the power breakdown is an estimate, and
+  the sums of tables 1 and 3 do not check how power is split among rows.

@@ -233,6 +233,9 @@ decisions stay right, and the check fails on the timing checks alone::
 Of the 559, 558 are in the ``u_rx_count.rx_count`` registers and one in
 ``u_reorder_read.block[1]``.
 
+``make checks-faults`` also holds ``check-transient-fault``, a late reset
+transient for the judge of the timed runs, which section 7.4 gives.
+
 7. Slow and Fast Corners
 ========================
 
@@ -265,10 +268,16 @@ A violation is accepted in three classes, and any other fails the run:
 - before both resets are first released, while every register is held
   clear;
 - at a synchronizer's first stage (``stage1``);
-- at most one ``core_clk`` period of the run's slowest part after an
+- at most one ``core_clk`` period of the part in which it falls after an
   assertion of either reset at the pins, the transients of an asynchronous
-  clear. Each is listed with its delay after the assertion, and a run whose
-  log lacks the chip monitor's assertion lines fails.
+  clear. Each is listed with its delay after the assertion and its window.
+
+A run whose log lacks the chip monitor's assertion lines fails. The
+``PART`` line of a part carries no time, so a violation between the
+monitor's lines around it is placed only when the parts on either side
+have the same period, and one that cannot be placed fails the run. Up to
+release 2.0 the window was the period of the run's slowest part, 7.5 ns in
+the run at both dividers (section 7.4).
 
 The chip monitor reads ``mbist_done`` and ``mbist_fail`` at the rising edge
 of ``core_clk``, a whole period after the registers that drive both pins.
@@ -314,11 +323,11 @@ other violation.
 
 The clean run of release 2.0 (Froe-TCD Release 2.0: Records, section 6)
 made the timed runs at both corners with ``core_clk`` at 6.5 ns, and both
-pass. In each corner the top's SDF lost 96 data checks on its 24
-synchronizer first stages. The runs and their timing-check violations are
-listed below, with the violations under the first reset and after a reset
-assertion in brackets. No violation falls on a synchronizer's first stage
-or outside the three classes.
+passed under the judge of that release. In each corner the top's SDF lost
+96 data checks on its 24 synchronizer first stages. The runs and their
+timing-check violations are listed below, with the violations under the first reset and after a reset
+assertion in brackets. No violation fell on a synchronizer's first stage
+or outside the three classes as that judge drew them.
 
 =======================  ==========================  ==========================
 Run                      Slow                        Fast
@@ -348,12 +357,56 @@ The one at the fast corner is in the Gray count::
 Thirteen of the violations at the slow corner come 6.6 to 7.0 ns after an
 assertion, later than the 6.5 ns period of the part in which they fall.
 They are setup checks of engine 2's macros in the resets part at divider
-13, and the run accepts them only because its window is the 7.5 ns period
-of its slowest part. The macro models report their checks and do not make
-their outputs unknown.
+13, and release 2.0's judge accepted them only because it took the 7.5 ns
+period of the run's slowest part as the window. The macro models report
+their checks and do not make their outputs unknown. Section 7.4 judges them
+again.
 
 The zero-delay runs of the same netlists pass all twelve runs at both
 dividers (``CHIP PASS``), with the same workload figures.
+
+7.4 Release 2.0 Judged Again
+----------------------------
+
+The logs of release 2.0's timed runs were judged again with each window
+taken from the part in which the violation falls. The fast corner passes as
+before, and the slow corner fails on the thirteen checks of section 7.3.
+Every one of the other 41 after an assertion falls in a part at divider 13
+and is excused with a window of 6,500 ps::
+
+   divider=13,15,test=workload,windows,config,resets,gaps,revision=0x0300: 74 timing-check violations, 20 under the first reset, 0 on synchronizer first stages, 41 after a reset assertion, 13 others
+   TIMED slow FAIL: divider=13,15,test=workload,windows,config,resets,gaps,revision=0x0300
+
+The verdicts under both judges are compared below.
+
+=======  ================================  ========================================
+Corner   Slowest part's window (2.0)       Window of the part's own period
+=======  ================================  ========================================
+slow     PASS, 54 after an assertion       FAIL, 41 after an assertion, 13 others
+fast     PASS, 1 after an assertion        PASS, 1 after an assertion
+=======  ================================  ========================================
+
+The thirteen fall 0.27 to 0.66 ns after the first macro clock edge after the
+assertion, inside the hold window of that edge's access. ``A_MEN`` and
+``A_WEN`` of the survivor macros and ``A_ADDR`` of the sample buffer moved
+there because the registers that drive them were cleared by the
+asynchronous reset. A write cut short in this way leaves its word
+undefined, which the kit's macro model does not show. In release 2.1 those
+registers (the survivor store's select, write, read and address, and the
+sample buffer's strobes and addresses) have no reset, and they fall through
+``run`` at the first edge after the reset (the Design Plan, section 4.5,
+and the interface specification, section 9.3).
+
+``check-transient-fault`` keeps this case in ``make checks-faults``. It
+judges the bench lines of the slow run at both dividers with five of its
+violations, one of them the sample buffer check 6,821 ps after an
+assertion in a 6.5 ns part, and passes only when the judge fails on that
+check. Of the three excused, the line kept below shows the window that each
+now carries::
+
+   divider=13,15,test=resets: 5 timing-check violations, 1 under the first reset, 0 on synchronizer first stages, 3 after a reset assertion, 1 others
+     after a reset assertion: 110642031 tcd_tb.dut.u_chip.u_engine0.u_survivor_store.u_survivor0.u_macro $setup, 6416 ps after core_rst_n fell, window 6500 ps
+   TIMED FAULT FAIL: divider=13,15,test=resets
 
 8. Open Points
 ==============
@@ -367,10 +420,12 @@ dividers (``CHIP PASS``), with the same workload figures.
   ``tcd_reset_sync``, but neither the rule nor the count of
   ``checks/sdf_sync_checks.py``, which is taken from the netlist by the
   same name, checks that.
-- The transient class excuses any check within one core period of the
-  run's slowest part after a reset assertion, also one on state that the
-  reset does not clear, such as a macro, and also one later than the period
-  of the part in which it falls (section 7.3).
+- The transient class goes by time alone. It excuses any check within one
+  core period of its own part after a reset assertion, also one on state
+  that the reset does not clear, such as a macro. Judged again, release
+  2.0's slow run still has six macro setup checks inside the 6.5 ns window,
+  on the survivor0 macros of engines 0 and 3 and the sample buffer of
+  engine 2, 6.04 to 6.42 ns after the assertion (section 7.4).
 - The cell functions of the zero-delay runs come from the Liberty file,
   whose flops have no unknown state of their own. The timed runs use the
   kit's models and agree with them.

@@ -3,82 +3,89 @@
    em_ir.rst -- supply drop, current density and clock trunk of both levels
    ===========================================================================
 
-=================================================
-Froe-TCD Layout: IR Drop, Current Density, Trunk
-=================================================
+==============================
+Froe-TCD: EM and IR Report
+==============================
 
 1. Result
 =========
 
-The figures are those of the final layouts, both from the flow of commit
-ec985ac, as the clean ``make signoff`` at commit 64a0833 gave them
-(Froe-TCD: Closure of Both Levels, section 4). That run signed off both
-levels with whole runs (``build/signoff/tcd_engine`` and
-``build/signoff/froe_tcd``, both SIGNOFF PASS), equal to those recorded in
-``runs/signoff.csv`` (engine at commit 2578588, top at commit 64a0833), and
-then ran ``check-ir-engine``, ``check-ir-top``, ``check-trunk-engine`` and
-``check-trunk-top`` on them. All four pass. The top's run times its cells on
-the kit's Liberty at every corner, so its power and clock slew, and with
-them its currents and drops, differ slightly from the top run first
-recorded at commit 2578588. The engine's figures are unchanged.
+The figures are those of release 2.1's final layouts of both levels, from
+the clean run of commit a0f1e7d (Froe-TCD Release 2.1: Records,
+section 1). Sign-off's whole runs of the engine and the top
+(``build/signoff/tcd_engine`` and ``build/signoff/froe_tcd``) made the
+static analysis of each rail, and the project's checks read it:
+``peak-engine`` and ``peak-top`` measure the peak power, ``check-ir-engine``
+and ``check-ir-top`` judge the drop and the current density at the workload
+and at 1.25 times that peak, and ``check-trunk-engine`` and
+``check-trunk-top`` judge the ``core_clk`` trunk. Both peak measurements,
+both IR checks and both trunk checks pass.
 
 Every figure of the top, and so every sum of both levels, rests on the
-engine's abstract and is an estimate (section 2). Shares are of the
-technology LEF's DC current density limit, against the limits of
-section 3.
+engine's own run and is an estimate (section 3). Shares are of the
+technology LEF's DC current density limit, against the limits of section 4.
 
 1.1 Drop
 --------
 
-The drops of each rail are listed below against the split of the budget.
-Each is the worst terminal of its level against that level's own supply.
+The drops of each rail are listed below against their budgets. Each is the
+worst terminal of its level against that level's own supply, and the drops
+of both levels are added for the chip.
 
 ===========  =================  =================  ============  ==========
 Rail         Workload           1.25 x peak        Budget        Basis
 ===========  =================  =================  ============  ==========
-engine VDD   0.812 mV, 0.068%   1.015 mV, 0.085%   0.6%, 0.75%   layout
-engine VSS   1.091 mV, 0.091%   1.364 mV, 0.114%   0.6%, 0.75%   layout
-top VDD      5.271 mV, 0.439%   6.589 mV, 0.549%   1.0%, 1.25%   estimate
-top VSS      5.693 mV, 0.474%   7.116 mV, 0.593%   1.0%, 1.25%   estimate
-both VDD     0.507%             0.634%             1.6%, 2.0%    estimate
-both VSS     0.565%             0.707%             1.6%, 2.0%    estimate
+engine VDD   0.606 mV, 0.050%   0.818 mV, 0.068%   0.6%, 0.75%   layout
+engine VSS   0.843 mV, 0.070%   1.137 mV, 0.095%   0.6%, 0.75%   layout
+top VDD      5.488 mV, 0.457%   7.343 mV, 0.612%   1.0%, 1.25%   estimate
+top VSS      5.922 mV, 0.494%   7.924 mV, 0.660%   1.0%, 1.25%   estimate
+both VDD     0.507%             0.679%             1.6%, 2.0%    estimate
+both VSS     0.564%             0.754%             1.6%, 2.0%    estimate
 ===========  =================  =================  ============  ==========
 
-The engine's worst terminals lie among the input buffers at its east edge
-(``input4681`` at (1293.57, 106.01) for VDD, ``input4631`` at
-(1315.16, 102.27) for VSS). The top's lie at its east edge half-way up the
-die, east of the last taps and midway between their rows
-(``FILLER_224_6274`` at (3038.64, 880.74) for VDD, ``output2039`` at
-(3037.89, 884.31) for VSS).
+The engine's worst terminals lie among the input buffers at its east edge,
+below the sample buffer (``input3610`` at (1291.17, 105.67) for VDD,
+``input3632`` at (1302.20, 86.73) for VSS). The top's lie at its east edge
+half-way up the die, east of the last taps and midway between their rows
+(``FILLER_224_6266`` at (3036.48, 880.74) for VDD, ``output2634`` at
+(3035.97, 884.31) for VSS). Sign-off's own ``ir`` check gives the same
+drops at the workload. The largest, 0.754% on VSS at 1.25 times peak, leaves
+1.246% of the 2% budget.
 
 1.2 Current Density
 -------------------
 
-The worst wire, via and tap of each rail are listed below. Currents are at
-the workload, and the shares at 1.25 x peak are the workload's times 1.25.
-The limits are 48% at the workload and 60% at 1.25 x peak.
+The worst wire, via and tap of each rail are listed below, with the current
+and its share of the DC limit at the workload and at 1.25 times peak. The
+check holds every item to 60% at 1.25 times peak, which is 44.5% at the
+engine's workload and 44.8% at the top's (section 4).
 
-======  ====  ====  =========  ===================  =======  =========  ========  ===========  ========
-Level   Rail  Item  Layer      Place (um)           Size     Current    Workload  1.25 x peak  Basis
-======  ====  ====  =========  ===================  =======  =========  ========  ===========  ========
-engine  VDD   wire  Metal1     (1271.34, 105.84)    0.44 um  0.0704 mA  16.0%     20.0%        layout
-engine  VDD   via   Via4       (1308.00, 105.84)    7 cuts   0.0589 mA  2.1%      2.6%         layout
-engine  VDD   tap   TopMetal1  (768.00, 413.91)     3.00 um  0.678 mA   1.5%      1.9%         layout
-engine  VSS   wire  Metal1     (1294.01, 94.34)     0.25 um  0.0688 mA  27.5%     34.4%        layout
-engine  VSS   via   Via4       (1290.00, 102.06)    7 cuts   0.0524 mA  1.9%      2.3%         layout
-engine  VSS   tap   TopMetal1  (390.00, 413.91)     3.00 um  0.686 mA   1.5%      1.9%         layout
-top     VDD   wire  Metal1     (1398.41, 880.99)    0.26 um  0.0561 mA  21.6%     27.0%        estimate
-top     VDD   via   TopVia2    (2738.88, 12.24)     3 cuts   4.539 mA   15.1%     18.9%        estimate
-top     VDD   tap   TopMetal2  (2738.88, 2.00)      3.00 um  8.027 mA   16.7%     20.9%        estimate
-top     VSS   wire  Metal1     (1495.50, 226.64)    0.26 um  0.0646 mA  24.9%     31.1%        estimate
-top     VSS   via   TopVia2    (308.88, 21.24)      3 cuts   4.461 mA   14.9%     18.6%        estimate
-top     VSS   tap   TopMetal2  (308.88, 2.00)       3.00 um  8.005 mA   16.7%     20.8%        estimate
-======  ====  ====  =========  ===================  =======  =========  ========  ===========  ========
+======  ====  ====  =========  ===================  =======  ==========  ======  ===========  ======  ========
+Level   Rail  Item  Layer      Place (um)           Size     Workload    Share   1.25 x peak  Share   Basis
+======  ====  ====  =========  ===================  =======  ==========  ======  ===========  ======  ========
+engine  VDD   wire  Metal1     (1272.90, 105.84)    0.44 um  0.0579 mA   13.2%   0.0781 mA    17.8%   layout
+engine  VDD   via   Via4       (1308.00, 105.84)    7 cuts   0.0380 mA   1.4%    0.0512 mA    1.8%    layout
+engine  VDD   tap   TopMetal1  (480.00, 413.91)     3.00 um  0.683 mA    1.5%    0.922 mA     2.1%    layout
+engine  VSS   wire  Metal1     (1292.93, 86.99)     0.25 um  0.0338 mA   13.5%   0.0456 mA    18.3%   layout
+engine  VSS   via   Via4       (1290.00, 94.50)     7 cuts   0.0390 mA   1.4%    0.0526 mA    1.9%    layout
+engine  VSS   tap   TopMetal1  (462.00, 413.91)     3.00 um  0.684 mA    1.5%    0.923 mA     2.1%    layout
+top     VDD   wire  TopMetal2  (1514.88, 7.12)      3.00 um  8.982 mA    18.7%   12.019 mA    25.0%   estimate
+top     VDD   via   TopVia2    (2738.88, 1741.68)   3 cuts   4.725 mA    15.8%   6.322 mA     21.1%   estimate
+top     VDD   tap   TopMetal2  (1514.88, 2.00)      3.00 um  8.982 mA    18.7%   12.019 mA    25.0%   estimate
+top     VSS   wire  Metal1     (1530.84, 219.39)    0.26 um  0.0577 mA   22.2%   0.0772 mA    29.7%   estimate
+top     VSS   via   TopVia2    (308.88, 1732.68)    3 cuts   4.636 mA    15.5%   6.203 mA     20.7%   estimate
+top     VSS   tap   TopMetal2  (1532.88, 2.00)      3.00 um  8.935 mA    18.6%   11.956 mA    24.9%   estimate
+======  ====  ====  =========  ===================  =======  ==========  ======  ===========  ======  ========
 
 The engine's VDD wire is the Metal1 rail itself, beside the input buffers
-where the drop is worst. Its VSS wire and both of the top's wires are links
-by which the analysis joins a cell's terminal to its rail. They are measured
-across the cell's pin finger, so they overstate the rail.
+where the drop is worst. Its VSS wire and the top's VSS wire are the links
+by which the analysis joins a cell's terminal to its rail, measured across
+the cell's pin, so they overstate the rail. The top's VSS wire lies among
+the spine's cells. Its worst VDD wire is the TopMetal2 strap just inside
+the middle south tap, which carries that tap's whole current. The top's
+worst vias are TopVia2 arrays under the outermost taps of the north edge.
+The highest share of all, 29.7% at 1.25 times peak, is under half of the
+60% limit.
 
 1.3 Taps
 --------
@@ -87,223 +94,183 @@ The top's ten taps of each rail are TopMetal2 sources of
 ``signoff/froe_tcd.toml``, 3 um wide, five on the south edge (y = 2.00 um)
 and five on the north edge (y = 1751.92 um). The VDD taps lie at
 x = 290.88 + 612 k um, the VSS taps 18 um east of them. Their currents at the
-workload are listed below, from west to east, and are estimates.
+workload are listed below from west to east, and are estimates.
 
 ==========  =======  =======  =======  =======  =======
 Taps        1        2        3        4        5
 ==========  =======  =======  =======  =======  =======
-VDD south   7.95 mA  7.94 mA  7.76 mA  8.00 mA  8.03 mA
-VDD north   7.88 mA  7.87 mA  7.40 mA  7.93 mA  7.96 mA
-VSS south   8.01 mA  7.98 mA  7.74 mA  7.96 mA  7.98 mA
-VSS north   7.94 mA  7.91 mA  7.38 mA  7.89 mA  7.92 mA
+VDD south   8.24 mA  8.24 mA  8.98 mA  8.34 mA  8.35 mA
+VDD north   8.18 mA  8.18 mA  8.85 mA  8.28 mA  8.30 mA
+VSS south   8.32 mA  8.31 mA  8.94 mA  8.30 mA  8.31 mA
+VSS north   8.26 mA  8.25 mA  8.79 mA  8.24 mA  8.25 mA
 ==========  =======  =======  =======  =======  =======
 
-The mean is 7.87 mA on each rail, and the least tap carries 94.0% of it on
-VDD and 93.7% on VSS, against the 25% rule. At 1.25 x peak the taps carry
-9.22 to 10.03 mA. The middle north tap, over the spine, carries the least.
+The mean is 8.40 mA on VDD and 8.39 mA on VSS (84.0 mA per rail), and
+the least tap carries 97.4% of it on VDD and 98.2% on VSS, against the 25%
+rule. The middle taps, over the spine, carry the most. At 1.25 times peak
+the taps carry 10.95 to 12.02 mA, 112.3 mA per rail.
 
-The engine's taps are its 37 TopMetal1 pins of each rail. The report gives
-only the worst of them, and the others were summed in the same way from the
-same run. They carry 0.477 mA on average, VDD 0.235 to 0.678 mA and VSS
-0.257 to 0.686 mA, the least near the west and east ends. The exception is
-the 1.64 um VSS strap at the east edge (x = 1313.64 um, from y = 116.55 um
-up), which carries 0.0001 mA. Of its 94 TopVia1 stacks, the analysis gives
-current only to the lowest (0.05 uA), although the DEF stacks every one down
-to Metal1. The strap feeds only rails that hold no cell (section 1.5). The
-engine's check now holds every pin to a share of its rail's mean (section 3),
-so this layout fails it.
+The engine's taps are its TopMetal1 pins, 37 on VDD and 36 on VSS. The
+VDD pins carry 0.201 to 0.683 mA (mean 0.481 mA, 41.8% to 142.2% of it) and
+the VSS pins 0.229 to 0.684 mA (mean 0.494 mA, 46.4% to 138.5%), the least
+at the west end. Every pin lies within the band of 25% to 200% of its
+rail's mean. The report lists every pin with its current and share.
 
 1.4 Clock Trunk
 ---------------
 
 The trunk runs from the top's ``core_clk`` pin through its seven nets to the
 engine pins, and in the engine through the port net and the root buffer's
-net. The currents are listed below, with the shares at 1.25 x peak. Only the
-average is judged, and RMS and peak are shown against the same limit at the
-trunk width, and RMS also at the pin accesses. The segments are counted as
-those at the trunk rule plus the pin accesses at the default width, and the
-last column gives the longest access.
+net. The currents are listed below, at 153.85 MHz (each run's own 6.5 ns
+period) and the clock slew of each run (76 ps in the engine, 58 ps at the
+top). Only the average is judged. RMS and peak are shown against the same
+limit at the trunk width, and RMS also at the pin accesses. The segments are
+counted as those at the trunk rule plus the pin accesses at the default
+width, and the last column gives the longest access.
 
-=====================  ========  ========  ========  =======  =======  ======  =======  =========  ========
-Net                    Segments  Iavg mA   Irms mA   Ipk mA   Avg %    RMS %   Peak %   RMS pin %  Pin run
-=====================  ========  ========  ========  =======  =======  ======  =======  =========  ========
-top ``core_clk``       4 + 2     0.0036    0.0568    0.451    1.12     8.87    70.4     17.75      0.96 um
-``clk_spine2040``      2 + 1     0.0057    0.0907    0.720    1.78     14.17   112.5    28.34      1.26 um
-``clk_spine2039``      9 + 2     0.0130    0.2072    1.644    4.08     32.37   256.9    64.74      1.26 um
-``clk_spine2038``      3 + 2     0.0067    0.1066    0.846    2.10     16.65   132.2    33.31      0.72 um
-``clk_centre2037``     14 + 5    0.0142    0.2250    1.786    4.43     35.15   279.0    70.31      0.96 um
-``clk_east2034``       13 + 6    0.0101    0.1599    1.269    3.15     24.98   198.3    49.96      1.69 um
-``clk_west2033``       13 + 8    0.0099    0.1565    1.242    3.08     24.45   194.1    48.91      1.38 um
-engine ``core_clk``    2 + 1     0.0017    0.0250    0.188    0.52     3.91    29.3     7.82       0.84 um
-``clknet_0_core_clk``  8 + 2     0.0161    0.2408    1.806    5.02     37.63   282.3    75.26      0.84 um
-=====================  ========  ========  ========  =======  =======  ======  =======  =========  ========
+=====================  ========  ======  ======  ======  =====  =====  =========  =========  =========  ========
+Net                    Segments  C pF    Iavg    Irms    Ipk    Avg    Avg at     RMS at     Pin RMS    Pin run
+                                         mA      mA      mA     %      1.25x, %   1.25x, %   1.25x, %
+=====================  ========  ======  ======  ======  =====  =====  =========  =========  =========  ========
+top ``core_clk``       4 + 2     0.0203  0.0041  0.0617  0.460  1.03   1.29       9.63       19.27      0.96 um
+``clk_spine2600``      3 + 3     0.0323  0.0066  0.0978  0.730  1.64   2.05       15.28      30.57      0.84 um
+``clk_spine2599``      8 + 1     0.1010  0.0187  0.2784  2.078  4.66   5.83       43.50      87.00      1.26 um
+``clk_spine2598``      2 + 1     0.0383  0.0078  0.1161  0.867  1.94   2.43       18.14      36.29      0.84 um
+``clk_centre2597``     9 + 5     0.0852  0.0173  0.2582  1.927  4.32   5.41       40.35      80.69      1.26 um
+``clk_west2593``       21 + 6    0.0715  0.0145  0.2168  1.618  3.63   4.54       33.88      67.76      1.69 um
+``clk_east2594``       10 + 5    0.0717  0.0146  0.2172  1.621  3.64   4.55       33.95      67.89      1.69 um
+engine ``core_clk``    2 + 1     0.0175  0.0036  0.0467  0.306  0.89   1.11       7.29       14.58      0.84 um
+``clknet_0_core_clk``  8 + 0     0.1034  0.0191  0.2501  1.639  2.39   2.98       39.07      none       none
+=====================  ========  ======  ======  ======  =====  =====  =========  =========  =========  ========
 
-Of the 97 segments, 68 are at the trunk rule (0.40 um, twice the minimum
-width of Metal2 to Metal5), and 29 are pin accesses at the default 0.20 um.
-The longest access is 1.69 um, on ``clk_east2034``'s Metal3 at
-(1699.91 to 1701.60, 879.48), within the script's 2 um. Each report lists
-every segment with its width and twice the layer's minimum. The clock slew is
-67 ps in the engine and 60 ps at the top, and the currents are taken at
-133.33 MHz.
+Of the 91 segments, 67 are at the trunk rule (0.40 um, twice the minimum
+width of Metal2 to Metal5), and 24 are pin accesses at the default 0.20 um.
+The longest accesses are 1.69 um, on the Metal3 of ``clk_west2593`` at
+(1371.11 to 1372.80, 877.80) and of ``clk_east2594`` at (1703.75 to
+1705.44, 874.44), within the script's 2 um. The engine's root net
+now runs at the trunk rule from end to end. Its port net keeps the 0.84 um
+access to the pin on Metal5, then 3.48 um of Metal5 and a step down to
+Metal4, both at the trunk rule. The peak current reaches 325% of the
+average limit on ``clk_spine2599`` at 1.25 times peak, a figure that the kit
+gives no limit for.
 
-The engine's ``core_clk`` port net, which failed on the second pass with
-15.54 um of Metal4 at 0.20 um, now passes. Its segments are listed below.
+The trunk check keeps a fixed margin of 1.25 and does not take the IR
+check's scale of section 2. A clock trunk toggles every cycle whatever the
+data do, so the workload's peak over its average does not raise its
+current.
 
-============  =======  ====================================  =======  =======
-Net           Layer    Run (um)                              Length   Width
-============  =======  ====================================  =======  =======
-``core_clk``  Metal5   (1319.52, 69.72) to (1318.68, 69.72)  0.84 um  0.20 um
-``core_clk``  Metal5   (1318.68, 69.72) to (1310.88, 69.72)  7.80 um  0.40 um
-``core_clk``  Metal4   (1310.88, 69.72) to (1310.88, 70.14)  0.42 um  0.40 um
-============  =======  ====================================  =======  =======
+2. Peak Basis
+=============
 
-The first is the access to the pin, at the default width. The root buffer
-now stands in the pin's row at the core's east edge, so the rest is a
-7.80 um run on Metal5 and a step down to Metal4, both at the trunk rule.
+The static analysis draws each level's power of sign-off's ``power`` check,
+the average over the whole workload run. Gating of idle units lowers that
+average but not the current of a forward pass, so 1.25 times the average
+would understate the drop during a pass (Froe-TCD Trellis Decoder: Design
+Review, row N5). The check therefore scales the run to 1.25 times the peak,
+which is measured apart.
 
-1.5 Idle East VSS Strap of the Engine
--------------------------------------
+The peak is the highest power over a window of one block period. Each
+level's workload run is played again on its final netlist with the value
+changes of every net written out, cut into windows of 3,072 ns stepped by
+768 ns, and the power of each window is computed from its own value changes
+on the typical parasitics. The measurement fails if the windows' average
+misses sign-off's figure by more than 3%. The top's engines are blocks in
+its netlist, so the top's peak is its own cells' highest window plus four
+times the engine's peak. That sum is pessimistic, because the four engines'
+peaks and the top's need not coincide. The figures are listed below.
 
-The engine's 37th VSS pin is a TopMetal1 strap of the minimum width
-(1.64 um) at x = 1313.64 um, from y = 116.55 um to the north edge, in the
-strip between the sample buffer (east edge at x = 1299.53 um) and the east
-core edge (x = 1316.16 um). It was traced on the release 1.0 build of commit
-64a0833, in the final DEF, the GDS and sign-off's ir tables.
+=================================  ===============  ===============
+Figure                             ``tcd_engine``   ``froe_tcd``
+=================================  ===============  ===============
+windows                            82               48
+sign-off power, workload           21.34 mW         100.74 mW
+average of windows                 21.56 mW         101.97 mW
+agreement with sign-off            +1.03%           +2.33% (own)
+peak                               23.27 mW         109.16 mW
+peak over average                  1.0794           1.0705
+scale, 1.25 x peak over average    1.3492           1.3381
+run's power at 1.25 x peak         28.79 mW         134.80 mW
+=================================  ===============  ===============
 
-The strap holds 94 stacks, at y = 117.18 um and every 7.56 um up to
-820.26 um. Each is a single-cut TopVia1 over four-cut Via4 to Via1 arrays,
-and lands on a VSS Metal1 rail. No Metal5 strap and no macro pin lie under
-it. In the GDS every one of the 94 TopVia1 cuts reaches Metal1 through
-overlapping Metal5, Via4, Metal4, Via3, Metal3, Via2, Metal2 and Via1
-shapes, and the grid stage's connectivity check finds every VSS shape
-connected. The layout therefore has no open.
+The engine's highest window starts at 43,008 ns. Its windows lie between
+20.51 and 23.27 mW, apart from the first and the last (19.08 and
+19.79 mW), which take in the start and the end of the run. The top's own
+cells rise from 12.70 mW in the first window to 15.94 mW by the eighth and
+then stay within 15.96 to 16.08 mW until the last, which takes in the end
+of the run (15.35 mW). Their highest window starts at 24,576 ns. The top's average of windows counts the engines at the
+average of their windows, 21.56 mW.
 
-The analysis is also right. It gives 0.0545 uA to the TopVia1 of the lowest
-stack and exactly nothing to the other 93, whose rails run only across the
-strip (x = 1301.76 to 1316.16 um). Above y = 121.21 um the strip holds no
-instance, so none of the VSS terminals lies there (the 171 east of
-x = 1301.7 um are input buffers below the sample buffer). The lowest stack's
-rail, at y = 117.18 um, runs west to x = 790.56 um, but its cells stand west
-of x = 1152 um, beside other straps.
+The check multiplies every current and drop of the run by the ratio in the
+table, 1.25 times the peak over the windows' average. That ratio is applied
+to sign-off's figure, so 1.25 times peak in this report means 28.79 mW for
+the engine, not 1.25 times 23.27 mW. The analysis is linear, so a scaled
+current is exact for a grid drawing that power in the same places. The IR
+check reads the peak from the measurement's summary and stops unless it was
+taken on the same run. A check given no peak stops too, unless a figure is
+stated with ``--peak-basis-mw``, which its report then names as a stated
+basis.
 
-The cause is the floorplan's rows. The strip is the sample buffer's 20 um
-east halo, a placement blockage, but ``cut_rows`` cuts the rows only at the
-macro itself and leaves 187 rows in the strip. The VSS straps stand at
-x = 30 + 36k um, and the last (x = 1290 um) ends west of the strip, so no
-VSS strap crosses their rails. pdngen then feeds them with a strap of its own
-on the last TopMetal1 track inside the core, over those rails and the first
-shared one, and makes it a pin like the others. The VDD strap at
-x = 1308 um crosses the strip and carried 93 idle stacks into it as well.
-
-The engine grid script now removes every row whose west end lies at or east
-of the sample buffer's east edge before pdngen runs. The floorplan and grid
-stages were run with it in a scratch clone of the flow. The floorplan DEF is
-equal to release 1.0's, and the grid compares as listed below.
-
-==================================  ===================  ===================
-Figure                              Release 1.0          Fixed grid
-==================================  ===================  ===================
-rows                                404                  217
-VSS TopMetal1 pins                  37                   36
-TopVia1 stacks, x = 1313.64 um      94                   0
-TopVia1 stacks, VDD x = 1308 um     109                  15
-VDD pin at x = 1308 um, north end   824.67 um            824.26 um
-connectivity (VDD, VSS)             connected            connected
-==================================  ===================  ===================
-
-The VDD strap at x = 1308 um ends 0.41 um lower because its northmost stack
-went with the strip's last row. At the top, no TopMetal2 strap and no
-TopVia2 lies over the removed strap in any of the four engine places, and
-the VDD strap keeps its 418-cut TopVia2 array. Both changes of the engine's
-abstract are reported by the comparison with the release 1.0 abstract.
-
-The release 1.0 layout with the fixed grid put in (its rows, vias, supply
-wires and supply pins) was run through sign-off's grid, power and ir checks
-alone, and then through the engine's IR check. The results are compared below.
-
-=================================  ===================  ===================
-Figure                             Release 1.0          Fixed grid
-=================================  ===================  ===================
-power                              21.17 mW             21.17 mW
-VDD drop                           0.812 mV             0.812 mV
-VSS drop                           1.091 mV             1.090 mV
-VSS pins, mean current             37, 0.4767 mA        36, 0.4900 mA
-least pin share, VDD and VSS       49.3%, 0.0%          49.3%, 52.3%
-largest pin share, VDD and VSS     142.3%, 144.0%       142.3%, 140.1%
-pin share rule                     fails                passes
-=================================  ===================  ===================
-
-On release 1.0 the engine's check ends as follows.
-
-::
-
-   VSS: 37 pins, mean 0.4767 mA, band 25% to 200% of the mean
-   VSS: pin TopMetal1 ( 1290.00,   413.70)  3.00 um   0.3970 mA   83.3%
-   VSS: pin TopMetal1 ( 1313.64,   470.40)  1.64 um   0.0001 mA    0.0%  outside
-   IR-EM FAIL: VSS pin at (1313.64, 470.40) carries 0.0% of the mean, outside 25% to 200%
-
-The upper bound was seen to fail on a copy of the fixed grid's run in which
-the segments at the VSS pin at x = 390 um carry three times their current
-(389.9% of the mean).
-
-2. Activity, Power and Estimates
+3. Activity, Power and Estimates
 ================================
 
-Currents and drops are taken from sign-off's own ir output,
+Currents and drops are taken from sign-off's own ``ir`` output,
 ``ir/NET.current.csv`` and ``ir/NET.voltage.csv`` in each run folder. That
 analysis draws the power of sign-off's power check, on the final netlist at
-the typical corner (1.20 V, 25 C) in mode ``func``. The engine's activity
-comes from the workload run of its own bench (Test Plan, section 5.4), and
-the top's from the workload run of the chip bench (Test Plan, section 4:
-random PAM5 on all pairs at full rate, ``TAPS`` taps per pair at their
-largest magnitude, maximum noise, 44 blocks). Each check reads the run and
-mode from the run's ``report.json`` and fails unless the run is the
-workload.
+the typical corner (1.20 V, 25 C) in mode ``func`` with ``core_clk`` at
+6.5 ns. The engine's activity comes from the workload run of its own bench,
+and the top's from the workload run of the chip bench (random PAM5 on all
+pairs at full rate, ``TAPS`` taps per pair at their largest magnitude,
+maximum noise, 44 blocks). Each check reads the run and mode from the run's
+``report.json`` and fails unless the run is the workload.
 
 The power of each level is listed below.
 
-===========  ==========  ===========  ======================================================
-Level        Workload    1.25 x peak  Parts that rest on models
-===========  ==========  ===========  ======================================================
-engine       21.17 mW    26.46 mW     SRAM macros 7.65 mW (36.1%)
-top          94.44 mW    118.05 mW    4 x ``tcd_engine`` 84.68 mW (89.7%), SRAMs 1.64 mW (1.7%)
-===========  ==========  ===========  ======================================================
+===========  ==========  ==========  ===========  ======================================================
+Level        Workload    Peak        1.25 x peak  Parts that rest on models
+===========  ==========  ==========  ===========  ======================================================
+engine       21.34 mW    23.27 mW    28.79 mW     SRAM macros 6.08 mW (28.5%)
+top          100.74 mW   109.16 mW   134.80 mW    4 x ``tcd_engine`` 85.36 mW (84.7%), SRAMs 1.54 mW (1.5%)
+===========  ==========  ==========  ===========  ======================================================
 
 The SRAM Liberty gives a single power figure per pin and event, not a
 table, and the macros draw it at their LEF supply pins. At the top, each
-engine counts with the power of its own run (21.17 mW), drawn at its
-TopMetal1 pins as the abstract gives them. Every figure at the top therefore
-rests on the abstract and is marked as an estimate. At the engine, a figure
-is marked when its place lies within an SRAM outline. None of the engine's
-worst items does.
+engine counts with the power of its own run (21.34 mW), drawn at its
+TopMetal1 pins as the abstract gives them. Every figure at the top
+therefore rests on the abstract and is marked as an estimate. At the
+engine, a figure is marked when its place lies within an SRAM outline. None
+of the engine's worst items does.
 
-3. Limits
+4. Limits
 =========
 
 The Design Plan, section 8, sets the drop at 2% per rail at 1.25 times peak
-power (1.6% at the workload), and current density at 60% of the DC limit at
-1.25 times peak (48% at the workload). It gives no peak figure of its own.
-Both of its pairs differ by exactly the factor 1.25, so the peak is the
-workload's power. The workload is also the most active functional case,
-with all four engines busy. The static analysis is linear, so every current
-and drop at 1.25 times peak is the workload's multiplied by 1.25.
+power and 1.6% at the workload, and current density at 60% of the DC limit
+at 1.25 times peak. It splits the drop into 0.6% for the engine and 1.0% for
+the top at the workload. Each drop is judged twice, at the workload against
+its budget and at 1.25 times peak against 1.25 times that budget. Current
+density is judged at 1.25 times peak alone, so its share at the workload
+may reach 60% divided by the scale of section 2. The plan's 48% at the
+workload is 60% divided by 1.25, which held while the peak was taken equal
+to the workload.
 
-The checks apply the following limits. A drop is the worst terminal of the
-level against its own supply. The drops of both levels are added for the
-chip.
+The checks apply the following limits.
 
-======================================  ===========  ===========
-Limit                                   Workload     1.25 x peak
-======================================  ===========  ===========
-top, from its taps                      1.0%         1.25%
-engine, from its pins                   0.6%         0.75%
-both levels added                       1.6%         2.0%
-every wire, via and tap                 48%          60%
-least source tap, share of the mean     25%          25%
-engine pin, share of the mean           25% to 200%  25% to 200%
-trunk, average current                  48%          60%
-pin access at the default width         2 um         2 um
-======================================  ===========  ===========
+======================================  =================  ===========
+Limit                                   Workload           1.25 x peak
+======================================  =================  ===========
+top, from its taps                      1.0%               1.25%
+engine, from its pins                   0.6%               0.75%
+both levels added                       1.6%               2.0%
+every wire, via and tap, engine         44.5%              60%
+every wire, via and tap, top            44.8%              60%
+least source tap, share of the mean     25%                25%
+engine pin, share of the mean           25% to 200%        25% to 200%
+trunk, average current                  48%                60%
+pin access at the default width         2 um               2 um
+======================================  =================  ===========
+
+The check's report rounds the workload limits to 44% and 45%. The trunk
+keeps 48% and 60%, as section 1.4 explains.
 
 A wire segment is measured at its narrowest cross-section. A via resistor
 is charged to the nearest via array of its cut layer, and the array's
@@ -317,122 +284,154 @@ because the solver merges a source's node into any node up to half its
 Each engine pin is a strap that feeds the column of one strap pitch (36 um)
 around it. No column draws under a quarter or over twice the rail's mean,
 so a pin outside that band feeds nothing or also carries a neighbour's
-column. The engine's report lists every pin with its current and share.
+column.
 
-The trunk current is ``C * V * f`` at 133.3 MHz, at the corner where it is
-largest. Every segment is taken to carry the whole net's charge, which errs
-on the safe side. RMS and peak follow from the clock slew of each run. The
-kit gives only a DC average limit.
+The trunk current is ``C * V * f`` at the run's own clock rate, at the
+corner where it is largest. Every segment is taken to carry the whole net's
+charge, which errs on the safe side. RMS and peak follow from the clock slew
+of each run. The kit gives only a DC average limit.
 
-4. Engine Report
-================
+5. Reports
+==========
+
+5.1 Engine
+----------
 
 The engine's report (``build/checks/ir_engine.txt``) is excerpted below.
 
 ::
 
-   VDD: drop 0.812 mV (0.068%) at input4681/VDD (1293.57, 106.01)
-   VDD: 1.25 x peak drop 1.015 mV (0.085%), level budget 0.60% and 0.75%
-   VSS: drop 1.091 mV (0.091%) at input4631/VSS (1315.16, 102.27)
-   VSS: 1.25 x peak drop 1.364 mV (0.114%), level budget 0.60% and 0.75%
+   peak: 23.27 mW, highest window of 3072 ns from 43008 ns, over an average of 21.56 mW (82 windows, sign-off 21.34 mW), from build/checks/peak_engine.json
+   power: 21.34 mW at workload; peak/average 1.0794, so 28.79 mW at 1.25 x peak (x1.3492)
+   power: SRAM macros 6.08 mW (28.5%), estimate: single-figure Liberty power, drawn at the macros' supply pins
+   limits: 44% of the DC limit at workload, 60% at 1.25 x peak; drop at this level 0.60% at workload and 0.75% at 1.25 x peak
+   VDD: drop 0.606 mV (0.050%) at input3610/VDD (1291.17, 105.67)
+   VDD: 1.25 x peak drop 0.818 mV (0.068%), level budget 0.60% and 0.75%
+   VDD: 37 pins, mean 0.4806 mA, band 25% to 200% of the mean
+   VSS: drop 0.843 mV (0.070%) at input3632/VSS (1302.20, 86.73)
+   VSS: 1.25 x peak drop 1.137 mV (0.095%), level budget 0.60% and 0.75%
+   VSS: 36 pins, mean 0.4939 mA, band 25% to 200% of the mean
    rail item  layer      place                 size                 workload           1.25 x peak
-   VDD  wire  Metal1     ( 1271.34,   105.84)  0.44 um     0.0704 mA  16.01%     0.0881 mA  20.01%
-   VDD  via   Via4       ( 1308.00,   105.84)  7 cuts      0.0589 mA   2.10%     0.0737 mA   2.63%
-   VDD  tap   TopMetal1  (  768.00,   413.91)  3.00 um     0.6783 mA   1.51%     0.8479 mA   1.88%
-   VSS  wire  Metal1     ( 1294.01,    94.34)  0.25 um     0.0688 mA  27.50%     0.0859 mA  34.38%
-   VSS  via   Via4       ( 1290.00,   102.06)  7 cuts      0.0524 mA   1.87%     0.0655 mA   2.34%
-   VSS  tap   TopMetal1  (  390.00,   413.91)  3.00 um     0.6863 mA   1.53%     0.8579 mA   1.91%
+   VDD  wire  Metal1     ( 1272.90,   105.84)  0.44 um     0.0579 mA  13.16%     0.0781 mA  17.76%
+   VDD  via   Via4       ( 1308.00,   105.84)  7 cuts      0.0380 mA   1.36%     0.0512 mA   1.83%
+   VDD  tap   TopMetal1  (  480.00,   413.91)  3.00 um     0.6833 mA   1.52%     0.9220 mA   2.05%
+   VSS  wire  Metal1     ( 1292.93,    86.99)  0.25 um     0.0338 mA  13.53%     0.0456 mA  18.25%
+   VSS  via   Via4       ( 1290.00,    94.50)  7 cuts      0.0390 mA   1.39%     0.0526 mA   1.88%
+   VSS  tap   TopMetal1  (  462.00,   413.91)  3.00 um     0.6843 mA   1.52%     0.9233 mA   2.05%
    IR-EM PASS
 
-5. Top Report
-=============
+5.2 Top
+-------
 
 The top's report (``build/checks/ir_top.txt``) is excerpted below.
 
 ::
 
-   VDD: drop 5.271 mV (0.439%) at FILLER_224_6274/VDD (3038.64, 880.74) estimate
-   VDD: drop of both levels 0.439% + 0.068% = 0.507% (budget 1.6%), 0.634% at 1.25 x peak (budget 2.0%)
-   VDD: taps 7.95 7.94 7.76 8.00 8.03 7.88 7.87 7.40 7.93 7.96 mA, mean 7.87 mA
-   VSS: drop 5.693 mV (0.474%) at output2039/VSS (3037.89, 884.31) estimate
-   VSS: drop of both levels 0.474% + 0.091% = 0.565% (budget 1.6%), 0.707% at 1.25 x peak (budget 2.0%)
-   VSS: taps 8.01 7.98 7.74 7.96 7.98 7.94 7.91 7.38 7.89 7.92 mA, mean 7.87 mA
+   peak: 109.16 mW, highest window of 3072 ns from 24576 ns, over an average of 101.97 mW (48 windows, sign-off 100.74 mW), from build/checks/peak_top.json
+   power: 100.74 mW at workload; peak/average 1.0705, so 134.80 mW at 1.25 x peak (x1.3381)
+   power: 4 x tcd_engine at 21.34 mW = 85.36 mW (84.7%), estimate: its own run, drawn at its supply pins
+   VDD: drop 5.488 mV (0.457%) at FILLER_224_6266/VDD (3036.48, 880.74) estimate
+   VDD: drop of both levels 0.457% + 0.050% = 0.507% (budget 1.6%), 0.679% at 1.25 x peak (budget 2.0%)
+   VDD: taps 8.24 8.24 8.98 8.34 8.35 8.18 8.18 8.85 8.28 8.30 mA, mean 8.40 mA
+   VSS: drop 5.922 mV (0.494%) at output2634/VSS (3035.97, 884.31) estimate
+   VSS: drop of both levels 0.494% + 0.070% = 0.564% (budget 1.6%), 0.754% at 1.25 x peak (budget 2.0%)
+   VSS: taps 8.32 8.31 8.94 8.30 8.31 8.26 8.25 8.79 8.24 8.25 mA, mean 8.39 mA
    IR-EM PASS
 
-The trunk reports (``build/checks/trunk_engine.txt`` and
-``build/checks/trunk_top.txt``) both end in ``TRUNK PASS``.
+5.3 Peak
+--------
 
-6. Earlier Passes
-=================
+The peak reports (``build/checks/peak_engine.txt`` and
+``build/checks/peak_top.txt``) end as follows.
 
-The same checks ran on the sign-off runs of the first and second layout
-passes (Froe-TCD: Closure of Both Levels, section 6). The main figures of
-the three are compared below, at the workload. The final column is the clean
-run's.
+::
 
-==============================  =====================  =====================  =====================
-Figure                          First pass             Second pass            Final
-==============================  =====================  =====================  =====================
-engine power                    17.63 mW (chip bench)  21.16 mW               21.17 mW
-top power                       79.92 mW               94.03 mW               94.44 mW
-engine drop, VDD and VSS        0.025%, 0.027%         0.067%, 0.092%         0.068%, 0.091%
-top drop, VDD and VSS           0.486%, 0.825%         0.438%, 0.473%         0.439%, 0.474%
-both levels, VDD and VSS        0.511%, 0.852%         0.505%, 0.565%         0.507%, 0.565%
-engine worst wire               9.0%                   26.4% (VSS Metal1)     27.5% (VSS Metal1)
-top worst wire, via, tap        29.3%, 25.0%, 29.3%    21.4%, 14.8%, 16.6%    24.9%, 15.1%, 16.7%
-top taps, each rail             0.00 to 14.06 mA       7.29 to 8.01 mA        7.38 to 8.03 mA
-IR checks                       top fails              pass                   pass
-trunk checks                    pass                   engine fails           pass
-==============================  =====================  =====================  =====================
+   all cells: average of windows 21.558 mW, sign-off 21.338 mW (+1.03%, limit 3%), highest window 23.270 mW from 43008.0 ns
+   peak: 23.270 mW, average 21.558 mW, peak/average 1.0794
+   PEAK PASS
 
-On the first pass the top's five south VSS taps carried no current, and all
-66.6 mA of VSS left by the north taps. The layout had no fault. The taps
-were 10 x 4 um over the ends of 3 um straps, and the IR solver (OpenROAD's
-PSM, which sign-off's ir check runs) split each into the strap and two wings,
-with nodes on the strap's edges and none on its centre line. At a south VSS
-tap the inner ring's TopVia2 lay nearer to the strap's lowest node than the
-tap did, so the tap's only link ran 1,788 um to the north tap. A copy of the
-first-pass DEF with the taps narrowed to 3 um, run through sign-off's power
-and ir checks alone, dropped 0.383% on VDD and 0.381% on VSS, with every tap
-within 0.96 to 1.03 times the mean. ``add_supply_taps`` in
-``flow/froe_tcd/grid.tcl`` has drawn each tap at ``$strap_width`` since the
-second pass.
+   own cells: average of windows 15.738 mW, sign-off 15.379 mW (+2.33%, limit 3%), highest window 16.077 mW from 24576.0 ns
+   block: 4 x tcd_engine, peak 23.270 mW and average of windows 21.558 mW of its own run (build/checks/peak_engine.json)
+   peak: the own cells' highest window plus each block's peak, wherever each falls
+   peak: 109.157 mW, average 101.972 mW, peak/average 1.0705
+   PEAK PASS
 
-On the second pass the engine's power came from its own bench's workload
-run instead of the chip bench, which raised it from 17.63 to 21.16 mW. The
-engine's trunk check failed on the ``core_clk`` port net, which left the pin
-on 15.54 um of Metal4 at 0.20 um because the root buffer stood 15 um above
-the pin (Froe-TCD: Closure of Both Levels, section 2). The final layout
-moves the root buffer into the pin's row (section 1.4).
+6. Before and After
+===================
+
+Release 2.0's figures are those of its clean run (Froe-TCD Release 2.0:
+Records), in which the check still took the peak equal to the workload.
+The main figures of both releases are compared below.
+
+==================================  =====================  =====================
+Figure                              Release 2.0            Release 2.1
+==================================  =====================  =====================
+engine power, workload              24.79 mW               21.34 mW
+top power, workload                 113.88 mW              100.74 mW
+1.25 x peak over the workload       1.25 (peak taken       1.3492 engine,
+                                    as the workload)       1.3381 top
+engine drop, VDD and VSS            0.067%, 0.076%         0.050%, 0.070%
+top drop, VDD and VSS               0.520%, 0.559%         0.457%, 0.494%
+both levels, VDD and VSS            0.587%, 0.635%         0.507%, 0.564%
+same at 1.25 x peak                 0.734%, 0.794%         0.679%, 0.754%
+engine worst wire, workload         17.6% (VSS Metal1)     13.5% (VSS Metal1)
+top worst wire, workload            26.3% (VSS Metal1)     22.2% (VSS Metal1)
+top worst via, tap, workload        18.0%, 20.2%           15.8%, 18.7%
+top taps, each rail                 9.36 to 9.68 mA        8.18 to 8.98 mA
+worst trunk average, 1.25 x peak    7.03% (engine root)    5.83% (top spine)
+==================================  =====================  =====================
+
+The power fell by 13.9% at the engine and 11.5% at the top, and the drops
+and currents with it. The measured peak takes back part of that margin at
+1.25 times peak. The engine's root net lost its access at the default
+width, which carried its largest share in 2.0.
 
 7. Planted Faults
 =================
 
-Each check was seen to fail on a copy with one fault, through
-``make checks-faults`` in the main work tree on the same layouts, because
-``make signoff`` plants no faults. The results are listed below.
+Each check is seen to fail on a copy with one fault through
+``make checks-faults``, because ``make signoff`` plants no faults. The IR
+and trunk cases were run with the check scripts on copies of release 2.1's
+engine run, and the results are listed below.
 
-==============  ==================================================  ==========================================================
-Check           Fault                                               Result
-==============  ==================================================  ==========================================================
-IR and EM       every engine VDD current 20 times                   VDD wire at 400.3% of the DC limit at 1.25 x peak
-supply taps     top's middle north VSS tap carrying nothing         VSS tap at (1532.88, 1751.92) carries 0% of the mean
-trunk           ``clock_double`` at 0.20 um on Metal5                both engine trunk nets under twice the minimum width
-==============  ==================================================  ==========================================================
+==============  ==================================  ==============================================================
+Check           Fault                               Result
+==============  ==================================  ==============================================================
+IR and EM       every engine VDD current 20 times   VDD wire at 355.1% of the DC limit at 1.25 x peak
+IR and EM       no peak given                       stops: give the peak power once, measured or stated
+trunk           ``clock_double`` at 0.20 um on      both engine trunk nets under twice the minimum width
+                Metal5
+==============  ==================================  ==============================================================
+
+The trunk case was judged with the fixed margin of 1.25 that the check
+keeps (section 1.4). The top's tap case (its middle north VSS tap cut off) and the peak
+measurement's case (sign-off's figure doubled) were not run on release
+2.1's layouts for this report.
+
+The pin share rule was seen to fail on release 1.0's engine, whose 37th
+VSS pin, an idle strap at the east edge, fed only rows that take no cell.
+The engine's grid script has removed those rows since release 1.1, and the
+engine has had 36 VSS pins since. Release 1.0's check ended as follows.
+
+::
+
+   VSS: 37 pins, mean 0.4767 mA, band 25% to 200% of the mean
+   VSS: pin TopMetal1 ( 1313.64,   470.40)  1.64 um   0.0001 mA    0.0%  outside
+   IR-EM FAIL: VSS pin at (1313.64, 470.40) carries 0.0% of the mean, outside 25% to 200%
 
 8. Open Points
 ==============
 
 - The top's drop and every current at the top rest on the engine's
-  abstract and its run's total power, spread over its pins.
-- The engine's idle east VSS strap (section 1.5) is removed by the grid
-  script, and the engine's pins lose one VSS rectangle. That grid has been
-  built only through the grid stage and judged on the release 1.0 layout
-  with the new grid put in, not yet through a whole engine run.
+  abstract and its run's total power, spread over its pins. The macros'
+  power is the Liberty's single figure.
+- The top's peak adds four engine peaks and its own cells' peak, which need
+  not fall in the same window. No whole-chip window was measured.
 - BIST runs March C- on all 14 macros at once, and no power run covers that
   mode. The peak is taken from the functional workload.
 - The tap currents depend on how the solver merges its nodes (5 um reach).
   A tap that the solver leaves unjoined is caught by the 25% rule.
 - RMS and peak currents of the trunk are not judged, because the kit gives
   no limit for them.
-- Electromigration of signal nets other than the trunk is not checked.
+- The dynamic drop and electromigration of signal nets other than the trunk
+  are not checked.

@@ -80,6 +80,15 @@ flat           both      2.0 working build       +0.096     0        +0.081     
 sign-off       engine    2.0, clean, PASS        +0.125     0        +0.081    0         0            1,092,722
 sign-off       top       2.0, clean, PASS        +0.097     0        +0.116    0         0            5,377,098
 flat           both      2.0 clean run, 512bb83  +0.096     0        +0.081                           5,377,098
+sign-off       engine    2.1, first RTL, slack   +0.259     0        +0.080    0         0            1,092,722
+sign-off       engine    2.1, memories early     +0.352     0        +0.078    0         0            1,092,722
+route          top       2.1, engine row taller  -          -        -         0         9,032        5,377,098
+sign-off       engine    2.1, working, PASS      +0.378     0        +0.086    0         0            1,092,722
+sign-off       top       2.1, tree trial, FAIL   +0.096     0        +0.124    0         0            5,377,098
+flat           both      2.1 tree trial          +0.095     0        +0.081                           5,377,098
+sign-off       engine    2.1, clean, PASS        +0.378     0        +0.086    0         0            1,092,722
+sign-off       top       2.1, clean, PASS        +0.004     0        +0.113    0         0            5,377,098
+flat           both      2.1 clean run, a0f1e7d  +0.004     0        +0.086                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 The flat rows are the project's flat timing of both levels
@@ -111,6 +120,10 @@ first pass layouts       first layout pass, top with the first       +0.284 (fun
                          d7bcc20
 2.0 clean run, 512bb83   release 2.0's final layouts, clean          +0.096 (func, bist)     +0.096
                          ``make signoff`` of commit 512bb83
+2.1 tree trial           2.1 layouts with the top's tree built       +0.095 (func, bist)     +0.095
+                         without drive-16 cells, taken back
+2.1 clean run, a0f1e7d   release 2.1's final layouts, clean          +0.004 (func, bist)     +0.004
+                         ``make signoff`` cloned at 8f663e2
 =======================  ==========================================  ======================  ============
 
 2. Records
@@ -147,7 +160,13 @@ registers at the engine boundary, then with the BIST fail flags held beside
 the engines. The engine's first sign-off failed on its configuration's
 ``REVISION`` and on the record file, the top's on ``levels`` and the record
 file; the working rows are the runs with ``--record``, and the rows "2.0,
-clean" are the clean ``make signoff`` of commit 512bb83.
+clean" are the clean ``make signoff`` of commit 512bb83. The rows from "2.1" on are
+release 2.1's layouts (``release_2_1.rst``): the engine with its power
+changes, first with the memory clocks one tree stage early (not adopted),
+the top first on an engine one row taller (router faults at the engine's
+pins), then with its tree built without drive-16 cells (taken back after the
+slow timed run failed), and the rows "2.1, clean" are the clean
+``make signoff`` that was cloned at 8f663e2 for release 2.1 (a0f1e7d).
 
 =========================  =================================================
 Record                     Content
@@ -172,4 +191,10 @@ Record                     Content
                            faults G1 to G6, clean run and release runs
 ``release_1_2.rst``        release 1.2: the metal ECO, its sign-off and checks,
                            faults H1 and H2, clean run and release run
+``release_1_3.rst``        release 1.3: new base layers, the speed survey,
+                           clean run and release runs
+``release_2_0.rst``        release 2.0: the 153.8 MHz grade, clean run and
+                           release runs
+``release_2_1.rst``        release 2.1: power recovery, the breakdown, clean
+                           run and release runs
 =========================  =================================================
