@@ -332,7 +332,8 @@ bit 0 to its tie-high cell ``u_high0`` by a new Metal2 bridge, leaves bits
 1 to 3 on their tie-low cells, and reads 0x0101. Release 1.3 has base
 revision 2 with every buffer on its tie-low cell, and reads 0x0200. Release
 2.0 has base revision 3 with every buffer on its tie-low cell, and reads
-0x0300. No reset, mode or command changes the register.
+0x0300, and release 2.1 has base revision 4 and reads 0x0400. No reset,
+mode or command changes the register.
 
 The fields are listed below.
 

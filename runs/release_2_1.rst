@@ -63,7 +63,8 @@ tcd_engine, --release                 SIGNOFF PASS    30 checks passed; the kit'
 froe_tcd, --release                   SIGNOFF PASS    31 checks passed
 release 2.0 against the new lock      LOCK FAIL       ``signoff lock`` in a worktree of 512bb83: both
                                                       limits files differ
-.ci/run, a clean clone                passed          @@CI@@
+.ci/run, a clean clone                passed          411 s with an empty HOME, at commit b8ca680,
+                                                      after which only documents changed
 ====================================  ==============  ==============================================
 
 The whole runs and checks printed the lines below.
