@@ -189,7 +189,10 @@ alone rebuilds every result from the committed files, and `make signoff`
 rebuilds both levels to GDS, runs the whole sign-off of each, then the
 project's own checks, builds and checks the hand-off views, and compares
 both routed levels with release 2.1's base-layer records. `make classes`
-reports the speed survey's endpoint classes on the signed-off layouts, and
+reports the speed survey's endpoint classes on the signed-off layouts,
+`make power-breakdown` breaks each level's workload power down by unit,
+clock gate, cell class and macro, `make peak-engine peak-top` measures the
+peak power over one block period that the IR check scales to, and
 `make survey` times the layouts flat at the core clock `SURVEY_PERIOD`
 (6.5 ns unless set). A stage reruns only when the content of its inputs
 changes.
@@ -214,7 +217,7 @@ Tools the project needs:
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan, grid, placement, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, versions |
-| `checks/` | the project's own checks: scan shift, reset, flat timing, IR and current density, trunk, antennas, netlist function, whole-chip netlist, views |
+| `checks/` | the project's own checks: scan shift, reset, flat timing, power breakdown, peak power, IR and current density, trunk, antennas, netlist function, whole-chip netlist, views |
 | `signoff/` | sign-off configurations and locked limits |
 | `designs/` | design description of the engine level |
 | `runs/` | run records and layout pictures |
