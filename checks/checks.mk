@@ -392,7 +392,7 @@ bench_run_timed = start=$$(date +%s.%N); \
 	$(call timing_violations,$(2)/sim.log) > $(2)/violations.txt || rm -f $(2)/violations.txt
 
 # $(call chip_timed_setup,DIR,TOP_RUN,CORNER,TESTS,PLAN_OPTIONS): both SDF files
-# of one corner, a laypnr session each, the wrapper and the runs' file lists.
+# of one corner, a place-and-route session each, the wrapper and the runs' file lists.
 # The bench changes its inputs at the clock ports, while their budgets are
 # counted from the mean clock arrival inside, so the inputs are delayed by
 # that corner's arrival.
