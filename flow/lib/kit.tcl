@@ -20,6 +20,16 @@ set scan_twins {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
+# Hold margin of every hold repair of both levels, in ns. The kit's SRAMs
+# ask up to 0.64 ns of hold at the fast corner, from tables in which the
+# figure falls by 0.3 ns and more across the transitions at the pin, so the
+# hold that an SRAM input keeps moves with each change of its wire and load:
+# in the first routed engine, repair on the global routes met this margin
+# and the detailed wires took 0.09 ns of it back. The flat timing check asks
+# the same figure at every SRAM input at the fast corner in every mode, on
+# sign-off's extraction.
+set hold_margin 0.1
+
 set row_height 3.78
 set site_width 0.48
 

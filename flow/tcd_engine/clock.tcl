@@ -118,8 +118,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
 
-# Hold into the SRAMs needs 0.1 ns more than the Liberty asks
-repair_timing -hold -hold_margin 0.1
+# Hold margin of flow/lib/kit.tcl
+repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement
 

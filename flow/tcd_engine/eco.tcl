@@ -38,7 +38,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell are routed again
