@@ -7,7 +7,7 @@
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
         check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top check-antenna-top \
-        check-boundary-fault check-antenna-faults check-spares check-spares-engine check-spares-top \
+        check-boundary-fault check-sram-hold-fault check-antenna-faults check-spares check-spares-engine check-spares-top \
         check-chip-netlist chip-netlists check-chip-bench check-chip-scan check-chip-reset check-chip-sdf \
         bench-sim
 
@@ -547,6 +547,7 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists peak-engine
 	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_CORNER_slow).spef
 	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,slow,workload))
 	$(MAKE) check-boundary-fault
+	$(MAKE) check-sram-hold-fault
 	$(MAKE) check-antenna-faults
 	$(MAKE) check-base-layers-fault
 	$(MAKE) check-power-breakdown-fault
@@ -561,7 +562,7 @@ CHECK_BOUNDARY_FAULT := $(CHECK_FAULTS)/boundary
 check-boundary-fault:
 	rm -rf $(CHECK_BOUNDARY_FAULT) && mkdir -p $(CHECK_BOUNDARY_FAULT)
 	net=$$(awk '/ u_engine0 \(/,/\);/' $(CHECK_TOP_V) | sed -n 's/.*\.ctl_enable(\([^)]*\)).*/\1/p') && \
-	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 100 \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 3 \
 	  $(CHECK_BOUNDARY_FAULT)/slow_1p08V_125C.spef
 	$(call check_fails,export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' \
 	  FLAT_SDC_DIR=constraints/froe_tcd FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
@@ -570,6 +571,26 @@ check-boundary-fault:
 	  timeout 1800 $(PNR) checks/flat_timing.tcl > $(CHECK_BOUNDARY_FAULT)/func_slow.log 2>&1; \
 	  grep '^FLAT' $(CHECK_BOUNDARY_FAULT)/func_slow.log; \
 	  ! grep -q '^FLAT FAIL: .*input class control at' $(CHECK_BOUNDARY_FAULT)/func_slow.log)
+
+# Hold into the SRAMs: the clock leaf net of an engine's first survivor macro
+# three times heavier at the fast corner, which clocks the macro later and must
+# take its inputs' hold under the margin. The net is found by the macro's
+# clock pin, because the leaf numbers change with each layout.
+CHECK_SRAM_HOLD_FAULT := $(CHECK_FAULTS)/sram_hold
+
+check-sram-hold-fault:
+	rm -rf $(CHECK_SRAM_HOLD_FAULT) && mkdir -p $(CHECK_SRAM_HOLD_FAULT)
+	net=$$(grep -o -m1 'u_survivor_store\.u_survivor0\.u_macro  *(\.A_CLK([^)]*)' $(CHECK_ENGINE_V) | sed 's/.*A_CLK(//; s/)$$//') && \
+	test -n "$$net" && \
+	python3 checks/faults.py scale-cap $(CHECK_ENGINE_RUN)/parasitics/fast_1p32V_m40C.spef "$$net" 3 \
+	  $(CHECK_SRAM_HOLD_FAULT)/fast_1p32V_m40C.spef
+	$(call check_fails,export FLAT_TOP=tcd_engine FLAT_NETLISTS='$(CHECK_ENGINE_V)' \
+	  FLAT_SDC_DIR=constraints/tcd_engine FLAT_MEMORIES='$(CHECK_ENGINE_MEMORIES)' \
+	  FLAT_PARASITICS='=$(CHECK_SRAM_HOLD_FAULT)/@CORNER@.spef' \
+	  FLAT_MODE=func FLAT_CORNER=fast FLAT_RESULT=$(CHECK_SRAM_HOLD_FAULT)/func_fast.txt; \
+	  timeout 1800 $(PNR) checks/flat_timing.tcl > $(CHECK_SRAM_HOLD_FAULT)/func_fast.log 2>&1; \
+	  grep '^FLAT' $(CHECK_SRAM_HOLD_FAULT)/func_fast.log; \
+	  ! grep -q '^FLAT FAIL: .*SRAM hold slack' $(CHECK_SRAM_HOLD_FAULT)/func_fast.log)
 
 # Antennas: the top's GDS without its antenna diodes
 check-antenna-faults:

@@ -157,6 +157,70 @@ if {$corner eq "slow"} {
 
 close $out
 
+# ----------------------------------------------------------------------------
+# Hold into the SRAMs, at the fast corner
+# ----------------------------------------------------------------------------
+
+# The worst hold slack at each SRAM's timed inputs, against the hold margin
+# that every repair of the flow keeps (flow/lib/kit.tcl), listed by instance
+# in sram_hold_MODE_fast.txt. Pins without a hold check (supplies, delay
+# settings) are left out, and an SRAM with no timed input fails.
+if {$corner eq "fast"} {
+  set sram_result [file join [file dirname $result] sram_hold_${mode}_$corner.txt]
+  file delete -force $sram_result
+  set sram_pins {}
+  set instances {}
+  foreach memory $::env(FLAT_MEMORIES) {
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $memory"] {
+      lappend instances [get_full_name $cell]
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+          lappend sram_pins $pin
+        }
+      }
+    }
+  }
+  if {[llength $instances] == 0} {
+    fail "no SRAM of $::env(FLAT_MEMORIES)"
+  }
+  set paths [find_timing_paths -path_delay min -to $sram_pins -sort_by_slack \
+               -group_path_count [llength $sram_pins] -endpoint_path_count 1]
+  set worst_by_instance {}
+  set timed 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set pin [get_full_name [get_property $path endpoint]]
+    set instance [join [lrange [split $pin /] 0 end-1] /]
+    incr timed
+    if {![dict exists $worst_by_instance $instance] || $slack < [lindex [dict get $worst_by_instance $instance] 0]} {
+      dict set worst_by_instance $instance [list $slack $pin [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  set out [open $sram_result w]
+  puts $out "# mode corner instance slack margin pin startpoint (ns), $timed timed pins"
+  foreach instance [lsort $instances] {
+    if {![dict exists $worst_by_instance $instance]} {
+      close $out
+      fail "SRAM $instance has no timed input in $mode"
+    }
+    lassign [dict get $worst_by_instance $instance] slack pin startpoint
+    puts $out [format "%-6s %-5s %-40s %8.3f %6.3f  %s %s" $mode $corner $instance $slack $::hold_margin $pin $startpoint]
+  }
+  close $out
+
+  # The worst of them joins the result, for the verdict
+  set out [open $result a]
+  set worst {}
+  dict for {instance entry} $worst_by_instance {
+    if {$worst eq "" || [lindex $entry 0] < [lindex $worst 0]} {
+      set worst $entry
+    }
+  }
+  puts $out [format "%-6s %-5s %-9s %8.3f  %s from %s (%d SRAMs, %d timed pins)" $mode $corner sram-hold \
+    [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] [llength $instances] $timed]
+  close $out
+}
+
 # Named boundary pins: the worst setup and hold paths through them, as
 # ordinary timed paths of the flat design
 set through_modes [expr {[info exists ::env(FLAT_THROUGH_MODES)] ? $::env(FLAT_THROUGH_MODES) : $mode}]
@@ -419,8 +483,14 @@ foreach line [split [read $in] \n] {
   if {$figure eq "skew" && $value > $skew_limit} {
     lappend failed "skew $value ns over $skew_limit"
   }
+  if {$figure eq "sram-hold" && $value < $::hold_margin} {
+    lappend failed "SRAM hold slack $value ns under the margin of $::hold_margin ns at [lindex $line 4]"
+  }
 }
 close $in
+if {$corner eq "fast" && ![regexp -line {^\S+\s+\S+\s+sram-hold\s} [read [set in [open $result]]][close $in]]} {
+  fail "no SRAM hold line in $result"
+}
 
 # Boundary: every class timed, or untimed by name, and inside its budget
 if {$boundary_wanted} {
