@@ -124,9 +124,9 @@ module tcd_input_stage
   // ==========================================================================
 
   // Taken with the run's first sample, when the window unit takes W and T.
-  // Only a low in that first cycle needs the register's value directly, as
-  // no measurement step has begun yet.
-  assign fast = sample_first ? (clock_divider == DIVIDER_FAST) : run_fast;
+  // Outside a run and in the run's first cycle the gap window follows the
+  // register directly, as no measurement step has begun yet.
+  assign fast = (run_active & ~sample_first) ? run_fast : (clock_divider == DIVIDER_FAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -147,7 +147,7 @@ module tcd_input_stage
   assign low_in_run = run_active & ~ffe_valid_q;
   assign gap_now    = low_in_run & (low_window != '0);
   assign run_end    = run_active & (gap_now | restart | bist_request);
-  assign run_start  = ~run_active & ffe_valid_q & (quiet == '0) & ~restart & ~bist_request;
+  assign run_start  = ~run_active & ffe_valid_q & (quiet == '0) & (low_window == '0) & ~restart & ~bist_request;
   assign take       = ffe_valid_q & ((run_active & ~run_end) | run_start);
 
   // Quiet period, the later of overlapping ones
@@ -190,13 +190,15 @@ module tcd_input_stage
   assign next_valid = take;
   assign next_first = run_start;
 
-  // Gap detection, blind to lows before the run
+  // Gap window, loaded by every low cycle, in a run or out of one. A low
+  // while it is open is a gap in a run. A run starts only while it is
+  // closed, G edges or more after the last low, so that the first low of a
+  // run is never the second of a pair and a low before the run, such as a
+  // sample lost in the quiet period, only delays the start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       low_window <= '0;
-    else if (run_start)
-      low_window <= '0;
-    else if (low_in_run)
+    else if (!ffe_valid_q)
       low_window <= gap_span;
     else if (low_window != '0)
       low_window <= low_window - 1'b1;

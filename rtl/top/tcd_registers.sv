@@ -60,7 +60,7 @@ module tcd_registers
   localparam logic [3:0]  CODE_READ_ONLY   = 4'd4;
 
   localparam logic [15:0] ID_VALUE         = {12'h7C0, 4'(TAPS)};
-  localparam logic [7:0]  BASE_REVISION    = 8'd4;
+  localparam logic [7:0]  BASE_REVISION    = 8'd5;
 
   // Fixed latency of the decoder in rx_clk cycles, from the edge at which
   // the FFE takes a sample to the edge at which the PCS takes its decision
