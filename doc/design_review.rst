@@ -51,8 +51,10 @@ R9      high      After a restart or a short gap the old block still ran in its 
 R10     medium    A stamp measured at a moving phase gave 544 cycles in one run     The time base is measured eight cycles after the run's first    ``restarts`` (latency compared across runs at many
                   and 545 in the next, so PTP timestamps were 8 ns off until the    low ``ffe_valid`` cycle, away from any count transition.        phases)
                   next restart, while a spread measured within one run was 0.
-R11     high      One missing sample looked like the normal idle cycle, so the run  Two low ``ffe_valid`` cycles within 12 are a gap; legal         ``gaps`` (one missing sample at every phase)
-                  went on one sample late with no error.                            traffic has them 15 or 16 apart.
+R11     high      One missing sample looked like the normal idle cycle, so the run  Two low ``ffe_valid`` cycles in a run within ``G`` edges (11    ``gaps`` (one missing sample at every phase),
+                  went on one sample late with no error. Where the sample was       at divider 15, 4 at 13) are a gap; legal traffic has them 15    ``startloss`` (quiet periods ending 1 to 3 edges
+                  among the run's first ones and the run began just after a legal   to 17 or 5 or 6 apart. Every low loads the window, also before  after a legal low, one sample lost at each of the
+                  low, that low lay outside the window and no gap was seen.         a run, and a run starts only once the window has closed.        first positions)
 R12     medium    Tap words written with pauses reached an engine at its            Taps are written into shadow registers and committed at once;   ``config`` (taps written with pauses across block
                   ``win_first`` half updated, mixing old and new taps in a block.   blocks take the committed set at their start.                   starts, then committed)
 ======  ========  ================================================================  ==============================================================  ==================================================

@@ -688,9 +688,10 @@ to 4 read 0, and bits 3 to 0 hold the metal revision. Release 1.1 reads
 0x0100, which is base revision 1 and metal revision 0. Release 1.2 reads
 0x0101, metal revision 1, and release 1.3 reads 0x0200, base revision 2
 and metal revision 0. Release 2.0 reads 0x0300, base revision 3 and metal
-revision 0, and release 2.1 reads 0x0400, which is base revision 4 and
-metal revision 0. The whole-chip netlist runs of each release read its
-value. The Interface, section 8.5, gives the register and its access rules.
+revision 0. Release 2.1 reads 0x0400, which is base revision 4 and metal
+revision 0, and release 2.2 reads 0x0500, base revision 5. The whole-chip
+netlist runs of each release read its value. The Interface, section 8.5,
+gives the register and its access rules.
 
 Each metal bit ``i`` is the output of the buffer
 ``u_metal_revision.u_bit<i>``, whose input is tied low by

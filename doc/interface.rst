@@ -87,7 +87,8 @@ Divider  core_clk    16 core periods equal   ``ffe_valid`` low    Low cycles apa
 ---------
 
 A run starts with the first sample transferred at or after the edges given
-below, while ``mbist_en`` is low.
+below, while ``mbist_en`` is low and the gap window of section 4.3 is
+closed.
 
 =============================  ==============================================
 Event                          First sample of the next run
@@ -114,11 +115,19 @@ sets ``ERRORS.GAP``; a restart, a reset and BIST set nothing.
 4.3 Gaps
 --------
 
-During a run, ``ffe_valid`` low at edge ``g`` when it was also low at any of
-edges ``g - G`` to ``g - 1`` is a gap, with ``G`` = 11 when the run's divider
-is 15 and ``G`` = 4 when it is 13 (section 8.7). The run ends at edge ``g``.
-The first low cycle of a run never counts as the second low of a gap,
-whatever came before the run.
+Every low cycle of ``ffe_valid``, in a run or out of one, opens the gap
+window: a low at edge ``e`` opens edges ``e + 1`` to ``e + G``, and each low
+replaces the window of the low before it. ``G`` is 11 at divider 15 and 4 at
+divider 13, taken from the run's divider for a low in a run and from the
+divider that CLOCK holds at edge ``e`` for a low outside one (section 8.7).
+
+During a run, ``ffe_valid`` low at an edge inside the window of the low
+before it is a gap, and the run ends at that edge. A run starts only after
+the window has closed, so its first low never completes a gap. A low before
+the run's first sample, such as that of a sample lost in the quiet period,
+delays the start until the window closes and sets nothing. A sample lost in
+a run, among its first samples or later, adds a low within ``G`` edges of a
+legal low of the same run, so it always ends the run by a gap.
 
 4.4 Windows and taps
 --------------------
@@ -332,8 +341,9 @@ bit 0 to its tie-high cell ``u_high0`` by a new Metal2 bridge, leaves bits
 1 to 3 on their tie-low cells, and reads 0x0101. Release 1.3 has base
 revision 2 with every buffer on its tie-low cell, and reads 0x0200. Release
 2.0 has base revision 3 with every buffer on its tie-low cell, and reads
-0x0300, and release 2.1 has base revision 4 and reads 0x0400. No reset,
-mode or command changes the register.
+0x0300, release 2.1 has base revision 4 and reads 0x0400, and release 2.2
+has base revision 5 and reads 0x0500. No reset, mode or command changes the
+register.
 
 The fields are listed below.
 

@@ -289,28 +289,44 @@ Divider  core_clk  16 core periods      Low cycles  Legal low spacing  Span G
 13       6.5 ns    13 receive, 104 ns   3 in 16     5 or 6 edges       4
 =======  ========  ===================  ==========  =================  ======
 
-During a run, a low cycle at most ``G`` cycles after another low cycle of the
-same run is a gap: a sample was lost, the run ends and the error is
-reported. The spacing of 15 or 16 edges at divider 15 becomes 17 at the
-clocks' tolerance. At divider 13 the spacing is 5 or 6 at every phase and
-tolerance, because a core edge that follows an empty period lies 0 to
-1.5 ns before a receive edge, and the phase then advances by 1.5 ns a core
-period until the next empty period, 5 or 6 periods later. A lost sample
-adds a low cycle at most 8 edges (divider 15) or 3 edges (divider 13) from
-the nearest legal one, so ``G`` must be at least 8 or 3 to see it, and it
-must stay under the shortest legal spacing, 15 or 5. The values 11 and 4
-meet both bounds.
+During a run, a low cycle at most ``G`` cycles after the low cycle before it
+is a gap: a sample was lost, the run ends and the error is reported. The
+spacing of 15 or 16 edges at divider 15 becomes 17 at the clocks' tolerance.
+At divider 13 the spacing is 5 or 6 at every phase and tolerance, because a
+core edge that follows an empty period lies 0 to 1.5 ns before a receive
+edge, and the phase then advances by 1.5 ns a core period until the next
+empty period, 5 or 6 periods later. A lost sample adds a low cycle at most 8
+edges (divider 15) or 3 edges (divider 13) from the nearest legal one, so
+``G`` must be at least 8 or 3 to see it, and it must stay under the shortest
+legal spacing, 15 or 5. The values 11 and 4 meet both bounds.
+
+The bound needs the legal low next to a lost one inside the window, also
+where that legal low came just before the run. Every low cycle therefore
+loads the window, in a run or out of one, and a run starts only at an edge
+more than ``G`` edges after the last low. A run's first low then lies more
+than ``G`` edges after every earlier low and never completes a gap, and the
+legal low within 8 or 3 edges of a sample lost in the run is a low of the
+same run. A low before the run's first sample, legal or from a sample lost
+in the quiet period, only delays the start until the window closes, 12 edges
+after the low at divider 15. At divider 13 a run can therefore start only at
+the fifth edge of a spacing of 6, which comes at least once in 16 edges.
 
 The first low cycle of a run also fixes the phase of the clocks for the
-run's time base (section 4.6). With ``ffe_valid`` low at edge ``L``, no
-receive edge fell between core edges ``L - 4`` and ``L - 3`` (section 3 of
-the interface specification), so edge ``L - 3`` lies less than the
-difference of the periods before a receive edge: 0 to 0.5 ns at divider 15
-and 0 to 1.5 ns at divider 13. The count synchronizer's first stage takes
-its sample ``k`` core periods after edge ``L - 3``. That sample must lie at
-least 2.5 ns from every receive edge over the whole range of phases, so that
-the Gray count has settled and reads as one value. The choice for each
-divider is given below.
+run's time base (section 4.6). That low is a legal one whenever the time
+base is used. At divider 13 it is always the legal low at the edge after the
+run's first sample, because the run can only start at the fifth edge of a
+spacing of 6. At divider 15 it comes at least 13 edges after the last low
+before the run, so the next legal low follows a lost sample's low within 4
+edges (17 - 13), and that gap ends the run before the stamp step. With
+``ffe_valid`` low at edge ``L`` in a legal stream, no receive edge fell
+between core edges ``L - 4`` and ``L - 3`` (section 3 of the interface
+specification), so edge ``L - 3`` lies less than the difference of the
+periods before a receive edge: 0 to 0.5 ns at divider 15 and 0 to 1.5 ns at
+divider 13. The count synchronizer's first stage takes its sample ``k`` core
+periods after edge ``L - 3``. That sample must lie at least 2.5 ns from
+every receive edge over the whole range of phases, so that the Gray count
+has settled and reads as one value. The choice for each divider is given
+below.
 
 =======  ==================  ================  ===========  =============  ==================
 Divider  Sample edge         ``k``, time       After edge   Before next    Stamp, start, flag
