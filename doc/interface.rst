@@ -107,10 +107,17 @@ that edge are discarded. The samples of a run are numbered from 0.
 -------
 
 A run ends at the edge of a gap, at edge ``c + 1`` of a restart command, at
-a core reset, and at the first edge with ``mbist_en`` high. The engines drop
-all work of the run. ``pcs_valid`` falls no later than 6 ``rx_clk`` edges
-after the run ends, and every decision given before then is correct. A gap
-sets ``ERRORS.GAP``; a restart, a reset and BIST set nothing.
+a core reset, and at edge ``m + 1`` for BIST, ``m`` being the first edge with
+``mbist_en`` high. The sample at edge ``m`` still joins the run, because
+``mbist_en`` passes a two-stage synchronizer. The engines drop all work of
+the run. ``pcs_valid`` is low at the sixth ``rx_clk`` edge after the run
+ends at the latest. Before then it may still rise, when the run ends just
+before its output start, and every decision given is correct.
+
+A gap sets ``ERRORS.GAP``, and a restart, a reset and BIST set nothing. A
+low at the edge at which a restart or BIST ends the run still completes a
+gap. The next run then follows the latest of the edges of section 4.1 (a
+gap at ``c + 1`` gives ``c + 17``, for example).
 
 4.3 Gaps
 --------
