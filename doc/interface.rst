@@ -140,11 +140,14 @@ legal low of the same run, so it always ends the run by a gap.
 --------------------
 
 ``W``, ``T`` and ``DIVIDER`` are read together when a run starts and hold for
-the whole run. A tap commit whose second word transfers at edge ``c`` applies
-to every block whose first sample transfers at edge ``c + 8`` or later, in
-the engine and in the tentative slicer, and to no block whose first sample
-transfers at edge ``c + 2`` or earlier; between those edges the order is
-free. Writes to the tap shadow registers never reach a block until a commit.
+the whole run. A write to WINDOW or CLOCK that takes effect at edge ``s + 1``
+or earlier, ``s`` being the transfer of the run's first sample, applies to
+that run, and a later one applies from the next run. A tap commit whose
+second word transfers at edge ``c`` applies to every block whose first
+sample transfers at edge ``c + 8`` or later, in the engine and in the
+tentative slicer, and to no block whose first sample transfers at edge
+``c + 2`` or earlier; between those edges the order is free. Writes to the
+tap shadow registers never reach a block until a commit.
 
 5. Configuration Links
 ======================
@@ -178,19 +181,21 @@ Code   Meaning
 4      write to a read-only register; nothing is written
 =====  ===================================================================
 
-A refused request (codes 1 to 4) sets ``ERRORS.CMD``.
+Where several codes apply, the lowest is given. A refused request (codes 1
+to 4) sets ``ERRORS.CMD``.
 
 5.2 Flow control
 ----------------
 
 The decoder takes one request at a time. ``cfg_in_ready`` is high while it
 waits for a request word and low from the transfer of a request's second word
-until the transfer of the response's second word. The first response word is
-valid no later than edge ``c + 4``, where ``c`` is the transfer of the
-request's second word, and it takes effect (a register write, a commit, a
-restart) at edge ``c + 1``. A valid response word holds until it is taken.
-While ``cfg_out_ready`` is low the response waits and further requests wait
-in turn.
+until the transfer of the response's second word, and rises after that edge.
+The first response word is valid no later than edge ``c + 4``, where ``c``
+is the transfer of the request's second word, and the request takes effect
+(a register write, a commit, a restart) at edge ``c + 1``. A valid response
+word holds until it is taken. The second word is valid from the edge after
+the first word transfers. While ``cfg_out_ready`` is low the response waits
+and further requests wait in turn.
 
 6. Resets
 =========
@@ -310,7 +315,8 @@ Bit    Name         Set while
 Each bit is set by its event and cleared by writing 1 to it. When an event
 and a clearing write meet in one cycle the bit stays set. A read returns the
 bits as they were before the edge at which the read takes effect, so an error
-raised in that cycle shows in the next read.
+raised in that cycle shows in the next read. A gap at edge ``g`` sets GAP at
+edge ``g + 2``, and a refused request sets CMD at its edge ``c + 1``.
 
 =====  ===========  ===================================================
 Bit    Name         Set by
@@ -327,9 +333,12 @@ Bit    Name         Set by
 
 A rise of ``mbist_en`` ends any run and starts one March C- test of all 14
 macros, which ends within 3,000 cycles. ``mbist_done`` then rises and stays
-high, with ``mbist_fail``, until ``mbist_en`` falls; both are low by the
-second edge after ``mbist_en`` is seen low. The BIST register keeps
-the result until the next test or a core reset. Its fail bits are, from bit
+high, with ``mbist_fail``, until ``mbist_en`` falls, and both are low at edge
+``b + 2``, ``b`` being the first edge with ``mbist_en`` low. ``mbist_en``
+high at the release of ``core_rst_n`` counts as a rise. The BIST register
+keeps the result until the next test or a core reset. A test clears the
+register at edge ``m + 2``, ``m`` being the first edge with ``mbist_en``
+high, and a test cut short leaves it clear. Its fail bits are, from bit
 0: engine 0's sample buffer, survivor macro 0 and survivor macro 1, the same
 for engines 1 to 3 (bits 3 to 11), then reorder macros 0 and 1 (bits 12 and
 13). The links stay in service during a test.
@@ -395,9 +404,8 @@ Bits   Name         Content
 A write whose bits 3:0 are 13 or 15 is taken, and bits 15:4 are ignored. A
 write of any other value in bits 3:0 is refused with code 3, writes nothing
 and sets ``ERRORS.CMD``. A read returns the stored ``DIVIDER`` with 0 in
-bits 15:4. A run takes ``DIVIDER`` when it starts, together with ``W`` and
-``T`` (section 4.4), and keeps it to its end, so a write during a run
-applies from the next run. A core reset sets 15.
+bits 15:4. A run takes ``DIVIDER`` together with ``W`` and ``T``, at the
+edge given in section 4.4, and keeps it to its end. A core reset sets 15.
 
 9. Engine Ports
 ===============
