@@ -80,6 +80,10 @@ Divider  core_clk    16 core periods equal   ``ffe_valid`` low    Low cycles apa
 13       6.5 ns      13 receive periods      3 cycles in 16       5 or 6
 =======  ==========  ======================  ===================  =====================================
 
+Each clock must lie within ±100 ppm of its nominal frequency, which is the
+clocks' tolerance in the table. IEEE 802.3, clause 40, gives the symbol
+clock as 125.00 MHz ± 0.01%.
+
 4. Runs
 =======
 
@@ -212,9 +216,11 @@ core_rst_n     clears the input stage, window unit, slicer, engines, packet
                through its own synchronizer on ``rx_clk``; the read side
                sees the run flag fall and drops ``pcs_valid``
 rx_rst_n       clears the read side and output stage; ``pcs_valid`` is low
-               until the read side rejoins the run at the next block start at
-               least 8 cycles after the reset ends, with the same latency as
-               before; the core side and the count go on
+               until the read side rejoins the run at the first block whose
+               first decision the PCS takes at ``rx_clk`` edge ``e + 8`` or
+               later, ``e`` being the first ``rx_clk`` edge with ``rx_rst_n``
+               high, with the same latency as before; the core side and the
+               count go on
 =============  =============================================================
 
 6.2 Ports during reset

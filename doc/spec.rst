@@ -280,7 +280,8 @@ new run never meets work of the old one.
 The FFE is fed from the receive clock, so samples arrive at exactly one per
 ``rx_clk`` period on average, and ``ffe_valid`` is low in the core cycles
 that carry no sample. How often that happens depends on the divider, as the
-next table shows.
+next table shows. The clocks' tolerance below is ±100 ppm of each clock's
+nominal frequency (interface specification, section 3).
 
 =======  ========  ===================  ==========  =================  ======
 Divider  core_clk  16 core periods      Low cycles  Legal low spacing  Span G
@@ -582,8 +583,10 @@ while the flag is high.
 
 The read side reads one entry every ``rx_clk`` cycle, from ``R0`` on, and
 checks each word's tag. A wrong tag ends the run's output and is reported.
-After an ``rx_rst_n`` alone it rejoins at the next block start that is at
-least 8 cycles ahead, with exactly the latency that it had before.
+After an ``rx_rst_n`` alone it rejoins at the first block whose first
+decision the PCS takes at ``rx_clk`` edge ``e + 8`` or later, ``e`` being
+the first ``rx_clk`` edge with ``rx_rst_n`` high, with exactly the latency
+that it had before.
 
 5. Throughput and Latency
 =========================
