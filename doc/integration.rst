@@ -413,6 +413,36 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 -40 C). At the slow corner the 97 ``core_clk`` registers on port paths lie
 within 46 ps of the mean and the 15 ``rx_clk`` ones within 26 ps.
 
+The FFE's receive registers, which hold its ring and toggle (Interface,
+section 3), must also meet an ``rx_clk`` arrival. The chip must clock them
+at most 1.5 ns before and at most 2.8 ns after the block's count registers
+(``u_rx_count``), at every corner. The count registers are on the block's
+receive tree, close to the mean of the table, so at the slow corner the
+FFE's ``rx_clk`` arrival lies between about 0.0 and 4.3 ns. The limits
+follow from the time base of the input stage, which samples the block's
+Gray receive count at a ``core_clk`` edge whose phase the FFE's toggle and
+its synchronizer set. With ``core_clk`` at the FFE's registers at the
+arrival of the table, that sample comes 3.5 ns or more after the receive
+edge at the FFE and 3.0 ns or more before the next, at either divider
+(Design Plan, section 4.2). The count's path into the first stage of its
+synchronizer is bounded to 2.0 ns, and static timing checks the bound with
+that stage's setup time inside it (``sg13g2_sdfrbpq_1``, about 0.35 ns at
+the slow corner). The stage's hold time is at most 0.15 ns at every corner.
+The limits are then derived as follows.
+
+====================================  =================================
+Limit                                 Derivation
+====================================  =================================
+FFE earlier than the count registers  3.5 ns - 2.0 ns = 1.5 ns
+FFE later than the count registers    3.0 ns - 0.15 ns = 2.85 ns, 2.8 ns
+====================================  =================================
+
+A ``core_clk`` arrival at the FFE's registers later than the table's counts
+against the first limit, and an earlier one against the second. Outside
+the limits the sample can fall while the count changes, and a run's output
+start can be one count off, so that its decisions leave at 543 or 545
+cycles instead of 544.
+
 Against release 2.0 the ``core_clk`` means are earlier by 65 ps at the
 slow corner, 42 ps at the typical and 31 ps at the fast one. The ``rx_clk``
 means are earlier by 12 ps, 13 ps and 14 ps. A chip balanced to release 2.0
@@ -650,12 +680,12 @@ within one clock with 13.242 ns of setup slack or more.
 
 A rise of ``mbist_en`` ends any run and starts one March C- test of all 14
 macros at once, on ``core_clk``. The test ends within 3,000 cycles
-(19.5 us at 6.5 ns). ``mbist_done`` then rises and stays high, with ``mbist_fail``,
-until ``mbist_en`` falls, and both are low by the second edge after
-``mbist_en`` is seen low. The next run starts 16 edges after ``mbist_en``
-falls. The configuration links stay in service during a test, and the
-``BIST`` register (0x005) keeps the result until the next test or a core
-reset. Its bits are listed below.
+(19.5 us at 6.5 ns). ``mbist_done`` then rises and stays high, with
+``mbist_fail``, until ``mbist_en`` falls, and both are low at edge
+``b + 2``, ``b`` being the first edge with ``mbist_en`` low. The next run
+starts 16 edges after ``mbist_en`` falls. The configuration links stay in
+service during a test, and the ``BIST`` register (0x005) keeps the result
+until the next test or a core reset. Its bits are listed below.
 
 =======  ====================================================
 Bits     Macro that failed
