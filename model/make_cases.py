@@ -489,7 +489,7 @@ def gaps(divider):
             if following >= 60:
                 case.write(edge + 10, ERRORS, 1)
 
-        # A sample lost between runs is no gap
+        # A sample lost between runs is no gap and only delays the next run
         if index % 16 >= 8 and following >= 60 and quiet_count <= index // 16:
             if quiet_drop(case, ended) is not None:
                 quiet_count += 1
@@ -521,18 +521,19 @@ def drop_at(case, run, position, distance):
 
 
 def quiet_drop(case, ended):
-    # Drop a sample whose low cycle falls before the next run starts but
-    # within the gap window of that run's first low cycle
+    # Drop a sample whose low cycle falls between runs within the gap window
+    # of another low cycle, where a run would see a gap. It only delays the
+    # next run's start and sets no error.
+    before = case.timeline().runs[ended.number + 1].start
+    window = gap_window(case.divider)
     for offset in range(1, 16):
         source = ended.sources[-1] + offset
         case.drop(source)
         timeline = case.timeline()
         run = timeline.runs[ended.number + 1]
-        lows = [edge for edge in range(ended.end + 1, run.start + 20)
-                if timeline.transfers[edge] is None]
-        first = next(edge for edge in lows if edge >= run.start)
-        window = gap_window(case.divider)
-        if run.cause != "gap" and any(first - window <= edge < run.start for edge in lows):
+        lows = [edge for edge in range(ended.end, run.start) if timeline.transfers[edge] is None]
+        paired = any(0 < later - earlier <= window for earlier, later in zip(lows, lows[1:]))
+        if run.cause != "gap" and run.start > before and paired:
             return source
         case.drops.pop()
     return None
@@ -615,11 +616,22 @@ def faults(divider):
 def count(divider):
     # The receive count wraps after 65,280 cycles. The FFE starts late, so
     # that the runs take their time bases and rejoin on either side of the
-    # wrap without a long stimulus.
+    # wrap without a long stimulus. A run can start only where the gap
+    # window of the last low cycle has closed, so the resets are lengthened
+    # by whole receive periods until a restart lets run 1 decide the sample
+    # that it needs.
+    for shift in range(16):
+        case = count_case(divider, shift)
+        if case is not None:
+            return case
+    raise TimingError("no reset length lets run 1 of case count decide its first sample")
+
+
+def count_case(divider, shift):
     case = Case("count", divider, 1010, CASE_SIGMA, 5741)
     case.first_source = COUNT_SOURCE
     case.planning = COUNT_SOURCE + 3000
-    reset = case.release(58000, 51000)
+    reset = case.release(58000 + shift * RX_PERIOD, 51000 + shift * RX_PERIOD)
     taps = taps_for(tap_budget(CASE_SIGMA) - 2, ((1, 1), (-1, -1), (1, -1), (-1, 1)))
     case.prepare(reset, taps)
 
@@ -643,7 +655,7 @@ def count(divider):
             break
         case.requests.pop()
     else:
-        raise TimingError("no restart lets run 1 decide sample %d first" % target)
+        return None
     run = following
     for sample in (730, 1030):
         time = case.clocks.core_time(edge_of(run, sample)) + 3300
@@ -709,7 +721,9 @@ def stress(divider):
             taps = [[picker.integer(256) - 128 for _ in range(TAPS)] for _ in range(PAIRS)]
         edge = case.set_taps(edge, taps)
         edge = case.write(edge, WINDOW, warmup | (tail << 8))
-        case.write(edge, CONTROL, 3)
+        # The first restart waits for the first run, which starts once the
+        # gap window of the last low cycle has closed
+        case.write(max(edge, case.last_run().start), CONTROL, 3)
         run = case.last_run()
         check_window(run, warmup, tail)
         case.texture(run.sources[0] - 32, kind)

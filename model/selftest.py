@@ -149,16 +149,17 @@ def check_clock_register():
     failures += seen != wanted
 
     # The divider is taken at the run start and sets the gap window. At
-    # 6.5 ns a run started with 15 ends at its second low cycle.
+    # 6.5 ns with 15 in CLOCK no run starts, because every low cycle, 5 or
+    # 6 edges after the one before, opens the window of 11 edges again.
     for written, cause in ((None, "end"), (13, "end")):
         writes = [] if written is None else [(WRITE, written)]
         run = clock_timeline(15 if written is None else 13, writes).runs[0]
         print("divider %s at its own clock: run of %d samples, end %s"
               % (written or 15, len(run.sources), run.cause or "end"))
         failures += (run.cause or "end") != cause
-    run = clock_timeline(13, []).runs[0]
-    print("CLOCK 15 at 6.5 ns: run of %d samples, end %s" % (len(run.sources), run.cause))
-    failures += run.cause != "gap" or len(run.sources) > 8
+    runs = clock_timeline(13, []).runs
+    print("CLOCK 15 at 6.5 ns: %d runs" % len(runs))
+    failures += len(runs) != 0
     return failures
 
 

@@ -49,7 +49,7 @@ CLOCK = 0x008
 TAP = 0x010
 
 ID_VALUE = (0x7C0 << 4) | TAPS
-REVISION_BASE = 4
+REVISION_BASE = 5
 REVISION_METAL = 0
 REVISION_VALUE = (REVISION_BASE << 8) | REVISION_METAL
 LATENCY_VALUE = LATENCY
@@ -186,7 +186,6 @@ class Run:
         self.end = None
         self.end_time = None
         self.cause = None
-        self.last_low = None
         self.measured = False
         self.refused = set()
         self.forward_end = [None] * 4
@@ -256,8 +255,12 @@ class Timeline:
         errors = 0
         start = None
         run = None
+        # Gap window of the last low cycle, in a run or out of one, as its
+        # last open edge
+        window_end = None
 
         for edge in range(1, self.edges + 1):
+            ended = None
             in_reset = None
             for first, release, assert_time in self.reset_spans:
                 if first <= edge < release:
@@ -280,6 +283,7 @@ class Timeline:
                 shadow = zero_taps()
                 errors = 0
                 start = None
+                window_end = None
                 if edge in requests:
                     raise TimingError("request at edge %d meets a core reset" % requests[edge].edge)
                 continue
@@ -289,6 +293,7 @@ class Timeline:
             if edge in bist_high:
                 if run is not None:
                     self.end_run(run, edge, self.clocks.core_time(edge), "bist")
+                    ended = run
                     run = None
             if edge in bist_fall:
                 start = max(start or 0, edge + QUIET_BIST)
@@ -327,6 +332,7 @@ class Timeline:
                         if run is None:
                             raise TimingError("restart at edge %d finds no run" % request.edge)
                         self.end_run(run, edge, self.clocks.core_time(edge), "restart")
+                        ended = run
                         run = None
                         start = request.transfer + QUIET_RESTART
 
@@ -334,27 +340,31 @@ class Timeline:
                 errors |= ERROR_TAG
                 self.error_changes.append(edge)
 
-            # Sample transfer and gap detection
+            # Sample transfer and gap detection. A low cycle takes the window
+            # of the run that holds its edge, including one that a restart or
+            # BIST ends at that edge, and otherwise the window of CLOCK.
             source = self.transfers[edge]
-            if run is not None:
-                if source is None:
-                    if run.last_low is not None and edge - run.last_low <= gap_window(run.divider):
+            if source is None:
+                holder = run or ended
+                divider = holder.divider if holder is not None else clock
+                if run is not None:
+                    if window_end is not None and edge <= window_end:
                         self.end_run(run, edge, self.clocks.core_time(edge), "gap")
                         run = None
                         errors |= ERROR_GAP
                         self.error_changes.append(edge)
                         start = edge + QUIET_GAP
                     else:
-                        run.last_low = edge
                         run.measured = True
-                else:
-                    run.sources.append(source)
-                    run.edges.append(edge)
-                    if self.block_refused(run, edge):
-                        errors |= ERROR_OVERRUN
-                        self.error_changes.append(edge)
-            elif start is not None and edge >= start and source is not None \
-                    and edge not in bist_high:
+                window_end = edge + gap_window(divider)
+            elif run is not None:
+                run.sources.append(source)
+                run.edges.append(edge)
+                if self.block_refused(run, edge):
+                    errors |= ERROR_OVERRUN
+                    self.error_changes.append(edge)
+            elif start is not None and edge >= start and edge not in bist_high \
+                    and (window_end is None or edge > window_end):
                 run = Run(len(self.runs), edge, window & 0x1F, (window >> 8) & 0x1F, clock)
                 run.sources.append(source)
                 run.edges.append(edge)
