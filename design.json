@@ -70,9 +70,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=0x0400",
+      "+test=workload +revision=0x0500",
       "+test=resets",
-      "+test=config +revision=0x0400",
+      "+test=config +revision=0x0500",
       "+test=restarts",
       "+test=gaps",
       "+test=bist",
@@ -81,7 +81,7 @@
       "+test=stress",
       "+test=faults",
       "+test=quiet",
-      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0400"
+      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0500"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,7 +42,7 @@ def read_design(path):
 
 
 def single_test(name):
-    """workload for the run test=workload,revision=0x0400; None for a run of several cases."""
+    """workload for the run test=workload,revision=0x0500; None for a run of several cases."""
     fields = name.split(",")
     if "divider=" in name or any("=" not in field for field in fields):
         return None

@@ -112,7 +112,7 @@ files    = ["rtl/top/froe_tcd.sv", "rtl/top/tcd_bist_controller.sv",
             "tb/tcd_case_pkg.sv", "tb/tcd_bist_driver.sv", "tb/tcd_cfg_link.sv",
             "tb/tcd_ffe_model.sv", "tb/tcd_reset_driver.sv", "tb/tcd_run_tracker.sv",
             "tb/tcd_scoreboard.sv", "tb/tcd_tb.sv"]
-plusargs = ["+test=workload +revision=0x0400", "+test=resets", "+test=config +revision=0x0400",
+plusargs = ["+test=workload +revision=0x0500", "+test=resets", "+test=config +revision=0x0500",
             "+test=restarts", "+test=gaps", "+test=bist", "+test=count", "+test=overrun",
             "+test=stress", "+test=faults", "+test=quiet",
-            "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0400"]
+            "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0500"]
