@@ -81,7 +81,8 @@
       "+test=stress",
       "+test=faults",
       "+test=quiet",
-      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0500"
+      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0500",
+      "+divider=13,15 +test=startloss"
     ]
   },
   "spec": "doc/spec.rst",
