@@ -81,8 +81,7 @@
       "+test=stress",
       "+test=faults",
       "+test=quiet",
-      "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0500",
-      "+divider=13,15 +test=startloss"
+      "+divider=13,15 +test=workload,windows,config,resets,gaps,startloss +revision=0x0500"
     ]
   },
   "spec": "doc/spec.rst",

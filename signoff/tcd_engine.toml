@@ -115,5 +115,4 @@ files    = ["rtl/top/froe_tcd.sv", "rtl/top/tcd_bist_controller.sv",
 plusargs = ["+test=workload +revision=0x0500", "+test=resets", "+test=config +revision=0x0500",
             "+test=restarts", "+test=gaps", "+test=bist", "+test=count", "+test=overrun",
             "+test=stress", "+test=faults", "+test=quiet",
-            "+divider=13,15 +test=workload,windows,config,resets,gaps +revision=0x0500",
-            "+divider=13,15 +test=startloss"]
+            "+divider=13,15 +test=workload,windows,config,resets,gaps,startloss +revision=0x0500"]
