@@ -188,10 +188,15 @@ The bench checks the following in every part of every run.
 - When a run starts, the CLOCK value that the accepted writes since the
   last core reset give (15 without one) equals the part's divider. A case
   that runs at divider 13 without writing CLOCK therefore fails.
-- The bench follows run starts and ends itself, with the gap window of the
-  divider that the run took (11 edges at divider 15, 4 at divider 13), so a
-  run that the design ends where the bench expects none leaves due
-  decisions missing, and the reverse gives decisions after the end.
+- The bench follows run starts and ends itself, so a run that the design
+  ends where the bench expects none leaves due decisions missing, and the
+  reverse gives decisions after the end. Every low ``ffe_valid`` cycle, in
+  a run or out of one, opens a gap window of 11 edges at divider 15 and 4
+  at divider 13. A low in a run takes the divider of the run, also at the
+  edge at which a restart or ``mbist_en`` ends it, and a low outside a run
+  takes CLOCK's. A low in a run inside the window of the low before it ends
+  the run as a gap, and a run starts only at an edge after the window of
+  the last low has closed.
 - ``mbist_done`` rises within 3,000 cycles of a BIST request and then holds,
   with the expected ``mbist_fail``, until ``mbist_en`` falls. Both are low
   during a core reset and by the second edge after ``mbist_en`` is seen low,
@@ -255,7 +260,7 @@ Plusarg               Meaning
                       the divider of ``+period_ns``
 ``+period_ns=P``      ``core_clk`` period of the design description, 7.5 or
                       6.5 within 1%; any other value fails the run
-``+revision=V``       expected REVISION, such as ``0x0400``; needed by every
+``+revision=V``       expected REVISION, such as ``0x0500``; needed by every
                       run that reads REVISION
 ``+cases=DIR``        root of the case folders, ``tests/cases`` by default
 ====================  =========================================================
@@ -317,7 +322,20 @@ restarts         96 restart commands, one at each of the 96 phases of a
 gaps             96 single missing samples, one at each of the 96 block
                  phases, at every distance from 1 to 11 edges (1 to 4 at
                  divider 13) after a low ``ffe_valid`` cycle, each reported
-                 and the run restarted
+                 and the run restarted; six samples lost between runs
+                 whose low cycles fall within the gap window of another
+                 low, which delay the next run's start and set no error
+startloss        at ``W = 0``, ``T = 16`` and low noise, restarts whose
+                 quiet period ends 1, 2 or 3 edges after a legal low
+                 ``ffe_valid`` cycle. At each phase, 24 runs each lose one
+                 sample, at positions 0 to 23 from the first sample at or
+                 after the quiet end, and one run loses none. A loss
+                 before the run's first sample only delays the start, and
+                 a loss among its first samples ends the run by a gap.
+                 ERRORS is read after each restart's runs and compared
+                 with the model, then ``GAP`` is cleared. Every run lasts
+                 until its first 40 decisions have left, and each must
+                 leave at 544 cycles
 bist             March C- on all 14 macros passes; BIST requested during
                  traffic ends the run
 faults           March C- with a stuck cell in every macro, stuck at 0 and
@@ -353,27 +371,27 @@ quiet            a BIST request that ends 25 edges after a core reset's
 
 Sign-off allows a bench twelve runs, so the eleven cases of release 1.2 keep
 one run each at the divider of ``+period_ns``, and one more run plays the
-cases that matter most at both dividers. The runs of ``design.json`` are
+cases that matter most at both dividers, startloss among them. The runs of ``design.json`` are
 given below, and ``signoff/tcd_engine.toml`` gives the same list to its
 chip bench. ``tb/run_bench.sh`` builds the bench in Verilator and runs them
 all, with the period of the design description or of ``BENCH_PERIOD``.
 
-=====================================  ============  =============  =====
-``+test``                              ``+divider``  ``+revision``  Parts
-=====================================  ============  =============  =====
-workload                                             0x0400         1
-resets                                                              1
-config                                               0x0400         1
-restarts                                                            1
-gaps                                                                1
-bist                                                                1
-count                                                               1
-overrun                                                             1
-stress                                                              1
-faults                                                              1
-quiet                                                               1
-workload,windows,config,resets,gaps    13,15         0x0400         10
-=====================================  ============  =============  =====
+=============================================  ============  =============  =====
+``+test``                                      ``+divider``  ``+revision``  Parts
+=============================================  ============  =============  =====
+workload                                                     0x0500         1
+resets                                                                      1
+config                                                       0x0500         1
+restarts                                                                    1
+gaps                                                                        1
+bist                                                                        1
+count                                                                       1
+overrun                                                                     1
+stress                                                                      1
+faults                                                                      1
+quiet                                                                       1
+workload,windows,config,resets,gaps,startloss  13,15         0x0500         12
+=============================================  ============  =============  =====
 
 The run times in Verilator on the release 1.3 RTL are given below.
 
@@ -385,8 +403,12 @@ both dividers, five cases    1.1 s     1.4 s
 all twelve runs              4.1 s     4.3 s
 ===========================  ========  ========
 
-Release 1.3 ran the same list with ``+revision=0x0200``, and release 2.0
-with ``+revision=0x0300``.
+Release 1.3 ran the same list with ``+revision=0x0200``, release 2.0 with
+``+revision=0x0300`` and release 2.1 with ``+revision=0x0400``, each
+without startloss. REVISION reads 0x0500 (base revision 5) since the input
+stage's gap rule was mended, and ``tb/run_bench.sh`` then ran all twelve
+runs in 4.6 s at 6.5 ns and 5.8 s at 7.5 ns, of which the run at both
+dividers took 2.3 s and 3.2 s.
 
 The faults run needs the macro models of ``tb/models`` wherever the bench is
 built, so it counts in sign-off only where the configuration names them as
@@ -429,6 +451,16 @@ release 1.1's engine      both dividers run at 7.5 ns;     windows at divider 13
 of the forward pass)      6.5 ns
 ========================  ===============================  ==========================================
 
+The startloss case was seen to fail on the RTL with the input stage of
+before the mended gap rule, built with ``BENCH_DESIGN`` and run with
+``tb/run_bench.sh startloss``. At divider 13 it gave ``no latency from 500
+to 600 fits the 16 decisions from rx edge 627``, and the part at divider 15
+alone gave the same for rx edge 628 (sample 84 not listed), because that
+stage starts the first run inside the window of a legal low. Every other
+run of the list but overrun fails there too, since the start rule moves
+run starts in every case with low cycles. On the RTL as it stands all
+twelve runs pass.
+
 The checks of the bench's own inputs fail as follows on the release 1.3 RTL.
 A copy of the quiet case at divider 13 whose CLOCK write gives 15 fails with
 ``run starts at core edge 72 with CLOCK 15, but core_clk runs at divider
@@ -453,9 +485,20 @@ The chip bench leaves the following unchecked.
   divider there would show only through the time base.
 - No case runs ``rx_clk`` faster than 8.0 ns, and the workload and windows
   cases at divider 13 drift at 250 ppm instead of 125 ppm.
-- No chip case starts a run with a CLOCK value that differs from the clock,
-  which ends the run by a gap at the second low cycle at 6.5 ns. Only the
-  model's self-test covers it.
+- No chip case starts a run with a CLOCK value that differs from the clock.
+  At 6.5 ns with 15 in CLOCK no run starts at all, because every low cycle
+  opens the window of 11 edges again before it closes. Only the model's
+  self-test covers it.
+- On the input stage before the gap rule was mended, startloss fails at its
+  first run, which that stage starts inside the window of a legal low.
+  The bench stops at its first failure, so the missing ``GAP`` and the
+  latency of 545 that the old stage gives after a loss among a run's first
+  samples were not reached there; the model of that stage misses the gap
+  of sample 1286 at divider 15.
+- A low ``ffe_valid`` cycle inside the gap window at the edge at which a
+  restart ends the run sets ``ERRORS.GAP`` in the design, where the model
+  and the bench end the run by the restart and set nothing. No case places
+  a lost sample there.
 
 5. Engine Bench
 ===============
