@@ -1,12 +1,12 @@
 # ============================================================================
-# base_layers.mk -- routed layouts against release 2.1's base layers
+# base_layers.mk -- routed layouts against release 2.2's base layers
 # ============================================================================
 
 .PHONY: base-layers-record check-base-layers check-base-layers-fault
 
 BASE_LAYERS_LEVELS        := engine top
-BASE_LAYERS_RECORD_engine := checks/release_2_1_engine_base_layers.txt
-BASE_LAYERS_RECORD_top    := checks/release_2_1_top_base_layers.txt
+BASE_LAYERS_RECORD_engine := checks/release_2_2_engine_base_layers.txt
+BASE_LAYERS_RECORD_top    := checks/release_2_2_top_base_layers.txt
 BASE_LAYERS_SOURCE_engine  = $(or $(BUILD),build)/layout/eco.def
 BASE_LAYERS_SOURCE_top     = $(or $(BUILD),build)/layout_top/eco.def
 BASE_LAYERS_LOG            = $(or $(BUILD),build)/checks/base_layers_$(1).txt
@@ -16,8 +16,8 @@ BASE_LAYERS_FAULT          = $(or $(BUILD),build)/checks/faults/base_layers
 # Records
 # ----------------------------------------------------------------------------
 
-# The records are of release 2.1, so they are rewritten only while the build
-# holds 2.1's routed layouts. A failed run leaves the committed record as it was.
+# The records are of release 2.2, so they are rewritten only while the build
+# holds 2.2's routed layouts. A failed run leaves the committed record as it was.
 base-layers-record:
 	for level in $(BASE_LAYERS_LEVELS); do \
 	  case $$level in engine) source=$(BASE_LAYERS_SOURCE_engine); record=$(BASE_LAYERS_RECORD_engine);; \
