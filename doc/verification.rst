@@ -496,9 +496,9 @@ The chip bench leaves the following unchecked.
   samples were not reached there; the model of that stage misses the gap
   of sample 1286 at divider 15.
 - A low ``ffe_valid`` cycle inside the gap window at the edge at which a
-  restart ends the run sets ``ERRORS.GAP`` in the design, where the model
-  and the bench end the run by the restart and set nothing. No case places
-  a lost sample there.
+  restart or BIST ends the run sets ``ERRORS.GAP`` in the design, as the
+  interface specification (section 4.2) says, where the model and the bench
+  end the run first and set nothing. No case places a lost sample there.
 
 5. Engine Bench
 ===============
