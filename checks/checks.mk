@@ -298,7 +298,9 @@ CHIP_TOP_SUM       := $(CHIP_TOP_LAYOUT)/top-$(CHIP_FINAL).sum
 CHIP_TOP_CHAINS    := $(CHIP_TOP_LAYOUT)/scan_chains.txt
 CHIP_ENGINE_V      := $(CHIP_DIR)/tcd_engine.v
 CHIP_TOP_V         := $(CHIP_DIR)/froe_tcd.v
-CHIP_TIMEOUT       := 900
+# Time limit of one whole-chip run, in seconds. The run of both dividers
+# holds the start-loss case too and took over 900 s with routed delays.
+CHIP_TIMEOUT       := 2400
 
 # Options of the bench's plan, such as another design description
 # (--design=FILE, which the timed runs' wrapper reads for the clock period)
