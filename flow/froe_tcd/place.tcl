@@ -79,7 +79,7 @@ set east_column [expr {($reorder_urx + $spine_urx) / 2}]
 set channel_y   [expr {($channel_lly + $channel_ury) / 2}]
 
 # Six core_clk groups up the spine, west and east of the reorder macros in
-# turn, and two rx_clk groups beside the output stage
+# turn, and two rx_clk groups beside the read side
 set group 0
 for {set step 0} {$step < 6} {incr step} {
   set x [expr {$step % 2 ? $east_column : $west_column}]
@@ -87,9 +87,9 @@ for {set step 0} {$step < 6} {incr step} {
   spare_group [format spare_g%02d $group] $x $y core_clk
   incr group
 }
-lassign [cells_centre u_output_stage.] output_x output_y
+lassign [cells_centre u_reorder_read.] read_x read_y
 foreach offset {-30 30} {
-  spare_group [format spare_g%02d $group] [expr {$output_x + $offset}] $output_y rx_clk
+  spare_group [format spare_g%02d $group] [expr {$read_x + $offset}] $read_y rx_clk
   incr group
 }
 
@@ -161,6 +161,46 @@ if {$moved == 0} {
   error "no capture register found at the reorder macros' outputs"
 }
 puts "capture rows: $moved registers moved to the reorder macros' pin edge"
+
+# Reset clear at the outputs. A reset asserted 4.5 ns before an edge must
+# have cleared the outputs at that edge (interface, section 6.4), and the
+# clear runs from the pin through the synchronizer's reset and the port
+# registers' reset, which sign-off leaves untimed. Each reset synchronizer
+# and the mbist_en synchronizer, whose output gates mbist_done and
+# mbist_fail, are therefore moved beside their pins, and the output stage's
+# registers beside their pcs_ pins on the east edge, so that the clear no
+# longer crosses the die to the spine and back.
+proc move_beside_pin {pattern port} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [dbu 10])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [dbu 10])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    error "no cell matches $pattern"
+  }
+  return $moved
+}
+
+set moved 0
+incr moved [move_beside_pin {^u_rx_reset\.} rx_rst_n]
+incr moved [move_beside_pin {^u_core_reset\.} core_rst_n]
+incr moved [move_beside_pin {^u_bist_sync\.} mbist_en]
+incr moved [move_beside_pin {^u_output_stage\.pcs_valid} pcs_valid]
+for {set bit 0} {$bit < 12} {incr bit} {
+  incr moved [move_beside_pin "^u_output_stage\\.pcs_data\\\\?\\\[$bit\\\\?\\\]" "pcs_data\[$bit\]"]
+}
+puts "reset clear: $moved cells moved beside their pins"
 
 # The south-end region has done its work. Legalization keeps every cell
 # outside its group out of it, port buffers and repeaters too, which left
