@@ -7,7 +7,7 @@
         check-scan-engine check-scan-top check-reset-rtl check-reset-engine check-reset-top \
         check-flat-engine check-flat-top check-ir-engine check-ir-top \
         check-trunk-engine check-trunk-top check-netlist-engine check-netlist-top check-antenna-top \
-        check-boundary-fault check-sram-hold-fault check-antenna-faults check-spares check-spares-engine check-spares-top \
+        check-boundary-fault check-sram-hold-fault check-reset-clear-fault check-antenna-faults check-spares check-spares-engine check-spares-top \
         check-chip-netlist chip-netlists check-chip-bench check-chip-scan check-chip-reset check-chip-sdf \
         bench-sim
 
@@ -168,11 +168,15 @@ CHECK_FLAT_THROUGH_MODES := func bist
 CHECK_FLAT_BOUNDARY_MODES   := func bist
 CHECK_FLAT_BOUNDARY_UNTIMED := input/scan output/scan
 
+# Each reset and the outputs that take their reset values from it
+CHECK_FLAT_RESET_CLEAR := rx_rst_n=pcs_* core_rst_n=cfg_in_ready,cfg_out_valid,cfg_out_data*,mbist_done,mbist_fail
+
 check-flat-top:
 	$(call check_ready,$(CHECK_ENGINE_RUN))
 	$(call check_ready,$(CHECK_TOP_RUN))
 	export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' FLAT_SDC_DIR=constraints/froe_tcd \
 	  FLAT_PARASITICS='$(CHECK_TOP_PARASITICS)' FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
+	  FLAT_RESET_CLEAR='$(CHECK_FLAT_RESET_CLEAR)' \
 	  FLAT_THROUGH='$(CHECK_FLAT_THROUGH)' FLAT_THROUGH_MODES='$(CHECK_FLAT_THROUGH_MODES)' \
 	  FLAT_BOUNDARY='$(CHECK_ENGINES)' FLAT_BOUNDARY_MODES='$(CHECK_FLAT_BOUNDARY_MODES)' \
 	  FLAT_BOUNDARY_UNTIMED='$(CHECK_FLAT_BOUNDARY_UNTIMED)'; \
@@ -550,6 +554,7 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists peak-engine
 	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,slow,workload))
 	$(MAKE) check-boundary-fault
 	$(MAKE) check-sram-hold-fault
+	$(MAKE) check-reset-clear-fault
 	$(MAKE) check-antenna-faults
 	$(MAKE) check-base-layers-fault
 	$(MAKE) check-power-breakdown-fault
@@ -593,6 +598,26 @@ check-sram-hold-fault:
 	  timeout 1800 $(PNR) checks/flat_timing.tcl > $(CHECK_SRAM_HOLD_FAULT)/func_fast.log 2>&1; \
 	  grep '^FLAT' $(CHECK_SRAM_HOLD_FAULT)/func_fast.log; \
 	  ! grep -q '^FLAT FAIL: .*SRAM hold slack' $(CHECK_SRAM_HOLD_FAULT)/func_fast.log)
+
+# Reset clear: the receive reset's net behind its synchronizer twenty times
+# heavier at the slow corner, which must take the clear at the pcs_ outputs
+# past its limit
+CHECK_RESET_CLEAR_FAULT := $(CHECK_FAULTS)/reset_clear
+
+check-reset-clear-fault:
+	rm -rf $(CHECK_RESET_CLEAR_FAULT) && mkdir -p $(CHECK_RESET_CLEAR_FAULT)
+	net=$$(awk '/u_rx_reset\.u_bypass /,/\);/' $(CHECK_TOP_V) | sed -n 's/.*\.X(\([^)]*\)).*/\1/p') && \
+	test -n "$$net" && \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 20 \
+	  $(CHECK_RESET_CLEAR_FAULT)/slow_1p08V_125C.spef
+	$(call check_fails,export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' \
+	  FLAT_SDC_DIR=constraints/froe_tcd FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
+	  FLAT_PARASITICS='=$(CHECK_RESET_CLEAR_FAULT)/@CORNER@.spef $(filter-out =%,$(CHECK_TOP_PARASITICS))' \
+	  FLAT_RESET_CLEAR='$(CHECK_FLAT_RESET_CLEAR)' FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_RESULT=$(CHECK_RESET_CLEAR_FAULT)/func_slow.txt; \
+	  timeout 1800 $(PNR) checks/flat_timing.tcl > $(CHECK_RESET_CLEAR_FAULT)/func_slow.log 2>&1; \
+	  grep '^FLAT' $(CHECK_RESET_CLEAR_FAULT)/func_slow.log; \
+	  ! grep -q '^FLAT FAIL: .*reset clear reaches pcs_' $(CHECK_RESET_CLEAR_FAULT)/func_slow.log)
 
 # Antennas: the top's GDS without its antenna diodes
 check-antenna-faults:

@@ -13,6 +13,10 @@ set result   $::env(FLAT_RESULT)
 set insertion_limit 5.1
 set skew_limit      0.8
 
+# Outputs at their reset values after an assertion at the pins, at the slow
+# corner (interface, section 6.4)
+set reset_clear_limit 4.5
+
 file delete -force $result
 
 proc fail {message} {
@@ -464,6 +468,51 @@ if {[info exists ::env(FLAT_FAILING)] && $::env(FLAT_FAILING) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset clear at the outputs
+# ----------------------------------------------------------------------------
+
+# Each reset's clear runs through its synchronizer's reset and the port
+# registers' reset to the outputs, which the modes leave untimed. The clear
+# arcs are timed here alone, at the slow corner in func, after every other
+# figure, and the latest arrival at each output is listed in
+# reset_clear_func_slow.txt. FLAT_RESET_CLEAR holds RESET=OUTPUT,OUTPUT,...
+if {[info exists ::env(FLAT_RESET_CLEAR)] && $::env(FLAT_RESET_CLEAR) ne ""
+    && $mode eq "func" && $corner eq "slow"} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set clear_result [file join [file dirname $result] reset_clear_${mode}_$corner.txt]
+  set table {}
+  set worst {}
+  foreach entry $::env(FLAT_RESET_CLEAR) {
+    lassign [split $entry =] reset patterns
+    set outputs [get_ports -quiet [split $patterns ,]]
+    if {[llength [get_ports -quiet $reset]] != 1 || [llength $outputs] == 0} {
+      fail "unparsed reset clear entry '$entry'"
+    }
+    foreach port $outputs {
+      set paths [find_timing_paths -from [get_ports $reset] -to $port -unconstrained -path_delay max \
+                   -group_path_count 1]
+      if {[llength $paths] == 0} {
+        fail "no clear path from $reset to [get_full_name $port]"
+      }
+      set arrival [get_property [lindex $paths 0] arrival]
+      lappend table [format "%-10s %-16s %8.3f %6.3f" $reset [get_full_name $port] $arrival $reset_clear_limit]
+      if {$worst eq "" || $arrival > [lindex $worst 0]} {
+        set worst [list $arrival [get_full_name $port] $reset]
+      }
+    }
+  }
+  set ::sta_preset_clear_arcs_enabled 0
+  set out [open $clear_result w]
+  puts $out "# reset output arrival limit (ns), from the pin, clear arcs timed"
+  puts $out [join $table \n]
+  close $out
+  set out [open $result a]
+  puts $out [format "%-6s %-5s %-11s %8.3f  %s from %s (%d outputs)" $mode $corner reset-clear \
+    [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] [llength $table]]
+  close $out
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -482,6 +531,9 @@ foreach line [split [read $in] \n] {
   }
   if {$figure eq "skew" && $value > $skew_limit} {
     lappend failed "skew $value ns over $skew_limit"
+  }
+  if {$figure eq "reset-clear" && $value > $reset_clear_limit} {
+    lappend failed "reset clear reaches [lindex $line 4] at $value ns, over $reset_clear_limit"
   }
   if {$figure eq "sram-hold" && $value < $::hold_margin} {
     lappend failed "SRAM hold slack $value ns under the margin of $::hold_margin ns at [lindex $line 4]"
