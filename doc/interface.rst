@@ -246,15 +246,16 @@ reset clears is cleared asynchronously. The resets may overlap in any way.
 ----------------
 
 Both resets are asynchronous, and the rules above count from the edge at
-which the chip takes the change. A release less than the clock insertion
-(up to 2.2 ns at the slow corner) after an edge at the pins may be taken at
-that edge, so ``r`` is then one edge earlier than the first edge with the
-reset high at the pins. At the slow corner the outputs take their reset
-values within 4.5 ns of an assertion at the pins. The path through the
-reset tree and the output buffers is about 3.9 ns, and the rest is margin.
-An assertion less than 4.5 ns before an edge may not have reached the ports
-at that edge. A release later in the period and an assertion earlier give
-exactly the edges of sections 4.1 and 6.2.
+which the chip takes the change. A release less than the clock insertion (up
+to 2.2 ns at the slow corner) after an edge at the pins may be taken at that
+edge, so ``r`` is then one edge earlier than the first edge with the reset
+high at the pins. At the slow corner the outputs take their reset values
+within 4.5 ns of an assertion at the pins. The path through the
+synchronizers, the reset tree, the port registers and the output buffers is
+at most 3.91 ns, and the rest is margin. An assertion less than 4.5 ns
+before an edge may not have reached the ports at that edge. A release later
+in the period and an assertion earlier give exactly the edges of sections
+4.1 and 6.2.
 
 7. Output and Latency
 =====================
