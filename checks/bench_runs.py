@@ -238,7 +238,12 @@ def judge(args):
                 # clocks, and the checks downstream of them may fail, but the
                 # state that such a failure upsets is discarded by the same
                 # reset. A violation up to one core_clk period of its own part
-                # after an assertion is taken as such a transient.
+                # after an assertion is taken as such a transient. A register
+                # with an asynchronous reset (PN0 or PN1 in its name) is held
+                # by the reset from the arrival of the clear, which takes up to
+                # the clear delay after the pin, so its window is longer by that
+                # delay. Macros and registers without a reset keep their state
+                # across a reset, and keep the window of one period.
                 assertions = reset_assertions(text)
                 parts = run_parts(text)
                 transients = []
@@ -247,6 +252,8 @@ def judge(args):
                         continue
                     time = int(fields[0])
                     window = core_period_at(parts, time)
+                    if re.search(r"\$_[A-Z]*_[PN]{2}[01]", fields[1]):
+                        window += args.clear_delay
                     delays = {reset: time - start for start, reset in assertions if 0 <= time - start <= window}
                     if delays:
                         delay = min(delays.values())
@@ -303,6 +310,8 @@ def main():
     judge_parser.add_argument("--word", default="BENCH RUNS")
     judge_parser.add_argument("--allowed-violations", metavar="REGEX",
                               help="instances whose timing-check violations are accepted, from violations.txt")
+    judge_parser.add_argument("--clear-delay", type=int, default=0, metavar="PS",
+                              help="latest arrival of a reset's clear at a register after the pin")
 
     args = parser.parse_args()
     return plan(args) if args.command == "plan" else judge(args)

@@ -380,6 +380,15 @@ CHIP_CORNER_fast := fast_1p32V_m40C
 # old or the new value, as a resolved flop does, and not an unknown that the
 # logic behind the synchronizer could hold.
 CHIP_SYNC_STAGES := \.stage1(\$$\w*)?$$
+
+# Latest arrival of a reset's clear at a register's output after the pin, in
+# ps: the core reset through its synchronizer, the top's reset tree, an
+# engine's reset stage and the engine's tree (flat timing of release 2.2 with
+# the clear arcs timed, u_engine0's survivor BIST address, 7.59 ns at the
+# slow corner and 3.74 ns at the fast one). The judge lengthens the window
+# of a register with an asynchronous reset by it.
+CHIP_CLEAR_DELAY_slow := 7600
+CHIP_CLEAR_DELAY_fast := 3750
 CHIP_SYNC_CELLS  := \.stage1\$$
 
 # $(call chip_sdf,TOP,NETLIST,RUN,BLOCK_LIBS,MEMORIES,SDF,CORNER)
@@ -419,7 +428,8 @@ chip_timed_setup = rm -rf $(1) && mkdir -p $(1) && \
 # $(call chip_timed_runs,DIR,CORNER): every planned run, then the corner's
 # verdict. A corner without a plan fails as having no planned runs.
 chip_timed_runs = for test in $$(cat $(1)/plan.txt 2>/dev/null); do $(call bench_run_timed,$(1),$(1)/$$test); done; \
-	python3 checks/bench_runs.py judge $(1) --chip --word "TIMED $(2)" --allowed-violations '$(CHIP_SYNC_STAGES)'
+	python3 checks/bench_runs.py judge $(1) --chip --word "TIMED $(2)" --allowed-violations '$(CHIP_SYNC_STAGES)' \
+	  --clear-delay $$(case $(2) in slow) echo $(CHIP_CLEAR_DELAY_slow);; fast) echo $(CHIP_CLEAR_DELAY_fast);; esac)
 
 # $(call chip_timed,DIR,TOP_RUN,CORNER,TESTS,PLAN_OPTIONS): one corner alone
 chip_timed = $(call chip_timed_setup,$(1),$(2),$(3),$(4),$(5)) && { $(call chip_timed_runs,$(1),$(3)); }
