@@ -762,7 +762,9 @@ check-power-breakdown-fault:
 
 # The divider 13 and 15 resets of release 2.0's slow run, with a sample
 # buffer check 6.8 ns after an assertion in a 6.5 ns part, which the
-# slowest part's 7.5 ns window would have excused
+# slowest part's 7.5 ns window would have excused. A second copy holds a
+# reset register's check 14.6 ns after an assertion in a 6.5 ns part, past
+# the clear delay and one period.
 CHECK_TRANSIENT_FAULT := $(CHECK_FAULTS)/transient
 
 check-transient-fault:
@@ -775,3 +777,10 @@ check-transient-fault:
 	$(call check_fails,python3 checks/bench_runs.py judge $(CHECK_TRANSIENT_FAULT) --chip --word "TIMED FAULT" \
 	  --allowed-violations '$(CHIP_SYNC_STAGES)'; \
 	  ! grep -q 'timing check tcd_tb.dut.u_chip.u_engine2.u_sample_ram.u_macro \$$setup$$' $(CHECK_TRANSIENT_FAULT)/summary.txt)
+	rm -rf $(CHECK_TRANSIENT_FAULT)_register && cp -r $(CHECK_TRANSIENT_FAULT) $(CHECK_TRANSIENT_FAULT)_register
+	echo '38882425 tcd_tb.dut.u_chip.u_input_stage.mature_seen$$_DFF_PN0_ $$setup' \
+	  > $(CHECK_TRANSIENT_FAULT)_register/divider=13,15,test=resets/violations.txt
+	$(call check_fails,python3 checks/bench_runs.py judge $(CHECK_TRANSIENT_FAULT)_register --chip --word "TIMED FAULT" \
+	  --allowed-violations '$(CHIP_SYNC_STAGES)' --clear-delay $(CHIP_CLEAR_DELAY_slow); \
+	  ! grep -q 'timing check tcd_tb.dut.u_chip.u_input_stage.mature_seen\$$_DFF_PN0_ \$$setup$$' \
+	    $(CHECK_TRANSIENT_FAULT)_register/summary.txt)
