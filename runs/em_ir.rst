@@ -10,8 +10,8 @@ Froe-TCD: EM and IR Report
 1. Result
 =========
 
-The figures are those of release 2.1's final layouts of both levels, from
-the clean run of commit a0f1e7d (Froe-TCD Release 2.1: Records,
+The figures are those of release 2.2's final layouts of both levels, from
+the clean run of commit d1eb235 (Froe-TCD Release 2.2: Records,
 section 1). Sign-off's whole runs of the engine and the top
 (``build/signoff/tcd_engine`` and ``build/signoff/froe_tcd``) made the
 static analysis of each rail, and the project's checks read it:
@@ -36,21 +36,23 @@ of both levels are added for the chip.
 Rail         Workload           1.25 x peak        Budget        Basis
 ===========  =================  =================  ============  ==========
 engine VDD   0.606 mV, 0.050%   0.818 mV, 0.068%   0.6%, 0.75%   layout
-engine VSS   0.843 mV, 0.070%   1.137 mV, 0.095%   0.6%, 0.75%   layout
-top VDD      5.488 mV, 0.457%   7.343 mV, 0.612%   1.0%, 1.25%   estimate
-top VSS      5.922 mV, 0.494%   7.924 mV, 0.660%   1.0%, 1.25%   estimate
-both VDD     0.507%             0.679%             1.6%, 2.0%    estimate
-both VSS     0.564%             0.754%             1.6%, 2.0%    estimate
+engine VSS   0.799 mV, 0.067%   1.078 mV, 0.090%   0.6%, 0.75%   layout
+top VDD      5.818 mV, 0.485%   7.787 mV, 0.649%   1.0%, 1.25%   estimate
+top VSS      6.104 mV, 0.509%   8.170 mV, 0.681%   1.0%, 1.25%   estimate
+both VDD     0.535%             0.716%             1.6%, 2.0%    estimate
+both VSS     0.576%             0.770%             1.6%, 2.0%    estimate
 ===========  =================  =================  ============  ==========
 
 The engine's worst terminals lie among the input buffers at its east edge,
 below the sample buffer (``input3610`` at (1291.17, 105.67) for VDD,
 ``input3632`` at (1302.20, 86.73) for VSS). The top's lie at its east edge
-half-way up the die, east of the last taps and midway between their rows
-(``FILLER_224_6266`` at (3036.48, 880.74) for VDD, ``output2634`` at
-(3035.97, 884.31) for VSS). Sign-off's own ``ir`` check gives the same
-drops at the workload. The largest, 0.754% on VSS at 1.25 times peak, leaves
-1.246% of the 2% budget.
+half-way up the die, east of the last taps and midway between their rows,
+beside the output stage's registers (``FILLER_222_6199`` at (3004.32,
+873.18) for VDD, ``FILLER_221_6226`` at (3017.28, 869.40) for VSS).
+Sign-off's own ``ir`` check gives the same drops at the workload (5.82 and
+6.10 mV) and names the last ``rx_clk`` trunk buffer beside them,
+``clk_rx3042``, as the place. The largest, 0.770% on VSS at 1.25 times
+peak, leaves 1.230% of the 2% budget.
 
 1.2 Current Density
 -------------------
@@ -63,29 +65,30 @@ engine's workload and 44.8% at the top's (section 4).
 ======  ====  ====  =========  ===================  =======  ==========  ======  ===========  ======  ========
 Level   Rail  Item  Layer      Place (um)           Size     Workload    Share   1.25 x peak  Share   Basis
 ======  ====  ====  =========  ===================  =======  ==========  ======  ===========  ======  ========
-engine  VDD   wire  Metal1     (1272.90, 105.84)    0.44 um  0.0579 mA   13.2%   0.0781 mA    17.8%   layout
+engine  VDD   wire  Metal1     (1272.90, 105.84)    0.44 um  0.0582 mA   13.2%   0.0785 mA    17.8%   layout
 engine  VDD   via   Via4       (1308.00, 105.84)    7 cuts   0.0380 mA   1.4%    0.0512 mA    1.8%    layout
-engine  VDD   tap   TopMetal1  (480.00, 413.91)     3.00 um  0.683 mA    1.5%    0.922 mA     2.1%    layout
-engine  VSS   wire  Metal1     (1292.93, 86.99)     0.25 um  0.0338 mA   13.5%   0.0456 mA    18.3%   layout
-engine  VSS   via   Via4       (1290.00, 94.50)     7 cuts   0.0390 mA   1.4%    0.0526 mA    1.9%    layout
+engine  VDD   tap   TopMetal1  (480.00, 413.91)     3.00 um  0.684 mA    1.5%    0.923 mA     2.1%    layout
+engine  VSS   wire  Metal1     (1292.93, 86.99)     0.25 um  0.0343 mA   13.7%   0.0463 mA    18.5%   layout
+engine  VSS   via   Via4       (1290.00, 94.50)     7 cuts   0.0394 mA   1.4%    0.0532 mA    1.9%    layout
 engine  VSS   tap   TopMetal1  (462.00, 413.91)     3.00 um  0.684 mA    1.5%    0.923 mA     2.1%    layout
-top     VDD   wire  TopMetal2  (1514.88, 7.12)      3.00 um  8.982 mA    18.7%   12.019 mA    25.0%   estimate
-top     VDD   via   TopVia2    (2738.88, 1741.68)   3 cuts   4.725 mA    15.8%   6.322 mA     21.1%   estimate
-top     VDD   tap   TopMetal2  (1514.88, 2.00)      3.00 um  8.982 mA    18.7%   12.019 mA    25.0%   estimate
-top     VSS   wire  Metal1     (1530.84, 219.39)    0.26 um  0.0577 mA   22.2%   0.0772 mA    29.7%   estimate
-top     VSS   via   TopVia2    (308.88, 1732.68)    3 cuts   4.636 mA    15.5%   6.203 mA     20.7%   estimate
-top     VSS   tap   TopMetal2  (1532.88, 2.00)      3.00 um  8.935 mA    18.6%   11.956 mA    24.9%   estimate
+top     VDD   wire  TopMetal2  (1514.88, 7.12)      3.00 um  8.816 mA    18.4%   11.800 mA    24.6%   estimate
+top     VDD   via   TopVia2    (2738.88, 1741.68)   3 cuts   4.757 mA    15.9%   6.367 mA     21.2%   estimate
+top     VDD   tap   TopMetal2  (1514.88, 2.00)      3.00 um  8.816 mA    18.4%   11.800 mA    24.6%   estimate
+top     VSS   wire  TopMetal2  (1532.88, 8.50)      3.00 um  8.777 mA    18.3%   11.748 mA    24.5%   estimate
+top     VSS   via   TopVia2    (2756.88, 1732.68)   3 cuts   4.664 mA    15.6%   6.243 mA     20.8%   estimate
+top     VSS   tap   TopMetal2  (1532.88, 2.00)      3.00 um  8.777 mA    18.3%   11.748 mA    24.5%   estimate
 ======  ====  ====  =========  ===================  =======  ==========  ======  ===========  ======  ========
 
 The engine's VDD wire is the Metal1 rail itself, beside the input buffers
-where the drop is worst. Its VSS wire and the top's VSS wire are the links
-by which the analysis joins a cell's terminal to its rail, measured across
-the cell's pin, so they overstate the rail. The top's VSS wire lies among
-the spine's cells. Its worst VDD wire is the TopMetal2 strap just inside
-the middle south tap, which carries that tap's whole current. The top's
-worst vias are TopVia2 arrays under the outermost taps of the north edge.
-The highest share of all, 29.7% at 1.25 times peak, is under half of the
-60% limit.
+where the drop is worst. Its VSS wire is the link by which the analysis
+joins a cell's terminal to its rail, measured across the cell's pin, so it
+overstates the rail. The top's worst wire on each rail is the TopMetal2
+strap just inside the middle south tap, which carries that tap's whole
+current. In release 2.1 the top's worst VSS wire was such a link among the
+spine's cells (22.2% at the workload), and no link of release 2.2 comes
+above the strap. The top's worst vias are TopVia2 arrays under the
+easternmost taps of the north edge. The highest share of all, 24.6% at
+1.25 times peak, is under half of the 60% limit.
 
 1.3 Taps
 --------
@@ -99,20 +102,20 @@ workload are listed below from west to east, and are estimates.
 ==========  =======  =======  =======  =======  =======
 Taps        1        2        3        4        5
 ==========  =======  =======  =======  =======  =======
-VDD south   8.24 mA  8.24 mA  8.98 mA  8.34 mA  8.35 mA
-VDD north   8.18 mA  8.18 mA  8.85 mA  8.28 mA  8.30 mA
-VSS south   8.32 mA  8.31 mA  8.94 mA  8.30 mA  8.31 mA
-VSS north   8.26 mA  8.25 mA  8.79 mA  8.24 mA  8.25 mA
+VDD south   8.24 mA  8.24 mA  8.82 mA  8.39 mA  8.41 mA
+VDD north   8.18 mA  8.18 mA  8.74 mA  8.33 mA  8.35 mA
+VSS south   8.31 mA  8.30 mA  8.78 mA  8.35 mA  8.36 mA
+VSS north   8.25 mA  8.24 mA  8.68 mA  8.29 mA  8.31 mA
 ==========  =======  =======  =======  =======  =======
 
-The mean is 8.40 mA on VDD and 8.39 mA on VSS (84.0 mA per rail), and
-the least tap carries 97.4% of it on VDD and 98.2% on VSS, against the 25%
-rule. The middle taps, over the spine, carry the most. At 1.25 times peak
-the taps carry 10.95 to 12.02 mA, 112.3 mA per rail.
+The mean is 8.39 mA on both rails (83.9 mA per rail), and the least tap
+carries 97.5% of it on VDD and 98.2% on VSS, against the 25% rule. The
+middle taps, over the spine, carry the most. At 1.25 times peak the taps
+carry 10.95 to 11.80 mA, 112.3 mA per rail.
 
 The engine's taps are its TopMetal1 pins, 37 on VDD and 36 on VSS. The
-VDD pins carry 0.201 to 0.683 mA (mean 0.481 mA, 41.8% to 142.2% of it) and
-the VSS pins 0.229 to 0.684 mA (mean 0.494 mA, 46.4% to 138.5%), the least
+VDD pins carry 0.201 to 0.684 mA (mean 0.482 mA, 41.7% to 141.8% of it) and
+the VSS pins 0.230 to 0.684 mA (mean 0.496 mA, 46.3% to 138.1%), the least
 at the west end. Every pin lies within the band of 25% to 200% of its
 rail's mean. The report lists every pin with its current and share.
 
@@ -122,7 +125,7 @@ rail's mean. The report lists every pin with its current and share.
 The trunk runs from the top's ``core_clk`` pin through its seven nets to the
 engine pins, and in the engine through the port net and the root buffer's
 net. The currents are listed below, at 153.85 MHz (each run's own 6.5 ns
-period) and the clock slew of each run (76 ps in the engine, 58 ps at the
+period) and the clock slew of each run (75 ps in the engine, 58 ps at the
 top). Only the average is judged. RMS and peak are shown against the same
 limit at the trunk width, and RMS also at the pin accesses. The segments are
 counted as those at the trunk rule plus the pin accesses at the default
@@ -132,27 +135,35 @@ width, and the last column gives the longest access.
 Net                    Segments  C pF    Iavg    Irms    Ipk    Avg    Avg at     RMS at     Pin RMS    Pin run
                                          mA      mA      mA     %      1.25x, %   1.25x, %   1.25x, %
 =====================  ========  ======  ======  ======  =====  =====  =========  =========  =========  ========
-top ``core_clk``       4 + 2     0.0203  0.0041  0.0617  0.460  1.03   1.29       9.63       19.27      0.96 um
-``clk_spine2600``      3 + 3     0.0323  0.0066  0.0978  0.730  1.64   2.05       15.28      30.57      0.84 um
-``clk_spine2599``      8 + 1     0.1010  0.0187  0.2784  2.078  4.66   5.83       43.50      87.00      1.26 um
-``clk_spine2598``      2 + 1     0.0383  0.0078  0.1161  0.867  1.94   2.43       18.14      36.29      0.84 um
-``clk_centre2597``     9 + 5     0.0852  0.0173  0.2582  1.927  4.32   5.41       40.35      80.69      1.26 um
-``clk_west2593``       21 + 6    0.0715  0.0145  0.2168  1.618  3.63   4.54       33.88      67.76      1.69 um
-``clk_east2594``       10 + 5    0.0717  0.0146  0.2172  1.621  3.64   4.55       33.95      67.89      1.69 um
-engine ``core_clk``    2 + 1     0.0175  0.0036  0.0467  0.306  0.89   1.11       7.29       14.58      0.84 um
-``clknet_0_core_clk``  8 + 0     0.1034  0.0191  0.2501  1.639  2.39   2.98       39.07      none       none
+top ``core_clk``       4 + 2     0.0205  0.0042  0.0622  0.464  1.04   1.30       9.72       19.44      0.96 um
+``clk_spine2995``      2 + 1     0.0319  0.0065  0.0965  0.720  1.62   2.02       15.08      30.16      1.26 um
+``clk_spine2994``      6 + 1     0.0876  0.0162  0.2411  1.797  4.04   5.05       37.67      75.33      1.26 um
+``clk_spine2993``      5 + 3     0.0383  0.0078  0.1160  0.865  1.94   2.43       18.12      36.24      0.73 um
+``clk_centre2992``     14 + 5    0.0838  0.0170  0.2539  1.893  4.26   5.32       39.67      79.34      0.84 um
+``clk_west2988``       10 + 2    0.0663  0.0135  0.2007  1.496  3.36   4.21       31.35      62.70      1.06 um
+``clk_east2989``       11 + 6    0.0702  0.0143  0.2127  1.586  8.91   11.14      83.07      166.14     1.69 um
+engine ``core_clk``    2 + 1     0.0175  0.0036  0.0469  0.310  0.89   1.11       7.34       14.67      0.84 um
+``clknet_0_core_clk``  8 + 0     0.1036  0.0191  0.2521  1.663  2.39   2.99       39.40      none       none
 =====================  ========  ======  ======  ======  =====  =====  =========  =========  =========  ========
 
-Of the 91 segments, 67 are at the trunk rule (0.40 um, twice the minimum
-width of Metal2 to Metal5), and 24 are pin accesses at the default 0.20 um.
-The longest accesses are 1.69 um, on the Metal3 of ``clk_west2593`` at
-(1371.11 to 1372.80, 877.80) and of ``clk_east2594`` at (1703.75 to
-1705.44, 874.44), within the script's 2 um. The engine's root net
-now runs at the trunk rule from end to end. Its port net keeps the 0.84 um
-access to the pin on Metal5, then 3.48 um of Metal5 and a step down to
-Metal4, both at the trunk rule. The peak current reaches 325% of the
-average limit on ``clk_spine2599`` at 1.25 times peak, a figure that the kit
-gives no limit for.
+Of the 83 segments, 62 are at the trunk rule (twice the minimum width,
+0.40 um on Metal2 to Metal5 and 0.32 um on Metal1), and 21 are pin
+accesses at the default width (0.20 um, 0.16 um on Metal1). The longest
+access is 1.69 um, on the Metal3 of ``clk_east2989`` at (1699.91 to
+1701.60, 874.86), within the script's 2 um. The same net reaches a buffer
+pin through a Metal1 access of 0.84 um at 0.16 um, which is its narrowest
+segment and gives it the highest average share, 11.14% at 1.25 times peak.
+The engine's root net runs at the trunk rule from end to end. Its port net
+keeps the 0.84 um access to the pin on Metal5, then 3.48 um of Metal5 and
+a step down to Metal4, both at the trunk rule. The peak current reaches
+619% of the average limit on ``clk_east2989`` at 1.25 times peak, a figure
+that the kit gives no limit for.
+
+The check judges each access segment alone. On ``clk_east2989`` the
+1.69 um access joins a 0.73 um Metal3 segment and a 0.42 um Metal2
+segment, both at the default width, so 2.42 um of Metal3 runs at 0.20 um
+without a step to the trunk rule, and the check does not see it as one
+run.
 
 The trunk check keeps a fixed margin of 1.25 and does not take the IR
 check's scale of section 2. A clock trunk toggles every cycle whatever the
@@ -183,27 +194,28 @@ peaks and the top's need not coincide. The figures are listed below.
 Figure                             ``tcd_engine``   ``froe_tcd``
 =================================  ===============  ===============
 windows                            82               48
-sign-off power, workload           21.34 mW         100.74 mW
-average of windows                 21.56 mW         101.97 mW
-agreement with sign-off            +1.03%           +2.33% (own)
-peak                               23.27 mW         109.16 mW
-peak over average                  1.0794           1.0705
-scale, 1.25 x peak over average    1.3492           1.3381
-run's power at 1.25 x peak         28.79 mW         134.80 mW
+sign-off power, workload           21.41 mW         100.65 mW
+average of windows                 21.63 mW         101.89 mW
+agreement with sign-off            +1.03%           +2.41% (own)
+peak                               23.34 mW         109.10 mW
+peak over average                  1.0792           1.0708
+scale, 1.25 x peak over average    1.3490           1.3384
+run's power at 1.25 x peak         28.88 mW         134.71 mW
 =================================  ===============  ===============
 
 The engine's highest window starts at 43,008 ns. Its windows lie between
-20.51 and 23.27 mW, apart from the first and the last (19.08 and
-19.79 mW), which take in the start and the end of the run. The top's own
-cells rise from 12.70 mW in the first window to 15.94 mW by the eighth and
-then stay within 15.96 to 16.08 mW until the last, which takes in the end
-of the run (15.35 mW). Their highest window starts at 24,576 ns. The top's average of windows counts the engines at the
-average of their windows, 21.56 mW.
+20.58 and 23.34 mW, apart from the first and the last (19.15 and
+19.85 mW), which take in the start and the end of the run. The top's own
+cells rise from 12.10 mW in the first window to 15.60 mW by the eighth and
+then stay within 15.63 to 15.73 mW until the last, which takes in the end
+of the run (15.06 mW). Their highest window starts at 24,576 ns. The top's
+average of windows counts the engines at the average of their windows,
+21.63 mW.
 
 The check multiplies every current and drop of the run by the ratio in the
 table, 1.25 times the peak over the windows' average. That ratio is applied
-to sign-off's figure, so 1.25 times peak in this report means 28.79 mW for
-the engine, not 1.25 times 23.27 mW. The analysis is linear, so a scaled
+to sign-off's figure, so 1.25 times peak in this report means 28.88 mW for
+the engine, not 1.25 times 23.34 mW. The analysis is linear, so a scaled
 current is exact for a grid drawing that power in the same places. The IR
 check reads the peak from the measurement's summary and stops unless it was
 taken on the same run. A check given no peak stops too, unless a figure is
@@ -228,13 +240,13 @@ The power of each level is listed below.
 ===========  ==========  ==========  ===========  ======================================================
 Level        Workload    Peak        1.25 x peak  Parts that rest on models
 ===========  ==========  ==========  ===========  ======================================================
-engine       21.34 mW    23.27 mW    28.79 mW     SRAM macros 6.08 mW (28.5%)
-top          100.74 mW   109.16 mW   134.80 mW    4 x ``tcd_engine`` 85.36 mW (84.7%), SRAMs 1.54 mW (1.5%)
+engine       21.41 mW    23.34 mW    28.88 mW     SRAM macros 6.08 mW (28.4%)
+top          100.65 mW   109.10 mW   134.71 mW    4 x ``tcd_engine`` 85.64 mW (85.1%), SRAMs 1.54 mW (1.5%)
 ===========  ==========  ==========  ===========  ======================================================
 
 The SRAM Liberty gives a single power figure per pin and event, not a
 table, and the macros draw it at their LEF supply pins. At the top, each
-engine counts with the power of its own run (21.34 mW), drawn at its
+engine counts with the power of its own run (21.41 mW), drawn at its
 TopMetal1 pins as the abstract gives them. Every figure at the top
 therefore rests on the abstract and is marked as an estimate. At the
 engine, a figure is marked when its place lies within an SRAM outline. None
@@ -301,23 +313,23 @@ The engine's report (``build/checks/ir_engine.txt``) is excerpted below.
 
 ::
 
-   peak: 23.27 mW, highest window of 3072 ns from 43008 ns, over an average of 21.56 mW (82 windows, sign-off 21.34 mW), from build/checks/peak_engine.json
-   power: 21.34 mW at workload; peak/average 1.0794, so 28.79 mW at 1.25 x peak (x1.3492)
-   power: SRAM macros 6.08 mW (28.5%), estimate: single-figure Liberty power, drawn at the macros' supply pins
+   peak: 23.34 mW, highest window of 3072 ns from 43008 ns, over an average of 21.63 mW (82 windows, sign-off 21.41 mW), from build/checks/peak_engine.json
+   power: 21.41 mW at workload; peak/average 1.0792, so 28.88 mW at 1.25 x peak (x1.3490)
+   power: SRAM macros 6.08 mW (28.4%), estimate: single-figure Liberty power, drawn at the macros' supply pins
    limits: 44% of the DC limit at workload, 60% at 1.25 x peak; drop at this level 0.60% at workload and 0.75% at 1.25 x peak
    VDD: drop 0.606 mV (0.050%) at input3610/VDD (1291.17, 105.67)
    VDD: 1.25 x peak drop 0.818 mV (0.068%), level budget 0.60% and 0.75%
-   VDD: 37 pins, mean 0.4806 mA, band 25% to 200% of the mean
-   VSS: drop 0.843 mV (0.070%) at input3632/VSS (1302.20, 86.73)
-   VSS: 1.25 x peak drop 1.137 mV (0.095%), level budget 0.60% and 0.75%
-   VSS: 36 pins, mean 0.4939 mA, band 25% to 200% of the mean
+   VDD: 37 pins, mean 0.4822 mA, band 25% to 200% of the mean
+   VSS: drop 0.799 mV (0.067%) at input3632/VSS (1302.20, 86.73)
+   VSS: 1.25 x peak drop 1.078 mV (0.090%), level budget 0.60% and 0.75%
+   VSS: 36 pins, mean 0.4956 mA, band 25% to 200% of the mean
    rail item  layer      place                 size                 workload           1.25 x peak
-   VDD  wire  Metal1     ( 1272.90,   105.84)  0.44 um     0.0579 mA  13.16%     0.0781 mA  17.76%
+   VDD  wire  Metal1     ( 1272.90,   105.84)  0.44 um     0.0582 mA  13.22%     0.0785 mA  17.84%
    VDD  via   Via4       ( 1308.00,   105.84)  7 cuts      0.0380 mA   1.36%     0.0512 mA   1.83%
-   VDD  tap   TopMetal1  (  480.00,   413.91)  3.00 um     0.6833 mA   1.52%     0.9220 mA   2.05%
-   VSS  wire  Metal1     ( 1292.93,    86.99)  0.25 um     0.0338 mA  13.53%     0.0456 mA  18.25%
-   VSS  via   Via4       ( 1290.00,    94.50)  7 cuts      0.0390 mA   1.39%     0.0526 mA   1.88%
-   VSS  tap   TopMetal1  (  462.00,   413.91)  3.00 um     0.6843 mA   1.52%     0.9233 mA   2.05%
+   VDD  tap   TopMetal1  (  480.00,   413.91)  3.00 um     0.6838 mA   1.52%     0.9225 mA   2.05%
+   VSS  wire  Metal1     ( 1292.93,    86.99)  0.25 um     0.0343 mA  13.72%     0.0463 mA  18.51%
+   VSS  via   Via4       ( 1290.00,    94.50)  7 cuts      0.0394 mA   1.41%     0.0532 mA   1.90%
+   VSS  tap   TopMetal1  (  462.00,   413.91)  3.00 um     0.6844 mA   1.52%     0.9233 mA   2.05%
    IR-EM PASS
 
 5.2 Top
@@ -327,15 +339,15 @@ The top's report (``build/checks/ir_top.txt``) is excerpted below.
 
 ::
 
-   peak: 109.16 mW, highest window of 3072 ns from 24576 ns, over an average of 101.97 mW (48 windows, sign-off 100.74 mW), from build/checks/peak_top.json
-   power: 100.74 mW at workload; peak/average 1.0705, so 134.80 mW at 1.25 x peak (x1.3381)
-   power: 4 x tcd_engine at 21.34 mW = 85.36 mW (84.7%), estimate: its own run, drawn at its supply pins
-   VDD: drop 5.488 mV (0.457%) at FILLER_224_6266/VDD (3036.48, 880.74) estimate
-   VDD: drop of both levels 0.457% + 0.050% = 0.507% (budget 1.6%), 0.679% at 1.25 x peak (budget 2.0%)
-   VDD: taps 8.24 8.24 8.98 8.34 8.35 8.18 8.18 8.85 8.28 8.30 mA, mean 8.40 mA
-   VSS: drop 5.922 mV (0.494%) at output2634/VSS (3035.97, 884.31) estimate
-   VSS: drop of both levels 0.494% + 0.070% = 0.564% (budget 1.6%), 0.754% at 1.25 x peak (budget 2.0%)
-   VSS: taps 8.32 8.31 8.94 8.30 8.31 8.26 8.25 8.79 8.24 8.25 mA, mean 8.39 mA
+   peak: 109.10 mW, highest window of 3072 ns from 24576 ns, over an average of 101.89 mW (48 windows, sign-off 100.65 mW), from build/checks/peak_top.json
+   power: 100.65 mW at workload; peak/average 1.0708, so 134.71 mW at 1.25 x peak (x1.3384)
+   power: 4 x tcd_engine at 21.41 mW = 85.64 mW (85.1%), estimate: its own run, drawn at its supply pins
+   VDD: drop 5.818 mV (0.485%) at FILLER_222_6199/VDD (3004.32, 873.18) estimate
+   VDD: drop of both levels 0.485% + 0.050% = 0.535% (budget 1.6%), 0.716% at 1.25 x peak (budget 2.0%)
+   VDD: taps 8.24 8.24 8.82 8.39 8.41 8.18 8.18 8.74 8.33 8.35 mA, mean 8.39 mA
+   VSS: drop 6.104 mV (0.509%) at FILLER_221_6226/VSS (3017.28, 869.40) estimate
+   VSS: drop of both levels 0.509% + 0.067% = 0.576% (budget 1.6%), 0.770% at 1.25 x peak (budget 2.0%)
+   VSS: taps 8.31 8.30 8.78 8.35 8.36 8.25 8.24 8.68 8.29 8.31 mA, mean 8.39 mA
    IR-EM PASS
 
 5.3 Peak
@@ -346,45 +358,50 @@ The peak reports (``build/checks/peak_engine.txt`` and
 
 ::
 
-   all cells: average of windows 21.558 mW, sign-off 21.338 mW (+1.03%, limit 3%), highest window 23.270 mW from 43008.0 ns
-   peak: 23.270 mW, average 21.558 mW, peak/average 1.0794
+   all cells: average of windows 21.631 mW, sign-off 21.410 mW (+1.03%, limit 3%), highest window 23.344 mW from 43008.0 ns
+   peak: 23.344 mW, average 21.631 mW, peak/average 1.0792
    PEAK PASS
 
-   own cells: average of windows 15.738 mW, sign-off 15.379 mW (+2.33%, limit 3%), highest window 16.077 mW from 24576.0 ns
-   block: 4 x tcd_engine, peak 23.270 mW and average of windows 21.558 mW of its own run (build/checks/peak_engine.json)
+   own cells: average of windows 15.371 mW, sign-off 15.009 mW (+2.41%, limit 3%), highest window 15.727 mW from 24576.0 ns
+   block: 4 x tcd_engine, peak 23.344 mW and average of windows 21.631 mW of its own run (build/checks/peak_engine.json)
    peak: the own cells' highest window plus each block's peak, wherever each falls
-   peak: 109.157 mW, average 101.972 mW, peak/average 1.0705
+   peak: 109.104 mW, average 101.894 mW, peak/average 1.0708
    PEAK PASS
 
 6. Before and After
 ===================
 
-Release 2.0's figures are those of its clean run (Froe-TCD Release 2.0:
-Records), in which the check still took the peak equal to the workload.
+Release 2.1's figures are those of its clean run of commit a0f1e7d
+(Froe-TCD Release 2.1: Records), which this report gave until release 2.2.
 The main figures of both releases are compared below.
 
-==================================  =====================  =====================
-Figure                              Release 2.0            Release 2.1
-==================================  =====================  =====================
-engine power, workload              24.79 mW               21.34 mW
-top power, workload                 113.88 mW              100.74 mW
-1.25 x peak over the workload       1.25 (peak taken       1.3492 engine,
-                                    as the workload)       1.3381 top
-engine drop, VDD and VSS            0.067%, 0.076%         0.050%, 0.070%
-top drop, VDD and VSS               0.520%, 0.559%         0.457%, 0.494%
-both levels, VDD and VSS            0.587%, 0.635%         0.507%, 0.564%
-same at 1.25 x peak                 0.734%, 0.794%         0.679%, 0.754%
-engine worst wire, workload         17.6% (VSS Metal1)     13.5% (VSS Metal1)
-top worst wire, workload            26.3% (VSS Metal1)     22.2% (VSS Metal1)
-top worst via, tap, workload        18.0%, 20.2%           15.8%, 18.7%
-top taps, each rail                 9.36 to 9.68 mA        8.18 to 8.98 mA
-worst trunk average, 1.25 x peak    7.03% (engine root)    5.83% (top spine)
-==================================  =====================  =====================
+==================================  =====================  ==========================
+Figure                              Release 2.1            Release 2.2
+==================================  =====================  ==========================
+engine power, workload              21.34 mW               21.41 mW
+top power, workload                 100.74 mW              100.65 mW
+engine peak, top peak               23.27 mW, 109.16 mW    23.34 mW, 109.10 mW
+1.25 x peak over the workload       1.3492 engine,         1.3490 engine,
+                                    1.3381 top             1.3384 top
+engine drop, VDD and VSS            0.050%, 0.070%         0.050%, 0.067%
+top drop, VDD and VSS               0.457%, 0.494%         0.485%, 0.509%
+both levels, VDD and VSS            0.507%, 0.564%         0.535%, 0.576%
+same at 1.25 x peak                 0.679%, 0.754%         0.716%, 0.770%
+engine worst wire, workload         13.5% (VSS Metal1)     13.7% (VSS Metal1)
+top worst wire, workload            22.2% (VSS Metal1)     18.4% (VDD TopMetal2)
+top worst via, tap, workload        15.8%, 18.7%           15.9%, 18.4%
+top taps, each rail                 8.18 to 8.98 mA        8.18 to 8.82 mA
+worst trunk average, 1.25 x peak    5.83% (top spine)      11.14% (top east, Metal1)
+==================================  =====================  ==========================
 
-The power fell by 13.9% at the engine and 11.5% at the top, and the drops
-and currents with it. The measured peak takes back part of that margin at
-1.25 times peak. The engine's root net lost its access at the default
-width, which carried its largest share in 2.0.
+The power is within 0.1 mW of release 2.1 at both levels. The top's drop
+rose by 0.028% on VDD and 0.015% on VSS, with its worst terminals now
+beside the output stage's registers on the east edge, and still leaves
+1.230% of the 2% budget to the chip. The top's worst link on Metal1 is
+gone from the table, so the worst share is now a TopMetal2 strap. The
+worst trunk share doubled because an east branch of the new tree reaches
+a buffer through a Metal1 access at 0.16 um, which is still under a fifth
+of the limit.
 
 7. Planted Faults
 =================
@@ -392,7 +409,9 @@ width, which carried its largest share in 2.0.
 Each check is seen to fail on a copy with one fault through
 ``make checks-faults``, because ``make signoff`` plants no faults. The IR
 and trunk cases were run with the check scripts on copies of release 2.1's
-engine run, and the results are listed below.
+engine run, and the results are listed below. They are release 2.1's
+results. ``make checks-faults`` was not run on release 2.2's layouts for
+this report.
 
 ==============  ==================================  ==============================================================
 Check           Fault                               Result
