@@ -20,8 +20,8 @@ and registers are given in the Froe-TCD Trellis Decoder: Design Plan and the
 Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
 Plan and the Interface.
 
-Every figure in this document is of release 2.1, from the clean run of
-commit a0f1e7d (Froe-TCD Release 2.1: Records), unless it is marked as
+Every figure in this document is of release 2.2, from the clean run of
+commit d1eb235 (Froe-TCD Release 2.2: Records), unless it is marked as
 a figure of an earlier release. That run started from a fresh clone on an
 empty build folder. It synthesized and laid out both levels, signed off
 each level with a whole run, which ends SIGNOFF PASS, and ran the project's
@@ -32,42 +32,92 @@ document that gives them.
 ==========================================  ==========================================
 Run                                         Record
 ==========================================  ==========================================
-sign-off of both levels, SIGNOFF PASS       Froe-TCD Release 2.1: Records, section 1
-project checks and hand-off views           Froe-TCD Release 2.1: Records, section 1
-power breakdown, before and after           Froe-TCD Release 2.1: Records, section 2
-flat timing and engine boundary             Froe-TCD Release 2.1: Records, section 4
+sign-off of both levels, SIGNOFF PASS       Froe-TCD Release 2.2: Records, section 1
+project checks and hand-off views           Froe-TCD Release 2.2: Records, section 1
+run start after a lost sample, startloss    Froe-TCD Release 2.2: Records, section 2
+flat timing, hold into the SRAMs            Froe-TCD Release 2.2: Records, section 3
+flat timing, reset clear at the outputs     Froe-TCD Release 2.2: Records, section 4
+before and after, against release 2.1       Froe-TCD Release 2.2: Records, section 6
 peak power, IR drop, current density        Froe-TCD: EM and IR Report
-whole-chip netlist runs                     Froe-TCD Release 2.1: Records, section 6
+whole-chip netlist runs                     Froe-TCD Whole Chip: Final Netlist
+                                            Simulation, section 7.5
 ==========================================  ==========================================
 
 Figures of earlier releases come from the clean ``make signoff`` of each:
 release 1.0 at commit 64a0833 (Froe-TCD: Closure of Both Levels), release
 1.1 at commit fdf899c (Froe-TCD Release 1.1: Records), release 1.3 at
-commit e4edf20 (Froe-TCD Release 1.3: Records) and release 2.0 at commit
-512bb83 (Froe-TCD Release 2.0: Records).
+commit e4edf20 (Froe-TCD Release 1.3: Records), release 2.0 at commit
+512bb83 (Froe-TCD Release 2.0: Records) and release 2.1 at commit a0f1e7d
+(Froe-TCD Release 2.1: Records).
 
-The main sign-off figures of release 2.1 are listed below.
+The main sign-off figures of release 2.2 are listed below.
 
 ==============================  ======================  ======================
 Figure                          ``froe_tcd``            ``tcd_engine``
 ==============================  ======================  ======================
 checks passed                   31                      30
-worst setup slack               +0.004 ns               +0.378 ns
-worst hold slack                +0.113 ns               +0.086 ns
+worst setup slack               +0.247 ns               +0.352 ns
+worst hold slack                +0.112 ns               +0.123 ns
 die                             3065.76 x 1753.92 um    1320.00 x 827.82 um
-power at the workload           100.74 mW               21.34 mW
+power at the workload           100.65 mW               21.41 mW
 power goal (locked limits)      102.5 mW                22.3 mW
-peak over a block period        109.16 mW               23.27 mW
-static IR drop, VDD / VSS       0.457% / 0.494%         0.050% / 0.070%
+peak over a block period        109.10 mW               23.34 mW
+static IR drop, VDD / VSS       0.485% / 0.509%         0.050% / 0.067%
 throughput, latency, spread     100%, 544 cycles, 0
 ==============================  ======================  ======================
 
 Sign-off runs 34 checks at each level. The rest do not apply. Neither level
 lists frozen cells, rebuilt views or planted faults, and the engine has no
-level below it. The top's power counts each engine at the 21.34 mW of the
+level below it. The top's power counts each engine at the 21.41 mW of the
 engine's own run. The die of both levels is that of release 1.0.
 
-1.1 Release 2.1
+1.1 Release 2.2
+---------------
+
+Release 2.2 has the function, the clocks and the power goals of release
+2.1, with three changes. Every low ``ffe_valid`` cycle loads the gap
+window, in a run or out of one, and a run starts only once the window has
+closed. Every hold repair of both levels keeps a margin of 0.1 ns, and
+every SRAM input keeps at least that at the fast corner in every mode. The
+top's placement puts both reset synchronizers and the ``mbist_en``
+synchronizer beside their pins, and the output stage's 13 registers beside
+the ``pcs_`` pins on the east edge. It is signed off against the locked
+limits of release 2.1 and is a new set of base layers for both levels on
+the outlines, pins and supply taps of release 1.0.
+
+No view of release 2.1 matches the new layers, so the chip takes every view
+of the block again: the GDS, the LEF abstract, the Liberty view and the
+parasitics of every corner, the netlist and the SDC of every mode. The
+changes that the chip sees are the following.
+
+- **Registers.** ``REVISION`` reads 0x0500 (section 6.5). The register map,
+  ``LATENCY`` and CLOCK are those of release 2.1.
+- **Pins and port timing.** Nothing changes. The outline, the signal pins
+  and the supply taps are those of release 1.0 (section 2.3), and every
+  budget of section 5 is that of release 2.1.
+- **Run start.** A low ``ffe_valid`` cycle before a run's first sample
+  delays the start until the gap window has closed, so a run may start up
+  to 12 edges later than in release 2.1 at divider 15 and up to 16 at
+  divider 13. A sample lost among a run's first samples now ends the run
+  with ``ERRORS.GAP`` (Interface, sections 4.1 and 4.3).
+- **Output stage.** The ``pcs_`` port registers stand beside their pins,
+  so the ``pcs_`` output paths are short. The mean ``rx_clk`` arrival at the
+  top's port registers is 1.464 ns at the slow corner, 0.932 ns at the
+  typical and 0.639 ns at the fast one, 31, 14 and 7 ps earlier than in
+  release 2.1 (section 4.2).
+- **Reset.** At the slow corner every output that takes a reset value
+  takes it at most 3.91 ns after the reset's assertion at its pin, within
+  the 4.5 ns of the Interface, section 6.4 (section 6.1).
+- **Supply.** The block draws 100.65 mW at the workload, against
+  100.74 mW in release 2.1, and its peak over a block period is measured
+  at 109.10 mW (section 3.2).
+- **Scan.** The chains keep their lengths, but the netlists are new, so the
+  test patterns are generated again (section 6.3).
+
+The core clock grades and their CLOCK values are those of release 2.0
+(section 1.3).
+
+1.2 Release 2.1
 ---------------
 
 Release 2.1 has the function and the clocks of release 2.0, with the power
@@ -86,7 +136,7 @@ of the block again: the GDS, the LEF abstract, the Liberty view and the
 parasitics of every corner, the netlist and the SDC of every mode. The
 changes that the chip sees are the following.
 
-- **Registers.** ``REVISION`` reads 0x0400 (section 6.5). The register map,
+- **Registers.** ``REVISION`` reads 0x0400. The register map,
   ``LATENCY`` and CLOCK are those of release 2.0.
 - **Pins and port timing.** Nothing changes. The outline, the signal pins
   and the supply taps are those of release 1.0 (section 2.3), every budget
@@ -98,7 +148,7 @@ changes that the chip sees are the following.
   earlier (section 4.2).
 - **Supply.** The block draws 100.74 mW at the workload, against
   113.88 mW in release 2.0, and its peak over a block period is measured
-  at 109.16 mW (section 3.2).
+  at 109.16 mW (Froe-TCD Release 2.1: Records).
 - **Reset.** A core reset no longer cuts short an access to an engine's
   macro, so the macros keep their contents across a reset outside BIST
   (Interface, section 9.3).
@@ -106,9 +156,9 @@ changes that the chip sees are the following.
   test patterns are generated again (section 6.3).
 
 The core clock grades and their CLOCK values are those of release 2.0
-(section 1.2).
+(section 1.3).
 
-1.2 Release 2.0
+1.3 Release 2.0
 ---------------
 
 Release 2.0 has the function of release 1.3 and is signed off with
@@ -147,7 +197,7 @@ engine pins (``mbist_en`` registered in each engine, and both
 register and the CLOCK register stay in release 2.0 as they were.
 
 The core clock grades and their CLOCK values are listed below, and are the
-same in release 2.1. ``rx_clk`` runs at 125 MHz with both. Software writes
+same in releases 2.1 and 2.2. ``rx_clk`` runs at 125 MHz with both. Software writes
 CLOCK to match the clock that the chip feeds to ``core_clk``, after every
 core reset and before the first run. A run takes the value when it starts,
 so a write during a run applies to the next run.
@@ -211,10 +261,10 @@ for example.
 2.3 Changes from release 1.0
 ----------------------------
 
-Release 2.1 changes nothing at the block's edge, and neither did release
-2.0. The outline, the signal pins and the TopMetal2 taps of both levels are
-those of release 1.0, as in every release since, so a chip laid out around
-release 1.0 needs no change there. The engine's floorplan takes its die from
+Release 2.2 changes nothing at the block's edge, and neither did releases
+2.0 and 2.1. The outline, the signal pins and the TopMetal2 taps of both
+levels are those of release 1.0, as in every release since, so a chip laid
+out around release 1.0 needs no change there. The engine's floorplan takes its die from
 the record of the release 1.0 abstract, so a larger netlist cannot grow it.
 The top's floorplan places every signal pin where the record of the release
 1.0 abstract puts it, and the outline check of the views
@@ -258,14 +308,14 @@ The taps repeat every 612 um, with each VSS tap 18 um east of its VDD tap.
 3.2 Currents
 ------------
 
-The block draws 100.74 mW at the workload, at the typical corner (1.20 V,
-25 C) with ``core_clk`` at 6.5 ns. The four engines draw 85.36 mW of it
-(84.7%) and the reorder macros 1.54 mW. The peak is the highest power over
+The block draws 100.65 mW at the workload, at the typical corner (1.20 V,
+25 C) with ``core_clk`` at 6.5 ns. The four engines draw 85.64 mW of it
+(85.1%) and the reorder macros 1.54 mW. The peak is the highest power over
 a window of one block period (3,072 ns), measured on the final netlists of
-the workload run. It is 109.16 mW, 1.071 times the average of the windows,
+the workload run. It is 109.10 mW, 1.071 times the average of the windows,
 and is taken as the top's own cells' highest window plus four times the
-engine's peak (23.27 mW), which need not coincide. The IR analysis scales
-the run by 1.25 times that ratio, so 1.25 times peak power is 134.80 mW
+engine's peak (23.34 mW), which need not coincide. The IR analysis scales
+the run by 1.25 times that ratio, so 1.25 times peak power is 134.71 mW
 (Froe-TCD: EM and IR Report, section 2). The currents below come from the
 IR analysis of the final top (the project's IR and current density check
 on the top's sign-off run), and the share is of the TopMetal2 DC current
@@ -274,26 +324,29 @@ density limit at the tap, at 1.25 times peak.
 =======================================  ===============  =================  =========
 Figure                                   Workload         1.25 x peak        Tap share
 =======================================  ===============  =================  =========
-current per rail                         84.0 mA          112.3 mA
-mean current per tap                     8.40 mA          11.23 mA
-VDD taps                                 8.18 to 8.98 mA  10.95 to 12.02 mA  25.0%
-VSS taps                                 8.24 to 8.94 mA  11.03 to 11.96 mA  24.9%
+current per rail                         83.9 mA          112.3 mA
+mean current per tap                     8.39 mA          11.23 mA
+VDD taps                                 8.18 to 8.82 mA  10.95 to 11.80 mA  24.6%
+VSS taps                                 8.24 to 8.78 mA  11.03 to 11.75 mA  24.5%
 =======================================  ===============  =================  =========
 
-The taps share the current within 0.97 to 1.07 times the mean, and the
+The taps share the current within 0.98 to 1.05 times the mean, and the
 middle taps, over the spine, carry the most. Each tap connection of the
-chip should carry at least the largest tap current, 12.02 mA at 1.25 times
+chip should carry at least the largest tap current, 11.80 mA at 1.25 times
 peak, under the chip's own current density rule. The power of the engines
 and the SRAMs rests on models, and no power run covers BIST mode, which
 exercises all 14 macros at once, so these currents are estimates and the
 chip should keep a margin above them.
 
-Release 2.0 drew 113.88 mW, with each engine at 24.79 mW. Release 2.1
-draws 13.14 mW less. The engines draw 13.80 mW less, at 21.34 mW each,
-and the top's own cells 0.67 mW more (15.39 mW against 14.72 mW). Most of
-the engines' gain is in their macros' BIST inputs, which the engine's own
-bench drove at random outside BIST. In the chip the BIST controller holds
-those inputs still, so a chip's own draw falls by less than these figures.
+Release 2.1 drew 100.74 mW, with each engine at 21.34 mW. Release 2.2
+draws 0.09 mW less. The engines draw 0.29 mW more, at 21.41 mW each, and
+the top's own cells 0.38 mW less (15.01 mW against 15.39 mW).
+
+Release 2.0 drew 113.88 mW, with each engine at 24.79 mW, and release 2.1
+13.14 mW less. Most of the engines' gain in release 2.1 is in their
+macros' BIST inputs, which the engine's own bench drove at random outside
+BIST. In the chip the BIST controller holds those inputs still, so a
+chip's own draw falls by less than these figures.
 
 3.3 Grid of the chip
 --------------------
@@ -318,26 +371,25 @@ Part                          Workload  Workload  1.25 x peak        1.25 x peak
                               VDD       VSS       VDD                VSS
 ============================  ========  ========  =================  =================
 budget of the block           1.6%      1.6%      2.0%               2.0%
-top, from its taps to the     0.457%    0.494%    0.612%             0.660%
+top, from its taps to the     0.485%    0.509%    0.649%             0.681%
 engines' pins and cells
-engine, from its pins         0.050%    0.070%    0.068%             0.095%
-both levels                   0.507%    0.564%    0.679%             0.754%
-left to the chip              1.093%    1.036%    1.321% (15.9 mV)   1.246% (15.0 mV)
+engine, from its pins         0.050%    0.067%    0.068%             0.090%
+both levels                   0.535%    0.576%    0.716%             0.770%
+left to the chip              1.065%    1.024%    1.284% (15.4 mV)   1.230% (14.8 mV)
 ============================  ========  ========  =================  =================
 
 The static analysis is linear, so the figures at 1.25 times peak are those
 of the workload scaled by 1.25 times the measured peak over the average,
 1.338 at the top and 1.349 in the engine. The sum of both levels is scaled
 by the top's factor. The chip's own drop should stay within the smaller
-share, 1.246% (15.0 mV) at 1.25 times peak, on both rails.
+share, 1.230% (14.8 mV) at 1.25 times peak, on both rails.
 
 Every wire, via and tap inside the block stays under 60% of its DC current
 density limit at 1.25 times peak, which is 44.8% at the top's workload and
-44.5% at the engine's. The worst is a VSS link on Metal1 in the top, at
-22.2% at the workload (29.7% at 1.25 times peak), and a VSS link on Metal1
-in the engine, at 13.5% (18.3%). On the supply layers of the top the worst
-figures at the workload are 18.7% on the TopMetal2 at the middle south VDD
-tap and 15.8% on a TopVia2 array. The dynamic drop has not been analysed.
+44.5% at the engine's. The worst in the top is the TopMetal2 strap at
+the middle south VDD tap, at 18.4% at the workload (24.6% at 1.25 times
+peak), and in the engine a VSS link on Metal1, at 13.7% (18.5%). The
+worst TopVia2 array of the top carries 15.9% at the workload. The dynamic drop has not been analysed.
 
 4. Clocks
 =========
@@ -360,10 +412,10 @@ analysis of both levels, from the pin to every register and macro clock pin
 =========================================  ===================  ===========  ========
 Figure                                     Measured             Budget       Limit
 =========================================  ===================  ===========  ========
-``core_clk`` insertion delay, largest      2.001 ns             4.0 ns       5.1 ns
-``core_clk`` skew, macros included         0.278 ns             0.8 ns       0.8 ns
-trunk, pin to the engine pins              0.743 ns             1.5 ns
-engine tree, in the engine's own run       1.250 ns             2.5 ns
+``core_clk`` insertion delay, largest      1.983 ns             4.0 ns       5.1 ns
+``core_clk`` skew, macros included         0.286 ns             0.8 ns       0.8 ns
+trunk, pin to the engine pins              0.742 ns             1.5 ns
+engine tree, in the engine's own run       1.249 ns             2.5 ns
 =========================================  ===================  ===========  ========
 
 The insertion and skew come from the flat timing check of both levels on
@@ -372,17 +424,18 @@ capture and bist. The engines' BIST clock pins are included in every mode.
 The trunk delay is the layout flow's own estimate at the top's clock tree
 synthesis, with the engines' slow timing views, and the engine tree is the
 largest insertion of the engine's own flat check. The top's trees were
-balanced to the engines' mean register arrival, 1.909 ns at the slow corner
+balanced to the engines' mean register arrival, 1.908 ns at the slow corner
 with the views' insertion included. The largest insertion is at the
-capture register ``u_reorder_ram1.b_capture[3]``, and the skew lies
-between that register and the BIST clock pin of engine 0's survivor
-macro 0. No flat insertion figure was taken for ``rx_clk``. In release 2.0
-the largest insertion was 2.076 ns and the skew 0.311 ns, and in release
-1.3 2.110 ns and 0.302 ns.
+register ``u_registers.pending_taps[3]``, and the skew lies between that
+register and the clock pin of reorder macro 0. No flat insertion figure
+was taken for ``rx_clk``. In release 2.1 the largest insertion was
+2.001 ns and the skew 0.278 ns, in release 2.0 2.076 ns and 0.311 ns, and
+in release 1.3 2.110 ns and 0.302 ns.
 
-Sign-off finds the skew of the top's own registers at 0.118 ns at the slow
-corner, against 0.190 ns in release 2.0, and the engine tree's skew in the
-engine's own run at 0.132 ns, against 0.098 ns. A top tree without
+Sign-off finds the skew of the top's own registers at 0.151 ns at the slow
+corner, against 0.118 ns in release 2.1 and 0.190 ns in release 2.0, and
+the engine tree's skew in the engine's own run at 0.123 ns, against
+0.132 ns in release 2.1. A top tree without
 drive-16 cells was tried for release 2.1 and taken back (Froe-TCD Release
 2.1: Records, section 6.3).
 
@@ -404,14 +457,16 @@ in every mode.
 ======  =========================  =======================
 Corner  ``core_clk`` mean arrival  ``rx_clk`` mean arrival
 ======  =========================  =======================
-slow    1.804 ns                   1.495 ns
-typ     1.138 ns                   0.946 ns
-fast    0.768 ns                   0.646 ns
+slow    1.773 ns                   1.464 ns
+typ     1.123 ns                   0.932 ns
+fast    0.766 ns                   0.639 ns
 ======  =========================  =======================
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 -40 C). At the slow corner the 97 ``core_clk`` registers on port paths lie
-within 46 ps of the mean and the 15 ``rx_clk`` ones within 26 ps.
+within 60 ps of the mean and the 15 ``rx_clk`` ones within 33 ps. The
+``rx_clk`` port registers include the output stage's 13 registers, which
+stand beside their pins on the east edge.
 
 The FFE's receive registers, which hold its ring and toggle (Interface,
 section 3), must also meet an ``rx_clk`` arrival. The chip must clock them
@@ -443,18 +498,21 @@ the limits the sample can fall while the count changes, and a run's output
 start can be one count off, so that its decisions leave at 543 or 545
 cycles instead of 544.
 
-Against release 2.0 the ``core_clk`` means are earlier by 65 ps at the
-slow corner, 42 ps at the typical and 31 ps at the fast one. The ``rx_clk``
-means are earlier by 12 ps, 13 ps and 14 ps. A chip balanced to release 2.0
+Against release 2.1 the ``core_clk`` means are earlier by 31 ps at the
+slow corner, 15 ps at the typical and 2 ps at the fast one. The ``rx_clk``
+means are earlier by 31 ps, 14 ps and 7 ps. A chip balanced to release 2.1
 should move its arrivals by the same amounts or take the differences from
-the port budgets, which is at most 65 ps of any budget.
+the port budgets, which is at most 31 ps of any budget.
 
+Release 2.1 had moved them against release 2.0. Its ``core_clk`` means
+were earlier by 65 ps at the slow corner, 42 ps at the typical and 31 ps
+at the fast one, and its ``rx_clk`` means by 12 ps, 13 ps and 14 ps.
 Release 2.0 had moved them against release 1.3. Its ``core_clk`` means
 were earlier by 46 ps at the slow corner, 24 ps at the typical and 13 ps at
 the fast one, and its ``rx_clk`` means later by 451 ps, 288 ps and 205 ps,
 because its ``rx_clk`` tree is balanced to a later target. A chip that was
-balanced to release 1.3 takes both steps. For ``pcs_*`` at the slow corner
-that is 0.439 ns of the 4.0 ns budget.
+balanced to release 1.3 takes all three steps. For ``pcs_*`` at the slow
+corner that is 0.408 ns of the 4.0 ns budget.
 
 5. Port Timing
 ==============
@@ -495,17 +553,18 @@ Inputs are timed with a ``sg13g2_buf_4`` driver and outputs into 10 fF. A
 chip net that loads an output more heavily needs a buffer next to the pin,
 or the port must be timed again with the real load.
 
-With every port at these budgets, the top's sign-off run ends at +0.004 ns
-worst setup slack (slow, func and bist) and +0.113 ns worst hold slack
+With every port at these budgets, the top's sign-off run ends at +0.247 ns
+worst setup slack (slow, func and bist) and +0.112 ns worst hold slack
 (fast, every mode) over every mode and corner. The worst setup path runs
-within ``rx_clk``, from ``u_rx_count.rx_count[1]`` to
-``u_reorder_read.index[3]``, and the worst hold path from
-``u_reorder_write.write_address[2]`` to reorder macro 0. Neither is a port
-path. The worst output paths are the setup of ``scan_out[2]`` from
-engine 0, at +0.552 ns (slow, func and bist), and the hold of
-``cfg_out_data[0]``, at +0.191 ns (fast). The worst input paths are the
-setup of ``cfg_out_ready``, at +0.561 ns (slow, func and bist), and the
-hold of ``scan_in[18]``, at +0.121 ns (fast, every mode).
+within ``core_clk``, from ``u_input_stage.stamp_sum[1]`` to
+``u_input_stage.output_start[9]``, and is not a port path. The worst hold
+path is an input path, from ``cfg_in_data[4]`` to
+``u_packet_decoder.request_data[4]``. The worst output paths are the setup
+of ``scan_out[0]`` from engine 0, at +0.548 ns (slow, func and bist), and
+the hold of ``pcs_data[1]``, at +0.161 ns (fast, every mode). The worst
+input paths are the setup of ``ffe_data[0]``, at +0.528 ns (slow, func and
+bist), and the hold of ``cfg_in_data[4]``, at +0.112 ns (fast, every
+mode).
 
 The other inputs carry no clocked budget. ``core_rst_n`` and ``rx_rst_n``
 are asynchronous and are bounded inside the block to one core period
@@ -535,11 +594,11 @@ output pin, are read from the views at the chip's own transitions and loads.
 The view check compares the views with flat timing of the layout
 (section 8).
 
-Release 2.1 is a new set of base layers, so every view of the block
+Release 2.2 is a new set of base layers, so every view of the block
 changes, and the chip takes all of them again: the LEF abstract, the GDS,
 the Liberty view and the parasitics of every corner, the netlist and the
-SDC of every mode. The views of release 2.0 and earlier describe other
-layouts and must not be mixed with those of release 2.1.
+SDC of every mode. The views of release 2.1 and earlier describe other
+layouts and must not be mixed with those of release 2.2.
 
 6. Reset, Modes and Test
 ========================
@@ -559,7 +618,7 @@ sequence is as follows:
 3. Offer the first configuration word at or after ``core_clk`` edge
    ``r + 3``, where ``r`` is the first edge with ``core_rst_n`` high.
    ``cfg_in_ready`` rises after edge ``r + 2``.
-4. Write CLOCK for the core clock in use (13 at 6.5 ns, section 1.2), then
+4. Write CLOCK for the core clock in use (13 at 6.5 ns, section 1.3), then
    ``WINDOW`` and the tap registers, and commit the taps through
    ``CONTROL`` bit 1. A new ``W`` or ``T`` needs a restart (``CONTROL``
    bit 0) to take effect.
@@ -577,7 +636,12 @@ An assertion takes effect at the next edge only if it comes early enough in
 the period. At the slow corner the outputs take their reset values within
 4.5 ns of an assertion at the pins (Interface, section 6.4), so an
 assertion less than 4.5 ns before an edge of either clock may not have
-reached the ports by that edge. With ``core_clk`` at 6.5 ns an assertion in
+reached the ports by that edge. The flat timing check times the clear from
+each reset pin to every output that takes a reset value, 33 in all, with
+the clear arcs of the registers timed. At the slow corner the latest is
+3.912 ns, at ``cfg_out_data[15]`` from ``core_rst_n``, and the latest from
+``rx_rst_n`` is 3.772 ns, at ``pcs_data[0]`` (Froe-TCD Release 2.2:
+Records, section 4). With ``core_clk`` at 6.5 ns an assertion in
 the first 2.0 ns after a ``core_clk`` edge meets the rule for that clock,
 and at 7.5 ns one in the first 3.0 ns. Logic of the chip that samples the
 block's outputs at the first edge after an assertion should allow for one
@@ -602,7 +666,7 @@ bist     0              0            1             6.5 ns and 8.0 ns
 =======  =============  ===========  ============  =========================
 
 The block also runs func and bist with ``core_clk`` at 7.5 ns, as section
-1.2 gives. Decisions are defined only in func. ``test_mode`` opens every
+1.3 gives. Decisions are defined only in func. ``test_mode`` opens every
 clock gate and lets both resets bypass their synchronizers, which changes
 the function. After a scan test the registers hold pattern data, so both
 resets must be applied before the block returns to func.
@@ -631,12 +695,13 @@ Bits of ``scan_in``/``out``    Clock        Owner                Flip-flops   Sp
 
 A load takes 411 shift cycles, 16.4 us at the 25 MHz shift clock. On release
 2.0's netlists the shift check of the whole chip found 0 of 5,827 bits wrong
-in 667 shift cycles, and the scan checks of release 2.1 shift every chain of
-each level without error. The chains that hold each spare flip-flop are
+in 667 shift cycles, and the scan checks of release 2.2 shift every chain of
+each level and of the whole chip without error. The chains that hold each spare flip-flop are
 listed in section 6.6. The engine's chains are as long as in release 1.3.
 Release 2.0 adds registers to the top, so each of its ``core_clk`` chains
 holds 152 or 153 flip-flops more than in release 1.3 (220) and its
-``rx_clk`` chain 16 more (110). Release 2.1 keeps release 2.0's lengths.
+``rx_clk`` chain 16 more (110). Releases 2.1 and 2.2 keep release 2.0's
+lengths.
 
 A capture cycle is timed as the capture mode of section 6.2, with both
 clocks at 40 ns as in shift. The capture constraints rest on two rules that
@@ -662,18 +727,18 @@ The worst slacks of the sign-off runs are listed below.
 ==============  ===================================================  ===================================
 Level           Worst setup or recovery slack                        Worst hold slack
 ==============  ===================================================  ===================================
-``froe_tcd``    +0.155 ns (slow), setup from port B of reorder       +0.113 ns (fast),
-                macro 1 on ``rx_clk`` to ``u_reorder_ram1``          ``u_reorder_write.write_address[2]``
-                ``b_capture[8]`` on ``core_clk``, bounded to         to the ``A_ADDR[2]`` pin of
-                6.5 ns. Recovery +2.456 ns (slow), from              reorder macro 0
+``froe_tcd``    +0.396 ns (slow), setup from port B of reorder       +0.112 ns (fast),
+                macro 1 on ``rx_clk`` to ``u_reorder_ram1``          ``cfg_in_data[4]`` to
+                ``b_capture[0]`` on ``core_clk``, bounded to         ``u_packet_decoder``
+                6.5 ns. Recovery +1.403 ns (slow), from              ``request_data[4]``
                 ``core_rst_n``
-``tcd_engine``  +13.242 ns (slow), output setup to ``scan_out[2]``.  +0.086 ns (fast)
-                Recovery +16.265 ns (slow), from ``core_rst_n``
+``tcd_engine``  +13.275 ns (slow), output setup to ``scan_out[1]``.  +0.123 ns (fast)
+                Recovery +16.124 ns (slow), from ``core_rst_n``
 ==============  ===================================================  ===================================
 
 The top's worst setup path in capture is a crossing under the 6.5 ns bound,
 which shift shares. The capture clocks of 40 ns leave the engine's paths
-within one clock with 13.242 ns of setup slack or more.
+within one clock with 13.275 ns of setup slack or more.
 
 6.4 BIST
 --------
@@ -706,8 +771,8 @@ BIST run pass and all six tests of the faults run, which plants stuck cells
 in every macro model, end with ``mbist_fail`` high. On release 2.0's
 layouts the same runs passed with the routed delays of the slow and the
 fast corner (Froe-TCD Release 2.0: Records, section 6). The runs with
-routed delays on release 2.1's layouts are given in Froe-TCD Release 2.1:
-Records, section 6.
+routed delays on release 2.2's layouts are given in Froe-TCD Whole Chip:
+Final Netlist Simulation, section 7.5.
 
 6.5 Revision
 ------------
@@ -726,8 +791,8 @@ gives the register and its access rules.
 Each metal bit ``i`` is the output of the buffer
 ``u_metal_revision.u_bit<i>``, whose input is tied low by
 ``u_metal_revision.u_low<i>`` (release 1.2 tied bit 0 high by
-``u_metal_revision.u_high0``, and releases 1.3, 2.0 and 2.1 tie every bit
-low).
+``u_metal_revision.u_high0``, and releases 1.3, 2.0, 2.1 and 2.2 tie
+every bit low).
 The tie-high ``u_metal_revision.u_high<i>`` stands beside them in the same
 row. Both tie outputs and the buffer input carry a Via1, and one Metal2
 bridge joins the buffer's via to the via of the tie that drives it. A new Metal2 mask alone moves the bridge to the
@@ -735,7 +800,7 @@ other tie and flips the bit, with every other layer unchanged. The 12 cells
 are fixed in the top's spine, west of reorder macro 1, in four rows of
 three (tie-high, buffer and tie-low from west to east), one row per bit
 from bit 0 at the bottom. The block of cells is 5.76 x 15.12 um with its
-lower-left corner at (1415.04, 385.56) um. The placement puts the block at
+lower-left corner at (1418.40, 385.56) um. The placement puts the block at
 the centre of the register unit's cells, so it moves with each layout. The
 cells are kept through synthesis and layout.
 
@@ -816,7 +881,7 @@ Groups              Clock     Lower-left corners, um                       Place
 spare_g00 to g05    core_clk  (1389.12, 166.32), (1648.32, 449.82),        up the spine
                               (1389.12, 729.54), (1648.32, 1013.04),
                               (1389.12, 1296.54), (1648.32, 1576.26)
-spare_g06, g07      rx_clk    (1605.12, 892.08), (1665.12, 892.08)         beside the output stage
+spare_g06, g07      rx_clk    (1620.96, 1152.90), (1680.96, 1152.90)       beside the read side
 spare_d00 to d02              (248.16, 873.18), (685.44, 873.18),          west channel
                               (1122.72, 873.18)
 spare_d03 to d05              (1934.88, 873.18), (2372.16, 873.18),        east channel
@@ -862,8 +927,8 @@ diode on the top's nets that end at an engine. The top's nets into the
 engines are also covered by ``check-antenna-top``, which runs the kit's
 antenna deck on the top's merged GDS, with the deck made to count no diode
 on a net whose ratio it judges. On the release 1.1 layout it found no
-marker in 31 rules, and its result on release 2.1 is among the project
-checks of Froe-TCD Release 2.1: Records, section 1. On the release 1.0
+marker in 31 rules, and on release 2.2 it found no marker in 31 rules
+either. On the release 1.0
 layout, the same GDS without its 707 antenna diodes gave 468 markers, and
 the check failed on it. Every signal pin in the top's abstract
 carries antenna areas for the chip's own check of the nets that reach it.
@@ -890,8 +955,8 @@ session from the parasitics of a sign-off run of their own, and the top's
 from the routed top with those engine views, on each corner's hand-off
 parasitics. The checks of the views on the release 1.1 layouts found the
 following, against a limit of 20 ps for the timing views. The same checks
-on the views of release 2.1 are among the project checks of Froe-TCD
-Release 2.1: Records, section 1.
+on the views of release 2.2 are among the project checks of Froe-TCD
+Release 2.2: Records, section 1.
 
 ===================================  ===========================================  ========
 View                                 Result                                       Verdict
@@ -926,8 +991,9 @@ following limits:
   setup and hold arcs on ``mbist_en``, so the top's timing covers both pins
   through the views with no exception, as it has since release 1.3. The
   flat check of both levels times the same paths through the pins, and its
-  worst hold or removal slack of any kind is +0.086 ns (fast, in every
-  mode).
+  worst hold or removal slack of any kind is +0.121 ns (fast, in every
+  mode), and +0.358 ns on the paths through the two pins (fast, func and
+  bist).
 - They are written without derates, which the reader must apply (5%).
 - The netlists leave out fill, tap and decap cells and keep the antenna
   diodes, the spare cells and the revision cells.
@@ -966,7 +1032,7 @@ the faults of the view checks.
 - No flat insertion figure exists for ``rx_clk``.
 - The density rules have not been run on the block, and its DRC ran
   without them.
-- The layouts of releases 2.0 and 2.1 are signed off at 6.5 ns only. The
+- The layouts of releases 2.0, 2.1 and 2.2 are signed off at 6.5 ns only. The
   7.5 ns grade rests on release 1.3's sign-off, on the chip bench at 7.5 ns
   on the RTL and on the argument that a longer period adds setup slack to
   every path and bound and leaves hold unchanged. The whole-chip runs with
@@ -977,3 +1043,8 @@ the faults of the view checks.
   in the same window. No window of the whole chip was measured.
 - The whole-chip runs with routed delays are made at the slow and the fast
   corner. The typical corner is no longer simulated with delays.
+- On release 2.2's layouts the slow run with routed delays at both
+  dividers fails on three setup checks 7.4 to 7.8 ns after a ``core_rst_n``
+  assertion, later than one core period, while its decisions stay right.
+  The fast run passes. The cause has not been found (Froe-TCD Whole Chip:
+  Final Netlist Simulation, section 7.5).
