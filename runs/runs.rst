@@ -89,6 +89,12 @@ flat           both      2.1 tree trial          +0.095     0        +0.081     
 sign-off       engine    2.1, clean, PASS        +0.378     0        +0.086    0         0            1,092,722
 sign-off       top       2.1, clean, PASS        +0.004     0        +0.113    0         0            5,377,098
 flat           both      2.1 clean run, a0f1e7d  +0.004     0        +0.086                           5,377,098
+sign-off       engine    2.2, working, PASS      +0.352     0        +0.123    0         0            1,092,722
+sign-off       top       2.2, working, PASS      +0.247     0        +0.112    0         0            5,377,098
+flat           both      2.2 working build       +0.247     0        +0.121                           5,377,098
+sign-off       engine    2.2, clean, PASS        +0.352     0        +0.123    0         0            1,092,722
+sign-off       top       2.2, clean, PASS        +0.247     0        +0.112    0         0            5,377,098
+flat           both      2.2 clean run, d1eb235  +0.247     0        +0.121                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 The flat rows are the project's flat timing of both levels
@@ -124,6 +130,10 @@ first pass layouts       first layout pass, top with the first       +0.284 (fun
                          without drive-16 cells, taken back
 2.1 clean run, a0f1e7d   release 2.1's final layouts, clean          +0.004 (func, bist)     +0.004
                          ``make signoff`` cloned at 8f663e2
+2.2 working build        release 2.2's final layouts, working        +0.247 (func, bist)     +0.247
+                         build of commit d1eb235
+2.2 clean run, d1eb235   release 2.2's final layouts, clean          +0.247 (func, bist)     +0.247
+                         ``make signoff`` of commit d1eb235
 =======================  ==========================================  ======================  ============
 
 2. Records
@@ -167,6 +177,13 @@ the top first on an engine one row taller (router faults at the engine's
 pins), then with its tree built without drive-16 cells (taken back after the
 slow timed run failed), and the rows "2.1, clean" are the clean
 ``make signoff`` that was cloned at 8f663e2 for release 2.1 (a0f1e7d).
+The rows from "2.2" on are release 2.2's layouts (``release_2_2.rst``),
+with the mended gap rule, the 0.1 ns hold margin and the synchronizers
+and output stage beside their pins. The working rows are the runs with
+``--record`` on commit d1eb235. The rows "2.2, clean" are the clean
+``make signoff`` of the same commit, whose sign-off figures equal those of
+the working build, and its flat row is written from the working build's
+flat check.
 
 =========================  =================================================
 Record                     Content
@@ -196,5 +213,8 @@ Record                     Content
 ``release_2_0.rst``        release 2.0: the 153.8 MHz grade, clean run and
                            release runs
 ``release_2_1.rst``        release 2.1: power recovery, the breakdown, clean
+                           run and release runs
+``release_2_2.rst``        release 2.2: lost samples at a run's start, hold
+                           into the SRAMs, reset clear at the outputs, clean
                            run and release runs
 =========================  =================================================
