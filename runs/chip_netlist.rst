@@ -414,8 +414,8 @@ now carries::
 The runs on release 2.2's layouts were made by ``make checks`` on the
 sign-off runs of commit d1eb235, whose sign-off figures the clean run of
 that commit reproduces. The run at both dividers now holds the
-``startloss`` case at each divider, so it runs to about 96,000 receive
-cycles, and each run has 2,400 s. The zero-delay runs of the same
+``startloss`` case at each divider (47,634 and 48,437 receive cycles), so
+it runs to about 160,000 receive cycles, and each run has 2,400 s. The zero-delay runs of the same
 netlists pass all twelve runs (``CHIP PASS``, 91.3 s), the workload gives a
 throughput of 100%, a latency of 544 cycles and a spread of 0, and the
 scan shift finds 0 of 5,827 bits wrong in the 21 chains. The four-state
