@@ -232,7 +232,12 @@ release of both resets, it is on a synchronizer's first stage, or it comes
 at most one ``core_clk`` period of the part in which it falls after an
 assertion of either reset at the pins. The last class holds the transients
 of an asynchronous clear, which reaches data pins at any phase of the
-clocks and upsets only state that the same reset discards. On release 1.3's
+clocks and upsets only state that the same reset discards. At a register
+with an asynchronous reset the window is longer by the latest arrival of
+the clear at a register after the pin (7.6 ns at the slow corner and
+3.75 ns at the fast one, timed flat with the clear arcs), because the reset
+holds such a register cleared; macros and registers without a reset keep
+one period. On release 1.3's
 layouts at the fast corner, a setup check of the ``u_reorder_ram1`` macro
 failed 0.95 ns after the reset at the end of a part. The chip monitor
 prints each assertion, and a run whose log lacks the assertions of either
@@ -894,7 +899,8 @@ Release 2.0 leaves the following unchecked.
   instance name ``stage1``, so a register of another kind with that name
   would lose its data checks unseen.
 - The transient class excuses any check within one core period after an
-  assertion, also one on state that the reset does not clear, such as the
+  assertion, and at a reset register within the clear delay and one period,
+  also one on state that the reset does not clear, such as the
   setup check of ``u_reorder_ram1`` that failed 0.95 ns after a reset on
   release 1.3's layouts at the fast corner. The macro models' checks only
   report.
@@ -958,8 +964,11 @@ lines of release 2.0's run at both dividers at the slow corner with five of
 its violations (``checks/transient_fault.txt``). One of them is a setup
 check of engine 2's sample buffer 6.82 ns after a core reset assertion in
 a part at 6.5 ns, which only the 7.5 ns window of the parts at divider 15
-would excuse. The case passes only when the judge fails the run on that
-check.
+would excuse. A second copy replaces the violations by one setup check of
+``u_input_stage.mature_seen``, a register with an asynchronous reset,
+14.6 ns after a core reset assertion in a part at 6.5 ns, past the slow
+corner's clear delay and one period. The case passes only when the judge
+fails both runs on those checks.
 
 7.3 Peak Power
 --------------
@@ -1010,8 +1019,9 @@ The fault cases of the checks of sections 7.2 to 7.4 are part of
 Fault case                         Input                                       Failure expected
 =================================  ==========================================  ==============================
 ``check-transient-fault``          release 2.0's slow run at both dividers,    sample buffer check outside
-                                   a sample buffer check 6.82 ns after an      its part's 6.5 ns window
-                                   assertion at divider 13
+                                   a sample buffer check 6.82 ns after an      its part's 6.5 ns window, and
+                                   assertion at divider 13, and a reset        the register check outside its
+                                   register's check 14.6 ns after one          clear delay and period
 ``peak-faults``                    the engine's windows against a copy of its  windows' average more than 3%
                                    run whose power figure is doubled           from sign-off's figure
 ``peak-faults``                    the engine's IR check without a peak        no peak given

@@ -270,7 +270,11 @@ A violation is accepted in three classes, and any other fails the run:
 - at a synchronizer's first stage (``stage1``);
 - at most one ``core_clk`` period of the part in which it falls after an
   assertion of either reset at the pins, the transients of an asynchronous
-  clear. Each is listed with its delay after the assertion and its window.
+  clear. At a register with an asynchronous reset the window is longer by
+  the latest arrival of the clear at a register (7.6 ns at the slow corner,
+  3.75 ns at the fast one), since the reset holds such a register cleared;
+  macros and registers without a reset keep one period. Each is listed with
+  its delay after the assertion and its window.
 
 A run whose log lacks the chip monitor's assertion lines fails. The
 ``PART`` line of a part carries no time, so a violation between the
