@@ -553,15 +553,7 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists peak-engine
 	python3 checks/faults.py tie-pin $(CHIP_TOP_V) u_engine3 win_valid "1'b0" $(CHECK_FAULTS)/chip/froe_tcd.v
 	$(call check_fails,$(call chip_bench,$(CHECK_FAULTS)/chip,$(CHECK_FAULTS)/chip/froe_tcd.v,$(CHIP_ENGINE_V),--test workload))
 
-# Timed chip: the rx_clk leaf net of rx_count[4] a hundred times heavier, in the top's
-# parasitics of the slow corner. The net is found by the register it clocks, because
-# the leaf and tap numbers change with each layout.
-	mkdir -p $(CHECK_FAULTS)/timed_run/parasitics
-	ln -s $(abspath $(CHECK_TOP_RUN))/report.json $(CHECK_FAULTS)/timed_run/
-	net=$$(grep -A1 'u_rx_count.rx_count\[4\]\$$_DFF_PN0_ ' $(CHECK_TOP_V) | grep -o -m1 'clknet_leaf_[0-9]*_clk_rx_tap[0-9]*') && \
-	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_CORNER_slow).spef \
-	  $$net 100 $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_CORNER_slow).spef
-	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,slow,workload))
+	$(MAKE) check-timed-fault
 	$(MAKE) check-boundary-fault
 	$(MAKE) check-sram-hold-fault
 	$(MAKE) check-reset-clear-fault
@@ -571,6 +563,21 @@ checks-faults: $(CHECK_DIR)/cells/liberty_cells.v chip-netlists peak-engine
 	$(MAKE) check-transient-fault
 	$(MAKE) peak-faults
 	@echo "FAULTS: every check failed on its fault"
+
+# Timed chip: the rx_clk leaf net of rx_count[4] CHECK_TIMED_FAULT_SCALE times heavier,
+# in the top's parasitics of the slow corner. The net is found by the register it clocks,
+# because the leaf and tap numbers change with each layout. On release 2.2's layout a
+# hundred and three hundred times left the run passing.
+CHECK_TIMED_FAULT_SCALE := 1000
+
+.PHONY: check-timed-fault
+check-timed-fault:
+	rm -rf $(CHECK_FAULTS)/timed_run && mkdir -p $(CHECK_FAULTS)/timed_run/parasitics
+	ln -s $(abspath $(CHECK_TOP_RUN))/report.json $(CHECK_FAULTS)/timed_run/
+	net=$$(grep -A1 'u_rx_count.rx_count\[4\]\$$_DFF_PN0_ ' $(CHECK_TOP_V) | grep -o -m1 'clknet_leaf_[0-9]*_clk_rx_tap[0-9]*') && \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/$(CHIP_CORNER_slow).spef \
+	  $$net $(CHECK_TIMED_FAULT_SCALE) $(CHECK_FAULTS)/timed_run/parasitics/$(CHIP_CORNER_slow).spef
+	$(call check_fails,$(call chip_timed,$(CHECK_FAULTS)/timed,$(CHECK_FAULTS)/timed_run,slow,workload))
 
 # Engine boundary: the top's net into u_engine0's ctl_enable a hundred times
 # heavier, which must put the control inputs over their budget

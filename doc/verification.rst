@@ -831,9 +831,11 @@ classes narrow.
   tests of the faults run.
 
 The planted fault of the timed check loads the ``rx_clk`` leaf net of
-``u_rx_count.rx_count[4]`` a hundred times in the top's slow parasitics.
+``u_rx_count.rx_count[4]`` a thousand times in the top's slow parasitics.
 The net is found by the register that it clocks, since its name changes
-with each layout, and the timed workload run must fail on it.
+with each layout, and the timed workload run must fail on it. On release
+2.2's layout a hundred and three hundred times left the run passing, and a
+thousand times ends it without a decision at rx edge 645.
 
 6.4 Flat Timing of the Engine Boundary
 --------------------------------------

@@ -287,8 +287,8 @@ The chip monitor reads ``mbist_done`` and ``mbist_fail`` at the rising edge
 of ``core_clk``, a whole period after the registers that drive both pins.
 
 The planted fault of the timed check now loads the ``rx_clk`` leaf net of
-``u_rx_count.rx_count[4]`` a hundred times in the top's slow parasitics. It
-is found by the register that it clocks, because the net of section 6 no
+``u_rx_count.rx_count[4]`` a thousand times (a hundred up to release 2.1)
+in the top's slow parasitics. It is found by the register that it clocks, because the net of section 6 no
 longer reached the count on release 1.3's layout, and the timed workload run
 at the slow corner must fail on it.
 
