@@ -586,7 +586,7 @@ CHECK_BOUNDARY_FAULT := $(CHECK_FAULTS)/boundary
 check-boundary-fault:
 	rm -rf $(CHECK_BOUNDARY_FAULT) && mkdir -p $(CHECK_BOUNDARY_FAULT)
 	net=$$(awk '/ u_engine0 \(/,/\);/' $(CHECK_TOP_V) | sed -n 's/.*\.ctl_enable(\([^)]*\)).*/\1/p') && \
-	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 3 \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 100 \
 	  $(CHECK_BOUNDARY_FAULT)/slow_1p08V_125C.spef
 	$(call check_fails,export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' \
 	  FLAT_SDC_DIR=constraints/froe_tcd FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
