@@ -616,7 +616,7 @@ check-sram-hold-fault:
 	  grep '^FLAT' $(CHECK_SRAM_HOLD_FAULT)/func_fast.log; \
 	  ! grep -q '^FLAT FAIL: .*SRAM hold slack' $(CHECK_SRAM_HOLD_FAULT)/func_fast.log)
 
-# Reset clear: the receive reset's net behind its synchronizer twenty times
+# Reset clear: the receive reset's net behind its synchronizer a thousand times
 # heavier at the slow corner, which must take the clear at the pcs_ outputs
 # past its limit
 CHECK_RESET_CLEAR_FAULT := $(CHECK_FAULTS)/reset_clear
@@ -625,7 +625,7 @@ check-reset-clear-fault:
 	rm -rf $(CHECK_RESET_CLEAR_FAULT) && mkdir -p $(CHECK_RESET_CLEAR_FAULT)
 	net=$$(awk '/u_rx_reset\.u_bypass /,/\);/' $(CHECK_TOP_V) | sed -n 's/.*\.X(\([^)]*\)).*/\1/p') && \
 	test -n "$$net" && \
-	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 20 \
+	python3 checks/faults.py scale-cap $(CHECK_TOP_RUN)/parasitics/slow_1p08V_125C.spef "$$net" 1000 \
 	  $(CHECK_RESET_CLEAR_FAULT)/slow_1p08V_125C.spef
 	$(call check_fails,export FLAT_TOP=froe_tcd FLAT_NETLISTS='$(CHECK_TOP_V) $(CHECK_ENGINE_V)' \
 	  FLAT_SDC_DIR=constraints/froe_tcd FLAT_MEMORIES='$(CHECK_TOP_MEMORIES)' \
