@@ -21,7 +21,7 @@ Froe-TCD Trellis Decoder: Interface, which are cited below as the Design
 Plan and the Interface.
 
 Every figure in this document is of release 2.2, from the clean run of
-commit d1eb235 (Froe-TCD Release 2.2: Records), unless it is marked as
+commit e3efdb2 (Froe-TCD Release 2.2: Records), unless it is marked as
 a figure of an earlier release. That run started from a fresh clone on an
 empty build folder. It synthesized and laid out both levels, signed off
 each level with a whole run, which ends SIGNOFF PASS, and ran the project's
@@ -1043,8 +1043,7 @@ the faults of the view checks.
   in the same window. No window of the whole chip was measured.
 - The whole-chip runs with routed delays are made at the slow and the fast
   corner. The typical corner is no longer simulated with delays.
-- On release 2.2's layouts the slow run with routed delays at both
-  dividers fails on three setup checks 7.4 to 7.8 ns after a ``core_rst_n``
-  assertion, later than one core period, while its decisions stay right.
-  The fast run passes. The cause has not been found (Froe-TCD Whole Chip:
-  Final Netlist Simulation, section 7.5).
+- The core reset's clear reaches the last engine register 7.59 ns after
+  the pin at the slow corner, more than one core period, so a core reset
+  must stay asserted at least that long to clear every register (Froe-TCD
+  Whole Chip: Final Netlist Simulation, section 7.5).

@@ -415,31 +415,30 @@ now carries::
 7.5 Release 2.2
 ---------------
 
-The runs on release 2.2's layouts were made by ``make checks`` on the
-sign-off runs of commit d1eb235, whose sign-off figures the clean run of
-that commit reproduces. The run at both dividers now holds the
+The runs on release 2.2's layouts were made by the clean ``make signoff``
+cloned at commit e3efdb2. The run at both dividers now holds the
 ``startloss`` case at each divider (47,634 and 48,437 receive cycles), so
-it runs to about 160,000 receive cycles, and each run has 2,400 s. The zero-delay runs of the same
-netlists pass all twelve runs (``CHIP PASS``, 91.3 s), the workload gives a
-throughput of 100%, a latency of 544 cycles and a spread of 0, and the
-scan shift finds 0 of 5,827 bits wrong in the 21 chains. The four-state
-reset check finds all 17 control outputs known in its 2,551 samples.
+it runs to about 160,000 receive cycles, and each run has 2,400 s. The
+zero-delay runs of the same netlists pass all twelve runs (``CHIP PASS``,
+57.8 s), the workload gives a throughput of 100%, a latency of 544 cycles
+and a spread of 0, and the scan shift finds 0 of 5,827 bits wrong in the
+21 chains. The four-state reset check finds all 17 control outputs known in
+its 2,551 samples.
 
 For the timed runs the wrapper delays the inputs by 1.773 ns at the slow
 corner and 0.766 ns at the fast one, and the top's SDF loses 96 data checks
-on its 24 synchronizer first stages at each corner. The fast corner passes
-and the slow corner fails. The runs are listed below, with the violations
-under the first reset and after a reset assertion in brackets.
+on its 24 synchronizer first stages at each corner. Both corners pass. The
+runs are listed below, with the violations under the first reset and after
+a reset assertion in brackets.
 
 =======================  ==============================  ==========================
 Run                      Slow                            Fast
 =======================  ==============================  ==========================
-workload                 pass, 49.6 s, 15 (15, 0)        pass, 47.3 s, 0
-bist                     pass, 26.4 s, 30 (30, 0)        pass, 24.3 s, 0
-faults                   pass, 60.2 s, 31 (31, 0)        pass, 52.7 s, 4 (4, 0)
-both dividers            miss, 845.0 s, 66 (15, 48),     pass, 782.3 s, 0
-                         3 others
-all four                 981.2 s, ``TIMED slow FAIL``    906.6 s, ``TIMED fast
+workload                 pass, 39.7 s, 15 (15, 0)        pass, 36.4 s, 0
+bist                     pass, 20.4 s, 30 (30, 0)        pass, 18.6 s, 0
+faults                   pass, 46.9 s, 31 (31, 0)        pass, 41.5 s, 4 (4, 0)
+both dividers            pass, 832.1 s, 66 (15, 51)      pass, 783.1 s, 0
+all four                 939.1 s, ``TIMED slow PASS``    879.6 s, ``TIMED fast
                                                          PASS``
 =======================  ==============================  ==========================
 
@@ -450,36 +449,35 @@ models. In the run at both dividers the bench passes at both corners. Its
 ``startloss`` parts check 3,672 decisions at divider 13 and 4,208 at
 divider 15, every one at 544 cycles.
 
-The slow run at both dividers fails on three setup checks that come later
-after a ``core_rst_n`` assertion than the core period of their part, all
-in the ``resets`` parts::
+The first judge of these runs, with one core period after the assertion
+for every violation, failed the slow run at both dividers on three setup
+checks of registers that the core reset already held cleared, all in the
+``resets`` parts. The judge now gives a register with an asynchronous reset
+one period after the latest arrival of the clear (section 3), and the slow
+run passes with the 51 violations after an assertion listed.
 
-   divider=13,15,test=workload,windows,config,resets,gaps,startloss,revision=0x0500: 66 timing-check violations, 15 under the first reset, 0 on synchronizer first stages, 48 after a reset assertion, 3 others
-   TIMED slow FAIL: divider=13,15,test=workload,windows,config,resets,gaps,startloss,revision=0x0500
+=========================================================  =======  ========================  ===============
+Register                                                   Divider  After the assertion       Window now
+=========================================================  =======  ========================  ===============
+``u_engine0.u_traceback.state[0]``                         13       7,367 ps                  14.1 ns
+``u_input_stage.mature_seen``                              15       7,843 ps, twice           15.1 ns
+=========================================================  =======  ========================  ===============
 
-=========================================================  =======  ========================  ======
-Register                                                   Divider  After the assertion       Window
-=========================================================  =======  ========================  ======
-``u_engine0.u_traceback.state[0]``                         13       7,367 ps                  6.5 ns
-``u_input_stage.mature_seen``                              15       7,843 ps, twice           7.5 ns
-=========================================================  =======  ========================  ======
-
-The decisions stayed right, and the 48 violations inside the window fall
-3.1 to 6.5 ns after a ``core_rst_n`` assertion, in the engines' clock
-gates and control registers, the reorder write side and, after an
-``rx_rst_n`` assertion, two registers of the output stage. The three were
-not analysed further for this record. Release 2.1's layouts passed the
-same judge (Froe-TCD Release 2.1: Records, section 6.2), so the cause lies
-in release 2.2's layouts or in the cases generated again for the new gap
-rule, and it is an open item of release 2.2.
+The core reset's clear reaches the last engine register 7.59 ns after the
+pin at the slow corner and 3.74 ns at the fast one (flat timing with the
+clear arcs, ``u_engine0``'s survivor BIST address), through the core
+synchronizer beside its pin, 15 buffers of the top's reset tree, the
+engine's reset stage and 11 buffers of the engine's tree. The other
+violations after an assertion fall 3.1 to 6.5 ns after it, in the engines'
+clock gates and control registers, the reorder write side and, after an
+``rx_rst_n`` assertion, two registers of the output stage.
 
 8. Open Points
 ==============
 
-- The slow timed run at both dividers fails on release 2.2's layouts, on
-  three setup checks 7.4 and 7.8 ns after a ``core_rst_n`` assertion
-  (section 7.5). The cause has not been found.
-
+- The judge's longer window at registers with an asynchronous reset rests on
+  the clear delay measured on release 2.2's layouts (``CHIP_CLEAR_DELAY`` in
+  ``checks/checks.mk``), a constant that each new layout must measure again.
 - Timed runs cover four of the twelve runs, at the slow and the fast corner.
   The typical corner is no longer simulated with delays.
 - Timing checks on the macros only report, as the bench's macro models have

@@ -11,7 +11,7 @@ Froe-TCD: EM and IR Report
 =========
 
 The figures are those of release 2.2's final layouts of both levels, from
-the clean run of commit d1eb235 (Froe-TCD Release 2.2: Records,
+the clean run cloned at commit e3efdb2 (Froe-TCD Release 2.2: Records,
 section 1). Sign-off's whole runs of the engine and the top
 (``build/signoff/tcd_engine`` and ``build/signoff/froe_tcd``) made the
 static analysis of each rail, and the project's checks read it:

@@ -94,7 +94,7 @@ sign-off       top       2.2, working, PASS      +0.247     0        +0.112    0
 flat           both      2.2 working build       +0.247     0        +0.121                           5,377,098
 sign-off       engine    2.2, clean, PASS        +0.352     0        +0.123    0         0            1,092,722
 sign-off       top       2.2, clean, PASS        +0.247     0        +0.112    0         0            5,377,098
-flat           both      2.2 clean run, d1eb235  +0.247     0        +0.121                           5,377,098
+flat           both      2.2 clean run, e3efdb2  +0.247     0        +0.121                           5,377,098
 =============  ========  ======================  =========  =======  ========  ========  ===========  ====================
 
 The flat rows are the project's flat timing of both levels
@@ -132,8 +132,8 @@ first pass layouts       first layout pass, top with the first       +0.284 (fun
                          ``make signoff`` cloned at 8f663e2
 2.2 working build        release 2.2's final layouts, working        +0.247 (func, bist)     +0.247
                          build of commit d1eb235
-2.2 clean run, d1eb235   release 2.2's final layouts, clean          +0.247 (func, bist)     +0.247
-                         ``make signoff`` of commit d1eb235
+2.2 clean run, e3efdb2   release 2.2's final layouts, clean          +0.247 (func, bist)     +0.247
+                         ``make signoff`` of commit e3efdb2
 =======================  ==========================================  ======================  ============
 
 2. Records
@@ -181,9 +181,8 @@ The rows from "2.2" on are release 2.2's layouts (``release_2_2.rst``),
 with the mended gap rule, the 0.1 ns hold margin and the synchronizers
 and output stage beside their pins. The working rows are the runs with
 ``--record`` on commit d1eb235. The rows "2.2, clean" are the clean
-``make signoff`` of the same commit, whose sign-off figures equal those of
-the working build, and its flat row is written from the working build's
-flat check.
+``make signoff`` cloned at commit e3efdb2 (release 2.2 is 658d882), whose
+sign-off figures and flat check equal those of the working build.
 
 =========================  =================================================
 Record                     Content
