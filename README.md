@@ -56,7 +56,7 @@ levels on the clean build (`runs/release_2_2.rst`, section 1).
 The reasons and the runs are in `runs/release_2_2.rst`. No port's cycle
 behaviour changes outside the run start and the gap rule, nor the register
 map, `LATENCY`, the dividers or the BIST sequence at the ports, and no
-timing exception was added. Both changes went into one new layout of both
+timing exception was added. The changes went into one new layout of both
 levels, so no ECO script or metal patch was written for this release.
 - Gap rule: every low `ffe_valid` cycle loads the gap window, in a run or
   out of one, and a run starts only once the window has closed. Before, a
@@ -83,6 +83,11 @@ levels, so no ECO script or metal patch was written for this release.
   reset pin, over the 4.5 ns of interface 6.4, and the slow whole-chip run
   failed; it now takes at most 3.91 ns, and the flat timing check fails
   above 4.5 ns.
+- Timed runs: the judge gives a register with an asynchronous reset one
+  core period after the latest arrival of the reset's clear (7.6 ns after
+  the pin at the slow corner), since the reset holds it cleared; macros and
+  registers without a reset keep one period after the assertion. A
+  whole-chip run may take 2,400 s.
 - `REVISION` reads 0x0500 (base revision 5).
 - The interface, design plan and integration notes state the outcomes that
   they had left open (the run end by BIST at edge `m + 1`, a gap on a run's
