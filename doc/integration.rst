@@ -96,10 +96,9 @@ changes that the chip sees are the following.
   and the supply taps are those of release 1.0 (section 2.3), and every
   budget of section 5 is that of release 2.1.
 - **Run start.** A low ``ffe_valid`` cycle before a run's first sample
-  delays the start until the gap window has closed, so a run may start up
-  to 12 edges later than in release 2.1 at divider 15 and up to 16 at
-  divider 13. A sample lost among a run's first samples now ends the run
-  with ``ERRORS.GAP`` (Interface, sections 4.1 and 4.3).
+  delays the start until its gap window has closed (Interface, sections 4.1
+  and 4.3). A sample lost among a run's first samples now ends the run with
+  ``ERRORS.GAP`` (Interface, section 4.3).
 - **Output stage.** The ``pcs_`` port registers stand beside their pins,
   so the ``pcs_`` output paths are short. The mean ``rx_clk`` arrival at the
   top's port registers is 1.464 ns at the slow corner, 0.932 ns at the
@@ -623,8 +622,9 @@ sequence is as follows:
    ``CONTROL`` bit 1. A new ``W`` or ``T`` needs a restart (``CONTROL``
    bit 0) to take effect.
 5. Send samples. The first run starts with the first sample at or after edge
-   ``r + 64``, and its decisions appear on ``pcs_data`` 544 ``rx_clk`` cycles
-   after the FFE took each sample.
+   ``r + 64`` once the gap window of the Interface, section 4.3, has closed,
+   and its decisions appear on ``pcs_data`` 544 ``rx_clk`` cycles after the
+   FFE took each sample.
 
 Edge ``r`` is exact for a release that comes at least the block's clock
 insertion (up to 2.2 ns at the slow corner) after a ``core_clk`` edge at the

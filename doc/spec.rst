@@ -264,15 +264,16 @@ pair ``p``'s decision ``k`` samples back.
 4.1 Runs
 --------
 
-A run is an unbroken stream of samples decoded at a fixed latency. Samples
-are numbered from 0 at the first sample of the run. The run ends at a gap in
-the input, a restart command, a core reset or the start of BIST. The next
-run starts with the first sample after a quiet period: 16 cycles after a gap
-or a restart command, 64 cycles after a core reset is released, and 16 cycles
-after ``mbist_en`` falls. The interface specification gives the exact
-cycles. At every run end the window unit takes ``ctl_enable`` low, and each
-engine drops its buffered windows, forward pass and traceback at once, so a
-new run never meets work of the old one.
+A run is an unbroken stream of samples decoded at a fixed latency. Samples are
+numbered from 0 at the first sample of the run. The run ends at a gap in the
+input, a restart command, a core reset or the start of BIST. The next run
+starts with the first sample after a quiet period (16 cycles after a gap or a
+restart command, 64 cycles after a core reset is released, and 16 cycles after
+``mbist_en`` falls), once the gap window has closed (section 4.2). The
+interface specification gives the exact cycles. At every run end the window
+unit takes ``ctl_enable`` low, and each engine drops its buffered windows,
+forward pass and traceback at once, so a new run never meets work of the old
+one.
 
 4.2 Input and gaps
 ------------------

@@ -129,10 +129,10 @@ start and sets nothing, so a clean run never ends on it. The first low of a
 run is legal whenever the time base uses it: at divider 13 it is the legal
 low at the edge after the run's first sample, and at divider 15 a lost
 sample's low there is followed by the next legal low within 4 edges, whose
-gap ends the run before the stamp step. A run may start up to 12 edges
-later than in release 2.1 at divider 15, and up to 16 at divider 13, where
-only the fifth edge of a spacing of 6 is outside the window. Row R11 of the
-design review is corrected to match.
+gap ends the run before the stamp step. A low before a run's first sample
+delays the start until its gap window has closed (interface specification,
+sections 4.1 and 4.3); at divider 13 only the fifth edge of a spacing of 6
+is outside the window. Row R11 of the design review is corrected to match.
 
 The model and the chip bench's run tracker follow the same rule, and every
 case was generated again. Three generators had to change with the later
@@ -175,6 +175,24 @@ misses: ``loss of sample 1286 in run 2 is no gap`` (divider 15). On the RTL
 of release 2.2 the case passes with 4,208 decisions at divider 15 and 3,672
 at divider 13, all at 544 cycles. The cases that lose one sample at every
 phase (``gaps``) are kept.
+
+2.4 Correction to the run start's delay
+---------------------------------------
+
+As first recorded, section 2.2 of this record, the integration notes
+(section 1.1) and the README said that a run may start up to 12 edges later
+than in release 2.1 at divider 15 and up to 16 at divider 13. That figure
+bounds nothing. Worked from the rule of the interface specification
+(section 4.3), not simulated: at divider 15, when the samples pause and
+flow again at the edge after the pause's last low ``L``, and the next legal
+low comes at ``L + 12``, that low opens the window again to ``L + 23``, so
+the run starts at ``L + 24``, 23 edges after the sample that release 2.1
+would have taken as its first. Samples lost near the start delay it
+further. The figure is dropped from all three places, which now refer to
+the rule. The start-up sequence of the integration notes (section 6.1, step
+5) and the run paragraph of the design plan (section 4.1) named only the
+quiet period and now name the gap window as well. The RTL, the bench, the
+cases and the layouts are unchanged.
 
 3. Hold into the SRAMs
 ======================
@@ -373,6 +391,12 @@ release 2.1.
 - On release 2.1's input stage ``startloss`` fails at its first run start;
   the missing gap and the latency of 545 were not reached in simulation
   (section 2.3).
+- The input stage's comment on the gap window
+  (``rtl/top/tcd_input_stage.sv``) says that a run starts ``G`` edges or
+  more after the last low; the design starts it more than ``G`` edges
+  after, as the interface specification (section 4.3) says. The comment is
+  one edge short and was left as it stands, since the release's RTL is kept
+  unchanged.
 - The engine boundary's control output class keeps +0.377 ns in bist,
   against +1.189 ns in release 2.1.
 - From earlier releases: top mutant 18; the timed runs take the max of each

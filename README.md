@@ -63,9 +63,9 @@ levels, so no ECO script or metal patch was written for this release.
   run that began 1 to 3 edges after a legal low at divider 15 and lost one
   of its first three samples saw no gap, and the samples before the loss
   left at 545 cycles. A low before the first sample now only delays the
-  start, by up to 12 edges at divider 15 and 16 at divider 13, so a sample
-  lost in the quiet period never ends the run that follows (Interface,
-  sections 4.1 and 4.3; design plan, section 4.2; design review, row R11).
+  start until its gap window has closed, so a sample lost in the quiet
+  period never ends the run that follows (Interface, sections 4.1 and 4.3;
+  design plan, section 4.2; design review, row R11).
 - The chip bench, the model and every case follow the rule, and the new
   case `startloss` loses one sample at each of the first 24 positions after
   quiet periods that end 1 to 3 edges after a legal low. It fails on
@@ -188,6 +188,10 @@ Open (also listed in `runs/release_2_2.rst`, section 7):
 - On release 2.1's input stage the `startloss` case fails at its first run,
   because the run starts elsewhere; the missing gap and the latency of 545
   were not reached in that simulation, only by the model of that rule.
+- The input stage's comment on the gap window says that a run starts `G`
+  edges or more after the last low; the design starts it more than `G`
+  edges after, as interface 4.3 says. The comment is one edge short and
+  was left as it stands, since release 2.2's RTL is kept unchanged.
 - The timed whole-chip runs take the max value of each SDF triple for hold
   too, judge reset transients by time alone, and have no data checks on the
   synchronizers' first stages, so metastability is not simulated.
